@@ -1,0 +1,441 @@
+ANGORA-TRD specification
+========================
+
+ANGORA-TRD is the terrestrial-repeater OFDM demodulator of the satellite radio receiver. It takes 12-bit I/Q
+samples at 4.096 MS/s, finds and tracks symbol timing, transforms each 1,024-sample symbol, detects QPSK carriers
+differentially or against a smoothed channel reference, and releases 4-bit soft bits to the combiner once their
+frame meets the satellite TDM frame marker. It is one flat block, ``angora_trd``, in sky130hd with eight
+``sky130_sram_2kbyte_1rw1r_32x512_8`` macros, clocked at 78.125 MHz. Ports, packets and registers are in
+:doc:`interface`.
+
+Signal
+------
+
+The sample rate fs is 4.096 MS/s, one sample every 19.07 core cycles. A symbol is a 128-sample cyclic prefix
+followed by a 1,024-sample body, 1,152 samples (281.25 us). The carrier spacing is fs / 1,024 = 4 kHz.
+
+Carriers are numbered by their used index u from 0 to 863. Carrier u sits in transform bin k = u - 432 for
+u < 432 and k = u - 431 otherwise, so bin 0 (DC) is unused. Bins are taken modulo 1,024.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used indices u
+     - Count
+     - Content
+   * - Pilot
+     - u mod 18 = 0
+     - 48
+     - Constant value 1 in every symbol
+   * - Signalling
+     - u = 9 + 72 m, m = 0 to 11
+     - 12
+     - Bit m of the 12-bit symbol index, differential BPSK
+   * - Data
+     - all others
+     - 804
+     - Two bits each, differential QPSK
+
+Every non-pilot carrier is differentially encoded from symbol to symbol: z(n) = z(n - 1) q(n). Signalling carriers
+use q = 1 for a 0 bit and q = -1 for a 1 bit. Data carriers map the bit pair (b0, b1) to q as 00 to 1, 01 to j,
+11 to -1 and 10 to -j. A symbol carries 1,608 data bits, taken in increasing u with b0 first.
+
+Receive chain
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - adc_fifo
+     - ADC input registers, asynchronous FIFO of 16 entries of 24 bits with Gray pointers, drop counter
+     - adc_clk / core_clk
+   * - nco_mixer
+     - 24-bit phase accumulator, quarter-wave sine table, complex mixer
+     - core_clk
+   * - farrow
+     - Cubic Lagrange Farrow interpolator, fractional-delay accumulator, drop/stuff decision, FIFO read enable
+     - core_clk
+   * - cp_sync
+     - Cyclic-prefix correlator, moving sum, peak search, peak angle (CORDIC), acquisition and tracking control
+     - core_clk
+   * - tbuf_ctrl
+     - Ping-pong control, fill writes, correlator delay reads, port-1 arbitration of the transform SRAMs
+     - core_clk
+   * - fft_engine
+     - In-place radix-2 DIF transform, one butterfly a cycle
+     - core_clk, gated
+   * - detector
+     - Carrier reads, differential or coherent detection, reference update, soft-bit demapper, pilot errors
+     - core_clk, gated
+   * - pilot_loop
+     - Common-phase and fine-timing PI loops, NCO offset and Farrow drift
+     - core_clk
+   * - aligner
+     - Index flywheel, soft-bit packing, alignment buffer, marker matching, soft-bit stream
+     - core_clk
+   * - sat_if
+     - Marker sampler and request/acknowledge handshake
+     - sat_clk / core_clk
+   * - cfg_port
+     - Configuration packet parser, register bank, status packets
+     - core_clk
+
+No multicycle path is used. A unit that reuses a multiplier over the cycles of one sample registers every step.
+
+Number formats
+~~~~~~~~~~~~~~
+
+Samples after the mixer and interpolator are 16-bit two's complement I and Q, scaled by 8 against the ADC's 12-bit
+values, so the magnitude of any sample stays below 23,170 and cannot overflow the transform. The shared multiplier
+width ``MULT_W`` (12 to 16, planned 14) sets the width of sine and twiddle tables, interpolator coefficients and
+the operands that the correlator and the detector round their inputs to. Transform buffers always hold 16-bit I
+(bits 31:16) and Q (bits 15:0).
+
+Mixer and NCO
+~~~~~~~~~~~~~
+
+The NCO phase advances by the frequency word F once per sample read from the FIFO, and the mixer multiplies the
+sample by exp(-j 2 pi phase / 2^24). F = NCO_START + frac + loop, where NCO_START is the configured start frequency,
+frac is the fractional offset (14-bit, wraps into plus or minus 2 kHz, one carrier spacing being 16,384 LSB) and
+loop is the common-phase loop's output. frac and loop come from pilot_loop and are registered once on the way. The
+phase register and its adder form a single-cycle loop.
+
+Interpolator and timing loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fractional delay mu (20-bit fraction) advances once per interpolator tick by the drift D (20-bit signed,
+LSB 2^-20 sample), D = FARROW_DRIFT + the timing loop's output. A tick happens when the FIFO holds a sample. If
+mu + D reaches 1, the tick reads a sample and produces no output (drop). If mu + D falls below 0, the tick
+produces an output and reads no sample (stuff). Otherwise it reads one sample and produces one output. The
+drop/stuff decision and the FIFO read enable close in one cycle. Outputs are the cubic Lagrange interpolation of
+the last four mixer outputs at mu, computed by Horner's rule.
+
+Transform buffers and the correlator delay
+------------------------------------------
+
+The four transform SRAMs form two buffers, A and B. Each buffer is two banks: logical index i (0 to 1,023) lives
+in bank parity(i) (the XOR of its ten bits) at word i[9:1], so both operands of every radix-2 pair sit in
+different banks. Port 0 only writes and port 1 only reads, in every SRAM.
+
+In tracking the fill buffer takes each new sample at index (f - 128) mod 1,024, where f counts samples since the
+last swap. The swap comes after the sample with f = 1,151, which is B samples before the last sample of the
+symbol (B is the backoff into the prefix, BACKOFF, 16 after reset). At the swap, the full buffer holds exactly the
+transform window, sample 0 at index 0.
+
+The correlator needs r[n - 1,024]. For f of 1,024 or more it reads the fill buffer's port 1 at the index about to
+be written, one or more cycles before the write. For f below 1,024 the same sample is the previous buffer's index
+f. The correlator reads the previous buffer only while f < B + W, where W (WINDOW, 8 after reset) is the half-width
+of the tracking window, at most B - 1. From there until f = 1,024 it pushes zero products, which the delay line
+later subtracts again, so the sum stays exact and every sum inside the window holds 128 real products. The
+transform of the previous buffer starts at f = B + W + 4, and from then on port 1 of each SRAM has exactly one
+user in any cycle. Detection follows the transform and ends well before f = 1,024.
+
+The transform is 10 stages of 512 butterflies. Read address to write-back is six cycles at most, and a stage starts
+only after the previous stage's last write, so a transform takes at most 10 x (512 + 6) + 20 = 5,200 cycles. Each
+stage halves its outputs with rounding, so the transform gives the DFT divided by 1,024, in bit-reversed order. A
+read and a write never meet on one address in one cycle in any SRAM.
+
+Correlator
+~~~~~~~~~~
+
+Each sample gives the product p[n] = r[n] conj(r[n - 1,024]), with both operands rounded to MULT_W bits. A
+128-deep delay line of products feeds the moving sum S[n] = S[n - 1] + p[n] - p[n - 128], which is a single-cycle
+loop. The metric is |S| by the approximation max(|Re|, |Im|) + min(|Re|, |Im|) / 2. A leaky average E of |r|^2
+(time constant 1,024 samples) gives the reference level: a peak counts when |S| is at least LOCK_THRESHOLD / 256
+times 128 E.
+
+Acquisition and lock
+~~~~~~~~~~~~~~~~~~~~
+
+Acquisition starts after reset, after a reset of the ADC side, on the command ACQUIRE, on a write that changes
+BACKOFF or WINDOW, and on loss of lock. Loss of lock is the tracked peak below its threshold, or on the edge of the
+window, in LOSS_COUNT consecutive symbols (4 after reset). Entry to acquisition aborts any transform and detection
+at once, and the aligner drops the symbol it is packing. The PI loops hold their integrators, and the NCO and
+interpolator keep the held rates.
+
+In acquisition the fill buffer is written circularly from wherever its write index stands. After reset the first
+sample is written at index 0 of buffer A. The product line and
+the sum are cleared on entry, and products are zero until the fill buffer has been written 1,024 times since entry,
+so no unwritten or stale word reaches the sum. From then the correlator reads the fill buffer at the index about to
+be written. The peak search starts once the sum holds 128 real products and covers 1,152 positions. A search whose
+peak fails the threshold starts again.
+
+At lock the angle of S at the peak, which is unambiguous to half a carrier spacing, is added to the NCO's total
+offset (frac plus the common-phase loop's integrator), and the result is wrapped into plus or minus 2 kHz around
+NCO_START: frac takes the wrapped sum and the integrator is cleared. Repeated acquisitions on noise therefore
+cannot walk the NCO by a whole carrier.
+
+The first swap comes at the next window end, B samples before the next symbol end that the peak predicts. That
+first window was written circularly from an arbitrary index r, so it is not transformed. It serves only as the
+delay for the next lap, read at index (f + r) mod 1,024 for f below 1,024. The next window is written from f = 0
+and transformed, and its detection only loads the reference. Its soft bits, symbol index and pilot errors are
+dropped. The loops and the soft-bit output resume, and the locked flag is set, from the symbol after it. A change
+of detector mode also starts with one reference-loading symbol.
+
+In tracking the period stays 1,152 samples. The expected peak is at f = B - 1 of each lap, and the search covers
+f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interpolator, so the window never moves
+by a whole sample while locked.
+
+Detection
+---------
+
+After the transform the detector reads the 864 used carriers in increasing u, each at buffer index
+bitrev(k mod 1,024), with the reference R(u) from the reference SRAMs (carrier u in u_ref(u mod 2) at word u / 2).
+For each carrier X it forms d = X conj(R), with both operands rounded to MULT_W bits.
+
+- Differential mode (DETECT_MODE = 0): the new reference is X.
+- Coherent mode: the new reference is R q + (X - R q) / 2^SMOOTH, where q is the decision (1, j, -1 or -j nearest
+  to d; 1 on pilots), so the reference is a smoothed estimate of channel and previous phase.
+- A reference-loading symbol writes R = X and produces nothing else.
+
+Soft bits: s0 = Re d + Im d and s1 = Re d - Im d, each shifted right by SOFT_SHIFT with rounding and saturated to
+4 bits (-8 to 7). A positive soft bit means a 0 bit. Signalling bit m is 1 when Re d < 0. Pilot errors: the
+common-phase error is the angle of the sum of d over the 48 pilots; the timing error is the angle of the sum of
+d(u + 18) conj(d(u)) over the 46 pilot pairs that do not cross DC. Both are 14-bit angles (pi = 8,192).
+
+Pilot loops
+~~~~~~~~~~~
+
+Two PI loops update once per released symbol. The common-phase loop drives the NCO offset and the timing loop the
+interpolator's drift. Gains are powers of two (CPE_KP, CPE_KI, TIM_KP, TIM_KI). Integrators hold in acquisition and
+on reference-loading symbols, and never take an unknown value.
+
+Alignment
+---------
+
+An index flywheel gives every symbol its index: it counts one a symbol, is loaded from the received index after
+acquisition, and is reloaded only when two consecutive received indices agree with each other (the second one
+greater by one) and not with it. A single corrupted index therefore cannot misroute a symbol.
+
+The packer writes one 32-bit word of eight soft bits at a time into the alignment buffer (u_aln0 and u_aln1, 1,024
+words in one circular buffer, word w in u_aln(w mod 2) at w / 2). A symbol is committed when its 201st word is
+written, and the stream reads committed words only, so a marker that arrives while its symbol is being packed waits
+for the commit. The oldest committed symbol leaves when the marker with its index has arrived (before or after the
+commit). If a marker with a later index (modulo 4,096, within half the range) arrives first, the symbol leaves at
+once with the late flag. If the packer, starting a symbol, finds fewer than 201 free words, the oldest waiting
+symbol leaves at once with the overflow flag, and if backpressure keeps its words from being freed in time, the new
+symbol is dropped whole and counted. An aborted symbol is dropped: the packer returns its write pointer, word count
+and partly filled word to the last commit. No symbol waits for ever, and no word is overwritten before it has been
+read.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Role
+     - Port 0 (write)
+     - Port 1 (read)
+   * - u_tbuf_a0, u_tbuf_a1
+     - Buffer A, banks 0 and 1
+     - Fill, butterfly write-back
+     - Butterfly, correlator, detector
+   * - u_tbuf_b0, u_tbuf_b1
+     - Buffer B, banks 0 and 1
+     - As A
+     - As A
+   * - u_ref0, u_ref1
+     - Reference, 16-bit I and Q per carrier, carriers split by parity
+     - Detector update
+     - Detector
+   * - u_aln0, u_aln1
+     - Alignment buffer, 1,024 words of eight soft bits
+     - Packer
+     - Stream
+
+Every SRAM sits behind the wrapper ``trd_sram`` (macro instance ``u_macro``), which deselects both ports while
+test_mode is high. Read data appears after the falling edge and is captured at the next rising edge by plain
+flip-flops (``rd_data_q``) beside the dout1 pins, on the ungated tree, with no enable and no reset. A read request
+presented in cycle c is on the wrapper's rd_data in cycle c + 2. The wrapper asserts that no read and write meet on
+one address in one cycle.
+
+Unit boundaries
+---------------
+
+All signals below are on core_clk, active high, and registered at their source unless marked. A pulse is high for
+one cycle. Every unit also has ``clk`` (its clock, from the top's clock mux) and ``rst_n`` (the synchronized core
+reset, active low). The shared constants are in ``trd_pkg``.
+
+Samples and front end
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - fifo_rd_en
+     - 1
+     - farrow
+     - adc_fifo
+     - Read one entry; only while fifo_avail (combinational from the accumulator's decision)
+   * - fifo_avail
+     - 1
+     - adc_fifo
+     - farrow
+     - The FIFO holds at least one entry
+   * - fifo_data
+     - 24
+     - adc_fifo
+     - nco_mixer
+     - Head entry, I in 23:12, Q in 11:0; the read in cycle c shows the next entry from c + 1
+   * - fifo_rd_en (copy)
+     - 1
+     - farrow
+     - nco_mixer
+     - Qualifies fifo_data in the same cycle
+   * - mix_valid, mix_i, mix_q
+     - 1, 16, 16
+     - nco_mixer
+     - farrow
+     - Mixer output, a fixed number of cycles after the read
+   * - smp_valid, smp_i, smp_q
+     - 1, 16, 16
+     - farrow
+     - cp_sync, tbuf_ctrl
+     - Interpolated sample; at most one every 4 cycles
+   * - adc_restart
+     - 1 (pulse)
+     - adc_fifo
+     - cp_sync
+     - The ADC side has been reset; the FIFO is empty again
+   * - adc_drops
+     - 8
+     - adc_fifo
+     - cfg_port
+     - Samples dropped on the ADC side (FIFO full or held in reset), Gray count synchronized into core_clk
+
+Acquisition and transform
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - acq_active
+     - 1
+     - cp_sync
+     - pilot_loop, detector, aligner, cfg_port
+     - Acquisition in progress; loops hold
+   * - acq_abort
+     - 1 (pulse)
+     - cp_sync
+     - detector, aligner
+     - Entry to acquisition; abort detection and drop the symbol being packed
+   * - lock_pulse, lock_angle
+     - 1, 14
+     - cp_sync
+     - pilot_loop
+     - Lock declared; angle of S at the peak (pi = 8,192), valid with the pulse
+   * - locked
+     - 1
+     - cp_sync
+     - detector, aligner, cfg_port
+     - Tracking, and the last tracked peak passed
+   * - peak_metric, peak_pos
+     - 16, 11
+     - cp_sync
+     - cfg_port
+     - Last peak's metric (|S| >> 4, saturated) and position f
+   * - sym_ready, sym_ref_load
+     - 1 (pulse), 1
+     - tbuf_ctrl
+     - detector
+     - A transformed symbol can be read; with sym_ref_load it only loads the reference
+   * - det_rd_en, det_rd_index
+     - 1, 10
+     - detector
+     - tbuf_ctrl
+     - Read logical index of the transformed buffer; not registered at source
+   * - det_rd_data
+     - 32
+     - tbuf_ctrl
+     - detector
+     - Data of the read issued TBUF_RD_LATENCY (4) cycles earlier
+   * - det_done
+     - 1 (pulse)
+     - detector
+     - tbuf_ctrl
+     - The detector's last read of this symbol has been issued
+   * - transform_cycles
+     - 13
+     - fft_engine
+     - cfg_port
+     - Cycles the last transform took
+
+Detection, loops and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - From
+     - To
+     - Meaning
+   * - err_valid, err_cpe, err_timing
+     - 1 (pulse), 14, 14
+     - detector
+     - pilot_loop
+     - Pilot errors of a released symbol (pi = 8,192)
+   * - loop_freq
+     - 24
+     - pilot_loop
+     - nco_mixer, cfg_port
+     - frac plus the common-phase loop output, signed, added to NCO_START
+   * - loop_drift
+     - 20
+     - pilot_loop
+     - farrow, cfg_port
+     - Timing loop output, signed, added to FARROW_DRIFT
+   * - soft_valid, soft_data
+     - 1, 8
+     - detector
+     - aligner
+     - Two soft bits, s0 in 3:0 and s1 in 7:4; 804 per symbol
+   * - sym_begin
+     - 1 (pulse)
+     - detector
+     - aligner
+     - A symbol's soft bits follow
+   * - sym_end, sym_rx_index, sym_coherent
+     - 1 (pulse), 12, 1
+     - detector
+     - aligner
+     - All soft bits of the symbol have been sent; received index and mode
+   * - marker_valid, marker_index
+     - 1 (pulse), 12
+     - sat_if
+     - aligner
+     - A frame marker has arrived
+   * - marker_drops
+     - 8
+     - sat_if
+     - cfg_port
+     - Markers dropped on the satellite side, Gray count synchronized into core_clk
+   * - symbol_drops, symbols_sent, late_count, overflow_count
+     - 8, 16, 8, 8
+     - aligner
+     - cfg_port
+     - Saturating counters
+
+Configuration
+~~~~~~~~~~~~~
+
+cfg_port drives each register field of :doc:`interface` as an output named ``cfg_`` and the field's name in lower
+case (for example cfg_backoff, cfg_nco_start), plus the pulse cfg_acquire. Register fields keep their value until
+written; a write takes effect in the next cycle.
