@@ -439,3 +439,101 @@ Configuration
 cfg_port drives each register field of :doc:`interface` as an output named ``cfg_`` and the field's name in lower
 case (for example cfg_backoff, cfg_nco_start), plus the pulse cfg_acquire. Register fields keep their value until
 written; a write takes effect in the next cycle.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - core_clk
+     - Chip PLL
+     - 12.8 ns
+     - Everything else
+   * - adc_clk
+     - Front-end decimator
+     - 30.518 ns, asynchronous
+     - ADC input registers, FIFO write side
+   * - sat_clk
+     - Satellite TDM demodulator
+     - 25 ns, asynchronous
+     - Marker sampler
+   * - scan_clk
+     - Test controller
+     - 40 ns
+     - Every flop in shift
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - Clocks timed
+   * - func
+     - 0
+     - 0
+     - core_clk, adc_clk, sat_clk
+   * - shift
+     - 1
+     - 1
+     - scan_clk through the three clock muxes
+
+Each functional clock passes a clock mux (``trd_clock_mux``) that selects scan_clk while test_mode is high. Clock
+gates (``trd_clock_gate``, sky130_fd_sc_hd__sdlclkp) stop the transform and detector datapaths when idle and open
+on scan_en. Crossings use ``trd_sync`` (two flops) and the Gray FIFO. Crossings and reset inputs carry a maximum
+delay of one core period with the hold check removed.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+core_clk enters on the south edge at the centroid of its sinks and runs a trunk east and west through the centre
+channel. Insertion at ss is at most 3.5 ns for every sink, scheduled groups included, and skew outside the groups is
+at most 0.6 ns (0.5 ns on adc_clk and sat_clk, with insertion at most 3.0 ns). Each group's offset is measured
+against the mean insertion of the unscheduled core_clk registers at ss, is at most 2.5 ns, and must land within
+0.3 ns of plan. Three rules bound the plan:
+
+- A late offset is at most 3.5 ns minus the base insertion minus 0.3 ns, so that it lands inside the insertion
+  limit wherever it is tapped. Larger gains come from early groups taken from trunk taps nearer the root.
+- A read-capture group (tbuf_rd, ref_rd) is never later than the SRAM group (sram_clk). The SRAM's Liberty times
+  dout1 from the falling edge only and gives no hold time after the next rising edge, so no capture may rely on one.
+- No group splits a single-cycle loop, since a loop cannot borrow from itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Buys
+     - Pays
+   * - sram_clk
+     - clk0 and clk1 of the eight SRAMs
+     - Address and write data routed round the macros
+     - The half-period read
+   * - tbuf_rd
+     - dout1 capture of the transform SRAMs (128)
+     - The half-period read
+     - Capture to bank mux
+   * - ref_rd
+     - dout1 capture of the reference SRAMs (64)
+     - The detector's read
+     - Capture to detector datapath
+   * - nco_lut
+     - Registers after the NCO's sine table
+     - The lookup out of the phase loop
+     - Mixer input stage
+   * - farrow_coef
+     - Registers after the drop/stuff decision
+     - The coefficient path out of the mu loop
+     - Horner stage
+   * - corr_mag
+     - Registers after the moving sum
+     - Magnitude and peak compare
+     - Peak search stage
+
+The planned offsets come from the first placed timing at ss and are given in the table of planned offsets below,
+once that timing exists. A group whose placed timing needs no offset is planned at zero.

@@ -1,0 +1,148 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again by a second reading of the
+plan and requirements. Each row gives a failing case that the review showed, its severity, the fix now in the
+specification (or the reason for none), the test or run that covers it, and where that stands. A row is closed only
+when its test or run exists in the project and passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 27 20 10
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - serious
+     - In tracking the correlator read the previous buffer's port 1 for every f below 1,024. The butterfly reads
+       both banks of that buffer from f = 36 on, so about 270 reads collided, and a transform that waited took about
+       5,470 cycles. With W = B + 1 a window sum also took a product from an overwritten word.
+     - The correlator reads the previous buffer only while f < B + W and pushes zero products until f = 1,024.
+       W is at most B - 1. Port 1 has one user in any cycle.
+     - RTL assertion of one user per port 1 and cycle (tbuf_ctrl), checked in every bench run; bench run workload
+       at W = B - 1 = 15 reports transform_cycles against 5,200.
+     - see below
+   * - R2
+     - serious
+     - After reset the first 1,024 correlator reads returned never-written words (unknown in four-state
+       simulation) and the moving sum stayed unknown. After a handoff the fill buffer still held the last
+       transform's output, and the search found a false peak.
+     - On entry to acquisition the product line and sum are cleared, and products are zero until the fill buffer
+       has been written 1,024 times since entry. The search starts when the sum holds 128 real products.
+     - Four-state run from reset (no unknown on the control outputs); bench run handoff with a 300-sample jump
+       that must relock and release correct symbols.
+     - see below
+   * - R3
+     - serious
+     - Acquisition writes circularly, so the first window's sample 0 sits at an arbitrary index r. Transforming it
+       rotated carrier k by 2 pi k r / 1,024, which the pilots reported as a timing error of up to 28 samples.
+     - The first window after lock is not transformed. It is the next lap's delay, read at (f + r) mod 1,024, and
+       the next window is written from f = 0.
+     - Bench runs acq_r0, acq_r1_p1900 and acq_r513_m1900, each checked against the transmitted bits from the
+       first released symbol.
+     - see below
+   * - R4
+     - serious
+     - The first symbol after lock was detected against a reference never written (unknown values reached the
+       pilot errors and the PI integrators) or written by the old repeater.
+     - The first transformed symbol after acquisition, or after a mode change, only loads the reference. Its soft
+       bits, index and pilot errors are dropped.
+     - RTL assertion that no loop integrator is unknown (four-state run); bench run handoff checks that no symbol
+       leaves with a wrong index or the locked flag before the reference-loading symbol.
+     - see below
+   * - R5
+     - serious
+     - The packer writes a word about every 9 cycles and the stream sends one a cycle. A marker that arrived after
+       word 20 let the stream overtake the packer, and later beats carried old soft bits under the new index.
+     - A symbol is committed at its 201st word, and the stream reads committed words only.
+     - Bench run markers (marker during packing); RTL assertion in the aligner that no uncommitted word is read.
+     - see below
+   * - R6
+     - serious
+     - A lost marker left its symbol waiting for ever, the buffer filled, and every later symbol was dropped.
+     - A symbol leaves late when a later index arrives first, or with the overflow flag when the packer needs its
+       words. Under backpressure the new symbol is dropped whole and counted.
+     - Bench runs markers (stopped, skipping) and backpressure.
+     - see below
+   * - R7
+     - serious
+     - Resetting the satellite side alone with a toggle at 1 made the core take a marker with index 0, and a core
+       reset alone replayed the last marker.
+     - Four-phase request and acknowledge, index under a valid bit that the satellite reset and the acknowledge
+       clear. The core takes a request only on the rising edge of the synchronized request, and loads its history
+       flop from it when leaving reset.
+     - Bench runs reset_sat and reset_core, with a marker in flight and in the first cycle after each reset.
+     - see below
+   * - R8
+     - serious
+     - With core_clk entering at the south centre, base insertion reached 3.0 to 3.8 ns at ss, and late offsets
+       added after balancing went over 3.5 ns.
+     - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
+       every sink, offsets planned from the first placed timing.
+     - Skew schedule report of the routed design.
+     - see below
+   * - R9
+     - minor
+     - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
+       locked 0.89 of a carrier away.
+     - At lock the angle of the correlator peak, unambiguous to 2,000 Hz, corrects the NCO.
+     - Bench runs acq_r1_p1900 and acq_r513_m1900.
+     - see below
+   * - R10
+     - minor
+     - A delay cell driving a 32-flop leaf net gave 0.5 to 1.35 ns of clock slew.
+     - Each late offset is a delay cell followed by a clock buffer that drives the leaf.
+     - Sign-off's clock-slew check on the routed design.
+     - see below
+   * - R11
+     - minor
+     - Read-address pins are at the macro's east end and outer edge, so read addresses also cross the column gaps.
+     - Read-address registers stand in the gap east of each macro; the gaps are counted at about 60 vertical
+       signals a row against about 130 met2 tracks.
+     - Global-route overflow map of the first placed design.
+     - see below
+   * - S1
+     - serious
+     - Repeated acquisitions on noise each added up to 2 kHz to the held frequency, so the NCO could settle a whole
+       carrier off while tracking stayed locked, and every soft bit was wrong.
+     - At lock the peak angle is added to the whole held offset, integrator included, and the result is wrapped
+       into plus or minus 2 kHz around NCO_START.
+     - Bench runs acq_r1_p1900 and acq_r513_m1900 (the wrap at plus and minus 1,900 Hz).
+     - see below
+   * - S2
+     - serious
+     - A late read-capture clock relies on dout1 holding after the next rising edge of clk1, which the SRAM's
+       Liberty does not describe (it times dout1 from the falling edge only), so sign-off would pass a capture that
+       silicon may miss.
+     - The schedule never clocks a capture group later than its SRAMs: capture offset minus SRAM offset is at most
+       0 ns, which assumes no hold time after the rising edge. The read keeps about 4.5 ns of slack at ss without
+       a late capture clock. dout1's real hold time was not measured from the macro's transistor netlist.
+     - Skew schedule report, which checks the rule.
+     - see below
+   * - S3
+     - serious
+     - One bit error in the unprotected symbol index (a notch on one signalling carrier) misrouted a symbol and
+       blocked the symbols queued behind it until overflow.
+     - An index flywheel counts symbols and is reloaded only when two consecutive received indices agree with each
+       other and not with it.
+     - Bench run markers and the aligner's own tests (a corrupted index must not change the released index).
+     - see below
+   * - S4
+     - serious
+     - Acquisition entered during detection left part of a symbol in the packer, and the next symbol completed it.
+     - Entry to acquisition aborts the transform and detection, and the aligner returns its write pointer, word
+       count and partly filled word to the last commit.
+     - Bench runs reset_adc and handoff (acquisition during traffic).
+     - see below
+   * - S5
+     - serious
+     - With a base insertion of 2.7 ns, a late offset of 1.5 ns breaks the 3.5 ns insertion limit wherever the
+       group is tapped, so the largest late offset that can be planned is far below 2.5 ns.
+     - Late offsets are capped at 3.5 ns minus the base insertion minus 0.3 ns; more time comes from early groups
+       taken from trunk taps nearer the root.
+     - Skew schedule report of the routed design.
+     - see below
