@@ -1,0 +1,251 @@
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from . import carriers as c
+
+ADC_TO_SAMPLE = 8
+LOOP_DELAY = 512
+
+
+@dataclass
+class Settings:
+    backoff: int = 16
+    window: int = 8
+    lock_threshold: int = 0x80
+    loss_count: int = 4
+    cpe_kp: int = 2
+    cpe_ki: int = 5
+    tim_kp: int = 3
+    tim_ki: int = 6
+    soft_shift: int = 10
+    smooth: int = 1
+    coherent: bool = False
+    mult_w: int = 14
+    nco_start: float = 0.0
+    farrow_drift: float = 0.0
+    # the specification updates the loops on every released symbol; False updates them on locked ones only
+    loops_on_unlocked: bool = False
+
+
+@dataclass
+class Window:
+    end: int
+    lap: int
+    start_phase: int
+    reference_load: bool = False
+    detected: bool = False
+    locked: bool = False
+    peak_position: int = -1
+    peak_passed: bool = False
+    samples: np.ndarray = None
+    carriers: np.ndarray = None
+    soft: np.ndarray = None
+    rx_index: int = -1
+    cpe: float = 0.0
+    timing: float = 0.0
+    input_position: float = 0.0
+
+
+@dataclass
+class Acquisition:
+    entry: int
+    write_index: int
+    peak: int = -1
+    metric: float = 0.0
+    runner_up: float = 0.0
+    threshold: float = 0.0
+    angle: float = 0.0
+    search_end: int = -1
+    first_swap: int = -1
+    start_phase: int = -1
+
+
+# mixer then cubic Lagrange interpolator, with rates held between loop updates
+class FrontEnd:
+
+    def __init__(self, adc_i, adc_q, frequency, drift):
+        self.input = ADC_TO_SAMPLE * (np.asarray(adc_i, float) + 1j * np.asarray(adc_q, float))
+        self.frequency = frequency
+        self.drift = drift
+        self.phase = 0.0
+        self.phase_sample = 0
+        self.position = 0.0
+        self.output = np.zeros(0, complex)
+        self.positions = np.zeros(0)
+        self.power = np.zeros(0)
+        self.average = 0.0
+
+    def set_rates(self, frequency, drift):
+        # keep the mixer phase continuous at the current input position
+        sample = int(np.floor(self.position))
+        self.phase += self.frequency * (sample - self.phase_sample)
+        self.phase_sample = sample
+        self.frequency = frequency
+        self.drift = drift
+
+    def mixed(self, samples):
+        samples = np.clip(samples, 0, len(self.input) - 1)
+        phase = self.phase + self.frequency * (samples - self.phase_sample)
+        return self.input[samples] * np.exp(-2j * np.pi * phase)
+
+    def extend(self, last):
+        count = last + 1 - len(self.output)
+        if count <= 0:
+            return len(self.output) > last
+        steps = self.position + (1 + self.drift) * np.arange(count)
+        whole = np.floor(steps).astype(int)
+        mu = steps - whole
+        valid = whole + 2 < len(self.input)
+        steps, whole, mu = steps[valid], whole[valid], mu[valid]
+        if len(steps) == 0:
+            return False
+        self.position = steps[-1] + 1 + self.drift
+        taps = [self.mixed(whole + offset) for offset in (-1, 0, 1, 2)]
+        weights = [-mu * (mu - 1) * (mu - 2) / 6, (mu + 1) * (mu - 1) * (mu - 2) / 2,
+                   -(mu + 1) * mu * (mu - 2) / 2, (mu + 1) * mu * (mu - 1) / 6]
+        new = sum(tap * weight for tap, weight in zip(taps, weights))
+        self.output = np.concatenate([self.output, new])
+        self.positions = np.concatenate([self.positions, steps])
+        power = np.abs(new) ** 2
+        average = np.empty(len(new))
+        for number, value in enumerate(power):
+            self.average += (value - self.average) / 1024
+            average[number] = self.average
+        self.power = np.concatenate([self.power, average])
+        return len(self.output) > last
+
+    def correlation(self, first, last):
+        products_first = first - 127
+        delayed = self.output[products_first - 1024:last + 1 - 1024]
+        products = self.output[products_first:last + 1] * np.conj(delayed)
+        running = np.concatenate([[0], np.cumsum(products)])
+        return running[128:] - running[:-128]
+
+
+def metric(sums):
+    real, imag = np.abs(sums.real), np.abs(sums.imag)
+    return np.maximum(real, imag) + np.minimum(real, imag) / 2
+
+
+def wrap_frequency(value, start):
+    half = 0.5 / c.FFT_SIZE
+    return start + (value - start + half) % (2 * half) - half
+
+
+class FloatReceiver:
+    def __init__(self, settings=None):
+        self.settings = settings or Settings()
+
+    def detect(self, window, reference):
+        s = self.settings
+        carriers = np.fft.fft(window.samples) / c.FFT_SIZE
+        x = carriers[c.bin_index]
+        window.carriers = x
+        operand_scale = 2.0 ** (16 - s.mult_w)
+        if window.reference_load or reference is None:
+            return x
+        d = (x / operand_scale) * np.conj(reference / operand_scale)
+        s0 = d.real + d.imag
+        s1 = d.real - d.imag
+        soft = np.empty(c.BITS_PER_SYMBOL)
+        soft[0::2] = s0[c.data]
+        soft[1::2] = s1[c.data]
+        window.soft = soft / 2.0 ** s.soft_shift
+        window.rx_index = int(np.sum((d[c.signalling_carriers].real < 0) << np.arange(12)))
+        window.cpe = np.angle(np.sum(d[c.pilot]))
+        pairs = c.pilot_pairs
+        window.timing = np.angle(np.sum(d[pairs[:, 1]] * np.conj(d[pairs[:, 0]])))
+        if not s.coherent:
+            return x
+        decision = np.ones(c.USED, complex)
+        choice = np.select([(s0 >= 0) & (s1 >= 0), (s0 >= 0) & (s1 < 0), (s0 < 0) & (s1 < 0)], [1, 1j, -1], -1j)
+        decision[c.data] = choice[c.data]
+        decision[c.signalling] = np.where(d.real[c.signalling] >= 0, 1, -1)
+        rotated = reference * decision
+        return rotated + (x - rotated) / 2.0 ** s.smooth
+
+    def run(self, adc_i, adc_q):
+        s = self.settings
+        front = FrontEnd(adc_i, adc_q, s.nco_start, s.farrow_drift)
+        cpe_integrator = 0.0
+        timing_integrator = 0.0
+        frac = s.nco_start
+        self.windows = []
+        self.acquisitions = []
+        self.front = front
+        entry, write_index = 0, 0
+
+        while True:
+            acquisition = Acquisition(entry, write_index)
+            self.acquisitions.append(acquisition)
+            search_first = entry + 1151
+            locked_search = False
+            while not locked_search:
+                search_last = search_first + 1151
+                if not front.extend(search_last):
+                    return self
+                sums = front.correlation(search_first, search_last)
+                metrics = metric(sums)
+                best = int(np.argmax(metrics))
+                acquisition.peak = search_first + best
+                acquisition.metric = metrics[best]
+                acquisition.runner_up = np.max(np.delete(metrics, best))
+                acquisition.threshold = s.lock_threshold / 256 * 128 * front.power[acquisition.peak]
+                acquisition.angle = np.angle(sums[best])
+                acquisition.search_end = search_last
+                locked_search = acquisition.metric >= acquisition.threshold
+                search_first = search_last + 1
+
+            # lock: the peak angle joins the held offset and the result wraps round the start frequency
+            frac = wrap_frequency(frac + cpe_integrator + acquisition.angle / (2 * np.pi * c.FFT_SIZE), s.nco_start)
+            cpe_integrator = 0.0
+            front.set_rates(frac, s.farrow_drift + timing_integrator)
+            swap = acquisition.peak - s.backoff
+            while swap <= acquisition.search_end:
+                swap += c.SYMBOL
+            acquisition.first_swap = swap
+            acquisition.start_phase = (write_index + swap - 1023 - entry) % c.FFT_SIZE
+
+            reference = None
+            misses = 0
+            lap = 0
+            while True:
+                end = swap + lap * c.SYMBOL
+                window = Window(end=end, lap=lap, start_phase=acquisition.start_phase)
+                check_first = end + s.backoff - s.window
+                check_last = end + s.backoff + s.window
+                if not front.extend(check_last):
+                    return self
+                window.samples = front.output[end - 1023:end + 1].copy()
+                window.input_position = front.positions[end]
+                sums = front.correlation(check_first, check_last)
+                metrics = metric(sums)
+                best = int(np.argmax(metrics))
+                window.peak_position = check_first + best
+                threshold = s.lock_threshold / 256 * 128 * front.power[window.peak_position]
+                window.peak_passed = metrics[best] >= threshold and 0 < best < len(metrics) - 1
+                misses = 0 if window.peak_passed else misses + 1
+                self.windows.append(window)
+                if misses >= s.loss_count:
+                    entry = check_last + 1
+                    write_index = (s.backoff + s.window - c.PREFIX) % c.FFT_SIZE
+                    break
+                if lap == 0:
+                    lap += 1
+                    continue
+
+                window.reference_load = lap == 1
+                window.detected = True
+                window.locked = window.peak_passed
+                reference = self.detect(window, reference)
+                if not window.reference_load and (window.locked or s.loops_on_unlocked):
+                    frequency_error = window.cpe / (2 * np.pi * c.SYMBOL)
+                    timing_step = -window.timing * c.FFT_SIZE / (2 * np.pi * 18) / c.SYMBOL
+                    cpe_integrator += frequency_error / 2 ** s.cpe_ki
+                    timing_integrator += timing_step / 2 ** s.tim_ki
+                    if not front.extend(end + LOOP_DELAY):
+                        return self
+                    front.set_rates(frac + cpe_integrator + frequency_error / 2 ** s.cpe_kp,
+                                    s.farrow_drift + timing_integrator + timing_step / 2 ** s.tim_kp)
+                lap += 1
