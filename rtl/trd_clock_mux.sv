@@ -1,0 +1,15 @@
+module trd_clock_mux (
+  input  logic clk,
+  input  logic scan_clk,
+  input  logic test_mode,
+  output logic clk_out
+);
+
+  sky130_fd_sc_hd__mux2_4 u_mux (
+    .A0 (clk),
+    .A1 (scan_clk),
+    .S  (test_mode),
+    .X  (clk_out)
+  );
+
+endmodule
