@@ -1,0 +1,488 @@
+module cp_sync
+  import trd_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        smp_valid,
+  input  logic [15:0] smp_i,
+  input  logic [15:0] smp_q,
+  input  logic        adc_restart,
+
+  input  logic        cfg_enable,
+  input  logic [6:0]  cfg_backoff,
+  input  logic [6:0]  cfg_window,
+  input  logic [15:0] cfg_lock_threshold,
+  input  logic [3:0]  cfg_loss_count,
+  input  logic        cfg_acquire,
+
+  input  logic        corr_valid,
+  input  logic        corr_real,
+  input  logic        corr_track,
+  input  logic [10:0] corr_pos,
+  input  logic [15:0] corr_i,
+  input  logic [15:0] corr_q,
+
+  output logic        acq_restart,
+  output logic [10:0] lock_swap_pos,
+  output logic [6:0]  track_backoff,
+  output logic [6:0]  track_window,
+
+  output logic        acq_active,
+  output logic        acq_abort,
+  output logic        lock_pulse,
+  output logic [13:0] lock_angle,
+  output logic        locked,
+  output logic [15:0] peak_metric,
+  output logic [10:0] peak_pos
+);
+
+  // operand rounding to MULT_W bits, and product scaling to 16 bits
+  localparam int ROUND_SHIFT = 16 - MULT_W;
+  localparam int ROUND_HALF = (ROUND_SHIFT > 0) ? (1 << (ROUND_SHIFT - 1)) : 0;
+  localparam int PRODUCT_W = 2 * MULT_W;
+  localparam int PRODUCT_SHIFT = 2 * MULT_W - 18;
+  localparam logic signed [PRODUCT_W-1:0] PRODUCT_HALF = PRODUCT_W'(1) <<< (PRODUCT_SHIFT - 1);
+  localparam int LINE_DEPTH = CP_LEN;
+  localparam int SUM_W = 23;
+  localparam int METRIC_W = SUM_W;
+  localparam logic [10:0] SEARCH_LAST = 11'(SYMBOL_LEN - 1);
+
+  typedef enum logic {
+    MODE_ACQUIRE,
+    MODE_TRACK
+  } mode_t;
+
+  // entry to acquisition
+  logic        start_pending;
+  logic        enable_q;
+  logic        loss;
+  logic        entry;
+
+  // operands
+  logic signed [MULT_W-1:0] sample_i;
+  logic signed [MULT_W-1:0] sample_q;
+  logic signed [MULT_W-1:0] delayed_i;
+  logic signed [MULT_W-1:0] delayed_q;
+  logic signed [MULT_W-1:0] operand_i;
+  logic signed [MULT_W-1:0] operand_q;
+  logic signed [MULT_W-1:0] partner_i;
+  logic signed [MULT_W-1:0] partner_q;
+  logic        operand_valid;
+  logic        operand_real;
+  logic        operand_track;
+  logic [10:0] operand_pos;
+
+  // products
+  logic        product_valid;
+  logic        product_real;
+  logic signed [PRODUCT_W-1:0] product_ii;
+  logic signed [PRODUCT_W-1:0] product_qq;
+  logic signed [PRODUCT_W-1:0] product_qi;
+  logic signed [PRODUCT_W-1:0] product_iq;
+  logic signed [PRODUCT_W-1:0] square_i;
+  logic signed [PRODUCT_W-1:0] square_q;
+  logic signed [PRODUCT_W:0]   product_re_full;
+  logic signed [PRODUCT_W:0]   product_im_full;
+  logic signed [PRODUCT_W:0]   power_full;
+
+  logic        scaled_valid;
+  logic        scaled_real;
+  logic signed [15:0] scaled_re;
+  logic signed [15:0] scaled_im;
+  logic [15:0] power;
+
+  // delay line and moving sum
+  logic signed [15:0] line_re [LINE_DEPTH];
+  logic signed [15:0] line_im [LINE_DEPTH];
+  logic [7:0]  line_count;
+  logic [7:0]  real_count;
+  logic [7:0]  real_count_next;
+  logic        delta_valid;
+  logic        delta_eligible;
+  logic signed [16:0] delta_re;
+  logic signed [16:0] delta_im;
+  logic signed [SUM_W-1:0] sum_re;
+  logic signed [SUM_W-1:0] sum_im;
+  logic        sum_valid;
+  logic        sum_eligible;
+  logic        sum_track;
+  logic [10:0] sum_pos;
+
+  // reference level
+  logic [25:0] energy;
+  logic signed [16:0] energy_delta;
+
+  // magnitude
+  logic        mag_valid;
+  logic [SUM_W-2:0] mag_abs_re;
+  logic [SUM_W-2:0] mag_abs_im;
+  logic signed [SUM_W-1:0] mag_re;
+  logic signed [SUM_W-1:0] mag_im;
+  logic        order_valid;
+  logic [SUM_W-2:0] larger;
+  logic [SUM_W-2:0] smaller;
+  logic        metric_valid;
+  logic [METRIC_W-1:0] metric;
+
+  // peak search
+  mode_t       mode;
+  logic [10:0] window_low;
+  logic [10:0] window_high;
+  logic        acquire_position;
+  logic        track_position;
+  logic        search_first;
+  logic        search_last;
+  logic [10:0] search_count;
+  logic [METRIC_W-1:0] best_metric;
+  logic [10:0] best_pos;
+  logic signed [SUM_W-1:0] best_re;
+  logic signed [SUM_W-1:0] best_im;
+  logic        search_end;
+
+  // decision
+  logic        deciding;
+  logic        decide_track;
+  logic [METRIC_W-1:0] decide_metric;
+  logic [10:0] decide_pos;
+  logic        decide_edge;
+  logic [16:0] threshold_bits;
+  logic [15:0] threshold_level;
+  logic [31:0] threshold_product;
+  logic        angle_done;
+  logic [13:0] angle;
+  logic        peak_passed;
+  logic [3:0]  misses;
+  logic [10:0] swap_pos;
+
+  // window limits
+  // B is held at 2 or more and W between 1 and B - 1, so the window never reaches f below 0.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      track_backoff <= 7'd16;
+      track_window <= 7'd8;
+    end else begin
+      track_backoff <= (cfg_backoff < 7'd2) ? 7'd2 : cfg_backoff;
+      if (cfg_window == 7'd0) begin
+        track_window <= 7'd1;
+      end else if (cfg_window >= track_backoff) begin
+        track_window <= track_backoff - 7'd1;
+      end else begin
+        track_window <= cfg_window;
+      end
+    end
+  end
+
+  assign window_low = 11'(track_backoff) - 11'd1 - 11'(track_window);
+  assign window_high = 11'(track_backoff) - 11'd1 + 11'(track_window);
+
+  // entry: reset, ADC restart, command, loss of lock, receiver disabled
+  assign entry = start_pending || adc_restart || cfg_acquire || loss || (enable_q && !cfg_enable);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_pending <= 1'b1;
+      enable_q <= 1'b0;
+      acq_abort <= 1'b0;
+      acq_restart <= 1'b1;
+    end else begin
+      start_pending <= 1'b0;
+      enable_q <= cfg_enable;
+      acq_abort <= entry;
+      acq_restart <= entry || !cfg_enable;
+    end
+  end
+
+  // current sample, rounded and held for its delayed partner
+  always_ff @(posedge clk) begin
+    if (smp_valid) begin
+      sample_i <= MULT_W'((17'($signed(smp_i)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
+      sample_q <= MULT_W'((17'($signed(smp_q)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
+    end
+  end
+
+  assign delayed_i = MULT_W'((17'($signed(corr_i)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
+  assign delayed_q = MULT_W'((17'($signed(corr_q)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
+
+  // valid chain up to the sum
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+      delta_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else if (acq_restart) begin
+      operand_valid <= 1'b0;
+      product_valid <= 1'b0;
+      scaled_valid <= 1'b0;
+      delta_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      operand_valid <= corr_valid;
+      product_valid <= operand_valid;
+      scaled_valid <= product_valid;
+      delta_valid <= scaled_valid;
+      sum_valid <= delta_valid;
+    end
+  end
+
+  // operands, with a zero partner outside the delay reads
+  always_ff @(posedge clk) begin
+    if (corr_valid) begin
+      operand_i <= sample_i;
+      operand_q <= sample_q;
+      partner_i <= corr_real ? delayed_i : '0;
+      partner_q <= corr_real ? delayed_q : '0;
+      operand_real <= corr_real;
+      operand_track <= corr_track;
+      operand_pos <= corr_pos;
+    end
+  end
+
+  // r[n] conj(r[n - 1,024]) and |r[n]|^2
+  // The rounding half of each scaled sum is folded into one of its products.
+  always_ff @(posedge clk) begin
+    product_ii <= operand_i * partner_i + PRODUCT_HALF;
+    product_qq <= operand_q * partner_q;
+    product_qi <= operand_q * partner_i + PRODUCT_HALF;
+    product_iq <= operand_i * partner_q;
+    square_i <= operand_i * operand_i + PRODUCT_HALF;
+    square_q <= operand_q * operand_q;
+    product_real <= operand_real;
+  end
+
+  assign product_re_full = (PRODUCT_W + 1)'(product_ii) + (PRODUCT_W + 1)'(product_qq);
+  assign product_im_full = (PRODUCT_W + 1)'(product_qi) - (PRODUCT_W + 1)'(product_iq);
+  assign power_full = (PRODUCT_W + 1)'(square_i) + (PRODUCT_W + 1)'(square_q);
+
+  always_ff @(posedge clk) begin
+    scaled_re <= 16'(product_re_full >>> PRODUCT_SHIFT);
+    scaled_im <= 16'(product_im_full >>> PRODUCT_SHIFT);
+    power <= 16'(power_full >>> PRODUCT_SHIFT);
+    scaled_real <= product_real;
+  end
+
+  // product delay line
+  // The line is never cleared. Its tail is subtracted only once 128 products have entered since the last
+  // entry to acquisition, which is the same as clearing it, without a clear on 4,096 flops.
+  always_ff @(posedge clk) begin
+    if (scaled_valid) begin
+      line_re[0] <= scaled_re;
+      line_im[0] <= scaled_im;
+      for (int k = 1; k < LINE_DEPTH; k++) begin
+        line_re[k] <= line_re[k-1];
+        line_im[k] <= line_im[k-1];
+      end
+    end
+  end
+
+  assign real_count_next = real_count + 8'(scaled_real && !real_count[7]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_count <= 8'd0;
+      real_count <= 8'd0;
+    end else if (acq_restart) begin
+      line_count <= 8'd0;
+      real_count <= 8'd0;
+    end else if (scaled_valid) begin
+      line_count <= line_count + 8'(!line_count[7]);
+      real_count <= real_count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scaled_valid) begin
+      delta_re <= 17'(scaled_re) - (line_count[7] ? 17'(line_re[LINE_DEPTH-1]) : 17'sd0);
+      delta_im <= 17'(scaled_im) - (line_count[7] ? 17'(line_im[LINE_DEPTH-1]) : 17'sd0);
+      delta_eligible <= real_count_next[7];
+      energy_delta <= 17'(power) - 17'(energy[25:10]);
+    end
+  end
+
+  // moving sum, the single-cycle loop
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (acq_restart) begin
+      sum_re <= '0;
+      sum_im <= '0;
+    end else if (delta_valid) begin
+      sum_re <= sum_re + SUM_W'(delta_re);
+      sum_im <= sum_im + SUM_W'(delta_im);
+    end
+  end
+
+  // Samples come at most one in four cycles, so the operand stage still holds this sample's position here.
+  always_ff @(posedge clk) begin
+    if (delta_valid) begin
+      sum_eligible <= delta_eligible;
+      sum_track <= operand_track;
+      sum_pos <= operand_pos;
+    end
+  end
+
+  // leaky average of |r|^2 over 1,024 samples
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      energy <= '0;
+    end else if (delta_valid) begin
+      energy <= energy + 26'($signed(energy_delta));
+    end
+  end
+
+  // magnitude, max + min / 2
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mag_valid <= 1'b0;
+      order_valid <= 1'b0;
+      metric_valid <= 1'b0;
+    end else if (acq_restart) begin
+      mag_valid <= 1'b0;
+      order_valid <= 1'b0;
+      metric_valid <= 1'b0;
+    end else begin
+      mag_valid <= sum_valid;
+      order_valid <= mag_valid;
+      metric_valid <= order_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mag_abs_re <= (SUM_W - 1)'(sum_re[SUM_W-2:0] ^ {(SUM_W - 1){sum_re[SUM_W-1]}});
+    mag_abs_im <= (SUM_W - 1)'(sum_im[SUM_W-2:0] ^ {(SUM_W - 1){sum_im[SUM_W-1]}});
+    if (sum_valid) begin
+      mag_re <= sum_re;
+      mag_im <= sum_im;
+    end
+    larger <= (mag_abs_re >= mag_abs_im) ? mag_abs_re : mag_abs_im;
+    smaller <= (mag_abs_re >= mag_abs_im) ? mag_abs_im : mag_abs_re;
+    metric <= METRIC_W'(larger) + METRIC_W'(smaller >> 1);
+  end
+
+  // peak search: 1,152 positions in acquisition, the window around B - 1 in tracking
+  assign acquire_position = metric_valid && mode == MODE_ACQUIRE && sum_eligible && !deciding;
+  assign track_position = metric_valid && mode == MODE_TRACK && sum_track && sum_pos >= window_low
+                          && sum_pos <= window_high;
+  assign search_first = acquire_position ? (search_count == 11'd0) : (sum_pos == window_low);
+  assign search_last = acquire_position ? (search_count == SEARCH_LAST) : (sum_pos == window_high);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_count <= 11'd0;
+      search_end <= 1'b0;
+    end else begin
+      search_end <= 1'b0;
+      if (acq_restart || lock_pulse) begin
+        search_count <= 11'd0;
+      end else if (acquire_position || track_position) begin
+        search_count <= search_last ? 11'd0 : search_count + 11'd1;
+        search_end <= search_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((acquire_position || track_position) && (search_first || metric > best_metric)) begin
+      best_metric <= metric;
+      best_pos <= sum_pos;
+      best_re <= mag_re;
+      best_im <= mag_im;
+    end
+  end
+
+  // decision: threshold test by shift and add, and the peak angle
+  // The threshold is shifted out above a marker bit, so the multiply stops by itself after 16 steps.
+  cordic_vector #(
+    .IN_W (SUM_W)
+  ) u_cordic (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .start (search_end),
+    .x_in  (best_re),
+    .y_in  (best_im),
+    .done  (angle_done),
+    .angle (angle)
+  );
+
+  always_ff @(posedge clk) begin
+    if (search_end) begin
+      decide_metric <= best_metric;
+      decide_pos <= best_pos;
+      decide_edge <= best_pos == window_low || best_pos == window_high;
+      decide_track <= mode == MODE_TRACK;
+      threshold_bits <= {cfg_lock_threshold, 1'b1};
+      threshold_level <= energy[25:10];
+      threshold_product <= '0;
+    end else if (threshold_bits != 17'h10000) begin
+      threshold_bits <= {threshold_bits[15:0], 1'b0};
+      threshold_product <= {threshold_product[30:0], 1'b0} + (threshold_bits[16] ? 32'(threshold_level) : 32'd0);
+    end
+  end
+
+  // |S| >= LOCK_THRESHOLD / 256 x 128 E, as 2 |S| >= LOCK_THRESHOLD x E
+  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !(decide_track && decide_edge);
+  assign swap_pos = (decide_pos >= 11'(track_backoff)) ? decide_pos - 11'(track_backoff)
+                    : decide_pos + 11'(SYMBOL_LEN) - 11'(track_backoff);
+
+  // acquisition and tracking state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= MODE_ACQUIRE;
+      deciding <= 1'b0;
+      acq_active <= 1'b1;
+      lock_pulse <= 1'b0;
+      lock_angle <= 14'd0;
+      lock_swap_pos <= 11'd0;
+      locked <= 1'b0;
+      loss <= 1'b0;
+      misses <= 4'd0;
+      peak_metric <= 16'd0;
+      peak_pos <= 11'd0;
+    end else begin
+      lock_pulse <= 1'b0;
+      loss <= 1'b0;
+      if (acq_restart) begin
+        mode <= MODE_ACQUIRE;
+        deciding <= 1'b0;
+        acq_active <= 1'b1;
+        locked <= 1'b0;
+        misses <= 4'd0;
+      end else begin
+        if (search_end) begin
+          deciding <= 1'b1;
+        end
+        if (angle_done && deciding) begin
+          deciding <= 1'b0;
+          peak_metric <= (decide_metric[METRIC_W-1:4] > (METRIC_W - 4)'(16'hffff)) ? 16'hffff
+                         : 16'(decide_metric[METRIC_W-1:4]);
+          peak_pos <= decide_pos;
+          if (!decide_track) begin
+            if (peak_passed) begin
+              mode <= MODE_TRACK;
+              acq_active <= 1'b0;
+              lock_pulse <= 1'b1;
+              lock_angle <= angle;
+              lock_swap_pos <= swap_pos;
+            end
+          end else if (peak_passed) begin
+            locked <= 1'b1;
+            misses <= 4'd0;
+          end else begin
+            locked <= 1'b0;
+            misses <= misses + 4'd1;
+            loss <= (5'(misses) + 5'd1 >= 5'(cfg_loss_count));
+          end
+        end
+      end
+    end
+  end
+
+  // sample spacing that the position hold above relies on
+  assert property (@(posedge clk) disable iff (!rst_n) smp_valid |-> !($past(smp_valid) || $past(smp_valid, 2)
+                                                                      || $past(smp_valid, 3)))
+  else $error("samples closer than four cycles");
+
+endmodule
