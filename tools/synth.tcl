@@ -22,7 +22,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff [file join $root constraints/func.sdc]
 
-synthesize -effort medium -stages [file join $out stages]
+# wires of a 5 mm die are not in the estimate, so the core clock is built with this much more setup margin
+set_clock_uncertainty -setup [expr {0.4 + $::env(SYNTH_WIRE_MARGIN)}] [get_clocks core_clk]
+
+synthesize -effort high -stages [file join $out stages]
 
 report_results > [file join $out results.rpt]
 report_cell_usage > [file join $out cells.rpt]

@@ -4,7 +4,12 @@ SIM_TOOL := poppy
 EQUIV_TOOL := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_WIRE_MARGIN := 1.5
+export SYNTH_WIRE_MARGIN
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+# setup repair changes only the cells of failing paths; without this it resizes and rebuffers paths that meet
+REPAIR_TIMING_OPTIONS := -few_cells
+export REPAIR_TIMING_OPTIONS
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 EQUIV_RUN = $(EQUIV_TOOL) --config
 
