@@ -98,7 +98,8 @@ mean clock arrival at the registers. Minimum input and output delays on core_clk
      - sat_clk
      - north, east end
      - input 11.0 ns max, 1.5 ns min
-     - Satellite demodulator locked; a marker counts only while it is high
+     - Satellite demodulator locked; a marker is taken only while it is high, and one sent while it is
+       low is ignored without being counted
    * - sb_tdata
      - out
      - 32

@@ -17,6 +17,8 @@ module adc_fifo (
   localparam int DEPTH = 16;
   localparam int PTR_W = 5;
 
+  (* keep *) logic [23:0] head_entry;
+  (* keep *) logic [23:0] next_entry;
   logic              core_rst_adc_n;
   logic              write_rst_n;
   logic [11:0]       adc_i_q;
@@ -179,11 +181,15 @@ module adc_fifo (
     end
   end
 
+  // both candidates are read before the late read enable picks one
+  assign head_entry = entries[rd_bin[PTR_W-2:0]];
+  assign next_entry = entries[rd_bin_plus[PTR_W-2:0]];
+
   always_ff @(posedge clk) begin
     if (fifo_rd_en) begin
-      data_q <= entries[rd_bin_plus[PTR_W-2:0]];
+      data_q <= next_entry;
     end else begin
-      data_q <= entries[rd_bin[PTR_W-2:0]];
+      data_q <= head_entry;
     end
   end
 

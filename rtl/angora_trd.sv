@@ -92,6 +92,7 @@ module angora_trd (
 
   // detection, loops and alignment
   logic        err_valid;
+  logic        loop_update;
   logic [13:0] err_cpe;
   logic [13:0] err_timing;
   logic [23:0] loop_freq;
@@ -269,6 +270,7 @@ module angora_trd (
   cp_sync u_cp_sync (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .smp_valid          (smp_valid),
     .smp_i              (smp_i),
     .smp_q              (smp_q),
@@ -417,13 +419,16 @@ module angora_trd (
     .sym_coherent   (sym_coherent)
   );
 
+  // the loops learn only from symbols detected while locked, so a lost repeater cannot pull them away
+  assign loop_update = err_valid && locked;
+
   pilot_loop u_pilot_loop (
     .clk        (clk),
     .rst_n      (rst_n),
     .acq_active (acq_active),
     .lock_pulse (lock_pulse),
     .lock_angle (lock_angle),
-    .err_valid  (err_valid),
+    .err_valid  (loop_update),
     .err_cpe    (err_cpe),
     .err_timing (err_timing),
     .cfg_cpe_kp (cfg_cpe_kp),

@@ -63,6 +63,9 @@ module cfg_port (
 
   logic        ready_q;
   logic        take;
+  logic        beat_q;
+  logic        beat_last_q;
+  logic [7:0]  beat_data_q;
   logic [2:0]  count;
   logic [7:0]  command;
   logic [7:0]  address;
@@ -90,37 +93,56 @@ module cfg_port (
   logic [1:0]  smooth_q;
   logic [19:0] farrow_drift_q;
 
-  // packet parser
+  // input beat register
+  // the ports reach the parser through one register, since the pins stand far from this unit
   assign take = cfg_tvalid && ready_q;
-  assign write_done = take && cfg_tlast && command == CMD_WRITE && count == 3'd5;
-  assign read_done = take && cfg_tlast && command == CMD_READ && count == 3'd1;
-  assign acquire_done = take && cfg_tlast && count == 3'd0 && cfg_tdata == CMD_ACQUIRE;
-  assign error_done = take && cfg_tlast && !write_done && !read_done && !acquire_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_q <= 1'b0;
+      beat_last_q <= 1'b0;
+    end else begin
+      beat_q <= take;
+      beat_last_q <= cfg_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      beat_data_q <= cfg_tdata;
+    end
+  end
+
+  // packet parser
+  assign write_done = beat_q && beat_last_q && command == CMD_WRITE && count == 3'd5;
+  assign read_done = beat_q && beat_last_q && command == CMD_READ && count == 3'd1;
+  assign acquire_done = beat_q && beat_last_q && count == 3'd0 && beat_data_q == CMD_ACQUIRE;
+  assign error_done = beat_q && beat_last_q && !write_done && !read_done && !acquire_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= '0;
       command <= '0;
       address <= '0;
-    end else if (take) begin
-      if (cfg_tlast) begin
+    end else if (beat_q) begin
+      if (beat_last_q) begin
         count <= '0;
       end else if (count != 3'd7) begin
         count <= count + 3'd1;
       end
       if (count == 3'd0) begin
-        command <= cfg_tdata;
+        command <= beat_data_q;
       end
       if (count == 3'd1) begin
-        address <= cfg_tdata;
+        address <= beat_data_q;
       end
     end
   end
 
   // data bytes 0 to 2; byte 3 is beyond every register field
   always_ff @(posedge clk) begin
-    if (take) begin
-      data <= {cfg_tdata, data[23:8]};
+    if (beat_q) begin
+      data <= {beat_data_q, data[23:8]};
     end
   end
 
@@ -180,7 +202,7 @@ module cfg_port (
   // read data; the address is the packet's last byte
   always_comb begin
     read_value = '0;
-    case (cfg_tdata)
+    case (beat_data_q)
       REG_CONTROL: read_value = {30'd0, detect_mode_q, enable_q};
       REG_NCO_START: read_value = {8'd0, nco_start_q};
       REG_ACQ: read_value = {12'd0, loss_count_q, lock_threshold_q};
@@ -217,6 +239,8 @@ module cfg_port (
       busy_q <= 1'b1;
       remaining <= 3'd1;
       last_q <= 1'b0;
+    end else if (take && cfg_tlast) begin
+      ready_q <= 1'b0;
     end else if (busy_q && sts_tready) begin
       if (last_q) begin
         ready_q <= 1'b1;
@@ -232,9 +256,9 @@ module cfg_port (
 
   always_ff @(posedge clk) begin
     if (read_done) begin
-      response <= {read_value, cfg_tdata, RSP_READ};
+      response <= {read_value, beat_data_q, RSP_READ};
     end else if (error_done) begin
-      response <= {32'd0, (count == 3'd0) ? cfg_tdata : command, RSP_ERROR};
+      response <= {32'd0, (count == 3'd0) ? beat_data_q : command, RSP_ERROR};
     end else if (busy_q && sts_tready) begin
       response <= {8'd0, response[47:8]};
     end

@@ -3,6 +3,7 @@ module cp_sync
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        smp_valid,
   input  logic [15:0] smp_i,
@@ -87,6 +88,7 @@ module cp_sync
   logic signed [PRODUCT_W:0]   power_full;
 
   logic        scaled_valid;
+  logic        line_clk;
   logic        scaled_real;
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
@@ -266,14 +268,20 @@ module cp_sync
   // product delay line
   // The line is never cleared. Its tail is subtracted only once 128 products have entered since the last
   // entry to acquisition, which is the same as clearing it, without a clear on 4,096 flops.
-  always_ff @(posedge clk) begin
-    if (scaled_valid) begin
-      line_re[0] <= scaled_re;
-      line_im[0] <= scaled_im;
-      for (int k = 1; k < LINE_DEPTH; k++) begin
-        line_re[k] <= line_re[k-1];
-        line_im[k] <= line_im[k-1];
-      end
+  // The line shifts once a sample, so its 4,096 flops run on a gated clock rather than behind enables.
+  trd_clock_gate u_line_gate (
+    .clk     (clk),
+    .enable  (scaled_valid),
+    .scan_en (scan_en),
+    .gclk    (line_clk)
+  );
+
+  always_ff @(posedge line_clk) begin
+    line_re[0] <= scaled_re;
+    line_im[0] <= scaled_im;
+    for (int k = 1; k < LINE_DEPTH; k++) begin
+      line_re[k] <= line_re[k-1];
+      line_im[k] <= line_im[k-1];
     end
   end
 

@@ -56,7 +56,7 @@ module sat_if (
   );
 
   assign idle = !req_q && !ack_sat;
-  assign drop = frame_q && !(valid_q && idle);
+  assign drop = frame_q && valid_q && !idle;
 
   always_ff @(posedge sat_clk or negedge sat_rst_n) begin
     if (!sat_rst_n) begin
