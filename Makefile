@@ -129,3 +129,9 @@ equiv: $(PLACE_DB)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/views
+
+# clock tree, routing and hand-off views
+-include flow/backend.mk
+
+# continuous integration and project checks
+-include ci.mk
