@@ -146,3 +146,14 @@ when its test or run exists in the project and passes.
        taken from trunk taps nearer the root.
      - Skew schedule report of the routed design.
      - see below
+   * - S6
+     - minor
+     - A third clock gate, on the correlator's delay line, was added after the plan. A gated branch that the tree
+       does not balance with the free clock would move the sum's input stage against the line, and scan would
+       need a lockup between the trees.
+     - The gate's enable is the product strobe, a register on the free clock, so the line takes the same samples
+       as enables would. The tree builder balances the gated branch, scan stitching puts a lockup latch wherever a
+       chain changes tree, and the bench checks the sums through every acquisition.
+     - Every bench run (acquisition and tracking through the line); the clock report of the routed design for
+       the branch's skew.
+     - see below

@@ -85,6 +85,7 @@ Receive chain
      - core_clk
 
 No multicycle path is used. A unit that reuses a multiplier over the cycles of one sample registers every step.
+Every rounding in the chain adds half an LSB and shifts right arithmetically (round half up).
 
 Number formats
 ~~~~~~~~~~~~~~
@@ -93,13 +94,19 @@ Samples after the mixer and interpolator are 16-bit two's complement I and Q, sc
 values, so the magnitude of any sample stays below 23,170 and cannot overflow the transform. The shared multiplier
 width ``MULT_W`` (12 to 16, planned 14) sets the width of sine and twiddle tables, interpolator coefficients and
 the operands that the correlator and the detector round their inputs to. Transform buffers always hold 16-bit I
-(bits 31:16) and Q (bits 15:0).
+(bits 31:16) and Q (bits 15:0). MULT_W is 14: the first synthesis gave 36,573 cells at 14 and 33,632 at 12, and
+with placement's buffers 14 comes nearest the planned 37,000 placed cells (see the run records).
+
+The ADC level in the test cases is an rms of 512 per component (a 12 dB crest factor). A carrier then measures
+about 197 after the transform, 49 after rounding to 14 bits, and |d| about 2,400. The quantization SNR falls from
+65 dB at the ADC to 46 dB at the transform output and 36 dB at d, well above the 22 dB that a 25 dB channel leaves.
 
 Mixer and NCO
 ~~~~~~~~~~~~~
 
 The NCO phase advances by the frequency word F once per sample read from the FIFO, and the mixer multiplies the
-sample by exp(-j 2 pi phase / 2^24). F = NCO_START + frac + loop, where NCO_START is the configured start frequency,
+sample by exp(-j 2 pi phase / 2^24). The top ten phase bits address a quarter-wave table of 256 entries of
+amplitude 2^(MULT_W - 1) - 1, and a read reaches the mixer output six cycles later. F = NCO_START + frac + loop, where NCO_START is the configured start frequency,
 frac is the fractional offset (14-bit, wraps into plus or minus 2 kHz, one carrier spacing being 16,384 LSB) and
 loop is the common-phase loop's output. frac and loop come from pilot_loop and are registered once on the way. The
 phase register and its adder form a single-cycle loop.
@@ -112,7 +119,9 @@ LSB 2^-20 sample), D = FARROW_DRIFT + the timing loop's output. A tick happens w
 mu + D reaches 1, the tick reads a sample and produces no output (drop). If mu + D falls below 0, the tick
 produces an output and reads no sample (stuff). Otherwise it reads one sample and produces one output. The
 drop/stuff decision and the FIFO read enable close in one cycle. Outputs are the cubic Lagrange interpolation of
-the last four mixer outputs at mu, computed by Horner's rule.
+the last four mixer outputs at mu, computed by Horner's rule with mu truncated to MULT_W - 1 bits. Ticks are at
+least six cycles apart, so one multiplier per rail serves the three Horner steps, and an output leaves 17 cycles
+after its tick. With the drift at zero, interpolator output n is input sample n.
 
 Transform buffers and the correlator delay
 ------------------------------------------
@@ -136,8 +145,11 @@ user in any cycle. Detection follows the transform and ends well before f = 1,02
 
 The transform is 10 stages of 512 butterflies. Read address to write-back is six cycles at most, and a stage starts
 only after the previous stage's last write, so a transform takes at most 10 x (512 + 6) + 20 = 5,200 cycles. Each
-stage halves its outputs with rounding, so the transform gives the DFT divided by 1,024, in bit-reversed order. A
-read and a write never meet on one address in one cycle in any SRAM.
+stage halves its outputs with rounding, so the transform gives the DFT divided by 1,024, in bit-reversed order:
+a' = (a + b + 1) >> 1 and b' = ((a - b) w + 2^(MULT_W - 1)) >> MULT_W, with twiddles round(2^(MULT_W - 1) sin)
+from a quarter-wave table whose peak is held at 2^(MULT_W - 1) - 1. Read to write-back is six cycles at the pins,
+each stage takes 518 cycles and the last 520, so a transform takes 5,182 cycles. A read and a write never meet on
+one address in one cycle in any SRAM.
 
 Correlator
 ~~~~~~~~~~
@@ -146,7 +158,9 @@ Each sample gives the product p[n] = r[n] conj(r[n - 1,024]), with both operands
 128-deep delay line of products feeds the moving sum S[n] = S[n - 1] + p[n] - p[n - 128], which is a single-cycle
 loop. The metric is |S| by the approximation max(|Re|, |Im|) + min(|Re|, |Im|) / 2. A leaky average E of |r|^2
 (time constant 1,024 samples) gives the reference level: a peak counts when |S| is at least LOCK_THRESHOLD / 256
-times 128 E.
+times 128 E. Products are scaled to 16-bit I and Q before the delay line, and the sum is 23 bits. The delay line
+shifts once a sample on a clock gated by the product strobe. The sum holds S[n] nine cycles after the sample's
+strobe, and the magnitude registers (mag_*) load from it in that cycle.
 
 Acquisition and lock
 ~~~~~~~~~~~~~~~~~~~~
@@ -162,23 +176,26 @@ sample is written at index 0 of buffer A. The product line and
 the sum are cleared on entry, and products are zero until the fill buffer has been written 1,024 times since entry,
 so no unwritten or stale word reaches the sum. From then the correlator reads the fill buffer at the index about to
 be written. The peak search starts once the sum holds 128 real products and covers 1,152 positions. A search whose
-peak fails the threshold starts again.
+peak fails the threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
+a symbol's last sample; in acquisition f is a free-running count modulo 1,152 that starts at reset.
 
 At lock the angle of S at the peak, which is unambiguous to half a carrier spacing, is added to the NCO's total
 offset (frac plus the common-phase loop's integrator), and the result is wrapped into plus or minus 2 kHz around
 NCO_START: frac takes the wrapped sum and the integrator is cleared. Repeated acquisitions on noise therefore
 cannot walk the NCO by a whole carrier.
 
-The first swap comes at the next window end, B samples before the next symbol end that the peak predicts. That
+The first swap comes at the first window end, (peak - B) mod 1,152, after the last searched position; if it
+has already passed when the search decides, the swap waits one more lap. That
 first window was written circularly from an arbitrary index r, so it is not transformed. It serves only as the
 delay for the next lap, read at index (f + r) mod 1,024 for f below 1,024. The next window is written from f = 0
 and transformed, and its detection only loads the reference. Its soft bits, symbol index and pilot errors are
-dropped. The loops and the soft-bit output resume, and the locked flag is set, from the symbol after it. A change
+dropped. The loops and the soft-bit output resume from the symbol after it. The locked flag is set by the first
+tracked peak that passes, which is the lap that fills the reference-loading window, and falls at each miss. A change
 of detector mode also starts with one reference-loading symbol.
 
 In tracking the period stays 1,152 samples. The expected peak is at f = B - 1 of each lap, and the search covers
 f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interpolator, so the window never moves
-by a whole sample while locked.
+by a whole sample while locked. A peak on either edge of the window, or below the threshold, is a miss.
 
 Detection
 ---------
@@ -193,7 +210,13 @@ For each carrier X it forms d = X conj(R), with both operands rounded to MULT_W 
 - A reference-loading symbol writes R = X and produces nothing else.
 
 Soft bits: s0 = Re d + Im d and s1 = Re d - Im d, each shifted right by SOFT_SHIFT with rounding and saturated to
-4 bits (-8 to 7). A positive soft bit means a 0 bit. Signalling bit m is 1 when Re d < 0. Pilot errors: the
+4 bits (-8 to 7). A positive soft bit means a 0 bit. Signalling bit m is 1 when Re d < 0. The coherent decision q
+follows the signs of s0 and s1 before the shift, zero counting as positive: both positive give 1, s0 positive and
+s1 negative j, both negative -1, otherwise -j; on signalling carriers q is the sign of Re d. Operands drop their
+16 - MULT_W low bits with rounding.
+
+The detector reads one carrier a cycle, so a symbol takes 864 cycles of reads. Soft bits leave ten cycles after
+their read, and one CORDIC serves both pilot angles, so the errors follow the last read by about 100 cycles. Pilot errors: the
 common-phase error is the angle of the sum of d over the 48 pilots; the timing error is the angle of the sum of
 d(u + 18) conj(d(u)) over the 46 pilot pairs that do not cross DC. Both are 14-bit angles (pi = 8,192).
 
@@ -201,15 +224,17 @@ Pilot loops
 ~~~~~~~~~~~
 
 Two PI loops update once per released symbol. The common-phase loop drives the NCO offset and the timing loop the
-interpolator's drift. Gains are powers of two (CPE_KP, CPE_KI, TIM_KP, TIM_KI). Integrators hold in acquisition and
-on reference-loading symbols, and never take an unknown value.
+interpolator's drift. Gains are powers of two (CPE_KP, CPE_KI, TIM_KP, TIM_KI). The loops learn only from
+symbols detected while locked: their integrators hold in acquisition, on reference-loading symbols and while the
+tracked peak misses, and never take an unknown value. Integrators carry eight fraction bits and saturate.
 
 Alignment
 ---------
 
 An index flywheel gives every symbol its index: it counts one a symbol, is loaded from the received index after
-acquisition, and is reloaded only when two consecutive received indices agree with each other (the second one
-greater by one) and not with it. A single corrupted index therefore cannot misroute a symbol.
+acquisition or a mode change, and is reloaded only when two consecutive received indices agree with each other
+(the second one greater by one) and not with it. A single corrupted index therefore cannot misroute a symbol. The
+aligner keeps the last four markers, so a marker may arrive up to four symbols ahead of its own.
 
 The packer writes one 32-bit word of eight soft bits at a time into the alignment buffer (u_aln0 and u_aln1, 1,024
 words in one circular buffer, word w in u_aln(w mod 2) at w / 2). A symbol is committed when its 201st word is
@@ -484,8 +509,8 @@ Clocks and modes
      - scan_clk through the three clock muxes
 
 Each functional clock passes a clock mux (``trd_clock_mux``) that selects scan_clk while test_mode is high. Clock
-gates (``trd_clock_gate``, sky130_fd_sc_hd__sdlclkp) stop the transform and detector datapaths when idle and open
-on scan_en. Crossings use ``trd_sync`` (two flops) and the Gray FIFO. Crossings and reset inputs carry a maximum
+gates (``trd_clock_gate``, sky130_fd_sc_hd__sdlclkp) stop the transform and detector datapaths when idle, clock
+the correlator's 4,096-flop delay line once a sample, and open on scan_en. Crossings use ``trd_sync`` (two flops) and the Gray FIFO. Crossings and reset inputs carry a maximum
 delay of one core period with the hold check removed.
 
 Skew schedule
