@@ -465,6 +465,70 @@ cfg_port drives each register field of :doc:`interface` as an output named ``cfg
 case (for example cfg_backoff, cfg_nco_start), plus the pulse cfg_acquire. Register fields keep their value until
 written; a write takes effect in the next cycle.
 
+Floorplan
+---------
+
+The block is a 4:1 rectangle with its long edges east-west, sized for 46% utilization at the floorplan, counting
+the macros. The frozen figures come from run r05: standard cells with their scan flops take 490,654 um2 and the
+eight macros 2,276,308 um2 (8 x 683.1 x 416.54 um), so the core is 6.015 mm2. With 10 um margins and the row
+grid of 2.72 um, the die is 4,961.28 x 1,240.32 um and the core 4,940.86 x 1,218.56 um (448 rows).
+
+The macros stand in two rows of four with their 683.1 um edges east-west. The south row is unrotated (R0) and the
+north row mirrored (MX), so each macro's port-1 edge faces the centre channel and its port-0 edge the die edge.
+Their lower edges lie at y = 67.26 and 750.36 um, which puts each top edge 0.8 um above a multiple of 6.9 um, and
+leaves a centre channel of 266.56 um. Columns are 80 um apart, because each macro has pins on all four sides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x (um)
+     - Contents
+   * - 0 to 1,769
+     - Front end: adc_fifo, nco_mixer, farrow, cp_sync and cfg_port, placed against the macros' west ends
+   * - 1,769 to 3,215
+     - Buffer A (u_tbuf_a0 south, u_tbuf_a1 north) and buffer B; tbuf_ctrl and fft_engine in the centre channel
+   * - 3,295 to 4,741
+     - Reference (u_ref0, u_ref1) and alignment (u_aln0, u_aln1); detector, pilot_loop and aligner in the channel
+   * - 4,741 to 4,961
+     - Soft-bit stream out, sat_if
+
+The ADC pins are on the west edge, the satellite pins on the north edge at its east end, the soft-bit stream on
+the south edge at its east end, the configuration and status pair on the south edge between 100 and 1,300 um, and
+core_clk with the test pins on the south edge at the centroid of the core_clk sinks. Macros have a 10 um halo and
+soft blockages at the mouths of the column gaps. Signals use met1 to met4.
+
+The power grid has met1 rails, vertical met4 straps in the channels and the west region, and horizontal met5 straps
+across the whole die and over the macros, joined to the macros' met4 rings. It is fed at the block edges (met5
+strap ends on the west and east edges, met4 strap ends on the north and south edges), which are the power sources
+at sign-off. Static IR drop is at most 3% per rail with 5 mW for each SRAM.
+
+SRAM timing views
+~~~~~~~~~~~~~~~~~
+
+The SRAM Liberty is characterized at tt_025C_1v80 only. It is scaled at each corner by the ratio of the kit's
+standard-cell delays at that corner to tt_025C_1v80, taken as the median over the centre entries of all 2,524
+delay tables (``scripts/sram_derate.py``): 2.136 at ss_100C_1v60 (deciles 1.94 to 2.48) and 0.671 at
+ff_n40C_1v95 (deciles 0.58 to 0.78). With the 5% OCV on top and at least 10% each way, the derates are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Early
+     - Late
+   * - ss_100C_1v60
+     - 0.900
+     - 2.243
+   * - tt_025C_1v80
+     - 0.900
+     - 1.100
+   * - ff_n40C_1v95
+     - 0.637
+     - 1.100
+
+Every figure that rests on the SRAM view is an estimate. The macro's 0.04 ns slew limit on its address and mask
+pins lies outside its own tables and no cell meets it; the flow holds those pins to the view's default of 0.5 ns.
+
 Clocks and modes
 ----------------
 
