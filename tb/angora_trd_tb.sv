@@ -1,0 +1,1491 @@
+`timescale 1ns/1ps
+
+module angora_trd_tb;
+
+  // symbol geometry
+  localparam int SYMBOL_LEN = 1152;
+  localparam int WORDS = 201;
+  localparam int SOFT_BITS = 8 * WORDS;
+  localparam int ADC_CYCLES_PER_SAMPLE = 8;
+
+  // soft-bit comparison tolerance
+  localparam int MAX_ERASURES = 8;
+  localparam real MAX_MEAN_SOFT_ERROR = 1.0;
+
+  // register map
+  localparam logic [7:0] REG_CONTROL = 8'h00;
+  localparam logic [7:0] REG_NCO_START = 8'h01;
+  localparam logic [7:0] REG_ACQ = 8'h02;
+  localparam logic [7:0] REG_TRACK = 8'h03;
+  localparam logic [7:0] REG_LOOP = 8'h04;
+  localparam logic [7:0] REG_DETECT = 8'h05;
+  localparam logic [7:0] REG_FARROW_DRIFT = 8'h06;
+  localparam logic [7:0] REG_STATUS = 8'h10;
+  localparam logic [7:0] REG_FREQUENCY = 8'h11;
+  localparam logic [7:0] REG_DRIFT = 8'h12;
+  localparam logic [7:0] REG_PEAK = 8'h13;
+  localparam logic [7:0] REG_SYMBOLS = 8'h14;
+  localparam logic [7:0] REG_DROPS = 8'h15;
+  localparam logic [7:0] REG_FLAGS = 8'h16;
+  localparam logic [7:0] REG_TRANSFORM = 8'h17;
+
+  localparam int TRANSFORM_LIMIT = 5200;
+
+  // clocks
+  real core_period = 12.8;
+  real adc_period = 30.518;
+  real sat_period = 25.0;
+
+  logic core_clk = 1'b0;
+  logic adc_clk = 1'b0;
+  logic sat_clk = 1'b0;
+  logic scan_clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.1;
+    forever #(adc_period / 2.0) adc_clk = ~adc_clk;
+  end
+
+  initial begin
+    #7.7;
+    forever #(sat_period / 2.0) sat_clk = ~sat_clk;
+  end
+
+  // ports
+  logic core_rst_n = 1'b0;
+  logic adc_rst_n = 1'b0;
+  logic sat_rst_n = 1'b0;
+  logic [11:0] adc_i = '0;
+  logic [11:0] adc_q = '0;
+  logic adc_valid = 1'b0;
+  logic sat_frame = 1'b0;
+  logic [11:0] sat_symbol = '0;
+  logic sat_valid = 1'b1;
+  logic [31:0] sb_tdata;
+  logic [15:0] sb_tuser;
+  logic sb_tvalid;
+  logic sb_tlast;
+  logic sb_tready = 1'b1;
+  logic [7:0] cfg_tdata = '0;
+  logic cfg_tvalid = 1'b0;
+  logic cfg_tlast = 1'b0;
+  logic cfg_tready;
+  logic [7:0] sts_tdata;
+  logic sts_tvalid;
+  logic sts_tlast;
+  logic sts_tready = 1'b1;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  angora_trd dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .adc_clk(adc_clk),
+    .adc_rst_n(adc_rst_n),
+    .adc_i(adc_i),
+    .adc_q(adc_q),
+    .adc_valid(adc_valid),
+    .sat_clk(sat_clk),
+    .sat_rst_n(sat_rst_n),
+    .sat_frame(sat_frame),
+    .sat_symbol(sat_symbol),
+    .sat_valid(sat_valid),
+    .sb_tdata(sb_tdata),
+    .sb_tuser(sb_tuser),
+    .sb_tvalid(sb_tvalid),
+    .sb_tlast(sb_tlast),
+    .sb_tready(sb_tready),
+    .cfg_tdata(cfg_tdata),
+    .cfg_tvalid(cfg_tvalid),
+    .cfg_tlast(cfg_tlast),
+    .cfg_tready(cfg_tready),
+    .sts_tdata(sts_tdata),
+    .sts_tvalid(sts_tvalid),
+    .sts_tlast(sts_tlast),
+    .sts_tready(sts_tready),
+    .scan_clk(scan_clk),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // failures
+  int errors = 0;
+
+  function automatic void fail(string what);
+    errors++;
+    if (errors <= 60) begin
+      $display("[%0.3f us] check failed: %s", $realtime / 1000.0, what);
+    end
+  endfunction
+
+  function automatic void note(string what);
+    $display("[%0.3f us] %s", $realtime / 1000.0, what);
+  endfunction
+
+  // vectors
+  string test_name = "workload";
+  string case_name = "";
+  string case_dir;
+  logic [31:0] samples[$];
+  logic [31:0] symbols[$];
+  logic [31:0] expected_bits[$];
+  logic [31:0] model_soft[$];
+  int position_of[int];
+  bit model_has_soft[$];
+
+  int first_sample = -1;
+  int jump_sample = -1;
+  int jump_length = 0;
+  int symbol_start[$];
+  int symbol_end[$];
+
+  function automatic bit is_hex_digit(byte c);
+    return (c >= "0" && c <= "9") || (c >= "a" && c <= "f") || (c >= "A" && c <= "F");
+  endfunction
+
+  function automatic int read_hex(string path, ref logic [31:0] words[$]);
+    int fd;
+    string line;
+    logic [31:0] value;
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      return -1;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if (line.len() > 0 && is_hex_digit(line[0]) && $sscanf(line, "%h", value) == 1) begin
+        words.push_back(value);
+      end
+    end
+    $fclose(fd);
+    return words.size();
+  endfunction
+
+  // case.txt holds "key = value" lines for people; the bench takes the symbol timing from it
+  function automatic bit case_text(string key, output string value);
+    int fd;
+    string line;
+    string name;
+    int equals;
+    value = "";
+    fd = $fopen({case_dir, "/case.txt"}, "r");
+    if (fd == 0) begin
+      return 0;
+    end
+    while ($fgets(line, fd) > 0) begin
+      equals = -1;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "=") begin
+          equals = i;
+          break;
+        end
+      end
+      if (equals > 0 && line[0] != "#") begin
+        name = "";
+        for (int i = 0; i < equals; i++) begin
+          if (line[i] != " " && line[i] != "\t") begin
+            name = {name, string'(line[i])};
+          end
+        end
+        if (name == key) begin
+          int first = equals + 1;
+          int last = line.len() - 1;
+          while (first <= last && line[first] == " ") begin
+            first++;
+          end
+          while (last >= first && (line[last] == "\n" || line[last] == " " || line[last] == "\r")) begin
+            last--;
+          end
+          value = line.substr(first, last);
+          $fclose(fd);
+          return 1;
+        end
+      end
+    end
+    $fclose(fd);
+    return 0;
+  endfunction
+
+  function automatic bit case_value(string key, output int value);
+    string text;
+    value = 0;
+    return case_text(key, text) && $sscanf(text, "%d", value) == 1;
+  endfunction
+
+  task automatic load_case();
+    int count;
+    bit any;
+    string jump;
+    void'($value$plusargs("case=%s", case_name));
+    case_dir = {"tests/cases/", case_name};
+    if (read_hex({case_dir, "/input.hex"}, samples) <= 0) begin
+      fail({"cannot read ", case_dir, "/input.hex"});
+    end
+    if (read_hex({case_dir, "/symbols.hex"}, symbols) <= 0) begin
+      fail({"cannot read ", case_dir, "/symbols.hex"});
+    end
+    count = read_hex({case_dir, "/bits.hex"}, expected_bits);
+    if (count != WORDS * symbols.size()) begin
+      fail($sformatf("%s/bits.hex holds %0d words, expected %0d", case_dir, count, WORDS * symbols.size()));
+    end
+    count = read_hex({case_dir, "/soft.hex"}, model_soft);
+    if (count != WORDS * symbols.size()) begin
+      fail($sformatf("%s/soft.hex holds %0d words, expected %0d", case_dir, count, WORDS * symbols.size()));
+    end
+    for (int position = 0; position < symbols.size(); position++) begin
+      if (!position_of.exists(int'(symbols[position][11:0]))) begin
+        position_of[int'(symbols[position][11:0])] = position;
+      end
+      any = 0;
+      for (int w = 0; w < WORDS; w++) begin
+        if (model_soft.size() > position * WORDS + w && model_soft[position * WORDS + w] != 0) begin
+          any = 1;
+        end
+      end
+      model_has_soft.push_back(any);
+    end
+    if (!case_value("symbol0_first_sample", first_sample)) begin
+      fail({case_dir, "/case.txt gives no symbol0_first_sample"});
+      first_sample = 0;
+    end
+    jump_sample = -1;
+    if (case_text("timing_jump", jump) && jump != "none"
+        && $sscanf(jump, "%d samples of delay from input sample %d", jump_length, jump_sample) != 2) begin
+      fail({case_dir, "/case.txt: timing_jump not understood: ", jump});
+      jump_sample = -1;
+    end
+    for (int position = 0; position < symbols.size(); position++) begin
+      int start = first_sample + position * SYMBOL_LEN;
+      if (jump_sample >= 0 && start + SYMBOL_LEN > jump_sample) begin
+        start += jump_length;
+      end
+      symbol_start.push_back(start);
+      symbol_end.push_back(start + SYMBOL_LEN - 1);
+    end
+    note($sformatf("case %s: %0d samples, %0d symbols from index 0x%03h, symbol 0 at sample %0d%s", case_name,
+                   samples.size(), symbols.size(), symbols.size() > 0 ? symbols[0][11:0] : 12'h0, first_sample,
+                   jump_sample >= 0 ? $sformatf(", jump of %0d at sample %0d", jump_length, jump_sample) : ""));
+  endtask
+
+  // soft-bit comparison rule
+  function automatic void compare_symbol(input int position, input logic [31:0] words[WORDS], input bit use_soft,
+                                         output int bit_errors, output int erasures, output real soft_error,
+                                         output bit soft_compared, output bit pass);
+    int total_difference = 0;
+    bit_errors = 0;
+    erasures = 0;
+    soft_error = 0.0;
+    soft_compared = use_soft && model_has_soft[position];
+    for (int w = 0; w < WORDS; w++) begin
+      logic [31:0] expected = expected_bits[position * WORDS + w];
+      logic [31:0] reference = model_soft[position * WORDS + w];
+      for (int n = 0; n < 8; n++) begin
+        logic signed [3:0] value = words[w][4 * n +: 4];
+        logic signed [3:0] model = reference[4 * n +: 4];
+        if (value == 0) begin
+          erasures++;
+        end else if ((value < 0) != expected[4 * n]) begin
+          bit_errors++;
+        end
+        total_difference += (value > model) ? int'(value) - int'(model) : int'(model) - int'(value);
+      end
+    end
+    if (soft_compared) begin
+      soft_error = real'(total_difference) / SOFT_BITS;
+    end
+    pass = bit_errors == 0 && erasures <= MAX_ERASURES && (!soft_compared || soft_error <= MAX_MEAN_SOFT_ERROR);
+  endfunction
+
+  // index order modulo 4,096
+  function automatic bit index_later(int a, int b);
+    int distance = (a - b) & 12'hfff;
+    return distance >= 1 && distance < 2048;
+  endfunction
+
+  // run settings
+  int marker_delay = 600;
+  int drain_samples = 1400;
+  bit case_coherent = 0;
+  bit ready_random = 0;
+  bit ready_hold_low = 0;
+  bit sts_ready_random = 0;
+  bit sts_ready_hold_low = 0;
+  bit cfg_gaps = 0;
+  bit unlocked_allowed = 0;
+  bit overflow_allowed = 0;
+  int allowed_missing = 0;
+  bit check_tail = 1;
+  bit check_adc_drops = 1;
+  bit check_symbol_drops = 1;
+  int expected_marker_drops = 0;
+  bit read_transform = 0;
+  bit acquisition_time_check = 0;
+  int transform_max = -1;
+  int transform_reads = 0;
+
+  // sample feed
+  int sample_count = 0;
+  bit feeding = 0;
+  bit force_sample = 0;
+  int adc_phase = 0;
+  int samples_in_core_reset = 0;
+  realtime symbol_start_time[int];
+  realtime symbol_end_time[int];
+  realtime contiguous_from = 0.0;
+  event sample_tick;
+
+  typedef struct {
+    int at;
+    int index;
+    bit valid;
+    int gap;
+    bit deliberate_drop;
+    int position;
+  } planned_marker_t;
+
+  planned_marker_t marker_plan[$];
+
+  function automatic void plan_markers();
+    planned_marker_t entry;
+    marker_plan.delete();
+    for (int position = 0; position < symbols.size(); position++) begin
+      int delay = marker_delay;
+      entry.index = int'(symbols[position][11:0]);
+      entry.valid = 1;
+      entry.gap = 64;
+      entry.deliberate_drop = 0;
+      entry.position = position;
+      if (test_name == "markers") begin
+        case (position)
+          5: delay = -100;
+          6: delay = 280;
+          7: delay = 340;
+          8: delay = -1000000;
+          default: delay = position >= 11 ? -1000000 : marker_delay;
+        endcase
+        if (position == 9) begin
+          planned_marker_t fake = entry;
+          fake.at = symbol_end[position] + 200;
+          fake.index = int'(symbols[symbols.size() - 2][11:0]);
+          fake.valid = 0;
+          marker_plan.push_back(fake);
+        end
+      end
+      if (delay > -1000000) begin
+        entry.at = symbol_end[position] + delay;
+        marker_plan.push_back(entry);
+      end
+      if (test_name == "markers" && position == 10) begin
+        planned_marker_t burst = entry;
+        burst.index = int'(symbols[11][11:0]);
+        burst.gap = 2;
+        burst.deliberate_drop = 1;
+        burst.position = 11;
+        marker_plan.push_back(burst);
+      end
+    end
+    marker_plan.sort(m) with (m.at);
+  endfunction
+
+  typedef struct {
+    int index;
+    bit valid;
+    int gap;
+    bit deliberate_drop;
+  } marker_t;
+
+  marker_t marker_queue[$];
+
+  function automatic void queue_marker(int index, bit valid, int gap, bit deliberate_drop);
+    marker_t m;
+    m.index = index;
+    m.valid = valid;
+    m.gap = gap;
+    m.deliberate_drop = deliberate_drop;
+    marker_queue.push_back(m);
+  endfunction
+
+  always @(posedge adc_clk) begin
+    adc_valid <= 1'b0;
+    adc_phase = (adc_phase + 1) % ADC_CYCLES_PER_SAMPLE;
+    if (force_sample) begin
+      adc_phase = 0;
+      force_sample = 0;
+    end
+    if (feeding && adc_phase == 0) begin
+      if (sample_count < samples.size()) begin
+        adc_valid <= 1'b1;
+        adc_i <= samples[sample_count][23:12];
+        adc_q <= samples[sample_count][11:0];
+        if (!core_rst_n) begin
+          samples_in_core_reset++;
+        end
+      end
+      for (int position = 0; position < symbols.size(); position++) begin
+        if (sample_count == symbol_start[position]) begin
+          symbol_start_time[position] = $realtime;
+        end
+        if (sample_count == symbol_end[position]) begin
+          symbol_end_time[position] = $realtime;
+        end
+      end
+      while (marker_plan.size() > 0 && marker_plan[0].at <= sample_count) begin
+        queue_marker(marker_plan[0].index, marker_plan[0].valid, marker_plan[0].gap, marker_plan[0].deliberate_drop);
+        void'(marker_plan.pop_front());
+      end
+      sample_count++;
+      ->sample_tick;
+    end
+  end
+
+  task automatic wait_sample(int n);
+    while (sample_count < n) begin
+      @(sample_tick);
+    end
+  endtask
+
+  // satellite side
+  typedef struct {
+    realtime time_sent;
+    int index;
+    bit valid;
+    bit deliberate_drop;
+    bit in_reset;
+  } sent_marker_t;
+
+  sent_marker_t sent_markers[$];
+  int sat_idle = 1000;
+  event marker_sent;
+
+  always @(posedge sat_clk) begin
+    sat_frame <= 1'b0;
+    sat_valid <= 1'b1;
+    sat_idle++;
+    if (marker_queue.size() > 0 && sat_idle >= marker_queue[0].gap) begin
+      marker_t m;
+      sent_marker_t record;
+      m = marker_queue.pop_front();
+      sat_frame <= 1'b1;
+      sat_symbol <= m.index[11:0];
+      sat_valid <= m.valid;
+      sat_idle = 0;
+      record.time_sent = $realtime;
+      record.index = m.index;
+      record.valid = m.valid;
+      record.deliberate_drop = m.deliberate_drop;
+      record.in_reset = !sat_rst_n || !core_rst_n;
+      sent_markers.push_back(record);
+      ->marker_sent;
+    end
+  end
+
+  // reset windows, for judging markers near them
+  realtime reset_edges[$];
+
+  always @(negedge core_rst_n or posedge core_rst_n or negedge sat_rst_n or posedge sat_rst_n) begin
+    if ($realtime > 1000.0) begin
+      reset_edges.push_back($realtime);
+    end
+  end
+
+  function automatic bit near_reset(realtime t);
+    foreach (reset_edges[i]) begin
+      if (t > reset_edges[i] - 2000.0 && t < reset_edges[i] + 2000.0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // soft-bit stream ready
+  always @(posedge core_clk) begin
+    if (ready_hold_low) begin
+      sb_tready <= 1'b0;
+    end else if (ready_random) begin
+      sb_tready <= $urandom_range(3) != 0;
+    end else begin
+      sb_tready <= 1'b1;
+    end
+    if (sts_ready_hold_low) begin
+      sts_tready <= 1'b0;
+    end else if (sts_ready_random) begin
+      sts_tready <= $urandom_range(1) != 0;
+    end else begin
+      sts_tready <= 1'b1;
+    end
+  end
+
+  // released symbols
+  typedef struct {
+    realtime time_first;
+    int index;
+    int position;
+    bit late;
+    bit overflow;
+    bit coherent;
+    bit locked;
+    bit pass_rule;
+    int core_epoch;
+  } release_t;
+
+  release_t releases[$];
+  int core_epoch = 0;
+  int beat_count = 0;
+  int beats_taken = 0;
+  logic [31:0] beat_words[WORDS];
+  logic [15:0] packet_user;
+  bit user_changed = 0;
+  realtime packet_time;
+  event symbol_released;
+
+  logic sb_valid_q = 1'b0;
+  logic sb_ready_q = 1'b0;
+  logic [31:0] sb_data_q;
+  logic [15:0] sb_user_q;
+  logic sb_last_q;
+
+  // detector mode history, for the coherent flag
+  realtime mode_change_time[$];
+  bit mode_after_change[$];
+  bit detect_mode = 0;
+
+  function automatic bit expected_mode(realtime t);
+    bit mode = 0;
+    foreach (mode_change_time[i]) begin
+      if (mode_change_time[i] <= t) begin
+        mode = mode_after_change[i];
+      end
+    end
+    return mode;
+  endfunction
+
+  function automatic bit mode_changed_between(realtime from_time, realtime to_time);
+    foreach (mode_change_time[i]) begin
+      if (mode_change_time[i] > from_time && mode_change_time[i] < to_time && i > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void finish_symbol();
+    release_t r;
+    int bit_errors;
+    int erasures;
+    real soft_error;
+    bit soft_compared;
+    bit pass_rule;
+    string flags;
+    r.time_first = packet_time;
+    r.index = int'(packet_user[11:0]);
+    r.late = packet_user[12];
+    r.overflow = packet_user[13];
+    r.coherent = packet_user[14];
+    r.locked = packet_user[15];
+    r.core_epoch = core_epoch;
+    r.position = -1;
+    r.pass_rule = 0;
+    if (!position_of.exists(r.index)) begin
+      fail($sformatf("symbol with index 0x%03h, which the case never sent", r.index));
+    end else begin
+      r.position = position_of[r.index];
+      if (r.locked && (!symbol_end_time.exists(r.position) || symbol_end_time[r.position] > packet_time)) begin
+        fail($sformatf("symbol 0x%03h left before its last sample was sent", r.index));
+      end
+      compare_symbol(r.position, beat_words, r.coherent == case_coherent, bit_errors, erasures, soft_error,
+                     soft_compared, pass_rule);
+      r.pass_rule = pass_rule;
+      flags = r.locked ? "locked" : "unlocked";
+      if (r.late) begin
+        flags = {flags, ", late"};
+      end
+      if (r.overflow) begin
+        flags = {flags, ", overflow"};
+      end
+      if (r.coherent) begin
+        flags = {flags, ", coherent"};
+      end
+      note($sformatf("symbol 0x%03h (position %0d, %s): %0d bit errors, %0d erasures, soft error %s", r.index,
+                     r.position, flags, bit_errors, erasures,
+                     soft_compared ? $sformatf("%0.3f LSB", soft_error) : "not compared"));
+      if (!r.locked && !unlocked_allowed) begin
+        fail($sformatf("symbol 0x%03h left without the locked flag", r.index));
+      end
+      if (r.locked && !pass_rule) begin
+        fail($sformatf("symbol 0x%03h differs from the model (%0d bit errors, %0d erasures, soft error %0.3f LSB)",
+                       r.index, bit_errors, erasures, soft_error));
+      end
+      if (symbol_end_time.exists(r.position)) begin
+        realtime detected = symbol_end_time[r.position];
+        if (!mode_changed_between(detected - SYMBOL_LEN * 244.14, packet_time)
+            && r.coherent != expected_mode(detected)) begin
+          fail($sformatf("symbol 0x%03h has coherent flag %0d in detector mode %0d", r.index, r.coherent,
+                         expected_mode(detected)));
+        end
+      end
+    end
+    releases.push_back(r);
+    ->symbol_released;
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      if (sb_tvalid) begin
+        fail("sb_tvalid high during core reset");
+      end
+      if (sts_tvalid) begin
+        fail("sts_tvalid high during core reset");
+      end
+      if (cfg_tready) begin
+        fail("cfg_tready high during core reset");
+      end
+      if (beat_count > 0) begin
+        note($sformatf("symbol 0x%03h cut by the core reset after %0d beats", packet_user[11:0], beat_count));
+      end
+      beat_count = 0;
+      sb_valid_q = 1'b0;
+    end else begin
+      if (sb_valid_q && !sb_ready_q) begin
+        if (!sb_tvalid) begin
+          fail("sb_tvalid fell before its beat was taken");
+        end else if (sb_tdata != sb_data_q || sb_tuser != sb_user_q || sb_tlast != sb_last_q) begin
+          fail("sb_tdata, sb_tuser or sb_tlast changed while the beat waited for sb_tready");
+        end
+      end
+      if (sb_tvalid && sb_tready) begin
+        beats_taken++;
+        if (beat_count == 0) begin
+          user_changed = 0;
+          packet_user = sb_tuser;
+          packet_time = $realtime;
+        end else if (sb_tuser != packet_user && !user_changed) begin
+          user_changed = 1;
+          fail($sformatf("sb_tuser changed within a symbol at beat %0d (0x%04h, then 0x%04h)", beat_count,
+                         packet_user, sb_tuser));
+        end
+        beat_words[beat_count] = sb_tdata;
+        beat_count++;
+        if (sb_tlast != (beat_count == WORDS)) begin
+          fail($sformatf("sb_tlast is %0d on beat %0d of a symbol", sb_tlast, beat_count));
+        end
+        if (sb_tlast || beat_count == WORDS) begin
+          if (beat_count == WORDS) begin
+            finish_symbol();
+          end
+          beat_count = 0;
+        end
+      end
+      sb_valid_q = sb_tvalid;
+      sb_ready_q = sb_tready;
+      sb_data_q = sb_tdata;
+      sb_user_q = sb_tuser;
+      sb_last_q = sb_tlast;
+    end
+  end
+
+  // status stream
+  typedef struct {
+    int length;
+    logic [7:0] data[8];
+  } response_t;
+
+  response_t responses[$];
+  response_t partial;
+  event response_done;
+  logic sts_valid_q = 1'b0;
+  logic sts_ready_q = 1'b0;
+  logic [7:0] sts_data_q;
+  logic sts_last_q;
+
+  function automatic int response_length(logic [7:0] command);
+    case (command)
+      8'h82: return 6;
+      8'hff: return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      partial.length = 0;
+      sts_valid_q = 1'b0;
+    end else begin
+      if (sts_valid_q && !sts_ready_q) begin
+        if (!sts_tvalid) begin
+          fail("sts_tvalid fell before its byte was taken");
+        end else if (sts_tdata != sts_data_q || sts_tlast != sts_last_q) begin
+          fail("sts_tdata or sts_tlast changed while the byte waited for sts_tready");
+        end
+      end
+      if (sts_tvalid && !sts_tready && cfg_tready) begin
+        fail("cfg_tready high while a response waits for sts_tready");
+      end
+      if (sts_tvalid && sts_tready) begin
+        int length;
+        if (partial.length < 8) begin
+          partial.data[partial.length] = sts_tdata;
+        end
+        partial.length++;
+        length = response_length(partial.data[0]);
+        if (length == 0) begin
+          fail($sformatf("status packet starts with 0x%02h", partial.data[0]));
+        end else if (sts_tlast != (partial.length == length)) begin
+          fail($sformatf("sts_tlast is %0d on byte %0d of a 0x%02h packet", sts_tlast, partial.length,
+                         partial.data[0]));
+        end
+        if (sts_tlast || (length > 0 && partial.length == length) || partial.length == 8) begin
+          responses.push_back(partial);
+          partial.length = 0;
+          ->response_done;
+        end
+      end
+      sts_valid_q = sts_tvalid;
+      sts_ready_q = sts_tready;
+      sts_data_q = sts_tdata;
+      sts_last_q = sts_tlast;
+    end
+  end
+
+  // configuration packets
+  bit cfg_busy = 0;
+  bit cfg_first_byte_ready = 0;
+
+  // bench inputs change 1 ns after the clock edge, and the monitor counts the bytes taken
+  int cfg_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n && cfg_tvalid && cfg_tready) begin
+      cfg_taken++;
+    end
+  end
+
+  task automatic send_bytes(logic [7:0] bytes[$], output bit ok);
+    int waited;
+    int target;
+    ok = 1;
+    @(posedge core_clk);
+    #1;
+    for (int i = 0; i < bytes.size(); i++) begin
+      if (cfg_gaps && i > 0) begin
+        while ($urandom_range(2) == 0) begin
+          cfg_tvalid = 1'b0;
+          @(posedge core_clk);
+          #1;
+        end
+      end
+      cfg_tdata = bytes[i];
+      cfg_tlast = i == bytes.size() - 1;
+      cfg_tvalid = 1'b1;
+      target = cfg_taken + 1;
+      waited = 0;
+      do begin
+        @(posedge core_clk);
+        #1;
+        waited++;
+      end while (cfg_taken < target && waited < 40000);
+      if (cfg_taken < target) begin
+        fail($sformatf("configuration byte %0d (0x%02h) not taken in 40,000 cycles", i, bytes[i]));
+        ok = 0;
+        break;
+      end
+    end
+    cfg_tvalid = 1'b0;
+    cfg_tlast = 1'b0;
+  endtask
+
+  task automatic wait_response(output response_t response, output bit ok);
+    int waited = 0;
+    while (responses.size() == 0 && waited < 40000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    ok = responses.size() > 0;
+    if (ok) begin
+      response = responses.pop_front();
+    end else begin
+      response.length = 0;
+    end
+  endtask
+
+  task automatic lock_port();
+    while (cfg_busy) begin
+      @(posedge core_clk);
+    end
+    cfg_busy = 1;
+  endtask
+
+  task automatic write_register(logic [7:0] address, logic [31:0] value);
+    bit ok;
+    lock_port();
+    send_bytes('{8'h01, address, value[7:0], value[15:8], value[23:16], value[31:24]}, ok);
+    if (address == REG_CONTROL) begin
+      mode_change_time.push_back($realtime);
+      mode_after_change.push_back(value[1]);
+      detect_mode = value[1];
+    end
+    cfg_busy = 0;
+  endtask
+
+  task automatic read_register(logic [7:0] address, output logic [31:0] value);
+    bit ok;
+    response_t response;
+    lock_port();
+    send_bytes('{8'h02, address}, ok);
+    value = 32'hdead_beef;
+    if (ok) begin
+      wait_response(response, ok);
+      if (!ok) begin
+        fail($sformatf("no response to the read of register 0x%02h", address));
+      end else if (response.length != 6 || response.data[0] != 8'h82 || response.data[1] != address) begin
+        fail($sformatf("read of register 0x%02h answered with %0d bytes starting 0x%02h 0x%02h", address,
+                       response.length, response.data[0], response.data[1]));
+      end else begin
+        value = {response.data[5], response.data[4], response.data[3], response.data[2]};
+      end
+    end
+    cfg_busy = 0;
+  endtask
+
+  task automatic expect_register(logic [7:0] address, logic [31:0] mask, logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_register(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, value,
+                     expected, mask));
+    end
+  endtask
+
+  // a malformed packet must be answered with 0xff and its first byte
+  task automatic expect_error_packet(logic [7:0] bytes[$], string what);
+    bit ok;
+    response_t response;
+    lock_port();
+    send_bytes(bytes, ok);
+    if (ok) begin
+      wait_response(response, ok);
+      if (!ok) begin
+        fail({what, ": no error packet"});
+      end else if (response.length != 2 || response.data[0] != 8'hff || response.data[1] != bytes[0]) begin
+        fail($sformatf("%s: answered with %0d bytes starting 0x%02h 0x%02h", what, response.length,
+                       response.data[0], response.data[1]));
+      end
+    end
+    cfg_busy = 0;
+  endtask
+
+  // transform cycles after each released symbol
+  initial begin
+    forever begin
+      logic [31:0] value;
+      @(symbol_released);
+      if (read_transform && core_rst_n) begin
+        read_register(REG_TRANSFORM, value);
+        if (value != 32'hdead_beef) begin
+          transform_reads++;
+          if (int'(value[12:0]) > transform_max) begin
+            transform_max = int'(value[12:0]);
+          end
+        end
+      end
+    end
+  end
+
+  // counters at the start of the current core epoch
+  logic [31:0] drops_before = '0;
+
+  task automatic start_up();
+    #137.3 adc_rst_n = 1'b1;
+    #41.1 sat_rst_n = 1'b1;
+    #77.7 core_rst_n = 1'b1;
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic start_feed();
+    plan_markers();
+    feeding = 1;
+  endtask
+
+  // the middle of a released symbol's beats, or a time-out
+  task automatic wait_mid_traffic(int symbols_first);
+    int waited = 0;
+    while (releases.size() < symbols_first) begin
+      @(symbol_released);
+    end
+    while (beat_count < 90 && waited < 30000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    note($sformatf("mid-traffic point: beat %0d of the symbol in flight", beat_count));
+  endtask
+
+  // runs
+  task automatic run_workload();
+    case_name = "workload";
+    read_transform = 1;
+    load_case();
+    start_up();
+    write_register(REG_TRACK, 32'h0000_0f10);
+    start_feed();
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_acquisition();
+    case_name = test_name;
+    acquisition_time_check = 1;
+    ready_random = test_name == "acq_r1_p1900";
+    load_case();
+    start_up();
+    start_feed();
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_handoff();
+    case_name = "handoff";
+    unlocked_allowed = 1;
+    allowed_missing = -1;
+    check_symbol_drops = 0;
+    load_case();
+    start_up();
+    start_feed();
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_coherent();
+    case_name = "coherent";
+    case_coherent = 1;
+    allowed_missing = 1;
+    load_case();
+    start_up();
+    write_register(REG_CONTROL, 32'h0000_0003);
+    start_feed();
+    for (int waited = 0; releases.size() < 2 && sample_count < samples.size() - 4 * SYMBOL_LEN; waited++) begin
+      @(sample_tick);
+    end
+    note("detector mode changes to differential");
+    write_register(REG_CONTROL, 32'h0000_0001);
+    expect_register(REG_STATUS, 32'h4, 32'h0, "STATUS after the change to differential");
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_reset_core();
+    bit ok;
+    logic [31:0] drops_after;
+    int samples_before;
+    case_name = "workload";
+    ready_random = 1;
+    check_adc_drops = 0;
+    allowed_missing = 0;
+    load_case();
+    start_up();
+    start_feed();
+    wait_mid_traffic(1);
+    write_register(REG_ACQ, 32'h0005_0080);
+    read_register(REG_DROPS, drops_before);
+
+    // marker in flight, then the reset in the middle of a configuration packet
+    queue_marker(int'(symbols[symbols.size() - 3][11:0]), 1, 64, 0);
+    @(marker_sent);
+    repeat (2) @(posedge sat_clk);
+    lock_port();
+    @(posedge core_clk);
+    #1;
+    cfg_tdata = 8'h02;
+    cfg_tlast = 1'b0;
+    cfg_tvalid = 1'b1;
+    samples_before = samples_in_core_reset;
+    #3.3 core_rst_n = 1'b0;
+    note("core reset asserted");
+    cfg_tvalid = 1'b0;
+    queue_marker(int'(symbols[symbols.size() - 2][11:0]), 1, 64, 0);
+    repeat (150) @(posedge core_clk);
+    core_epoch++;
+
+    // a configuration byte waits in the first cycle after the reset
+    #1;
+    cfg_tdata = 8'h02;
+    cfg_tlast = 1'b0;
+    cfg_tvalid = 1'b1;
+    #4.1 core_rst_n = 1'b1;
+    contiguous_from = $realtime;
+    note("core reset released");
+    begin
+      response_t response;
+      int waited = 0;
+      int target = cfg_taken + 1;
+      do begin
+        @(posedge core_clk);
+        #1;
+        waited++;
+      end while (cfg_taken < target && waited < 1000);
+      cfg_tvalid = 1'b0;
+      if (cfg_taken < target) begin
+        fail("the configuration byte waiting after the core reset was never taken");
+      end else begin
+        send_bytes('{REG_ACQ}, ok);
+        send_bytes('{8'h02, REG_CONTROL}, ok);
+        wait_response(response, ok);
+        if (!ok || response.length != 6 || response.data[1] != REG_ACQ
+            || {response.data[5], response.data[4], response.data[3], response.data[2]} != 32'h0004_0080) begin
+          fail("read of ACQ started in the first cycle after the core reset did not return its reset value");
+        end
+        wait_response(response, ok);
+        if (!ok || response.length != 6 || response.data[1] != REG_CONTROL || response.data[2] != 8'h01) begin
+          fail("read of CONTROL after the core reset did not return its reset value");
+        end
+      end
+      cfg_busy = 0;
+    end
+    read_register(REG_DROPS, drops_after);
+    begin
+      int counted = (drops_after[7:0] - drops_before[7:0]) & 8'hff;
+      int sent = samples_in_core_reset - samples_before;
+      note($sformatf("ADC samples sent during the core reset %0d, counted as dropped %0d", sent, counted));
+      if (counted < sent || counted > sent + 1) begin
+        fail($sformatf("ADC drop count rose by %0d over a core reset that %0d samples met", counted, sent));
+      end
+    end
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_reset_adc();
+    case_name = "workload";
+    check_adc_drops = 0;
+    check_symbol_drops = 0;
+    allowed_missing = 0;
+    load_case();
+    start_up();
+    start_feed();
+    wait_mid_traffic(1);
+    @(posedge adc_clk);
+    #5.2 adc_rst_n = 1'b0;
+    note("ADC reset asserted");
+    repeat (40) @(posedge adc_clk);
+    #2.9 adc_rst_n = 1'b1;
+    force_sample = 1;
+    contiguous_from = $realtime;
+    note("ADC reset released, a sample follows in the first cycle");
+    repeat (2000) @(posedge core_clk);
+    expect_register(REG_STATUS, 32'h3, 32'h2, "STATUS after the ADC reset");
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_reset_sat();
+    int position;
+    case_name = "traffic";
+    ready_random = 1;
+    load_case();
+    start_up();
+    start_feed();
+    wait_mid_traffic(1);
+    position = releases[0].position + 1;
+    if (position + 2 >= symbols.size()) begin
+      fail("traffic case too short for the satellite reset");
+      position = symbols.size() - 3;
+    end
+    wait_sample(symbol_end[position] + marker_delay - 20);
+    marker_plan = marker_plan.find(m) with (m.position != position + 1);
+    @(marker_sent);
+    @(posedge sat_clk);
+    #1.7 sat_rst_n = 1'b0;
+    note("satellite reset asserted, with a marker in flight");
+    queue_marker(int'(symbols[position + 2][11:0]), 1, 4, 0);
+    repeat (30) @(posedge sat_clk);
+    #3.3 sat_rst_n = 1'b1;
+    marker_queue.push_front('{index: int'(symbols[position + 1][11:0]), valid: 1, gap: 0, deliberate_drop: 0});
+    note("satellite reset released, a marker follows in the first cycle");
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_backpressure();
+    int first_position;
+    case_name = "workload";
+    overflow_allowed = 1;
+    allowed_missing = -2;
+    load_case();
+    start_up();
+    start_feed();
+    while (beats_taken < 50) begin
+      @(posedge core_clk);
+    end
+    ready_hold_low = 1;
+    first_position = position_of.exists(int'(packet_user[11:0])) ? position_of[int'(packet_user[11:0])] : 5;
+    note($sformatf("sb_tready held low from beat %0d of symbol 0x%03h", beat_count, packet_user[11:0]));
+    if (first_position + 7 >= symbols.size()) begin
+      fail("workload case too short to fill the alignment buffer");
+    end
+    wait_sample(symbol_end[first_position + 6 < symbols.size() ? first_position + 6 : symbols.size() - 1] + 500);
+    ready_hold_low = 0;
+    note("sb_tready released");
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_markers();
+    case_name = "workload";
+    overflow_allowed = 1;
+    expected_marker_drops = 1;
+    load_case();
+    if (symbols.size() < 13) begin
+      fail("workload case too short for the marker run");
+    end
+    start_up();
+    start_feed();
+    wait_sample(samples.size() + 900);
+    note("a later index releases the symbols still waiting");
+    queue_marker(int'((symbols[symbols.size() - 1][11:0] + 3) & 12'hfff), 1, 64, 0);
+    wait_sample(samples.size() + drain_samples);
+  endtask
+
+  task automatic run_packets();
+    logic [31:0] value;
+    logic [31:0] earlier[8];
+    logic [7:0] unused[7] = '{8'h07, 8'h08, 8'h0f, 8'h18, 8'h20, 8'h80, 8'hfe};
+    logic [31:0] masks[7] = '{32'h3, 32'hff_ffff, 32'hf_ffff, 32'h7f7f, 32'hffff, 32'h3f, 32'hf_ffff};
+    logic [31:0] resets[7] = '{32'h1, 32'h0, 32'h4_0080, 32'h0810, 32'h6352, 32'h1a, 32'h0};
+    logic [31:0] patterns[7][2] = '{'{32'hffff_fffe, 32'h0000_0001}, '{32'hffff_ffff, 32'h00a5_5a3c},
+                                    '{32'hffff_ffff, 32'h000a_5a5a}, '{32'h0000_3f40, 32'h0000_0102},
+                                    '{32'hffff_ffff, 32'h0000_a5c3}, '{32'hffff_ffff, 32'h0000_0015},
+                                    '{32'hffff_ffff, 32'h0005_a5a5}};
+    case_name = "traffic";
+    check_tail = 0;
+    allowed_missing = -1;
+    check_symbol_drops = 0;
+    load_case();
+    start_up();
+
+    // reset values
+    for (int r = 0; r < 7; r++) begin
+      expect_register(8'(r), 32'hffff_ffff, resets[r], "reset value");
+    end
+    expect_register(REG_STATUS, 32'hffff_ffff, 32'h2, "STATUS after reset");
+    expect_register(REG_FREQUENCY, 32'hffff_ffff, 32'h0, "FREQUENCY after reset");
+    expect_register(REG_DRIFT, 32'hffff_ffff, 32'h0, "DRIFT after reset");
+    expect_register(REG_SYMBOLS, 32'hffff_ffff, 32'h0, "SYMBOLS after reset");
+    expect_register(REG_DROPS, 32'hffff_ffff, 32'h0, "DROPS after reset");
+    expect_register(REG_FLAGS, 32'hffff_ffff, 32'h0, "FLAGS after reset");
+
+    // every writable register, with gaps in the packets
+    cfg_gaps = 1;
+    for (int r = 0; r < 7; r++) begin
+      for (int n = 0; n < 2; n++) begin
+        write_register(8'(r), patterns[r][n]);
+        expect_register(8'(r), 32'hffff_ffff, patterns[r][n] & masks[r], "write and read back");
+      end
+      write_register(8'(r), resets[r]);
+    end
+    cfg_gaps = 0;
+    expect_register(REG_STATUS, 32'h4, 32'h0, "STATUS detector mode after the restore");
+
+    // read-only and unused registers
+    for (int r = 0; r < 8; r++) begin
+      read_register(8'h10 + 8'(r), earlier[r]);
+      write_register(8'h10 + 8'(r), ~earlier[r]);
+      expect_register(8'h10 + 8'(r), 32'hffff_ffff, earlier[r], "read-only register after a write");
+    end
+    foreach (unused[i]) begin
+      write_register(unused[i], 32'hffff_ffff);
+      expect_register(unused[i], 32'hffff_ffff, 32'h0, "unused register");
+    end
+
+    // malformed packets
+    expect_error_packet('{8'h00}, "command 0x00");
+    expect_error_packet('{8'h55, 8'h01}, "command 0x55");
+    expect_error_packet('{8'h82, 8'h10}, "command 0x82");
+    expect_error_packet('{8'h01, REG_LOOP, 8'h11, 8'h22, 8'h33}, "write of five bytes");
+    expect_error_packet('{8'h01, REG_LOOP, 8'h11, 8'h22, 8'h33, 8'h44, 8'h55}, "write of seven bytes");
+    expect_register(REG_LOOP, 32'hffff_ffff, 32'h6352, "LOOP after malformed writes");
+    expect_error_packet('{8'h02}, "read of one byte");
+    expect_error_packet('{8'h02, REG_LOOP, 8'h00}, "read of three bytes");
+    expect_error_packet('{8'h03, 8'h00}, "acquire of two bytes");
+    expect_register(REG_DETECT, 32'hffff_ffff, 32'h1a, "DETECT after malformed packets");
+
+    // responses wait for sts_tready and keep their order
+    sts_ready_hold_low = 1;
+    fork
+      begin
+        bit ok;
+        lock_port();
+        send_bytes('{8'h02, REG_LOOP}, ok);
+        send_bytes('{8'h02, REG_ACQ}, ok);
+        send_bytes('{8'h02, REG_TRACK}, ok);
+      end
+      begin
+        repeat (300) @(posedge core_clk);
+        sts_ready_hold_low = 0;
+        sts_ready_random = 1;
+      end
+    join
+    begin
+      response_t response;
+      bit ok;
+      logic [7:0] order[3] = '{REG_LOOP, REG_ACQ, REG_TRACK};
+      logic [31:0] values[3] = '{32'h6352, 32'h4_0080, 32'h0810};
+      for (int n = 0; n < 3; n++) begin
+        wait_response(response, ok);
+        if (!ok || response.length != 6 || response.data[1] != order[n]
+            || {response.data[5], response.data[4], response.data[3], response.data[2]} != values[n]) begin
+          fail($sformatf("response %0d under sts_tready backpressure is not the read of register 0x%02h", n,
+                         order[n]));
+        end
+      end
+      cfg_busy = 0;
+    end
+    sts_ready_random = 0;
+
+    // the acquire command, once locked
+    start_feed();
+    while (releases.size() < 1 && sample_count < samples.size()) begin
+      @(sample_tick);
+    end
+    if (releases.size() == 0) begin
+      fail("no symbol released before the acquire command");
+    end
+    expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS before the acquire command");
+    begin
+      bit ok;
+      lock_port();
+      send_bytes('{8'h03}, ok);
+      repeat (200) @(posedge core_clk);
+      if (responses.size() != 0) begin
+        fail("the acquire command was answered");
+        responses.delete();
+      end
+      cfg_busy = 0;
+    end
+    expect_register(REG_STATUS, 32'h3, 32'h2, "STATUS after the acquire command");
+    wait_sample(sample_count + 1200);
+  endtask
+
+  // end-of-run checks
+  task automatic check_markers();
+    foreach (releases[i]) begin
+      release_t r = releases[i];
+      realtime own = -1.0;
+      realtime own_definite = -1.0;
+      realtime later = -1.0;
+      realtime window_start;
+      if (r.position < 0 || !symbol_start_time.exists(r.position)) begin
+        continue;
+      end
+      window_start = symbol_start_time[r.position];
+      foreach (sent_markers[m]) begin
+        sent_marker_t s = sent_markers[m];
+        if (!s.valid || s.in_reset || s.time_sent > r.time_first) begin
+          continue;
+        end
+        if (s.index == r.index && own < 0 && s.time_sent >= window_start) begin
+          own = s.time_sent;
+          if (!s.deliberate_drop && !near_reset(s.time_sent)) begin
+            own_definite = s.time_sent;
+          end
+        end
+        if (index_later(s.index, r.index) && later < 0 && s.time_sent >= window_start - SYMBOL_LEN * 244.14) begin
+          later = s.time_sent;
+        end
+      end
+      if (r.overflow && !overflow_allowed) begin
+        fail($sformatf("symbol 0x%03h left with the overflow flag", r.index));
+      end
+      if (r.late && later < 0) begin
+        fail($sformatf("symbol 0x%03h left late with no later marker sent (a marker the satellite side never sent)",
+                       r.index));
+      end
+      if (r.late && own_definite >= 0 && (later < 0 || own_definite < later - 2000.0)) begin
+        fail($sformatf("symbol 0x%03h left late although its own marker was sent first", r.index));
+      end
+      if (!r.late && !r.overflow && own < 0) begin
+        fail($sformatf("symbol 0x%03h left without flags before its marker was sent", r.index));
+      end
+    end
+  endtask
+
+  task automatic check_releases();
+    int first_position = 1 << 30;
+    int last_position = -1;
+    int missing = 0;
+    int seen[int];
+    int late_count = 0;
+    int overflow_count = 0;
+    int epoch_count = 0;
+    int tail_position = -1;
+    int before_jump = 0;
+    int after_jump = 0;
+    logic [31:0] value;
+
+    foreach (releases[i]) begin
+      release_t r = releases[i];
+      if (r.core_epoch == core_epoch) begin
+        epoch_count++;
+        late_count += r.late;
+        overflow_count += r.overflow;
+      end
+      if (r.position < 0 || !r.locked) begin
+        continue;
+      end
+      if (seen.exists(r.position)) begin
+        fail($sformatf("symbol 0x%03h left twice", r.index));
+      end
+      seen[r.position] = 1;
+      if (jump_sample >= 0) begin
+        if (symbol_end[r.position] < jump_sample) begin
+          before_jump++;
+        end else if (symbol_start[r.position] > jump_sample) begin
+          after_jump++;
+        end
+      end
+      if (symbol_start_time.exists(r.position) && symbol_start_time[r.position] > contiguous_from) begin
+        if (r.position < first_position) begin
+          first_position = r.position;
+        end
+        if (r.position > last_position) begin
+          last_position = r.position;
+        end
+      end
+    end
+    for (int position = 0; position < symbols.size(); position++) begin
+      if (symbol_end[position] + 16 <= samples.size()) begin
+        tail_position = position;
+      end
+    end
+    if (last_position < 0) begin
+      fail("no locked symbol left");
+    end else begin
+      for (int position = first_position; position <= last_position; position++) begin
+        if (!seen.exists(position)) begin
+          missing++;
+        end
+      end
+      note($sformatf("positions %0d to %0d left, %0d missing, last complete position %0d", first_position,
+                     last_position, missing, tail_position));
+      if (allowed_missing >= 0 && missing != allowed_missing) begin
+        fail($sformatf("%0d symbols missing between the first and the last released, expected %0d", missing,
+                       allowed_missing));
+      end
+      if (check_tail && last_position < tail_position) begin
+        fail($sformatf("output stopped: the last symbol left is position %0d of %0d", last_position, tail_position));
+      end
+    end
+    if (jump_sample >= 0) begin
+      note($sformatf("locked symbols: %0d before the jump, %0d after it", before_jump, after_jump));
+      if (before_jump < 1 || after_jump < 2) begin
+        fail("no relock after the timing jump");
+      end
+    end
+
+    if (acquisition_time_check && last_position >= 0) begin
+      int earliest = -1;
+      int latest = -1;
+      for (int position = 0; position < symbols.size(); position++) begin
+        if (earliest < 0 && symbol_end[position] - 16 > 2 * SYMBOL_LEN) begin
+          earliest = position + 2;
+        end
+        if (latest < 0 && symbol_end[position] - 16 > 2 * SYMBOL_LEN + 100) begin
+          latest = position + 2;
+        end
+      end
+      note($sformatf("first released position %0d, acquisition allows %0d to %0d", first_position, earliest, latest));
+      if (first_position < earliest || first_position > latest) begin
+        fail($sformatf("first released symbol at position %0d, outside %0d to %0d", first_position, earliest,
+                       latest));
+      end
+    end
+
+    read_register(REG_SYMBOLS, value);
+    if (value[15:0] != epoch_count) begin
+      fail($sformatf("SYMBOLS reads %0d, %0d symbols left since the core reset", value[15:0], epoch_count));
+    end
+    read_register(REG_FLAGS, value);
+    if (value[7:0] != late_count || value[15:8] != overflow_count) begin
+      fail($sformatf("FLAGS reads %0d late and %0d overflow, the stream showed %0d and %0d", value[7:0],
+                     value[15:8], late_count, overflow_count));
+    end
+    read_register(REG_DROPS, value);
+    note($sformatf("DROPS: %0d ADC samples, %0d markers, %0d symbols", value[7:0], value[15:8], value[23:16]));
+    if (check_adc_drops && value[7:0] != 0) begin
+      fail($sformatf("%0d ADC samples dropped at the nominal rate", value[7:0]));
+    end
+    if (test_name != "reset_sat" && test_name != "reset_core" && value[15:8] != expected_marker_drops) begin
+      fail($sformatf("%0d markers counted as dropped, expected %0d", value[15:8], expected_marker_drops));
+    end
+    if (allowed_missing == -2) begin
+      if (value[23:16] == 0) begin
+        fail("backpressure dropped no symbol");
+      end
+      if (missing != value[23:16]) begin
+        fail($sformatf("%0d symbols missing from the stream, DROPS counts %0d", missing, value[23:16]));
+      end
+    end else if (check_symbol_drops && value[23:16] != 0) begin
+      fail($sformatf("%0d symbols counted as dropped", value[23:16]));
+    end
+    if (test_name != "packets") begin
+      read_register(REG_STATUS, value);
+      if (value[2:0] != {detect_mode, 2'b01}) begin
+        fail($sformatf("STATUS reads 0x%0h at the end, expected locked in detector mode %0d", value[2:0],
+                       detect_mode));
+      end
+    end
+  endtask
+
+  // watchdog
+  realtime watchdog_ns = 12.0e6;
+
+  initial begin
+    #(watchdog_ns);
+    fail($sformatf("watchdog: run %s still going after %0.1f ms", test_name, watchdog_ns / 1.0e6));
+    $display("BENCH FAIL (%0d checks failed)", errors);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    mode_change_time.push_back(0.0);
+    mode_after_change.push_back(0);
+    note({"run ", test_name});
+    case (test_name)
+      "workload": run_workload();
+      "acq_r0", "acq_r1_p1900", "acq_r513_m1900": run_acquisition();
+      "handoff": run_handoff();
+      "coherent": run_coherent();
+      "reset_core": run_reset_core();
+      "reset_adc": run_reset_adc();
+      "reset_sat": run_reset_sat();
+      "backpressure": run_backpressure();
+      "markers": run_markers();
+      "packets": run_packets();
+      default: fail({"unknown run ", test_name});
+    endcase
+    feeding = 0;
+    repeat (20) @(posedge core_clk);
+    if (beat_count != 0) begin
+      fail($sformatf("symbol 0x%03h unfinished at the end, %0d beats", packet_user[11:0], beat_count));
+    end
+    if (releases.size() == 0) begin
+      fail("no symbol left the block");
+    end
+    check_markers();
+    check_releases();
+    if (read_transform) begin
+      $display("FIGURE transform_cycles %0d", transform_max);
+      if (transform_reads == 0 || transform_max <= 0) begin
+        fail("TRANSFORM never read a transform");
+      end else if (transform_max > TRANSFORM_LIMIT) begin
+        fail($sformatf("a transform took %0d cycles, over %0d", transform_max, TRANSFORM_LIMIT));
+      end
+    end
+    note($sformatf("%0d symbols left, %0d checks failed", releases.size(), errors));
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d checks failed)", errors);
+    end
+    $finish;
+  end
+
+endmodule
