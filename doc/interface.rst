@@ -244,10 +244,10 @@ two-flop synchronizer that test_mode holds inactive.
        when the reset ends.
    * - adc_rst_n
      - The FIFO is emptied on both sides, the ADC input registers clear, and the core enters acquisition. Samples
-       that arrive during the reset are dropped.
+       that arrive during the reset are dropped without being counted, and the ADC drop counter clears.
    * - sat_rst_n
      - A marker in flight is lost. The symbol waiting for it leaves late (on the next marker) or on overflow.
-       Markers that arrive during the reset are not taken.
+       Markers that arrive during the reset are not taken and not counted, and the marker drop counter clears.
 
 Soft-bit stream
 ---------------
@@ -277,7 +277,9 @@ in bits 3:0). sb_tlast marks the 201st beat. sb_tuser is the same on every beat 
      - locked
      - The receiver was locked when the symbol was detected
 
-A soft bit is a 4-bit two's complement value; a positive value means a 0 bit. sb_tvalid stays high, and sb_tdata,
+A soft bit is a 4-bit two's complement value; a positive value means a 0 bit. A symbol detected while the tracked
+peak misses (before loss of lock) leaves with the locked flag low. Symbols dropped on entry to acquisition are not
+counted in DROPS; only symbols dropped for want of buffer space are. sb_tvalid stays high, and sb_tdata,
 sb_tuser and sb_tlast stay unchanged, until the beat is taken with sb_tready.
 
 Configuration and status packets
@@ -305,6 +307,9 @@ significant byte first.
      - Acquire: 0x03
      - 1
      - None
+
+Unused register bits read as zero, and a field reads back as written. STATUS reads 0x2 (acquiring) after reset,
+and the other read-only registers read zero until their first event.
 
 A packet with another command byte, or whose length is wrong for its command, is discarded up to its tlast and
 answered with the two-byte error packet 0xFF, first byte. A write to a read-only or unused register is ignored. A

@@ -241,9 +241,9 @@ words in one circular buffer, word w in u_aln(w mod 2) at w / 2). A symbol is co
 written, and the stream reads committed words only, so a marker that arrives while its symbol is being packed waits
 for the commit. The oldest committed symbol leaves when the marker with its index has arrived (before or after the
 commit). If a marker with a later index (modulo 4,096, within half the range) arrives first, the symbol leaves at
-once with the late flag. If the packer, starting a symbol, finds fewer than 201 free words, the oldest waiting
-symbol leaves at once with the overflow flag, and if backpressure keeps its words from being freed in time, the new
-symbol is dropped whole and counted. An aborted symbol is dropped: the packer returns its write pointer, word count
+once with the late flag. If the packer, starting a symbol, finds fewer than 201 free words, the oldest symbol that is still waiting leaves
+at once with the overflow flag (one that is already leaving keeps its flags), and if backpressure keeps its words
+from being freed in time, the new symbol is dropped whole and counted. An aborted symbol is dropped: the packer returns its write pointer, word count
 and partly filled word to the last commit. No symbol waits for ever, and no word is overwritten before it has been
 read.
 
