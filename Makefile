@@ -39,7 +39,10 @@ FLOORPLAN_DB := $(BUILD)/floorplan/$(TOP).odb
 GRID_DB := $(BUILD)/grid/$(TOP).odb
 PLACE_DB := $(BUILD)/place/$(TOP).odb
 
+FLOW_BUILD := $(BUILD)
+SCAN_REPORT_DIR := $(BUILD)/scan
 export TOP THREADS PDK_ROOT SLOW_LIB TECH_LEF CELL_LEF SRAM_LIB SRAM_LEF RTL_FILES SCAN_SWAP_TCL POST_GLOBAL_PLACE_TCL
+export FLOW_BUILD SCAN_REPORT_DIR
 
 .PHONY: all synth floorplan grid place flow-ci equiv check picture derate views clean FORCE
 all: place

@@ -1,7 +1,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set root [file dirname $flow_dir]
 source [file join $flow_dir settings/common.tcl]
-set build [file join $root build/flow]
+# build folder of the run; the Makefile passes its own
+set build [expr {[info exists ::env(FLOW_BUILD)] ? [file normalize $::env(FLOW_BUILD)] : [file join $root build/flow]}]
 set stage $::env(STAGE)
 set_thread_count $thread_count
 

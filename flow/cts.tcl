@@ -1,0 +1,209 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $flow_dir settings/cts.tcl]
+source [file join $flow_dir timing.tcl]
+set reports [file join $build $stage]
+
+read_scene_views
+read_db [stage_file place odb]
+read_scene_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+estimate_parasitics -placement
+
+# placed timing of the scheduled groups, on ideal clocks
+write_group_slack [file join $reports groups_placed.tsv]
+
+# A group may not split a single-cycle loop: no register outside it may both feed it and be fed by it. Scan
+# inputs are left out, since the chains pass through the groups.
+set loops [open [file join $reports group_loops.txt] w]
+foreach {group patterns planned} $skew_groups {
+    set cells [get_cells -of_objects [group_clock_pins $patterns]]
+    set members [lmap cell $cells { get_full_name $cell }]
+    set fed {}
+    foreach pin [get_fanout -from [get_pins -of_objects $cells -filter "direction == output"] -endpoints_only] {
+        if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ni {SCD SCE}} {
+            lappend fed [get_full_name [get_cells -of_objects $pin]]
+        }
+    }
+    set feeding [dict create]
+    set functional [lmap pin [group_data_pins $cells] { expr {[get_property $pin lib_pin_name] in {SCD SCE} ? [continue] : $pin} }]
+    foreach cell [get_fanin -to $functional -startpoints_only -only_cells] {
+        dict set feeding [get_full_name $cell] 1
+    }
+    set partners [lsort -unique [lmap name $fed { expr {[dict exists $feeding $name] && $name ni $members ? $name : [continue]} }]]
+    puts $loops "$group [llength $partners] [lrange $partners 0 9]"
+    if {[llength $partners] > 0 && $planned != 0.0} {
+        error "skew group $group shares a single-cycle loop with [lindex $partners 0]"
+    }
+}
+close $loops
+
+# clock tree
+set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+set_placement_padding -masters $tie_padding_masters -left 1 -right 1
+set before_tree [instance_names]
+clock_tree_synthesis -root_buf $clock_root_cell -sink_clustering_size $clock_leaf_fanout -apply_ndr none {*}$cts_options
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# mean rising-edge arrival at the setup scene of the unscheduled core_clk registers ("-") and of each group
+proc clock_means {} {
+    global setup_scene skew_groups
+    set group_of [dict create]
+    foreach {group patterns planned} $skew_groups {
+        foreach pin [group_clock_pins $patterns] {
+            dict set group_of [get_full_name $pin] $group
+        }
+    }
+    set sums [dict create]
+    set_mode $setup_scene
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "-"}]
+        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 $pin]
+        if {[regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+            dict lappend sums $group [expr {($early + $late) / 2.0}]
+        }
+    }
+    return [dict map {group times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+# Moves the pins onto a new clock cell at the given place, fed from the net that lies the given number of
+# tree levels above their own. The cell inverts where an odd number of inverters lies between.
+proc retap {pins levels name location} {
+    global retap_buffer_cell retap_inverter_cell
+    set block [ord::get_db_block]
+    set iterms {}
+    foreach pin $pins {
+        regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name term_name
+        lappend iterms [[$block findInst $inst_name] findITerm $term_name]
+    }
+    set net [[lindex $iterms 0] getNet]
+    set inversions 0
+    for {set level 0} {$level < $levels} {incr level} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            error "retap: clock net [$net getName] has no driving cell"
+        }
+        set driver_inst [$driver getInst]
+        set master_name [[$driver_inst getMaster] getName]
+        if {![regexp {__clk(buf|inv)_[0-9]+$} $master_name -> kind]} {
+            error "retap: [$driver_inst getName] ($master_name) is no clock buffer or inverter"
+        }
+        if {$kind eq "inv"} {
+            incr inversions
+        }
+        set net [[$driver_inst findITerm A] getNet]
+    }
+    set master_name [expr {$inversions % 2 ? $retap_inverter_cell : $retap_buffer_cell}]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    [$cell findITerm A] connect $net
+    set output [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+    $output connect $leaf
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    set dbu [$block getDefUnits]
+    $cell setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Macro clock pins lie far from their leaf buffers, beyond the halo, and missed the slew limit. Each gets a
+# cell of its own beside it, fed from its leaf's input net, so that its arrival stays level with the registers.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set index 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
+        regexp {/([^/]+)$} [get_full_name $pin] -> term_name
+        set box [[$inst findITerm $term_name] getBBox]
+        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+        retap [list $pin] 1 macro_clock_$index $location
+        incr index
+    }
+}
+puts "macro clock pins with a cell of their own: $index"
+estimate_parasitics -placement
+
+# late offsets: each leaf net's group sinks go behind a clock buffer fed by a delay cell, whose size is then
+# chosen to land nearest the plan
+foreach {group patterns planned} $skew_groups {
+    if {$planned == 0.0} continue
+    set by_net [dict create]
+    foreach pin [group_clock_pins $patterns] {
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    if {$planned < 0.0} {
+        error "skew group $group: an early offset needs its sinks taken from a tap nearer the root, which this flow does not build"
+    }
+    set delay_names {}
+    set index 0
+    dict for {net pins} $by_net {
+        set driver [insert_buffer -buffer_cell $offset_driver_cell -load_pins $pins \
+            -buffer_name ${group}_drive_$index -net_name ${group}_leaf_$index]
+        set driver_name [get_full_name $driver]
+        set delay [insert_buffer -buffer_cell [lindex $offset_delay_cells 0] -load_pins [get_pins $driver_name/A] \
+            -buffer_name ${group}_delay_$index -net_name ${group}_tap_$index]
+        lappend delay_names [get_full_name $delay]
+        incr index
+    }
+    set best ""
+    foreach master_name $offset_delay_cells {
+        set master [[ord::get_db] findMaster $master_name]
+        foreach name $delay_names {
+            [[ord::get_db_block] findInst $name] swapMaster $master
+        }
+        estimate_parasitics -placement
+        set means [clock_means]
+        set achieved [expr {[dict get $means $group] - [dict get $means -]}]
+        puts [format "skew group %s: %s gives %.3f ns, planned %.3f ns" $group $master_name $achieved $planned]
+        if {$best eq "" || abs($achieved - $planned) < abs([lindex $best 1] - $planned)} {
+            set best [list $master $achieved]
+        }
+    }
+    foreach name $delay_names {
+        [[ord::get_db_block] findInst $name] swapMaster [lindex $best 0]
+    }
+    puts [format "skew group %s: %d leaf nets, %s, %.3f ns" $group $index [[lindex $best 0] getName] [lindex $best 1]]
+}
+estimate_parasitics -placement
+
+# Port delays count from the mean arrival at the registers, which the constraints find once the tree is built.
+set ::clock_tree_built 1
+read_scene_constraints
+estimate_parasitics -placement
+
+# Setup at the slow scene and hold at every scene. The tree's cells are held so that repair keeps the
+# measured offsets and balance.
+set known [dict create]
+foreach name $before_tree {
+    dict set known $name 1
+}
+set tree_cells [lmap name [instance_names] { expr {[dict exists $known $name] ? [continue] : $name} }]
+set_dont_touch $tree_cells
+repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_timing_options
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $cts_hold_margin
+write_new_instances [file join $reports hold_cells.txt] $before_hold
+unset_dont_touch $tree_cells
+
+set_placement_padding -masters $tie_padding_masters -left 1 -right 1
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+
+write_timing_reports $reports
+write_group_slack [file join $reports groups.tsv]
+write_clock_sinks [file join $reports clock_sinks.tsv]
+write_cell_area [file join $reports cell_area.txt] [list [file join $reports hold_cells.txt]]
+report_clock_skew -digits 3
+report_wns -digits 3
+report_tns -digits 3
+
+save_stage $stage

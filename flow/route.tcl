@@ -1,0 +1,86 @@
+source [file join [file dirname [file normalize [info script]]] setup.tcl]
+source [file join $flow_dir settings/cts.tcl]
+source [file join $flow_dir settings/route.tcl]
+source [file join $flow_dir timing.tcl]
+set reports [file join $build $stage]
+set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms/sky130hd]
+file mkdir [file join $reports global]
+
+read_scene_views
+read_db [stage_file cts odb]
+set ::clock_tree_built 1
+read_scene_constraints
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+set_placement_padding -masters $tie_padding_masters -left 1 -right 1
+
+# global route; an overflow that remains stops the run here
+foreach {layer adjustment} $global_route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $congestion_iterations -congestion_report_file [file join $reports global congestion.rpt] -verbose
+estimate_parasitics -global_routing
+file mkdir [file join $reports global/first]
+write_timing_reports [file join $reports global/first]
+
+# repair on global-route parasitics, with the tree's cells held
+set tree_cells {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend tree_cells [[$iterm getInst] getName]
+        }
+    }
+}
+set tree_cells [lsort -unique $tree_cells]
+puts "clock tree cells held: [llength $tree_cells]"
+set_dont_touch $tree_cells
+for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_options
+    set before_hold [instance_names]
+    repair_timing -hold -hold_margin $route_hold_margin
+    write_new_instances [file join $reports hold_cells_$round.txt] $before_hold
+    detailed_placement
+    global_route -end_incremental -congestion_report_file [file join $reports global congestion_$round.rpt]
+    estimate_parasitics -global_routing
+}
+unset_dont_touch $tree_cells
+
+# antennas: diodes on global routes, the rest is left to the detailed router
+repair_antennas $antenna_diode_cell -iterations 5 -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+write_timing_reports [file join $reports global]
+write_group_slack [file join $reports global groups.tsv]
+
+# Detailed routing takes most of the run, so it starts only when setup at global route is near.
+set setup_worst [worst_slack $setup_scene max -to [all_registers -data_pins]]
+if {$setup_worst ne "NA" && $setup_worst < $route_least_global_slack} {
+    error "setup at global route misses by $setup_worst ns: detailed routing is not started"
+}
+detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -droute_end_iter $route_end_iterations -verbose 1
+
+# Hold on extracted wires: the skew of the routed tree leaves a few ends short, so one round of repair
+# follows and the router finishes the nets it touched.
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules] -for_timing
+global_route -start_incremental
+set before_hold [instance_names]
+repair_timing -hold -hold_margin $route_hold_margin
+write_new_instances [file join $reports hold_cells_routed.txt] $before_hold
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+    -top_routing_layer $route_top_layer -droute_end_iter $route_end_iterations -verbose 1
+
+# fillers, supplies, and a last antenna check on the routed wires
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file [file join $reports antenna.rpt]
+
+save_stage $stage

@@ -1,0 +1,46 @@
+# timing scenes: name, corner of the constraints, standard-cell Liberty by make variable
+# The SRAM view is typical only, so every scene reads the same file and the constraints derate it to the
+# scene's corner. The typical scene is timed for the clock-pin slew limit only.
+set timing_scenes {
+    ss ss_100C_1v60 SLOW_LIB
+    ff ff_n40C_1v95 FAST_LIB
+    tt tt_025C_1v80 TYPICAL_LIB
+}
+set setup_scene ss
+set hold_scene ff
+set slew_scene tt
+
+# clock tree
+set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_fanout 32
+set clock_pin_slew_limit 0.15
+
+# scheduled groups: clock pins and planned offset at ss in ns, later than the unscheduled registers when positive
+# No group needed an offset at placement: each has at least 2.3 ns of setup slack on both sides at ss.
+set skew_groups {
+    sram_clk    {u_*.u_macro/clk0 u_*.u_macro/clk1}  0.0
+    tbuf_rd     {u_tbuf_*.rd_data_q*/CLK}            0.0
+    ref_rd      {u_ref*.rd_data_q*/CLK}              0.0
+    nco_lut     {u_nco_mixer.lut_*/CLK}              0.0
+    farrow_coef {u_farrow.mu_*/CLK}                  0.0
+    corr_mag    {u_cp_sync.mag_*/CLK}                0.0
+}
+
+# late offsets: a delay cell into a clock buffer that drives the group's sinks on each leaf net
+set offset_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set offset_driver_cell sky130_fd_sc_hd__clkbuf_4
+
+# repair after the tree
+set cts_setup_margin 0.1
+set cts_hold_margin 0.1
+
+# legalisation
+# conb_1 next to some cells breaks the npc.2 rule, so it keeps a site free on each side.
+set tie_padding_masters sky130_fd_sc_hd__conb_1
+
+# cells that drive the macro clock pins from their leaf's input net
+set retap_buffer_cell sky130_fd_sc_hd__clkbuf_8
+set retap_inverter_cell sky130_fd_sc_hd__clkinv_8

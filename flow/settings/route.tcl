@@ -1,0 +1,30 @@
+# global routing
+# Capacity is cut on the lower layers, where pin access and the rails crowd the tracks, so that the
+# detailed router finds room; met4 also carries the supply straps.
+set global_route_adjustments {
+    met1 0.3
+    met2 0.25
+    met3 0.1
+    met4 0.1
+}
+set congestion_iterations 100
+
+# repair on global routes, in rounds, since rerouting after a repair can lengthen other nets
+set route_repair_rounds 2
+set route_setup_margin 0.05
+set route_hold_margin 0.05
+
+# antennas
+set antenna_diode_cell sky130_fd_sc_hd__diode_2
+set antenna_ratio_margin 30
+
+# detailed routing
+set route_bottom_layer met1
+set route_top_layer met4
+set route_end_iterations 64
+
+# filler cells, after routing
+set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# detailed routing starts only when setup at global route is no worse than this
+set route_least_global_slack -0.2
