@@ -45,6 +45,8 @@ module cp_sync
   localparam int PRODUCT_SHIFT = 2 * MULT_W - 18;
   localparam logic signed [PRODUCT_W-1:0] PRODUCT_HALF = PRODUCT_W'(1) <<< (PRODUCT_SHIFT - 1);
   localparam int LINE_DEPTH = CP_LEN;
+  localparam int LINE_SECTIONS = 8;
+  localparam int SECTION_DEPTH = LINE_DEPTH / LINE_SECTIONS;
   localparam int SUM_W = 23;
   localparam int METRIC_W = SUM_W;
   localparam logic [10:0] SEARCH_LAST = 11'(SYMBOL_LEN - 1);
@@ -88,15 +90,15 @@ module cp_sync
   logic signed [PRODUCT_W:0]   power_full;
 
   logic        scaled_valid;
-  logic        line_clk;
+  logic [LINE_SECTIONS-1:0] line_clk;
   logic        scaled_real;
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
   logic [15:0] power;
 
   // delay line and moving sum
-  logic signed [15:0] line_re [LINE_DEPTH];
-  logic signed [15:0] line_im [LINE_DEPTH];
+  logic signed [15:0] section_in_re [LINE_SECTIONS+1];
+  logic signed [15:0] section_in_im [LINE_SECTIONS+1];
   logic [7:0]  line_count;
   logic [7:0]  real_count;
   logic [7:0]  real_count_next;
@@ -268,21 +270,33 @@ module cp_sync
   // product delay line
   // The line is never cleared. Its tail is subtracted only once 128 products have entered since the last
   // entry to acquisition, which is the same as clearing it, without a clear on 4,096 flops.
-  // The line shifts once a sample, so its 4,096 flops run on a gated clock rather than behind enables.
-  trd_clock_gate u_line_gate (
-    .clk     (clk),
-    .enable  (scaled_valid),
-    .scan_en (scan_en),
-    .gclk    (line_clk)
-  );
+  // The line shifts once a sample, so its 4,096 flops run on gated clocks rather than behind enables.
+  // One gate for each section of the line keeps every gated branch of the clock tree shallow.
+  assign section_in_re[0] = scaled_re;
+  assign section_in_im[0] = scaled_im;
 
-  always_ff @(posedge line_clk) begin
-    line_re[0] <= scaled_re;
-    line_im[0] <= scaled_im;
-    for (int k = 1; k < LINE_DEPTH; k++) begin
-      line_re[k] <= line_re[k-1];
-      line_im[k] <= line_im[k-1];
+  for (genvar section = 0; section < LINE_SECTIONS; section++) begin : g_line
+    logic signed [15:0] line_re [SECTION_DEPTH];
+    logic signed [15:0] line_im [SECTION_DEPTH];
+
+    trd_clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (scaled_valid),
+      .scan_en (scan_en),
+      .gclk    (line_clk[section])
+    );
+
+    always_ff @(posedge line_clk[section]) begin
+      line_re[0] <= section_in_re[section];
+      line_im[0] <= section_in_im[section];
+      for (int k = 1; k < SECTION_DEPTH; k++) begin
+        line_re[k] <= line_re[k-1];
+        line_im[k] <= line_im[k-1];
+      end
     end
+
+    assign section_in_re[section+1] = line_re[SECTION_DEPTH-1];
+    assign section_in_im[section+1] = line_im[SECTION_DEPTH-1];
   end
 
   assign real_count_next = real_count + 8'(scaled_real && !real_count[7]);
@@ -302,8 +316,8 @@ module cp_sync
 
   always_ff @(posedge clk) begin
     if (scaled_valid) begin
-      delta_re <= 17'(scaled_re) - (line_count[7] ? 17'(line_re[LINE_DEPTH-1]) : 17'sd0);
-      delta_im <= 17'(scaled_im) - (line_count[7] ? 17'(line_im[LINE_DEPTH-1]) : 17'sd0);
+      delta_re <= 17'(scaled_re) - (line_count[7] ? 17'(section_in_re[LINE_SECTIONS]) : 17'sd0);
+      delta_im <= 17'(scaled_im) - (line_count[7] ? 17'(section_in_im[LINE_SECTIONS]) : 17'sd0);
       delta_eligible <= real_count_next[7];
       energy_delta <= 17'(power) - 17'(energy[25:10]);
     end
