@@ -88,3 +88,13 @@ Cells are placed cells without taps and fill. A dash means the stage did not pro
      - 502,145
      - 36,640
      - :doc:`r05_synthesis_margin`
+   * - r06
+     - routed, sign-off s1
+     - +0.483
+     - 0
+     - -1.542 (shift), +0.113 (func, ff)
+     - 0
+     - 0
+     - 514,522
+     - 37,876
+     - :doc:`r06_first_routed`
