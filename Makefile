@@ -119,7 +119,7 @@ derate:
 	$(PYTHON) scripts/sram_derate.py --output constraints/sram_derate.sdc
 
 # equivalence of the placed netlist and the source, in a real folder with its inputs one level down
-EQUIV_DIR = $(realpath $(BUILD))/equiv
+EQUIV_DIR ?= $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 equiv: $(PLACE_DB)
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	cp $(BUILD)/synth/reference.v $(BUILD)/synth/reference.v.boxes $(EQUIV_DIR)/in/

@@ -54,13 +54,15 @@ set_output_delay {*}$core_ref -max 5.1 $packet_outputs
 set_output_delay {*}$core_ref -min 0.0 $packet_outputs
 
 # scan ports
-# in this mode the chains hold functional state and scan_en is 0, so the chain ends are timed as plain
-# core_clk ports with no budget; the shift mode gives them the tester's budget.
+# In this mode scan_en is 0, so scan_in reaches no timed pin and scan_out shows the last flop of each chain.
+# A zero delay would leave these ports with no budget, so they keep the shift mode's share of the period
+# (16 of 40 ns) against core_clk.
+set scan_budget [expr {0.4 * $core_period}]
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$core_ref -max 0.0 $scan_inputs
+set_input_delay {*}$core_ref -max $scan_budget $scan_inputs
 set_input_delay {*}$core_ref -min 0.0 $scan_inputs
 set scan_outputs [get_ports {scan_out[*]}]
-set_output_delay {*}$core_ref -max 0.0 $scan_outputs
+set_output_delay {*}$core_ref -max $scan_budget $scan_outputs
 set_output_delay {*}$core_ref -min 0.0 $scan_outputs
 
 # resets
