@@ -624,5 +624,43 @@ against the mean insertion of the unscheduled core_clk registers at ss, is at mo
      - Magnitude and peak compare
      - Peak search stage
 
-The planned offsets come from the first placed timing at ss and are given in the table of planned offsets below,
-once that timing exists. A group whose placed timing needs no offset is planned at zero.
+Offsets were planned from the placed timing at ss (run r05, ideal clocks), from the worst setup slack of the paths
+into and out of each group. Every side of every group had at least 2.3 ns of slack, while the worst path of the
+design (+0.52 ns at that placement) lay outside all groups, so no offset buys slack where it is short. The base
+insertion of the first tree was 3.27 ns, so the late-offset cap (3.5 - 3.27 - 0.3 ns) is below zero, and the
+read-capture groups may not be later than sram_clk. Every group is therefore planned at zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Setup slack in / out at placement (ns)
+     - Planned offset (ns)
+   * - sram_clk
+     - 8 macros
+     - 10.05 / 3.71
+     - 0
+   * - tbuf_rd
+     - 128
+     - 3.71 / 9.39
+     - 0
+   * - ref_rd
+     - 64
+     - 4.18 / 10.42
+     - 0
+   * - nco_lut
+     - 28
+     - 2.34 / 5.23
+     - 0
+   * - farrow_coef
+     - 15 (u_farrow.mu_*)
+     - 2.34 / 10.45
+     - 0
+   * - corr_mag
+     - 91
+     - 8.84 / 2.64
+     - 0
+
+The achieved offsets, insertions and slacks of the routed layout are in the schedule report (``make schedule``) and
+in the run records.
