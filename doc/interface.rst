@@ -63,7 +63,8 @@ mean clock arrival at the registers. Minimum input and output delays on core_clk
      - adc_clk
      - west
      - input 13.7 ns max, 2.0 ns min
-     - Sample strobe, one adc_clk cycle in eight at 4.096 MS/s
+     - Sample strobe, one adc_clk cycle in eight at 4.096 MS/s; a faster burst fills the 16-entry FIFO, and a
+       sample that finds it full is dropped and counted
    * - sat_clk
      - in
      - 1
@@ -183,7 +184,8 @@ mean clock arrival at the registers. Minimum input and output delays on core_clk
      - static
      - south, beside core_clk
      -
-     - Selects scan_clk for every flop, holds resets inactive and deselects the SRAMs
+     - Selects scan_clk for every flop, holds resets inactive and deselects the SRAMs; with scan_en low the
+       block otherwise works as in func mode
    * - scan_en
      - in
      - 1
@@ -351,7 +353,8 @@ Registers
      - 6:0 BACKOFF, 14:8 WINDOW
      - 0x0810
      - RW
-     - B (2 to 64) and W (1 to B - 1; larger values act as B - 1); a write restarts acquisition
+     - B (2 to 64) and W (1 to B - 1; larger values act as B - 1); a write that changes either restarts
+       acquisition
    * - 0x04
      - LOOP
      - 3:0 CPE_KP, 7:4 CPE_KI, 11:8 TIM_KP, 15:12 TIM_KI

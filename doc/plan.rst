@@ -121,7 +121,7 @@ produces an output and reads no sample (stuff). Otherwise it reads one sample an
 drop/stuff decision and the FIFO read enable close in one cycle. Outputs are the cubic Lagrange interpolation of
 the last four mixer outputs at mu, computed by Horner's rule with mu truncated to MULT_W - 1 bits. Ticks are at
 least six cycles apart, so one multiplier per rail serves the three Horner steps, and an output leaves 17 cycles
-after its tick. With the drift at zero, interpolator output n is input sample n.
+after its tick. The interpolation point trails the newest of the four mixer outputs by two samples.
 
 Transform buffers and the correlator delay
 ------------------------------------------
@@ -158,7 +158,8 @@ Each sample gives the product p[n] = r[n] conj(r[n - 1,024]), with both operands
 128-deep delay line of products feeds the moving sum S[n] = S[n - 1] + p[n] - p[n - 128], which is a single-cycle
 loop. The metric is |S| by the approximation max(|Re|, |Im|) + min(|Re|, |Im|) / 2. A leaky average E of |r|^2
 (time constant 1,024 samples) gives the reference level: a peak counts when |S| is at least LOCK_THRESHOLD / 256
-times 128 E. Products are scaled to 16-bit I and Q before the delay line, and the sum is 23 bits. The delay line
+times 128 E. Each product is shifted right by 2 MULT_W - 18 with rounding, so the largest product of two samples below
+23,170 fits 16-bit I and Q, and the sum is 23 bits. The delay line
 shifts once a sample on a clock gated by the product strobe. The sum holds S[n] nine cycles after the sample's
 strobe, and the magnitude registers (mag_*) load from it in that cycle.
 
@@ -177,7 +178,9 @@ the sum are cleared on entry, and products are zero until the fill buffer has be
 so no unwritten or stale word reaches the sum. From then the correlator reads the fill buffer at the index about to
 be written. The peak search starts once the sum holds 128 real products and covers 1,152 positions. A search whose
 peak fails the threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
-a symbol's last sample; in acquisition f is a free-running count modulo 1,152 that starts at reset.
+a symbol's last sample. The count f runs modulo 1,152 from the core reset, returns to 0 after each swap and keeps
+counting through an entry to acquisition; with the interpolator's two-sample lag, input sample n (counted from
+the core reset) has f = (n + 2) mod 1,152 until the first swap.
 
 At lock the angle of S at the peak, which is unambiguous to half a carrier spacing, is added to the NCO's total
 offset (frac plus the common-phase loop's integrator), and the result is wrapped into plus or minus 2 kHz around

@@ -4,8 +4,9 @@ Verification
 The top-level testbench ``angora_trd_tb`` (tb/angora_trd_tb.sv) drives ``angora_trd`` at its ports only, as the
 front end, the satellite demodulator, the combiner and the configuration master would. It is written from
 :doc:`plan` and :doc:`interface`, runs in Verilator (``--binary --timing``) and selects its run with ``+test=NAME``.
-The core clock period comes from ``+period_ns`` (12.8 ns by default), adc_clk runs at 30.518 ns and sat_clk at
-25 ns. Each run prints one line per released symbol, then ``BENCH PASS`` or ``BENCH FAIL``.
+The core clock period comes from ``+period_ns`` (12.8 ns by default), adc_clk runs at 30.518 ns, sat_clk at
+25 ns and scan_clk, in the test-mode check alone, at 40 ns. Each run prints one line per released symbol, then
+``BENCH PASS`` or ``BENCH FAIL``.
 
 Stimulus and expected data
 --------------------------
@@ -30,8 +31,8 @@ Runs
    * - workload
      - workload
      - Sustained input with WINDOW = BACKOFF - 1 = 15. TRANSFORM is read through a status packet after every
-       released symbol, and the largest value is printed as ``FIGURE transform_cycles N``. It must not exceed
-       5,200. The run also gives the activity for power.
+       released symbol and must read exactly 5,182, and the largest value is printed as
+       ``FIGURE transform_cycles N``. The run also gives the activity for power.
    * - acq_r0, acq_r1_p1900, acq_r513_m1900
      - same name
      - Acquisition from reset at start phases r of 0, 1 and 513 and offsets of 0, +1,900 and -1,900 Hz. Every
@@ -49,7 +50,9 @@ Runs
      - workload
      - core_rst_n alone, asserted in the middle of a released symbol, with a marker in flight and a configuration
        packet half sent. A marker is sent during the reset, and a read packet waits on cfg_t* in the first cycle
-       after it. The ADC drop count must rise by the number of samples sent during the reset (or one more).
+       after it. No sample is sent within three adc_clk cycles of either reset edge, and the ADC drop count must
+       rise by exactly the number of samples sent during the reset. The position count of the next lock starts
+       from the first sample after the reset.
    * - reset_adc
      - workload
      - adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after it. STATUS must show
@@ -71,8 +74,10 @@ Runs
    * - packets
      - traffic
      - Reset values, every writable register written and read back with two patterns, writes to read-only and
-       unused registers, unknown commands, wrong lengths, responses under sts_tready backpressure, and the acquire
-       command once the receiver has locked.
+       unused registers, unknown commands, wrong lengths and responses under sts_tready backpressure. Then a
+       burst of 48 zero samples on consecutive adc_clk cycles, the TRACK writes, the acquire command once the
+       receiver has locked again, and the test-mode check. The burst comes before the case's samples, so the
+       position count of the first lock includes the samples that the FIFO took.
 
 Checks
 ------
@@ -93,6 +98,78 @@ The following are checked in every run:
   complete symbol of the case leaves.
 - SYMBOLS, FLAGS and DROPS read through status packets at the end agree with the stream, and STATUS shows the
   receiver locked in the expected mode.
+- STATUS is polled every eight samples, and PEAK and FREQUENCY are read as soon as ACQUIRING falls, before the
+  first tracked peak can replace the acquisition's peak. Every run must show at least one lock. The figures are
+  judged as in the next section.
+- While the receiver is locked, DRIFT is read every 64 samples. In a run with six or more locked symbols it must
+  read other than zero at least once, because the timing loop learns from every locked symbol and its error is
+  never free of noise.
+
+Lock figures
+~~~~~~~~~~~~
+
+case.txt gives the model's figures for each lock of the case: the position count of the peak, the metric as
+PEAK gives it, the FREQUENCY word and the last searched sample. An acquisition from reset counts positions from
+the core reset, so the interpolator's latency of two samples (the newest of its four mixer outputs is two samples
+past the interpolation point) adds to the model's count. A re-acquisition from tracking keeps counting from the
+last swap, and its search trails the input by that latency.
+
+A modelled lock must be seen no earlier than the model's last searched sample (two samples later for a
+re-acquisition) and at most 24 samples after it, so a search that ends early or takes an extra lap fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lock
+     - Position
+     - Metric
+     - FREQUENCY
+   * - First, as modelled
+     - Model's count + 2, within 2
+     - Within 0.05%
+     - Within 2 LSB
+   * - Later, as modelled
+     - Model's count, within 2
+     - Within 1.5%
+     - Within 4 LSB
+   * - After a core reset
+     - A symbol's last sample counted from the first sample after the reset, + 2, within 3
+     - Not judged
+     - Within 40 LSB of the carrier offset
+   * - After a TRACK write
+     - B - 1, within 3
+     - Not judged
+     - Within 40 LSB of the carrier offset
+   * - After an ADC reset
+     - Not judged
+     - Not judged
+     - Within 40 LSB of the carrier offset
+
+The model and the design agree on the first lock to within 0.8 LSB of FREQUENCY and 0.01% of the metric, once
+the model applies the mixer's gain of (2^13 - 1) / 2^13 to each operand. A relock depends on the loop state that
+the two reach by different arithmetic, so its bounds are wider. The 40 LSB (about 10 Hz) bound covers the
+spread of the cyclic-prefix angle at 25 dB and with the second path of the coherent case.
+
+FIFO and register checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The burst of the packets run must drop at most 48 - 16 samples, since the FIFO takes at least its 16 entries,
+and at least 48 - 16 minus the reads that ticks six cycles apart allow during the burst (20). The drops then count
+in the DROPS check at the end.
+
+After the first released symbol of the packets run, a TRACK write of the values already held must leave STATUS
+locked. The next symbol's marker is then withheld until the symbol has surely been committed (60 samples past
+f = 1,024 of its window), and a TRACK write that changes WINDOW to 7 must show ACQUIRING. The waiting symbol must
+not leave within 200 samples, and once its marker is sent it must leave within 100 samples, without flags.
+
+Test mode
+~~~~~~~~~
+
+At the end of the packets run the functional clocks stop low, test_mode rises with scan_en low, and scan_clk runs
+at 40 ns. Every flop then runs on scan_clk and the resets are held off, so the block keeps its state. A read of
+DROPS through cfg_t* and sts_t*, driven and judged on the falling edge of scan_clk, must return the value read
+just before. adc_valid is then held high for 64 scan_clk cycles, and the ADC drop count must rise by at most
+64 - 16 and at least 64 - 16 - 64 / 6 - 2.
 
 Comparison with the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,8 +177,8 @@ Comparison with the model
 Every locked symbol is compared with the case by its index. A soft bit above zero is a 0, below zero a 1, and zero
 is an erasure. The symbol passes when every hard decision equals the transmitted bit, at most 8 of its 1,608 soft
 bits (0.5%) are erasures, and, where soft.hex holds the symbol and the detector mode matches the case, the mean
-absolute difference from the fixed-point model's soft bits is at most 1.0 LSB. The rule is the function
-``compare_symbol`` in the testbench.
+absolute difference from the fixed-point model's soft bits is at most 0.3 LSB. The design stays below 0.12 LSB in
+every run. The rule is the function ``compare_symbol`` in the testbench.
 
 What the bench cannot see
 ~~~~~~~~~~~~~~~~~~~~~~~~~

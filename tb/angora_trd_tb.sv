@@ -10,7 +10,7 @@ module angora_trd_tb;
 
   // soft-bit comparison tolerance
   localparam int MAX_ERASURES = 8;
-  localparam real MAX_MEAN_SOFT_ERROR = 1.0;
+  localparam real MAX_MEAN_SOFT_ERROR = 0.3;
 
   // register map
   localparam logic [7:0] REG_CONTROL = 8'h00;
@@ -30,6 +30,22 @@ module angora_trd_tb;
   localparam logic [7:0] REG_TRANSFORM = 8'h17;
 
   localparam int TRANSFORM_LIMIT = 5200;
+  localparam int TRANSFORM_CYCLES = 5182;
+
+  // lock figures against the model
+  localparam int INTERPOLATOR_LATENCY = 2;
+  localparam int COUNT_TOLERANCE = 2;
+  localparam real METRIC_TOLERANCE = 0.0005;
+  localparam real FREQUENCY_TOLERANCE = 2.0;
+  localparam real RELOCK_METRIC_TOLERANCE = 0.015;
+  localparam real RELOCK_FREQUENCY_TOLERANCE = 4.0;
+  localparam real OFFSET_FREQUENCY_TOLERANCE = 40.0;
+  localparam int LOCK_SEEN_WITHIN = 24;
+  localparam real WORD_PER_HZ = 16777216.0 / 4.096e6;
+
+  // FIFO bursts
+  localparam int FIFO_DEPTH = 16;
+  localparam int TICK_CYCLES = 6;
 
   // clocks
   real core_period = 12.8;
@@ -41,19 +57,39 @@ module angora_trd_tb;
   logic sat_clk = 1'b0;
   logic scan_clk = 1'b0;
 
+  // the functional clocks stop low while clocks_stopped is set, so that test_mode can change
+  bit clocks_stopped = 0;
+  bit scan_running = 0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", core_period));
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (!clocks_stopped || core_clk) core_clk = ~core_clk;
+    end
   end
 
   initial begin
     #3.1;
-    forever #(adc_period / 2.0) adc_clk = ~adc_clk;
+    forever begin
+      #(adc_period / 2.0);
+      if (!clocks_stopped || adc_clk) adc_clk = ~adc_clk;
+    end
   end
 
   initial begin
     #7.7;
-    forever #(sat_period / 2.0) sat_clk = ~sat_clk;
+    forever begin
+      #(sat_period / 2.0);
+      if (!clocks_stopped || sat_clk) sat_clk = ~sat_clk;
+    end
+  end
+
+  initial begin
+    forever begin
+      #20.0;
+      if (scan_running || scan_clk) scan_clk = ~scan_clk;
+    end
   end
 
   // ports
@@ -141,6 +177,16 @@ module angora_trd_tb;
   logic [31:0] model_soft[$];
   int position_of[int];
   bit model_has_soft[$];
+
+  typedef struct {
+    int count;
+    real metric;
+    real frequency;
+    int decided;
+  } lock_figures_t;
+
+  lock_figures_t model_locks[$];
+  real offset_word = 0.0;
 
   int first_sample = -1;
   int jump_sample = -1;
@@ -262,6 +308,27 @@ module angora_trd_tb;
       fail({case_dir, "/case.txt: timing_jump not understood: ", jump});
       jump_sample = -1;
     end
+    begin
+      real offset_hz;
+      if (!case_text("frequency_offset_hz", jump) || $sscanf(jump, "%f", offset_hz) != 1) begin
+        fail({case_dir, "/case.txt gives no frequency_offset_hz"});
+        offset_hz = 0.0;
+      end
+      offset_word = offset_hz * WORD_PER_HZ;
+    end
+    for (int number = 0; case_text($sformatf("lock_%0d", number), jump); number++) begin
+      lock_figures_t figures;
+      int peak;
+      if ($sscanf(jump, "peak at sample %d, count %d, metric %f, frequency word %f, decided after sample %d", peak,
+                  figures.count, figures.metric, figures.frequency, figures.decided) != 5) begin
+        fail({case_dir, $sformatf("/case.txt: lock_%0d not understood: ", number), jump});
+      end else begin
+        model_locks.push_back(figures);
+      end
+    end
+    if (model_locks.size() == 0) begin
+      fail({case_dir, "/case.txt gives no lock figures"});
+    end
     for (int position = 0; position < symbols.size(); position++) begin
       int start = first_sample + position * SYMBOL_LEN;
       if (jump_sample >= 0 && start + SYMBOL_LEN > jump_sample) begin
@@ -337,6 +404,8 @@ module angora_trd_tb;
   bit force_sample = 0;
   int adc_phase = 0;
   int samples_in_core_reset = 0;
+  bit feed_hold = 0;
+  int burst_left = 0;
   realtime symbol_start_time[int];
   realtime symbol_end_time[int];
   realtime contiguous_from = 0.0;
@@ -419,6 +488,15 @@ module angora_trd_tb;
     if (force_sample) begin
       adc_phase = 0;
       force_sample = 0;
+    end
+    if (feed_hold && adc_phase == 0) begin
+      adc_phase = ADC_CYCLES_PER_SAMPLE - 1;
+    end
+    if (burst_left > 0) begin
+      adc_valid <= 1'b1;
+      adc_i <= '0;
+      adc_q <= '0;
+      burst_left--;
     end
     if (feeding && adc_phase == 0) begin
       if (sample_count < samples.size()) begin
@@ -756,6 +834,7 @@ module angora_trd_tb;
 
   // configuration packets
   bit cfg_busy = 0;
+  int backoff = 16;
   bit cfg_first_byte_ready = 0;
 
   // bench inputs change 1 ns after the clock edge, and the monitor counts the bytes taken
@@ -826,6 +905,9 @@ module angora_trd_tb;
     bit ok;
     lock_port();
     send_bytes('{8'h01, address, value[7:0], value[15:8], value[23:16], value[31:24]}, ok);
+    if (address == REG_TRACK) begin
+      backoff = int'(value[6:0]);
+    end
     if (address == REG_CONTROL) begin
       mode_change_time.push_back($realtime);
       mode_after_change.push_back(value[1]);
@@ -893,7 +975,117 @@ module angora_trd_tb;
           if (int'(value[12:0]) > transform_max) begin
             transform_max = int'(value[12:0]);
           end
+          if (value != TRANSFORM_CYCLES) begin
+            fail($sformatf("TRANSFORM reads %0d, a transform takes %0d cycles", value, TRANSFORM_CYCLES));
+          end
         end
+      end
+    end
+  end
+
+  // figures at each lock
+  typedef enum {COUNT_UNKNOWN, COUNT_FROM_RESET, COUNT_FROM_SWAP} count_rule_t;
+
+  bit model_valid = 1;
+  count_rule_t count_rule = COUNT_FROM_RESET;
+  int count_origin = 0;
+  int locks_seen = 0;
+  int locks_judged = 0;
+  int drift_reads = 0;
+  bit drift_moved = 0;
+
+  function automatic int count_distance(int a, int b);
+    int distance = (a - b) % SYMBOL_LEN;
+    if (distance < 0) begin
+      distance += SYMBOL_LEN;
+    end
+    return distance >= SYMBOL_LEN / 2 ? distance - SYMBOL_LEN : distance;
+  endfunction
+
+  function automatic bit near_count(int a, int b, int tolerance);
+    return count_distance(a, b) <= tolerance && count_distance(a, b) >= -tolerance;
+  endfunction
+
+  function automatic int wrap_count(int count);
+    return count_distance(count, 0) < 0 ? count_distance(count, 0) + SYMBOL_LEN : count_distance(count, 0);
+  endfunction
+
+  function automatic real magnitude(real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // The first acquisition counts positions from the core reset, so the interpolator's latency adds to the
+  // model's count; a later one keeps counting from the last swap and sees no such shift.
+  function automatic void judge_lock(logic [31:0] peak, logic [31:0] frequency_word);
+    int position = int'(peak[26:16]);
+    int metric = int'(peak[15:0]);
+    real frequency = real'($signed(frequency_word[23:0]));
+    string what = $sformatf("lock %0d at sample %0d (PEAK position %0d metric %0d, FREQUENCY %0.0f)", locks_seen,
+                            sample_count, position, metric, frequency);
+    note(what);
+    if (model_valid && locks_seen < model_locks.size()) begin
+      lock_figures_t expected = model_locks[locks_seen];
+      bit first = locks_seen == 0;
+      int count = expected.count + (first ? INTERPOLATOR_LATENCY - count_origin : 0);
+      int decided = expected.decided + (first ? count_origin : INTERPOLATOR_LATENCY);
+      real metric_tolerance = (first ? METRIC_TOLERANCE : RELOCK_METRIC_TOLERANCE) * expected.metric;
+      real frequency_tolerance = first ? FREQUENCY_TOLERANCE : RELOCK_FREQUENCY_TOLERANCE;
+      locks_judged++;
+      if (!near_count(position, count, COUNT_TOLERANCE)) begin
+        fail($sformatf("%s: position %0d, the model's is %0d", what, position, wrap_count(count)));
+      end
+      if (magnitude(real'(metric) - expected.metric) > metric_tolerance) begin
+        fail($sformatf("%s: metric %0d, the model's is %0.1f", what, metric, expected.metric));
+      end
+      if (magnitude(frequency - expected.frequency) > frequency_tolerance) begin
+        fail($sformatf("%s: FREQUENCY %0.0f, the model's is %0.1f", what, frequency, expected.frequency));
+      end
+      if (sample_count < decided || sample_count > decided + LOCK_SEEN_WITHIN) begin
+        fail($sformatf("%s: the search ends after sample %0d", what, decided));
+      end
+    end else begin
+      locks_judged++;
+      if (magnitude(frequency - offset_word) > OFFSET_FREQUENCY_TOLERANCE) begin
+        fail($sformatf("%s: FREQUENCY %0.0f, the carrier offset is %0.1f", what, frequency, offset_word));
+      end
+      // a symbol's last sample, from the reset or from the last swap at B samples before it
+      if (count_rule != COUNT_UNKNOWN) begin
+        int count = count_rule == COUNT_FROM_RESET ? symbol_end[0] - count_origin + INTERPOLATOR_LATENCY : backoff - 1;
+        if (!near_count(position, count, COUNT_TOLERANCE + 1)) begin
+          fail($sformatf("%s: position %0d, a symbol ends at %0d", what, position, wrap_count(count)));
+        end
+      end
+    end
+    locks_seen++;
+  endfunction
+
+  // STATUS is polled every eight samples, well inside the B + W samples between a lock and the first tracked peak
+  initial begin
+    bit acquiring = 1;
+    forever begin
+      logic [31:0] status;
+      logic [31:0] peak;
+      logic [31:0] frequency;
+      wait_sample(sample_count + 8);
+      if (!core_rst_n) begin
+        acquiring = 1;
+        continue;
+      end
+      read_register(REG_STATUS, status);
+      if (status == 32'hdead_beef || !core_rst_n) begin
+        continue;
+      end
+      if (acquiring && !status[1]) begin
+        read_register(REG_PEAK, peak);
+        read_register(REG_FREQUENCY, frequency);
+        judge_lock(peak, frequency);
+      end
+      acquiring = status[1];
+      if (status[1:0] == 2'b01 && sample_count % 64 < 8) begin
+        logic [31:0] drift;
+        read_register(REG_DRIFT, drift);
+        drift_reads++;
+        drift_moved |= drift[19:0] != 0;
       end
     end
   end
@@ -991,10 +1183,14 @@ module angora_trd_tb;
     read_register(REG_DROPS, drops_before);
 
     // marker in flight, then the reset in the middle of a configuration packet
+    // Samples are held back around both reset edges, so that every sample is plainly inside or outside the reset
+    // and the drop count is exact.
+    lock_port();
+    feed_hold = 1;
     queue_marker(int'(symbols[symbols.size() - 3][11:0]), 1, 64, 0);
     @(marker_sent);
     repeat (2) @(posedge sat_clk);
-    lock_port();
+    repeat (3) @(posedge adc_clk);
     @(posedge core_clk);
     #1;
     cfg_tdata = 8'h02;
@@ -1003,9 +1199,14 @@ module angora_trd_tb;
     samples_before = samples_in_core_reset;
     #3.3 core_rst_n = 1'b0;
     note("core reset asserted");
+    model_valid = 0;
     cfg_tvalid = 1'b0;
+    feed_hold = 0;
     queue_marker(int'(symbols[symbols.size() - 2][11:0]), 1, 64, 0);
     repeat (150) @(posedge core_clk);
+    feed_hold = 1;
+    @(posedge adc_clk);
+    @(posedge core_clk);
     core_epoch++;
 
     // a configuration byte waits in the first cycle after the reset
@@ -1015,7 +1216,15 @@ module angora_trd_tb;
     cfg_tvalid = 1'b1;
     #4.1 core_rst_n = 1'b1;
     contiguous_from = $realtime;
+    count_origin = sample_count;
+    count_rule = COUNT_FROM_RESET;
     note("core reset released");
+    fork
+      begin
+        repeat (4) @(posedge adc_clk);
+        feed_hold = 0;
+      end
+    join_none
     begin
       response_t response;
       int waited = 0;
@@ -1048,7 +1257,7 @@ module angora_trd_tb;
       int counted = (drops_after[7:0] - drops_before[7:0]) & 8'hff;
       int sent = samples_in_core_reset - samples_before;
       note($sformatf("ADC samples sent during the core reset %0d, counted as dropped %0d", sent, counted));
-      if (counted < sent || counted > sent + 1) begin
+      if (counted != sent) begin
         fail($sformatf("ADC drop count rose by %0d over a core reset that %0d samples met", counted, sent));
       end
     end
@@ -1067,6 +1276,8 @@ module angora_trd_tb;
     @(posedge adc_clk);
     #5.2 adc_rst_n = 1'b0;
     note("ADC reset asserted");
+    model_valid = 0;
+    count_rule = COUNT_UNKNOWN;
     repeat (40) @(posedge adc_clk);
     #2.9 adc_rst_n = 1'b1;
     force_sample = 1;
@@ -1239,13 +1450,65 @@ module angora_trd_tb;
     end
     sts_ready_random = 0;
 
-    // the acquire command, once locked
+    // a burst at the full adc_clk rate overfills the FIFO before the case starts
+    fifo_burst();
+
+    // a TRACK write of the same values keeps the lock
     start_feed();
     while (releases.size() < 1 && sample_count < samples.size()) begin
       @(sample_tick);
     end
     if (releases.size() == 0) begin
-      fail("no symbol released before the acquire command");
+      fail("no symbol released before the TRACK writes");
+    end
+    expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS before the TRACK writes");
+    write_register(REG_TRACK, 32'h0000_0810);
+    repeat (20) @(posedge core_clk);
+    expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS after a TRACK write of the same values");
+
+    // A new WINDOW restarts acquisition while the next symbol waits, committed, for its marker. The symbol must
+    // keep waiting through the abort and leave on its own marker.
+    begin
+      int held = releases[releases.size() - 1].position + 1;
+      int released_before;
+      bit left = 0;
+      if (held + 2 >= symbols.size()) begin
+        fail("traffic case too short for the TRACK write");
+        held = symbols.size() - 3;
+      end
+      marker_plan = marker_plan.find(m) with (m.position != held);
+      wait_sample(symbol_end[held] - backoff + 1024 + 60);
+      released_before = releases.size();
+      write_register(REG_TRACK, 32'h0000_0710);
+      model_valid = 0;
+      count_rule = COUNT_FROM_SWAP;
+      note($sformatf("WINDOW changed to 7 while symbol 0x%03h waits for its marker", symbols[held][11:0]));
+      repeat (20) @(posedge core_clk);
+      expect_register(REG_STATUS, 32'h3, 32'h2, "STATUS after a TRACK write that changes WINDOW");
+      wait_sample(sample_count + 200);
+      for (int i = released_before; i < releases.size(); i++) begin
+        if (releases[i].position == held) begin
+          fail($sformatf("symbol 0x%03h left before its marker, on the acquisition entry", releases[i].index));
+        end
+      end
+      queue_marker(int'(symbols[held][11:0]), 1, 64, 0);
+      wait_sample(sample_count + 100);
+      for (int i = released_before; i < releases.size(); i++) begin
+        left |= releases[i].position == held;
+      end
+      if (!left) begin
+        fail($sformatf("symbol 0x%03h did not leave on its marker after the acquisition entry", symbols[held][11:0]));
+      end
+    end
+
+    // the acquire command, once locked again
+    begin
+      logic [31:0] status = '0;
+      while (status[1:0] != 2'b01 && sample_count < samples.size()) begin
+        wait_sample(sample_count + 32);
+        read_register(REG_STATUS, status);
+      end
+      note("locked again");
     end
     expect_register(REG_STATUS, 32'h3, 32'h1, "STATUS before the acquire command");
     begin
@@ -1261,6 +1524,114 @@ module angora_trd_tb;
     end
     expect_register(REG_STATUS, 32'h3, 32'h2, "STATUS after the acquire command");
     wait_sample(sample_count + 1200);
+  endtask
+
+  int expected_adc_drops = 0;
+
+  task automatic fifo_burst();
+    localparam int BURST = 48;
+    logic [31:0] drops_earlier;
+    logic [31:0] drops_later;
+    int dropped;
+    int reads;
+    read_register(REG_DROPS, drops_earlier);
+    @(posedge adc_clk);
+    burst_left = BURST;
+    wait (burst_left == 0);
+    repeat (64) @(posedge core_clk);
+    read_register(REG_DROPS, drops_later);
+    dropped = (drops_later[7:0] - drops_earlier[7:0]) & 8'hff;
+
+    // reads during the burst are at most one a tick
+    reads = int'((BURST - 1) * adc_period / (TICK_CYCLES * core_period)) + 2;
+    note($sformatf("burst of %0d samples: %0d dropped, at least %0d and at most %0d allowed", BURST, dropped,
+                   BURST - FIFO_DEPTH - reads, BURST - FIFO_DEPTH));
+    if (dropped < BURST - FIFO_DEPTH - reads || dropped > BURST - FIFO_DEPTH) begin
+      fail($sformatf("a burst of %0d samples dropped %0d", BURST, dropped));
+    end
+    expected_adc_drops += dropped;
+    count_origin -= BURST - dropped;
+  endtask
+
+  // test mode, where every flop runs on scan_clk; inputs change and are judged on its falling edge
+  task automatic scan_read(logic [7:0] address, output logic [31:0] value, output bit ok);
+    logic [7:0] request[2] = '{8'h02, address};
+    logic [7:0] response[$];
+    int waited = 0;
+    ok = 1;
+    value = 32'hdead_beef;
+    foreach (request[i]) begin
+      @(negedge scan_clk);
+      cfg_tdata = request[i];
+      cfg_tlast = i == 1;
+      cfg_tvalid = 1'b1;
+      while (!cfg_tready && waited < 400) begin
+        @(negedge scan_clk);
+        waited++;
+      end
+      @(posedge scan_clk);
+    end
+    @(negedge scan_clk);
+    cfg_tvalid = 1'b0;
+    cfg_tlast = 1'b0;
+    if (waited >= 400) begin
+      ok = 0;
+      return;
+    end
+    while (response.size() < 6 && waited < 400) begin
+      if (sts_tvalid) begin
+        response.push_back(sts_tdata);
+      end
+      @(negedge scan_clk);
+      waited++;
+    end
+    if (response.size() != 6 || response[0] != 8'h82 || response[1] != address) begin
+      ok = 0;
+      return;
+    end
+    value = {response[5], response[4], response[3], response[2]};
+  endtask
+
+  task automatic run_test_mode();
+    localparam int BURST = 64;
+    logic [31:0] drops_earlier;
+    logic [31:0] drops_later;
+    bit ok;
+    int dropped;
+    read_register(REG_DROPS, drops_earlier);
+
+    // clocks stop while test_mode changes
+    clocks_stopped = 1;
+    #100;
+    test_mode = 1'b1;
+    #10;
+    scan_running = 1;
+    note("test mode, scan_en low");
+    scan_read(REG_DROPS, drops_later, ok);
+    if (!ok || drops_later != drops_earlier) begin
+      fail($sformatf("DROPS read in test mode gives 0x%08h, 0x%08h before it", drops_later, drops_earlier));
+    end
+
+    // a sample on every scan_clk cycle overfills the FIFO
+    @(negedge scan_clk);
+    adc_valid = 1'b1;
+    repeat (BURST) @(negedge scan_clk);
+    adc_valid = 1'b0;
+    repeat (100) @(negedge scan_clk);
+    scan_read(REG_DROPS, drops_later, ok);
+    dropped = (drops_later[7:0] - drops_earlier[7:0]) & 8'hff;
+    note($sformatf("burst of %0d samples in test mode: %0d dropped", BURST, dropped));
+    if (!ok) begin
+      fail("no response to the read of DROPS in test mode");
+    end else if (dropped < BURST - FIFO_DEPTH - BURST / TICK_CYCLES - 2 || dropped > BURST - FIFO_DEPTH) begin
+      fail($sformatf("a burst of %0d samples in test mode dropped %0d", BURST, dropped));
+    end
+
+    scan_running = 0;
+    #100;
+    test_mode = 1'b0;
+    #10;
+    clocks_stopped = 0;
   endtask
 
   // end-of-run checks
@@ -1397,6 +1768,22 @@ module angora_trd_tb;
       end
     end
 
+    if (locks_judged == 0) begin
+      fail("STATUS never showed a lock");
+    end
+
+    // the timing loop learns from every locked symbol, and its noisy error cannot leave DRIFT at zero for long
+    begin
+      int locked_symbols = 0;
+      foreach (releases[i]) begin
+        locked_symbols += releases[i].locked;
+      end
+      note($sformatf("DRIFT read %0d times while locked, %0s", drift_reads, drift_moved ? "moved" : "never moved"));
+      if (locked_symbols >= 6 && !drift_moved) begin
+        fail($sformatf("DRIFT stayed zero over %0d locked symbols", locked_symbols));
+      end
+    end
+
     read_register(REG_SYMBOLS, value);
     if (value[15:0] != epoch_count) begin
       fail($sformatf("SYMBOLS reads %0d, %0d symbols left since the core reset", value[15:0], epoch_count));
@@ -1408,8 +1795,8 @@ module angora_trd_tb;
     end
     read_register(REG_DROPS, value);
     note($sformatf("DROPS: %0d ADC samples, %0d markers, %0d symbols", value[7:0], value[15:8], value[23:16]));
-    if (check_adc_drops && value[7:0] != 0) begin
-      fail($sformatf("%0d ADC samples dropped at the nominal rate", value[7:0]));
+    if (check_adc_drops && value[7:0] != expected_adc_drops) begin
+      fail($sformatf("%0d ADC samples dropped, expected %0d", value[7:0], expected_adc_drops));
     end
     if (test_name != "reset_sat" && test_name != "reset_core" && value[15:8] != expected_marker_drops) begin
       fail($sformatf("%0d markers counted as dropped, expected %0d", value[15:8], expected_marker_drops));
@@ -1471,6 +1858,9 @@ module angora_trd_tb;
     end
     check_markers();
     check_releases();
+    if (test_name == "packets") begin
+      run_test_mode();
+    end
     if (read_transform) begin
       $display("FIGURE transform_cycles %0d", transform_max);
       if (transform_reads == 0 || transform_max <= 0) begin

@@ -205,3 +205,13 @@ def test_transform_vectors_match_generator_and_dft(tmp_path):
         exact = np.fft.fft(window[0, number] + 1j * window[1, number]) / 1024
         got = spectrum[0, number, order] + 1j * spectrum[1, number, order]
         assert np.max(np.abs(got - exact)) < 6
+
+
+@pytest.mark.parametrize('name', CASE_NAMES)
+def test_lock_frequency_near_offset(name):
+    # the bench allows 40 LSB (about 10 Hz) between a lock's FREQUENCY and the carrier offset
+    run = result(name)
+    offset_word = run.case.channel.frequency_offset / c.SAMPLE_RATE * 2 ** 24
+    for acquisition in run.receiver.acquisitions:
+        if acquisition.first_swap >= 0:
+            assert abs(acquisition.frequency * 2 ** 24 - offset_word) < 40

@@ -113,6 +113,14 @@ def write_hex(path, lines, generator):
         handle.write('\n'.join(lines) + '\n')
 
 
+def lock_text(acquisition, mult_w):
+    # the PEAK metric is 2^-18 of the float sum, and the mixer's sine peak of 2^(MULT_W - 1) - 1 scales each operand
+    gain = (1 - 2.0 ** (1 - mult_w)) ** 2
+    count = (acquisition.peak - acquisition.count_origin) % c.SYMBOL
+    return (f'peak at sample {acquisition.peak}, count {count}, metric {acquisition.metric * gain / 2 ** 18:.1f}, '
+            f'frequency word {acquisition.frequency * 2 ** 24:.1f}, decided after sample {acquisition.search_end}')
+
+
 def case_text(result):
     case, burst, receiver = result.case, result.burst, result.receiver
     s = case.settings
@@ -150,6 +158,9 @@ def case_text(result):
         lines += [f'reacquisition_{number} = entry at sample {extra.entry}, write index {extra.write_index}, '
                   f'peak at sample {extra.peak}, first swap after sample {extra.first_swap}, '
                   f'r = {extra.start_phase}']
+    for number, acquisition in enumerate(receiver.acquisitions):
+        if acquisition.first_swap >= 0:
+            lines.append(f'lock_{number} = ' + lock_text(acquisition, s.mult_w))
     reference = [result.window_symbol[n] for n, w in enumerate(receiver.windows) if w.reference_load]
     lines.append('reference_load_symbols = ' + ' '.join(str(v) for v in reference))
     released = [f'{result.window_symbol[n]}' + ('' if receiver.windows[n].locked else 'u')

@@ -59,6 +59,8 @@ class Acquisition:
     search_end: int = -1
     first_swap: int = -1
     start_phase: int = -1
+    count_origin: int = 0
+    frequency: float = 0.0
 
 
 # mixer then cubic Lagrange interpolator, with rates held between loop updates
@@ -174,10 +176,10 @@ class FloatReceiver:
         self.windows = []
         self.acquisitions = []
         self.front = front
-        entry, write_index = 0, 0
+        entry, write_index, count_origin = 0, 0, 0
 
         while True:
-            acquisition = Acquisition(entry, write_index)
+            acquisition = Acquisition(entry, write_index, count_origin=count_origin)
             self.acquisitions.append(acquisition)
             search_first = entry + 1151
             locked_search = False
@@ -200,6 +202,7 @@ class FloatReceiver:
             # lock: the peak angle joins the held offset and the result wraps round the start frequency
             frac = wrap_frequency(frac + cpe_integrator + acquisition.angle / (2 * np.pi * c.FFT_SIZE), s.nco_start)
             cpe_integrator = 0.0
+            acquisition.frequency = frac
             front.set_rates(frac, s.farrow_drift + timing_integrator)
             swap = acquisition.peak - s.backoff
             while swap <= acquisition.search_end:
@@ -230,6 +233,8 @@ class FloatReceiver:
                 if misses >= s.loss_count:
                     entry = check_last + 1
                     write_index = (s.backoff + s.window - c.PREFIX) % c.FFT_SIZE
+                    # the position count keeps running from the last swap
+                    count_origin = end + 1
                     break
                 if lap == 0:
                     lap += 1
