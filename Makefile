@@ -138,3 +138,15 @@ clean:
 
 # continuous integration and project checks
 -include ci.mk
+
+# The whole sign-off: every stage from the sources to GDS and the hand-off views, the sign-off command, and the
+# project's own checks of what the command does not measure. Each runs whatever failed before it.
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory gds handoff || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	for check in schedule scan-shift fourstate; do \
+	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
