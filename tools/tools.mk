@@ -12,9 +12,7 @@ REPAIR_TIMING_OPTIONS := -few_cells
 export REPAIR_TIMING_OPTIONS
 # The tree builder's own bounds on skew and leaf slew. A leaf aim of 0.2 ns at ss keeps the typical clock-pin
 # slew under 0.15 ns, and left the builder no room for skew on purpose, which had made the tree later.
-# The builder copied the sat_clk mux eight times over 1.4 mm, which the shift balance cannot follow with one
-# delay chain, so clock gates and muxes are not copied.
-CTS_OPTIONS ?= -max_skew 0.3 -max_slew 0.2 -no_gate_clones
+CTS_OPTIONS ?= -max_skew 0.3 -max_slew 0.2
 export CTS_OPTIONS
 PNR_RUN = $(PNR_TOOL) -exit -no_init -no_splash -threads $(THREADS)
 
