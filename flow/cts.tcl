@@ -46,6 +46,12 @@ clock_tree_synthesis -root_buf $clock_root_cell -sink_clustering_size $clock_lea
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder moves the clock muxes, which stretches the scan_clk and test_mode nets into them. Those are
+# no clocks in this mode, so they are repaired here, wire length included, ahead of the shift balance. Left to
+# the repair at global route, two buf_2 on the scan_clk net put the core_clk tree 1.6 ns behind the others.
+repair_design -max_wire_length $max_wire_length
+estimate_parasitics -placement
+
 # mean rising-edge arrival at the setup scene of the unscheduled core_clk registers ("-") and of each group
 proc clock_means {} {
     global setup_scene skew_groups
@@ -87,8 +93,8 @@ proc retap {pins levels name location} {
         }
         set driver_inst [$driver getInst]
         set master_name [[$driver_inst getMaster] getName]
-        if {![regexp {__clk(buf|inv)_[0-9]+$} $master_name -> kind]} {
-            error "retap: [$driver_inst getName] ($master_name) is no clock buffer or inverter"
+        if {![regexp {__(?:clk)?(buf|inv)_[0-9]+$} $master_name -> kind]} {
+            error "retap: [$driver_inst getName] ($master_name) is no buffer or inverter"
         }
         if {$kind eq "inv"} {
             incr inversions
@@ -174,8 +180,97 @@ foreach {group patterns planned} $skew_groups {
 estimate_parasitics -placement
 
 # Port delays count from the mean arrival at the registers, which the constraints find once the tree is built.
+# The shift scenes join here.
 set ::clock_tree_built 1
 read_scene_constraints
+estimate_parasitics -placement
+
+# mean scan_clk arrival at the shift scene over the given register clock pins
+proc shift_mean {pins} {
+    global shift_scene
+    set times {}
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $shift_scene -digits 6 $pin]
+        if {[regexp {\(scan_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "shift balance: no scan_clk arrival at the sampled registers"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Shift balance: in the shift mode scan_clk drives all three trees through their muxes, and the adc_clk and
+# sat_clk trees are much shallower than the core_clk tree. Delay cells go on the scan_clk input of each early
+# mux, one at a time and each sized to land nearest the latest tree, so that hold between the domains and the
+# port budgets hold in shift. The chain stands beside its mux, since a cell that the tool places itself can
+# sit far up the scan_clk net and add a long wire of its own. A clock buffer ends the chain, because the tree
+# builder may have copied the mux far from the original.
+set samples [dict create]
+set_mode $setup_scene
+foreach {clock mux} $scan_clock_muxes {
+    set pins [all_registers -clock $clock -edge_triggered -clock_pins]
+    set step [expr {max(1, [llength $pins] / $scan_balance_sample)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+        lappend sample [lindex $pins $index]
+    }
+    dict set samples $clock $sample
+}
+set means [dict map {clock pins} $samples { shift_mean $pins }]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set scan_delay_names {}
+foreach {clock mux} $scan_clock_muxes {
+    set need [expr {$target - [dict get $means $clock]}]
+    puts [format "shift balance: %s arrives %.3f ns before the latest tree" $clock $need]
+    set loads [get_pins -of_objects [get_cells -quiet [list $mux clone_*_[string map {. _} $mux]]] -filter "lib_pin_name == A1"]
+    set box [[[ord::get_db_block] findInst $mux] getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set index 0
+    if {$need > $scan_balance_tolerance} {
+        set driver [insert_buffer -buffer_cell $offset_driver_cell -load_pins $loads -load_pins_on_diff_nets \
+            -location $location -buffer_name scan_drive_$clock -net_name scan_drive_$clock]
+        lappend scan_delay_names [get_full_name $driver]
+        set loads [get_pins [get_full_name $driver]/A]
+    }
+    while {$need > $scan_balance_tolerance} {
+        set delay [insert_buffer -buffer_cell [lindex $scan_delay_cells 0] -load_pins $loads -load_pins_on_diff_nets \
+            -location $location -buffer_name scan_delay_${clock}_$index -net_name scan_delay_${clock}_$index]
+        set delay_inst [[ord::get_db_block] findInst [get_full_name $delay]]
+        set best ""
+        foreach master_name $scan_delay_cells {
+            $delay_inst swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            set left [expr {$target - [shift_mean [dict get $samples $clock]]}]
+            if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+                set best [list $master_name $left]
+            }
+        }
+        if {abs([lindex $best 1]) >= abs($need)} {
+            set output [$delay_inst findITerm X]
+            set input_net [[$delay_inst findITerm A] getNet]
+            set output_net [$output getNet]
+            foreach iterm [$output_net getITerms] {
+                if {$iterm ne $output} {
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+            }
+            odb::dbInst_destroy $delay_inst
+            odb::dbNet_destroy $output_net
+            estimate_parasitics -placement
+            break
+        }
+        $delay_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        lappend scan_delay_names [get_full_name $delay]
+        set need [lindex $best 1]
+        puts [format "shift balance: %s gets %s, %.3f ns left" $clock [lindex $best 0] $need]
+        set loads [get_pins [get_full_name $delay]/A]
+        incr index
+    }
+}
 estimate_parasitics -placement
 
 # Setup at the slow scene and hold at every scene. The tree's cells are held so that repair keeps the
@@ -191,6 +286,9 @@ set before_hold [instance_names]
 repair_timing -hold -hold_margin $cts_hold_margin
 write_new_instances [file join $reports hold_cells.txt] $before_hold
 unset_dont_touch $tree_cells
+if {[llength $scan_delay_names] > 0} {
+    set_dont_touch $scan_delay_names
+}
 
 set_placement_padding -masters $tie_padding_masters -left 1 -right 1
 detailed_placement

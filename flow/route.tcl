@@ -36,9 +36,17 @@ foreach net [[ord::get_db_block] getNets] {
 set tree_cells [lsort -unique $tree_cells]
 puts "clock tree cells held: [llength $tree_cells]"
 set_dont_touch $tree_cells
+set scan_delays [get_cells -quiet {scan_delay_* scan_drive_*}]
+if {[llength $scan_delays] > 0} {
+    set_dont_touch $scan_delays
+}
+
+# Antennas on global routes: diodes, and repeaters on the long runs. The repair rounds then size what it added,
+# so that no weak cell is left on a long net.
+repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_design
+    repair_design -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_options
     set before_hold [instance_names]
     repair_timing -hold -hold_margin $route_hold_margin
@@ -48,9 +56,6 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     estimate_parasitics -global_routing
 }
 unset_dont_touch $tree_cells
-
-# antennas: diodes on global routes, the rest is left to the detailed router
-repair_antennas $antenna_diode_cell -iterations 5 -ratio_margin $antenna_ratio_margin
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
@@ -77,10 +82,23 @@ global_route -end_incremental
 detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $route_bottom_layer \
     -top_routing_layer $route_top_layer -droute_end_iter $route_end_iterations -verbose 1
 
-# fillers, supplies, and a last antenna check on the routed wires
+# Antennas on the routed wires, each repair followed by another pass of the router. The first repair runs
+# even on a clean check, for its margin: sign-off read 39 met4 nets up to 7 % over the limit where the check
+# here found none.
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+    repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
+    detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer $route_top_layer -droute_end_iter $route_end_iterations -verbose 1
+    set violations [check_antennas -report_file [file join $reports antenna_$round.rpt]]
+    puts "antenna check $round: $violations nets"
+    if {$violations == 0} break
+}
+
+# fillers, supplies, and a last antenna check
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-check_antennas -report_file [file join $reports antenna.rpt]
+set violations [check_antennas -report_file [file join $reports antenna.rpt]]
+puts "antenna violations after routing: $violations"
 
 save_stage $stage

@@ -19,6 +19,9 @@ LATE_MARGIN_NS = 0.3
 READ_CAPTURE_GROUPS = ("tbuf_rd", "ref_rd")
 SRAM_GROUP = "sram_clk"
 HOLD_SHARE_PCT = 8.0
+SHIFT_SCENE = "ss_shift"
+SHIFT_CLOCK = "scan_clk"
+SHIFT_SPREAD_NS = 1.2
 
 
 def read_table(path):
@@ -51,13 +54,18 @@ def main():
     sinks = read_table(stage / "clock_sinks.tsv")
     arrivals = {}
     slews = {}
+    domain = {}
+    shift = []
     for row in sinks:
         where = f"clock_sinks.tsv {row['pin']}"
         if row["scene"] == SETUP_SCENE:
             nominal = (number(row["early_ns"], where) + number(row["late_ns"], where)) / 2.0
             arrivals.setdefault(row["clock"], {}).setdefault(row["group"], []).append((nominal, row["pin"]))
+            domain[row["pin"]] = row["clock"]
         elif row["scene"] == SLEW_SCENE:
             slews.setdefault(row["clock"], []).append((number(row["slew_ns"], where), row["pin"]))
+        elif row["scene"] == SHIFT_SCENE and row["clock"] == SHIFT_CLOCK:
+            shift.append(((number(row["early_ns"], where) + number(row["late_ns"], where)) / 2.0, row["pin"]))
     for clock in INSERTION_NS:
         if clock not in arrivals or "-" not in arrivals[clock]:
             misses.append(f"{clock}: no sinks at {SETUP_SCENE}")
@@ -90,6 +98,27 @@ def main():
             misses.append(f"{clock}: skew outside the groups {skew:.3f} ns over {SKEW_NS[clock]} ns")
         if slew > CLOCK_PIN_SLEW_NS:
             misses.append(f"{clock}: clock-pin slew {slew:.3f} ns at {SLEW_SCENE} over {CLOCK_PIN_SLEW_NS} ns at {max(slews[clock])[1]}")
+
+    # shift mode: scan_clk through the three clock muxes, by functional clock
+    print(f"\nShift mode ({SHIFT_CLOCK} at {SHIFT_SCENE}, against the mean of all its sinks)")
+    print("------\n")
+    if not shift:
+        misses.append(f"{SHIFT_CLOCK}: no sinks at {SHIFT_SCENE}")
+    else:
+        shift_mean = sum(time for time, _ in shift) / len(shift)
+        by_domain = {}
+        for time, pin in shift:
+            by_domain.setdefault(domain.get(pin, "?"), []).append(time)
+        print(f"{'clock':<10} {'sinks':>6} {'mean_ns':>8} {'early_ns':>9} {'late_ns':>8} {'offset_ns':>9}")
+        for clock, times in sorted(by_domain.items()):
+            print(f"{clock:<10} {len(times):>6} {sum(times) / len(times):>8.3f} {min(times):>9.3f} {max(times):>8.3f} "
+                  f"{sum(times) / len(times) - shift_mean:>9.3f}")
+        if "?" in by_domain:
+            misses.append(f"{SHIFT_CLOCK}: {len(by_domain['?'])} sinks with no functional clock at {SETUP_SCENE}")
+        worst = max(shift, key=lambda item: abs(item[0] - shift_mean))
+        if abs(worst[0] - shift_mean) > SHIFT_SPREAD_NS:
+            misses.append(f"{SHIFT_CLOCK}: {worst[1]} arrives {worst[0] - shift_mean:.3f} ns from the mean, "
+                          f"over {SHIFT_SPREAD_NS} ns")
 
     # groups against the mean of the unscheduled registers
     groups = read_table(stage / "groups.tsv")

@@ -10,6 +10,14 @@ set setup_scene ss
 set hold_scene ff
 set slew_scene tt
 
+# shift mode, timed once the tree is built: scan_clk reaches every tree through its clock mux
+# The tree builder sees the functional clocks only, since a second clock through the muxes would stop it.
+set shift_scenes {
+    ss_shift ss_100C_1v60 SLOW_LIB
+    ff_shift ff_n40C_1v95 FAST_LIB
+}
+set shift_scene ss_shift
+
 # clock tree
 set clock_root_cell sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_fanout 32
@@ -32,6 +40,22 @@ set offset_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 set offset_driver_cell sky130_fd_sc_hd__clkbuf_4
+
+# shift balance: delay cells on the scan_clk input of the muxes whose trees arrive early
+set scan_clock_muxes {
+    core_clk u_core_clk_mux.u_mux
+    adc_clk  u_adc_clk_mux.u_mux
+    sat_clk  u_sat_clk_mux.u_mux
+}
+set scan_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+}
+set scan_balance_tolerance 0.25
+set scan_balance_sample 200
+
+# longest unbuffered wire after the tree and at global route, as in placement
+set max_wire_length 500
 
 # repair after the tree
 set cts_setup_margin 0.1

@@ -10,7 +10,8 @@ set pin_hor_layer met3
 set pin_corner_avoidance 20.0
 set stream_span 700.0
 set satellite_span 400.0
-set config_span {100.0 1300.0}
+set config_span {1250.0 1750.0}
+set adc_span {480.0 760.0}
 set test_span 150.0
 
 # port groups by interface
@@ -19,6 +20,20 @@ set satellite_ports {sat_clk sat_rst_n sat_frame sat_symbol[*] sat_valid}
 set stream_ports {sb_tdata[*] sb_tuser[*] sb_tvalid sb_tlast sb_tready}
 set config_ports {cfg_tdata[*] cfg_tvalid cfg_tlast cfg_tready sts_tdata[*] sts_tvalid sts_tlast sts_tready}
 set test_ports {core_rst_n scan_clk test_mode scan_en scan_in[*] scan_out[*]}
+
+# Regions: name, box in um, cells. The adc_clk domain is held at the east side of the west region, where it
+# meets the centre channel, so that adc_clk stays short.
+set placement_regions {
+    adc_domain {1500.0 480.0 1755.0 760.0} {u_adc_fifo.* u_adc_reset_sync.* u_adc_clk_mux.*}
+}
+
+# Longest unbuffered wire. At ss a buf_2 drives 500 um of met2 to met4 (about 0.09 pF) at some 0.7 ns of slew,
+# half the limit, which leaves room for detours at global route.
+set max_wire_length 500
+
+# port buffers, and the inputs that the modes hold constant
+set port_buffer_cell sky130_fd_sc_hd__buf_4
+set case_analysis_ports {test_mode scan_en}
 
 # legalisation
 # conb_1 next to some cells breaks the npc.2 rule, so it keeps a site free on each side.

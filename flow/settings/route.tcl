@@ -17,6 +17,8 @@ set route_hold_margin 0.05
 # antennas
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
+# check and repair passes after detailed routing
+set antenna_rounds 3
 
 # detailed routing
 set route_bottom_layer met1
