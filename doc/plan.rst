@@ -495,10 +495,14 @@ leaves a centre channel of 266.56 um. Columns are 80 um apart, because each macr
    * - 4,741 to 4,961
      - Soft-bit stream out, sat_if
 
-The ADC pins are on the west edge, the satellite pins on the north edge at its east end, the soft-bit stream on
-the south edge at its east end, the configuration and status pair on the south edge between 100 and 1,300 um, and
-core_clk with the test pins on the south edge at the centroid of the core_clk sinks. Macros have a 10 um halo and
-soft blockages at the mouths of the column gaps. Signals use met1 to met4.
+The ADC pins are on the west edge between y = 480 and 760 um, the satellite pins on the north edge at its east
+end, the soft-bit stream on the south edge at its east end, and the configuration and status pair on the south edge
+between x = 1,250 and 1,750 um, next to cfg_port. core_clk enters on the south edge in the middle of the column gap
+nearest the centroid of its sinks, so that its trunk climbs the gap to the centre channel without passing under a
+macro, and the test pins stand beside it. The adc_clk domain (the FIFO's write side, the ADC input registers and
+their reset synchronizer) is held in a region at the east side of the west region (x = 1,500 to 1,755 um,
+y = 480 to 760 um), so that its clock tree stays short. Macros have a 10 um halo and soft blockages at the mouths
+of the column gaps. Repair caps every net at 500 um of wire. Signals use met1 to met4.
 
 The power grid has met1 rails, vertical met4 straps in the channels and the west region, and horizontal met5 straps
 across the whole die and over the macros, joined to the macros' met4 rings. It is fed at the block edges (met5
