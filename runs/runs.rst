@@ -98,3 +98,13 @@ Cells are placed cells without taps and fill. A dash means the stage did not pro
      - 514,522
      - 37,876
      - :doc:`r06_first_routed`
+   * - r07
+     - routed (sign-off of timing, clocks, ports, antennas)
+     - +0.234
+     - 0
+     - +0.125 (ff), +0.488 (ss, shift)
+     - 0
+     - 0 (39 antenna nets)
+     - not recorded
+     - not recorded
+     - :doc:`r07_clock_and_ports`
