@@ -5,7 +5,9 @@ The first pass through the clock tree, routing and the final stage ran from the 
 delay line not yet in the RTL) in about two minutes of tree and routing time at 8 threads. The tree builder ran
 with a skew bound of 0.3 ns and a leaf slew aim of 0.24 ns, no group was given an offset (see the specification's
 schedule), and hold was repaired at ff and ss in the func mode only. The router left no DRC or antenna marker of
-its own. Sign-off then ran every check but the function group on that layout (run s1).
+its own. Global routing ran with capacity cut by 0.3, 0.25, 0.1 and 0.1 on met1 to met4; 70 gcell edges ended over
+that reduced capacity, by up to 80 tracks, while the router reported free tracks on every one of them, and detailed
+routing converged without a violation. Sign-off then ran every check but the function group on that layout (run s1).
 
 .. list-table::
    :header-rows: 1

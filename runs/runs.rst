@@ -93,7 +93,7 @@ Cells are placed cells without taps and fill. A dash means the stage did not pro
      - +0.483
      - 0
      - -1.542 (shift), +0.113 (func, ff)
-     - 0
+     - 70 edges over the reduced capacity
      - 0
      - 514,522
      - 37,876
@@ -103,7 +103,7 @@ Cells are placed cells without taps and fill. A dash means the stage did not pro
      - +0.234
      - 0
      - +0.125 (ff), +0.488 (ss, shift)
-     - 0
+     - not recorded
      - 0 (39 antenna nets)
      - not recorded
      - not recorded
