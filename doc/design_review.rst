@@ -25,7 +25,7 @@ when its test or run exists in the project and passes.
        W is at most B - 1. Port 1 has one user in any cycle.
      - RTL assertion of one user per port 1 and cycle (tbuf_ctrl), checked in every bench run; bench run workload
        at W = B - 1 = 15 reports transform_cycles against 5,200.
-     - see below
+     - closed: the assertion holds in all twelve runs; workload at W = 15 reports 5,182 cycles
    * - R2
      - serious
      - After reset the first 1,024 correlator reads returned never-written words (unknown in four-state
@@ -35,7 +35,7 @@ when its test or run exists in the project and passes.
        has been written 1,024 times since entry. The search starts when the sum holds 128 real products.
      - Four-state run from reset (no unknown on the control outputs); bench run handoff with a 300-sample jump
        that must relock and release correct symbols.
-     - see below
+     - closed: four-state run and handoff pass
    * - R3
      - serious
      - Acquisition writes circularly, so the first window's sample 0 sits at an arbitrary index r. Transforming it
@@ -44,7 +44,7 @@ when its test or run exists in the project and passes.
        the next window is written from f = 0.
      - Bench runs acq_r0, acq_r1_p1900 and acq_r513_m1900, each checked against the transmitted bits from the
        first released symbol.
-     - see below
+     - closed: all three runs pass from the first released symbol
    * - R4
      - serious
      - The first symbol after lock was detected against a reference never written (unknown values reached the
@@ -53,21 +53,21 @@ when its test or run exists in the project and passes.
        bits, index and pilot errors are dropped.
      - RTL assertion that no loop integrator is unknown (four-state run); bench run handoff checks that no symbol
        leaves with a wrong index or the locked flag before the reference-loading symbol.
-     - see below
+     - closed: the four-state run reaches lock with no unknown integrator; handoff passes
    * - R5
      - serious
      - The packer writes a word about every 9 cycles and the stream sends one a cycle. A marker that arrived after
        word 20 let the stream overtake the packer, and later beats carried old soft bits under the new index.
      - A symbol is committed at its 201st word, and the stream reads committed words only.
      - Bench run markers (marker during packing); RTL assertion in the aligner that no uncommitted word is read.
-     - see below
+     - closed: markers passes with the assertion active
    * - R6
      - serious
      - A lost marker left its symbol waiting for ever, the buffer filled, and every later symbol was dropped.
      - A symbol leaves late when a later index arrives first, or with the overflow flag when the packer needs its
        words. Under backpressure the new symbol is dropped whole and counted.
      - Bench runs markers (stopped, skipping) and backpressure.
-     - see below
+     - closed for stopped and skipping markers and backpressure; overflow with six waiting symbols and sb_tready high is not exercised (the cases are too short)
    * - R7
      - serious
      - Resetting the satellite side alone with a toggle at 1 made the core take a marker with index 0, and a core
@@ -76,7 +76,7 @@ when its test or run exists in the project and passes.
        clear. The core takes a request only on the rising edge of the synchronized request, and loads its history
        flop from it when leaving reset.
      - Bench runs reset_sat and reset_core, with a marker in flight and in the first cycle after each reset.
-     - see below
+     - closed: both runs pass
    * - R8
      - serious
      - With core_clk entering at the south centre, base insertion reached 3.0 to 3.8 ns at ss, and late offsets
@@ -84,27 +84,27 @@ when its test or run exists in the project and passes.
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - see below
+     - open: core_clk insertion at ss reached 3.970 ns on the latest sinks in r07 (limit 3.5); every offset is planned at zero
    * - R9
      - minor
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
        locked 0.89 of a carrier away.
      - At lock the angle of the correlator peak, unambiguous to 2,000 Hz, corrects the NCO.
      - Bench runs acq_r1_p1900 and acq_r513_m1900.
-     - see below
+     - closed: both runs pass, and each checks FREQUENCY after lock against the offset
    * - R10
      - minor
      - A delay cell driving a 32-flop leaf net gave 0.5 to 1.35 ns of clock slew.
      - Each late offset is a delay cell followed by a clock buffer that drives the leaf.
      - Sign-off's clock-slew check on the routed design.
-     - see below
+     - closed: no late offset is built; sign-off clock-pin slew passed at 146 ps in r07
    * - R11
      - minor
      - Read-address pins are at the macro's east end and outer edge, so read addresses also cross the column gaps.
      - Read-address registers stand in the gap east of each macro; the gaps are counted at about 60 vertical
        signals a row against about 130 met2 tracks.
      - Global-route overflow map of the first placed design.
-     - see below
+     - closed: the routed layouts of r06 and r07 have no router violation; r06 is recorded with its global-route overflow against the reduced capacity
    * - S1
      - serious
      - Repeated acquisitions on noise each added up to 2 kHz to the held frequency, so the NCO could settle a whole
@@ -112,7 +112,7 @@ when its test or run exists in the project and passes.
      - At lock the peak angle is added to the whole held offset, integrator included, and the result is wrapped
        into plus or minus 2 kHz around NCO_START.
      - Bench runs acq_r1_p1900 and acq_r513_m1900 (the wrap at plus and minus 1,900 Hz).
-     - see below
+     - closed in the specification and RTL, and both runs pass; repeated acquisitions on noise are not simulated
    * - S2
      - serious
      - A late read-capture clock relies on dout1 holding after the next rising edge of clk1, which the SRAM's
@@ -122,7 +122,7 @@ when its test or run exists in the project and passes.
        0 ns, which assumes no hold time after the rising edge. The read keeps about 4.5 ns of slack at ss without
        a late capture clock. dout1's real hold time was not measured from the macro's transistor netlist.
      - Skew schedule report, which checks the rule.
-     - see below
+     - open: achieved tbuf_rd is 0.20 ns later than sram_clk in r07 (planned 0 and 0), so the rule holds for the plan but not for the built tree
    * - S3
      - serious
      - One bit error in the unprotected symbol index (a notch on one signalling carrier) misrouted a symbol and
@@ -130,14 +130,14 @@ when its test or run exists in the project and passes.
      - An index flywheel counts symbols and is reloaded only when two consecutive received indices agree with each
        other and not with it.
      - Bench run markers and the aligner's own tests (a corrupted index must not change the released index).
-     - see below
+     - open: the flywheel is in the specification and RTL, but no bench case corrupts a received index
    * - S4
      - serious
      - Acquisition entered during detection left part of a symbol in the packer, and the next symbol completed it.
      - Entry to acquisition aborts the transform and detection, and the aligner returns its write pointer, word
        count and partly filled word to the last commit.
      - Bench runs reset_adc and handoff (acquisition during traffic).
-     - see below
+     - closed: reset_adc and handoff enter acquisition during traffic, and every released symbol is compared with the model
    * - S5
      - serious
      - With a base insertion of 2.7 ns, a late offset of 1.5 ns breaks the 3.5 ns insertion limit wherever the
@@ -145,7 +145,7 @@ when its test or run exists in the project and passes.
      - Late offsets are capped at 3.5 ns minus the base insertion minus 0.3 ns; more time comes from early groups
        taken from trunk taps nearer the root.
      - Skew schedule report of the routed design.
-     - see below
+     - closed: every offset is planned at zero, inside the cap
    * - S6
      - minor
      - A third clock gate, on the correlator's delay line, was added after the plan. A gated branch that the tree
@@ -156,4 +156,4 @@ when its test or run exists in the project and passes.
        chain changes tree, and the bench checks the sums through every acquisition.
      - Every bench run (acquisition and tracking through the line); the clock report of the routed design for
        the branch's skew.
-     - see below
+     - open with R8: the bench passes through every acquisition, but the delay-line branches are the deepest of the tree (3.97 ns)
