@@ -196,3 +196,18 @@ symbols. From the fourth core cycle of reset on, cfg_tready, sb_tvalid, sb_tlast
 must never be unknown, and sb_tdata, sb_tuser and sts_tdata must be known whenever their valid is high. It prints
 ``FOURSTATE PASS`` and is run by ``make fourstate`` (tb/fourstate.mk). With ``+skip_core_reset`` the core reset is
 never asserted, and the run must fail.
+
+Known gaps
+----------
+
+- The four-state run has no watchdog of its own; a hang is caught only by the time limit of the CI part that runs
+  it. Its option ``+unknown_input``, which drives an unknown input, still passes, so the run does not show that an
+  unknown input reaches an output.
+- No case corrupts a received symbol index, so the index flywheel's rejection of a single bad index is not tested
+  at the ports.
+- Overflow with six waiting symbols while sb_tready is high needs a longer case than any here, and is not
+  exercised.
+- Repeated acquisitions on noise (the walk of the NCO offset that the wrap at lock prevents) are not simulated.
+- The timing loop's output has no stated scale, so DRIFT is checked only for moving.
+- Mutants: 25 of 30 drawn over all modules are caught (26 needed) and 17 of 20 in control logic. The survivors
+  are listed with their causes in the pending list of sign-off.
