@@ -14,6 +14,23 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 set_placement_padding -masters $tie_padding_masters -left 1 -right 1
 
+# The kit's diode lists its own pin as gate area, which the antenna check and repair here add to the gate of the
+# net, so that one diode reads as a cure where the rule needs more. The figure is dropped from the diode master in
+# this database, and the diode then counts as diffusion alone, as in the rule.
+set diode_pins 0
+foreach diode_pin [[[ord::get_db] findMaster $antenna_diode_cell] getMTerms] {
+    if {[$diode_pin getSigType] eq "SIGNAL"} {
+        $diode_pin createDefaultAntennaModel
+        if {[llength [[$diode_pin getDefaultAntennaModel] getGateArea]] > 0} {
+            error "antenna diode $antenna_diode_cell keeps a gate area on [$diode_pin getName]"
+        }
+        incr diode_pins
+    }
+}
+if {$diode_pins == 0} {
+    error "antenna diode $antenna_diode_cell has no signal pin"
+}
+
 # global route; an overflow that remains stops the run here
 foreach {layer adjustment} $global_route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -83,8 +100,7 @@ detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_la
     -top_routing_layer $route_top_layer -droute_end_iter $route_end_iterations -verbose 1
 
 # Antennas on the routed wires, each repair followed by another pass of the router. The first repair runs
-# even on a clean check, for its margin: sign-off read 39 met4 nets up to 7 % over the limit where the check
-# here found none.
+# even on a clean check, for its margin on the long met3 and met4 runs.
 for {set round 1} {$round <= $antenna_rounds} {incr round} {
     repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
     detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $route_bottom_layer \
