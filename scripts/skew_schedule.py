@@ -130,6 +130,7 @@ def main():
     print("------\n")
     print(f"{'group':<12} {'regs':>5} {'planned':>8} {'achieved':>9} {'insertion':>9} "
           f"{'setup_in':>9} {'setup_out':>9} {'placed_in':>9} {'placed_out':>10} {'hold_in_ff':>10} {'hold_out_ff':>11}")
+    achieved_by_group = {}
     for row in groups:
         group = row["group"]
         where = f"groups.tsv {group}"
@@ -144,6 +145,7 @@ def main():
             continue
         times = [time for time, _ in scheduled[group]]
         achieved = sum(times) / len(times) - core_base
+        achieved_by_group[group] = achieved
         plan = planned[group]
         print(f"{group:<12} {row['registers']:>5} {plan:>8.3f} {achieved:>9.3f} {max(times):>9.3f} "
               f"{slacks[0]:>9.3f} {slacks[1]:>9.3f} {placed_in:>9.3f} {placed_out:>10.3f} {slacks[2]:>10.3f} {slacks[3]:>11.3f}")
@@ -158,6 +160,13 @@ def main():
             misses.append(f"{group}: planned later than {SRAM_GROUP}")
         if min(slacks[:2]) < 0:
             misses.append(f"{group}: setup misses at {SETUP_SCENE} by {min(slacks[:2]):.3f} ns")
+    # the SRAM's read data has no known hold time after the next rising edge, so no capture group may be
+    # clocked later than the SRAMs, as built as well as planned
+    if SRAM_GROUP in achieved_by_group:
+        for group in READ_CAPTURE_GROUPS:
+            if group in achieved_by_group and achieved_by_group[group] > achieved_by_group[SRAM_GROUP]:
+                lag = achieved_by_group[group] - achieved_by_group[SRAM_GROUP]
+                misses.append(f"{group}: clocked {lag:.3f} ns after {SRAM_GROUP} as built")
     for group in planned:
         if group in READ_CAPTURE_GROUPS:
             break
