@@ -62,8 +62,9 @@ set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 
 # legalisation
-# conb_1 next to some cells breaks the npc.2 rule, so it keeps a site free on each side.
-set tie_padding_masters sky130_fd_sc_hd__conb_1
+# conb_1 and and2_0 next to some cells break the npc.2 rule (and2_0 did beside o21ai_0 and buf_1 in run r08),
+# so each keeps a site free on either side.
+set tie_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # cells that drive the macro clock pins from their leaf's input net
 set retap_buffer_cell sky130_fd_sc_hd__clkbuf_8

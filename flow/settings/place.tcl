@@ -36,8 +36,9 @@ set port_buffer_cell sky130_fd_sc_hd__buf_4
 set case_analysis_ports {test_mode scan_en}
 
 # legalisation
-# conb_1 next to some cells breaks the npc.2 rule, so it keeps a site free on each side.
-set tie_padding_masters sky130_fd_sc_hd__conb_1
+# conb_1 and and2_0 next to some cells break the npc.2 rule (and2_0 did beside o21ai_0 and buf_1 in run r08),
+# so each keeps a site free on either side.
+set tie_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
 # drop estimate at the slow corner, with the SRAMs at their planned power
 set ir_supply_volts 1.6
