@@ -509,6 +509,15 @@ across the whole die and over the macros, joined to the macros' met4 rings. It i
 strap ends on the west and east edges, met4 strap ends on the north and south edges), which are the power sources
 at sign-off. Static IR drop is at most 3% per rail with 5 mW for each SRAM.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as of commit 92c7fdf, whose netlist synthesizes to 35,537 cells (10,607 registers) with
+492,599 um2 of standard cells after the scan swap. At 46% utilization with the macros and a 4:1 outline this
+gives a die of 4,961.28 x 1,240.32 um (6.154 mm2) and a core of 4,940.86 x 1,218.56 um (6.021 mm2), with 448
+rows. The die area can now join the specification's limits. Later changes to the RTL go through the same review
+and are made as ECOs on the frozen database.
+
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
 
