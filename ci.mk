@@ -17,7 +17,7 @@ bench:
 
 # the bench again, then once for each mutant
 mutants:
-	$(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(CI_BUILD)/mutants
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/mutants
 
 early: $(PLACE_DB)
 	$(SIGNOFF_RUN) --early $(BUILD)/place/$(TOP).def --out $(CI_BUILD)/early
