@@ -15,7 +15,7 @@ test-model:
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_BUILD)/bench
 
-# the bench again, then once for each mutant
+# the bench again, its coverage (from RTL freeze on), then once for each mutant
 mutants:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/mutants
 
