@@ -84,7 +84,7 @@ when its test or run exists in the project and passes.
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - open: core_clk insertion at ss reached 3.970 ns on the latest sinks in r07 (limit 3.5); every offset is planned at zero
+     - open: core_clk insertion at ss is 3.971 ns on the latest sinks in r10 (limit 3.5); every offset is planned at zero and lands within 0.08 ns
    * - R9
      - minor
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
@@ -97,14 +97,14 @@ when its test or run exists in the project and passes.
      - A delay cell driving a 32-flop leaf net gave 0.5 to 1.35 ns of clock slew.
      - Each late offset is a delay cell followed by a clock buffer that drives the leaf.
      - Sign-off's clock-slew check on the routed design.
-     - closed: no late offset is built; sign-off clock-pin slew passed at 146 ps in r07
+     - closed: no late offset is built; sign-off's clock-slew check passes in r10
    * - R11
      - minor
      - Read-address pins are at the macro's east end and outer edge, so read addresses also cross the column gaps.
      - Read-address registers stand in the gap east of each macro; the gaps are counted at about 60 vertical
        signals a row against about 130 met2 tracks.
      - Global-route overflow map of the first placed design.
-     - closed: the routed layouts of r06 and r07 have no router violation; r06 is recorded with its global-route overflow against the reduced capacity
+     - closed: every routed layout since r06 has no router violation, and r10 passes DRC; r06 is recorded with its global-route overflow against the reduced capacity
    * - S1
      - serious
      - Repeated acquisitions on noise each added up to 2 kHz to the held frequency, so the NCO could settle a whole
@@ -122,7 +122,7 @@ when its test or run exists in the project and passes.
        0 ns, which assumes no hold time after the rising edge. The read keeps about 4.5 ns of slack at ss without
        a late capture clock. dout1's real hold time was not measured from the macro's transistor netlist.
      - Skew schedule report, which checks the rule.
-     - open: achieved tbuf_rd is 0.20 ns later than sram_clk in r07 (planned 0 and 0), so the rule holds for the plan but not for the built tree
+     - open: as built in r10, tbuf_rd is 0.121 ns and ref_rd 0.047 ns later than sram_clk (all planned at 0), so the rule holds for the plan but not for the built tree; the schedule report checks both
    * - S3
      - serious
      - One bit error in the unprotected symbol index (a notch on one signalling carrier) misrouted a symbol and
@@ -156,4 +156,4 @@ when its test or run exists in the project and passes.
        chain changes tree, and the bench checks the sums through every acquisition.
      - Every bench run (acquisition and tracking through the line); the clock report of the routed design for
        the branch's skew.
-     - open with R8: the bench passes through every acquisition, but the delay-line branches are the deepest of the tree (3.97 ns)
+     - open with R8: the bench passes through every acquisition, but the delay-line branches are among the deepest of the tree (3.971 ns in r10)

@@ -1,0 +1,26 @@
+r08 to r10: sign-off from clean clones
+======================================
+
+Each of these runs is ``make signoff`` in a fresh clone of the repository, so it rebuilds every stage from the
+sources (synthesis, floorplan, grid, placement, clock tree, routing, final, GDS and hand-off views) and then runs the
+sign-off command and the project's own checks (schedule report, scan shift, four-state run). Each took about
+35 minutes at 8 threads, about 5 of them in the flow. The flow repeats exactly: r08 and r09 rebuilt the layouts
+of the engineering runs cell for cell.
+
+r08 (commit fa7aebb) passed every check but three. The antenna check found 39 met3 and met4 nets over the rule,
+which led to the diode fix of commit 9c29a34 (see r07). DRC of the GDS found four npc.2 markers:
+
+::
+
+    fail rule/npc.2: 4 of 'npc.2 : min. npc spacing, should be manually merged if less than : 0.27um' at
+         (2535.60, 683.82) in angora_trd, (3040.22, 591.34) in angora_trd, (2689.24, 735.89) in angora_trd and 1 more
+
+Each marker lay where an and2_0 abutted an o21ai_0 or a buf_1 on its left (for example ``_35264_`` at
+x 2,535.52 um beside ``_35268_``), so and2_0 now gets the site of padding that conb_1 already had (commit
+174fe14). The record check failed because runs/signoff.csv had no row yet. The lock check was not applicable
+there, since the clone had no copy of the locked limits beside it.
+
+r09 (commit 9c29a34) passed the antenna check (292 diodes, router and sign-off both clean) and kept the four
+npc.2 markers, as expected, since its placement was that of r08.
+
+r10 (commit 174fe14) is the run that the README's figures come from; see below.
