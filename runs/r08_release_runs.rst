@@ -23,4 +23,50 @@ there, since the clone had no copy of the locked limits beside it.
 r09 (commit 9c29a34) passed the antenna check (292 diodes, router and sign-off both clean) and kept the four
 npc.2 markers, as expected, since its placement was that of r08.
 
-r10 (commit 174fe14) is the run that the README's figures come from; see below.
+r10 (commit 174fe14) is the run that the README's figures come from. DRC found nothing once and2_0 was padded,
+and every check passed but the record, which failed only for want of runs/signoff.csv; a second run with
+``--record`` on the same clone and layout wrote that file and ended SIGNOFF OPEN (mutants open and listed). The
+project's schedule report misses core_clk insertion (3.971 ns against 3.5) and the capture rule as built
+(tbuf_rd 0.121 ns and ref_rd 0.047 ns after sram_clk); both stand in the pending list.
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  antenna      1 of 1 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  mutants      1 of 2 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN angora_trd (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (r10)
+     - Value
+   * - Setup slack at ss, func / shift
+     - +0.372 / +8.602 ns
+   * - Hold slack, func ff / shift ss
+     - +0.115 / +0.381 ns
+   * - core_clk insertion at ss / skew
+     - 3.971 / 0.431 ns
+   * - adc_clk and sat_clk insertion at ss
+     - 1.952 and 1.383 ns
+   * - Clock-pin slew at typical
+     - 143.3 ps
+   * - Hold cells at ff
+     - 380 cells, 0.36% of the standard-cell area
+   * - Static IR drop
+     - 0.58%
+   * - Power on the workload (typical)
+     - 104.8 mW, of which the SRAMs 74.7 mW
+   * - Placed cells, utilization
+     - 40,135, 47.5%
+   * - Wire length
+     - 2.36 m
+

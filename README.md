@@ -7,17 +7,67 @@ against a smoothed channel reference, and hands 4-bit soft bits to the combiner 
 satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with eight 512x32 SRAMs, clocked at
 78.125 MHz.
 
-![Routed layout](doc/images/angora_trd.png)
+![Routed layout: the eight SRAMs in two rows, the logic in the centre channel and west of the macros](doc/images/angora_trd.png)
 
-The block is **not signed off**. See [Status](#status).
+**The block is not signed off.** Run r10 (`make signoff` from a clean clone) passed 28 checks and failed only
+the record, since runs/signoff.csv did not exist yet; the `--record` run on the same layout then ended SIGNOFF OPEN,
+with the mutants open and listed. The project's own schedule report misses two targets. See [Status](#status).
 
 ## Targets and results
 
-FIGURES_TABLE
+| Target | Requirement | Measured | Result |
+|---|---|---|---|
+| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.372 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.381 / +0.115 ns | met |
+| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.602 ns, hold +0.381 / +0.115 ns | met |
+| core_clk insertion at ss, every sink | at most 3.5 ns | 3.971 ns | missed |
+| core_clk skew outside the groups | at most 0.6 ns | 0.431 ns | met |
+| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 1.952 and 0.027 ns | met |
+| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 1.383 and 0.029 ns | met |
+| Clock-pin slew at typical | at most 150 ps | 143.3 ps | met |
+| Scheduled offsets (all planned at 0) | at most 2.5 ns, within 0.3 ns of plan | within 0.078 ns of plan | met |
+| Read capture not later than its SRAMs (as built) | 0 ns or earlier | tbuf_rd 0.121 ns and ref_rd 0.047 ns late | missed |
+| Hold buffers at ff | under 8% of standard-cell area | 0.36% (380 cells) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.58% | met |
+| Transform time | at most 5,200 cycles | 5,182 cycles | met |
+| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.5% placed | met |
+| Cells | about 37,000 placed | 35,547 synthesized, 40,135 placed | over by 9% |
+| Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
+| DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
+
+Figures are from run r10, `make signoff` from a clean clone of commit 174fe14, and its `--record` run. Power on
+the sustained workload at tt_025C_1v80 is 104.8 mW, of which the SRAMs take 74.7 mW. Figures that rest on the
+SRAMs' typical-only view are estimates.
+
+Commit figures: the table is from run r10 of [runs/runs.rst](runs/runs.rst). `signoff` wrote runs/signoff.csv
+with `--record` on the same layout. The picture above is drawn by `scripts/layout_picture.py` from r10's final DEF.
 
 ## Status
 
-STATUS_TEXT
+RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
+from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
+
+Closed: the function and the bench (twelve runs, all pass, about 25 s), coverage, equivalence of the synthesized,
+placed and final netlists with the RTL, structure, crossings, timing of both modes at ss, tt and ff with extracted
+parasitics and 5% OCV, port budgets, clocks, electrical rules, placement, power grid, routing, antennas, static IR
+drop, power, gate-level simulation, LVS, and the project's own checks of the scan chains, the four-state run, the
+floorplan and the hold-buffer share. CI (`make ci`) passes from a clean clone in about 10 minutes.
+
+Open, each listed in [signoff/pending](signoff/pending) with its figure and cause:
+
+- Mutants: 25 of 30 caught over all modules (26 needed); control logic passes with 17 of 20. The survivors are one
+  bit that is constant in every legal run, one saturation that no legal input reaches, and three sub-LSB datapath
+  bits that no port shows beyond the tolerance against the model.
+- core_clk insertion at ss is 3.971 ns on the latest sinks against 3.5 ns (the schedule report; sign-off itself
+  passes the clocks). The root path and the delay-line gates' subtrees are the cause; see runs/r07.
+- As built, the read-capture groups tbuf_rd and ref_rd are clocked 0.121 and 0.047 ns after the SRAMs, against the
+  specification's rule that no capture group is later than its SRAMs, since the SRAM's read-data hold after the
+  rising edge is not characterized.
+- Tests not yet at the ports: a corrupted symbol index, overflow with six waiting symbols while sb_tready is high,
+  repeated acquisition on noise (see doc/verification.rst).
+
+The locked limits give `cells = 74000`, twice the requirements' "about 37,000 placed cells"; that item is listed as
+pending too, since a limit is not edited here.
 
 ## Building and testing
 
