@@ -680,3 +680,12 @@ read-capture groups may not be later than sram_clk. Every group is therefore pla
 
 The achieved offsets, insertions and slacks of the routed layout are in the schedule report (``make schedule``) and
 in the run records.
+
+References
+----------
+
+- P. Rigge and B. Nikolić, *Designing Digital Signal Processors with RocketChip*, CARRV 2018: section "AXI-4
+  Stream + Diplomacy" for the ready/valid handshake of the soft-bit and packet streams, sections "Floating Point"
+  and "Fixed Point" for checking a fixed-point implementation against a floating-point model, and section "OFDM
+  Baseband Example" for the receive chain of cyclic-prefix timing, frequency correction, prefix stripping and
+  transform.

@@ -11,6 +11,9 @@ The core clock period comes from ``+period_ns`` (12.8 ns by default), adc_clk ru
 Stimulus and expected data
 --------------------------
 
+As *Designing Digital Signal Processors with RocketChip* (sections "Floating Point" and "Fixed Point") describes,
+the fixed-point design is checked against a floating-point model of the same chain, with a stated tolerance.
+
 The ADC samples, transmitted symbol indices, expected bits and the fixed-point model's soft bits are read at run
 time from ``tests/cases/NAME/`` (see the README there). Samples are sent one adc_clk cycle in eight, which is
 4.096 MS/s. The symbol timing that the bench needs for its markers (the first sample of symbol 0 and any timing
