@@ -66,6 +66,10 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure and caus
 - Tests not yet at the ports: a corrupted symbol index, overflow with six waiting symbols while sb_tready is high,
   repeated acquisition on noise (see doc/verification.rst).
 
+The placed cell count rose from 36,640 at r05 to 40,135 at r10, with port buffers, the 500 um wire cap and the
+clock tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer,
+but the detector's soft-bit scale moves with MULT_W, so it was kept at 14 when the RTL was frozen.
+
 The locked limits give `cells = 74000`, twice the requirements' "about 37,000 placed cells"; that item is listed as
 pending too, since a limit is not edited here.
 
