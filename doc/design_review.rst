@@ -130,7 +130,7 @@ when its test or run exists in the project and passes.
      - An index flywheel counts symbols and is reloaded only when two consecutive received indices agree with each
        other and not with it.
      - Bench run markers and the aligner's own tests (a corrupted index must not change the released index).
-     - open: the flywheel is in the specification and RTL, but no bench case corrupts a received index
+     - closed: the acq_r0 case corrupts bit 10 of one symbol's index, and the symbol still leaves on its own marker with its own index
    * - S4
      - serious
      - Acquisition entered during detection left part of a symbol in the packer, and the next symbol completed it.

@@ -40,7 +40,8 @@ Runs
      - same name
      - Acquisition from reset at start phases r of 0, 1 and 513 and offsets of 0, +1,900 and -1,900 Hz. Every
        symbol from the first released one is compared, and the first released symbol must be the one that the
-       acquisition sequence predicts. acq_r1_p1900 also toggles sb_tready at random.
+       acquisition sequence predicts. acq_r1_p1900 also toggles sb_tready at random. In acq_r0 one symbol in the
+       middle of the case carries a corrupted index (see below).
    * - handoff
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are
@@ -183,6 +184,24 @@ bits (0.5%) are erasures, and, where soft.hex holds the symbol and the detector 
 absolute difference from the fixed-point model's soft bits is at most 0.3 LSB. The design stays below 0.12 LSB in
 every run. The rule is the function ``compare_symbol`` in the testbench.
 
+Corrupted index
+~~~~~~~~~~~~~~~
+
+In the acq_r0 case the signalling carriers of symbol 6 carry index 0x417 in place of 0x017 (bit 10 flipped), and
+every other symbol carries its own index. case.txt names the symbol in its ``corrupted_index`` line, which the
+acq_r0 run must find. Markers carry the true indices, so the flywheel must give symbol 6 the index 0x017.
+
+Each locked symbol of that run is matched to a position by time, since it leaves on its marker, after its own last
+sample and before the next symbol's last sample. Its index must equal the one that the markers carry for that
+position. The corrupted symbol must leave exactly once, with the locked flag and without the late or overflow flag,
+at most 100 samples after its own marker was sent.
+
+A variant of the case in which symbols 6 and 7 carry 0x013 and 0x014 (two consecutive indices, so the flywheel
+must reload) fails the check, because symbols 7 and 8 then leave as 0x014 and 0x015. A flywheel that takes every
+received index fails it too, since symbol 6 then waits for a marker 0x417 that never comes. The run also fails
+when case.txt has no ``corrupted_index`` line. The two failing variants were run once from copies outside the
+repository and are not kept.
+
 What the bench cannot see
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -206,8 +225,6 @@ Known gaps
 - The four-state run has no watchdog of its own; a hang is caught only by the time limit of the CI part that runs
   it. Its option ``+unknown_input``, which drives an unknown input, still passes, so the run does not show that an
   unknown input reaches an output.
-- No case corrupts a received symbol index, so the index flywheel's rejection of a single bad index is not tested
-  at the ports.
 - Overflow with six waiting symbols while sb_tready is high needs a longer case than any here, and is not
   exercised.
 - Repeated acquisitions on noise (the walk of the NCO offset that the wrap at lock prevents) are not simulated.

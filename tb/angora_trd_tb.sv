@@ -329,6 +329,22 @@ module angora_trd_tb;
     if (model_locks.size() == 0) begin
       fail({case_dir, "/case.txt gives no lock figures"});
     end
+    corrupted_position = -1;
+    if (case_text("corrupted_index", jump)) begin
+      int sent_index;
+      int true_index;
+      if ($sscanf(jump, "symbol %d carries 0x%h in place of 0x%h", corrupted_position, sent_index, true_index) != 3
+          || corrupted_position < 0 || corrupted_position >= symbols.size()
+          || true_index != int'(symbols[corrupted_position][11:0])) begin
+        fail({case_dir, "/case.txt: corrupted_index not understood: ", jump});
+        corrupted_position = -1;
+      end else begin
+        note($sformatf("symbol %0d carries index 0x%03h in place of 0x%03h", corrupted_position, sent_index,
+                       true_index));
+      end
+    end else if (corrupted_index_needed) begin
+      fail({case_dir, "/case.txt gives no corrupted_index"});
+    end
     for (int position = 0; position < symbols.size(); position++) begin
       int start = first_sample + position * SYMBOL_LEN;
       if (jump_sample >= 0 && start + SYMBOL_LEN > jump_sample) begin
@@ -379,6 +395,8 @@ module angora_trd_tb;
 
   // run settings
   int marker_delay = 600;
+  bit corrupted_index_needed = 0;
+  int corrupted_position = -1;
   int drain_samples = 1400;
   bit case_coherent = 0;
   bit ready_random = 0;
@@ -1132,6 +1150,7 @@ module angora_trd_tb;
   task automatic run_acquisition();
     case_name = test_name;
     acquisition_time_check = 1;
+    corrupted_index_needed = test_name == "acq_r0";
     ready_random = test_name == "acq_r1_p1900";
     load_case();
     start_up();
@@ -1677,6 +1696,62 @@ module angora_trd_tb;
     end
   endtask
 
+  // index flywheel against a corrupted received index
+  task automatic check_flywheel();
+    int left = 0;
+    foreach (releases[i]) begin
+      release_t r = releases[i];
+      int expected = -1;
+      realtime marker_time = -1.0;
+      if (!r.locked) begin
+        continue;
+      end
+
+      // a symbol leaves on its marker, 600 samples after its own last sample and before the next one's
+      foreach (symbol_end_time[position]) begin
+        if (symbol_end_time[position] <= r.time_first) begin
+          expected = position;
+        end
+      end
+      if (expected < 0) begin
+        fail($sformatf("symbol 0x%03h left before any symbol was complete", r.index));
+        continue;
+      end
+      if (r.index != int'(symbols[expected][11:0])) begin
+        fail($sformatf("symbol %0d left with index 0x%03h, its markers carry 0x%03h", expected, r.index,
+                       symbols[expected][11:0]));
+      end
+      if (expected != corrupted_position) begin
+        continue;
+      end
+
+      left++;
+      if (r.late || r.overflow) begin
+        fail($sformatf("symbol 0x%03h with the corrupted index left with the %s flag", r.index,
+                       r.late ? "late" : "overflow"));
+      end
+      foreach (sent_markers[m]) begin
+        if (sent_markers[m].valid && sent_markers[m].index == int'(symbols[expected][11:0])
+            && sent_markers[m].time_sent <= r.time_first) begin
+          marker_time = sent_markers[m].time_sent;
+        end
+      end
+      if (marker_time < 0) begin
+        fail($sformatf("symbol 0x%03h with the corrupted index left before its marker", r.index));
+      end else if (r.time_first - marker_time > 100 * ADC_CYCLES_PER_SAMPLE * adc_period) begin
+        fail($sformatf("symbol 0x%03h with the corrupted index left %0.0f ns after its marker", r.index,
+                       r.time_first - marker_time));
+      end else begin
+        note($sformatf("symbol 0x%03h with the corrupted index left %0.0f ns after its marker", r.index,
+                       r.time_first - marker_time));
+      end
+    end
+    if (left != 1) begin
+      fail($sformatf("symbol %0d with the corrupted index left %0d times with the locked flag", corrupted_position,
+                     left));
+    end
+  endtask
+
   task automatic check_releases();
     int first_position = 1 << 30;
     int last_position = -1;
@@ -1858,6 +1933,9 @@ module angora_trd_tb;
     end
     check_markers();
     check_releases();
+    if (corrupted_position >= 0) begin
+      check_flywheel();
+    end
     if (test_name == "packets") begin
       run_test_mode();
     end

@@ -46,7 +46,19 @@ def test_float_receiver_recovers_every_bit(name):
         symbol = run.window_symbol[number]
         hard = (window.soft < 0).astype(int)
         assert np.array_equal(hard, run.burst.bits[symbol]), f'symbol {symbol}'
-        assert window.rx_index == run.burst.indices[symbol]
+        assert window.rx_index == run.burst.sent_indices[symbol]
+
+
+@pytest.mark.parametrize('name', [case.name for case in CASES if case.corrupted_index is not None])
+def test_corrupted_index_is_received_on_one_symbol(name):
+    run = result(name)
+    symbol, bit = run.case.corrupted_index
+    assert 0 < symbol < run.case.symbols - 1
+    received = {run.window_symbol[n]: run.receiver.windows[n].rx_index for n in clean_released(run)}
+    assert {symbol - 1, symbol, symbol + 1} <= received.keys()
+    for number, index in received.items():
+        wrong = index ^ int(run.burst.indices[number])
+        assert wrong == (1 << bit if number == symbol else 0), f'symbol {number}'
 
 
 @pytest.mark.parametrize('name', CASE_NAMES)

@@ -19,12 +19,13 @@ class Case:
     channel: Channel
     settings: Settings = field(default_factory=Settings)
     note: str = ''
+    corrupted_index: tuple | None = None
 
 
 CASES = [
     Case('workload', 101, 14, 4090, Channel(25, 300.0, 20.0, first_sample=400),
          note='sustained input, index wraps from 4095 to 0'),
-    Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784)),
+    Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10)),
     Case('acq_r1_p1900', 124, 10, 1000, Channel(25, 1900.0, 0.0, first_sample=785)),
     Case('acq_r513_m1900', 116, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273)),
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
@@ -82,7 +83,7 @@ def simulate(case):
     if case.channel.jump_sample is not None:
         length += max(case.channel.jump_delay, 0)
     length += TAIL
-    burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length)
+    burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index)
     receiver = FloatReceiver(case.settings).run(burst.adc_i, burst.adc_q)
     s = case.settings
     fixed = run_windows(receiver.windows, s.soft_shift, s.smooth, s.coherent, s.mult_w)
@@ -168,6 +169,10 @@ def case_text(result):
     lines.append('released_symbols = ' + ' '.join(released))
     margins = [receiver.windows[n].peak_position - receiver.windows[n].end - s.backoff for n in result.released]
     lines.append('peak_offsets = ' + ' '.join(f'{v:+d}' for v in margins))
+    if case.corrupted_index is not None:
+        symbol = case.corrupted_index[0]
+        lines.append(f'corrupted_index = symbol {symbol} carries 0x{burst.sent_indices[symbol]:03x} '
+                     f'in place of 0x{burst.indices[symbol]:03x}')
     if case.note:
         lines.append(f'note = {case.note}')
     return lines

@@ -24,6 +24,7 @@ class Channel:
 @dataclass
 class Burst:
     indices: np.ndarray
+    sent_indices: np.ndarray
     bits: np.ndarray
     cells: np.ndarray
     amplitude: float
@@ -68,12 +69,18 @@ def transmit_times(channel, count):
     return (sample - delay) / (1 + channel.sample_rate_ppm * 1e-6)
 
 
-def make_burst(seed, symbol_count, first_index, channel, sample_count):
+def make_burst(seed, symbol_count, first_index, channel, sample_count, corrupted_index=None):
     bit_source = np.random.default_rng([seed, 0])
     noise_source = np.random.default_rng([seed, 1])
     indices = (first_index + np.arange(symbol_count)) % 4096
+
+    # a corrupted index is flipped on the signalling carriers of one symbol alone, the others keep their own
+    sent_indices = indices.copy()
+    if corrupted_index is not None:
+        symbol, bit = corrupted_index
+        sent_indices[symbol] ^= 1 << bit
     bits = bit_source.integers(0, 2, (symbol_count, c.BITS_PER_SYMBOL))
-    cells = make_cells(indices, bits)
+    cells = make_cells(sent_indices, bits)
 
     # nominal levels: per-component rms of signal plus noise is full scale over the crest factor
     path_power = 1 + abs(channel.second_path_gain) ** 2
@@ -97,4 +104,4 @@ def make_burst(seed, symbol_count, first_index, channel, sample_count):
     clipped = int(np.sum((adc_i > ADC_MAX) | (adc_i < -ADC_MAX - 1)) + np.sum((adc_q > ADC_MAX) | (adc_q < -ADC_MAX - 1)))
     adc_i = np.clip(adc_i, -ADC_MAX - 1, ADC_MAX).astype(np.int64)
     adc_q = np.clip(adc_q, -ADC_MAX - 1, ADC_MAX).astype(np.int64)
-    return Burst(indices, bits, cells, amplitude, channel, adc_i, adc_q, clipped)
+    return Burst(indices, sent_indices, bits, cells, amplitude, channel, adc_i, adc_q, clipped)
