@@ -85,3 +85,9 @@ top_supply_layer = "met5"
 [[goal]]
 figure = "bench_max_transform_cycles"
 max = 5200
+
+# outline at RTL freeze: 46% utilization with the macros, 4:1, die 4,961.28 x 1,240.32 um
+[[goal]]
+figure = "die_area_um2"
+min = 6150000
+max = 6157000

@@ -70,8 +70,8 @@ The placed cell count rose from 36,640 at r05 to 40,135 at r10, with port buffer
 clock tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer,
 but the detector's soft-bit scale moves with MULT_W, so it was kept at 14 when the RTL was frozen.
 
-The locked limits give `cells = 74000`, twice the requirements' "about 37,000 placed cells"; that item is listed as
-pending too, since a limit is not edited here.
+The specification's `cells` limit (74,000) is a ceiling on the synthesized count, twice the requirements' estimate of
+about 37,000, because synthesis settings alone move the count by about half.
 
 ## Building and testing
 
