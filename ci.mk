@@ -7,7 +7,7 @@ SCAN_CHAINS = $(SCAN_REPORT_DIR)/chains.rpt
 # parts of the CI run in order, each with its limit in seconds (135 minutes in all)
 CI_PARTS := test-model:300 bench:600 flow-ci:1800 equiv:1500 early:1200 fourstate:300 scan-shift:600 mutants:1800
 
-.PHONY: ci test-model bench mutants early scan-shift
+.PHONY: ci test-model bench mutants early scan-shift negative
 
 test-model:
 	$(PYTHON) -m pytest -q tests
@@ -28,6 +28,10 @@ early: $(PLACE_DB)
 scan-shift: $(PLACE_DB)
 	$(PYTHON) scripts/scan_shift.py --netlist $(BUILD)/place/$(TOP).v --chains $(SCAN_CHAINS) \
 	    --work $(CI_BUILD)/scan_shift --command '$(SCAN_SIM_COMMAND)'
+
+# each check once more on a copy of its input broken on purpose, which it must fail
+negative: $(PLACE_DB)
+	PYTHON=$(PYTHON) FOURSTATE_FILES='$(FOURSTATE_FILES)' scripts/negative_checks.sh $(BUILD) $(CI_BUILD)/negative
 
 # Every part runs, whatever failed before it, and one that can't start or overruns its limit fails.
 # The flow runs in a folder of its own, and the parts after flow-ci take the layout as flow-ci left it.
