@@ -86,7 +86,8 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@test -n "$(RTL_FILES)" || { echo "no RTL sources found"; exit 1; }
 	@rm -rf $(BUILD)/synth && mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth $(SYNTH_RUN) > $(BUILD)/synth/synth.log 2>&1 || { tail -30 $(BUILD)/synth/synth.log; exit 1; }
-	$(PYTHON) scripts/cell_count.py $@ | tee $(BUILD)/synth/cell_count.txt
+	$(PYTHON) scripts/cell_count.py $@ --lef $(CELL_LEF) --lef $(SRAM_LEF) > $(BUILD)/synth/cell_count.txt
+	@cat $(BUILD)/synth/cell_count.txt
 
 floorplan: $(FLOORPLAN_DB)
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sum
@@ -102,7 +103,8 @@ place: $(PLACE_DB)
 $(PLACE_DB): $(STAMPS)/place.sum
 	@rm -rf $(BUILD)/place && mkdir -p $(BUILD)/place
 	STAGE=place $(PNR_RUN) -log $(BUILD)/place/place.log flow/place.tcl > /dev/null || { tail -30 $(BUILD)/place/place.log; exit 1; }
-	$(PYTHON) scripts/cell_count.py $(BUILD)/place/$(TOP).v | tee $(BUILD)/place/cell_count.txt
+	$(PYTHON) scripts/cell_count.py $(BUILD)/place/$(TOP).v --lef $(CELL_LEF) --lef $(SRAM_LEF) > $(BUILD)/place/cell_count.txt
+	@cat $(BUILD)/place/cell_count.txt
 
 check: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --floorplan-def $(BUILD)/floorplan/$(TOP).def \

@@ -196,7 +196,7 @@ broken_copy "$work/status_reset/cfg_port.sv" sed "/if (!rst_n) begin/,/end else/
 
 # cell count
 cell_count() {
-    "$python" scripts/cell_count.py "$1"
+    "$python" scripts/cell_count.py "$1" --lef "$cell_lef" --lef "$sram_lef"
 }
 
 passes cell_count cell_count "$build/place/$top.v"
