@@ -10,6 +10,7 @@ from pathlib import Path
 UNMATCHED = re.compile(r"(STA-\d+\].*\b(?:not found|does nothing)|matches nothing|no objects? (?:matched|found)|SDC-002)", re.I)
 IR_DROP_PCT = 3.0
 PLACEMENT_FAULT = re.compile(r"\[(?:ERROR|WARNING) DPL-\d+\].*(?:overlap|not placed|not legal|outside|violat)", re.I)
+ERROR = re.compile(r"^\s*\[ERROR [A-Z]+-\d+\]")
 
 
 def main():
@@ -27,6 +28,11 @@ def main():
     log = needed["place.log"].read_text(errors="replace")
     setup = needed["check_setup.rpt"].read_text(errors="replace")
     checks = needed["flow_checks.rpt"].read_text(errors="replace")
+
+    # an error that the run carried on past, for example one caught in a script
+    for line in log.splitlines():
+        if ERROR.match(line) and not UNMATCHED.search(line) and not PLACEMENT_FAULT.search(line):
+            faults.append(f"error in the log: {line.strip()}")
 
     # constraints
     for line in log.splitlines():
