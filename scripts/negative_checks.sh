@@ -118,6 +118,12 @@ broken_copy "$work/pin_wrong_edge/place/$top.def" \
          { print } END { exit !done }' &&
     fails pin_wrong_edge 'FAIL adc_ports: .*wrong: .*adc_i\[0\]' floorplan_check "$work/pin_wrong_edge"
 
+# every scan flop swapped back for its plain flop, as when the scan swap did not run
+case_folder scan_flops_gone
+broken_copy "$work/scan_flops_gone/place/$top.def" \
+    sed -E 's/^( +- \S+ sky130_fd_sc_hd__)s(e?df\w+ \+ PLACED)/\1\2/' &&
+    fails scan_flops_gone 'FAIL scan chains' floorplan_check "$work/scan_flops_gone"
+
 # The scan input of the middle flop of chain 3 is moved onto the net that feeds the middle flop of chain 5.
 chain_flops=$("$python" - "$build/scan/chains.rpt" <<'EOF'
 import re
