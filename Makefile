@@ -108,7 +108,7 @@ $(PLACE_DB): $(STAMPS)/place.sum
 
 check: $(PLACE_DB)
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/$(TOP).def --floorplan-def $(BUILD)/floorplan/$(TOP).def \
-	    --settings flow/settings --lef $(CELL_LEF) --lef $(SRAM_LEF)
+	    --settings flow/settings --lef $(CELL_LEF) --lef $(SRAM_LEF) --require-scan
 
 # synthesis through global placement, with the placed design held to its targets
 flow-ci: place check
