@@ -4,8 +4,9 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 SCAN_CHAINS = $(SCAN_REPORT_DIR)/chains.rpt
 
-# parts of the CI run in order, each with its limit in seconds (135 minutes in all)
-CI_PARTS := test-model:300 bench:600 flow-ci:1800 equiv:1500 early:1200 fourstate:300 scan-shift:600 mutants:1800
+# parts of the CI run in order, each with its limit in seconds (140 minutes in all)
+CI_PARTS := test-model:300 bench:600 flow-ci:1800 equiv:1500 early:1200 fourstate:300 scan-shift:600 negative:300 \
+    mutants:1800
 
 .PHONY: ci test-model bench mutants early scan-shift negative
 
@@ -41,7 +42,7 @@ ci:
 	for entry in $(CI_PARTS); do \
 	    part=$${entry%%:*}; limit=$${entry##*:}; log=$(CI_BUILD)/logs/$$part.log; \
 	    options="BUILD=$(CI_FLOW)"; \
-	    case $$part in equiv|early|scan-shift) options="$$options -o $(CI_FLOW)/place/$(TOP).odb";; esac; \
+	    case $$part in equiv|early|scan-shift|negative) options="$$options -o $(CI_FLOW)/place/$(TOP).odb";; esac; \
 	    case $$part in equiv) options="$$options EQUIV_DIR=$$(cd $(CI_BUILD) && pwd -P)/equiv";; esac; \
 	    start=$$(date +%s); \
 	    timeout -k 30 $$limit $(MAKE) --no-print-directory $$options $$part > $$log 2>&1; status=$$?; \

@@ -20,7 +20,8 @@ caught=0
 problems=()
 
 for input in "$build/place/$top.def" "$build/floorplan/$top.def" "$build/place/$top.v" "$build/scan/chains.rpt" \
-    "$build/place/place.log" "$build/place/check_setup.rpt" "$sram_lef" "$cell_lef"; do
+    "$build/place/place.log" "$build/place/check_setup.rpt" "$build/place/flow_checks.rpt" \
+    "$build/place/timing_summary.rpt" "$sram_lef" "$cell_lef"; do
     [ -s "$input" ] || problems+=("input $input is missing or empty")
 done
 if [ ${#problems[@]} -gt 0 ]; then
