@@ -219,6 +219,16 @@ must never be unknown, and sb_tdata, sb_tuser and sts_tdata must be known whenev
 ``FOURSTATE PASS`` and is run by ``make fourstate`` (tb/fourstate.mk). With ``+skip_core_reset`` the core reset is
 never asserted, and the run must fail.
 
+Checks on broken inputs
+-----------------------
+
+``make negative`` runs the floorplan and scan check, the scan shift, the four-state run, the cell count and the
+flow log check once on the placed build and once on each of 13 copies broken on purpose. Among them are a macro off
+its grid, a turned macro, a pin on the wrong edge, a layout without scan flops, crossed scan chains, a status
+register without reset, a cell master that no LEF defines, an unconstrained endpoint and an error line in the log.
+It passes only when every check passes the good input and fails each broken copy with the expected line, since a
+crash fails a check too. It runs in under a minute and is part of ``make ci``. The results are in run record r12.
+
 Known gaps
 ----------
 

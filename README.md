@@ -77,8 +77,8 @@ about 37,000, because synthesis settings alone move the count by about half.
 
 The test command is `make ci` (what `.ci/run` calls): the model's tests, the testbench through sign-off, the flow
 from synthesis to placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL,
-early sign-off of the constraints, the four-state run, the scan shift through every chain, and the mutants. It
-ends with a line `N passed, N failed`.
+early sign-off of the constraints, the four-state run, the scan shift through every chain, the project's checks
+on copies of their inputs broken on purpose, and the mutants. It ends with a line `N passed, N failed`.
 
 | Target | What it does |
 |---|---|
@@ -86,6 +86,7 @@ ends with a line `N passed, N failed`.
 | `make gds schedule` | Clock tree, routing, final extraction, GDS, and the skew schedule report |
 | `make handoff` | Hand-off views: GDS, netlist, SPEF, SDC of both modes, LEF, Liberty at ss, tt and ff |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off run and the project's own checks |
+| `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
 | `make ci` | The CI run |
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
