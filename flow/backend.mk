@@ -45,9 +45,15 @@ $(FINAL_GDS): $(FINAL_DB) scripts/gds_merge.py
 	    --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(SRAM_LEF) --gds $(KIT_CELL_GDS) --gds $(KIT_SRAM_GDS) \
 	    --top $(TOP) --out $(@:.gds=.tmp.gds) && mv $(@:.gds=.tmp.gds) $@
 
-# skew schedule, insertion, skew, clock-pin slew and hold-cell share of the final layout
+# skew schedule, insertion, skew, clock-pin slew, read capture and hold-cell share of the final layout
+SCHEDULE_DIR := $(BUILD)/schedule
+SCHEDULE_RUN ?= unrecorded
+SCHEDULE_COMMIT ?= $(shell git rev-parse --short HEAD 2>/dev/null)$(shell git diff --quiet HEAD -- 2>/dev/null || echo +changes)
 schedule: $(FINAL_DB)
-	$(PYTHON) scripts/skew_schedule.py $(BUILD)/final | tee $(BUILD)/final/schedule.rst
+	@rm -rf $(SCHEDULE_DIR) && mkdir -p $(SCHEDULE_DIR)
+	STAGE=schedule $(PNR_RUN) -log $(SCHEDULE_DIR)/schedule.log flow/schedule.tcl > /dev/null || { tail -30 $(SCHEDULE_DIR)/schedule.log; exit 1; }
+	$(PYTHON) scripts/skew_schedule.py --build $(BUILD) --settings flow/settings --run '$(SCHEDULE_RUN)' \
+	    --commit '$(SCHEDULE_COMMIT)' --out doc/schedule.rst
 
 # Hand-off views: the GDS, netlists with and without supplies, and for each corner the parasitics, the
 # constraints of both modes and a timing model, with the block's abstract. Each corner's constraints and
