@@ -113,3 +113,12 @@ scheme = "other"
 from = ["*"]
 to = ["scan_out"]
 reason = "a chain that ends on an adc_clk or sat_clk flop meets scan_out, which carries data in the shift mode alone"
+
+# hand-off views, committed by make handoff-views and held to the layout of the run
+[[rebuilt]]
+committed = "views/angora_trd.lef"
+built = "build/flow/handoff/angora_trd.lef"
+
+[[rebuilt]]
+committed = "views/angora_trd_*.lib"
+built = "build/flow/handoff/angora_trd_*.lib"
