@@ -227,3 +227,32 @@ def test_lock_frequency_near_offset(name):
     for acquisition in run.receiver.acquisitions:
         if acquisition.first_swap >= 0:
             assert abs(acquisition.frequency * 2 ** 24 - offset_word) < 40
+
+
+@functools.lru_cache(maxsize=None)
+def noise_result():
+    import gen_cases
+    return gen_cases.simulate_noise_case(gen_cases.NOISE_CASE)
+
+
+def test_noise_case_matches_generator(tmp_path):
+    import gen_cases
+    result, extra = noise_result()
+    gen_cases.write_noise_case(result, extra, tmp_path / 'acq_noise')
+    committed = ROOT / 'tests' / 'cases' / 'acq_noise'
+    for file in ('input.hex', 'symbols.hex', 'bits.hex', 'soft.hex', 'case.txt'):
+        assert (committed / file).read_text() == (tmp_path / 'acq_noise' / file).read_text(), file
+
+
+def test_noise_locks_leave_a_carrier_off_without_the_wrap():
+    # the signal lock lands on the offset, and would land a whole carrier away had no lock wrapped
+    result, (locks, unwrapped) = noise_result()
+    offset = result.case.channel.frequency_offset / c.SAMPLE_RATE
+    assert len(locks) == 3
+    assert abs(locks[-1].frequency - offset) * 2 ** 24 < 40
+    assert abs(abs(unwrapped[-1] - offset) * c.SAMPLE_RATE - c.SPACING) < 100
+    released = clean_released(result)
+    assert len(released) >= 5
+    for number in released:
+        window = result.receiver.windows[number]
+        assert np.array_equal((window.soft < 0).astype(int), result.burst.bits[result.window_symbol[number]])
