@@ -78,11 +78,11 @@
       "+test=workload",
       "+test=acq_r0",
       "+test=acq_r1_p1900",
-      "+test=acq_r513_m1900",
+      "+test=overflow_ready",
       "+test=handoff",
       "+test=coherent",
       "+test=reset_core",
-      "+test=reset_adc",
+      "+test=acq_noise",
       "+test=reset_sat",
       "+test=backpressure",
       "+test=markers",

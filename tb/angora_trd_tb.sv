@@ -1283,14 +1283,8 @@ module angora_trd_tb;
     wait_sample(samples.size() + drain_samples);
   endtask
 
-  task automatic run_reset_adc();
-    case_name = "workload";
-    check_adc_drops = 0;
-    check_symbol_drops = 0;
-    allowed_missing = 0;
-    load_case();
-    start_up();
-    start_feed();
+  // an ADC reset alone in mid-traffic, with a sample in the first adc_clk cycle after it
+  task automatic reset_adc_in_traffic();
     wait_mid_traffic(1);
     @(posedge adc_clk);
     #5.2 adc_rst_n = 1'b0;
@@ -1304,7 +1298,6 @@ module angora_trd_tb;
     note("ADC reset released, a sample follows in the first cycle");
     repeat (2000) @(posedge core_clk);
     expect_register(REG_STATUS, 32'h3, 32'h2, "STATUS after the ADC reset");
-    wait_sample(samples.size() + drain_samples);
   endtask
 
   task automatic run_reset_sat();
@@ -1895,6 +1888,151 @@ module angora_trd_tb;
     end
   endtask
 
+  // The sixth symbol starts packing once its transform is done, about 290 samples after its last sample.
+  localparam int OVERFLOW_WITHIN = 400;
+
+  // Acquisition as in acq_r513_m1900, then the aligner's buffer fills with sb_tready high. Markers are held back
+  // from the start, so every committed symbol waits, and the packer, starting the sixth, must release the oldest
+  // with the overflow flag.
+  task automatic run_overflow_ready();
+    planned_marker_t held[$];
+    release_t oldest;
+    int first;
+    int overflows = 0;
+    case_name = "acq_r513_m1900";
+    acquisition_time_check = 1;
+    overflow_allowed = 1;
+    load_case();
+    start_up();
+    start_feed();
+    held = marker_plan;
+    marker_plan.delete();
+    while (releases.size() == 0 && sample_count < samples.size()) begin
+      @(sample_tick);
+    end
+    if (releases.size() == 0) begin
+      fail("no symbol left while the markers were held back");
+      return;
+    end
+
+    // the oldest leaves once the sixth symbol starts packing, and not before
+    oldest = releases[0];
+    first = oldest.position;
+    if (first < 0 || first + 6 >= symbols.size()) begin
+      fail($sformatf("case too short for the overflow: the first symbol left is position %0d", first));
+      return;
+    end
+    if (!oldest.overflow || oldest.late || !oldest.locked) begin
+      fail($sformatf("symbol 0x%03h left first with flags late %0d, overflow %0d, locked %0d", oldest.index,
+                     oldest.late, oldest.overflow, oldest.locked));
+    end
+    if (!symbol_end_time.exists(first + 5) || oldest.time_first < symbol_end_time[first + 5]) begin
+      fail($sformatf("symbol 0x%03h left before the sixth waiting symbol (position %0d) had ended", oldest.index,
+                     first + 5));
+    end else begin
+      real after = (oldest.time_first - symbol_end_time[first + 5]) / (ADC_CYCLES_PER_SAMPLE * adc_period);
+      note($sformatf("symbol 0x%03h left first, %0.0f samples after the end of position %0d", oldest.index, after,
+                     first + 5));
+      if (after > OVERFLOW_WITHIN) begin
+        fail($sformatf("symbol 0x%03h left more than %0d samples after the sixth waiting symbol ended",
+                       oldest.index, OVERFLOW_WITHIN));
+      end
+    end
+
+    // markers resume, those already due at once and in order
+    foreach (held[i]) begin
+      if (held[i].position <= first) begin
+        continue;
+      end
+      if (held[i].at <= sample_count) begin
+        queue_marker(held[i].index, held[i].valid, held[i].gap, held[i].deliberate_drop);
+      end else begin
+        marker_plan.push_back(held[i]);
+      end
+    end
+    wait_sample(samples.size() + drain_samples);
+
+    // one overflow, and every later symbol leaves on its own marker
+    foreach (releases[i]) begin
+      overflows += releases[i].overflow;
+      if (i > 0 && (releases[i].overflow || releases[i].late)) begin
+        fail($sformatf("symbol 0x%03h left after the overflow with the %s flag", releases[i].index,
+                       releases[i].late ? "late" : "overflow"));
+      end
+    end
+    note($sformatf("%0d symbols left, %0d with the overflow flag", releases.size(), overflows));
+  endtask
+
+  // Two acquisitions lock on noise at a low threshold, each followed by an acquire command, and the third,
+  // at the usual threshold, finds the signal at its offset. These locks are judged against the model. An ADC
+  // reset in the traffic that follows then enters acquisition once more.
+  task automatic run_acq_noise();
+    string text;
+    int threshold = 0;
+    int acquire_at[2] = '{0, 0};
+    int first_released = -1;
+    int first_seen = 1 << 30;
+    logic [31:0] frequency;
+    case_name = "acq_noise";
+    check_adc_drops = 0;
+    check_symbol_drops = 0;
+    load_case();
+    if (!case_value("noise_threshold", threshold) || !case_text("acquire_commands", text)
+        || $sscanf(text, "after samples %d %d", acquire_at[0], acquire_at[1]) != 2
+        || !case_text("released_symbols", text) || $sscanf(text, "%d", first_released) != 1) begin
+      fail({case_dir, "/case.txt: noise_threshold, acquire_commands or released_symbols not understood"});
+    end
+    if (model_locks.size() != 3) begin
+      fail($sformatf("%s/case.txt gives %0d locks, expected two on noise and one on the signal", case_dir,
+                     model_locks.size()));
+    end
+    start_up();
+    write_register(REG_ACQ, 32'h0004_0000 | threshold);
+    start_feed();
+
+    // noise locks
+    for (int n = 0; n < 2; n++) begin
+      wait_sample(acquire_at[n]);
+      if (locks_seen != n + 1) begin
+        fail($sformatf("%0d locks by sample %0d, expected %0d on noise", locks_seen, acquire_at[n], n + 1));
+      end
+      if (n == 1) begin
+        write_register(REG_ACQ, 32'h0004_0080);
+      end
+      send_acquire();
+      note($sformatf("acquire command at sample %0d", sample_count));
+    end
+    reset_adc_in_traffic();
+    wait_sample(samples.size() + drain_samples);
+
+    // the NCO stays on the carrier offset, and soft bits leave from the model's first symbol
+    if (locks_seen != 4) begin
+      fail($sformatf("%0d locks seen, expected two on noise, one on the signal and one after the ADC reset",
+                     locks_seen));
+    end
+    read_register(REG_FREQUENCY, frequency);
+    note($sformatf("FREQUENCY %0d at the end, the carrier offset is %0.1f", $signed(frequency[23:0]), offset_word));
+    if (magnitude(real'($signed(frequency[23:0])) - offset_word) > OFFSET_FREQUENCY_TOLERANCE) begin
+      fail($sformatf("FREQUENCY %0d at the end, the carrier offset is %0.1f", $signed(frequency[23:0]),
+                     offset_word));
+    end
+    foreach (releases[i]) begin
+      if (releases[i].locked && releases[i].position >= 0 && releases[i].position < first_seen) begin
+        first_seen = releases[i].position;
+      end
+    end
+    if (first_seen < (1 << 30) && first_seen != first_released) begin
+      fail($sformatf("first released symbol at position %0d, the model's is %0d", first_seen, first_released));
+    end
+  endtask
+
+  task automatic send_acquire();
+    bit ok;
+    lock_port();
+    send_bytes('{8'h03}, ok);
+    cfg_busy = 0;
+  endtask
+
   // watchdog
   realtime watchdog_ns = 12.0e6;
 
@@ -1912,15 +2050,16 @@ module angora_trd_tb;
     note({"run ", test_name});
     case (test_name)
       "workload": run_workload();
-      "acq_r0", "acq_r1_p1900", "acq_r513_m1900": run_acquisition();
+      "acq_r0", "acq_r1_p1900": run_acquisition();
       "handoff": run_handoff();
       "coherent": run_coherent();
       "reset_core": run_reset_core();
-      "reset_adc": run_reset_adc();
       "reset_sat": run_reset_sat();
       "backpressure": run_backpressure();
       "markers": run_markers();
       "packets": run_packets();
+      "overflow_ready": run_overflow_ready();
+      "acq_noise": run_acq_noise();
       default: fail({"unknown run ", test_name});
     endcase
     feeding = 0;
