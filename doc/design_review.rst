@@ -42,8 +42,8 @@ when its test or run exists in the project and passes.
        rotated carrier k by 2 pi k r / 1,024, which the pilots reported as a timing error of up to 28 samples.
      - The first window after lock is not transformed. It is the next lap's delay, read at (f + r) mod 1,024, and
        the next window is written from f = 0.
-     - Bench runs acq_r0, acq_r1_p1900 and acq_r513_m1900, each checked against the transmitted bits from the
-       first released symbol.
+     - Bench runs acq_r0, acq_r1_p1900 and overflow_ready (case acq_r513_m1900), each checked against the
+       transmitted bits from the first released symbol.
      - closed: all three runs pass from the first released symbol
    * - R4
      - serious
@@ -66,8 +66,9 @@ when its test or run exists in the project and passes.
      - A lost marker left its symbol waiting for ever, the buffer filled, and every later symbol was dropped.
      - A symbol leaves late when a later index arrives first, or with the overflow flag when the packer needs its
        words. Under backpressure the new symbol is dropped whole and counted.
-     - Bench runs markers (stopped, skipping) and backpressure.
-     - closed for stopped and skipping markers and backpressure; overflow with six waiting symbols and sb_tready high is not exercised (the cases are too short)
+     - Bench runs markers (stopped, skipping), backpressure and overflow_ready (six waiting symbols with sb_tready
+       high).
+     - closed: in overflow_ready the sixth waiting symbol releases the oldest with the overflow flag 288 samples after its last sample, and the held symbols then leave on their markers
    * - R7
      - serious
      - Resetting the satellite side alone with a toggle at 1 made the core take a marker with index 0, and a core
@@ -90,7 +91,7 @@ when its test or run exists in the project and passes.
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
        locked 0.89 of a carrier away.
      - At lock the angle of the correlator peak, unambiguous to 2,000 Hz, corrects the NCO.
-     - Bench runs acq_r1_p1900 and acq_r513_m1900.
+     - Bench runs acq_r1_p1900 and overflow_ready (case acq_r513_m1900).
      - closed: both runs pass, and each checks FREQUENCY after lock against the offset
    * - R10
      - minor
@@ -111,8 +112,9 @@ when its test or run exists in the project and passes.
        carrier off while tracking stayed locked, and every soft bit was wrong.
      - At lock the peak angle is added to the whole held offset, integrator included, and the result is wrapped
        into plus or minus 2 kHz around NCO_START.
-     - Bench runs acq_r1_p1900 and acq_r513_m1900 (the wrap at plus and minus 1,900 Hz).
-     - closed in the specification and RTL, and both runs pass; repeated acquisitions on noise are not simulated
+     - Bench runs acq_r1_p1900 and overflow_ready (the wrap at plus and minus 1,900 Hz), and acq_noise (two locks
+       on noise, then the signal at +1,500 Hz).
+     - closed: all three pass; in acq_noise the signal lock reads 6,134 (carrier offset 6,144) where an RTL copy without the wrap reads -10,250, a carrier off
    * - S2
      - serious
      - A late read-capture clock relies on dout1 holding after the next rising edge of clk1, which the SRAM's
@@ -136,8 +138,8 @@ when its test or run exists in the project and passes.
      - Acquisition entered during detection left part of a symbol in the packer, and the next symbol completed it.
      - Entry to acquisition aborts the transform and detection, and the aligner returns its write pointer, word
        count and partly filled word to the last commit.
-     - Bench runs reset_adc and handoff (acquisition during traffic).
-     - closed: reset_adc and handoff enter acquisition during traffic, and every released symbol is compared with the model
+     - Bench runs acq_noise (ADC reset in traffic) and handoff (acquisition during traffic).
+     - closed: acq_noise and handoff enter acquisition during traffic, and every released symbol is compared with the model
    * - S5
      - serious
      - With a base insertion of 2.7 ns, a late offset of 1.5 ns breaks the 3.5 ns insertion limit wherever the

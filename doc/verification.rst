@@ -25,6 +25,9 @@ after the symbol's last sample has entered, with sat_valid high.
 Runs
 ----
 
+Sign-off takes at most twelve runs, so some runs carry two scenarios on one case. overflow_ready is also the
+acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the ADC reset in traffic.
+
 .. list-table::
    :header-rows: 1
 
@@ -36,12 +39,13 @@ Runs
      - Sustained input with WINDOW = BACKOFF - 1 = 15. TRANSFORM is read through a status packet after every
        released symbol and must read exactly 5,182, and the largest value is printed as
        ``FIGURE transform_cycles N``. The run also gives the activity for power.
-   * - acq_r0, acq_r1_p1900, acq_r513_m1900
-     - same name
+   * - acq_r0, acq_r1_p1900, overflow_ready
+     - acq_r0, acq_r1_p1900, acq_r513_m1900
      - Acquisition from reset at start phases r of 0, 1 and 513 and offsets of 0, +1,900 and -1,900 Hz. Every
        symbol from the first released one is compared, and the first released symbol must be the one that the
        acquisition sequence predicts. acq_r1_p1900 also toggles sb_tready at random. In acq_r0 one symbol in the
-       middle of the case carries a corrupted index (see below).
+       middle of the case carries a corrupted index (see below). overflow_ready holds every marker back until the
+       alignment buffer overflows, with sb_tready high (see below).
    * - handoff
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are
@@ -57,10 +61,11 @@ Runs
        after it. No sample is sent within three adc_clk cycles of either reset edge, and the ADC drop count must
        rise by exactly the number of samples sent during the reset. The position count of the next lock starts
        from the first sample after the reset.
-   * - reset_adc
-     - workload
-     - adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after it. STATUS must show
-       acquisition, and the receiver must relock.
+   * - acq_noise
+     - acq_noise
+     - Two locks on noise, each followed by an acquire command, then a lock on the returning signal at
+       +1,500 Hz (see below). Then adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after
+       it. STATUS must show acquisition, and the receiver must relock.
    * - reset_sat
      - traffic
      - sat_rst_n alone, one cycle after a marker is sent, with another marker sent during the reset and one in the
@@ -166,6 +171,65 @@ locked. The next symbol's marker is then withheld until the symbol has surely be
 f = 1,024 of its window), and a TRACK write that changes WINDOW to 7 must show ACQUIRING. The waiting symbol must
 not leave within 200 samples, and once its marker is sent it must leave within 100 samples, without flags.
 
+Overflow with sb_tready high
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the overflow_ready run no marker is sent until a symbol has left, and sb_tready stays high, so every
+committed symbol waits for its marker. Five committed symbols hold 1,005 of the buffer's 1,024 words, and the
+sixth, starting, finds fewer than 201 free words. The first symbol to leave must be the first released one, with
+the overflow and locked flags and without the late flag. It must leave after the last sample of the sixth waiting
+symbol and at most 400 samples later, because that symbol starts packing when its transform ends, about 290
+samples after its last sample. The held markers then go out in order, and every later symbol must leave on its
+own marker without flags. No symbol may be dropped or missing, and FLAGS must count exactly one overflow.
+
+In the run the oldest symbol (position 3) leaves 288 samples after the last sample of position 8, and positions 4
+to 9 follow on their markers. A copy of the RTL, kept outside the repository, whose packer asks for the overflow
+with four committed symbols fails the run, because the oldest then leaves before the sixth symbol has ended.
+
+Acquisition on noise
+~~~~~~~~~~~~~~~~~~~~
+
+The acq_noise case holds noise alone, at the full ADC level, until sample 6,336. The run writes LOCK_THRESHOLD = 8
+before the first sample, so the search from reset locks on the largest noise peak. An acquire command after input
+sample 2,352 starts a second search on noise, which locks too. ACQ is then written back to 0x4_0080, and a
+command after sample 5,763 starts the third search, which finds the signal. Both commands come before any symbol
+is detected on noise, so the loops learn nothing from it and each lock adds only its peak angle to the held
+offset. The model takes the entry of an acquisition as three samples before the command's input count.
+
+All three locks are judged as modelled, the first as a first lock and the others as later ones, and the run must
+see exactly four locks, the last after the ADC reset. After the last sample FREQUENCY must lie within 40 LSB of
+the carrier offset (6,144), and the first released symbol must be the model's first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lock
+     - Position, model and design
+     - Metric, model and design
+     - FREQUENCY, model and design
+   * - First, noise
+     - 771 + 2, 773
+     - 3,110.8, 3,110
+     - -5,569.7, -5,570
+   * - Second, noise
+     - 627, 627
+     - 3,302.5, 3,301
+     - 3,655.0, 3,656
+   * - Third, signal
+     - 1,117, 1,117
+     - 18,708.9, 18,707
+     - 6,134.3, 6,134
+   * - After the ADC reset
+     - Not judged, 10
+     - Not judged, 16,948
+     - Within 40 of 6,144, 6,139
+
+In the model the held offset after the two noise locks is +892 Hz. Without the wrap at lock it would be
+-3,108 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
+repository, whose frac is 24 bits wide and never wraps fails the run. FREQUENCY then reads -12,728 after the second
+noise lock and -10,250 after the signal lock, and every symbol after the signal lock carries an index that the case
+never sent.
+
 Test mode
 ~~~~~~~~~
 
@@ -225,9 +289,10 @@ Known gaps
 - The four-state run has no watchdog of its own; a hang is caught only by the time limit of the CI part that runs
   it. Its option ``+unknown_input``, which drives an unknown input, still passes, so the run does not show that an
   unknown input reaches an output.
-- Overflow with six waiting symbols while sb_tready is high needs a longer case than any here, and is not
-  exercised.
-- Repeated acquisitions on noise (the walk of the NCO offset that the wrap at lock prevents) are not simulated.
+- A lock on noise that tracks long enough to detect symbols is not simulated. The loops would then learn from
+  noise, and symbols with unknown indices would leave. acq_noise sends its acquire commands before the first
+  detection on noise.
+- No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
 - The timing loop's output has no stated scale, so DRIFT is checked only for moving.
 - Mutants: 25 of 30 drawn over all modules are caught (26 needed) and 17 of 20 in control logic. The survivors
   are listed with their causes in the pending list of sign-off.

@@ -63,8 +63,6 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure and caus
 - As built, the read-capture groups tbuf_rd and ref_rd are clocked 0.121 and 0.047 ns after the SRAMs, against the
   specification's rule that no capture group is later than its SRAMs, since the SRAM's read-data hold after the
   rising edge is not characterized.
-- Tests not yet at the ports: overflow with six waiting symbols while sb_tready is high, and repeated acquisition
-  on noise (see doc/verification.rst).
 
 The placed cell count rose from 36,640 at r05 to 40,135 at r10, with port buffers, the 500 um wire cap and the
 clock tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer,
