@@ -42,8 +42,105 @@ close $loops
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
 set_placement_padding -masters $tie_padding_masters -left 1 -right 1
 set before_tree [instance_names]
-clock_tree_synthesis -root_buf $clock_root_cell -sink_clustering_size $clock_leaf_fanout -apply_ndr none {*}$cts_options
+source [file join $flow_dir clock_trunk.tcl]
+set_placement_padding -masters $tie_padding_masters -left 1 -right 1
+detailed_placement
+
+# the builder makes the adc_clk and sat_clk trees
+set tree_nets {}
+foreach {clock mux} $scan_clock_muxes {
+    if {$clock ne "core_clk"} {
+        lappend tree_nets [get_full_name [get_nets -of_objects [get_ports $clock]]]
+        lappend tree_nets [get_full_name [get_nets -of_objects [get_pins $mux/X]]]
+    }
+}
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -sink_clustering_size $clock_leaf_fanout \
+    -apply_ndr none {*}$cts_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# registers and macro pins below a clock cell, through the tree's buffers and inverters
+proc clock_cell_sinks {name} {
+    set found {}
+    set nets [list [[output_iterm [[ord::get_db_block] findInst $name]] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                lappend nets [[output_iterm $inst] getNet]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pin_names} {
+    global setup_scene
+    set times {}
+    foreach name $pin_names {
+        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 [get_pins $name]]
+        if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no core_clk arrival at the sinks of [lindex $pin_names 0]"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# arrival along the trunk
+foreach name [concat [list [dict get $scan_clock_muxes core_clk]] $trunk_cell_names] {
+    set output [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
+    with_output_to_variable text [list report_arrival -scene $setup_scene -digits 3 $output]
+    regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late
+    puts [format "trunk %-40s %-28s %s" $name [get_property [get_cells $name] ref_name] $late]
+}
+
+# Branch balance: every tap and gate is brought to the latest branch's mean arrival with delay cells at its
+# input, each sized to land nearest, since the builder balances each of its nets alone.
+set_mode $setup_scene
+set branch_sinks [dict create]
+set branch_means [dict create]
+foreach name $trunk_branch_cells {
+    dict set branch_sinks $name [clock_cell_sinks $name]
+    dict set branch_means $name [mean_arrival [dict get $branch_sinks $name]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $branch_means]]
+foreach name $trunk_branch_cells {
+    set need [expr {$latest - [dict get $branch_means $name]}]
+    puts [format "branch %s: %d sinks, mean %.3f ns, %.3f ns before the latest" $name \
+        [llength [dict get $branch_sinks $name]] [dict get $branch_means $name] $need]
+    set inst [$block findInst $name]
+    set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+    set index 0
+    while {$need > $branch_tolerance && $index < 4} {
+        set location [centre_of [$inst getBBox]]
+        set delay [insert_buffer -buffer_cell [lindex $branch_delay_cells 0] -load_pins [get_pins $name/$input] \
+            -location $location -buffer_name ${name}_balance_$index -net_name ${name}_balance_$index]
+        set delay_inst [$block findInst [get_full_name $delay]]
+        lappend trunk_cell_names [$delay_inst getName]
+        set best ""
+        foreach master_name $branch_delay_cells {
+            $delay_inst swapMaster [[ord::get_db] findMaster $master_name]
+            estimate_parasitics -placement
+            set left [expr {$latest - [mean_arrival [dict get $branch_sinks $name]]}]
+            if {$best eq "" || abs($left) < abs([lindex $best 1])} {
+                set best [list $master_name $left]
+            }
+        }
+        $delay_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        puts [format "branch %s: %s, %.3f ns left" $name [lindex $best 0] [lindex $best 1]]
+        set need [lindex $best 1]
+        incr index
+    }
+}
+set_dont_touch $trunk_cell_names
 estimate_parasitics -placement
 
 # The tree builder moves the clock muxes, which stretches the scan_clk and test_mode nets into them. Those are
@@ -73,68 +170,6 @@ proc clock_means {} {
     }
     return [dict map {group times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
 }
-
-# Moves the pins onto a new clock cell at the given place, fed from the net that lies the given number of
-# tree levels above their own. The cell inverts where an odd number of inverters lies between.
-proc retap {pins levels name location} {
-    global retap_buffer_cell retap_inverter_cell
-    set block [ord::get_db_block]
-    set iterms {}
-    foreach pin $pins {
-        regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name term_name
-        lappend iterms [[$block findInst $inst_name] findITerm $term_name]
-    }
-    set net [[lindex $iterms 0] getNet]
-    set inversions 0
-    for {set level 0} {$level < $levels} {incr level} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            error "retap: clock net [$net getName] has no driving cell"
-        }
-        set driver_inst [$driver getInst]
-        set master_name [[$driver_inst getMaster] getName]
-        if {![regexp {__(?:clk)?(buf|inv)_[0-9]+$} $master_name -> kind]} {
-            error "retap: [$driver_inst getName] ($master_name) is no buffer or inverter"
-        }
-        if {$kind eq "inv"} {
-            incr inversions
-        }
-        set net [[$driver_inst findITerm A] getNet]
-    }
-    set master_name [expr {$inversions % 2 ? $retap_inverter_cell : $retap_buffer_cell}]
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    set leaf [odb::dbNet_create $block ${name}_net]
-    $leaf setSigType CLOCK
-    [$cell findITerm A] connect $net
-    set output [lindex [lmap iterm [$cell getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
-    $output connect $leaf
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $leaf
-    }
-    set dbu [$block getDefUnits]
-    $cell setLocation [expr {round([lindex $location 0] * $dbu)}] [expr {round([lindex $location 1] * $dbu)}]
-    $cell setPlacementStatus PLACED
-    return $cell
-}
-
-# Macro clock pins lie far from their leaf buffers, beyond the halo, and missed the slew limit. Each gets a
-# cell of its own beside it, fed from its leaf's input net, so that its arrival stays level with the registers.
-set block [ord::get_db_block]
-set dbu [$block getDefUnits]
-set index 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock"] {
-        regexp {/([^/]+)$} [get_full_name $pin] -> term_name
-        set box [[$inst findITerm $term_name] getBBox]
-        set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-        retap [list $pin] 1 macro_clock_$index $location
-        incr index
-    }
-}
-puts "macro clock pins with a cell of their own: $index"
-estimate_parasitics -placement
 
 # late offsets: each leaf net's group sinks go behind a clock buffer fed by a delay cell, whose size is then
 # chosen to land nearest the plan
@@ -219,6 +254,7 @@ foreach {clock mux} $scan_clock_muxes {
     dict set samples $clock $sample
 }
 set means [dict map {clock pins} $samples { shift_mean $pins }]
+unset_dont_touch [dict get $scan_clock_muxes core_clk]
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set scan_delay_names {}
 foreach {clock mux} $scan_clock_muxes {
@@ -280,6 +316,7 @@ foreach name $before_tree {
     dict set known $name 1
 }
 set tree_cells [lmap name [instance_names] { expr {[dict exists $known $name] ? [continue] : $name} }]
+lappend tree_cells [dict get $scan_clock_muxes core_clk]
 set_dont_touch $tree_cells
 repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_timing_options
 set before_hold [instance_names]

@@ -66,6 +66,37 @@ set cts_hold_margin 0.1
 # so each keeps a site free on either side.
 set tie_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 
-# cells that drive the macro clock pins from their leaf's input net
-set retap_buffer_cell sky130_fd_sc_hd__clkbuf_8
-set retap_inverter_cell sky130_fd_sc_hd__clkinv_8
+
+# core_clk trunk: cell, longest wire between two of them, levels of the binary tree along the channel (2^n
+# taps), and the share of sinks left outside the span at each end
+# At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 takes 0.30 to 0.46 ns, and a
+# wire of 900 um on met3 adds only 0.2 pF, so the trunk is made of inverters with no repeaters.
+set trunk_buffer_cell sky130_fd_sc_hd__clkinv_16
+set trunk_max_segment 2000.0
+set trunk_levels 3
+set trunk_span_quantile 0.01
+set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_driver_cell sky130_fd_sc_hd__clkbuf_16
+set gate_group_radius 400.0
+
+# below each tap and gate: leaf cells of at most leaf_fanout registers within leaf_span (width plus height,
+# um), and cells between of at most middle_fanout leaves within middle_span; the leaf inverts or not so that
+# every register sees the clock's own sense
+set leaf_fanout 24
+set leaf_span 250.0
+set middle_fanout 8
+set middle_span 2000.0
+
+# most cells between that one driver takes; more get copies of the driver
+set branch_drive_limit 4
+set middle_cell sky130_fd_sc_hd__clkinv_16
+set leaf_inverter_cell sky130_fd_sc_hd__clkinv_8
+set leaf_buffer_cell sky130_fd_sc_hd__clkbuf_8
+
+# branch balance after the tree: delay cells at a tap or gate input, within this tolerance of the latest branch
+set branch_delay_cells {
+    sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
+    sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+set branch_tolerance 0.08

@@ -22,9 +22,11 @@ set config_ports {cfg_tdata[*] cfg_tvalid cfg_tlast cfg_tready sts_tdata[*] sts_
 set test_ports {core_rst_n scan_clk test_mode scan_en scan_in[*] scan_out[*]}
 
 # Regions: name, box in um, cells. The adc_clk domain is held at the east side of the west region, where it
-# meets the centre channel, so that adc_clk stays short.
+# meets the centre channel, so that adc_clk stays short. The correlator's delay line (4,096 flops on eight
+# clock gates) is held in the west region beside it, so that each gate's registers lie close together.
 set placement_regions {
     adc_domain {1500.0 480.0 1755.0 760.0} {u_adc_fifo.* u_adc_reset_sync.* u_adc_clk_mux.*}
+    delay_line {1020.0 357.0 1480.0 877.0} {u_cp_sync.g_line*}
 }
 
 # Longest unbuffered wire. At ss a buf_2 drives 500 um of met2 to met4 (about 0.09 pF) at some 0.7 ns of slew,
