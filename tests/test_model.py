@@ -14,7 +14,8 @@ sys.path.insert(0, str(ROOT / 'model'))
 
 from angora_model import carriers as c  # noqa: E402
 from angora_model import receiver_fixed as fixed  # noqa: E402
-from angora_model.cases import CASES, expected_soft, simulate, write_case, write_transform_vectors  # noqa: E402
+from angora_model.cases import (CASES, expected_soft, float_windows, simulate, write_case,  # noqa: E402
+                                write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
@@ -39,11 +40,9 @@ def read_hex(path):
 @pytest.mark.parametrize('name', CASE_NAMES)
 def test_float_receiver_recovers_every_bit(name):
     run = result(name)
-    released = clean_released(run)
-    assert len(released) >= 5
-    for number in released:
-        window = run.receiver.windows[number]
-        symbol = run.window_symbol[number]
+    windows = float_windows(run)
+    assert len(windows) >= 5
+    for symbol, window in windows.items():
         hard = (window.soft < 0).astype(int)
         assert np.array_equal(hard, run.burst.bits[symbol]), f'symbol {symbol}'
         assert window.rx_index == run.burst.sent_indices[symbol]
@@ -54,23 +53,31 @@ def test_corrupted_index_is_received_on_one_symbol(name):
     run = result(name)
     symbol, bit = run.case.corrupted_index
     assert 0 < symbol < run.case.symbols - 1
-    received = {run.window_symbol[n]: run.receiver.windows[n].rx_index for n in clean_released(run)}
-    assert {symbol - 1, symbol, symbol + 1} <= received.keys()
-    for number, index in received.items():
-        wrong = index ^ int(run.burst.indices[number])
-        assert wrong == (1 << bit if number == symbol else 0), f'symbol {number}'
+    for received in ({s: w.rx_index for s, w in float_windows(run).items()},
+                     {run.window_symbol[n]: run.block.windows[n].rx_index for n in clean_released(run)}):
+        assert {symbol - 1, symbol, symbol + 1} <= received.keys()
+        for number, index in received.items():
+            wrong = index ^ int(run.burst.indices[number])
+            assert wrong == (1 << bit if number == symbol else 0), f'symbol {number}'
 
 
 @pytest.mark.parametrize('name', CASE_NAMES)
 def test_fixed_decisions_agree_with_float(name):
     run = result(name)
+    reference = float_windows(run)
+    compared = 0
     for number in clean_released(run):
+        symbol = run.window_symbol[number]
+        if symbol not in reference:
+            continue
         soft = run.fixed_soft[number]
-        window = run.receiver.windows[number]
+        window = reference[symbol]
         assert np.all(soft != 0)
         assert np.array_equal(soft < 0, window.soft < 0)
         rounded = np.clip(np.floor(window.soft + 0.5), -8, 7)
         assert np.mean(np.abs(rounded - soft)) < 0.15
+        compared += 1
+    assert compared >= 5
 
 
 @pytest.mark.parametrize('name', CASE_NAMES)
@@ -108,8 +115,9 @@ def test_handoff_relocks_on_true_peak():
     jump = run.case.channel
     ends = jump.first_sample + jump.jump_delay + c.SYMBOL * np.arange(run.case.symbols) + c.SYMBOL - 1
     assert np.min(np.abs(ends - again.peak)) <= 3
-    after = [run.window_symbol[n] for n in clean_released(run) if run.receiver.windows[n].end > again.first_swap]
+    after = [symbol for symbol, window in float_windows(run).items() if window.end > again.first_swap]
     assert len(after) >= 4
+    assert len(run.block.locks) == 2 and len(run.block.restarts) == 1
 
 
 def test_transform_is_dft_over_1024():

@@ -3,7 +3,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from . import carriers as c
-from .receiver_fixed import run_windows, to_samples, transform
+from .receiver_fixed import Block, Config, to_samples, transform
 from .receiver_float import FloatReceiver, Settings
 from .transmitter import CREST_FACTOR, Channel, make_burst, transmit_times
 
@@ -20,11 +20,13 @@ class Case:
     settings: Settings = field(default_factory=Settings)
     note: str = ''
     corrupted_index: tuple | None = None
+    feed_adc_edge: int = 1024
+    mode_switch_release: int | None = None
 
 
 CASES = [
-    Case('workload', 101, 14, 4090, Channel(25, 300.0, 20.0, first_sample=400),
-         note='sustained input, index wraps from 4095 to 0'),
+    Case('workload', 101, 14, 4090, Channel(25, 300.0, 20.0, first_sample=400), Settings(window=15),
+         note='sustained input, index wraps from 4095 to 0, write TRACK = 0x0F10 before the first sample'),
     Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10)),
     Case('acq_r1_p1900', 124, 10, 1000, Channel(25, 1900.0, 0.0, first_sample=785)),
     Case('acq_r513_m1900', 116, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273)),
@@ -33,7 +35,8 @@ CASES = [
          note='the delay grows by 300 samples in the body of symbol 6'),
     Case('coherent', 106, 10, 3000, Channel(25, 150.0, 0.0, first_sample=500, second_path_gain=0.3 * np.exp(1j),
                                             second_path_delay=7),
-         Settings(coherent=True), note='write CONTROL = 0x3 before the first lock'),
+         Settings(coherent=True), note='write CONTROL = 0x3 before the first lock, and 0x1 once two symbols have left',
+         mode_switch_release=2),
     Case('traffic', 107, 10, 123, Channel(25, 100.0, -10.0, first_sample=650)),
     Case('track_b64_w63', 108, 10, 64, Channel(25, -500.0, 0.0, first_sample=200),
          Settings(backoff=64, window=63),
@@ -53,6 +56,7 @@ class CaseResult:
     case: Case
     burst: object
     receiver: FloatReceiver
+    block: Block
     window_symbol: dict
     clean: dict
     fixed_soft: dict
@@ -78,6 +82,31 @@ def window_is_clean(case, window, symbol):
     return jump is None or not (window.input_position - 1027 < jump <= window.input_position + 4)
 
 
+def block_config(settings):
+    return Config(settings.backoff, settings.window, settings.lock_threshold, settings.loss_count, settings.cpe_kp,
+                  settings.cpe_ki, settings.tim_kp, settings.tim_ki, settings.soft_shift, settings.smooth,
+                  settings.coherent, int(round(settings.nco_start * 2 ** 24)) & 0xFFFFFF,
+                  int(round(settings.farrow_drift * 2 ** 20)) & 0xFFFFF)
+
+
+def symbol_end(case, symbol):
+    end = case.channel.first_sample + symbol * c.SYMBOL + c.SYMBOL - 1
+    if case.channel.jump_sample is not None and end + 1 > case.channel.jump_sample:
+        end += case.channel.jump_delay
+    return end
+
+
+def fixed_model(case, burst):
+    mode_switch = None
+    if case.mode_switch_release is not None:
+        # the bench changes the mode once that many symbols have left, each on its marker 600 samples after
+        # its last sample, and the write lands a few samples later
+        def switch_sample(window):
+            return symbol_end(case, symbol_of_window(case, window)) + 600 + 8
+        mode_switch = (case.mode_switch_release, switch_sample)
+    return Block(burst.adc_i, burst.adc_q, block_config(case.settings), case.feed_adc_edge, mode_switch).run()
+
+
 def simulate(case):
     length = case.channel.first_sample + int(np.ceil(case.symbols * c.SYMBOL * (1 + case.channel.sample_rate_ppm * 1e-6)))
     if case.channel.jump_sample is not None:
@@ -85,16 +114,28 @@ def simulate(case):
     length += TAIL
     burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index)
     receiver = FloatReceiver(case.settings).run(burst.adc_i, burst.adc_q)
-    s = case.settings
-    fixed = run_windows(receiver.windows, s.soft_shift, s.smooth, s.coherent, s.mult_w)
-    window_symbol, clean, released = {}, {}, []
-    for number, window in enumerate(receiver.windows):
+    block = fixed_model(case, burst)
+    window_symbol, clean, released, fixed_soft = {}, {}, [], {}
+    for window in block.windows:
+        number = window.number
         symbol = symbol_of_window(case, window)
         window_symbol[number] = symbol
         clean[number] = 0 <= symbol < case.symbols and window_is_clean(case, window, symbol)
-        if window.detected and not window.reference_load:
+        if window.released:
             released.append(number)
-    return CaseResult(case, burst, receiver, window_symbol, clean, fixed, released)
+            fixed_soft[number] = window.soft
+    return CaseResult(case, burst, receiver, block, window_symbol, clean, fixed_soft, released)
+
+
+def float_windows(result):
+    # the float receiver's released windows by transmitted symbol
+    windows = {}
+    for window in result.receiver.windows:
+        if window.detected and not window.reference_load:
+            symbol = symbol_of_window(result.case, window)
+            if 0 <= symbol < result.case.symbols and window_is_clean(result.case, window, symbol):
+                windows.setdefault(symbol, window)
+    return windows
 
 
 def expected_soft(result):
@@ -114,12 +155,12 @@ def write_hex(path, lines, generator):
         handle.write('\n'.join(lines) + '\n')
 
 
-def lock_text(acquisition, mult_w):
-    # the PEAK metric is 2^-18 of the float sum, and the mixer's sine peak of 2^(MULT_W - 1) - 1 scales each operand
-    gain = (1 - 2.0 ** (1 - mult_w)) ** 2
-    count = (acquisition.peak - acquisition.count_origin) % c.SYMBOL
-    return (f'peak at sample {acquisition.peak}, count {count}, metric {acquisition.metric * gain / 2 ** 18:.1f}, '
-            f'frequency word {acquisition.frequency * 2 ** 24:.1f}, decided after sample {acquisition.search_end}')
+def lock_text(lock, acquisition):
+    # The first lock's count is in input samples from the reset, so it is the block's position less the
+    # interpolator's two samples of latency. The figures are the PEAK and FREQUENCY registers' own.
+    count = lock.position - 2 if lock.first else lock.position
+    return (f'peak at sample {acquisition.peak}, count {count % c.SYMBOL}, metric {lock.peak_metric:.1f}, '
+            f'frequency word {lock.frequency_word:.1f}, decided after sample {lock.decided_output}')
 
 
 def case_text(result):
@@ -139,6 +180,7 @@ def case_text(result):
         f'symbols = {case.symbols}',
         f'first_index = 0x{case.first_index:03x}',
         f'symbol0_first_sample = {case.channel.first_sample}',
+        f'feed_adc_edge = {case.feed_adc_edge}',
         f'adc_rms_per_component = {2047 / CREST_FACTOR:.1f}',
         f'adc_clipped_components = {burst.clipped}',
         f'carrier_amplitude_adc = {burst.amplitude:.3f}',
@@ -159,16 +201,15 @@ def case_text(result):
         lines += [f'reacquisition_{number} = entry at sample {extra.entry}, write index {extra.write_index}, '
                   f'peak at sample {extra.peak}, first swap after sample {extra.first_swap}, '
                   f'r = {extra.start_phase}']
-    for number, acquisition in enumerate(receiver.acquisitions):
-        if acquisition.first_swap >= 0:
-            lines.append(f'lock_{number} = ' + lock_text(acquisition, s.mult_w))
-    reference = [result.window_symbol[n] for n, w in enumerate(receiver.windows) if w.reference_load]
+    for number, lock in enumerate(result.block.locks):
+        acquisition = receiver.acquisitions[min(number, len(receiver.acquisitions) - 1)]
+        lines.append(f'lock_{number} = ' + lock_text(lock, acquisition))
+    windows = result.block.windows
+    reference = [result.window_symbol[w.number] for w in windows if w.reference_load]
     lines.append('reference_load_symbols = ' + ' '.join(str(v) for v in reference))
-    released = [f'{result.window_symbol[n]}' + ('' if receiver.windows[n].locked else 'u')
+    released = [f'{result.window_symbol[n]}' + ('' if windows[n].locked else 'u')
                 + ('' if result.clean[n] else 'x') for n in result.released]
     lines.append('released_symbols = ' + ' '.join(released))
-    margins = [receiver.windows[n].peak_position - receiver.windows[n].end - s.backoff for n in result.released]
-    lines.append('peak_offsets = ' + ' '.join(f'{v:+d}' for v in margins))
     if case.corrupted_index is not None:
         symbol = case.corrupted_index[0]
         lines.append(f'corrupted_index = symbol {symbol} carries 0x{burst.sent_indices[symbol]:03x} '
