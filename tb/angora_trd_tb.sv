@@ -8,7 +8,7 @@ module angora_trd_tb;
   localparam int SOFT_BITS = 8 * WORDS;
   localparam int ADC_CYCLES_PER_SAMPLE = 8;
 
-  // soft-bit comparison tolerance
+  // soft-bit comparison tolerance, for runs where the model cannot follow the block exactly
   localparam int MAX_ERASURES = 8;
   localparam real MAX_MEAN_SOFT_ERROR = 0.3;
 
@@ -298,6 +298,10 @@ module angora_trd_tb;
       end
       model_has_soft.push_back(any);
     end
+    if (!case_value("feed_adc_edge", feed_adc_edge)) begin
+      fail({case_dir, "/case.txt gives no feed_adc_edge"});
+      feed_adc_edge = -1;
+    end
     if (!case_value("symbol0_first_sample", first_sample)) begin
       fail({case_dir, "/case.txt gives no symbol0_first_sample"});
       first_sample = 0;
@@ -358,6 +362,12 @@ module angora_trd_tb;
                    jump_sample >= 0 ? $sformatf(", jump of %0d at sample %0d", jump_length, jump_sample) : ""));
   endtask
 
+  // Soft bits must equal the model's wherever it follows the block bit for bit: from a feed that starts on the
+  // model's ADC edge, until a reset or a register write that the model does not know of.
+  bit soft_exact = 1;
+  bit model_valid = 1;
+  int soft_mismatches = 0;
+
   // soft-bit comparison rule
   function automatic void compare_symbol(input int position, input logic [31:0] words[WORDS], input bit use_soft,
                                          output int bit_errors, output int erasures, output real soft_error,
@@ -367,6 +377,7 @@ module angora_trd_tb;
     erasures = 0;
     soft_error = 0.0;
     soft_compared = use_soft && model_has_soft[position];
+    soft_mismatches = 0;
     for (int w = 0; w < WORDS; w++) begin
       logic [31:0] expected = expected_bits[position * WORDS + w];
       logic [31:0] reference = model_soft[position * WORDS + w];
@@ -379,12 +390,16 @@ module angora_trd_tb;
           bit_errors++;
         end
         total_difference += (value > model) ? int'(value) - int'(model) : int'(model) - int'(value);
+        soft_mismatches += value != model;
       end
     end
     if (soft_compared) begin
       soft_error = real'(total_difference) / SOFT_BITS;
     end
     pass = bit_errors == 0 && erasures <= MAX_ERASURES && (!soft_compared || soft_error <= MAX_MEAN_SOFT_ERROR);
+    if (soft_compared && soft_exact && model_valid) begin
+      pass = bit_errors == 0 && soft_mismatches == 0;
+    end
   endfunction
 
   // index order modulo 4,096
@@ -421,6 +436,8 @@ module angora_trd_tb;
   bit feeding = 0;
   bit force_sample = 0;
   int adc_phase = 0;
+  int adc_edges = 0;
+  int feed_adc_edge = -1;
   int samples_in_core_reset = 0;
   bit feed_hold = 0;
   int burst_left = 0;
@@ -502,6 +519,7 @@ module angora_trd_tb;
 
   always @(posedge adc_clk) begin
     adc_valid <= 1'b0;
+    adc_edges++;
     adc_phase = (adc_phase + 1) % ADC_CYCLES_PER_SAMPLE;
     if (force_sample) begin
       adc_phase = 0;
@@ -709,15 +727,18 @@ module angora_trd_tb;
       if (r.coherent) begin
         flags = {flags, ", coherent"};
       end
-      note($sformatf("symbol 0x%03h (position %0d, %s): %0d bit errors, %0d erasures, soft error %s", r.index,
+      note($sformatf("symbol 0x%03h (position %0d, %s): %0d bit errors, %0d erasures, %s", r.index,
                      r.position, flags, bit_errors, erasures,
-                     soft_compared ? $sformatf("%0.3f LSB", soft_error) : "not compared"));
+                     !soft_compared ? "soft bits not compared" : soft_exact && model_valid
+                     ? $sformatf("%0d soft bits differ from the model", soft_mismatches)
+                     : $sformatf("soft error %0.3f LSB", soft_error)));
       if (!r.locked && !unlocked_allowed) begin
         fail($sformatf("symbol 0x%03h left without the locked flag", r.index));
       end
       if (r.locked && !pass_rule) begin
-        fail($sformatf("symbol 0x%03h differs from the model (%0d bit errors, %0d erasures, soft error %0.3f LSB)",
-                       r.index, bit_errors, erasures, soft_error));
+        fail($sformatf("symbol 0x%03h differs from the model (%0d bit errors, %0d erasures, %s)", r.index, bit_errors,
+                       erasures, soft_exact && model_valid ? $sformatf("%0d soft bits differ", soft_mismatches)
+                       : $sformatf("soft error %0.3f LSB", soft_error)));
       end
       if (symbol_end_time.exists(r.position)) begin
         realtime detected = symbol_end_time[r.position];
@@ -1004,7 +1025,6 @@ module angora_trd_tb;
   // figures at each lock
   typedef enum {COUNT_UNKNOWN, COUNT_FROM_RESET, COUNT_FROM_SWAP} count_rule_t;
 
-  bit model_valid = 1;
   count_rule_t count_rule = COUNT_FROM_RESET;
   int count_origin = 0;
   int locks_seen = 0;
@@ -1118,8 +1138,25 @@ module angora_trd_tb;
     repeat (8) @(posedge core_clk);
   endtask
 
+  // The model times its loop updates from the ADC edge of the first sample, so the feed starts on the edge that
+  // case.txt names.
   task automatic start_feed();
+    int case_backoff;
+    int case_window;
     plan_markers();
+    if (case_value("backoff", case_backoff) && case_value("window", case_window)
+        && (case_backoff != 16 || case_window != 8)) begin
+      write_register(REG_TRACK, {17'd0, 7'(case_window), 1'b0, 7'(case_backoff)});
+    end
+    if (feed_adc_edge < 0 || adc_edges >= feed_adc_edge) begin
+      if (soft_exact) begin
+        fail($sformatf("the feed starts after ADC edge %0d, past the model's first sample on edge %0d", adc_edges,
+                       feed_adc_edge));
+      end
+      soft_exact = 0;
+    end else begin
+      wait (adc_edges == feed_adc_edge - 1);
+    end
     feeding = 1;
   endtask
 
@@ -1384,6 +1421,8 @@ module angora_trd_tb;
                                     '{32'hffff_ffff, 32'h0000_a5c3}, '{32'hffff_ffff, 32'h0000_0015},
                                     '{32'hffff_ffff, 32'h0005_a5a5}};
     case_name = "traffic";
+    // the burst before the feed moves the position count by the samples that the FIFO took
+    soft_exact = 0;
     check_tail = 0;
     allowed_missing = -1;
     check_symbol_drops = 0;
