@@ -14,8 +14,8 @@ sys.path.insert(0, str(ROOT / 'model'))
 
 from angora_model import carriers as c  # noqa: E402
 from angora_model import receiver_fixed as fixed  # noqa: E402
-from angora_model.cases import (CASES, expected_soft, float_windows, simulate, write_case,  # noqa: E402
-                                write_transform_vectors)
+from angora_model.cases import (CASES, crosses_phase_step, expected_soft, float_windows, simulate,  # noqa: E402
+                                write_case, write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
@@ -28,7 +28,8 @@ def result(name):
 
 
 def clean_released(run):
-    return [number for number in run.released if run.clean[number]]
+    return [number for number in run.released
+            if run.clean[number] and not crosses_phase_step(run.case, run.window_symbol[number])]
 
 
 def read_hex(path):
@@ -194,7 +195,7 @@ def test_case_files_pass_the_bench_rule(name):
     assert set(np.unique(bits)) <= {0, 1}
     checked = 0
     for symbol in range(len(symbols)):
-        if not soft[symbol].any():
+        if not soft[symbol].any() or symbol in result(name).errored:
             continue
         assert check_symbol(soft[symbol], soft[symbol], bits[symbol]) == []
         checked += 1
@@ -235,3 +236,44 @@ def test_lock_frequency_near_offset(name):
     for acquisition in run.receiver.acquisitions:
         if acquisition.first_swap >= 0:
             assert abs(acquisition.frequency * 2 ** 24 - offset_word) < 40
+
+
+def test_tables_follow_the_sine():
+    k = np.arange(256)
+    mixer = np.round(8191 * np.sin(np.pi * (2 * k + 1) / 1024))
+    assert np.max(np.abs(np.array(fixed.MIXER_SINE) - mixer)) <= 1
+    k = np.arange(257)
+    twiddle = np.minimum(np.round(8192 * np.sin(np.pi * k / 512)), 8191)
+    assert np.max(np.abs(np.array(fixed.TWIDDLE_SINE) - twiddle)) <= 1
+    assert fixed.TWIDDLE_SINE[256] == 8191
+
+
+def test_mixer_gain_and_rotation():
+    rng = np.random.default_rng(3)
+    for _ in range(200):
+        i, q, phase = int(rng.integers(-2048, 2048)), int(rng.integers(-2048, 2048)), int(rng.integers(1024))
+        out = complex(*fixed.mix(i, q, phase))
+        exact = 8 * (i + 1j * q) * np.exp(-2j * np.pi * (phase + 0.5) / 1024) * (8191 / 8192)
+        assert abs(out - exact) < 2.5
+
+
+def test_interpolator_against_lagrange():
+    rng = np.random.default_rng(4)
+    for _ in range(200):
+        a, b, c_, d = (int(v) for v in rng.integers(-20000, 20000, 4))
+        mu = int(rng.integers(8192))
+        assert fixed.interpolate(a, b, c_, d, 0) == b
+        m = mu / 8192
+        exact = (-a * m * (m - 1) * (m - 2) / 6 + b * (m + 1) * (m - 1) * (m - 2) / 2
+                 - c_ * (m + 1) * m * (m - 2) / 2 + d * (m + 1) * m * (m - 1) / 6)
+        assert abs(fixed.interpolate(a, b, c_, d, mu) - exact) < 2
+
+
+def test_cordics_against_atan2():
+    rng = np.random.default_rng(5)
+    for _ in range(300):
+        x, y = (int(v) for v in rng.integers(-(1 << 20), 1 << 20, 2))
+        exact = np.arctan2(y, x) / np.pi * 8192
+        for angle in (fixed.cordic_vector(x, y), fixed.cordic_angle(x, y)[0]):
+            error = (angle - exact + 8192) % 16384 - 8192
+            assert abs(error) <= 3

@@ -5,7 +5,7 @@ import numpy as np
 from . import carriers as c
 from .receiver_fixed import Block, Config, to_samples, transform
 from .receiver_float import FloatReceiver, Settings
-from .transmitter import CREST_FACTOR, Channel, make_burst, transmit_times
+from .transmitter import Channel, make_burst, transmit_times
 
 TAIL = 600
 
@@ -43,6 +43,11 @@ CASES = [
          note='write TRACK = 0x3F40 before the first sample reaches the correlator, because the write restarts acquisition'),
     Case('soft_shift8', 109, 10, 3500, Channel(25, 50.0, 5.0, first_sample=900), Settings(soft_shift=8),
          note='write DETECT = 0x18 before the first lock, most soft bits saturate'),
+    Case('phase_step', 111, 10, 0x200, Channel(25, 100.0, -10.0, first_sample=650, crest_factor=3.0, phase_step=2.0,
+                                              phase_step_sample=650 + 6 * c.SYMBOL),
+         Settings(soft_shift=4),
+         note='write DETECT = 0x14 before the first sample; the carrier phase steps by 2 rad where symbol 6 starts, '
+              'so the pilot errors of symbol 6 saturate'),
 ]
 
 
@@ -61,6 +66,7 @@ class CaseResult:
     clean: dict
     fixed_soft: dict
     released: list
+    errored: list
 
 
 def symbol_of_window(case, window):
@@ -80,6 +86,31 @@ def window_is_clean(case, window, symbol):
         return False
     jump = case.channel.jump_sample
     return jump is None or not (window.input_position - 1027 < jump <= window.input_position + 4)
+
+
+def crosses_phase_step(case, symbol):
+    # the symbol whose differential reference lies before the step, and the next one, which takes the loops' kick
+    step = case.channel.phase_step_sample
+    if step is None:
+        return False
+    step_symbol = int((transmit_times(case.channel, step + 1)[step] + case.settings.backoff) // c.SYMBOL)
+    return step_symbol <= symbol <= step_symbol + 1
+
+
+def loop_words(block, feed_adc_edge):
+    # settled FREQUENCY and DRIFT words, each from the bench's sample count at which it holds
+    changes = sorted(set(block.loop_freq.edges) | set(block.loop_drift.edges))
+    words = []
+    for edge in changes:
+        settled = max(e for e in changes if edge <= e <= edge + 8)
+        value = (block.loop_freq.after(settled), block.loop_drift.after(settled))
+        if words and words[-1][1:] == value:
+            continue
+        time = 12800 * edge - 6400
+        driven = (time - 18359) // 30518 + 1
+        count = max(0, (driven - feed_adc_edge) // 8 + 1)
+        words.append((count, *value))
+    return words
 
 
 def block_config(settings):
@@ -124,7 +155,9 @@ def simulate(case):
         if window.released:
             released.append(number)
             fixed_soft[number] = window.soft
-    return CaseResult(case, burst, receiver, block, window_symbol, clean, fixed_soft, released)
+    errored = sorted({window_symbol[n] for n in released if clean[n]
+                      and np.any((fixed_soft[n] < 0) != (burst.bits[window_symbol[n]] == 1))})
+    return CaseResult(case, burst, receiver, block, window_symbol, clean, fixed_soft, released, errored)
 
 
 def float_windows(result):
@@ -133,7 +166,8 @@ def float_windows(result):
     for window in result.receiver.windows:
         if window.detected and not window.reference_load:
             symbol = symbol_of_window(result.case, window)
-            if 0 <= symbol < result.case.symbols and window_is_clean(result.case, window, symbol):
+            if (0 <= symbol < result.case.symbols and window_is_clean(result.case, window, symbol)
+                    and not crosses_phase_step(result.case, symbol)):
                 windows.setdefault(symbol, window)
     return windows
 
@@ -181,7 +215,7 @@ def case_text(result):
         f'first_index = 0x{case.first_index:03x}',
         f'symbol0_first_sample = {case.channel.first_sample}',
         f'feed_adc_edge = {case.feed_adc_edge}',
-        f'adc_rms_per_component = {2047 / CREST_FACTOR:.1f}',
+        f'adc_rms_per_component = {2047 / case.channel.crest_factor:.1f}',
         f'adc_clipped_components = {burst.clipped}',
         f'carrier_amplitude_adc = {burst.amplitude:.3f}',
         f'detect_mode = {int(s.coherent)}',
@@ -210,6 +244,9 @@ def case_text(result):
     released = [f'{result.window_symbol[n]}' + ('' if windows[n].locked else 'u')
                 + ('' if result.clean[n] else 'x') for n in result.released]
     lines.append('released_symbols = ' + ' '.join(released))
+    lines.append('bit_errors_expected = ' + (' '.join(str(v) for v in result.errored) or 'none'))
+    lines.append('loop_words = ' + ' '.join(f'{count}:{frequency:06x}:{drift:05x}'
+                                            for count, frequency, drift in loop_words(result.block, case.feed_adc_edge)))
     if case.corrupted_index is not None:
         symbol = case.corrupted_index[0]
         lines.append(f'corrupted_index = symbol {symbol} carries 0x{burst.sent_indices[symbol]:03x} '

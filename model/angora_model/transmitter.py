@@ -19,6 +19,9 @@ class Channel:
     second_path_gain: complex = 0.0
     second_path_delay: float = 0.0
     carrier_phase: float = 0.0
+    crest_factor: float = CREST_FACTOR
+    phase_step: float = 0.0
+    phase_step_sample: int | None = None
 
 
 @dataclass
@@ -85,7 +88,7 @@ def make_burst(seed, symbol_count, first_index, channel, sample_count, corrupted
     # nominal levels: per-component rms of signal plus noise is full scale over the crest factor
     path_power = 1 + abs(channel.second_path_gain) ** 2
     noise_ratio = 10 ** (-channel.snr_db / 10)
-    total_rms = np.sqrt(2) * ADC_MAX / CREST_FACTOR
+    total_rms = np.sqrt(2) * ADC_MAX / channel.crest_factor
     signal_power = total_rms ** 2 / (1 + noise_ratio)
     amplitude = np.sqrt(signal_power / (c.USED * path_power))
     noise_power = signal_power * noise_ratio
@@ -95,6 +98,8 @@ def make_burst(seed, symbol_count, first_index, channel, sample_count, corrupted
     if channel.second_path_gain:
         signal += channel.second_path_gain * waveform(cells, amplitude, times - channel.second_path_delay)
     rotation = 2 * np.pi * channel.frequency_offset / c.SAMPLE_RATE * np.arange(sample_count)
+    if channel.phase_step_sample is not None:
+        rotation[channel.phase_step_sample:] += channel.phase_step
     signal *= np.exp(1j * (rotation + channel.carrier_phase))
     noise = noise_source.normal(size=(sample_count, 2)) * np.sqrt(noise_power / 2)
     received = signal + noise[:, 0] + 1j * noise[:, 1]
