@@ -266,6 +266,30 @@ module angora_trd_tb;
     return case_text(key, text) && $sscanf(text, "%d", value) == 1;
   endfunction
 
+  // FREQUENCY and DRIFT of the model, each from the sample count at which it holds
+  typedef struct {
+    int from_sample;
+    logic [23:0] frequency;
+    logic [19:0] drift;
+  } loop_word_t;
+
+  loop_word_t loop_words[$];
+  int loop_checks = 0;
+
+  function automatic void split_words(string text, ref string words[$]);
+    string word = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = {word, string'(text[i])};
+      end
+    end
+  endfunction
+
   task automatic load_case();
     int count;
     bit any;
@@ -349,6 +373,36 @@ module angora_trd_tb;
     end else if (corrupted_index_needed) begin
       fail({case_dir, "/case.txt gives no corrupted_index"});
     end
+    if (!case_text("bit_errors_expected", jump)) begin
+      fail({case_dir, "/case.txt gives no bit_errors_expected"});
+    end else if (jump != "none") begin
+      string words[$];
+      split_words(jump, words);
+      foreach (words[i]) begin
+        int position;
+        if ($sscanf(words[i], "%d", position) != 1) begin
+          fail({case_dir, "/case.txt: bit_errors_expected not understood: ", jump});
+        end else begin
+          bit_errors_allowed[position] = 1;
+        end
+      end
+    end
+    if (!case_text("loop_words", jump)) begin
+      fail({case_dir, "/case.txt gives no loop_words"});
+    end else begin
+      string words[$];
+      split_words(jump, words);
+      foreach (words[i]) begin
+        loop_word_t word;
+        if ($sscanf(words[i], "%d:%h:%h", word.from_sample, word.frequency, word.drift) != 3) begin
+          fail({case_dir, "/case.txt: loop word not understood: ", words[i]});
+        end else begin
+          loop_words.push_back(word);
+        end
+      end
+    end
+    note($sformatf("%0d loop words from the model, first sample %0d", loop_words.size(),
+                   loop_words.size() > 0 ? loop_words[0].from_sample : -1));
     for (int position = 0; position < symbols.size(); position++) begin
       int start = first_sample + position * SYMBOL_LEN;
       if (jump_sample >= 0 && start + SYMBOL_LEN > jump_sample) begin
@@ -367,6 +421,7 @@ module angora_trd_tb;
   bit soft_exact = 1;
   bit model_valid = 1;
   int soft_mismatches = 0;
+  bit bit_errors_allowed[int];
 
   // soft-bit comparison rule
   function automatic void compare_symbol(input int position, input logic [31:0] words[WORDS], input bit use_soft,
@@ -397,8 +452,9 @@ module angora_trd_tb;
       soft_error = real'(total_difference) / SOFT_BITS;
     end
     pass = bit_errors == 0 && erasures <= MAX_ERASURES && (!soft_compared || soft_error <= MAX_MEAN_SOFT_ERROR);
+    // where the model itself decides some bits wrongly, its soft bits alone are the reference
     if (soft_compared && soft_exact && model_valid) begin
-      pass = bit_errors == 0 && soft_mismatches == 0;
+      pass = (bit_errors == 0 || bit_errors_allowed.exists(position)) && soft_mismatches == 0;
     end
   endfunction
 
@@ -1068,8 +1124,15 @@ module angora_trd_tb;
       int decided = expected.decided + (first ? count_origin : INTERPOLATOR_LATENCY);
       real metric_tolerance = (first ? METRIC_TOLERANCE : RELOCK_METRIC_TOLERANCE) * expected.metric;
       real frequency_tolerance = first ? FREQUENCY_TOLERANCE : RELOCK_FREQUENCY_TOLERANCE;
+      int count_tolerance = COUNT_TOLERANCE;
+      // the bit-exact model gives the registers' own figures
+      if (soft_exact) begin
+        metric_tolerance = 0.0;
+        frequency_tolerance = 0.0;
+        count_tolerance = 0;
+      end
       locks_judged++;
-      if (!near_count(position, count, COUNT_TOLERANCE)) begin
+      if (!near_count(position, count, count_tolerance)) begin
         fail($sformatf("%s: position %0d, the model's is %0d", what, position, wrap_count(count)));
       end
       if (magnitude(real'(metric) - expected.metric) > metric_tolerance) begin
@@ -1097,6 +1160,30 @@ module angora_trd_tb;
     locks_seen++;
   endfunction
 
+  // The loops' words must equal the model's wherever the model follows the run, except within a sample of a change.
+  function automatic void check_loop_words(int first, int last, logic [23:0] frequency, logic [19:0] drift);
+    int current = -1;
+    if (!soft_exact || !model_valid) begin
+      return;
+    end
+    foreach (loop_words[i]) begin
+      if (loop_words[i].from_sample >= first - 1 && loop_words[i].from_sample <= last + 1) begin
+        return;
+      end
+      if (loop_words[i].from_sample < first) begin
+        current = i;
+      end
+    end
+    if (current < 0) begin
+      return;
+    end
+    loop_checks++;
+    if (frequency != loop_words[current].frequency || drift != loop_words[current].drift) begin
+      fail($sformatf("FREQUENCY 0x%06h and DRIFT 0x%05h between samples %0d and %0d, the model's are 0x%06h and 0x%05h",
+                     frequency, drift, first, last, loop_words[current].frequency, loop_words[current].drift));
+    end
+  endfunction
+
   // STATUS is polled every eight samples, well inside the B + W samples between a lock and the first tracked peak
   initial begin
     bit acquiring = 1;
@@ -1121,9 +1208,16 @@ module angora_trd_tb;
       acquiring = status[1];
       if (status[1:0] == 2'b01 && sample_count % 64 < 8) begin
         logic [31:0] drift;
+        logic [31:0] loop_frequency;
+        int read_from;
+        read_from = sample_count;
         read_register(REG_DRIFT, drift);
+        read_register(REG_FREQUENCY, loop_frequency);
         drift_reads++;
         drift_moved |= drift[19:0] != 0;
+        if (core_rst_n) begin
+          check_loop_words(read_from, sample_count, loop_frequency[23:0], drift[19:0]);
+        end
       end
     end
   end
@@ -1143,10 +1237,16 @@ module angora_trd_tb;
   task automatic start_feed();
     int case_backoff;
     int case_window;
+    int case_soft_shift;
+    int case_smooth;
     plan_markers();
     if (case_value("backoff", case_backoff) && case_value("window", case_window)
         && (case_backoff != 16 || case_window != 8)) begin
       write_register(REG_TRACK, {17'd0, 7'(case_window), 1'b0, 7'(case_backoff)});
+    end
+    if (case_value("soft_shift", case_soft_shift) && case_value("smooth", case_smooth)
+        && (case_soft_shift != 10 || case_smooth != 1)) begin
+      write_register(REG_DETECT, {26'd0, 2'(case_smooth), 4'(case_soft_shift)});
     end
     if (feed_adc_edge < 0 || adc_edges >= feed_adc_edge) begin
       if (soft_exact) begin
@@ -1346,7 +1446,7 @@ module angora_trd_tb;
 
   task automatic run_reset_sat();
     int position;
-    case_name = "traffic";
+    case_name = "phase_step";
     ready_random = 1;
     load_case();
     start_up();
@@ -1892,7 +1992,11 @@ module angora_trd_tb;
       foreach (releases[i]) begin
         locked_symbols += releases[i].locked;
       end
-      note($sformatf("DRIFT read %0d times while locked, %0s", drift_reads, drift_moved ? "moved" : "never moved"));
+      note($sformatf("DRIFT read %0d times while locked, %0s; %0d reads of FREQUENCY and DRIFT equal to the model's",
+                     drift_reads, drift_moved ? "moved" : "never moved", loop_checks));
+      if (soft_exact && model_valid && locked_symbols >= 2 && loop_checks == 0) begin
+        fail("no read of FREQUENCY and DRIFT could be held to the model");
+      end
       if (locked_symbols >= 6 && !drift_moved) begin
         fail($sformatf("DRIFT stayed zero over %0d locked symbols", locked_symbols));
       end
