@@ -12,12 +12,22 @@ Stimulus and expected data
 --------------------------
 
 As *Designing Digital Signal Processors with RocketChip* (sections "Floating Point" and "Fixed Point") describes,
-the fixed-point design is checked against a floating-point model of the same chain, with a stated tolerance.
+the fixed-point design is checked against a floating-point model of the same chain. This is done in two steps.
+The fixed-point model (model/angora_model/receiver_fixed.py) follows the RTL's arithmetic bit for bit and its
+timing to the core_clk edge, and tests/test_model.py holds it to the floating-point model with stated tolerances.
+The bench then holds the design to the fixed-point model exactly.
 
 The ADC samples, transmitted symbol indices, expected bits and the fixed-point model's soft bits are read at run
 time from ``tests/cases/NAME/`` (see the README there). Samples are sent one adc_clk cycle in eight, which is
 4.096 MS/s. The symbol timing that the bench needs for its markers (the first sample of symbol 0 and any timing
 jump) is taken from the case's case.txt.
+
+The loops' words reach the NCO and the interpolator on a core_clk edge, and the sample that first uses them
+depends on where the FIFO reads fall against that edge. The model therefore times the reads from the bench's
+clocks, and every run sends its first sample on the adc_clk edge that case.txt gives as ``feed_adc_edge``
+(counted from the first rising edge of adc_clk). A run that reaches the feed after that edge fails, except the
+packets run, which keeps the tolerance rule. A run whose case sets BACKOFF or WINDOW away from their reset values
+writes TRACK just before the feed, so the workload case runs with WINDOW = 15 in each of its runs.
 
 The bench acts as the satellite demodulator. By default the marker of each symbol is sent on sat_clk 600 samples
 after the symbol's last sample has entered, with sat_valid high.
@@ -62,9 +72,12 @@ Runs
      - adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after it. STATUS must show
        acquisition, and the receiver must relock.
    * - reset_sat
-     - traffic
+     - phase_step
      - sat_rst_n alone, one cycle after a marker is sent, with another marker sent during the reset and one in the
-       first sat_clk cycle after it.
+       first sat_clk cycle after it. The case's signal is 2.5 dB stronger than the others (rms 682 per component),
+       SOFT_SHIFT is 4, and the carrier phase steps by 2 rad where symbol 6 starts, so the pilot errors of symbol 6
+       saturate in the detector and its data bits are wrong. The model gives that symbol's wrong decisions, and the
+       loops' kick after it is held to the model through FREQUENCY and DRIFT.
    * - backpressure
      - workload
      - sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
@@ -105,9 +118,11 @@ The following are checked in every run:
 - STATUS is polled every eight samples, and PEAK and FREQUENCY are read as soon as ACQUIRING falls, before the
   first tracked peak can replace the acquisition's peak. Every run must show at least one lock. The figures are
   judged as in the next section.
-- While the receiver is locked, DRIFT is read every 64 samples. In a run with six or more locked symbols it must
-  read other than zero at least once, because the timing loop learns from every locked symbol and its error is
-  never free of noise.
+- While the receiver is locked, DRIFT and FREQUENCY are read every 64 samples. In a run with six or more locked
+  symbols DRIFT must read other than zero at least once, because the timing loop learns from every locked symbol
+  and its error is never free of noise. Where the model follows the run, both must equal the words that case.txt
+  gives in its ``loop_words`` line for that sample count, unless a word changes within a sample of the read, and
+  a run with two or more locked symbols must make at least one such comparison.
 
 Lock figures
 ~~~~~~~~~~~~
@@ -149,10 +164,10 @@ re-acquisition) and at most 24 samples after it, so a search that ends early or 
      - Not judged
      - Within 40 LSB of the carrier offset
 
-The model and the design agree on the first lock to within 0.8 LSB of FREQUENCY and 0.01% of the metric, once
-the model applies the mixer's gain of (2^13 - 1) / 2^13 to each operand. A relock depends on the loop state that
-the two reach by different arithmetic, so its bounds are wider. The 40 LSB (about 10 Hz) bound covers the
-spread of the cyclic-prefix angle at 25 dB and with the second path of the coherent case.
+case.txt gives the position, PEAK metric and FREQUENCY word of the bit-exact model. Where the model follows the
+run (see "Comparison with the model"), each modelled lock must match them exactly, and the bounds in the table
+apply only where it does not. The 40 LSB (about 10 Hz) bound covers the spread of the cyclic-prefix angle at 25 dB and with
+the second path of the coherent case.
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -179,10 +194,44 @@ Comparison with the model
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every locked symbol is compared with the case by its index. A soft bit above zero is a 0, below zero a 1, and zero
-is an erasure. The symbol passes when every hard decision equals the transmitted bit, at most 8 of its 1,608 soft
-bits (0.5%) are erasures, and, where soft.hex holds the symbol and the detector mode matches the case, the mean
-absolute difference from the fixed-point model's soft bits is at most 0.3 LSB. The design stays below 0.12 LSB in
-every run. The rule is the function ``compare_symbol`` in the testbench.
+is an erasure. Every hard decision must equal the transmitted bit, except in a symbol that case.txt lists under
+``bit_errors_expected`` (symbol 6 of the phase_step case), whose wrong decisions the model gives. Where soft.hex
+holds the symbol and the detector mode matches the case, the symbol's 1,608 soft bits must equal the model's
+exactly, as long as the model follows the run. It stops following at a reset, at a register write that it does
+not model (the TRACK writes of the packets run), and in the packets run as a whole, because the FIFO burst before
+the feed moves the position count by the samples that the FIFO took. There the older tolerance rule applies: at
+most 8 erasures (0.5%) and a mean absolute difference of at most 0.3 LSB from the model. The rule is the function
+``compare_symbol`` in the testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Soft bits compared exactly
+     - Tolerance rule or not compared
+   * - workload, acq_r0, acq_r1_p1900, acq_r513_m1900, reset_sat, backpressure, markers
+     - Every released symbol
+     - None
+   * - handoff
+     - Every locked symbol
+     - Symbols without the locked flag around the jump are not compared
+   * - coherent
+     - The symbols detected in coherent mode
+     - Those after the change to differential mode are not compared, as before
+   * - reset_core, reset_adc
+     - Symbols released before the reset
+     - Tolerance after the reset, whose timing the model does not follow
+   * - packets
+     - None
+     - Tolerance throughout, because of the burst
+
+The loops' words and the lock figures are held to the model under the same condition. With the exact rule, a
+change of one soft bit in one symbol fails the run, so sub-LSB changes anywhere in the chain show at the ports,
+including those that reach them only through the loops' words.
+
+Each of these checks was seen to fail once on a bad input, from a changed copy of the acq_r0 case that was not
+kept: one soft bit flipped in soft.hex, one DRIFT word changed in ``loop_words``, ``feed_adc_edge`` set to an
+edge that had passed when the feed started, and ``bit_errors_expected`` holding a word that is not a number.
 
 Corrupted index
 ~~~~~~~~~~~~~~~
@@ -228,6 +277,12 @@ Known gaps
 - Overflow with six waiting symbols while sb_tready is high needs a longer case than any here, and is not
   exercised.
 - Repeated acquisitions on noise (the walk of the NCO offset that the wrap at lock prevents) are not simulated.
-- The timing loop's output has no stated scale, so DRIFT is checked only for moving.
-- Mutants: 25 of 30 drawn over all modules are caught (26 needed) and 17 of 20 in control logic. The survivors
-  are listed with their causes in the pending list of sign-off.
+- The timing loop's output has no stated scale in the specification. DRIFT is held to the model's word in the
+  runs that the model follows, and only checked for moving in the others.
+- Mutants (seed-0 draw): 29 of 30 drawn over all modules are caught (26 needed) and 17 of 20 in control logic
+  (14 needed). The survivor over all modules sets bit 11 of TRANSFORM to 0, which it is in every run, since a
+  transform always takes 5,182 cycles and an aborted one leaves the register alone. In control logic,
+  decide_metric loading in every cycle changes nothing, because the best metric cannot change while a decision
+  is pending. Clearing the search count at lock or entry matters only for an entry in the middle of an
+  acquisition search, which no run makes. A flywheel whose last received index never loads shows only when two
+  consecutive received indices disagree with a loaded flywheel, which no case holds.

@@ -47,7 +47,9 @@ with `--record` on the same layout. The picture above is drawn by `scripts/layou
 RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
 from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
 
-Closed: the function and the bench (twelve runs, all pass, about 25 s), coverage, equivalence of the synthesized,
+Closed: the function and the bench (twelve runs, all pass, about 25 s), coverage, the mutants (29 of 30 over all
+modules and 17 of 20 in control logic, with soft bits, lock figures and the loops' words held exactly to the
+bit-exact model), equivalence of the synthesized,
 placed and final netlists with the RTL, structure, crossings, timing of both modes at ss, tt and ff with extracted
 parasitics and 5% OCV, port budgets, clocks, electrical rules, placement, power grid, routing, antennas, static IR
 drop, power, gate-level simulation, DRC and LVS, and the project's own checks of the scan chains, the four-state run, the
@@ -55,9 +57,6 @@ floorplan and the hold-buffer share. CI (`make ci`) passes from a clean clone in
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure and cause:
 
-- Mutants: 25 of 30 caught over all modules (26 needed); control logic passes with 17 of 20. The survivors are one
-  bit that is constant in every legal run, one saturation that no legal input reaches, and three sub-LSB datapath
-  bits that no port shows beyond the tolerance against the model.
 - core_clk insertion at ss is 3.971 ns on the latest sinks against 3.5 ns (the schedule report; sign-off itself
   passes the clocks). The root path and the delay-line gates' subtrees are the cause; see runs/r07.
 - As built, the read-capture groups tbuf_rd and ref_rd are clocked 0.121 and 0.047 ns after the SRAMs, against the
