@@ -196,11 +196,11 @@ Comparison with the model
 Every locked symbol is compared with the case by its index. A soft bit above zero is a 0, below zero a 1, and zero
 is an erasure. Every hard decision must equal the transmitted bit, except in a symbol that case.txt lists under
 ``bit_errors_expected`` (symbol 6 of the phase_step case), whose wrong decisions the model gives. Where soft.hex
-holds the symbol and the detector mode matches the case, the symbol's 1,608 soft bits must equal the model's
-exactly, as long as the model follows the run. It stops following at a reset, at a register write that it does
-not model (the TRACK writes of the packets run), and in the packets run as a whole, because the FIFO burst before
-the feed moves the position count by the samples that the FIFO took. There the older tolerance rule applies: at
-most 8 erasures (0.5%) and a mean absolute difference of at most 0.3 LSB from the model. The rule is the function
+holds the symbol, its 1,608 soft bits must equal the model's exactly, as long as the model follows the run. It
+stops following at a reset, at a register write that it does not model (the TRACK writes of the packets run), and
+in the packets run as a whole, because the FIFO burst before the feed moves the position count by the samples that
+the FIFO took. There the older tolerance rule applies where the detector mode matches the case: at most 8
+erasures (0.5%) and a mean absolute difference of at most 0.3 LSB from the model. The rule is the function
 ``compare_symbol`` in the testbench.
 
 .. list-table::
@@ -216,8 +216,9 @@ most 8 erasures (0.5%) and a mean absolute difference of at most 0.3 LSB from th
      - Every locked symbol
      - Symbols without the locked flag around the jump are not compared
    * - coherent
-     - The symbols detected in coherent mode
-     - Those after the change to differential mode are not compared, as before
+     - Every released symbol, in both modes, since the model changes mode where the run's write lands (a few
+       samples after the second symbol has left on its marker)
+     - None
    * - reset_core, reset_adc
      - Symbols released before the reset
      - Tolerance after the reset, whose timing the model does not follow

@@ -770,8 +770,9 @@ module angora_trd_tb;
       if (r.locked && (!symbol_end_time.exists(r.position) || symbol_end_time[r.position] > packet_time)) begin
         fail($sformatf("symbol 0x%03h left before its last sample was sent", r.index));
       end
-      compare_symbol(r.position, beat_words, r.coherent == case_coherent, bit_errors, erasures, soft_error,
-                     soft_compared, pass_rule);
+      // the model follows the coherent run's change of mode, so its soft bits hold on both sides of it
+      compare_symbol(r.position, beat_words, r.coherent == case_coherent || (soft_exact && model_valid), bit_errors,
+                     erasures, soft_error, soft_compared, pass_rule);
       r.pass_rule = pass_rule;
       flags = r.locked ? "locked" : "unlocked";
       if (r.late) begin
