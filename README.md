@@ -49,11 +49,11 @@ from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um
 
 Closed: the function and the bench (twelve runs, all pass, about 25 s), coverage, the mutants (29 of 30 over all
 modules and 17 of 20 in control logic, with soft bits, lock figures and the loops' words held exactly to the
-bit-exact model), equivalence of the synthesized,
-placed and final netlists with the RTL, structure, crossings, timing of both modes at ss, tt and ff with extracted
-parasitics and 5% OCV, port budgets, clocks, electrical rules, placement, power grid, routing, antennas, static IR
-drop, power, gate-level simulation, DRC and LVS, and the project's own checks of the scan chains, the four-state run, the
-floorplan and the hold-buffer share. CI (`make ci`) passes from a clean clone in about 10 minutes.
+bit-exact model), equivalence of the synthesized, placed and final netlists with the RTL, structure, crossings,
+timing of both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, clocks, electrical rules,
+placement, power grid, routing, antennas, static IR drop, power, gate-level simulation, DRC and LVS, and the
+project's own checks of the scan chains, the four-state run, the floorplan and the hold-buffer share. CI (`make ci`)
+passes from a clean clone in about 10 minutes.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure and cause:
 
