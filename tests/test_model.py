@@ -277,3 +277,39 @@ def test_cordics_against_atan2():
         for angle in (fixed.cordic_vector(x, y), fixed.cordic_angle(x, y)[0]):
             error = (angle - exact + 8192) % 16384 - 8192
             assert abs(error) <= 3
+
+
+@functools.lru_cache(maxsize=None)
+def noise_result():
+    import gen_cases
+    return gen_cases.simulate_noise_case(gen_cases.NOISE_CASE)
+
+
+def test_noise_case_matches_generator(tmp_path):
+    import gen_cases
+    result, extra = noise_result()
+    gen_cases.write_noise_case(result, extra, tmp_path / 'acq_noise')
+    committed = ROOT / 'tests' / 'cases' / 'acq_noise'
+    for file in ('input.hex', 'symbols.hex', 'bits.hex', 'soft.hex', 'case.txt'):
+        assert (committed / file).read_text() == (tmp_path / 'acq_noise' / file).read_text(), file
+
+
+def test_noise_locks_leave_a_carrier_off_without_the_wrap():
+    # the signal lock lands on the offset, and would land a whole carrier away had no lock wrapped
+    result, (locks, unwrapped, _) = noise_result()
+    offset = result.case.channel.frequency_offset / c.SAMPLE_RATE
+    assert len(locks) == 3
+    assert abs(locks[-1].frequency - offset) * 2 ** 24 < 40
+    assert abs(result.block.locks[-1].frequency_word - offset * 2 ** 24) < 40
+    assert abs(abs(unwrapped[-1] - offset) * c.SAMPLE_RATE - c.SPACING) < 100
+    released = clean_released(result)
+    assert len(released) >= 5 and not result.errored
+    for number in released:
+        hard = (result.fixed_soft[number] < 0).astype(int)
+        assert np.array_equal(hard, result.burst.bits[result.window_symbol[number]])
+
+
+def test_noise_case_commands_restart_the_block():
+    result, (_, _, edges) = noise_result()
+    assert len(result.block.locks) == 3
+    assert len(result.block.restarts) == len(edges)

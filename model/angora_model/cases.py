@@ -145,7 +145,10 @@ def simulate(case):
     length += TAIL
     burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index)
     receiver = FloatReceiver(case.settings).run(burst.adc_i, burst.adc_q)
-    block = fixed_model(case, burst)
+    return case_result(case, burst, receiver, fixed_model(case, burst))
+
+
+def case_result(case, burst, receiver, block):
     window_symbol, clean, released, fixed_soft = {}, {}, [], {}
     for window in block.windows:
         number = window.number

@@ -1,6 +1,6 @@
 import heapq
 from bisect import bisect_right
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 import numpy as np
 
@@ -355,7 +355,7 @@ class Timeline:
 class Block:
     """The block from its ADC input to its soft bits, timed in core_clk edges of the bench's clocks."""
 
-    def __init__(self, adc_i, adc_q, config=None, feed_adc_edge=1024, mode_switch=None):
+    def __init__(self, adc_i, adc_q, config=None, feed_adc_edge=1024, mode_switch=None, commands=()):
         self.config = config or Config()
         self.adc_i = [int(v) for v in adc_i]
         self.adc_q = [int(v) for v in adc_q]
@@ -425,6 +425,11 @@ class Block:
         self.searches = []
         self.releases = 0
         self.switch_sample = None
+
+        # acquire commands, each as the edge its restart reaches the block and the threshold written before it
+        for edge, threshold in commands:
+            self.restarts.append(edge)
+            self.at(edge, 3, self.command, threshold)
 
     # event queue: events at one edge run in priority order, and each reads the state before that edge
     def at(self, edge, priority, handler, *arguments):
@@ -643,6 +648,10 @@ class Block:
         self.locked = False
         self.misses = 0
         self.search_count = 0
+
+    def command(self, edge, threshold):
+        self.config = replace(self.config, lock_threshold=threshold)
+        self.restart(edge)
 
     # transform, detection and the pilot loops
     def start_detection(self, edge, buffer_re, buffer_im, reference_load, due, end_output):
