@@ -47,13 +47,16 @@ with `--record` on the same layout. The picture above is drawn by `scripts/layou
 RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
 from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
 
-Closed: the function and the bench (twelve runs, all pass, about 25 s), coverage, the mutants (29 of 30 over all
-modules and 17 of 20 in control logic, with soft bits, lock figures and the loops' words held exactly to the
-bit-exact model), equivalence of the synthesized, placed and final netlists with the RTL, structure, crossings,
-timing of both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets, clocks, electrical rules,
-placement, power grid, routing, antennas, static IR drop, power, gate-level simulation, DRC and LVS, and the
-project's own checks of the scan chains, the four-state run, the floorplan and the hold-buffer share. CI (`make ci`)
-passes from a clean clone in about 10 minutes.
+Closed: the function and the bench (twelve runs, all pass, about 37 s), coverage (99.3% of lines, 97.7% of
+branches), the mutants (29 of 30 over all modules and 17 of 20 in control logic, with soft bits, lock figures and
+the loops' words held exactly to the bit-exact model), equivalence of the synthesized, placed and final netlists
+with the RTL, structure, crossings, timing of both modes at ss, tt and ff with extracted parasitics and 5% OCV,
+port budgets, clocks, electrical rules, placement, power grid, routing, antennas, static IR drop, power,
+gate-level simulation, DRC and LVS, and the project's own checks of the scan chains, the four-state run, the
+floorplan and the hold-buffer share. CI (`make ci`) passes from a clean clone in about 10 minutes.
+
+The bench, coverage and mutant figures are from the sign-off runs `--only lock,design,bench` and
+`--only coverage,mutants` on the merge of the two new bench runs (commit 259ef03); the rest are from run r10.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure and cause:
 
