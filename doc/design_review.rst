@@ -43,8 +43,8 @@ when its test or run exists in the project and passes.
      - The first window after lock is not transformed. It is the next lap's delay, read at (f + r) mod 1,024, and
        the next window is written from f = 0.
      - Bench runs acq_r0, acq_r1_p1900 and overflow_ready (case acq_r513_m1900), each checked against the
-       transmitted bits from the first released symbol.
-     - closed: all three runs pass from the first released symbol
+       transmitted bits and the bit-exact model's soft bits from the first released symbol.
+     - closed: all three runs pass from the first released symbol, every soft bit equal to the model's
    * - R4
      - serious
      - The first symbol after lock was detected against a reference never written (unknown values reached the
@@ -92,7 +92,7 @@ when its test or run exists in the project and passes.
        locked 0.89 of a carrier away.
      - At lock the angle of the correlator peak, unambiguous to 2,000 Hz, corrects the NCO.
      - Bench runs acq_r1_p1900 and overflow_ready (case acq_r513_m1900).
-     - closed: both runs pass, and each checks FREQUENCY after lock against the offset
+     - closed: both runs pass, and each holds FREQUENCY at lock and while tracking to the bit-exact model
    * - R10
      - minor
      - A delay cell driving a 32-flop leaf net gave 0.5 to 1.35 ns of clock slew.
@@ -114,7 +114,7 @@ when its test or run exists in the project and passes.
        into plus or minus 2 kHz around NCO_START.
      - Bench runs acq_r1_p1900 and overflow_ready (the wrap at plus and minus 1,900 Hz), and acq_noise (two locks
        on noise, then the signal at +1,500 Hz).
-     - closed: all three pass; in acq_noise the signal lock reads 6,134 (carrier offset 6,144) where an RTL copy without the wrap reads -10,250, a carrier off
+     - closed: all three pass; in acq_noise the three locks equal the bit-exact model's and the signal lock reads 6,135 (carrier offset 6,144), where an RTL copy without the wrap read -10,250, a carrier off, in the run's earlier form
    * - S2
      - serious
      - A late read-capture clock relies on dout1 holding after the next rising edge of clk1, which the SRAM's
@@ -139,7 +139,7 @@ when its test or run exists in the project and passes.
      - Entry to acquisition aborts the transform and detection, and the aligner returns its write pointer, word
        count and partly filled word to the last commit.
      - Bench runs acq_noise (ADC reset in traffic) and handoff (acquisition during traffic).
-     - closed: acq_noise and handoff enter acquisition during traffic, and every released symbol is compared with the model
+     - closed: acq_noise and handoff enter acquisition during traffic; every released symbol is compared with the model, exactly except after the ADC reset
    * - S5
      - serious
      - With a base insertion of 2.7 ns, a late offset of 1.5 ns breaks the 3.5 ns insertion limit wherever the

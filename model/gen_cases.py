@@ -1,6 +1,7 @@
 import argparse
 import os
 import sys
+from dataclasses import replace
 from pathlib import Path
 
 os.environ.setdefault('OMP_NUM_THREADS', '4')
@@ -10,8 +11,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from angora_model.cases import CASES, simulate, write_case, write_transform_vectors  # noqa: E402
 import numpy as np  # noqa: E402
 from angora_model import carriers as c  # noqa: E402
-from angora_model.cases import Case, CaseResult, case_text, lock_text, symbol_of_window, window_is_clean  # noqa: E402
-from angora_model.receiver_fixed import run_windows  # noqa: E402
+from angora_model.cases import Case, block_config, case_result, case_text, lock_text  # noqa: E402
+from angora_model.receiver_fixed import (ADC_CYCLES_PER_SAMPLE, ADC_FIRST, ADC_PERIOD, CORE_FIRST,  # noqa: E402
+                                         CORE_PERIOD, Block)
 from angora_model.receiver_float import Acquisition, FloatReceiver, FrontEnd, metric, wrap_frequency  # noqa: E402
 from angora_model.transmitter import ADC_MAX, CREST_FACTOR, Channel, make_burst  # noqa: E402
 
@@ -39,11 +41,22 @@ def main():
 
 # acquisitions on noise: two locks with a low threshold, then the signal returns at an offset
 NOISE_THRESHOLD = 8
-# samples from the bench's input count at an acquire command to the first sample of the new acquisition
+# samples from the input count at an acquire command to the float model's entry
 ACQUIRE_LATENCY = 3
 NOISE_CASE = Case('acq_noise', 155, 11, 700, Channel(25, 1500.0, 0.0, first_sample=6336),
                   note='noise alone until symbol 0, with acquire commands at the listed input samples')
 NOISE_ACQUIRES = (2352, 5760 + ACQUIRE_LATENCY)
+# The bench sends each command alone on the port, so its byte is taken on a known core edge, and the restart
+# reaches the block three edges later, as a loss of lock does two edges after its decision.
+COMMAND_TO_RESTART = 3
+# edges kept clear of decisions before a command, to cover the threshold write sent just ahead of it
+COMMAND_CLEARANCE = 40
+
+
+def command_edge(case, sample):
+    # the second core edge after the ADC edge that drives the sample
+    time = ADC_FIRST + ADC_PERIOD * (case.feed_adc_edge + ADC_CYCLES_PER_SAMPLE * sample - 1)
+    return (time - CORE_FIRST) // CORE_PERIOD + 3
 
 
 def noise_burst(case):
@@ -130,29 +143,37 @@ def simulate_noise_case(case):
         raise RuntimeError('the receiver from reset does not lock as the last acquisition')
     if abs(signal_lock.frequency - locks[-1].frequency) * 2 ** 24 > 0.01:
         raise RuntimeError('the signal lock frequency depends on the noise locks')
-    fixed = run_windows(receiver.windows, s.soft_shift, s.smooth, s.coherent, s.mult_w)
-    window_symbol, clean, released = {}, {}, []
-    for number, window in enumerate(receiver.windows):
-        symbol = symbol_of_window(case, window)
-        window_symbol[number] = symbol
-        clean[number] = 0 <= symbol < case.symbols and window_is_clean(case, window, symbol)
-        if window.detected and not window.reference_load:
-            released.append(number)
-    result = CaseResult(case, burst, receiver, window_symbol, clean, fixed, released)
-    return result, (locks, unwrapped)
+
+    # the block itself, with the commands on their core edges and the usual threshold for the last search
+    edges = [command_edge(case, sample) for sample in NOISE_ACQUIRES]
+    thresholds = [NOISE_THRESHOLD] * (len(edges) - 1) + [s.lock_threshold]
+    commands = [(edge + COMMAND_TO_RESTART, threshold) for edge, threshold in zip(edges, thresholds)]
+    config = replace(block_config(s), lock_threshold=NOISE_THRESHOLD)
+    block = Block(burst.adc_i, burst.adc_q, config, case.feed_adc_edge, commands=commands).run()
+    for edge in edges:
+        if any(edge - COMMAND_CLEARANCE <= search[0] <= edge + COMMAND_TO_RESTART for search in block.searches):
+            raise RuntimeError(f'a search decides within {COMMAND_CLEARANCE} edges of the command on edge {edge}')
+    if len(block.locks) != len(locks) or len(block.restarts) != len(commands):
+        raise RuntimeError(f'the block locks {len(block.locks)} times and restarts {len(block.restarts)} times')
+    for number, (lock, acquisition) in enumerate(zip(block.locks, locks)):
+        count = (acquisition.peak - acquisition.count_origin) % c.SYMBOL
+        if abs((lock.position - 2 if lock.first else lock.position) - count) > 1:
+            raise RuntimeError(f'lock {number} of the block at count {lock.position}, the float model at {count}')
+    result = case_result(case, burst, receiver, block)
+    return result, (locks, unwrapped, edges)
 
 
 def write_noise_case(result, extra, folder):
-    locks, unwrapped = extra
-    s = result.case.settings
+    locks, unwrapped, edges = extra
     write_case(result, folder, GENERATOR)
-    dropped = ('search', 'first_swap', 'start_phase_r', 'lock_', 'note')
+    dropped = ('search', 'first_swap', 'start_phase_r', 'reacquisition_', 'lock_', 'note')
     lines = [line for line in case_text(result) if not line.startswith(dropped)]
     lines += [f'noise_until = sample {result.case.channel.first_sample}',
               f'noise_threshold = {NOISE_THRESHOLD}',
-              'acquire_commands = after samples ' + ' '.join(str(sample) for sample in NOISE_ACQUIRES)]
-    for number, acquisition in enumerate(locks):
-        lines.append(f'lock_{number} = ' + lock_text(acquisition, s.mult_w))
+              'acquire_commands = after samples ' + ' '.join(str(sample) for sample in NOISE_ACQUIRES)
+              + ', taken on core edges ' + ' '.join(str(edge) for edge in edges)]
+    for number, (lock, acquisition) in enumerate(zip(result.block.locks, locks)):
+        lines.append(f'lock_{number} = ' + lock_text(lock, acquisition))
     lines += [f'first_swap = after sample {locks[-1].first_swap}',
               f'held_offset_hz = {locks[-2].frequency * c.SAMPLE_RATE:+.1f} after the noise locks, '
               f'{unwrapped[-2] * c.SAMPLE_RATE:+.1f} without the wrap at lock',

@@ -8,7 +8,7 @@ module angora_trd_tb;
   localparam int SOFT_BITS = 8 * WORDS;
   localparam int ADC_CYCLES_PER_SAMPLE = 8;
 
-  // soft-bit comparison tolerance
+  // soft-bit comparison tolerance, for runs where the model cannot follow the block exactly
   localparam int MAX_ERASURES = 8;
   localparam real MAX_MEAN_SOFT_ERROR = 0.3;
 
@@ -266,6 +266,30 @@ module angora_trd_tb;
     return case_text(key, text) && $sscanf(text, "%d", value) == 1;
   endfunction
 
+  // FREQUENCY and DRIFT of the model, each from the sample count at which it holds
+  typedef struct {
+    int from_sample;
+    logic [23:0] frequency;
+    logic [19:0] drift;
+  } loop_word_t;
+
+  loop_word_t loop_words[$];
+  int loop_checks = 0;
+
+  function automatic void split_words(string text, ref string words[$]);
+    string word = "";
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text[i] == " ") begin
+        if (word.len() > 0) begin
+          words.push_back(word);
+        end
+        word = "";
+      end else begin
+        word = {word, string'(text[i])};
+      end
+    end
+  endfunction
+
   task automatic load_case();
     int count;
     bit any;
@@ -297,6 +321,10 @@ module angora_trd_tb;
         end
       end
       model_has_soft.push_back(any);
+    end
+    if (!case_value("feed_adc_edge", feed_adc_edge)) begin
+      fail({case_dir, "/case.txt gives no feed_adc_edge"});
+      feed_adc_edge = -1;
     end
     if (!case_value("symbol0_first_sample", first_sample)) begin
       fail({case_dir, "/case.txt gives no symbol0_first_sample"});
@@ -345,6 +373,36 @@ module angora_trd_tb;
     end else if (corrupted_index_needed) begin
       fail({case_dir, "/case.txt gives no corrupted_index"});
     end
+    if (!case_text("bit_errors_expected", jump)) begin
+      fail({case_dir, "/case.txt gives no bit_errors_expected"});
+    end else if (jump != "none") begin
+      string words[$];
+      split_words(jump, words);
+      foreach (words[i]) begin
+        int position;
+        if ($sscanf(words[i], "%d", position) != 1) begin
+          fail({case_dir, "/case.txt: bit_errors_expected not understood: ", jump});
+        end else begin
+          bit_errors_allowed[position] = 1;
+        end
+      end
+    end
+    if (!case_text("loop_words", jump)) begin
+      fail({case_dir, "/case.txt gives no loop_words"});
+    end else begin
+      string words[$];
+      split_words(jump, words);
+      foreach (words[i]) begin
+        loop_word_t word;
+        if ($sscanf(words[i], "%d:%h:%h", word.from_sample, word.frequency, word.drift) != 3) begin
+          fail({case_dir, "/case.txt: loop word not understood: ", words[i]});
+        end else begin
+          loop_words.push_back(word);
+        end
+      end
+    end
+    note($sformatf("%0d loop words from the model, first sample %0d", loop_words.size(),
+                   loop_words.size() > 0 ? loop_words[0].from_sample : -1));
     for (int position = 0; position < symbols.size(); position++) begin
       int start = first_sample + position * SYMBOL_LEN;
       if (jump_sample >= 0 && start + SYMBOL_LEN > jump_sample) begin
@@ -358,6 +416,13 @@ module angora_trd_tb;
                    jump_sample >= 0 ? $sformatf(", jump of %0d at sample %0d", jump_length, jump_sample) : ""));
   endtask
 
+  // Soft bits must equal the model's wherever it follows the block bit for bit: from a feed that starts on the
+  // model's ADC edge, until a reset or a register write that the model does not know of.
+  bit soft_exact = 1;
+  bit model_valid = 1;
+  int soft_mismatches = 0;
+  bit bit_errors_allowed[int];
+
   // soft-bit comparison rule
   function automatic void compare_symbol(input int position, input logic [31:0] words[WORDS], input bit use_soft,
                                          output int bit_errors, output int erasures, output real soft_error,
@@ -367,6 +432,7 @@ module angora_trd_tb;
     erasures = 0;
     soft_error = 0.0;
     soft_compared = use_soft && model_has_soft[position];
+    soft_mismatches = 0;
     for (int w = 0; w < WORDS; w++) begin
       logic [31:0] expected = expected_bits[position * WORDS + w];
       logic [31:0] reference = model_soft[position * WORDS + w];
@@ -379,12 +445,17 @@ module angora_trd_tb;
           bit_errors++;
         end
         total_difference += (value > model) ? int'(value) - int'(model) : int'(model) - int'(value);
+        soft_mismatches += value != model;
       end
     end
     if (soft_compared) begin
       soft_error = real'(total_difference) / SOFT_BITS;
     end
     pass = bit_errors == 0 && erasures <= MAX_ERASURES && (!soft_compared || soft_error <= MAX_MEAN_SOFT_ERROR);
+    // where the model itself decides some bits wrongly, its soft bits alone are the reference
+    if (soft_compared && soft_exact && model_valid) begin
+      pass = (bit_errors == 0 || bit_errors_allowed.exists(position)) && soft_mismatches == 0;
+    end
   endfunction
 
   // index order modulo 4,096
@@ -421,6 +492,9 @@ module angora_trd_tb;
   bit feeding = 0;
   bit force_sample = 0;
   int adc_phase = 0;
+  int adc_edges = 0;
+  int core_edges = 0;
+  int feed_adc_edge = -1;
   int samples_in_core_reset = 0;
   bit feed_hold = 0;
   int burst_left = 0;
@@ -500,8 +574,13 @@ module angora_trd_tb;
     marker_queue.push_back(m);
   endfunction
 
+  always @(posedge core_clk) begin
+    core_edges++;
+  end
+
   always @(posedge adc_clk) begin
     adc_valid <= 1'b0;
+    adc_edges++;
     adc_phase = (adc_phase + 1) % ADC_CYCLES_PER_SAMPLE;
     if (force_sample) begin
       adc_phase = 0;
@@ -696,8 +775,9 @@ module angora_trd_tb;
       if (r.locked && (!symbol_end_time.exists(r.position) || symbol_end_time[r.position] > packet_time)) begin
         fail($sformatf("symbol 0x%03h left before its last sample was sent", r.index));
       end
-      compare_symbol(r.position, beat_words, r.coherent == case_coherent, bit_errors, erasures, soft_error,
-                     soft_compared, pass_rule);
+      // the model follows the coherent run's change of mode, so its soft bits hold on both sides of it
+      compare_symbol(r.position, beat_words, r.coherent == case_coherent || (soft_exact && model_valid), bit_errors,
+                     erasures, soft_error, soft_compared, pass_rule);
       r.pass_rule = pass_rule;
       flags = r.locked ? "locked" : "unlocked";
       if (r.late) begin
@@ -709,15 +789,18 @@ module angora_trd_tb;
       if (r.coherent) begin
         flags = {flags, ", coherent"};
       end
-      note($sformatf("symbol 0x%03h (position %0d, %s): %0d bit errors, %0d erasures, soft error %s", r.index,
+      note($sformatf("symbol 0x%03h (position %0d, %s): %0d bit errors, %0d erasures, %s", r.index,
                      r.position, flags, bit_errors, erasures,
-                     soft_compared ? $sformatf("%0.3f LSB", soft_error) : "not compared"));
+                     !soft_compared ? "soft bits not compared" : soft_exact && model_valid
+                     ? $sformatf("%0d soft bits differ from the model", soft_mismatches)
+                     : $sformatf("soft error %0.3f LSB", soft_error)));
       if (!r.locked && !unlocked_allowed) begin
         fail($sformatf("symbol 0x%03h left without the locked flag", r.index));
       end
       if (r.locked && !pass_rule) begin
-        fail($sformatf("symbol 0x%03h differs from the model (%0d bit errors, %0d erasures, soft error %0.3f LSB)",
-                       r.index, bit_errors, erasures, soft_error));
+        fail($sformatf("symbol 0x%03h differs from the model (%0d bit errors, %0d erasures, %s)", r.index, bit_errors,
+                       erasures, soft_exact && model_valid ? $sformatf("%0d soft bits differ", soft_mismatches)
+                       : $sformatf("soft error %0.3f LSB", soft_error)));
       end
       if (symbol_end_time.exists(r.position)) begin
         realtime detected = symbol_end_time[r.position];
@@ -1004,7 +1087,6 @@ module angora_trd_tb;
   // figures at each lock
   typedef enum {COUNT_UNKNOWN, COUNT_FROM_RESET, COUNT_FROM_SWAP} count_rule_t;
 
-  bit model_valid = 1;
   count_rule_t count_rule = COUNT_FROM_RESET;
   int count_origin = 0;
   int locks_seen = 0;
@@ -1048,8 +1130,15 @@ module angora_trd_tb;
       int decided = expected.decided + (first ? count_origin : INTERPOLATOR_LATENCY);
       real metric_tolerance = (first ? METRIC_TOLERANCE : RELOCK_METRIC_TOLERANCE) * expected.metric;
       real frequency_tolerance = first ? FREQUENCY_TOLERANCE : RELOCK_FREQUENCY_TOLERANCE;
+      int count_tolerance = COUNT_TOLERANCE;
+      // the bit-exact model gives the registers' own figures
+      if (soft_exact) begin
+        metric_tolerance = 0.0;
+        frequency_tolerance = 0.0;
+        count_tolerance = 0;
+      end
       locks_judged++;
-      if (!near_count(position, count, COUNT_TOLERANCE)) begin
+      if (!near_count(position, count, count_tolerance)) begin
         fail($sformatf("%s: position %0d, the model's is %0d", what, position, wrap_count(count)));
       end
       if (magnitude(real'(metric) - expected.metric) > metric_tolerance) begin
@@ -1077,6 +1166,30 @@ module angora_trd_tb;
     locks_seen++;
   endfunction
 
+  // The loops' words must equal the model's wherever the model follows the run, except within a sample of a change.
+  function automatic void check_loop_words(int first, int last, logic [23:0] frequency, logic [19:0] drift);
+    int current = -1;
+    if (!soft_exact || !model_valid) begin
+      return;
+    end
+    foreach (loop_words[i]) begin
+      if (loop_words[i].from_sample >= first - 1 && loop_words[i].from_sample <= last + 1) begin
+        return;
+      end
+      if (loop_words[i].from_sample < first) begin
+        current = i;
+      end
+    end
+    if (current < 0) begin
+      return;
+    end
+    loop_checks++;
+    if (frequency != loop_words[current].frequency || drift != loop_words[current].drift) begin
+      fail($sformatf("FREQUENCY 0x%06h and DRIFT 0x%05h between samples %0d and %0d, the model's are 0x%06h and 0x%05h",
+                     frequency, drift, first, last, loop_words[current].frequency, loop_words[current].drift));
+    end
+  endfunction
+
   // STATUS is polled every eight samples, well inside the B + W samples between a lock and the first tracked peak
   initial begin
     bit acquiring = 1;
@@ -1101,9 +1214,16 @@ module angora_trd_tb;
       acquiring = status[1];
       if (status[1:0] == 2'b01 && sample_count % 64 < 8) begin
         logic [31:0] drift;
+        logic [31:0] loop_frequency;
+        int read_from;
+        read_from = sample_count;
         read_register(REG_DRIFT, drift);
+        read_register(REG_FREQUENCY, loop_frequency);
         drift_reads++;
         drift_moved |= drift[19:0] != 0;
+        if (core_rst_n) begin
+          check_loop_words(read_from, sample_count, loop_frequency[23:0], drift[19:0]);
+        end
       end
     end
   end
@@ -1118,8 +1238,31 @@ module angora_trd_tb;
     repeat (8) @(posedge core_clk);
   endtask
 
+  // The model times its loop updates from the ADC edge of the first sample, so the feed starts on the edge that
+  // case.txt names.
   task automatic start_feed();
+    int case_backoff;
+    int case_window;
+    int case_soft_shift;
+    int case_smooth;
     plan_markers();
+    if (case_value("backoff", case_backoff) && case_value("window", case_window)
+        && (case_backoff != 16 || case_window != 8)) begin
+      write_register(REG_TRACK, {17'd0, 7'(case_window), 1'b0, 7'(case_backoff)});
+    end
+    if (case_value("soft_shift", case_soft_shift) && case_value("smooth", case_smooth)
+        && (case_soft_shift != 10 || case_smooth != 1)) begin
+      write_register(REG_DETECT, {26'd0, 2'(case_smooth), 4'(case_soft_shift)});
+    end
+    if (feed_adc_edge < 0 || adc_edges >= feed_adc_edge) begin
+      if (soft_exact) begin
+        fail($sformatf("the feed starts after ADC edge %0d, past the model's first sample on edge %0d", adc_edges,
+                       feed_adc_edge));
+      end
+      soft_exact = 0;
+    end else begin
+      wait (adc_edges == feed_adc_edge - 1);
+    end
     feeding = 1;
   endtask
 
@@ -1302,7 +1445,7 @@ module angora_trd_tb;
 
   task automatic run_reset_sat();
     int position;
-    case_name = "traffic";
+    case_name = "phase_step";
     ready_random = 1;
     load_case();
     start_up();
@@ -1377,6 +1520,8 @@ module angora_trd_tb;
                                     '{32'hffff_ffff, 32'h0000_a5c3}, '{32'hffff_ffff, 32'h0000_0015},
                                     '{32'hffff_ffff, 32'h0005_a5a5}};
     case_name = "traffic";
+    // the burst before the feed moves the position count by the samples that the FIFO took
+    soft_exact = 0;
     check_tail = 0;
     allowed_missing = -1;
     check_symbol_drops = 0;
@@ -1846,7 +1991,11 @@ module angora_trd_tb;
       foreach (releases[i]) begin
         locked_symbols += releases[i].locked;
       end
-      note($sformatf("DRIFT read %0d times while locked, %0s", drift_reads, drift_moved ? "moved" : "never moved"));
+      note($sformatf("DRIFT read %0d times while locked, %0s; %0d reads of FREQUENCY and DRIFT equal to the model's",
+                     drift_reads, drift_moved ? "moved" : "never moved", loop_checks));
+      if (soft_exact && model_valid && locked_symbols >= 2 && loop_checks == 0) begin
+        fail("no read of FREQUENCY and DRIFT could be held to the model");
+      end
       if (locked_symbols >= 6 && !drift_moved) begin
         fail($sformatf("DRIFT stayed zero over %0d locked symbols", locked_symbols));
       end
@@ -1970,6 +2119,7 @@ module angora_trd_tb;
     string text;
     int threshold = 0;
     int acquire_at[2] = '{0, 0};
+    int acquire_edge[2] = '{0, 0};
     int first_released = -1;
     int first_seen = 1 << 30;
     logic [31:0] frequency;
@@ -1978,7 +2128,8 @@ module angora_trd_tb;
     check_symbol_drops = 0;
     load_case();
     if (!case_value("noise_threshold", threshold) || !case_text("acquire_commands", text)
-        || $sscanf(text, "after samples %d %d", acquire_at[0], acquire_at[1]) != 2
+        || $sscanf(text, "after samples %d %d, taken on core edges %d %d", acquire_at[0], acquire_at[1],
+                   acquire_edge[0], acquire_edge[1]) != 4
         || !case_text("released_symbols", text) || $sscanf(text, "%d", first_released) != 1) begin
       fail({case_dir, "/case.txt: noise_threshold, acquire_commands or released_symbols not understood"});
     end
@@ -1992,15 +2143,12 @@ module angora_trd_tb;
 
     // noise locks
     for (int n = 0; n < 2; n++) begin
-      wait_sample(acquire_at[n]);
+      wait_sample(acquire_at[n] - ACQUIRE_LEAD);
       if (locks_seen != n + 1) begin
-        fail($sformatf("%0d locks by sample %0d, expected %0d on noise", locks_seen, acquire_at[n], n + 1));
+        fail($sformatf("%0d locks by sample %0d, expected %0d on noise", locks_seen, sample_count, n + 1));
       end
-      if (n == 1) begin
-        write_register(REG_ACQ, 32'h0004_0080);
-      end
-      send_acquire();
-      note($sformatf("acquire command at sample %0d", sample_count));
+      send_acquire(acquire_edge[n], n == 1);
+      note($sformatf("acquire command taken on core edge %0d, sample %0d", acquire_edge[n], sample_count));
     end
     reset_adc_in_traffic();
     wait_sample(samples.size() + drain_samples);
@@ -2026,9 +2174,21 @@ module angora_trd_tb;
     end
   endtask
 
-  task automatic send_acquire();
+  // The model restarts acquisition on the core edge that case.txt gives, so the command goes alone on the port,
+  // its byte taken on exactly that edge. The threshold goes back to 0x80 just before the last command.
+  localparam int ACQUIRE_LEAD = 16;
+
+  task automatic send_acquire(int take_edge, bit usual_threshold);
     bit ok;
     lock_port();
+    if (usual_threshold) begin
+      send_bytes('{8'h01, REG_ACQ, 8'h80, 8'h00, 8'h04, 8'h00}, ok);
+    end
+    if (core_edges >= take_edge - 2) begin
+      fail($sformatf("port free on core edge %0d, too late for the acquire command on edge %0d", core_edges,
+                     take_edge));
+    end
+    wait (core_edges == take_edge - 2);
     send_bytes('{8'h03}, ok);
     cfg_busy = 0;
   endtask

@@ -14,7 +14,8 @@ sys.path.insert(0, str(ROOT / 'model'))
 
 from angora_model import carriers as c  # noqa: E402
 from angora_model import receiver_fixed as fixed  # noqa: E402
-from angora_model.cases import CASES, expected_soft, simulate, write_case, write_transform_vectors  # noqa: E402
+from angora_model.cases import (CASES, crosses_phase_step, expected_soft, float_windows, simulate,  # noqa: E402
+                                write_case, write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
@@ -27,7 +28,8 @@ def result(name):
 
 
 def clean_released(run):
-    return [number for number in run.released if run.clean[number]]
+    return [number for number in run.released
+            if run.clean[number] and not crosses_phase_step(run.case, run.window_symbol[number])]
 
 
 def read_hex(path):
@@ -39,11 +41,9 @@ def read_hex(path):
 @pytest.mark.parametrize('name', CASE_NAMES)
 def test_float_receiver_recovers_every_bit(name):
     run = result(name)
-    released = clean_released(run)
-    assert len(released) >= 5
-    for number in released:
-        window = run.receiver.windows[number]
-        symbol = run.window_symbol[number]
+    windows = float_windows(run)
+    assert len(windows) >= 5
+    for symbol, window in windows.items():
         hard = (window.soft < 0).astype(int)
         assert np.array_equal(hard, run.burst.bits[symbol]), f'symbol {symbol}'
         assert window.rx_index == run.burst.sent_indices[symbol]
@@ -54,23 +54,31 @@ def test_corrupted_index_is_received_on_one_symbol(name):
     run = result(name)
     symbol, bit = run.case.corrupted_index
     assert 0 < symbol < run.case.symbols - 1
-    received = {run.window_symbol[n]: run.receiver.windows[n].rx_index for n in clean_released(run)}
-    assert {symbol - 1, symbol, symbol + 1} <= received.keys()
-    for number, index in received.items():
-        wrong = index ^ int(run.burst.indices[number])
-        assert wrong == (1 << bit if number == symbol else 0), f'symbol {number}'
+    for received in ({s: w.rx_index for s, w in float_windows(run).items()},
+                     {run.window_symbol[n]: run.block.windows[n].rx_index for n in clean_released(run)}):
+        assert {symbol - 1, symbol, symbol + 1} <= received.keys()
+        for number, index in received.items():
+            wrong = index ^ int(run.burst.indices[number])
+            assert wrong == (1 << bit if number == symbol else 0), f'symbol {number}'
 
 
 @pytest.mark.parametrize('name', CASE_NAMES)
 def test_fixed_decisions_agree_with_float(name):
     run = result(name)
+    reference = float_windows(run)
+    compared = 0
     for number in clean_released(run):
+        symbol = run.window_symbol[number]
+        if symbol not in reference:
+            continue
         soft = run.fixed_soft[number]
-        window = run.receiver.windows[number]
+        window = reference[symbol]
         assert np.all(soft != 0)
         assert np.array_equal(soft < 0, window.soft < 0)
         rounded = np.clip(np.floor(window.soft + 0.5), -8, 7)
         assert np.mean(np.abs(rounded - soft)) < 0.15
+        compared += 1
+    assert compared >= 5
 
 
 @pytest.mark.parametrize('name', CASE_NAMES)
@@ -108,8 +116,9 @@ def test_handoff_relocks_on_true_peak():
     jump = run.case.channel
     ends = jump.first_sample + jump.jump_delay + c.SYMBOL * np.arange(run.case.symbols) + c.SYMBOL - 1
     assert np.min(np.abs(ends - again.peak)) <= 3
-    after = [run.window_symbol[n] for n in clean_released(run) if run.receiver.windows[n].end > again.first_swap]
+    after = [symbol for symbol, window in float_windows(run).items() if window.end > again.first_swap]
     assert len(after) >= 4
+    assert len(run.block.locks) == 2 and len(run.block.restarts) == 1
 
 
 def test_transform_is_dft_over_1024():
@@ -186,7 +195,7 @@ def test_case_files_pass_the_bench_rule(name):
     assert set(np.unique(bits)) <= {0, 1}
     checked = 0
     for symbol in range(len(symbols)):
-        if not soft[symbol].any():
+        if not soft[symbol].any() or symbol in result(name).errored:
             continue
         assert check_symbol(soft[symbol], soft[symbol], bits[symbol]) == []
         checked += 1
@@ -229,6 +238,47 @@ def test_lock_frequency_near_offset(name):
             assert abs(acquisition.frequency * 2 ** 24 - offset_word) < 40
 
 
+def test_tables_follow_the_sine():
+    k = np.arange(256)
+    mixer = np.round(8191 * np.sin(np.pi * (2 * k + 1) / 1024))
+    assert np.max(np.abs(np.array(fixed.MIXER_SINE) - mixer)) <= 1
+    k = np.arange(257)
+    twiddle = np.minimum(np.round(8192 * np.sin(np.pi * k / 512)), 8191)
+    assert np.max(np.abs(np.array(fixed.TWIDDLE_SINE) - twiddle)) <= 1
+    assert fixed.TWIDDLE_SINE[256] == 8191
+
+
+def test_mixer_gain_and_rotation():
+    rng = np.random.default_rng(3)
+    for _ in range(200):
+        i, q, phase = int(rng.integers(-2048, 2048)), int(rng.integers(-2048, 2048)), int(rng.integers(1024))
+        out = complex(*fixed.mix(i, q, phase))
+        exact = 8 * (i + 1j * q) * np.exp(-2j * np.pi * (phase + 0.5) / 1024) * (8191 / 8192)
+        assert abs(out - exact) < 2.5
+
+
+def test_interpolator_against_lagrange():
+    rng = np.random.default_rng(4)
+    for _ in range(200):
+        a, b, c_, d = (int(v) for v in rng.integers(-20000, 20000, 4))
+        mu = int(rng.integers(8192))
+        assert fixed.interpolate(a, b, c_, d, 0) == b
+        m = mu / 8192
+        exact = (-a * m * (m - 1) * (m - 2) / 6 + b * (m + 1) * (m - 1) * (m - 2) / 2
+                 - c_ * (m + 1) * m * (m - 2) / 2 + d * (m + 1) * m * (m - 1) / 6)
+        assert abs(fixed.interpolate(a, b, c_, d, mu) - exact) < 2
+
+
+def test_cordics_against_atan2():
+    rng = np.random.default_rng(5)
+    for _ in range(300):
+        x, y = (int(v) for v in rng.integers(-(1 << 20), 1 << 20, 2))
+        exact = np.arctan2(y, x) / np.pi * 8192
+        for angle in (fixed.cordic_vector(x, y), fixed.cordic_angle(x, y)[0]):
+            error = (angle - exact + 8192) % 16384 - 8192
+            assert abs(error) <= 3
+
+
 @functools.lru_cache(maxsize=None)
 def noise_result():
     import gen_cases
@@ -246,13 +296,20 @@ def test_noise_case_matches_generator(tmp_path):
 
 def test_noise_locks_leave_a_carrier_off_without_the_wrap():
     # the signal lock lands on the offset, and would land a whole carrier away had no lock wrapped
-    result, (locks, unwrapped) = noise_result()
+    result, (locks, unwrapped, _) = noise_result()
     offset = result.case.channel.frequency_offset / c.SAMPLE_RATE
     assert len(locks) == 3
     assert abs(locks[-1].frequency - offset) * 2 ** 24 < 40
+    assert abs(result.block.locks[-1].frequency_word - offset * 2 ** 24) < 40
     assert abs(abs(unwrapped[-1] - offset) * c.SAMPLE_RATE - c.SPACING) < 100
     released = clean_released(result)
-    assert len(released) >= 5
+    assert len(released) >= 5 and not result.errored
     for number in released:
-        window = result.receiver.windows[number]
-        assert np.array_equal((window.soft < 0).astype(int), result.burst.bits[result.window_symbol[number]])
+        hard = (result.fixed_soft[number] < 0).astype(int)
+        assert np.array_equal(hard, result.burst.bits[result.window_symbol[number]])
+
+
+def test_noise_case_commands_restart_the_block():
+    result, (_, _, edges) = noise_result()
+    assert len(result.block.locks) == 3
+    assert len(result.block.restarts) == len(edges)
