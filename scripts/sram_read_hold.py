@@ -192,12 +192,12 @@ def deck(corner_name, netlist, wired):
     probes = ["clk1", "dout1_0", "dout1_1", "s_en1", "p_en_bar1", "wl_en1", *(f"wl1_{row}" for row in READ_ROWS),
               "bl1_0", "br1_0", "rbl_bl1", "sel1_0", "xdata.bl_out_0", "xdata.br_out_0",
               "xdata.xsense_amp_array1.xsa_d0.dint", "xdata.xsense_amp_array1.xsa_d0.dint_bar"]
-    lines += [".options method=gear maxord=2",
+    lines += [".options method=gear maxord=2 klu",
               ".control",
               "set wr_singlescale",
               "set wr_vecnames",
               "option numdgt=7",
-              f"tran 1p {stop:.3f}n 0 20p",
+              f"tran 1p {stop:.3f}n 0 20p uic",
               "wrdata waves.txt " + " ".join(f"v({p})" for p in probes),
               "quit 0",
               ".endc",
@@ -350,8 +350,7 @@ def liberty_read_time(load_ff):
     return found
 
 
-def capture_hold(corner_name, d_slew):
-    """Hold of the capture flop's D against CLK, the larger of rise and fall at the given slews."""
+def capture_hold(corner_name):
     corner = CORNERS[corner_name]
     path = CELL_LIB / f"sky130_fd_sc_hd__{corner['liberty']}.lib"
     if not path.is_file():
@@ -370,7 +369,8 @@ def capture_hold(corner_name, d_slew):
         for kind in ("rise_constraint", "fall_constraint"):
             match = re.search(kind + r'\s*\("[^"]+"\)\s*\{(.*?)\}', block, re.S)
             index_1, index_2, values = parse_table(match.group(1))
-            holds[kind] = table_lookup(index_1, index_2, values, corner["capture_slew"], max(d_slew, index_2[0]))
+            # the table's fastest D edge, which gives the largest hold
+            holds[kind] = table_lookup(index_1, index_2, values, corner["capture_slew"], index_2[0])
     if len(holds) != 2:
         fail(f"hold tables of {CAPTURE_CELL} pin D not found in {path}")
     return holds
@@ -386,7 +386,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--ngspice", default="ngspice")
     parser.add_argument("--timeout", type=int, default=3600)
-    parser.add_argument("--margin", type=float, default=0.1)
+    parser.add_argument("--margin-share", type=float, default=0.2)
+    parser.add_argument("--margin-floor", type=float, default=0.1)
+    parser.add_argument("--measure-only", action="store_true")
     parser.add_argument("--period", type=float, default=PERIOD)
     args = parser.parse_args()
     PERIOD = args.period
@@ -403,13 +405,14 @@ def main():
     build = args.build.resolve()
 
     runs = [(corner, variant) for corner in corners for variant in variants]
-    jobs = max(1, min(args.threads, len(runs)))
-    with ThreadPoolExecutor(max_workers=jobs) as pool:
-        errors = list(pool.map(lambda run: simulate(run, build / "_".join(run), netlist, args.ngspice,
-                                                    args.timeout, max(1, args.threads // jobs)), runs))
-    errors = [error for error in errors if error]
-    if errors:
-        fail("; ".join(errors))
+    if not args.measure_only:
+        jobs = max(1, min(args.threads, len(runs)))
+        with ThreadPoolExecutor(max_workers=jobs) as pool:
+            errors = list(pool.map(lambda run: simulate(run, build / "_".join(run), netlist, args.ngspice,
+                                                        args.timeout, max(1, args.threads // jobs)), runs))
+        errors = [error for error in errors if error]
+        if errors:
+            fail("; ".join(errors))
 
     results = []
     for run in runs:
@@ -433,13 +436,13 @@ def main():
         rows = [row for row in results if row["corner"] == corner_name and row["variant"] == variant]
         falling = min(row["hold_ns"] for row in rows if row["old"] == 1)
         rising = min(row["hold_ns"] for row in rows if row["old"] == 0)
-        d_slew = min(row["transition_ns"] for row in rows if row["old"] == 1) * 0.6 / 0.8
-        flop = max(capture_hold(corner_name, d_slew).values())
-        bound = min(falling, rising) - flop - args.margin
+        hold = min(falling, rising)
+        flop = max(capture_hold(corner_name).values())
+        margin = max(args.margin_floor, args.margin_share * hold)
+        bound = hold - flop - margin
         summary.append({"corner": corner_name, "variant": variant, "hold_fall_ns": falling, "hold_rise_ns": rising,
-                        "capture_hold_ns": flop, "margin_ns": args.margin, "bound_ns": bound})
-        print(f"{corner_name:6} {variant:5} {falling:>9.3f} {rising:>9.3f} {flop:>9.3f} {args.margin:>7.3f} "
-              f"{bound:>9.3f}")
+                        "capture_hold_ns": flop, "margin_ns": margin, "bound_ns": bound})
+        print(f"{corner_name:6} {variant:5} {falling:>9.3f} {rising:>9.3f} {flop:>9.3f} {margin:>7.3f} {bound:>9.3f}")
 
     liberty_rows = []
     if "tt" in corners:
