@@ -382,7 +382,7 @@ def main():
     parser.add_argument("--build", type=Path, default=Path("build/sram_read_hold"))
     parser.add_argument("--netlist", type=Path, default=NETLIST)
     parser.add_argument("--corners", default="tt,ss,ff")
-    parser.add_argument("--variants", default="wired,bare")
+    parser.add_argument("--variants", default="bare")
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--ngspice", default="ngspice")
     parser.add_argument("--timeout", type=int, default=3600)
