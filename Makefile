@@ -44,7 +44,7 @@ SCAN_REPORT_DIR := $(BUILD)/scan
 export TOP THREADS PDK_ROOT SLOW_LIB TECH_LEF CELL_LEF SRAM_LIB SRAM_LEF RTL_FILES SCAN_SWAP_TCL POST_GLOBAL_PLACE_TCL
 export FLOW_BUILD SCAN_REPORT_DIR
 
-.PHONY: all synth floorplan grid place flow-ci equiv check picture derate views clean FORCE
+.PHONY: all synth floorplan grid place flow-ci equiv check picture derate views sram-hold clean FORCE
 all: place
 
 # a stage runs again only when the content of its inputs changes
@@ -132,6 +132,11 @@ equiv: $(PLACE_DB)
 	echo "$$EQUIV_JOB" > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1; status=$$?; tail -5 equiv.log; exit $$status
 
+# dout1 hold after the rising edge of clk1, from the SRAM's transistor netlist, at tt, ss and ff
+sram-hold:
+	$(PYTHON) scripts/sram_read_hold.py --build $(BUILD)/sram_read_hold --threads $(THREADS) \
+	    --settings flow/settings/schedule.tcl
+
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/views
 
@@ -148,7 +153,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds handoff || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
-	for check in schedule scan-shift fourstate; do \
+	for check in schedule scan-shift fourstate sram-hold; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -120,11 +120,11 @@ when its test or run exists in the project and passes.
      - A late read-capture clock relies on dout1 holding after the next rising edge of clk1, which the SRAM's
        Liberty does not describe (it times dout1 from the falling edge only), so sign-off would pass a capture that
        silicon may miss.
-     - The schedule never clocks a capture group later than its SRAMs: capture offset minus SRAM offset is at most
-       0 ns, which assumes no hold time after the rising edge. The read keeps about 4.5 ns of slack at ss without
-       a late capture clock. dout1's real hold time was not measured from the macro's transistor netlist.
-     - Skew schedule report, which checks the rule.
-     - open: as built in r10, tbuf_rd is 0.121 ns and ref_rd 0.047 ns later than sram_clk (all planned at 0), so the rule holds for the plan but not for the built tree; the schedule report checks both
+     - dout1's hold after clk1 rising was measured from the macro's transistor netlist: 1.33 ns at ff and 3.26 ns
+       at ss. A capture group may land after sram_clk by at most 1.09 ns at ff and 2.73 ns at ss (the hold less the
+       capture flop's hold and a fifth of the hold as margin).
+     - Run r11 (``make sram-hold``), and the skew schedule report, which checks the bound at ss and ff.
+     - closed: the routed layout's captures land within the bound at both corners (see doc/schedule.rst)
    * - S3
      - serious
      - One bit error in the unprotected symbol index (a notch on one signalling carrier) misrouted a symbol and
@@ -159,3 +159,14 @@ when its test or run exists in the project and passes.
      - Every bench run (acquisition and tracking through the line); the clock report of the routed design for
        the branch's skew.
      - open with R8: the bench passes through every acquisition, but the delay-line branches are among the deepest of the tree (3.971 ns in r10)
+   * - S7
+     - serious
+     - The transistor netlist of the SRAM (run r11) reads dout1 3.1 to 3.9 ns after the falling edge of clk1 at ss
+       without wiring, where the Liberty, derated by 2.243, gives about 0.9 to 1.2 ns. The read path's slack at ss
+       is then 2.3 to 2.7 ns smaller than sign-off shows, and with estimated wiring the deck's read misses the next
+       rising edge at ss.
+     - None in this layout. The RTL is frozen, and the read is captured at the first rising edge after the read.
+       A capture one cycle later in the transform and detector would remove the risk.
+     - Run r11, bare and wired decks.
+     - open: the figures are estimates from a reduced deck without extracted wiring, and no characterized view
+       of the macro at ss exists to time the read against

@@ -390,6 +390,8 @@ def main():
     parser.add_argument("--margin-floor", type=float, default=0.1)
     parser.add_argument("--measure-only", action="store_true")
     parser.add_argument("--period", type=float, default=PERIOD)
+    parser.add_argument("--settings", type=Path, help="Tcl file whose capture_after_sram_bound must not exceed the "
+                        "measured bound of the bare deck")
     args = parser.parse_args()
     PERIOD = args.period
 
@@ -463,6 +465,28 @@ def main():
 
     (build / "results.json").write_text(json.dumps({"rows": results, "summary": summary, "liberty": liberty_rows},
                                                    indent=1) + "\n")
+
+    # the schedule's bound may not exceed the measured one
+    if args.settings:
+        if not args.settings.is_file():
+            fail(f"{args.settings} is missing")
+        match = re.search(r"^set capture_after_sram_bound \{([^}]*)\}", args.settings.read_text(), re.M)
+        if not match:
+            fail(f"{args.settings} sets no capture_after_sram_bound")
+        words = match.group(1).split()
+        settings = dict(zip(words[0::2], (float(word) for word in words[1::2])))
+        misses = []
+        for corner_name, used in settings.items():
+            measured = [row["bound_ns"] for row in summary if row["corner"] == corner_name and row["variant"] == "bare"]
+            if not measured:
+                misses.append(f"{corner_name}: no measurement of the bare deck")
+            elif used > measured[0]:
+                misses.append(f"{corner_name}: the schedule allows {used:.3f} ns, the measured bound is {measured[0]:.3f} ns")
+        print()
+        for corner_name, used in settings.items():
+            print(f"schedule bound {corner_name}: {used:.3f} ns")
+        if misses:
+            fail("; ".join(misses))
 
 
 if __name__ == "__main__":

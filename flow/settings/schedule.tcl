@@ -1,4 +1,4 @@
 # read capture: latest rd_data_q clock arrival less its SRAM's clk1 arrival, in ns, at ss and ff
-# Both bounds await the dout1 hold measurement after the rising edge. Until then no capture may be later
-# than its SRAM.
-set capture_after_sram_bound {ss 0.0 ff 0.0}
+# dout1 holds 3.26 ns (ss) and 1.33 ns (ff) after clk1 rises (run r11); the bound takes off the capture flop's
+# hold and a fifth of the hold as margin.
+set capture_after_sram_bound {ss 2.73 ff 1.09}
