@@ -486,8 +486,12 @@ leaves a centre channel of 266.56 um. Columns are 80 um apart, because each macr
 
    * - x (um)
      - Contents
-   * - 0 to 1,769
-     - Front end: adc_fifo, nco_mixer, farrow, cp_sync and cfg_port, placed against the macros' west ends
+   * - 0 to 1,020
+     - Port wires of the ADC interface only
+   * - 1,020 to 1,480
+     - The correlator's delay line (4,096 flops on eight clock gates), y = 357 to 877 um
+   * - 1,480 to 1,769
+     - Front end: adc_fifo, nco_mixer, farrow, the rest of cp_sync and cfg_port, against the macros' west ends
    * - 1,769 to 3,215
      - Buffer A (u_tbuf_a0 south, u_tbuf_a1 north) and buffer B; tbuf_ctrl and fft_engine in the centre channel
    * - 3,295 to 4,741
@@ -501,7 +505,16 @@ between x = 1,250 and 1,750 um, next to cfg_port. core_clk enters on the south e
 nearest the centroid of its sinks, so that its trunk climbs the gap to the centre channel without passing under a
 macro, and the test pins stand beside it. The adc_clk domain (the FIFO's write side, the ADC input registers and
 their reset synchronizer) is held in a region at the east side of the west region (x = 1,500 to 1,755 um,
-y = 480 to 760 um), so that its clock tree stays short. Macros have a 10 um halo and soft blockages at the mouths
+y = 480 to 760 um), so that its clock tree stays short. The correlator's delay line is held in a region west of
+it (x = 1,020 to 1,480 um, y = 357 to 877 um). Left free, the placer spread its 4,096 shift flops along the
+strips above and below the macro rows, up to 1,600 um apart, so that each of its eight clock gates drove
+flops across half the die. In the region each gate drives about 200 x 400 um.
+
+The outline is fixed by the 46% utilization and the 4:1 ratio, and the eight macros take 3,050 um of its length,
+so about 1,700 um of the west end is left after the macro columns. The rest of the logic stays in the centre
+channel beside the macros that it reads and writes, because every unit there is tied to its SRAMs by 32 to 64
+wires a port, and moving a unit west would lengthen those wires and the clock tree by the same distance. The
+delay line has only its 32-bit input and output and the clock, so it is the unit that can use the west area. Macros have a 10 um halo and soft blockages at the mouths
 of the column gaps. Repair caps every net at 500 um of wire. Signals use met1 to met4.
 
 The power grid has met1 rails, vertical met4 straps in the channels and the west region, and horizontal met5 straps
@@ -593,6 +606,52 @@ gates (``trd_clock_gate``, sky130_fd_sc_hd__sdlclkp) stop the transform and dete
 the correlator's 4,096-flop delay line once a sample, and open on scan_en. Crossings use ``trd_sync`` (two flops) and the Gray FIFO. Crossings and reset inputs carry a maximum
 delay of one core period with the hold check removed.
 
+Clock tree
+~~~~~~~~~~
+
+The core_clk tree is built by script (``flow/clock_trunk.tcl``), not by the tree builder, which had put the clock
+mux in the channel, copied it, and padded every branch to the depth of the gated ones (3.97 ns of insertion in
+run r10). Its levels are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Placed
+   * - Mux
+     - ``u_core_clk_mux`` (mux2_4)
+     - At the core_clk pin, on the south edge in the column gap between the transform buffers
+   * - Root
+     - One clkinv_16
+     - Beside the mux. It drives the riser up the column gap and the first level of the trunk.
+   * - Trunk
+     - Three levels of clkinv_16, eight taps
+     - Each node at the middle of its span of the channel, on the channel's centre line. The span runs from the
+       1st to the 99th percentile of the sinks' x positions.
+   * - Gate feed
+     - Two clkinv_16 for each group of gates within 400 um
+     - One beside the mux and one at the group's centroid. Each gate stands at the centroid of its flops.
+   * - Gate driver
+     - One clkbuf_16 after each gate
+     - Beside the gate
+   * - Middle
+     - clkinv_16, at most eight leaves each
+     - At the centroid of its leaves. A tap or gate driver with more than four of them gets copies, fed from
+       its own input, beside the further groups.
+   * - Leaf
+     - clkinv_8 or clkbuf_8, at most 24 sinks within 250 um (width plus height)
+     - At the centroid of its sinks. Registers and macro clock pins are split at the median of the longer side
+       until a group fits. The leaf inverts or not so that every sink sees the rising edge.
+
+At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 takes 0.30 to 0.46 ns, and 900 um
+of met3 adds only about 0.2 pF, so the trunk is made of inverters without repeaters. A gate and its driver take
+about 0.6 ns longer than a tap, which is why the gates have a feed of their own from the mux instead of
+hanging on the trunk. The branches (each tap, tap copy and gate) are balanced at the tree stage on placement
+estimates and again on global routes before detailed routing, with delay cells (clkbuf_2 or clkdlybuf4s15 to
+s50) at each branch input, to within 0.08 ns of the latest branch that has none. adc_clk and sat_clk keep
+trees from the tree builder, from their pins.
+
 Skew schedule
 ~~~~~~~~~~~~~
 
@@ -604,8 +663,8 @@ against the mean insertion of the unscheduled core_clk registers at ss, is at mo
 
 - A late offset is at most 3.5 ns minus the base insertion minus 0.3 ns, so that it lands inside the insertion
   limit wherever it is tapped. Larger gains come from early groups taken from trunk taps nearer the root.
-- A read-capture group (tbuf_rd, ref_rd) is never later than the SRAM group (sram_clk). The SRAM's Liberty times
-  dout1 from the falling edge only and gives no hold time after the next rising edge, so no capture may rely on one.
+- A read-capture group (tbuf_rd, ref_rd) is at most 1.09 ns later than the SRAM group (sram_clk) at ff and
+  2.73 ns at ss, from the measured hold of dout1 below.
 - No group splits a single-cycle loop, since a loop cannot borrow from itself.
 
 .. list-table::
@@ -639,6 +698,21 @@ against the mean insertion of the unscheduled core_clk registers at ss, is at mo
      - Registers after the moving sum
      - Magnitude and peak compare
      - Peak search stage
+
+The SRAM's Liberty times dout1 from the falling edge of clk1 only and gives no hold time after the next rising
+edge, so the hold was measured with the kit's transistor netlist of the macro (run r11). Port 1's control logic,
+decoders and data path were simulated in full. Four columns for each of two bits carried the array's device
+load, and the deck had no wiring, which gives the shortest hold. A stored 1 starts to fall 1.33 ns after clk1
+rises at ff and 3.26 ns at ss (first 10% departure, 3.1 fF on dout1), once the sense enable drops and the
+precharge reaches the sense amplifier. A stored 0 holds until the next read. A read-capture group may therefore
+land after sram_clk by at most that hold, less sdfxtp_1's hold at the capture flops' clock slew (-0.036 ns at ff,
+-0.129 ns at ss), less a margin of a fifth of the hold (at least 0.1 ns). The margin is that size because the
+figure rests on one weakly driven node in the sense amplifier whose local variation was not simulated. The
+bound is 1.09 ns at ff and 2.73 ns at ss (rounded down), and the ff figure binds. ``make sram-hold`` repeats the measurement.
+
+The same deck reads in 3.1 to 3.9 ns after the falling edge at ss (2.1 to 2.7 ns at tt), where the Liberty gives
+0.39 to 0.48 ns at tt, so the read path's slack at ss is smaller than the derated Liberty shows. This is an
+estimate from a deck without wiring, and it is listed as an open risk in the design review.
 
 Offsets were planned from the placed timing at ss (run r05, ideal clocks), from the worst setup slack of the paths
 into and out of each group. Every side of every group had at least 2.3 ns of slack, while the worst path of the
