@@ -5,20 +5,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-proc centre_of {box} {
-    set dbu [[ord::get_db_block] getDefUnits]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    error "[$inst getName] has no output"
-}
-
 # a clock cell at the given place, fed from a net, driving a new net of its own
 proc trunk_cell {master_name name location input_net} {
     set block [ord::get_db_block]

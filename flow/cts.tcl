@@ -1,6 +1,7 @@
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir settings/cts.tcl]
 source [file join $flow_dir timing.tcl]
+source [file join $flow_dir clock_balance.tcl]
 set reports [file join $build $stage]
 
 read_scene_views
@@ -59,41 +60,6 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_cell -sink_clust
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# registers and macro pins below a clock cell, through the tree's buffers and inverters
-proc clock_cell_sinks {name} {
-    set found {}
-    set nets [list [[output_iterm [[ord::get_db_block] findInst $name]] getNet]]
-    while {[llength $nets] > 0} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
-                lappend nets [[output_iterm $inst] getNet]
-            } else {
-                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $found
-}
-
-proc mean_arrival {pin_names} {
-    global setup_scene
-    set times {}
-    foreach name $pin_names {
-        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 [get_pins $name]]
-        if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
-            lappend times [expr {($early + $late) / 2.0}]
-        }
-    }
-    if {[llength $times] == 0} {
-        error "no core_clk arrival at the sinks of [lindex $pin_names 0]"
-    }
-    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-}
-
 # arrival along the trunk
 foreach name [concat [list [dict get $scan_clock_muxes core_clk]] $trunk_cell_names] {
     set output [get_full_name [get_pins -of_objects [get_cells $name] -filter "direction == output"]]
@@ -103,43 +69,12 @@ foreach name [concat [list [dict get $scan_clock_muxes core_clk]] $trunk_cell_na
 }
 
 # Branch balance: every tap and gate is brought to the latest branch's mean arrival with delay cells at its
-# input, each sized to land nearest, since the builder balances each of its nets alone.
+# input, since the tree's cells are placed by script and no builder balances the branches.
 set_mode $setup_scene
-set branch_sinks [dict create]
-set branch_means [dict create]
-foreach name $trunk_branch_cells {
-    dict set branch_sinks $name [clock_cell_sinks $name]
-    dict set branch_means $name [mean_arrival [dict get $branch_sinks $name]]
-}
-set latest [tcl::mathfunc::max {*}[dict values $branch_means]]
-foreach name $trunk_branch_cells {
-    set need [expr {$latest - [dict get $branch_means $name]}]
-    puts [format "branch %s: %d sinks, mean %.3f ns, %.3f ns before the latest" $name \
-        [llength [dict get $branch_sinks $name]] [dict get $branch_means $name] $need]
-    set inst [$block findInst $name]
-    set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
-    set index 0
-    while {$need > $branch_tolerance && $index < 4} {
-        set location [centre_of [$inst getBBox]]
-        set delay [insert_buffer -buffer_cell [lindex $branch_delay_cells 0] -load_pins [get_pins $name/$input] \
-            -location $location -buffer_name ${name}_balance_$index -net_name ${name}_balance_$index]
-        set delay_inst [$block findInst [get_full_name $delay]]
-        lappend trunk_cell_names [$delay_inst getName]
-        set best ""
-        foreach master_name $branch_delay_cells {
-            $delay_inst swapMaster [[ord::get_db] findMaster $master_name]
-            estimate_parasitics -placement
-            set left [expr {$latest - [mean_arrival [dict get $branch_sinks $name]]}]
-            if {$best eq "" || abs($left) < abs([lindex $best 1])} {
-                set best [list $master_name $left]
-            }
-        }
-        $delay_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
-        puts [format "branch %s: %s, %.3f ns left" $name [lindex $best 0] [lindex $best 1]]
-        set need [lindex $best 1]
-        incr index
-    }
-}
+lappend trunk_cell_names {*}[balance_branches $trunk_branch_cells {estimate_parasitics -placement}]
+set out [open [file join $reports clock_branches.txt] w]
+puts $out $trunk_branch_cells
+close $out
 set_dont_touch $trunk_cell_names
 estimate_parasitics -placement
 

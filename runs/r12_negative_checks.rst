@@ -9,7 +9,9 @@ the good input, which must pass, and once on each broken copy, which must fail w
 placement log and reports, the SRAM LEF view) and rtl/cfg_port.sv. It is part ``negative`` of ``make ci``
 (limit 300 s), after the scan shift.
 
-The schedule report (scripts/skew_schedule.py) was left out, because it is being rewritten.
+The schedule report, the hand-off constraints check and the capture-bound check were broken on their own
+inputs in the same way, on an earlier routed build (the flow of commit cd8b53f); their lines are in the last
+section.
 
 Results
 -------
@@ -123,6 +125,46 @@ the chains.
    * - No scan flop in the placed DEF
      - exit 0, ``floorplan checks: 0 faults``
      - exit 1
+
+Routed checks
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Broken input
+     - Lines printed
+     - Exit
+   * - Schedule report (``make schedule``)
+     - nco_lut's arrivals at ss moved 0.5 ns later in a copy of the build
+     - ``core_clk insertion 3.852 ns at u_nco_mixer.lut_sin_mag[6]$_DFF_P_/CLK, over 3.5 ns`` and
+       ``nco_lut achieved 0.564 ns, 0.564 ns from its plan of 0.0 ns``
+     - 1
+   * - Schedule report
+     - nco_lut planned at 0.5 ns in a copy of the settings
+     - ``nco_lut was built with an offset of 0.0 ns, the settings plan 0.5 ns`` and
+       ``nco_lut achieved 0.064 ns, 0.436 ns from its plan of 0.5 ns``
+     - 1
+   * - Schedule report
+     - offsets.tsv removed
+     - ``skew_schedule: .../schedule/offsets.tsv is missing``
+     - 2
+   * - Hand-off constraints read back (``make handoff``)
+     - the global derate removed from a copy of the ss constraints
+     - ``setup slack 1.0233 ns, the flow's 0.3848 ns``
+     - 1
+   * - Hand-off constraints read back
+     - the SRAM derate removed
+     - ``SRAM read setup slack 3.6195 ns, the flow's 3.1493 ns``
+     - 1
+   * - Capture bound (``make sram-hold``)
+     - a schedule setting of 1.50 ns at ff
+     - ``sram_read_hold: ff: the schedule allows 1.500 ns, the measured bound is 1.098 ns``
+     - 1
+
+The SRAM deck's own failing inputs (a missing netlist, a sense amplifier that never drives dout1 high) are in
+run r11.
 
 Not checked
 -----------

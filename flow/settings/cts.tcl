@@ -100,3 +100,8 @@ set branch_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 set branch_tolerance 0.08
+# smaller steps than a delay cell: a weaker tap inverter, gate or driver
+set branch_cell_sizes {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}

@@ -1,0 +1,188 @@
+proc centre_of {box} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "[$inst getName] has no output"
+}
+
+# registers and macro pins below a clock cell, through the tree's buffers and inverters
+proc clock_cell_sinks {name} {
+    set found {}
+    set nets [list [[output_iterm [[ord::get_db_block] findInst $name]] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {__(clk)?(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+                lappend nets [[output_iterm $inst] getNet]
+            } else {
+                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {pin_names} {
+    global setup_scene
+    set times {}
+    foreach name $pin_names {
+        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 [get_pins $name]]
+        if {[regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {[llength $times] == 0} {
+        error "no core_clk arrival at the sinks of [lindex $pin_names 0]"
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# delay cells that a branch has at its input, nearest the branch last
+proc balance_cells {name} {
+    set block [ord::get_db_block]
+    set inst [$block findInst $name]
+    set cells {}
+    while {1} {
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match ${name}_balance_* [[$driver getInst] getName]]} {
+            break
+        }
+        set inst [$driver getInst]
+        set cells [linsert $cells 0 [$inst getName]]
+    }
+    return $cells
+}
+
+# Brings each branch within branch_tolerance of the latest branch that has no delay cells: first the masters of
+# the delay cells that a branch has, nearest the branch first, removing those of a branch still late, then new
+# cells where it is still early. Returns the new cells.
+proc balance_branches {branches estimate} {
+    global branch_delay_cells branch_tolerance branch_cell_sizes
+    set block [ord::get_db_block]
+    set sinks [dict create]
+    set means [dict create]
+    set free {}
+    foreach name $branches {
+        dict set sinks $name [clock_cell_sinks $name]
+        dict set means $name [mean_arrival [dict get $sinks $name]]
+        if {[llength [balance_cells $name]] == 0} {
+            lappend free [dict get $means $name]
+        }
+    }
+    set target [tcl::mathfunc::max {*}[expr {[llength $free] > 0 ? $free : [dict values $means]}]]
+    puts [format "branch balance: target %.3f ns" $target]
+    set added {}
+    foreach name $branches {
+        set left [expr {$target - [dict get $means $name]}]
+        puts [format "branch %s: %d sinks, mean %.3f ns, %.3f ns before the target" $name \
+            [llength [dict get $sinks $name]] [dict get $means $name] $left]
+        if {abs($left) <= $branch_tolerance} continue
+        set cells [balance_cells $name]
+        set index [llength $cells]
+        foreach cell [lreverse $cells] {
+            set inst [$block findInst $cell]
+            set best ""
+            foreach master_name $branch_delay_cells {
+                $inst swapMaster [[ord::get_db] findMaster $master_name]
+                eval $estimate
+                set trial [expr {$target - [mean_arrival [dict get $sinks $name]]}]
+                if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+                    set best [list $master_name $trial]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            set left [lindex $best 1]
+
+            # a branch still late loses the cell
+            if {$left < -$branch_tolerance} {
+                set input_net [[$inst findITerm A] getNet]
+                set output_net [[output_iterm $inst] getNet]
+                foreach iterm [$output_net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output_net
+                eval $estimate
+                set trial [expr {$target - [mean_arrival [dict get $sinks $name]]}]
+                puts [format "branch %s: %s removed, %.3f ns left" $name $cell $trial]
+                set left $trial
+                incr index -1
+                continue
+            }
+            puts [format "branch %s: %s now %s, %.3f ns left" $name $cell [lindex $best 0] $left]
+        }
+        # finer steps: a weaker branch cell of the same kind
+        set inst [$block findInst $name]
+        set sizes [lsearch -all -inline -glob $branch_cell_sizes [regsub {_[0-9]+$} [[$inst getMaster] getName] _*]]
+        if {$left > $branch_tolerance && [llength $sizes] > 1} {
+            set best [list [[$inst getMaster] getName] $left]
+            foreach master_name $sizes {
+                $inst swapMaster [[ord::get_db] findMaster $master_name]
+                eval $estimate
+                set trial [expr {$target - [mean_arrival [dict get $sinks $name]]}]
+                if {abs($trial) < abs([lindex $best 1])} {
+                    set best [list $master_name $trial]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            set left [lindex $best 1]
+            puts [format "branch %s: %s, %.3f ns left" $name [lindex $best 0] $left]
+        }
+
+        set input [expr {[$inst findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+        while {$left > $branch_tolerance && $index < 4} {
+            set location [centre_of [$inst getBBox]]
+            set delay [insert_buffer -buffer_cell [lindex $branch_delay_cells 0] -load_pins [get_pins $name/$input] \
+                -location $location -buffer_name ${name}_balance_$index -net_name ${name}_balance_$index]
+            set delay_inst [$block findInst [get_full_name $delay]]
+            lappend added [$delay_inst getName]
+            set best ""
+            foreach master_name $branch_delay_cells {
+                $delay_inst swapMaster [[ord::get_db] findMaster $master_name]
+                eval $estimate
+                set trial [expr {$target - [mean_arrival [dict get $sinks $name]]}]
+                if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+                    set best [list $master_name $trial]
+                }
+            }
+            # a cell that overshoots by more than the branch was early goes again
+            if {abs([lindex $best 1]) >= abs($left)} {
+                set output_net [[output_iterm $delay_inst] getNet]
+                set input_net [[$delay_inst findITerm A] getNet]
+                foreach iterm [$output_net getITerms] {
+                    if {[$iterm isOutputSignal]} continue
+                    $iterm disconnect
+                    $iterm connect $input_net
+                }
+                odb::dbInst_destroy $delay_inst
+                odb::dbNet_destroy $output_net
+                set added [lrange $added 0 end-1]
+                eval $estimate
+                puts [format "branch %s: no delay cell, %.3f ns left" $name $left]
+                break
+            }
+            $delay_inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            set left [lindex $best 1]
+            puts [format "branch %s: %s, %.3f ns left" $name [lindex $best 0] $left]
+            incr index
+        }
+    }
+    eval $estimate
+    return $added
+}
