@@ -10,7 +10,7 @@ FINAL_DB := $(BUILD)/final/$(TOP).odb
 .PHONY: cts route final gds handoff schedule
 
 $(STAMPS)/cts.sum: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl $(CONSTRAINTS) $(FAST_LIB) $(TYPICAL_LIB),$(shell $(PNR_TOOL) -version) $(CTS_OPTIONS))
+	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(CONSTRAINTS) $(FAST_LIB) $(TYPICAL_LIB),$(shell $(PNR_TOOL) -version) $(CTS_OPTIONS))
 
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts.sum
@@ -18,7 +18,7 @@ $(CTS_DB): $(STAMPS)/cts.sum
 	STAGE=cts $(PNR_RUN) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
 
 $(STAMPS)/route.sum: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
+	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl flow/clock_balance.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
 
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(STAMPS)/route.sum
