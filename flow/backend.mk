@@ -5,9 +5,10 @@ export FAST_LIB TYPICAL_LIB
 BACKEND_COMMON := $(FLOW_COMMON) flow/timing.tcl flow/settings/cts.tcl
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
+ECO_DB := $(BUILD)/eco/$(TOP).odb
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 
-.PHONY: cts route final gds handoff schedule
+.PHONY: cts route eco final gds handoff schedule
 
 $(STAMPS)/cts.sum: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(CONSTRAINTS) $(FAST_LIB) $(TYPICAL_LIB),$(shell $(PNR_TOOL) -version) $(CTS_OPTIONS))
@@ -18,15 +19,24 @@ $(CTS_DB): $(STAMPS)/cts.sum
 	STAGE=cts $(PNR_RUN) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
 
 $(STAMPS)/route.sum: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl flow/clock_balance.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
+	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
 
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(STAMPS)/route.sum
 	@rm -rf $(BUILD)/route && mkdir -p $(BUILD)/route
 	STAGE=route $(PNR_RUN) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null || { tail -30 $(BUILD)/route/route.log; exit 1; }
 
-$(STAMPS)/final.sum: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(BACKEND_COMMON) flow/final.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
+$(STAMPS)/eco.sum: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(BUILD)/route/$(TOP).spef $(BACKEND_COMMON) flow/eco.tcl flow/clock_balance.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
+
+# ECO: branch balance on the routed wires
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco.sum
+	@rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
+	STAGE=eco $(PNR_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl > /dev/null || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
+
+$(STAMPS)/final.sum: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(BACKEND_COMMON) flow/final.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
 
 final: $(FINAL_DB)
 $(FINAL_DB): $(STAMPS)/final.sum

@@ -70,8 +70,8 @@ proc balance_cells {name} {
 # Brings each branch within branch_tolerance of the latest branch that has no delay cells: first the masters of
 # the delay cells that a branch has, nearest the branch first, removing those of a branch still late, then new
 # cells where it is still early. Returns the new cells.
-proc balance_branches {branches estimate} {
-    global branch_delay_cells branch_tolerance branch_cell_sizes
+proc balance_branches {branches estimate {branch_cell_sizes {}}} {
+    global branch_delay_cells branch_tolerance
     set block [ord::get_db_block]
     set sinks [dict create]
     set means [dict create]
@@ -185,4 +185,49 @@ proc balance_branches {branches estimate} {
     }
     eval $estimate
     return $added
+}
+
+# On routed wires a branch's delay cells change master only among cells of one width, so that no cell moves and
+# only their own nets are routed again. Returns the cells whose master changed.
+proc balance_routed {branches branch_tolerance} {
+    global routed_delay_cells
+    set block [ord::get_db_block]
+    set sinks [dict create]
+    set means [dict create]
+    set free {}
+    foreach name $branches {
+        dict set sinks $name [clock_cell_sinks $name]
+        dict set means $name [mean_arrival [dict get $sinks $name]]
+        if {[llength [balance_cells $name]] == 0} {
+            lappend free [dict get $means $name]
+        }
+    }
+    set target [tcl::mathfunc::max {*}[expr {[llength $free] > 0 ? $free : [dict values $means]}]]
+    puts [format "routed branch balance: target %.3f ns" $target]
+    set changed {}
+    foreach name $branches {
+        set left [expr {$target - [dict get $means $name]}]
+        puts [format "branch %s: mean %.3f ns, %.3f ns before the target" $name [dict get $means $name] $left]
+        foreach cell [lreverse [balance_cells $name]] {
+            if {abs($left) <= $branch_tolerance} break
+            set inst [$block findInst $cell]
+            set original [[$inst getMaster] getName]
+            if {$original ni $routed_delay_cells} continue
+            set best [list $original $left]
+            foreach master_name $routed_delay_cells {
+                $inst swapMaster [[ord::get_db] findMaster $master_name]
+                set trial [expr {$target - [mean_arrival [dict get $sinks $name]]}]
+                if {abs($trial) < abs([lindex $best 1])} {
+                    set best [list $master_name $trial]
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+            set left [lindex $best 1]
+            if {[lindex $best 0] ne $original} {
+                lappend changed $cell
+                puts [format "branch %s: %s from %s to %s, %.3f ns left" $name $cell $original [lindex $best 0] $left]
+            }
+        }
+    }
+    return $changed
 }

@@ -2,7 +2,6 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir settings/cts.tcl]
 source [file join $flow_dir settings/route.tcl]
 source [file join $flow_dir timing.tcl]
-source [file join $flow_dir clock_balance.tcl]
 set reports [file join $build $stage]
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms/sky130hd]
 file mkdir [file join $reports global]
@@ -75,18 +74,6 @@ for {set round 1} {$round <= $route_repair_rounds} {incr round} {
 }
 unset_dont_touch $tree_cells
 
-# Branch balance again on global routes, since the delay cells of the tree stage were sized on placement
-# estimates, which left some branches up to 0.3 ns off once routed.
-set branch_file [open [file join $build cts clock_branches.txt]]
-set branches [read -nonewline $branch_file]
-close $branch_file
-set_mode $setup_scene
-global_route -start_incremental
-set balance_added [balance_branches $branches {estimate_parasitics -global_routing}]
-set_placement_padding -masters $tie_padding_masters -left 1 -right 1
-detailed_placement
-global_route -end_incremental -congestion_report_file [file join $reports global congestion_balance.rpt]
-estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
@@ -132,3 +119,8 @@ set violations [check_antennas -report_file [file join $reports antenna.rpt]]
 puts "antenna violations after routing: $violations"
 
 save_stage $stage
+
+# parasitics of the routed wires for the ECO stage, written after the database since extraction drops the
+# router's patches
+extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
+write_spef [stage_file $stage spef]

@@ -100,6 +100,11 @@ set branch_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
 set branch_tolerance 0.08
+# delay cells of one width, among which a routed branch's cells may change without moving
+set routed_delay_cells {
+    sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 sky130_fd_sc_hd__clkdlybuf4s25_1
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1 sky130_fd_sc_hd__dlygate4sd3_1
+}
 # smaller steps than a delay cell: a weaker tap inverter, gate or driver
 set branch_cell_sizes {
     sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
