@@ -1,49 +1,111 @@
 Integration notes
 =================
 
-ANGORA-TRD is delivered as a hard block with its GDS, a gate-level netlist, extracted parasitics, the constraints
-of both modes, a LEF abstract and Liberty timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-(``make handoff`` writes them to ``build/flow/handoff``). Each Liberty view is written in a session with its corner
-alone, so the fast view carries fast clock-to-output delays.
+ANGORA-TRD is delivered as a hard block. ``make handoff`` builds its views in ``build/flow/handoff`` from the
+final database of a clean build, and ``views/`` holds the committed copies of the LEF and Liberty views, which
+sign-off holds to the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+   * - Layout, merged with the SRAMs
+     - ``angora_trd.gds``
+   * - Gate-level netlist, without and with supply pins
+     - ``angora_trd.v``, ``angora_trd_pg.v``
+   * - Parasitics at ss, tt and ff (max, nominal and min extraction rules)
+     - ``angora_trd_<corner>.spef``
+   * - Constraints of the functional mode at ss, tt and ff, and of the shift mode at ss and ff
+     - ``angora_trd_func_<corner>.sdc``, ``angora_trd_shift_<corner>.sdc``
+   * - Abstract
+     - ``angora_trd.lef`` (also ``views/``)
+   * - Timing models, one session a corner
+     - ``angora_trd_<corner>.lib`` (also ``views/``)
+   * - Skew schedule
+     - :doc:`schedule`
+
+The constraints stand alone: every clock arrival that a port budget counts from is written out as a number, and
+each file carries its corner's SRAM derate. They read back with the flow's slack at each corner. The timing
+models are written without the port driving cells, so the fast model carries fast clock-to-output delays.
 
 Outline and pins
 ----------------
 
-The die is 4,961.28 x 1,240.32 um. Signal pins are on met2 (north and south edges) and met3 (west and east edges),
-and the block routes signals on met1 to met4. Supplies are VPWR and VGND, with met4 and met5 straps that reach the
-block edges; the chip grid should join the met5 straps at the west and east edges and the met4 straps at the north
-and south edges, which are the feed points assumed at sign-off. Pin sides follow the neighbours: the front end on
-the west edge, the satellite demodulator on the north edge at its east end, the combiner on the south edge at its
-east end, the configuration pair on the south edge in the west part, and core_clk with the test pins on the south
-edge near the middle.
+The die is 4,961.28 x 1,240.32 um. Signal pins are on met2 on the north and south edges and on met3 on the west
+and east edges, and the block routes signals on met1 to met4. The front end is on the west edge (y = 480 to
+760 um), the satellite demodulator on the north edge at its east end, the soft-bit stream on the south edge at its
+east end, the configuration pair on the south edge from x = 1,250 to 1,750 um, and core_clk with the test pins
+on the south edge near x = 2,490 um.
 
-Clocks and resets
------------------
+Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: met4 straps running north-south
+and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
+edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
+there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
+in run r10, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
-core_clk (78.125 MHz), adc_clk (32.768 MHz) and sat_clk (40 MHz) are asynchronous to each other. Port budgets in
-:doc:`interface` count from the mean clock arrival at the block's registers, so the chip must deliver each clock to
-the pin with the skew it budgets for the neighbour's registers. Each reset is asynchronous, active low, and may be
-asserted and released at any time; the block synchronizes the release. A reset of one domain alone is safe at any
-time, as :doc:`interface` describes.
+Clocks
+------
 
-Test
-----
+Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
+clock to the block's mean arrival below. Arrivals are from the pin, the midpoint of early and late, in the build of
+commit 393d9cb (the trial builds of run r13).
 
-test_mode selects scan_clk for every flop, deselects the SRAMs and holds the resets inactive. It must change only
-with all clocks stopped. In shift (test_mode = 1, scan_en = 1), eight chains run from scan_in[i] to scan_out[i]
-at 25 MHz; their lengths are in the chain report of the placement stage. Lockup latches join the chain segments of
-different clock trees. The SRAMs are not tested by scan.
+.. list-table::
+   :header-rows: 1
 
-Power
------
+   * - Clock
+     - Mean at ss (ns)
+     - Earliest to latest at ss (ns)
+     - Mean at ff (ns)
+     - Earliest to latest at ff (ns)
+   * - core_clk
+     - 3.175
+     - 2.990 to 3.535
+     - 1.278
+     - 1.186 to 1.455
+   * - adc_clk
+     - 2.529
+     - 2.515 to 2.543
+     - 1.012
+     - 1.002 to 1.028
+   * - sat_clk
+     - 2.034
+     - 2.029 to 2.037
+     - 0.786
+     - 0.782 to 0.792
 
-The sign-off workload (the bench's sustained run) gave about 104 mW at tt_025C_1v80, of which about 75 mW is the
-SRAMs' own figure (5 mW each by the specification plus their Liberty energies); static IR drop inside the block was
-0.60% of the supply against its 3% share. The chip grid's own drop adds to the block's.
+core_clk's latest sinks miss the specification's 3.5 ns by 0.035 ns (see the README). The three clocks are
+asynchronous to each other, and no path between them is timed.
 
-Estimates
----------
+Resets and test
+---------------
 
-The SRAMs have a typical timing view only. Their delays are scaled at ss and ff by the kit's standard-cell ratio
-(see :doc:`plan`), so every path through an SRAM is an estimate, as are the SRAMs' power and their share of the IR
-drop. The SRAM's read data is not relied on to hold after the next rising edge of its clock.
+Resets, their order and what a reset of one domain alone does are specified in :doc:`interface`. Each reset may
+be asserted at any time and is released through the block's own synchronizer.
+
+In test, test_mode selects scan_clk for every flop, deselects the SRAMs and holds the resets inactive. It must
+change only with all clocks stopped. In shift (test_mode = 1, scan_en = 1) eight chains run from scan_in[i] to
+scan_out[i] at 25 MHz, with 1,326 flops each (1,325 in chain 7), 10,607 in all. Twelve lockup latches
+(sky130_fd_sc_hd__dlxtn) join the chain segments where a chain changes clock tree. The SRAMs are outside scan, and
+their outputs are registered by scan flops. The shift mode's constraints give every scan port 16 of the 40 ns.
+
+SRAM timing
+-----------
+
+The SRAMs have a typical timing view only, so every figure on a path through an SRAM is an estimate. Their
+delays are scaled by 2.243 (late) and 0.900 (early) at ss_100C_1v60, and by 0.637 (early) and 1.100 (late) at
+ff_n40C_1v95, from the kit's standard-cell delay ratios (see :doc:`plan`). A read capture may be clocked after
+its SRAM by at most 1.09 ns at ff and 2.73 ns at ss, from the measured hold of dout1 after the rising edge of clk1
+(1.33 and 3.26 ns, run r11, a reduced transistor-level deck without wiring). The same deck reads 3.1 to 3.9 ns
+after the falling edge at ss, where the derated Liberty gives about 1 ns, so the read paths' slack at ss is
+smaller than the timing views show (design review S7).
+
+Not checked
+-----------
+
+- The SRAMs' timing at ss and ff beyond the derated typical view, and their read time against the transistor
+  netlist with extracted wiring.
+- Crosstalk and signal integrity, which sign-off does not judge.
+- Flat timing with the chip: the timing models stand in for the block.
+- IR drop with the chip's own grid and bumps, and dynamic drop.
