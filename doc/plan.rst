@@ -714,46 +714,64 @@ The same deck reads in 3.1 to 3.9 ns after the falling edge at ss (2.1 to 2.7 ns
 0.39 to 0.48 ns at tt, so the read path's slack at ss is smaller than the derated Liberty shows. This is an
 estimate from a deck without wiring, and it is listed as an open risk in the design review.
 
-Offsets were planned from the placed timing at ss (run r05, ideal clocks), from the worst setup slack of the paths
-into and out of each group. Every side of every group had at least 2.3 ns of slack, while the worst path of the
-design (+0.52 ns at that placement) lay outside all groups, so no offset buys slack where it is short. The base
-insertion of the first tree was 3.27 ns, so the late-offset cap (3.5 - 3.27 - 0.3 ns) is below zero, and the
-read-capture groups may not be later than sram_clk. Every group is therefore planned at zero.
+The schedule was first planned from the placed timing at ss (run r05, ideal clocks), and re-derived on the
+routed layout of the scripted tree (commit 393d9cb, run r13), from the worst setup slack at ss and hold slack at
+ff into and out of each group. The worst path of the design (+0.245 ns, from ``u_cp_sync.operand_q`` to
+``u_cp_sync.product_qq``, inside the correlator's multiplier) lies outside every group, and no side of a group
+has less than 1.4 ns of setup slack, so no offset buys slack where the design is short. The base insertion is
+3.173 ns, so the late-offset cap (3.5 - 3.173 - 0.3 ns) is 0.03 ns, and an early group would need a tap nearer
+the root, which the tree does not build. The read captures land 0.19 ns (ss) and 0.09 ns (ff) after sram_clk,
+well inside the measured bound, so sram_clk needs no late offset, and a late one would spend the read slack that
+design review S7 shows to be smaller than the derated view says. Every group is therefore planned at zero.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Registers
-     - Setup slack in / out at placement (ns)
+     - Setup in / out at ss (ns)
+     - Hold in / out at ff (ns)
      - Planned offset (ns)
+     - Reason for zero
    * - sram_clk
      - 8 macros
-     - 10.05 / 3.71
+     - 7.77 / 2.91
+     - 0.16 / 6.45
      - 0
+     - Captures inside the bound; a late offset spends the read slack
    * - tbuf_rd
      - 128
-     - 3.71 / 9.39
+     - 2.91 / 9.00
+     - 0.16 / 0.16
      - 0
+     - Late offset capped at 0.03 ns
    * - ref_rd
      - 64
-     - 4.18 / 10.42
+     - 4.39 / 10.27
+     - 0.17 / 0.17
      - 0
+     - Neither side short
    * - nco_lut
      - 28
-     - 2.34 / 5.23
+     - 1.66 / 4.68
+     - 0.21 / 0.21
      - 0
+     - Late offset capped at 0.03 ns
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 2.34 / 10.45
+     - 1.44 / 9.90
+     - 0.19 / 0.18
      - 0
+     - Late offset capped at 0.03 ns
    * - corr_mag
      - 91
-     - 8.84 / 2.64
+     - 8.12 / 3.37
+     - 0.19 / 0.19
      - 0
+     - An early offset needs a tap nearer the root
 
-The achieved offsets, insertions and slacks of the routed layout are in the schedule report (``make schedule``) and
-in the run records.
+The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
+which ``make schedule`` writes from the final layout.
 
 References
 ----------

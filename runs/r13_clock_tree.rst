@@ -40,17 +40,20 @@ Balance
 -------
 
 Every branch (tap, tap copy, gate) is brought to the latest branch with delay cells at its input. Placement
-estimates put the routed arrivals off by up to 0.3 ns, so the branches are balanced again on global routes, where
-delay cells are resized or removed and a weaker tap inverter or gate gives steps smaller than a delay cell. A
-further balance on the extracted wires of the routed layout was tried as an ECO stage (resizing delay cells and
-feed inverters, adding delay cells, legalizing with every other cell held, and routing the changed nets again).
-Its estimates with stale parasitics put the routed result at 3.683 ns with setup at +0.047 ns, worse than
-without it, and it was not kept.
+estimates put the routed arrivals off by up to 0.4 ns, so three further balances were tried. On global routes
+(delay cells resized or removed, and a weaker tap inverter or gate for steps smaller than a delay cell) the
+estimates read the line gates' branches 0.5 ns early where the extracted wires put them latest, and a clean build
+of that flow gave 3.841 ns and 0.694 ns of skew. An ECO on the extracted wires that also resized feed inverters,
+added delay cells and legalized them with every other cell held gave 3.683 ns, since its moves changed the
+wires it had measured. The balance that was kept is an ECO stage on the extracted wires that only changes each
+delay cell's master among cells of one width (clkdlybuf4s15 to s50, clkdlybuf4s25_2, dlygate4sd3_1), so that
+nothing moves and only those cells' nets are routed again. In the kept build it changed one cell (the
+transform gate's clkdlybuf4s50 to s25).
 
 .. list-table::
    :header-rows: 1
 
-   * - Tree (trial builds)
+   * - Tree
      - Insertion at ss (ns)
      - Base mean (ns)
      - Skew outside groups (ns)
@@ -60,27 +63,36 @@ without it, and it was not kept.
      - 3.837
      - 0.431
      - +0.372 / +0.115
-   * - Inverter trunk and clusters, balanced at the tree stage
+   * - Inverter trunk and clusters, balanced at the tree stage (trial)
      - 3.656
      - 3.226
      - 0.664
      - +0.185 / +0.085
-   * - Also balanced on global routes
-     - 3.649
-     - 3.366
-     - 0.570
-     - +0.234 / +0.095
-   * - Also balanced on extracted wires (not kept)
+   * - Also balanced on global routes (clean build)
+     - 3.841
+     - 3.494
+     - 0.694
+     - +0.065 / +0.100
+   * - Also balanced and legalized on extracted wires (trial)
      - 3.683
      - 3.343
      - 0.565
      - +0.047 / +0.062
+   * - Balanced at the tree stage and by delay-cell masters on the routed wires (kept, commit 393d9cb)
+     - 3.535
+     - 3.173
+     - 0.545
+     - +0.245 / +0.096
+
+The kept build was repeated from the same placement in a second build folder and gave the same figures to the
+picosecond. Middle cells limited to 600 um gave 3.780 ns, and leaves of 20 sinks 3.631 ns.
 
 Where the time goes
 -------------------
 
-A sink of a tap branch in the last trial: the mux output at 0.47 ns, the root inverter and the first level (the
+A sink of a tap branch: the mux output at 0.47 ns, the root inverter and the first level (the
 riser and the arms, about 2,000 um of met3 and met4) 1.23 ns later, two more trunk levels 0.8 ns, and the middle
 and leaf cells 0.6 to 0.7 ns. The riser and the arms were already on met3 and met4. Within one branch the sinks
 spread by about 0.3 ns, and the latest lie in clusters along the macros' edges. The insertion target is missed
-by about 0.15 ns. It stays listed in signoff/pending with these three attempts.
+by 0.035 ns on the latest sink, in the detector's branch. It stays listed in signoff/pending with these three
+attempts.
