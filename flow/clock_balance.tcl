@@ -47,6 +47,12 @@ proc mean_arrival {pin_names} {
     return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# Delay cells take their names from the branch's cell with every character other than a letter, digit or
+# underscore replaced, since a bracket in a new net's name breaks the parasitics file of sign-off.
+proc balance_name {name} {
+    return [regsub -all {[^A-Za-z0-9_]} [string map {\\ ""} $name] _]_balance
+}
+
 # delay cells that a branch has at its input, nearest the branch last
 proc balance_cells {name} {
     set block [ord::get_db_block]
@@ -58,7 +64,7 @@ proc balance_cells {name} {
             set input [$inst findITerm A]
         }
         set driver [[$input getNet] getFirstOutput]
-        if {$driver eq "NULL" || ![string match ${name}_balance_* [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || ![string match [balance_name $name]_* [[$driver getInst] getName]]} {
             break
         }
         set inst [$driver getInst]
@@ -149,7 +155,7 @@ proc balance_branches {branches estimate {branch_cell_sizes {}}} {
         while {$left > $branch_tolerance && $index < 4} {
             set location [centre_of [$inst getBBox]]
             set delay [insert_buffer -buffer_cell [lindex $branch_delay_cells 0] -load_pins [get_pins $name/$input] \
-                -location $location -buffer_name ${name}_balance_$index -net_name ${name}_balance_$index]
+                -location $location -buffer_name [balance_name $name]_$index -net_name [balance_name $name]_$index]
             set delay_inst [$block findInst [get_full_name $delay]]
             lappend added [$delay_inst getName]
             set best ""
