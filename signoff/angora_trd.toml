@@ -64,6 +64,15 @@ sources.VPWR = [["met5", 1.000, 1207.680], ["met5", 4960.280, 1207.680], ["met5"
 sources.VGND = [["met5", 1.000, 1180.480], ["met5", 4960.280, 1180.480], ["met5", 1.000, 1126.080], ["met5", 4960.280, 1126.080], ["met5", 1.000, 1071.680], ["met5", 4960.280, 1071.680], ["met5", 1.000, 1017.280], ["met5", 4960.280, 1017.280], ["met5", 1.000, 962.880], ["met5", 4960.280, 962.880], ["met5", 1.000, 908.480], ["met5", 4960.280, 908.480], ["met5", 1.000, 854.080], ["met5", 4960.280, 854.080], ["met5", 1.000, 799.680], ["met5", 4960.280, 799.680], ["met5", 1.000, 745.280], ["met5", 4960.280, 745.280], ["met5", 1.000, 690.880], ["met5", 4960.280, 690.880], ["met5", 1.000, 636.480], ["met5", 4960.280, 636.480], ["met5", 1.000, 582.080], ["met5", 4960.280, 582.080], ["met5", 1.000, 527.680], ["met5", 4960.280, 527.680], ["met5", 1.000, 473.280], ["met5", 4960.280, 473.280], ["met5", 1.000, 418.880], ["met5", 4960.280, 418.880], ["met5", 1.000, 364.480], ["met5", 4960.280, 364.480], ["met5", 1.000, 310.080], ["met5", 4960.280, 310.080], ["met5", 1.000, 255.680], ["met5", 4960.280, 255.680], ["met5", 1.000, 201.280], ["met5", 4960.280, 201.280], ["met5", 1.000, 146.880], ["met5", 4960.280, 146.880], ["met5", 1.000, 92.480], ["met5", 4960.280, 92.480], ["met5", 1.000, 38.080], ["met5", 4960.280, 38.080], ["met4", 4919.720, 1.000], ["met4", 4919.720, 1239.320], ["met4", 4865.320, 1.000], ["met4", 4865.320, 1239.320], ["met4", 4810.920, 1.000], ["met4", 4810.920, 1239.320], ["met4", 4756.520, 1.000], ["met4", 4756.520, 1239.320], ["met4", 4702.120, 1239.320], ["met4", 4702.120, 1.000], ["met4", 4647.720, 1239.320], ["met4", 4647.720, 1.000], ["met4", 4593.320, 1239.320], ["met4", 4593.320, 1.000], ["met4", 4538.920, 1239.320], ["met4", 4538.920, 1.000], ["met4", 4484.520, 1239.320], ["met4", 4484.520, 1.000], ["met4", 4430.120, 1239.320], ["met4", 4430.120, 1.000], ["met4", 4375.720, 1239.320], ["met4", 4375.720, 1.000], ["met4", 4321.320, 1239.320], ["met4", 4321.320, 1.000], ["met4", 4266.920, 1239.320], ["met4", 4266.920, 1.000], ["met4", 4212.520, 1239.320], ["met4", 4212.520, 1.000], ["met4", 4158.120, 1239.320], ["met4", 4158.120, 1.000], ["met4", 4103.720, 1239.320], ["met4", 4103.720, 1.000], ["met4", 4049.320, 1.000], ["met4", 4049.320, 1239.320], ["met4", 3994.920, 1.000], ["met4", 3994.920, 1239.320], ["met4", 3940.520, 1239.320], ["met4", 3940.520, 1.000], ["met4", 3886.120, 1239.320], ["met4", 3886.120, 1.000], ["met4", 3831.720, 1239.320], ["met4", 3831.720, 1.000], ["met4", 3777.320, 1239.320], ["met4", 3777.320, 1.000], ["met4", 3722.920, 1239.320], ["met4", 3722.920, 1.000], ["met4", 3668.520, 1239.320], ["met4", 3668.520, 1.000], ["met4", 3614.120, 1239.320], ["met4", 3614.120, 1.000], ["met4", 3559.720, 1239.320], ["met4", 3559.720, 1.000], ["met4", 3505.320, 1239.320], ["met4", 3505.320, 1.000], ["met4", 3450.920, 1239.320], ["met4", 3450.920, 1.000], ["met4", 3396.520, 1239.320], ["met4", 3396.520, 1.000], ["met4", 3342.120, 1239.320], ["met4", 3342.120, 1.000], ["met4", 3287.720, 1.000], ["met4", 3287.720, 1239.320], ["met4", 3233.320, 1.000], ["met4", 3233.320, 1239.320], ["met4", 3178.920, 1239.320], ["met4", 3178.920, 1.000], ["met4", 3124.520, 1239.320], ["met4", 3124.520, 1.000], ["met4", 3070.120, 1239.320], ["met4", 3070.120, 1.000], ["met4", 3015.720, 1239.320], ["met4", 3015.720, 1.000], ["met4", 2961.320, 1239.320], ["met4", 2961.320, 1.000], ["met4", 2906.920, 1239.320], ["met4", 2906.920, 1.000], ["met4", 2852.520, 1239.320], ["met4", 2852.520, 1.000], ["met4", 2798.120, 1239.320], ["met4", 2798.120, 1.000], ["met4", 2743.720, 1239.320], ["met4", 2743.720, 1.000], ["met4", 2689.320, 1239.320], ["met4", 2689.320, 1.000], ["met4", 2634.920, 1239.320], ["met4", 2634.920, 1.000], ["met4", 2580.520, 1239.320], ["met4", 2580.520, 1.000], ["met4", 2526.120, 1.000], ["met4", 2526.120, 1239.320], ["met4", 2471.720, 1.000], ["met4", 2471.720, 1239.320], ["met4", 2417.320, 1239.320], ["met4", 2417.320, 1.000], ["met4", 2362.920, 1239.320], ["met4", 2362.920, 1.000], ["met4", 2308.520, 1239.320], ["met4", 2308.520, 1.000], ["met4", 2254.120, 1239.320], ["met4", 2254.120, 1.000], ["met4", 2199.720, 1239.320], ["met4", 2199.720, 1.000], ["met4", 2145.320, 1239.320], ["met4", 2145.320, 1.000], ["met4", 2090.920, 1239.320], ["met4", 2090.920, 1.000], ["met4", 2036.520, 1239.320], ["met4", 2036.520, 1.000], ["met4", 1982.120, 1239.320], ["met4", 1982.120, 1.000], ["met4", 1927.720, 1239.320], ["met4", 1927.720, 1.000], ["met4", 1873.320, 1239.320], ["met4", 1873.320, 1.000], ["met4", 1818.920, 1239.320], ["met4", 1818.920, 1.000], ["met4", 1764.520, 1.000], ["met4", 1764.520, 1239.320], ["met4", 1710.120, 1.000], ["met4", 1710.120, 1239.320], ["met4", 1655.720, 1.000], ["met4", 1655.720, 1239.320], ["met4", 1601.320, 1.000], ["met4", 1601.320, 1239.320], ["met4", 1546.920, 1.000], ["met4", 1546.920, 1239.320], ["met4", 1492.520, 1.000], ["met4", 1492.520, 1239.320], ["met4", 1438.120, 1.000], ["met4", 1438.120, 1239.320], ["met4", 1383.720, 1.000], ["met4", 1383.720, 1239.320], ["met4", 1329.320, 1.000], ["met4", 1329.320, 1239.320], ["met4", 1274.920, 1.000], ["met4", 1274.920, 1239.320], ["met4", 1220.520, 1.000], ["met4", 1220.520, 1239.320], ["met4", 1166.120, 1.000], ["met4", 1166.120, 1239.320], ["met4", 1111.720, 1.000], ["met4", 1111.720, 1239.320], ["met4", 1057.320, 1.000], ["met4", 1057.320, 1239.320], ["met4", 1002.920, 1.000], ["met4", 1002.920, 1239.320], ["met4", 948.520, 1.000], ["met4", 948.520, 1239.320], ["met4", 894.120, 1.000], ["met4", 894.120, 1239.320], ["met4", 839.720, 1.000], ["met4", 839.720, 1239.320], ["met4", 785.320, 1.000], ["met4", 785.320, 1239.320], ["met4", 730.920, 1.000], ["met4", 730.920, 1239.320], ["met4", 676.520, 1.000], ["met4", 676.520, 1239.320], ["met4", 622.120, 1.000], ["met4", 622.120, 1239.320], ["met4", 567.720, 1.000], ["met4", 567.720, 1239.320], ["met4", 513.320, 1.000], ["met4", 513.320, 1239.320], ["met4", 458.920, 1.000], ["met4", 458.920, 1239.320], ["met4", 404.520, 1.000], ["met4", 404.520, 1239.320], ["met4", 350.120, 1.000], ["met4", 350.120, 1239.320], ["met4", 295.720, 1.000], ["met4", 295.720, 1239.320], ["met4", 241.320, 1.000], ["met4", 241.320, 1239.320], ["met4", 186.920, 1.000], ["met4", 186.920, 1239.320], ["met4", 132.520, 1.000], ["met4", 132.520, 1239.320], ["met4", 78.120, 1.000], ["met4", 78.120, 1239.320], ["met4", 23.720, 1.000], ["met4", 23.720, 1239.320]]
 
 # clock-domain crossings and asynchronous inputs
+# The stitch picks each chain's last flop by placement, so the tail that meets scan_out changes from run to run,
+# and it can be the source of a synchronized crossing (u_sat_if.drop_gray[7] in run r14). This entry comes first,
+# so that it takes the path to scan_out before the crossing's own entry does.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+reason = "a chain that ends on an adc_clk or sat_clk flop meets scan_out, which carries data in the shift mode alone"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "adc_rst_n", "sat_rst_n"]
@@ -106,13 +115,6 @@ scheme = "qualified"
 from = ["u_adc_fifo.entries"]
 to = ["u_adc_fifo.data_q"]
 reason = "FIFO words are read only below the synchronized write pointer"
-
-# The stitch picks each chain's last flop by placement, so the tail that meets scan_out changes from run to run.
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "a chain that ends on an adc_clk or sat_clk flop meets scan_out, which carries data in the shift mode alone"
 
 # hand-off views, committed by make handoff-views and held to the layout of the run
 [[rebuilt]]
