@@ -85,7 +85,8 @@ when its test or run exists in the project and passes.
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - open: core_clk insertion at ss is 3.971 ns on the latest sinks in r10 (limit 3.5); every offset is planned at zero and lands within 0.08 ns
+     - open: core_clk insertion at ss is 3.535 ns on the latest sink with the scripted tree of run r13 (3.971 in
+       r10, limit 3.5); every offset is planned at zero and lands within 0.20 ns
    * - R9
      - minor
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
@@ -98,14 +99,14 @@ when its test or run exists in the project and passes.
      - A delay cell driving a 32-flop leaf net gave 0.5 to 1.35 ns of clock slew.
      - Each late offset is a delay cell followed by a clock buffer that drives the leaf.
      - Sign-off's clock-slew check on the routed design.
-     - closed: no late offset is built; sign-off's clock-slew check passes in r10
+     - closed: no late offset is built; sign-off's clock-slew check passes in r10 and r14
    * - R11
      - minor
      - Read-address pins are at the macro's east end and outer edge, so read addresses also cross the column gaps.
      - Read-address registers stand in the gap east of each macro; the gaps are counted at about 60 vertical
        signals a row against about 130 met2 tracks.
      - Global-route overflow map of the first placed design.
-     - closed: every routed layout since r06 has no router violation, and r10 passes DRC; r06 is recorded with its global-route overflow against the reduced capacity
+     - closed: every routed layout since r06 has no router violation, and r10 and r14 pass DRC; r06 is recorded with its global-route overflow against the reduced capacity
    * - S1
      - serious
      - Repeated acquisitions on noise each added up to 2 kHz to the held frequency, so the NCO could settle a whole
@@ -154,11 +155,12 @@ when its test or run exists in the project and passes.
        does not balance with the free clock would move the sum's input stage against the line, and scan would
        need a lockup between the trees.
      - The gate's enable is the product strobe, a register on the free clock, so the line takes the same samples
-       as enables would. The tree builder balances the gated branch, scan stitching puts a lockup latch wherever a
+       as enables would. The clock tree balances the gated branches with the free ones, scan stitching puts a lockup latch wherever a
        chain changes tree, and the bench checks the sums through every acquisition.
      - Every bench run (acquisition and tracking through the line); the clock report of the routed design for
        the branch's skew.
-     - open with R8: the bench passes through every acquisition, but the delay-line branches are among the deepest of the tree (3.971 ns in r10)
+     - closed: the bench passes through every acquisition, and with the delay line in its region each gate's
+       branch is balanced with the rest of the scripted tree (run r13); the tree's insertion stays open under R8
    * - S7
      - serious
      - The transistor netlist of the SRAM (run r11) reads dout1 3.1 to 3.9 ns after the falling edge of clk1 at ss
