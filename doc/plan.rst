@@ -648,9 +648,10 @@ At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 tak
 of met3 adds only about 0.2 pF, so the trunk is made of inverters without repeaters. A gate and its driver take
 about 0.6 ns longer than a tap, which is why the gates have a feed of their own from the mux instead of
 hanging on the trunk. The branches (each tap, tap copy and gate) are balanced at the tree stage on placement
-estimates and again on global routes before detailed routing, with delay cells (clkbuf_2 or clkdlybuf4s15 to
-s50) at each branch input, to within 0.08 ns of the latest branch that has none. adc_clk and sat_clk keep
-trees from the tree builder, from their pins.
+estimates, with delay cells (clkbuf_2 or clkdlybuf4s15 to s50) at each branch input, to within 0.08 ns of the
+latest branch that has none. An ECO stage then balances them again on the extracted wires of the routed layout,
+by changing each delay cell's master among cells of one width, so that no cell moves and only those cells' nets
+are routed again (run r13). adc_clk and sat_clk keep trees from the tree builder, from their pins.
 
 Skew schedule
 ~~~~~~~~~~~~~
