@@ -7,71 +7,84 @@ against a smoothed channel reference, and hands 4-bit soft bits to the combiner 
 satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with eight 512x32 SRAMs, clocked at
 78.125 MHz.
 
-![Routed layout: the eight SRAMs in two rows, the logic in the centre channel and west of the macros](doc/images/angora_trd.png)
+![Routed layout: the eight SRAMs in two rows, the logic in the centre channel, the delay line in its region west of the macros](doc/images/angora_trd.png)
 
-**The block is not signed off.** Run r10 (`make signoff` from a clean clone) passed 28 checks and failed only
-the record, since runs/signoff.csv did not exist yet; the `--record` run on the same layout then ended SIGNOFF OPEN,
-with the mutants open and listed. The project's own schedule report misses two targets. See [Status](#status).
+**The block is not signed off.** In run r14 (`make signoff` from a clean clone of commit bef1e92, then
+`signoff run --record` on that build with the configuration of commit db56a06) the sign-off command ended
+SIGNOFF PASS with 30 checks passed. The project's own schedule report misses one target, core_clk insertion at
+ss, by 0.035 ns, so release 1.0 is not signed off. See [Status](#status).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Result |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.372 ns | met |
-| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.381 / +0.115 ns | met |
-| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.602 ns, hold +0.381 / +0.115 ns | met |
-| core_clk insertion at ss, every sink | at most 3.5 ns | 3.971 ns | missed |
-| core_clk skew outside the groups | at most 0.6 ns | 0.431 ns | met |
-| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 1.952 and 0.027 ns | met |
-| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 1.383 and 0.029 ns | met |
-| Clock-pin slew at typical | at most 150 ps | 143.3 ps | met |
-| Scheduled offsets (all planned at 0) | at most 2.5 ns, within 0.3 ns of plan | within 0.078 ns of plan | met |
-| Read capture not later than its SRAMs (as built) | 0 ns or earlier | tbuf_rd 0.121 ns and ref_rd 0.047 ns late | missed |
-| Hold buffers at ff | under 8% of standard-cell area | 0.36% (380 cells) | met |
+| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.409 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.351 / +0.093 ns | met |
+| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.928 ns, hold +0.486 / +0.093 ns | met |
+| core_clk insertion at ss, every sink | at most 3.5 ns | 3.535 ns | missed by 0.035 ns |
+| core_clk skew outside the groups | at most 0.6 ns | 0.545 ns | met |
+| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.543 and 0.028 ns | met |
+| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.037 and 0.008 ns | met |
+| Clock-pin slew at typical | at most 150 ps | 137 ps | met |
+| Scheduled offsets (all planned at 0) | at most 2.5 ns, within 0.3 ns of plan | within 0.191 ns of plan | met |
+| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.086 ns at ff, 0.191 ns at ss | met |
+| Hold buffers at ff | under 8% of standard-cell area | 0.21% (188 cells) | met |
 | Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.58% | met |
 | Transform time | at most 5,200 cycles | 5,182 cycles | met |
-| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.5% placed | met |
-| Cells | about 37,000 placed | 35,547 synthesized, 40,135 placed | over by 9% |
+| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.6% routed | met |
+| Cells | about 37,000 | 35,547 synthesized, 40,165 placed (sign-off's counts) | estimate, 9% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
+| Mutants | the sign-off bars | 29 of 30 over all modules, 17 of 20 in control logic | met |
 
-Figures are from run r10, `make signoff` from a clean clone of commit 174fe14, and its `--record` run. Power on
-the sustained workload at tt_025C_1v80 is 104.8 mW, of which the SRAMs take 74.7 mW. Figures that rest on the
-SRAMs' typical-only view are estimates.
-
-Commit figures: the table is from run r10 of [runs/runs.rst](runs/runs.rst). `signoff` wrote runs/signoff.csv
-with `--record` on the same layout. The picture above is drawn by `scripts/layout_picture.py` from r10's final DEF.
+Figures are from run r14: `make signoff` from a clean clone of commit bef1e92 and the `--record` run on that build.
+Power on the sustained workload at tt_025C_1v80 is 106.7 mW, of which the SRAMs take 74.7 mW. Figures that rest on the SRAMs' typical-only
+view are estimates. The picture above is drawn by `scripts/layout_picture.py` from r14's final DEF, and
+[doc/schedule.rst](doc/schedule.rst) is the schedule report of the same layout.
 
 ## Status
 
 RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
 from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
 
-Closed: the function and the bench (twelve runs, all pass, about 37 s), coverage (99.3% of lines, 97.7% of
-branches), the mutants (29 of 30 over all modules and 17 of 20 in control logic, with soft bits, lock figures and
-the loops' words held exactly to the bit-exact model), equivalence of the synthesized, placed and final netlists
-with the RTL, structure, crossings, timing of both modes at ss, tt and ff with extracted parasitics and 5% OCV,
-port budgets, clocks, electrical rules, placement, power grid, routing, antennas, static IR drop, power,
-gate-level simulation, DRC and LVS, and the project's own checks of the scan chains, the four-state run, the
-floorplan and the hold-buffer share. CI (`make ci`) passes from a clean clone in about 10 minutes.
+Closed: the function and the bench (twelve runs, all pass, soft bits and loop words held exactly to the bit-exact
+model wherever it follows the run), coverage (99.3% of lines, 97.7% of branches), the mutants, equivalence of the
+synthesized, placed and final netlists with the RTL, structure, crossings, timing of both modes at ss, tt and ff
+with extracted parasitics and 5% OCV, port budgets, clocks, electrical rules, placement, power grid, routing,
+antennas, static IR drop, power, gate-level simulation, DRC and LVS, the hand-off views held to the layout, and the
+project's own checks: the skew schedule (all but the insertion), the read capture against the measured dout1
+hold, the scan shift through all eight chains, the four-state run, the floorplan and scan checks, and each check
+on inputs broken on purpose (run r12). CI (`.ci/run`, which calls `make ci`) passes from a clean clone of commit
+3dad9f8 with an empty HOME in about 13 minutes ("9 passed, 0 failed").
 
-The bench, coverage and mutant figures are from the sign-off runs `--only lock,design,bench` and
-`--only coverage,mutants` on the merge of the two new bench runs (commit 259ef03); the rest are from run r10.
+Open, listed in [signoff/pending](signoff/pending) with its figure and cause:
 
-Open, each listed in [signoff/pending](signoff/pending) with its figure and cause:
+- core_clk insertion at ss is 3.535 ns on the latest sink against 3.5 ns. The tree is now built by script
+  (doc/plan.rst, Clock tree): the mux at the pin, an inverter trunk to eight taps, a feed of its own for the clock
+  gates, and register clusters below, balanced on the routed wires. It took the insertion from 3.971 ns (r10) to
+  3.535 ns. Three structures were tried (runs r07, r10 and r13); the depth from the mux to the registers sets the
+  rest.
 
-- core_clk insertion at ss is 3.971 ns on the latest sinks against 3.5 ns (the schedule report; sign-off itself
-  passes the clocks). The root path and the delay-line gates' subtrees are the cause; see runs/r07.
-- As built, the read-capture groups tbuf_rd and ref_rd are clocked 0.121 and 0.047 ns after the SRAMs, against the
-  specification's rule that no capture group is later than its SRAMs, since the SRAM's read-data hold after the
-  rising edge is not characterized.
+Known risks, in doc/design_review.rst:
 
-The placed cell count rose from 36,640 at r05 to 40,135 at r10, with port buffers, the 500 um wire cap and the
-clock tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer,
-but the detector's soft-bit scale moves with MULT_W, so it was kept at 14 when the RTL was frozen.
+- S7: the SRAM's transistor netlist reads dout1 3.1 to 3.9 ns after the falling edge at ss without wiring (run
+  r11), where the derated Liberty gives about 1 ns, so the read paths' slack at ss is smaller than sign-off shows.
+  The RTL captures the read at the first rising edge, and the figure rests on a reduced deck.
 
-The specification's `cells` limit (74,000) is a ceiling on the synthesized count, twice the requirements' estimate of
+The placed cell count rose from 36,640 at r05 to about 40,000 with port buffers, the 500 um wire cap and the clock
+tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer, but
+the detector's soft-bit scale moves with MULT_W, so it was kept at 14 when the RTL was frozen. The
+specification's `cells` limit (74,000) is a ceiling on the synthesized count, twice the requirements' estimate of
 about 37,000, because synthesis settings alone move the count by about half.
+
+## Release 1.0
+
+Release 1.0 is commit bef1e92 for the design and its flow, with the sign-off configuration of commit db56a06
+(the order of two crossing entries) and the documents that record its runs added after it. It is not signed off,
+because the insertion row stands in signoff/pending. The release run (`signoff run signoff/angora_trd.toml
+--release`, run r14) ended SIGNOFF PASS with 31 checks passed, since the command judges none of the project's own
+rows. No tag v1.0 is set. The release record, with the deliverables checked off item by item, is
+[runs/r14_release.rst](runs/r14_release.rst).
 
 ## Building and testing
 
@@ -83,7 +96,8 @@ on copies of their inputs broken on purpose, and the mutants. It ends with a lin
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
-| `make gds schedule` | Clock tree, routing, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
+| `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
+| `make sram-hold` | The SRAM's dout1 hold after the rising edge from its transistor netlist, held against the schedule's bound |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout |
 | `make signoff` | Everything from a clean checkout to GDS, then the sign-off run and the project's own checks |
@@ -101,5 +115,5 @@ KLayout for the GDS merge, Verilator, Python 3 with numpy and pytest, and the sk
 - [doc/verification.rst](doc/verification.rst): the testbench, its runs and checks
 - [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
 - [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [doc/schedule.rst](doc/schedule.rst): the skew schedule report, generated by `make schedule`
+- [doc/schedule.rst](doc/schedule.rst): the skew schedule and hold-buffer share, generated by `make schedule`
 - [runs/runs.rst](runs/runs.rst): the table of runs and a record of each that decided something
