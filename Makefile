@@ -148,11 +148,13 @@ clean:
 
 # The whole sign-off: every stage from the sources to GDS and the hand-off views, the sign-off command, and the
 # project's own checks of what the command does not measure. Each runs whatever failed before it.
+# SIGNOFF_FLAGS passes options to the sign-off command, such as --record for a run that updates runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds handoff || status=1; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) || status=1; \
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for check in schedule scan-shift fourstate sram-hold; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \

@@ -622,6 +622,9 @@ run r10). Its levels are:
    * - Mux
      - ``u_core_clk_mux`` (mux2_4)
      - At the core_clk pin, on the south edge in the column gap between the transform buffers
+   * - Mux driver
+     - One clkbuf_16
+     - Beside the mux. It takes the mux's whole load: the root and the three gate feeds.
    * - Root
      - One clkinv_16
      - Beside the mux. It drives the riser up the column gap and the first level of the trunk.
@@ -652,6 +655,11 @@ estimates, with delay cells (clkbuf_2 or clkdlybuf4s15 to s50) at each branch in
 latest branch that has none. An ECO stage then balances them again on the extracted wires of the routed layout,
 by changing each delay cell's master among cells of one width, so that no cell moves and only those cells' nets
 are routed again (run r13). adc_clk and sat_clk keep trees from the tree builder, from their pins.
+
+The mux is a mux2_4, held at the pin by the RTL. Driving the four inverters of the root and the gate feeds
+(0.17 pF) it took 0.87 ns and passed 0.77 ns of slew to them at ss, which cost the root another 0.3 ns (run r14,
+3.535 ns of insertion). With the clkbuf_16 beside it, whose input is 7.5 fF, the mux and the buffer together
+take 0.78 ns to the root's input and the tree lands 0.35 ns earlier everywhere (run r15).
 
 Skew schedule
 ~~~~~~~~~~~~~

@@ -1,4 +1,4 @@
-# core_clk tree: the clock mux at the pin, one inverter beside it driving up the column gap to the centre
+# core_clk tree: the clock mux at the pin and a buffer beside it, one inverter there driving up the column gap to the centre
 # channel, a binary tree of inverters along the channel whose leaves are the taps, a short tree of its own to
 # the clock gates, and below each tap and each gate two levels of cells over clusters of registers.
 
@@ -152,8 +152,20 @@ set core [$block getCoreArea]
 set mux_width [expr {[[$mux getMaster] getWidth] / double($dbu)}]
 $mux setLocation [expr {round(($pin_x - $mux_width / 2.0) * $dbu)}] [$core yMin]
 $mux setPlacementStatus PLACED
-set root_net [[output_iterm $mux] getNet]
-$root_net setSigType CLOCK
+set mux_net [[output_iterm $mux] getNet]
+$mux_net setSigType CLOCK
+
+# The mux (a mux2_4) is weak: into the four root inverters' inputs (0.17 pF) it took 0.87 ns and gave them
+# 0.77 ns of slew at ss (run r14). A strong buffer beside it takes that load, and every sink of the mux's net
+# moves to the buffer's net, which is the tree's root net from here on.
+set mux_centre [centre_of [$mux getBBox]]
+set root_net [trunk_cell $mux_driver_cell core_clk_mux_drive [list [expr {$pin_x - 12.0}] \
+    [expr {[lindex $mux_centre 1] + 5.0}]] $mux_net]
+foreach iterm [$mux_net getITerms] {
+    if {[$iterm isOutputSignal] || [[$iterm getInst] getName] eq "core_clk_mux_drive"} continue
+    $iterm disconnect
+    $iterm connect $root_net
+}
 
 # sinks of the root net: clock gates, and the clock pins of registers and macros
 set gates {}
@@ -211,7 +223,6 @@ puts [format "core_clk trunk: taps from x %.0f to %.0f um along y %.0f um" $span
 
 # One inverter at the mux drives the riser up the column gap and the first level of the tree, since every
 # inverter on the way costs more than the wire.
-set mux_centre [centre_of [$mux getBBox]]
 set span_middle [expr {($span_low + $span_high) / 2.0}]
 set node_net [trunk_cell $trunk_buffer_cell core_clk_trunk_root [list $pin_x [expr {[lindex $mux_centre 1] + 5.0}]] $root_net]
 

@@ -72,6 +72,8 @@ set tie_padding_masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__and2_0}
 # At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 takes 0.30 to 0.46 ns, and a
 # wire of 900 um on met3 adds only 0.2 pF, so the trunk is made of inverters with no repeaters.
 set trunk_buffer_cell sky130_fd_sc_hd__clkinv_16
+# the buffer that takes the clock mux's load (input 7.5 fF)
+set mux_driver_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_max_segment 2000.0
 set trunk_levels 3
 set trunk_span_quantile 0.01
