@@ -723,61 +723,80 @@ The same deck reads in 3.1 to 3.9 ns after the falling edge at ss (2.1 to 2.7 ns
 0.39 to 0.48 ns at tt, so the read path's slack at ss is smaller than the derated Liberty shows. This is an
 estimate from a deck without wiring, and it is listed as an open risk in the design review.
 
-The schedule was first planned from the placed timing at ss (run r05, ideal clocks), and re-derived on the
-routed layout of the scripted tree (commit 393d9cb, run r13), from the worst setup slack at ss and hold slack at
-ff into and out of each group. The worst path of the design (+0.245 ns, from ``u_cp_sync.operand_q`` to
-``u_cp_sync.product_qq``, inside the correlator's multiplier) lies outside every group, and no side of a group
-has less than 1.4 ns of setup slack, so no offset buys slack where the design is short. The base insertion is
-3.173 ns, so the late-offset cap (3.5 - 3.173 - 0.3 ns) is 0.03 ns, and an early group would need a tap nearer
-the root, which the tree does not build. The read captures land 0.19 ns (ss) and 0.09 ns (ff) after sram_clk,
-well inside the measured bound, so sram_clk needs no late offset, and a late one would spend the read slack that
-design review S7 shows to be smaller than the derated view says. Every group is therefore planned at zero.
+The schedule was first planned from the placed timing at ss (run r05, ideal clocks), re-derived on the routed
+layout of the scripted tree (run r13), and derived again once the mux driver had taken the tree 0.35 ns earlier
+(run r15). The table gives the worst setup slack at ss and hold slack at ff into and out of each group on the
+routed layout of r15, with every group at zero. Its base insertion is 2.857 ns, so a late offset may reach
+3.5 - 2.857 - 0.3 = 0.343 ns; in r13 (base 3.173 ns) the cap had been 0.03 ns, and every group stayed at zero.
+
+A group is planned late where its limiting side is the setup into it, and by at most the cap. An early offset
+would need a tap nearer the root, which the tree does not build. The worst path of the design lies outside every
+group (from the transform's butterfly to the buffer's write data at +0.432 ns in r15, and inside the
+correlator's multiplier in r16), so no offset buys slack where the whole design is short; the offsets buy it
+where each group is short:
+
+- tbuf_rd, 0.3 ns late: the setup into it is the transform's half-period read from its SRAM, 2.50 ns at ss on
+  the derated view. Design review S7 finds the SRAM's transistor netlist reading 2.3 to 2.7 ns later than that
+  view at ss, so this read has the least real margin of any path in the block, and the late capture adds to it.
+- ref_rd, 0.2 ns late: the detector's read, limited on the way in (4.08 ns, against 10.29 ns out).
+- farrow_coef, 0.2 ns late: the coefficient path out of the mu loop is limited on the way in (1.47 ns, against
+  9.92 ns out).
+- nco_lut stays at zero: its setup into it limits too (1.72 ns), but its registers already land 0.18 ns after
+  the base on their branch and near 3.2 ns of insertion, so a late offset would leave no room under the
+  insertion limit. sram_clk and corr_mag are limited on the way out, which only an early offset would help.
+
+A late offset is a clock buffer (clkbuf_8) on each leaf net that drives the group's registers there, alone or fed
+by a delay cell. In r16 the buffer alone came nearest each plan; a delay cell adds at least 0.3 ns more. A first
+trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin slew at tt on the
+reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it is recorded in
+run r16. The read captures stay far inside the measured bound: tbuf_rd lands 0.47 ns (ss) and 0.19 ns (ff)
+after sram_clk, against 2.73 and 1.09 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Group
      - Registers
-     - Setup in / out at ss (ns)
-     - Hold in / out at ff (ns)
+     - Setup in / out at ss, all at zero (ns)
+     - Hold in / out at ff, all at zero (ns)
      - Planned offset (ns)
-     - Reason for zero
+     - Reason
    * - sram_clk
      - 8 macros
-     - 7.77 / 2.91
-     - 0.16 / 6.45
+     - 7.80 / 2.50
+     - 0.17 / 6.56
      - 0
-     - Captures inside the bound; a late offset spends the read slack
+     - Limited on the way out (the reads); an early offset is not built
    * - tbuf_rd
      - 128
-     - 2.91 / 9.00
-     - 0.16 / 0.16
-     - 0
-     - Late offset capped at 0.03 ns
+     - 2.50 / 9.02
+     - 0.15 / 0.15
+     - +0.3
+     - Limited on the way in, by the read with the least real margin (S7)
    * - ref_rd
      - 64
-     - 4.39 / 10.27
+     - 4.08 / 10.29
      - 0.17 / 0.17
-     - 0
-     - Neither side short
+     - +0.2
+     - Limited on the way in
    * - nco_lut
      - 28
-     - 1.66 / 4.68
+     - 1.72 / 4.69
      - 0.21 / 0.21
      - 0
-     - Late offset capped at 0.03 ns
+     - Its registers already land 0.18 ns late; no room under the insertion limit
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 1.44 / 9.90
-     - 0.19 / 0.18
-     - 0
-     - Late offset capped at 0.03 ns
+     - 1.47 / 9.92
+     - 0.18 / 0.18
+     - +0.2
+     - Limited on the way in
    * - corr_mag
      - 91
-     - 8.12 / 3.37
+     - 8.03 / 3.37
      - 0.19 / 0.19
      - 0
-     - An early offset needs a tap nearer the root
+     - Limited on the way out; an early offset is not built
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.

@@ -106,8 +106,20 @@ proc clock_means {} {
     return [dict map {group times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
 }
 
-# late offsets: each leaf net's group sinks go behind a clock buffer fed by a delay cell, whose size is then
-# chosen to land nearest the plan
+# late offsets: each leaf net's group sinks go behind a clock buffer, and the buffers alone or fed by a delay
+# cell of each size are tried, keeping whichever lands nearest the plan
+proc remove_offset_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[output_iterm $inst] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
 foreach {group patterns planned} $skew_groups {
     if {$planned == 0.0} continue
     set by_net [dict create]
@@ -117,18 +129,27 @@ foreach {group patterns planned} $skew_groups {
     if {$planned < 0.0} {
         error "skew group $group: an early offset needs its sinks taken from a tap nearer the root, which this flow does not build"
     }
-    set delay_names {}
+    set driver_names {}
     set index 0
     dict for {net pins} $by_net {
         set driver [insert_buffer -buffer_cell $offset_driver_cell -load_pins $pins \
             -buffer_name ${group}_drive_$index -net_name ${group}_leaf_$index]
-        set driver_name [get_full_name $driver]
+        lappend driver_names [get_full_name $driver]
+        incr index
+    }
+    estimate_parasitics -placement
+    set means [clock_means]
+    set best [list "" [expr {[dict get $means $group] - [dict get $means -]}]]
+    puts [format "skew group %s: the buffers alone give %.3f ns, planned %.3f ns" $group [lindex $best 1] $planned]
+
+    set delay_names {}
+    set index 0
+    foreach driver_name $driver_names {
         set delay [insert_buffer -buffer_cell [lindex $offset_delay_cells 0] -load_pins [get_pins $driver_name/A] \
             -buffer_name ${group}_delay_$index -net_name ${group}_tap_$index]
         lappend delay_names [get_full_name $delay]
         incr index
     }
-    set best ""
     foreach master_name $offset_delay_cells {
         set master [[ord::get_db] findMaster $master_name]
         foreach name $delay_names {
@@ -138,14 +159,22 @@ foreach {group patterns planned} $skew_groups {
         set means [clock_means]
         set achieved [expr {[dict get $means $group] - [dict get $means -]}]
         puts [format "skew group %s: %s gives %.3f ns, planned %.3f ns" $group $master_name $achieved $planned]
-        if {$best eq "" || abs($achieved - $planned) < abs([lindex $best 1] - $planned)} {
+        if {abs($achieved - $planned) < abs([lindex $best 1] - $planned)} {
             set best [list $master $achieved]
         }
     }
-    foreach name $delay_names {
-        [[ord::get_db_block] findInst $name] swapMaster [lindex $best 0]
+    if {[lindex $best 0] eq ""} {
+        foreach name $delay_names {
+            remove_offset_cell $name
+        }
+        set kind "buffers alone"
+    } else {
+        foreach name $delay_names {
+            [[ord::get_db_block] findInst $name] swapMaster [lindex $best 0]
+        }
+        set kind [[lindex $best 0] getName]
     }
-    puts [format "skew group %s: %d leaf nets, %s, %.3f ns" $group $index [[lindex $best 0] getName] [lindex $best 1]]
+    puts [format "skew group %s: %d leaf nets, %s, %.3f ns" $group [llength $driver_names] $kind [lindex $best 1]]
 }
 estimate_parasitics -placement
 

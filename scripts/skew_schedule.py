@@ -183,8 +183,10 @@ def main():
         late_limit = INSERTION_NS[SCHEDULED_CLOCK] - core_base - LATE_MARGIN_NS
         if plan > 0 and plan > late_limit:
             misses.append(f"{group} late offset {plan} ns, over {late_limit:.3f} ns (insertion limit less base and margin)")
-        if group in READ_CAPTURE_GROUPS and plan > planned.get(SRAM_GROUP, 0.0):
-            misses.append(f"{group} is planned later than {SRAM_GROUP}")
+        capture_limit = min(bounds.values())
+        if group in READ_CAPTURE_GROUPS and plan - planned.get(SRAM_GROUP, 0.0) > capture_limit:
+            misses.append(f"{group} is planned {plan - planned.get(SRAM_GROUP, 0.0):.3f} ns after {SRAM_GROUP}, "
+                          f"over the read-capture bound of {capture_limit} ns")
         if min(setup_in, setup_out) < 0:
             misses.append(f"{group} setup misses at {SETUP_SCENE} by {-min(setup_in, setup_out):.3f} ns")
         if min(hold_in, hold_out) < 0:

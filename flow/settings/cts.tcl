@@ -24,22 +24,27 @@ set clock_leaf_fanout 32
 set clock_pin_slew_limit 0.15
 
 # scheduled groups: clock pins and planned offset at ss in ns, later than the unscheduled registers when positive
-# No group needed an offset at placement: each has at least 2.3 ns of setup slack on both sides at ss.
+# Derived on the routed layout of the tree with the mux driver (doc/plan.rst, Skew schedule; runs r15 and r16).
+# tbuf_rd lands 0.3 ns late for the transform's half-period read, whose margin at ss design review S7 finds
+# smaller than the derated view shows; ref_rd and farrow_coef 0.2 ns late, since the setup into them is their
+# limiting side. Each is within the late-offset cap of 3.5 ns less the base insertion (2.857 ns) less 0.3 ns.
+# sram_clk and corr_mag are limited on the way out, which only an early offset would help, and nco_lut's
+# registers already land 0.18 ns after the base, with no room left under the insertion limit.
 set skew_groups {
     sram_clk    {u_*.u_macro/clk0 u_*.u_macro/clk1}  0.0
-    tbuf_rd     {u_tbuf_*.rd_data_q*/CLK}            0.0
-    ref_rd      {u_ref*.rd_data_q*/CLK}              0.0
+    tbuf_rd     {u_tbuf_*.rd_data_q*/CLK}            0.3
+    ref_rd      {u_ref*.rd_data_q*/CLK}              0.2
     nco_lut     {u_nco_mixer.lut_*/CLK}              0.0
-    farrow_coef {u_farrow.mu_*/CLK}                  0.0
+    farrow_coef {u_farrow.mu_*/CLK}                  0.2
     corr_mag    {u_cp_sync.mag_*/CLK}                0.0
 }
 
-# late offsets: a delay cell into a clock buffer that drives the group's sinks on each leaf net
+# late offsets: a clock buffer that drives the group's sinks on each leaf net, alone or fed by a delay cell
 set offset_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
     sky130_fd_sc_hd__clkdlybuf4s25_1 sky130_fd_sc_hd__clkdlybuf4s50_1
 }
-set offset_driver_cell sky130_fd_sc_hd__clkbuf_4
+set offset_driver_cell sky130_fd_sc_hd__clkbuf_8
 
 # shift balance: delay cells on the scan_clk input of the muxes whose trees arrive early
 set scan_clock_muxes {
