@@ -746,7 +746,9 @@ where each group is short:
   insertion limit. sram_clk and corr_mag are limited on the way out, which only an early offset would help.
 
 A late offset is a clock buffer (clkbuf_8) on each leaf net that drives the group's registers there, alone or fed
-by a delay cell. In r16 the buffer alone came nearest each plan; a delay cell adds at least 0.3 ns more. A first
+by a delay cell. Port registers stay at the base, since port budgets count from the mean arrival and sign-off
+holds each register that meets a port within 0.5 ns of it: the first flop of a scan chain, which scan_in
+reaches, is one (``u_tbuf_a0.rd_data_q[1]``, 0.60 ns from the mean with the offset in run r17). In r16 the buffer alone came nearest each plan; a delay cell adds at least 0.3 ns more. A first
 trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin slew at tt on the
 reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it is recorded in
 run r16. The read captures stay far inside the measured bound: tbuf_rd lands 0.47 ns (ss) and 0.19 ns (ff)

@@ -120,10 +120,29 @@ proc remove_offset_cell {name} {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
 }
+
+# Port registers stay at the base: port budgets count from the mean arrival at the registers, and sign-off
+# holds every register that a data port reaches or that reaches an output (the first flop of each scan chain
+# among them) within its port-skew limit of that mean.
+set port_registers [dict create]
+set data_inputs [lmap port [all_inputs] { expr {[get_name $port] in $mode_ports ? [continue] : $port} }]
+foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells]] {
+    if {[get_property $cell is_sequential]} {
+        dict set port_registers [get_full_name $cell] 1
+    }
+}
+puts "late offsets: [dict size $port_registers] port registers stay at the base"
+
 foreach {group patterns planned} $skew_groups {
     if {$planned == 0.0} continue
     set by_net [dict create]
     foreach pin [group_clock_pins $patterns] {
+        set cell [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $port_registers $cell]} {
+            puts "skew group $group: $cell is a port register and stays at the base"
+            continue
+        }
         dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
     }
     if {$planned < 0.0} {

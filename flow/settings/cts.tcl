@@ -39,6 +39,10 @@ set skew_groups {
     corr_mag    {u_cp_sync.mag_*/CLK}                0.0
 }
 
+# inputs that are no data port, left out when port registers are found: the clocks and the mode pins, which
+# reach every register
+set mode_ports {core_clk adc_clk sat_clk scan_clk test_mode scan_en}
+
 # late offsets: a clock buffer that drives the group's sinks on each leaf net, alone or fed by a delay cell
 set offset_delay_cells {
     sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1
