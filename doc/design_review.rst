@@ -85,8 +85,9 @@ when its test or run exists in the project and passes.
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - open: core_clk insertion at ss is 3.535 ns on the latest sink with the scripted tree of run r13 (3.971 in
-       r10, limit 3.5); every offset is planned at zero and lands within 0.20 ns
+     - closed: with a buffer taking the clock mux's load, core_clk insertion at ss is 3.466 ns on the latest sink,
+       a read capture scheduled 0.3 ns late, and the base is 2.862 ns (run r18; 3.971 ns in r10, 3.535 ns in
+       r14); every offset lands within 0.19 ns of its plan
    * - R9
      - minor
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
@@ -97,16 +98,18 @@ when its test or run exists in the project and passes.
    * - R10
      - minor
      - A delay cell driving a 32-flop leaf net gave 0.5 to 1.35 ns of clock slew.
-     - Each late offset is a delay cell followed by a clock buffer that drives the leaf.
+     - Each late offset is a clock buffer that drives the group's registers on the leaf, fed by a delay cell
+       only where that lands nearer the plan.
      - Sign-off's clock-slew check on the routed design.
-     - closed: no late offset is built; sign-off's clock-slew check passes in r10 and r14
+     - closed: the three late groups use clkbuf_8 buffers alone (run r18); the worst clock-pin slew at tt is
+       0.128 ns and sign-off's clock-slew check passes. A trial with clkbuf_4 gave 0.19 ns (run r16)
    * - R11
      - minor
      - Read-address pins are at the macro's east end and outer edge, so read addresses also cross the column gaps.
      - Read-address registers stand in the gap east of each macro; the gaps are counted at about 60 vertical
        signals a row against about 130 met2 tracks.
      - Global-route overflow map of the first placed design.
-     - closed: every routed layout since r06 has no router violation, and r10 and r14 pass DRC; r06 is recorded with its global-route overflow against the reduced capacity
+     - closed: every routed layout since r06 has no router violation, and r10, r14 and r18 pass DRC; r06 is recorded with its global-route overflow against the reduced capacity
    * - S1
      - serious
      - Repeated acquisitions on noise each added up to 2 kHz to the held frequency, so the NCO could settle a whole
@@ -148,7 +151,9 @@ when its test or run exists in the project and passes.
      - Late offsets are capped at 3.5 ns minus the base insertion minus 0.3 ns; more time comes from early groups
        taken from trunk taps nearer the root.
      - Skew schedule report of the routed design.
-     - closed: every offset is planned at zero, inside the cap
+     - closed: with a base of 2.862 ns the cap is 0.34 ns; the late groups are planned at 0.2 and 0.3 ns, and the
+       latest sink is at 3.466 ns (run r18). Port registers stay at the base, inside sign-off's port-skew limit
+       (run r17 failed it with one late chain head)
    * - S6
      - minor
      - A third clock gate, on the correlator's delay line, was added after the plan. A gated branch that the tree
@@ -160,15 +165,17 @@ when its test or run exists in the project and passes.
      - Every bench run (acquisition and tracking through the line); the clock report of the routed design for
        the branch's skew.
      - closed: the bench passes through every acquisition, and with the delay line in its region each gate's
-       branch is balanced with the rest of the scripted tree (run r13); the tree's insertion stays open under R8
+       branch is balanced with the rest of the scripted tree (runs r13 and r18)
    * - S7
      - serious
      - The transistor netlist of the SRAM (run r11) reads dout1 3.1 to 3.9 ns after the falling edge of clk1 at ss
        without wiring, where the Liberty, derated by 2.243, gives about 0.9 to 1.2 ns. The read path's slack at ss
        is then 2.3 to 2.7 ns smaller than sign-off shows, and with estimated wiring the deck's read misses the next
        rising edge at ss.
-     - None in this layout. The RTL is frozen, and the read is captured at the first rising edge after the read.
-       A capture one cycle later in the transform and detector would remove the risk.
+     - The transform's read capture (tbuf_rd) is scheduled 0.3 ns late and the detector's (ref_rd) 0.2 ns late,
+       which adds 0.33 and 0.16 ns to their reads at ss (run r18). The RTL is frozen, and the read is captured at
+       the first rising edge after the read; a capture one cycle later in the transform and detector would
+       remove the risk.
      - Run r11, bare and wired decks.
      - open: the figures are estimates from a reduced deck without extracted wiring, and no characterized view
        of the macro at ss exists to time the read against

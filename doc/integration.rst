@@ -41,15 +41,15 @@ on the south edge near x = 2,490 um.
 Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: met4 straps running north-south
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
-there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
-in run r14, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.59% of the supply
+in run r18, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
 clock to the block's mean arrival below. Arrivals are from the pin, the midpoint of early and late, in the final
-layout of run r14.
+layout of run r18.
 
 .. list-table::
    :header-rows: 1
@@ -60,23 +60,23 @@ layout of run r14.
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 3.175
-     - 2.990 to 3.535
-     - 1.278
-     - 1.186 to 1.455
+     - 2.868
+     - 2.669 to 3.466
+     - 1.169
+     - 1.078 to 1.442
    * - adc_clk
-     - 2.529
-     - 2.515 to 2.543
-     - 1.012
-     - 1.002 to 1.028
+     - 2.514
+     - 2.497 to 2.530
+     - 1.008
+     - 0.994 to 1.026
    * - sat_clk
-     - 2.034
-     - 2.029 to 2.037
-     - 0.786
-     - 0.782 to 0.792
+     - 2.073
+     - 2.068 to 2.075
+     - 0.801
+     - 0.797 to 0.806
 
-core_clk's latest sinks miss the specification's 3.5 ns by 0.035 ns (see the README). The three clocks are
-asynchronous to each other, and no path between them is timed.
+core_clk's latest sinks are the transform buffers' read captures, which the skew schedule clocks 0.3 ns late
+(doc/schedule.rst). The three clocks are asynchronous to each other, and no path between them is timed.
 
 Resets and test
 ---------------

@@ -646,6 +646,9 @@ run r10). Its levels are:
      - clkinv_8 or clkbuf_8, at most 24 sinks within 250 um (width plus height)
      - At the centroid of its sinks. Registers and macro clock pins are split at the median of the longer side
        until a group fits. The leaf inverts or not so that every sink sees the rising edge.
+   * - Offset
+     - One clkbuf_8 on each leaf net that holds registers of a late group (Skew schedule below)
+     - Beside those registers, which it alone drives; port registers stay on the leaf
 
 At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 takes 0.30 to 0.46 ns, and 900 um
 of met3 adds only about 0.2 pF, so the trunk is made of inverters without repeaters. A gate and its driver take
@@ -746,13 +749,14 @@ where each group is short:
   insertion limit. sram_clk and corr_mag are limited on the way out, which only an early offset would help.
 
 A late offset is a clock buffer (clkbuf_8) on each leaf net that drives the group's registers there, alone or fed
-by a delay cell. Port registers stay at the base, since port budgets count from the mean arrival and sign-off
-holds each register that meets a port within 0.5 ns of it: the first flop of a scan chain, which scan_in
-reaches, is one (``u_tbuf_a0.rd_data_q[1]``, 0.60 ns from the mean with the offset in run r17). In r16 the buffer alone came nearest each plan; a delay cell adds at least 0.3 ns more. A first
-trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin slew at tt on the
-reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it is recorded in
-run r16. The read captures stay far inside the measured bound: tbuf_rd lands 0.47 ns (ss) and 0.19 ns (ff)
-after sram_clk, against 2.73 and 1.09 ns.
+by a delay cell. In r16 the buffer alone came nearest each plan; a delay cell adds at least 0.3 ns more. Port
+registers stay at the base, since port budgets count from the mean arrival and sign-off holds each register that
+meets a port within 0.5 ns of it. The first flop of a scan chain, which scan_in reaches, is one:
+``u_tbuf_a0.rd_data_q[1]`` stood 0.60 ns from the mean with the offset in run r17, and 0.34 ns without it in
+run r18. A first trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin
+slew at tt on the reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it
+is recorded in run r16. The read captures stay far inside the measured bound: tbuf_rd lands 0.48 ns (ss) and
+0.20 ns (ff) after sram_clk in r18, against 2.73 and 1.09 ns.
 
 .. list-table::
    :header-rows: 1

@@ -9,67 +9,68 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 
 ![Routed layout: the eight SRAMs in two rows, the logic in the centre channel, the delay line in its region west of the macros](doc/images/angora_trd.png)
 
-**The block is not signed off.** In run r14 (`make signoff` from a clean clone of commit bef1e92, then
-`signoff run --record` on that build with the configuration of commit db56a06) the sign-off command ended
-SIGNOFF PASS with 30 checks passed. The project's own schedule report misses one target, core_clk insertion at
-ss, by 0.035 ns, so release 1.0 is not signed off. See [Status](#status).
+**Release 1.0 is signed off.** Run r18 (`make signoff` from a clean clone of commit fa22fc2, then
+`signoff run --release` on that build) ended SIGNOFF PASS in both the `--record` and the `--release` run, the
+project's own checks passed, and signoff/pending is empty. See [Status](#status).
 
 ## Targets and results
 
 | Target | Requirement | Measured | Result |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.409 ns | met |
-| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.351 / +0.093 ns | met |
-| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.928 ns, hold +0.486 / +0.093 ns | met |
-| core_clk insertion at ss, every sink | at most 3.5 ns | 3.535 ns | missed by 0.035 ns |
-| core_clk skew outside the groups | at most 0.6 ns | 0.545 ns | met |
-| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.543 and 0.028 ns | met |
-| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.037 and 0.008 ns | met |
-| Clock-pin slew at typical | at most 150 ps | 137 ps | met |
-| Scheduled offsets (all planned at 0) | at most 2.5 ns, within 0.3 ns of plan | within 0.191 ns of plan | met |
-| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.086 ns at ff, 0.191 ns at ss | met |
-| Hold buffers at ff | under 8% of standard-cell area | 0.21% (188 cells) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.58% | met |
+| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.320 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.347 / +0.092 ns | met |
+| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.966 ns, hold +0.473 / +0.092 ns | met |
+| core_clk insertion at ss, every sink | at most 3.5 ns | 3.466 ns | met |
+| core_clk skew outside the groups | at most 0.6 ns | 0.516 ns | met |
+| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.530 and 0.033 ns | met |
+| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.075 and 0.007 ns | met |
+| Clock-pin slew at typical | at most 150 ps | 139 ps (adc_clk; core_clk 128 ps) | met |
+| Scheduled offsets: tbuf_rd +0.3 ns, ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.186 ns of plan; they buy +0.331, +0.164 and +0.341 ns of setup at ss | met |
+| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.198 ns at ff, 0.484 ns at ss | met |
+| Hold buffers at ff | under 8% of standard-cell area | 0.18% (169 cells) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.59% | met |
 | Transform time | at most 5,200 cycles | 5,182 cycles | met |
 | Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.6% routed | met |
-| Cells | about 37,000 | 35,547 synthesized, 40,165 placed (sign-off's counts) | estimate, 9% over |
+| Cells | about 37,000 | 35,547 synthesized, 40,202 placed (sign-off's counts) | estimate, 9% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 17 of 20 in control logic | met |
 
-Figures are from run r14: `make signoff` from a clean clone of commit bef1e92 and the `--record` run on that build.
-Power on the sustained workload at tt_025C_1v80 is 106.7 mW, of which the SRAMs take 74.7 mW. Figures that rest on the SRAMs' typical-only
-view are estimates. The picture above is drawn by `scripts/layout_picture.py` from r14's final DEF, and
-[doc/schedule.rst](doc/schedule.rst) is the schedule report of the same layout.
+Figures are from run r18: `make signoff` from a clean clone of commit fa22fc2 and its `--record` run. Timing,
+IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
+hold buffers are the schedule report's ([doc/schedule.rst](doc/schedule.rst), generated from the same layout).
+Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
+on the SRAMs' typical-only view are estimates. The picture above is drawn by `scripts/layout_picture.py` from
+r18's final DEF.
 
 ## Status
 
 RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
 from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
 
-Closed: the function and the bench (twelve runs, all pass, soft bits and loop words held exactly to the bit-exact
-model wherever it follows the run), coverage (99.3% of lines, 97.7% of branches), the mutants, equivalence of the
-synthesized, placed and final netlists with the RTL, structure, crossings, timing of both modes at ss, tt and ff
-with extracted parasitics and 5% OCV, port budgets, clocks, electrical rules, placement, power grid, routing,
-antennas, static IR drop, power, gate-level simulation, DRC and LVS, the hand-off views held to the layout, and the
-project's own checks: the skew schedule (all but the insertion), the read capture against the measured dout1
-hold, the scan shift through all eight chains, the four-state run, the floorplan and scan checks, and each check
-on inputs broken on purpose (run r12). CI (`.ci/run`, which calls `make ci`) passes from a clean clone of commit
-3dad9f8 with an empty HOME in about 13 minutes ("9 passed, 0 failed").
+Closed: every target above. The function and the bench (twelve runs, all pass, soft bits and loop words held
+exactly to the bit-exact model wherever it follows the run), coverage (99.3% of lines, 97.7% of branches), the
+mutants, equivalence of the synthesized, placed and final netlists with the RTL, structure, crossings, timing of
+both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets and port skew, clocks, electrical
+rules, placement, power grid, routing, antennas, static IR drop, power, gate-level simulation, DRC and LVS, the
+hand-off views held to the layout, and the project's own checks: the skew schedule with its insertion, skew,
+slew, offsets and hold-buffer share, the read capture against the measured dout1 hold, the scan shift through
+all eight chains, the four-state run, the floorplan and scan checks, and each check on inputs broken on purpose
+(runs r12 and r16). CI (`.ci/run`, which calls `make ci`) passes from a clean clone of commit fa22fc2 with an
+empty HOME in about 10 minutes ("9 passed, 0 failed").
 
-Open, listed in [signoff/pending](signoff/pending) with its figure and cause:
+The core_clk tree is built by script (doc/plan.rst, Clock tree): the mux at the pin with a buffer beside it, an
+inverter trunk to eight taps, a feed of its own for the clock gates, register clusters below, the branches
+balanced on the routed wires, and a clock buffer on each leaf that holds registers of a late group. The buffer
+beside the mux took insertion from 3.535 ns (r14) to 3.188 ns (r15), which made room for the late offsets
+(r16); r17 failed sign-off's port skew on one late chain head, and r18 keeps port registers at the base.
 
-- core_clk insertion at ss is 3.535 ns on the latest sink against 3.5 ns. The tree is now built by script
-  (doc/plan.rst, Clock tree): the mux at the pin, an inverter trunk to eight taps, a feed of its own for the clock
-  gates, and register clusters below, balanced on the routed wires. It took the insertion from 3.971 ns (r10) to
-  3.535 ns. Three structures were tried (runs r07, r10 and r13); the depth from the mux to the registers sets the
-  rest.
-
-Known risks, in doc/design_review.rst:
+Open: nothing in signoff/pending. Known risks, in doc/design_review.rst:
 
 - S7: the SRAM's transistor netlist reads dout1 3.1 to 3.9 ns after the falling edge at ss without wiring (run
   r11), where the derated Liberty gives about 1 ns, so the read paths' slack at ss is smaller than sign-off shows.
-  The RTL captures the read at the first rising edge, and the figure rests on a reduced deck.
+  The transform's read capture lands 0.3 ns late for that reason, which adds 0.33 ns to its read; the figure
+  rests on a reduced deck, and no characterized slow view of the macro exists.
 
 The placed cell count rose from 36,640 at r05 to about 40,000 with port buffers, the 500 um wire cap and the clock
 tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer, but
@@ -79,12 +80,10 @@ about 37,000, because synthesis settings alone move the count by about half.
 
 ## Release 1.0
 
-Release 1.0 is commit bef1e92 for the design and its flow, with the sign-off configuration of commit db56a06
-(the order of two crossing entries) and the documents that record its runs added after it. It is not signed off,
-because the insertion row stands in signoff/pending. The release run (`signoff run signoff/angora_trd.toml
---release`, run r14) ended SIGNOFF PASS with 31 checks passed, since the command judges none of the project's own
-rows. No tag v1.0 is set. The release record, with the deliverables checked off item by item, is
-[runs/r14_release.rst](runs/r14_release.rst).
+Release 1.0 is commit fa22fc2, tagged v1.0; the commits after it add the documents that record its runs. The
+release run (`signoff run signoff/angora_trd.toml --release` on r18's build, after the `--record` run) ended
+SIGNOFF PASS with 31 checks passed and nothing open. The release record, with the deliverables checked off item
+by item, is [runs/r18_release.rst](runs/r18_release.rst).
 
 ## Building and testing
 
