@@ -98,7 +98,7 @@ the operands that the correlator and the detector round their inputs to. Transfo
 with placement's buffers 14 comes nearest the planned 37,000 placed cells (see the run records).
 
 The ADC level in the test cases is an rms of 512 per component (a 12 dB crest factor). A carrier then measures
-about 197 after the transform, 49 after rounding to 14 bits, and |d| about 2,400. The quantization SNR falls from
+about 197 after the transform, 49 after rounding to 14 bits, and ``|d|`` about 2,400. The quantization SNR falls from
 65 dB at the ADC to 46 dB at the transform output and 36 dB at d, well above the 22 dB that a 25 dB channel leaves.
 
 Mixer and NCO
@@ -156,8 +156,8 @@ Correlator
 
 Each sample gives the product p[n] = r[n] conj(r[n - 1,024]), with both operands rounded to MULT_W bits. A
 128-deep delay line of products feeds the moving sum S[n] = S[n - 1] + p[n] - p[n - 128], which is a single-cycle
-loop. The metric is |S| by the approximation max(|Re|, |Im|) + min(|Re|, |Im|) / 2. A leaky average E of |r|^2
-(time constant 1,024 samples) gives the reference level: a peak counts when |S| is at least LOCK_THRESHOLD / 256
+loop. The metric is ``|S|`` by the approximation ``max(|Re|, |Im|) + min(|Re|, |Im|) / 2``. A leaky average E of ``|r|^2``
+(time constant 1,024 samples) gives the reference level: a peak counts when ``|S|`` is at least LOCK_THRESHOLD / 256
 times 128 E. Each product is shifted right by 2 MULT_W - 18 with rounding, so the largest product of two samples below
 23,170 fits 16-bit I and Q, and the sum is 23 bits. The delay line
 shifts once a sample on a clock gated by the product strobe. The sum holds S[n] nine cycles after the sample's
@@ -377,7 +377,7 @@ Acquisition and transform
      - 16, 11
      - cp_sync
      - cfg_port
-     - Last peak's metric (|S| >> 4, saturated) and position f
+     - Last peak's metric (``|S| >> 4``, saturated) and position f
    * - sym_ready, sym_ref_load
      - 1 (pulse), 1
      - tbuf_ctrl

@@ -1,5 +1,5 @@
 r17: sign-off of the scheduled tree, failed on port skew
-=======================================================
+========================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit a0f3b48 (the mux driver of run r15 and
 the schedule of run r16, with the views of r16's second trial) at 8 threads, in 50 minutes. The layout

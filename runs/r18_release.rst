@@ -4,8 +4,10 @@ r18: sign-off and release 1.0
 ``make signoff SIGNOFF_FLAGS=--record`` ran from a clean clone of commit fa22fc2, beside the locked limits so that
 the lock check compares them: every stage from synthesis to GDS and the hand-off views, the sign-off command with
 ``--record`` (which wrote runs/signoff.csv), and the project's schedule report, scan shift, four-state run and
-SRAM hold check (47 minutes at 8 threads). The layout reproduced the trial build of run r16 with port registers
-kept at the base: the committed views equalled the rebuilt ones, and the schedule report gave the trial's
+SRAM hold check (47 minutes at 8 threads). Before it, a trial build of the same flow (the tree stage and
+those after it, from r14's placement, as in run r16) gave 0.337 ns of core_clk port skew at ss in ``signoff run
+--only clocks`` with its own output folder, and its views were committed (commit 0d5a08e). The clean build
+reproduced that trial: the committed views equalled the rebuilt ones, and the schedule report gave the trial's
 figures. ``signoff run signoff/angora_trd.toml --release`` then ran on the same build, with its own output folder
 (the command takes the two flags only in separate runs).
 
