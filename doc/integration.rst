@@ -76,7 +76,7 @@ layout of run r18.
      - 0.797 to 0.806
 
 core_clk's latest sinks are the transform buffers' read captures, which the skew schedule clocks 0.3 ns late
-(doc/schedule.rst). The three clocks are asynchronous to each other, and no path between them is timed.
+(:doc:`schedule`). The three clocks are asynchronous to each other, and no path between them is timed.
 
 Resets and test
 ---------------

@@ -99,7 +99,7 @@ on copies of their inputs broken on purpose, and the mutants. It ends with a lin
 | `make sram-hold` | The SRAM's dout1 hold after the rising edge from its transistor netlist, held against the schedule's bound |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout |
-| `make signoff` | Everything from a clean checkout to GDS, then the sign-off run and the project's own checks |
+| `make signoff` | Everything from a clean checkout to GDS, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv) |
 | `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
 | `make ci` | The CI run |
 
