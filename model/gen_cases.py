@@ -43,9 +43,11 @@ def main():
 NOISE_THRESHOLD = 8
 # samples from the input count at an acquire command to the float model's entry
 ACQUIRE_LATENCY = 3
-NOISE_CASE = Case('acq_noise', 155, 11, 700, Channel(25, 1500.0, 0.0, first_sample=6336),
+NOISE_CASE = Case('acq_noise', 155, 11, 700, Channel(25, 1500.0, 0.0, first_sample=7488),
                   note='noise alone until symbol 0, with acquire commands at the listed input samples')
-NOISE_ACQUIRES = (2352, 5760 + ACQUIRE_LATENCY)
+# The third command lands about 960 positions into the search that the second one started, before it decides.
+NOISE_ACQUIRES = (2352, 4800 + ACQUIRE_LATENCY, 6912 + ACQUIRE_LATENCY)
+NOISE_LOCKS = 2
 # The bench sends each command alone on the port, so its byte is taken on a known core edge, and the restart
 # reaches the block three edges later, as a loss of lock does two edges after its decision.
 COMMAND_TO_RESTART = 3
@@ -73,11 +75,13 @@ def noise_burst(case):
     return burst
 
 
-def search(front, entry, threshold):
+def search(front, entry, threshold, until):
     acquisition = Acquisition(entry, 0)
     first = entry + 1151
     while True:
         last = first + 1151
+        if last >= until:
+            return None
         if not front.extend(last):
             raise RuntimeError(f'no lock after entry at sample {entry}')
         sums = front.correlation(first, last)
@@ -98,12 +102,17 @@ def noise_locks(burst, settings, entries):
     front = FrontEnd(burst.adc_i, burst.adc_q, settings.nco_start, settings.farrow_drift)
     frac = held = settings.nco_start
     locks, swaps, unwrapped = [], [], []
-    thresholds = [NOISE_THRESHOLD] * (len(entries) - 1) + [settings.lock_threshold]
+    thresholds = [NOISE_THRESHOLD] * NOISE_LOCKS + [settings.lock_threshold] * (len(entries) - NOISE_LOCKS)
     for number, (entry, threshold) in enumerate(zip(entries, thresholds)):
         earlier = [swap for swap in swaps if swap < entry]
         if swaps and min(abs(np.array(swaps) - entry)) < 12:
             raise RuntimeError(f'acquire command at sample {entry} too near a swap')
-        acquisition = search(front, entry, threshold)
+        following = entries[number + 1] if number + 1 < len(entries) else len(burst.adc_i)
+
+        # a search that the next command cuts short gives no lock
+        acquisition = search(front, entry, threshold, following)
+        if acquisition is None:
+            continue
         acquisition.count_origin = 0 if number == 0 else (earlier[-1] + 1 if earlier else -2)
         step = acquisition.angle / (2 * np.pi * c.FFT_SIZE)
         frac = wrap_frequency(frac + step, settings.nco_start)
@@ -115,7 +124,6 @@ def noise_locks(burst, settings, entries):
         while swap <= acquisition.search_end:
             swap += c.SYMBOL
         acquisition.first_swap = swap
-        following = entries[number + 1] if number + 1 < len(entries) else len(burst.adc_i)
         swaps += list(range(swap, following, c.SYMBOL))
         locks.append(acquisition)
     return locks, unwrapped
@@ -146,7 +154,7 @@ def simulate_noise_case(case):
 
     # the block itself, with the commands on their core edges and the usual threshold for the last search
     edges = [command_edge(case, sample) for sample in NOISE_ACQUIRES]
-    thresholds = [NOISE_THRESHOLD] * (len(edges) - 1) + [s.lock_threshold]
+    thresholds = [NOISE_THRESHOLD] * (NOISE_LOCKS - 1) + [s.lock_threshold] * (len(edges) - NOISE_LOCKS + 1)
     commands = [(edge + COMMAND_TO_RESTART, threshold) for edge, threshold in zip(edges, thresholds)]
     config = replace(block_config(s), lock_threshold=NOISE_THRESHOLD)
     block = Block(burst.adc_i, burst.adc_q, config, case.feed_adc_edge, commands=commands).run()

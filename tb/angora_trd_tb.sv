@@ -2112,14 +2112,16 @@ module angora_trd_tb;
     note($sformatf("%0d symbols left, %0d with the overflow flag", releases.size(), overflows));
   endtask
 
-  // Two acquisitions lock on noise at a low threshold, each followed by an acquire command, and the third,
-  // at the usual threshold, finds the signal at its offset. These locks are judged against the model. An ADC
-  // reset in the traffic that follows then enters acquisition once more.
+  // Two acquisitions lock on noise at a low threshold, each followed by an acquire command. The third, at the
+  // usual threshold, is cut short by another command before it decides, and the fourth finds the signal at its
+  // offset. These locks are judged against the model. An ADC reset in the traffic that follows then enters
+  // acquisition once more.
   task automatic run_acq_noise();
     string text;
     int threshold = 0;
-    int acquire_at[2] = '{0, 0};
-    int acquire_edge[2] = '{0, 0};
+    int acquire_at[3] = '{0, 0, 0};
+    int acquire_edge[3] = '{0, 0, 0};
+    int locks_before[3] = '{1, 2, 2};
     int first_released = -1;
     int first_seen = 1 << 30;
     logic [31:0] frequency;
@@ -2128,8 +2130,8 @@ module angora_trd_tb;
     check_symbol_drops = 0;
     load_case();
     if (!case_value("noise_threshold", threshold) || !case_text("acquire_commands", text)
-        || $sscanf(text, "after samples %d %d, taken on core edges %d %d", acquire_at[0], acquire_at[1],
-                   acquire_edge[0], acquire_edge[1]) != 4
+        || $sscanf(text, "after samples %d %d %d, taken on core edges %d %d %d", acquire_at[0], acquire_at[1],
+                   acquire_at[2], acquire_edge[0], acquire_edge[1], acquire_edge[2]) != 6
         || !case_text("released_symbols", text) || $sscanf(text, "%d", first_released) != 1) begin
       fail({case_dir, "/case.txt: noise_threshold, acquire_commands or released_symbols not understood"});
     end
@@ -2141,11 +2143,11 @@ module angora_trd_tb;
     write_register(REG_ACQ, 32'h0004_0000 | threshold);
     start_feed();
 
-    // noise locks
-    for (int n = 0; n < 2; n++) begin
+    // noise locks, then a search on noise cut short
+    for (int n = 0; n < 3; n++) begin
       wait_sample(acquire_at[n] - ACQUIRE_LEAD);
-      if (locks_seen != n + 1) begin
-        fail($sformatf("%0d locks by sample %0d, expected %0d on noise", locks_seen, sample_count, n + 1));
+      if (locks_seen != locks_before[n]) begin
+        fail($sformatf("%0d locks by sample %0d, expected %0d on noise", locks_seen, sample_count, locks_before[n]));
       end
       send_acquire(acquire_edge[n], n == 1);
       note($sformatf("acquire command taken on core edge %0d, sample %0d", acquire_edge[n], sample_count));
@@ -2175,7 +2177,7 @@ module angora_trd_tb;
   endtask
 
   // The model restarts acquisition on the core edge that case.txt gives, so the command goes alone on the port,
-  // its byte taken on exactly that edge. The threshold goes back to 0x80 just before the last command.
+  // its byte taken on exactly that edge. The threshold goes back to 0x80 just before the second command.
   localparam int ACQUIRE_LEAD = 16;
 
   task automatic send_acquire(int take_edge, bit usual_threshold);
