@@ -367,11 +367,50 @@ module angora_trd_tb;
         fail({case_dir, "/case.txt: corrupted_index not understood: ", jump});
         corrupted_position = -1;
       end else begin
+        corrupted_sent = sent_index;
         note($sformatf("symbol %0d carries index 0x%03h in place of 0x%03h", corrupted_position, sent_index,
                        true_index));
       end
     end else if (corrupted_index_needed) begin
       fail({case_dir, "/case.txt gives no corrupted_index"});
+    end
+    index_jump_position = -1;
+    if (case_text("index_jump", jump)) begin
+      int index;
+      int previous;
+      if ($sscanf(jump, "symbol %d carries 0x%h after 0x%h", index_jump_position, index, previous) != 3
+          || index_jump_position < 1 || index_jump_position >= symbols.size()
+          || index != int'(symbols[index_jump_position][11:0])
+          || previous != int'(symbols[index_jump_position - 1][11:0])
+          || index == ((previous + 1) & 12'hfff)) begin
+        fail({case_dir, "/case.txt: index_jump not understood: ", jump});
+        index_jump_position = -1;
+      end else begin
+        note($sformatf("symbol %0d carries index 0x%03h after 0x%03h", index_jump_position, index, previous));
+      end
+    end else if (index_jump_needed) begin
+      fail({case_dir, "/case.txt gives no index_jump"});
+    end
+
+    // The flywheel counts one a symbol and takes the received index only when it follows the one received before.
+    // Started before the first corrupted or jumping index, it gives every later symbol the index that it must
+    // leave with.
+    flywheel_index.delete();
+    for (int position = 0; position < symbols.size(); position++) begin
+      int received = position == corrupted_position ? corrupted_sent : int'(symbols[position][11:0]);
+      int previous = position - 1 == corrupted_position ? corrupted_sent
+                     : position > 0 ? int'(symbols[position - 1][11:0]) : -1;
+      int predicted = position > 0 ? (flywheel_index[position - 1] + 1) & 12'hfff : received;
+      flywheel_index.push_back(received == predicted || received == ((previous + 1) & 12'hfff) ? received
+                               : predicted);
+      if (flywheel_index[position] != int'(symbols[position][11:0])) begin
+        if (position_of.exists(flywheel_index[position])) begin
+          fail($sformatf("%s: symbol %0d would leave as 0x%03h, the index of symbol %0d", case_dir, position,
+                         flywheel_index[position], position_of[flywheel_index[position]]));
+        end else begin
+          position_of[flywheel_index[position]] = position;
+        end
+      end
     end
     if (!case_text("bit_errors_expected", jump)) begin
       fail({case_dir, "/case.txt gives no bit_errors_expected"});
@@ -468,6 +507,10 @@ module angora_trd_tb;
   int marker_delay = 600;
   bit corrupted_index_needed = 0;
   int corrupted_position = -1;
+  int corrupted_sent = -1;
+  bit index_jump_needed = 0;
+  int index_jump_position = -1;
+  int flywheel_index[$];
   int drain_samples = 1400;
   bit case_coherent = 0;
   bit ready_random = 0;
@@ -1294,6 +1337,7 @@ module angora_trd_tb;
     case_name = test_name;
     acquisition_time_check = 1;
     corrupted_index_needed = test_name == "acq_r0";
+    index_jump_needed = test_name == "acq_r0";
     ready_random = test_name == "acq_r1_p1900";
     load_case();
     start_up();
@@ -1834,9 +1878,10 @@ module angora_trd_tb;
     end
   endtask
 
-  // index flywheel against a corrupted received index
+  // index flywheel against a corrupted received index and a jump of the transmitted index
   task automatic check_flywheel();
     int left = 0;
+    int jumped = 0;
     foreach (releases[i]) begin
       release_t r = releases[i];
       int expected = -1;
@@ -1855,9 +1900,18 @@ module angora_trd_tb;
         fail($sformatf("symbol 0x%03h left before any symbol was complete", r.index));
         continue;
       end
-      if (r.index != int'(symbols[expected][11:0])) begin
-        fail($sformatf("symbol %0d left with index 0x%03h, its markers carry 0x%03h", expected, r.index,
-                       symbols[expected][11:0]));
+      if (r.index != flywheel_index[expected]) begin
+        fail($sformatf("symbol %0d left with index 0x%03h, the flywheel gives 0x%03h and its markers carry 0x%03h",
+                       expected, r.index, flywheel_index[expected], symbols[expected][11:0]));
+      end
+
+      // the first symbol after the jump keeps the counted index, so its marker is later and it leaves late
+      if (expected == index_jump_position) begin
+        jumped++;
+        if (!r.late || r.overflow) begin
+          fail($sformatf("symbol 0x%03h after the index jump left with flags late %0d, overflow %0d", r.index,
+                         r.late, r.overflow));
+        end
       end
       if (expected != corrupted_position) begin
         continue;
@@ -1884,9 +1938,13 @@ module angora_trd_tb;
                        r.time_first - marker_time));
       end
     end
-    if (left != 1) begin
+    if (corrupted_position >= 0 && left != 1) begin
       fail($sformatf("symbol %0d with the corrupted index left %0d times with the locked flag", corrupted_position,
                      left));
+    end
+    if (index_jump_position >= 0 && jumped != 1) begin
+      fail($sformatf("symbol %0d after the index jump left %0d times with the locked flag", index_jump_position,
+                     jumped));
     end
   endtask
 
@@ -2234,7 +2292,7 @@ module angora_trd_tb;
     end
     check_markers();
     check_releases();
-    if (corrupted_position >= 0) begin
+    if (corrupted_position >= 0 || index_jump_position >= 0) begin
       check_flywheel();
     end
     if (test_name == "packets") begin

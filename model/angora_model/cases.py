@@ -20,6 +20,7 @@ class Case:
     settings: Settings = field(default_factory=Settings)
     note: str = ''
     corrupted_index: tuple | None = None
+    index_step: tuple | None = None
     feed_adc_edge: int = 1024
     mode_switch_release: int | None = None
 
@@ -27,7 +28,7 @@ class Case:
 CASES = [
     Case('workload', 101, 14, 4090, Channel(25, 300.0, 20.0, first_sample=400), Settings(window=15),
          note='sustained input, index wraps from 4095 to 0, write TRACK = 0x0F10 before the first sample'),
-    Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10)),
+    Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10), index_step=(8, 2)),
     Case('acq_r1_p1900', 124, 10, 1000, Channel(25, 1900.0, 0.0, first_sample=785)),
     Case('acq_r513_m1900', 116, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273)),
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
@@ -143,7 +144,8 @@ def simulate(case):
     if case.channel.jump_sample is not None:
         length += max(case.channel.jump_delay, 0)
     length += TAIL
-    burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index)
+    burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index,
+                       case.index_step)
     receiver = FloatReceiver(case.settings).run(burst.adc_i, burst.adc_q)
     return case_result(case, burst, receiver, fixed_model(case, burst))
 
@@ -254,6 +256,10 @@ def case_text(result):
         symbol = case.corrupted_index[0]
         lines.append(f'corrupted_index = symbol {symbol} carries 0x{burst.sent_indices[symbol]:03x} '
                      f'in place of 0x{burst.indices[symbol]:03x}')
+    if case.index_step is not None:
+        symbol = case.index_step[0]
+        lines.append(f'index_jump = symbol {symbol} carries 0x{burst.indices[symbol]:03x} '
+                     f'after 0x{burst.indices[symbol - 1]:03x}')
     if case.note:
         lines.append(f'note = {case.note}')
     return lines

@@ -72,10 +72,15 @@ def transmit_times(channel, count):
     return (sample - delay) / (1 + channel.sample_rate_ppm * 1e-6)
 
 
-def make_burst(seed, symbol_count, first_index, channel, sample_count, corrupted_index=None):
+def make_burst(seed, symbol_count, first_index, channel, sample_count, corrupted_index=None, index_step=None):
     bit_source = np.random.default_rng([seed, 0])
     noise_source = np.random.default_rng([seed, 1])
     indices = (first_index + np.arange(symbol_count)) % 4096
+
+    # an index jump: from one symbol on, the transmitter's count moves on by more than one
+    if index_step is not None:
+        symbol, step = index_step
+        indices[symbol:] = (indices[symbol:] + step - 1) % 4096
 
     # a corrupted index is flipped on the signalling carriers of one symbol alone, the others keep their own
     sent_indices = indices.copy()
