@@ -54,8 +54,9 @@ acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the 
      - Acquisition from reset at start phases r of 0, 1 and 513 and offsets of 0, +1,900 and -1,900 Hz. Every
        symbol from the first released one is compared, and the first released symbol must be the one that the
        acquisition sequence predicts. acq_r1_p1900 also toggles sb_tready at random. In acq_r0 one symbol in the
-       middle of the case carries a corrupted index (see below). overflow_ready holds every marker back until the
-       alignment buffer overflows, with sb_tready high (see below).
+       middle of the case carries a corrupted index, and the transmitted index later skips one value (see below).
+       overflow_ready holds every marker back until the alignment buffer overflows, with sb_tready high (see
+       below).
    * - handoff
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are
@@ -73,8 +74,8 @@ acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the 
        from the first sample after the reset.
    * - acq_noise
      - acq_noise
-     - Two locks on noise, each followed by an acquire command, then a lock on the returning signal at
-       +1,500 Hz (see below). Then adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after
+     - Two locks on noise, each followed by an acquire command, a search on noise cut short by a third command,
+       then a lock on the returning signal at +1,500 Hz (see below). Then adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after
        it. STATUS must show acquisition, and the receiver must relock.
    * - reset_sat
      - phase_step
@@ -110,8 +111,8 @@ The following are checked in every run:
   on exactly the 201st beat, sts_tlast on the last byte of each response, and sb_tuser the same on every beat.
 - cfg_tready, sb_tvalid and sts_tvalid low at every core_clk edge while core_rst_n is low, and cfg_tready low while a
   response waits for sts_tready.
-- Each released symbol's index is one that the case sent, and a locked symbol leaves at most once and only after its
-  last sample was sent. Its coherent flag matches the detector mode, and in every run but handoff it carries the
+- Each released symbol's index is one that the case sent, or the one that the index flywheel gives it after an
+  index jump, and a locked symbol leaves at most once and only after its last sample was sent. Its coherent flag matches the detector mode, and in every run but handoff it carries the
   locked flag.
 - Marker rules. A symbol without flags must have had its own marker sent. A late symbol must have had a later index
   sent first, so a marker that the satellite side never sent is caught. A late flag is an error when the symbol's
@@ -204,12 +205,19 @@ with four committed symbols fails the run, because the oldest then leaves before
 Acquisition on noise
 ~~~~~~~~~~~~~~~~~~~~
 
-The acq_noise case holds noise alone, at the full ADC level, until sample 6,336. The run writes LOCK_THRESHOLD = 8
+The acq_noise case holds noise alone, at the full ADC level, until sample 7,488. The run writes LOCK_THRESHOLD = 8
 before the first sample, so the search from reset locks on the largest noise peak. An acquire command after input
 sample 2,352 starts a second search on noise, which locks too. ACQ is then written back to 0x4_0080, and a
-command after sample 5,763 starts the third search, which finds the signal. Both commands come before any symbol
-is detected on noise, so the loops learn nothing from it and each lock adds only its peak angle to the held
-offset.
+command after sample 4,803 starts a third search. Its positions begin at sample 5,951, and a command after sample
+6,915, about 960 positions later and before that search decides, starts the fourth search, which finds the
+signal. No lock may be seen between the second and the third command. Every command comes before any symbol is
+detected on noise, so the loops learn nothing from it and each lock adds only its peak angle to the held offset.
+
+The fourth search must cover all 1,152 positions from its own start, so its lock is decided after sample 9,216. A
+search count that an entry leaves where it was would end that search about 960 positions early, and the lock
+would come one search later. A copy of the RTL, kept outside the repository, whose search count is not cleared at
+entry or lock fails the run that way: the signal lock is seen at sample 9,421, and the loops' words and the soft
+bits of the next symbol differ from the model's.
 
 The fixed-point model restarts acquisition on a core_clk edge, and the NCO phase of every later sample depends on
 that edge. The run therefore waits for the sample 16 before each command, takes the configuration port, sends the
@@ -238,13 +246,13 @@ the carrier offset (6,144), and the first released symbol must be the model's fi
      - 3,301, 3,301
      - 3,656, 3,656
    * - Third, signal
-     - 1,117, 1,117
-     - 18,707, 18,707
-     - 6,135, 6,135
+     - 577, 577
+     - 18,887, 18,887
+     - 6,137, 6,137
    * - After the ADC reset
      - Not judged, 10
-     - Not judged, 16,961
-     - Within 40 of 6,144, 6,140
+     - Not judged, 16,941
+     - Within 40 of 6,144, 6,117
 
 In the model the held offset after the two noise locks is +892 Hz. Without the wrap at lock it would be
 -3,108 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
@@ -317,16 +325,24 @@ In the acq_r0 case the signalling carriers of symbol 6 carry index 0x417 in plac
 every other symbol carries its own index. case.txt names the symbol in its ``corrupted_index`` line, which the
 acq_r0 run must find. Markers carry the true indices, so the flywheel must give symbol 6 the index 0x017.
 
-Each locked symbol of that run is matched to a position by time, since it leaves on its marker, after its own last
-sample and before the next symbol's last sample. Its index must equal the one that the markers carry for that
-position. The corrupted symbol must leave exactly once, with the locked flag and without the late or overflow flag,
-at most 100 samples after its own marker was sent.
+In the same case the transmitted index steps from 0x018 to 0x01a at symbol 8, and case.txt gives the step in its
+``index_jump`` line, which must agree with symbols.hex. Symbol 8 disagrees with the flywheel, which gives it the
+counted index 0x019. Symbol 9 then carries 0x01b, one more than the index received just before it, so the
+flywheel must reload and give it 0x01b. Markers carry the transmitted indices, so symbol 8 waits for a marker 0x019
+that never comes and leaves late when marker 0x01a arrives.
 
-A variant of the case in which symbols 6 and 7 carry 0x013 and 0x014 (two consecutive indices, so the flywheel
-must reload) fails the check, because symbols 7 and 8 then leave as 0x014 and 0x015. A flywheel that takes every
-received index fails it too, since symbol 6 then waits for a marker 0x417 that never comes. The run also fails
-when case.txt has no ``corrupted_index`` line. The two failing variants were run once from copies outside the
-repository and are not kept.
+The bench applies the flywheel rule to the received indices (symbols.hex, with the corrupted one in its place),
+from a flywheel loaded before symbol 6, and gets the index that each symbol must leave with. Each locked symbol of
+the run is matched to a position by time, since it leaves on its marker, after its own last sample and before the
+next symbol's last sample. Its index must equal the flywheel's for that position. The corrupted symbol must leave
+exactly once, with the locked flag and without the late or overflow flag, at most 100 samples after its own marker
+was sent. Symbol 8 must leave exactly once, with the late flag.
+
+Copies of the RTL kept outside the repository fail the run. With a flywheel that never loads the last received
+index, symbol 9 leaves as 0x01a, a second time for position 8. With a flywheel that takes every received index,
+symbol 6 waits for a marker 0x417 that never comes and the output stops after symbol 5. The run also fails when
+case.txt has no ``corrupted_index`` or ``index_jump`` line, or when ``index_jump`` names another symbol than
+symbols.hex does. These copies of the case were not kept.
 
 What the bench cannot see
 ~~~~~~~~~~~~~~~~~~~~~~~~~
