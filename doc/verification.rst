@@ -387,11 +387,11 @@ Known gaps
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
 - The timing loop's output has no stated scale in the specification. DRIFT is held to the model's word in the
   runs that the model follows, and only checked for moving in the others.
-- Mutants (seed-0 draw, sign-off runs on the merge of the overflow_ready and acq_noise runs): 29 of 30 drawn over
-  all modules are caught (26 needed) and 17 of 20 in control logic (14 needed). The survivor over all modules sets
-  bit 11 of TRANSFORM to 0, which it is in every run, since a transform always takes 5,182 cycles and an aborted
-  one leaves the register alone. In control logic, decide_metric loading in every cycle changes nothing, because
-  the best metric cannot change while a decision is pending. Clearing the search count at lock or entry matters
-  only for an entry in the middle of an acquisition search, which no run makes (acq_noise sends its commands
-  while tracking). A flywheel whose last received index never loads shows only when two consecutive received
-  indices disagree with a loaded flywheel, which no case holds.
+- Mutants (seed-0 draw, sign-off run with acq_noise's search cut short and acq_r0's index jump): 29 of 30 drawn
+  over all modules are caught (26 needed) and 19 of 20 in control logic (14 needed). Line coverage stays at 1,414
+  of 1,424 and branch coverage at 583 of 597. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
+  it is in every run, since a transform always takes 5,182 cycles and an aborted one leaves the register alone.
+  The survivor in control logic loads decide_metric in every cycle rather than at the end of a search, which
+  changes nothing. The best metric changes only at a searched position. Acquisition searches no position while a
+  decision is pending, and in tracking the next window is a symbol away, while a decision takes the vectoring
+  CORDIC's 14 steps. A TRACK write that moves the window restarts acquisition, which drops the pending decision.
