@@ -75,8 +75,8 @@ acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the 
    * - acq_noise
      - acq_noise
      - Two locks on noise, each followed by an acquire command, a search on noise cut short by a third command,
-       then a lock on the returning signal at +1,500 Hz (see below). Then adc_rst_n alone in mid-traffic, with a sample in the first adc_clk cycle after
-       it. STATUS must show acquisition, and the receiver must relock.
+       then a lock on the returning signal at +1,500 Hz (see below). Then adc_rst_n alone in mid-traffic, with a
+       sample in the first adc_clk cycle after it. STATUS must show acquisition, and the receiver must relock.
    * - reset_sat
      - phase_step
      - sat_rst_n alone, one cycle after a marker is sent, with another marker sent during the reset and one in the
@@ -112,8 +112,8 @@ The following are checked in every run:
 - cfg_tready, sb_tvalid and sts_tvalid low at every core_clk edge while core_rst_n is low, and cfg_tready low while a
   response waits for sts_tready.
 - Each released symbol's index is one that the case sent, or the one that the index flywheel gives it after an
-  index jump, and a locked symbol leaves at most once and only after its last sample was sent. Its coherent flag matches the detector mode, and in every run but handoff it carries the
-  locked flag.
+  index jump, and a locked symbol leaves at most once and only after its last sample was sent. Its coherent flag
+  matches the detector mode, and in every run but handoff it carries the locked flag.
 - Marker rules. A symbol without flags must have had its own marker sent. A late symbol must have had a later index
   sent first, so a marker that the satellite side never sent is caught. A late flag is an error when the symbol's
   own marker was sent well before any later one. Markers sent while either side is in reset do not count.
