@@ -34,7 +34,7 @@ project's own checks passed, and signoff/pending is empty. See [Status](#status)
 | Cells | about 37,000 | 35,547 synthesized, 40,202 placed (sign-off's counts) | estimate, 9% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
-| Mutants | the sign-off bars | 29 of 30 over all modules, 17 of 20 in control logic | met |
+| Mutants | the sign-off bars | 29 of 30 over all modules, 17 of 20 in control logic (19 of 20 with the bench of run r19) | met |
 
 Figures are from run r18: `make signoff` from a clean clone of commit fa22fc2 and its `--record` run. Timing,
 IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
@@ -57,7 +57,7 @@ hand-off views held to the layout, and the project's own checks: the skew schedu
 slew, offsets and hold-buffer share, the read capture against the measured dout1 hold, the scan shift through
 all eight chains, the four-state run, the floorplan and scan checks, and each check on inputs broken on purpose
 (runs r12 and r16). CI (`.ci/run`, which calls `make ci`) passes from a clean clone of commit fa22fc2 with an
-empty HOME in about 10 minutes ("9 passed, 0 failed").
+empty HOME in about 10 minutes ("9 passed, 0 failed"), and again from commit 3ada55c.
 
 The core_clk tree is built by script (doc/plan.rst, Clock tree): the mux at the pin with a buffer beside it, an
 inverter trunk to eight taps, a feed of its own for the clock gates, register clusters below, the branches
@@ -80,10 +80,14 @@ about 37,000, because synthesis settings alone move the count by about half.
 
 ## Release 1.0
 
-Release 1.0 is commit fa22fc2, tagged v1.0; the commits after it add the documents that record its runs. The
-release run (`signoff run signoff/angora_trd.toml --release` on r18's build, after the `--record` run) ended
-SIGNOFF PASS with 31 checks passed and nothing open. The release record, with the deliverables checked off item
-by item, is [runs/r18_release.rst](runs/r18_release.rst).
+Release 1.0 is commit fa22fc2, tagged v1.0. The release run (`signoff run signoff/angora_trd.toml --release`
+on r18's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
+record, with the deliverables checked off item by item, is [runs/r18_release.rst](runs/r18_release.rst).
+
+The commits after the release add the documents that record its runs, and stimulus in two bench cases
+(acq_noise and acq_r0) that catches two more mutants in control logic. The design, its flow and the layout are
+unchanged. The sign-off command ran again on r18's build with that bench (run r19,
+[runs/r19_mutant_stimulus.rst](runs/r19_mutant_stimulus.rst)) and ended SIGNOFF PASS with 31 checks passed.
 
 ## Building and testing
 
