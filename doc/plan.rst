@@ -558,6 +558,23 @@ ff_n40C_1v95 (deciles 0.58 to 0.78). With the 5% OCV on top and at least 10% eac
 Every figure that rests on the SRAM view is an estimate. The macro's 0.04 ns slew limit on its address and mask
 pins lies outside its own tables and no cell meets it; the flow holds those pins to the view's default of 0.5 ns.
 
+SRAM antenna view
+~~~~~~~~~~~~~~~~~
+
+The macro's LEF states no antenna figures. The flow's copy of it gives each input pin a gate area of 0.06 um2,
+and sign-off reads the same copy, so that the nets into the macros are judged like any other. The figure is an
+assumed gate area, not one taken from the macro's layout.
+
+The router's antenna repair runs after global and after detailed routing, with its own check. That check counts
+the driver's diffusion on every net. Sign-off's check counts none where a net reaches a macro's met4 pin from the
+metal below it after a long met4 run elsewhere on the net, and in run r20 it found six such nets over the met4
+side-area ratio that the router's check had passed. The flow therefore checks the routed layout as sign-off reads
+it, with OpenROAD's check, and places a buf_2 4 um outside the macro's edge for each macro pin that it finds
+(``flow/antenna.tcl``). The pin then has a net of a few microns, and the long run ends on the buffer's input,
+which both checks judge with its driver's diffusion. Only the new buffers move, and only their two nets are
+routed again. The repaired layout must check clean, or the stage fails. The six buffers of run r20 sit on
+write-data pins, whose paths have more than 7.8 ns of setup slack at ss.
+
 Clocks and modes
 ----------------
 

@@ -6,9 +6,10 @@ BACKEND_COMMON := $(FLOW_COMMON) flow/timing.tcl flow/settings/cts.tcl
 CTS_DB := $(BUILD)/cts/$(TOP).odb
 ROUTE_DB := $(BUILD)/route/$(TOP).odb
 ECO_DB := $(BUILD)/eco/$(TOP).odb
+ANTENNA_DB := $(BUILD)/antenna/$(TOP).odb
 FINAL_DB := $(BUILD)/final/$(TOP).odb
 
-.PHONY: cts route eco final gds handoff schedule
+.PHONY: cts route eco antenna final gds handoff schedule
 
 $(STAMPS)/cts.sum: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(CONSTRAINTS) $(FAST_LIB) $(TYPICAL_LIB),$(shell $(PNR_TOOL) -version) $(CTS_OPTIONS))
@@ -35,8 +36,31 @@ $(ECO_DB): $(STAMPS)/eco.sum
 	@rm -rf $(BUILD)/eco && mkdir -p $(BUILD)/eco
 	STAGE=eco $(PNR_RUN) -log $(BUILD)/eco/eco.log flow/eco.tcl > /dev/null || { tail -30 $(BUILD)/eco/eco.log; exit 1; }
 
-$(STAMPS)/final.sum: $(ECO_DB) FORCE
-	$(call stamp,$(ECO_DB) $(BACKEND_COMMON) flow/final.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
+# Antennas as sign-off judges them: the routed DEF is checked with the platform's LEFs and the run-time SRAM
+# LEF, since the router's own check counted diffusion that sign-off's does not at the SRAMs' met4 pins. A
+# buffer goes beside each macro pin found, and the repaired layout must check clean.
+PLATFORM_LEF_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/sky130hd/lef
+ANTENNA_CHECK_RUN = PLATFORM_TECH_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd.tlef \
+	PLATFORM_CELL_LEF=$(PLATFORM_LEF_DIR)/sky130_fd_sc_hd_merged.lef \
+	openroad -no_splash -no_init -threads $(THREADS) -exit -log
+$(STAMPS)/antenna.sum: $(ECO_DB) FORCE
+	$(call stamp,$(ECO_DB) $(BACKEND_COMMON) flow/antenna.tcl flow/antenna_check.tcl flow/settings/route.tcl flow/settings/antenna.tcl $(SRAM_LEF),$(shell $(PNR_TOOL) -version) $(shell openroad -version))
+
+antenna: $(ANTENNA_DB)
+$(ANTENNA_DB): $(STAMPS)/antenna.sum
+	@rm -rf $(BUILD)/antenna && mkdir -p $(BUILD)/antenna
+	ANTENNA_DEF=$(BUILD)/eco/$(TOP).def ANTENNA_REPORT=$(BUILD)/antenna/found.rpt ANTENNA_CLEAN=0 \
+	    $(ANTENNA_CHECK_RUN) $(BUILD)/antenna/found.log flow/antenna_check.tcl > /dev/null || \
+	    { tail -30 $(BUILD)/antenna/found.log; exit 1; }
+	STAGE=antenna ANTENNA_FOUND=$(BUILD)/antenna/found.rpt $(PNR_RUN) -log $(BUILD)/antenna/antenna.log flow/antenna.tcl \
+	    > /dev/null || { tail -30 $(BUILD)/antenna/antenna.log; exit 1; }
+	ANTENNA_DEF=$(BUILD)/antenna/$(TOP).def ANTENNA_REPORT=$(BUILD)/antenna/check.rpt ANTENNA_CLEAN=1 \
+	    $(ANTENNA_CHECK_RUN) $(BUILD)/antenna/check.log flow/antenna_check.tcl > /dev/null || \
+	    { tail -30 $(BUILD)/antenna/check.log; exit 1; }
+	@grep -h '^antenna violations' $(BUILD)/antenna/found.log $(BUILD)/antenna/antenna.log $(BUILD)/antenna/check.log
+
+$(STAMPS)/final.sum: $(ANTENNA_DB) FORCE
+	$(call stamp,$(ANTENNA_DB) $(BACKEND_COMMON) flow/final.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
 
 final: $(FINAL_DB)
 $(FINAL_DB): $(STAMPS)/final.sum

@@ -5,7 +5,7 @@ set reports [file join $build $stage]
 set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms/sky130hd]
 
 read_scene_views
-read_db [stage_file eco odb]
+read_db [stage_file antenna odb]
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage $stage

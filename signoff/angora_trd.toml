@@ -14,9 +14,12 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The flow's run-time copy of the LEF, which gives each input pin a gate area, so that the antenna check
+# judges the nets into the macros.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 # scan
 [[inserted]]
