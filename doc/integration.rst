@@ -109,3 +109,7 @@ Not checked
 - Crosstalk and signal integrity, which sign-off does not judge.
 - Flat timing with the chip: the timing models stand in for the block.
 - IR drop with the chip's own grid and bumps, and dynamic drop.
+- The antenna rule at the SRAMs' input pins with their real gate area. The kit's LEF gives none, and the block
+  is checked with an assumed 0.06 um2 on each input pin (see :doc:`plan`, SRAM antenna view). The abstract's
+  pins carry the antenna figures that the writer gives them, and nets that the chip routes to the block's pins
+  are judged at the top.

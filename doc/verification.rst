@@ -371,8 +371,9 @@ register without reset, a cell master that no LEF defines, an unconstrained endp
 It passes only when every check passes the good input and fails each broken copy with the expected line, since a
 crash fails a check too. It runs in under a minute and is part of ``make ci``. The results are in run record r12.
 The checks that read a routed build (the schedule report, the hand-off constraints read back, the capture bound)
-were broken by hand on routed builds and are not in ``make negative``: run r12 records them, and run r16 the
-schedule report's read-capture plan rule.
+were broken by hand on routed builds and are not in ``make negative``: run r12 records them, run r16 the
+schedule report's read-capture plan rule, and run r20 the antenna stage's final check, which failed on the
+routed layout of run r18.
 
 Known gaps
 ----------
