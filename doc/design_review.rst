@@ -109,7 +109,7 @@ when its test or run exists in the project and passes.
      - Read-address registers stand in the gap east of each macro; the gaps are counted at about 60 vertical
        signals a row against about 130 met2 tracks.
      - Global-route overflow map of the first placed design.
-     - closed: every routed layout since r06 has no router violation, and r10, r14 and r18 pass DRC; r06 is recorded with its global-route overflow against the reduced capacity
+     - closed: every routed layout since r06 has no router violation, and r10, r14, r18 and r21 pass DRC; r06 is recorded with its global-route overflow against the reduced capacity
    * - S1
      - serious
      - Repeated acquisitions on noise each added up to 2 kHz to the held frequency, so the NCO could settle a whole
@@ -179,3 +179,16 @@ when its test or run exists in the project and passes.
      - Run r11, bare and wired decks.
      - open: the figures are estimates from a reduced deck without extracted wiring, and no characterized view
        of the macro at ss exists to time the read against
+   * - S8
+     - serious
+     - Sign-off read the kit's SRAM LEF, which states no antenna gate area, so its antenna check judged nothing at
+       the macros' input pins. Read with the flow's copy of that LEF (0.06 um2 for each input pin), the layout of
+       release 1.0 (run r18) breaks the met4 side-area ratio on six write-data nets, 466.53 to 3671.73 against 400.
+       The router's own check counts the driver's diffusion at such a pin and passed all six.
+     - Sign-off names the flow's SRAM LEF. An antenna stage after the ECO checks the routed layout as sign-off reads
+       it, puts a buffer beside each macro pin over a ratio, and fails unless the layout is then clean (plan, SRAM
+       antenna view).
+     - Run r20: sign-off's check failing on r18's layout, the stage's trial, and the stage's own check failing on
+       r18's routed DEF. Run r21: the stage found and fixed six pins, and sign-off's antenna check passed.
+     - closed: sign-off's antenna check passes in run r21. The gate area is the flow's assumption, not a figure
+       from the kit (integration notes, Not checked)

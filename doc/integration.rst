@@ -42,14 +42,14 @@ Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: m
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
 there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.59% of the supply
-in run r18, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+in run r21, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
 clock to the block's mean arrival below. Arrivals are from the pin, the midpoint of early and late, in the final
-layout of run r18.
+layout of run r21.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ layout of run r18.
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 2.868
+     - 2.869
      - 2.669 to 3.466
      - 1.169
      - 1.078 to 1.442

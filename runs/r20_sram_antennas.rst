@@ -50,7 +50,10 @@ On a copy of r18's build (the flow of commit 1c19856, which reran only the anten
    antenna violations: 0 nets
 
 The legalizer put the buffers' top edges 10.1 to 12.9 um below the macros' south edges, outside the 10 um
-halo. Sign-off on that build, with the flow's SRAM LEF named, ``--only`` the layout and timing checks:
+halo. The incremental global route of the stage, with the router's own antenna repair, found 5 violations on
+the nets it routed again and mended them with 6 jumpers (wire only) and 2 diodes, so the layout has 8 more cells
+than r18's: the six buffers and the two diodes. Sign-off on that build, with the flow's SRAM LEF named,
+``--only`` the layout and timing checks:
 
 .. code-block:: text
 
@@ -87,3 +90,6 @@ a bad input: run with its clean flag on r18's routed DEF, it printed ``antenna v
    * - Standard-cell area, schedule report (um2)
      - 531,504.8
      - 531,539.8
+   * - Placed cells, sign-off's count
+     - 40,202
+     - 40,210

@@ -9,9 +9,11 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 
 ![Routed layout: the eight SRAMs in two rows, the logic in the centre channel, the delay line in its region west of the macros](doc/images/angora_trd.png)
 
-**Release 1.0 is signed off.** Run r18 (`make signoff` from a clean clone of commit fa22fc2, then
+**Release 1.1 is signed off.** Run r21 (`make signoff` from a clean clone of commit 533da86, then
 `signoff run --release` on that build) ended SIGNOFF PASS in both the `--record` and the `--release` run, the
-project's own checks passed, and signoff/pending is empty. See [Status](#status).
+project's own checks passed, and signoff/pending is empty. Release 1.1 replaces release 1.0, whose layout breaks
+the antenna rule on six nets into the SRAMs once sign-off reads the SRAM LEF with gate areas (run r20). See
+[Status](#status).
 
 ## Targets and results
 
@@ -21,7 +23,7 @@ project's own checks passed, and signoff/pending is empty. See [Status](#status)
 | Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.347 / +0.092 ns | met |
 | Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.966 ns, hold +0.473 / +0.092 ns | met |
 | core_clk insertion at ss, every sink | at most 3.5 ns | 3.466 ns | met |
-| core_clk skew outside the groups | at most 0.6 ns | 0.516 ns | met |
+| core_clk skew outside the groups | at most 0.6 ns | 0.517 ns | met |
 | adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.530 and 0.033 ns | met |
 | sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.075 and 0.007 ns | met |
 | Clock-pin slew at typical | at most 150 ps | 139 ps (adc_clk; core_clk 128 ps) | met |
@@ -31,17 +33,17 @@ project's own checks passed, and signoff/pending is empty. See [Status](#status)
 | Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.59% | met |
 | Transform time | at most 5,200 cycles | 5,182 cycles | met |
 | Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.6% routed | met |
-| Cells | about 37,000 | 35,547 synthesized, 40,202 placed (sign-off's counts) | estimate, 9% over |
+| Cells | about 37,000 | 35,547 synthesized, 40,210 placed (sign-off's counts) | estimate, 9% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
-| Mutants | the sign-off bars | 29 of 30 over all modules, 17 of 20 in control logic (19 of 20 with the bench of run r19) | met |
+| Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
 
-Figures are from run r18: `make signoff` from a clean clone of commit fa22fc2 and its `--record` run. Timing,
+Figures are from run r21: `make signoff` from a clean clone of commit 533da86 and its `--record` run. Timing,
 IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
 hold buffers are the schedule report's ([doc/schedule.rst](doc/schedule.rst), generated from the same layout).
 Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
 on the SRAMs' typical-only view are estimates. The picture above is drawn by `scripts/layout_picture.py` from
-r18's final DEF.
+r21's final DEF.
 
 ## Status
 
@@ -52,12 +54,14 @@ Closed: every target above. The function and the bench (twelve runs, all pass, s
 exactly to the bit-exact model wherever it follows the run), coverage (99.3% of lines, 97.7% of branches), the
 mutants, equivalence of the synthesized, placed and final netlists with the RTL, structure, crossings, timing of
 both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets and port skew, clocks, electrical
-rules, placement, power grid, routing, antennas, static IR drop, power, gate-level simulation, DRC and LVS, the
-hand-off views held to the layout, and the project's own checks: the skew schedule with its insertion, skew,
-slew, offsets and hold-buffer share, the read capture against the measured dout1 hold, the scan shift through
-all eight chains, the four-state run, the floorplan and scan checks, and each check on inputs broken on purpose
-(runs r12 and r16). CI (`.ci/run`, which calls `make ci`) passes from a clean clone of commit fa22fc2 with an
-empty HOME in about 10 minutes ("9 passed, 0 failed"), and again from commit 3ada55c.
+rules, placement, power grid, routing, antennas (with the SRAM LEF that gives each input pin a gate area), static
+IR drop, power, gate-level simulation, DRC and LVS, the hand-off views held to the layout, and the project's own
+checks: the skew schedule with its insertion, skew, slew, offsets and hold-buffer share, the read capture against
+the measured dout1 hold, the scan shift through all eight chains, the four-state run, the floorplan and scan
+checks, the antenna stage's check, and each check on inputs broken on purpose (runs r12, r16 and r20).
+
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 9986a29 with an empty HOME in 14
+minutes, with the r21 build running beside it ("9 passed, 0 failed").
 
 The core_clk tree is built by script (doc/plan.rst, Clock tree): the mux at the pin with a buffer beside it, an
 inverter trunk to eight taps, a feed of its own for the clock gates, register clusters below, the branches
@@ -65,12 +69,18 @@ balanced on the routed wires, and a clock buffer on each leaf that holds registe
 beside the mux took insertion from 3.535 ns (r14) to 3.188 ns (r15), which made room for the late offsets
 (r16); r17 failed sign-off's port skew on one late chain head, and r18 keeps port registers at the base.
 
+Antennas: the router repairs them after global and detailed routing, and an antenna stage then checks the routed
+layout as sign-off reads it and places a buffer beside each SRAM pin still over a ratio (doc/plan.rst, SRAM
+antenna view). In r21 it placed six, on write-data pins.
+
 Open: nothing in signoff/pending. Known risks, in doc/design_review.rst:
 
 - S7: the SRAM's transistor netlist reads dout1 3.1 to 3.9 ns after the falling edge at ss without wiring (run
   r11), where the derated Liberty gives about 1 ns, so the read paths' slack at ss is smaller than sign-off shows.
   The transform's read capture lands 0.3 ns late for that reason, which adds 0.33 ns to its read; the figure
   rests on a reduced deck, and no characterized slow view of the macro exists.
+- The SRAM input pins' antenna gate area, 0.06 um2, is the flow's assumption; the kit's LEF states none. The
+  antenna check at the macro pins is only as good as that figure (doc/integration.rst, Not checked).
 
 The placed cell count rose from 36,640 at r05 to about 40,000 with port buffers, the 500 um wire cap and the clock
 tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer, but
@@ -78,16 +88,21 @@ the detector's soft-bit scale moves with MULT_W, so it was kept at 14 when the R
 specification's `cells` limit (74,000) is a ceiling on the synthesized count, twice the requirements' estimate of
 about 37,000, because synthesis settings alone move the count by about half.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit fa22fc2, tagged v1.0. The release run (`signoff run signoff/angora_trd.toml --release`
-on r18's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
-record, with the deliverables checked off item by item, is [runs/r18_release.rst](runs/r18_release.rst).
+Release 1.1 is commit 533da86, tagged v1.1. The release run (`signoff run signoff/angora_trd.toml --release`
+on r21's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
+record, with the deliverables checked off item by item, is [runs/r21_release.rst](runs/r21_release.rst). The
+commits after it add the documents that record its runs.
 
-The commits after the release add the documents that record its runs, and stimulus in two bench cases
-(acq_noise and acq_r0) that catches two more mutants in control logic. The design, its flow and the layout are
-unchanged. The sign-off command ran again on r18's build with that bench (run r19,
-[runs/r19_mutant_stimulus.rst](runs/r19_mutant_stimulus.rst)) and ended SIGNOFF PASS with 31 checks passed.
+Release 1.0 (commit fa22fc2, tag v1.0, run r18) was signed off with sign-off reading the kit's SRAM LEF, which
+gives the macro pins no gate area, so the antenna check judged nothing at them. Read with the flow's copy of the
+LEF, which gives each input pin 0.06 um2, its layout breaks the met4 side-area rule on six write-data nets (run
+r20, [runs/r20_sram_antennas.rst](runs/r20_sram_antennas.rst)). Release 1.1 adds the antenna stage that repairs
+them and has sign-off read the flow's LEF. The RTL and every other stage are unchanged; the bench is that of run
+r19, in which two cases (acq_noise and acq_r0) gained stimulus after release 1.0 that catches two more mutants in
+control logic. Against release 1.0, setup and hold slack moved by less than 1 ps, core_clk skew outside the
+groups by 1 ps, and the layout holds 8 more cells (six buffers and two diodes).
 
 ## Building and testing
 
@@ -99,7 +114,7 @@ on copies of their inputs broken on purpose, and the mutants. It ends with a lin
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
-| `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
+| `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
 | `make sram-hold` | The SRAM's dout1 hold after the rising edge from its transistor netlist, held against the schedule's bound |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout |
@@ -108,8 +123,9 @@ on copies of their inputs broken on purpose, and the mutants. It ends with a lin
 | `make ci` | The CI run |
 
 Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
-place-and-route, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD for pictures,
-KLayout for the GDS merge, Verilator, Python 3 with numpy and pytest, and the sky130A kit with its SRAM macros.
+place-and-route, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD for pictures and
+the antenna check of the routed layout, KLayout for the GDS merge, Verilator, Python 3 with numpy and pytest, and
+the sky130A kit with its SRAM macros.
 
 ## Documents
 
