@@ -11,7 +11,8 @@ ran on the same build, with its own output folder.
 The same command ran once before on the same commit and also ended SIGNOFF PASS, but its build was lost when the
 machine restarted during its release run. The runs/signoff.csv that it wrote equals this run's byte for byte,
 and its schedule report differs only in the commit named at the top. This record is of the second run, whose
-build carried the release run to its end.
+build carried the release run to its end. The LEF and Liberty views committed in views/ equal, byte for byte,
+the ones that this build's ``make handoff`` wrote.
 
 Sign-off
 --------
