@@ -1,7 +1,7 @@
 CI_BUILD := build/ci
 CI_FLOW := $(CI_BUILD)/flow
 SIGNOFF_CONFIG := signoff/$(TOP).toml
-SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D views=$(BUILD)/views
 SCAN_CHAINS = $(SCAN_REPORT_DIR)/chains.rpt
 
 # parts of the CI run in order, each with its limit in seconds (140 minutes in all)
@@ -35,13 +35,14 @@ negative: $(PLACE_DB)
 	PYTHON=$(PYTHON) FOURSTATE_FILES='$(FOURSTATE_FILES)' scripts/negative_checks.sh $(BUILD) $(CI_BUILD)/negative
 
 # Every part runs, whatever failed before it, and one that can't start or overruns its limit fails.
-# The flow runs in a folder of its own, and the parts after flow-ci take the layout as flow-ci left it.
+# The flow runs in a folder of its own, and the parts after flow-ci take the layout as flow-ci left it. It
+# reads the stand-in SRAM views, since the measured ones take a transistor-level characterization.
 ci:
 	@rm -rf $(CI_BUILD)/logs && mkdir -p $(CI_BUILD)/logs
 	@passed=0; failed=0; \
 	for entry in $(CI_PARTS); do \
 	    part=$${entry%%:*}; limit=$${entry##*:}; log=$(CI_BUILD)/logs/$$part.log; \
-	    options="BUILD=$(CI_FLOW)"; \
+	    options="BUILD=$(CI_FLOW) SRAM_VIEWS=standin"; \
 	    case $$part in equiv|early|scan-shift|negative) options="$$options -o $(CI_FLOW)/place/$(TOP).odb";; esac; \
 	    case $$part in equiv) options="$$options EQUIV_DIR=$$(cd $(CI_BUILD) && pwd -P)/equiv";; esac; \
 	    start=$$(date +%s); \

@@ -12,7 +12,7 @@ FINAL_DB := $(BUILD)/final/$(TOP).odb
 .PHONY: cts route eco antenna final gds handoff schedule
 
 $(STAMPS)/cts.sum: $(PLACE_DB) FORCE
-	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(CONSTRAINTS) $(FAST_LIB) $(TYPICAL_LIB),$(shell $(PNR_TOOL) -version) $(CTS_OPTIONS))
+	$(call stamp,$(PLACE_DB) $(BACKEND_COMMON) flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl $(CONSTRAINTS) $(FAST_LIB) $(TYPICAL_LIB) $(SRAM_LIBS),$(shell $(PNR_TOOL) -version) $(CTS_OPTIONS))
 
 cts: $(CTS_DB)
 $(CTS_DB): $(STAMPS)/cts.sum
@@ -121,3 +121,10 @@ handoff-views:
 	@test -f $(HANDOFF)/$(TOP).lef || { echo "no hand-off views in $(HANDOFF): run make handoff"; exit 1; }
 	mkdir -p views
 	cp $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) views/
+
+# worst slack of every path into and out of each SRAM, at ss and ff
+.PHONY: sram-paths
+sram-paths: $(FINAL_DB)
+	SRAM_PATHS=$(BUILD)/final/sram_paths.tsv STAGE=final $(PNR_RUN) -log $(BUILD)/final/sram_paths.log flow/sram_paths.tcl \
+	    > /dev/null || { tail -30 $(BUILD)/final/sram_paths.log; exit 1; }
+	@cat $(BUILD)/final/sram_paths.tsv

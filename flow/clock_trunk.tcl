@@ -255,6 +255,39 @@ proc nearest_span {spans x} {
     return [lindex $best 1]
 }
 
+# Early SRAM clock: where the schedule plans sram_clk early, the macros' clock pins leave the taps for a trunk
+# of their own along the channel, from a buffer at the mux through sram_trunk_levels of inverters, whose leaves
+# drive the pins with no cells between. It skips the main trunk's last level and the two cells over each cluster.
+set sram_planned 0.0
+foreach {group patterns planned} $skew_groups {
+    if {$group eq "sram_clk"} {
+        set sram_planned $planned
+    }
+}
+if {$sram_planned < 0.0} {
+    set sram_sinks [lmap iterm $sinks { expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]} }]
+    set sinks [lmap iterm $sinks { expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm} }]
+    set sram_xs [lsort -real [lmap iterm $sram_sinks { lindex [centre_of [[$iterm getInst] getBBox]] 0 }]]
+    set sram_root_net [trunk_cell $sram_root_cell core_clk_sram_root [list [expr {$pin_x + 12.0}] \
+        [expr {[lindex $mux_centre 1] + 5.0}]] $root_net]
+    set main_taps $taps
+    set main_levels $trunk_levels
+    set taps {}
+    set trunk_levels $sram_trunk_levels
+    trunk_node core_clk_sram_node [lindex $sram_xs 0] [lindex $sram_xs end] 0 $sram_root_net
+    set trunk_levels $main_levels
+    foreach iterm $sram_sinks {
+        set net [nearest_span $taps [lindex [centre_of [[$iterm getInst] getBBox]] 0]]
+        if {[inversions_to_root $net] % 2} {
+            error "core_clk tree: the SRAM trunk inverts the clock at [$net getName]"
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts "core_clk tree: [llength $sram_sinks] SRAM clock pins on [llength $taps] taps of their own"
+    set taps $main_taps
+}
+
 # sinks to the tap over them
 foreach iterm $sinks {
     set net [nearest_span $taps [lindex [centre_of [[$iterm getInst] getBBox]] 0]]

@@ -146,7 +146,10 @@ foreach {group patterns planned} $skew_groups {
         dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
     }
     if {$planned < 0.0} {
-        error "skew group $group: an early offset needs its sinks taken from a tap nearer the root, which this flow does not build"
+        if {$group ne "sram_clk"} {
+            error "skew group $group: only sram_clk has a trunk of its own for an early offset"
+        }
+        continue
     }
     set driver_names {}
     set index 0

@@ -1,9 +1,14 @@
+# the SRAM's Liberty view of a corner, by make variable (SRAM_LIB_SS for ss_100C_1v60)
+proc sram_view {corner} {
+    return $::env(SRAM_LIB_[string toupper [string range $corner 0 1]])
+}
+
 proc read_scene_views {} {
     global timing_scenes
     foreach {scene corner variable} $timing_scenes {
         read_liberty $::env($variable)
+        read_liberty [sram_view $corner]
     }
-    read_liberty $::env(SRAM_LIB)
 }
 
 # functional scenes, and the shift scenes once the tree is built
@@ -15,8 +20,8 @@ proc active_scenes {} {
     return $timing_scenes
 }
 
-# One mode per scene, so that each reads its constraints with its own SRAM derate. The scenes are made on the
-# first call, and clocks are propagated once the tree is built.
+# One mode per scene, each with its corner's standard-cell and SRAM views. The scenes are made on the first
+# call, and clocks are propagated once the tree is built.
 proc read_scene_constraints {} {
     global root timing_scenes shift_scenes
     set made [lmap scene [sta::scenes] { $scene name }]
@@ -26,7 +31,7 @@ proc read_scene_constraints {} {
         set sdc [expr {$scene in $shift_names ? "constraints/shift.sdc" : "constraints/func.sdc"}]
         read_sdc -mode $scene [file join $root $sdc]
         if {$scene ni $made} {
-            define_scene $scene -mode $scene -liberty [list $::env($variable) $::env(SRAM_LIB)]
+            define_scene $scene -mode $scene -liberty [list $::env($variable) [sram_view $corner]]
         }
         if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             set_mode $scene

@@ -33,10 +33,10 @@ proc mode_of {scene} {
 proc read_corner_views {corner} {
     global corner_views
     read_liberty $::env([lindex [dict get $corner_views $corner] 0])
-    read_liberty $::env(SRAM_LIB)
+    read_liberty [sram_view $corner]
 }
 
-# worst setup and hold slack of the mode, and of the read paths from the SRAMs, whose derate is the corner's
+# worst setup and hold slack of the mode, and of the read paths from the SRAMs
 proc write_slack {path corner scenes} {
     global sram_master
     set srams [get_cells -filter "ref_name == $sram_master" *]
@@ -113,7 +113,7 @@ switch $step {
         foreach {scene scene_corner variable} [concat [corner_scenes $timing_scenes $corner] [corner_scenes $shift_scenes $corner]] {
             set sdc [file join $handoff ${design_top}_[mode_of $scene]_$corner.sdc]
             read_sdc -mode $scene $sdc
-            define_scene $scene -mode $scene -liberty [list $::env($variable) $::env(SRAM_LIB)]
+            define_scene $scene -mode $scene -liberty [list $::env($variable) [sram_view $corner]]
             lappend scenes $scene $scene_corner $variable
         }
         read_spef [stage_file final spef]

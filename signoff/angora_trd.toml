@@ -1,6 +1,10 @@
 include = "signoff/angora_trd.limits.toml"
 design = "design.json"
 
+# the flow's run-time views; CI's flow runs in a folder of its own and names it
+[vars]
+views = "build/flow/views"
+
 [files]
 synth = "build/flow/synth/angora_trd.v"
 def = "build/flow/final/angora_trd.def"
@@ -15,11 +19,12 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The flow's run-time copy of the LEF, which gives each input pin a gate area, so that the antenna check
-# judges the nets into the macros.
+# judges the nets into the macros, and the Liberty views measured from the macro's extracted layout.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lib = { ss_100C_1v60 = "$views/ss_100C_1v60/sky130_sram_2kbyte_1rw1r_32x512_8.lib", tt_025C_1v80 = "$views/tt_025C_1v80/sky130_sram_2kbyte_1rw1r_32x512_8.lib", ff_n40C_1v95 = "$views/ff_n40C_1v95/sky130_sram_2kbyte_1rw1r_32x512_8.lib" }
 
 # scan
 [[inserted]]

@@ -1,6 +1,6 @@
 # timing scenes: name, corner of the constraints, standard-cell Liberty by make variable
-# The SRAM view is typical only, so every scene reads the same file and the constraints derate it to the
-# scene's corner. The typical scene is timed for the clock-pin slew limit only.
+# Each scene reads the SRAM view of its own corner (flow/timing.tcl, sram_view). The typical scene is timed for
+# the clock-pin slew limit only.
 set timing_scenes {
     ss ss_100C_1v60 SLOW_LIB
     ff ff_n40C_1v95 FAST_LIB
@@ -85,6 +85,9 @@ set trunk_buffer_cell sky130_fd_sc_hd__clkinv_16
 set mux_driver_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_max_segment 2000.0
 set trunk_levels 3
+# an early sram_clk: a buffer at the mux and this many levels of the trunk's inverters, an even number
+set sram_root_cell sky130_fd_sc_hd__clkbuf_16
+set sram_trunk_levels 2
 set trunk_span_quantile 0.01
 set clock_gate_pattern sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
