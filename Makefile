@@ -187,7 +187,7 @@ $(SRAM_BUILD)/stamps/inputs.sum: $(SRAM_EXTRACT) FORCE
 
 $(SRAM_INPUTS_JSON) &: $(SRAM_BUILD)/stamps/inputs.sum
 	$(PYTHON) scripts/sram_char_inputs.py --netlist $(SRAM_EXTRACT) --extract $(SRAM_BUILD)/extract/mag \
-	    --out $(SRAM_CHAR) --work $(SRAM_CHAR)/inputs --jobs $(THREADS)
+	    --flat-capacitance --grid full --out $(SRAM_CHAR) --work $(SRAM_CHAR)/inputs --jobs $(THREADS)
 
 $(SRAM_BUILD)/stamps/lib.sum: $(SRAM_READ_JSON) $(SRAM_INPUTS_JSON) FORCE
 	$(call stamp,$(SRAM_READ_JSON) $(SRAM_INPUTS_JSON) scripts/sram_liberty.py $(KIT_SRAM_LIB),)
