@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and again by a second reading of the
-plan and requirements. Each row gives a failing case that the review showed, its severity, the fix now in the
+plan and requirements. Rows S9 to S18 come from a review of the SRAM clock change (plan, SRAM clock) by a reader
+of the requirements and the plan who had no part in the change. Each row gives a failing case that the review showed, its severity, the fix now in the
 specification (or the reason for none), the test or run that covers it, and where that stands. A row is closed only
 when its test or run exists in the project and passes.
 
@@ -172,13 +173,18 @@ when its test or run exists in the project and passes.
        without wiring, where the Liberty, derated by 2.243, gives about 0.9 to 1.2 ns. The read path's slack at ss
        is then 2.3 to 2.7 ns smaller than sign-off shows, and with estimated wiring the deck's read misses the next
        rising edge at ss.
-     - The transform's read capture (tbuf_rd) is scheduled 0.3 ns late and the detector's (ref_rd) 0.2 ns late,
-       which adds 0.33 and 0.16 ns to their reads at ss (run r18). The RTL is frozen, and the read is captured at
-       the first rising edge after the read; a capture one cycle later in the transform and detector would
-       remove the risk.
-     - Run r11, bare and wired decks.
-     - open: the figures are estimates from a reduced deck without extracted wiring, and no characterized view
-       of the macro at ss exists to time the read against
+     - The SRAMs are timed with views measured from their extracted layout (plan, SRAM timing views). Those
+       runs show that at ss a read does not resolve inside the macro's own 6.4 ns low phase, since the sense
+       enable drops when clk1 rises and dout1 has no latch. A later capture cannot help: release 1.1 scheduled the
+       captures 0.3 and 0.2 ns late, and a capture one cycle later would find dout1 gone, because a stored 1
+       decays in the next high phase (run r11). The plan's SRAM clock section specifies a chopper that shortens
+       the macro's high phase, reviewed in rows S9 to S18. Read with the low phase stretched, the macro takes 9.2
+       to 10.1 ns at ss (run r22), so its own cycle is longer than 12.8 ns and no chopper closes it (S9). A read
+       over two core cycles is needed, which the plan does not yet specify.
+     - Runs r22 and r23 (the measured views), r24 (an early sram_clk trunk, which moves the capture only) and r25
+       (release 1.1's layout timed with the measured views).
+     - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 9.2 to 10.1
+       ns with a longer low phase (r22); release 1.1 stays signed off on the derated typical view
    * - S8
      - serious
      - Sign-off read the kit's SRAM LEF, which states no antenna gate area, so its antenna check judged nothing at
@@ -192,3 +198,85 @@ when its test or run exists in the project and passes.
        r18's routed DEF. Run r21: the stage found and fixed six pins, and sign-off's antenna check passed.
      - closed: sign-off's antenna check passes in run r21. The gate area is the flow's assumption, not a figure
        from the kit (integration notes, Not checked)
+   * - S9
+     - serious
+     - With N = 4 the chopped high phase is 1.2 ns at ff and 3.04 ns at ss, shorter than the precharge reaching
+       the sense amplifier after clk1 rises (1.33 and 3.26 ns, run r11). With the minimum low pulse at ss between
+       6.9 and 9.5 ns (the measured tt bracket scaled by r11's ss/tt ratio), the plan's 20% margins allow N of 5
+       at most and a minimum high pulse at ff of 1.25 ns at most, so no N may meet both.
+     - The minimum high and low pulses are to be measured with the chopped clock itself at each corner, and N
+       chosen from those runs. The change works only where L + 2.53 H stays below 10.67 ns; otherwise it does not
+       close the read (plan, SRAM clock).
+     - Run r22: with the low phase stretched to 12.8 ns the read at ss takes 9.2 to 10.1 ns, so L alone is about
+       10 ns and no N meets the rule. Characterization with the chopped clock was not run.
+     - open: the failing case holds; the chopper does not close the read at ss, and a two-cycle read is needed
+   * - S10
+     - serious
+     - One AND gate driving both clk0 and clk1 spans about 437 um of wire, breaks the 250 um leaf rule and adds
+       about 0.35 ns at ss, outside sram_clk's 0.3 ns tolerance and above the late cap, and costs 0.10 to 0.14 ns
+       of the 0.17 ns hold into the macro at ff. The generated clock's latency as planned left that delay out.
+     - Only clk1 is chopped, by a chopper beside the pin on a leaf of its own. Its AND arc counts in the latency,
+       and sram_clk is planned again on the SRAM trunk.
+     - Schedule report of the first layout with the chopper, not yet built.
+     - open
+   * - S11
+     - serious
+     - A falling edge taken as a constant from Liberty into a light load leaves out OCV, the inverter, the AND
+       gate's arc and the wiring: the pulse-width check would judge 1.2 ns at ff where the early value is about
+       1.14 ns, and the read would be timed from 3.04 ns at ss where the late value is about 3.19 ns.
+     - The shift is taken for each corner from a timing run of the routed chain, early for the high phase and
+       late for the read.
+     - Sign-off's pulse-width and setup checks on the first layout with the chopper, not yet built.
+     - open
+   * - S12
+     - minor
+     - Replacing the SRAM derates by the chain's delay would leave CI's flow timing reads with the kit's 0.38 to
+       0.53 ns.
+     - CI's flow keeps the stand-in views, the kit's view scaled by release 1.1's derates (``SRAM_VIEWS=standin``).
+     - CI's flow-ci part.
+     - closed: the stand-in views are built by scripts/sram_standin.py
+   * - S13
+     - minor
+     - The balance step on the routed wires changes delay cells among the clkdlybuf4 family, so it could resize the
+       chain and change h.
+     - The chain is kept by name, set don't-touch and left out of the balance.
+     - The balance step's log of the first layout with the chopper, not yet built.
+     - open
+   * - S14
+     - minor
+     - The shift mode times scan_clk only, so a generated clock with core_clk as master matches nothing there, and
+       scan_clk would reach clk1 through both AND inputs with opposite senses.
+     - The shift constraints define the chopped clock from scan_clk.
+     - Sign-off's shift-mode checks with the chopper, not yet built.
+     - open
+   * - S15
+     - minor
+     - Logically the chopper is clk AND NOT clk, which is 0: a netlist with clk1 tied low would still prove
+       equivalent, and a netlist run without delays gives a pulse of no width.
+     - The chopper is a black box on both sides of the equivalence check, a script checks its cell list, and the
+       netlist runs with back-annotated delays.
+     - Equivalence and netlist simulation of the ECO, not yet built.
+     - open
+   * - S16
+     - minor
+     - The RTL is frozen, so new cells in the wrapper break the freeze rule unless made as an ECO.
+     - The change is an ECO: a patch in eco/ applied to a copy, a script on the routed database, and a sign-off
+       configuration of its own with a [frozen] table.
+     - The ECO's own sign-off, not yet built.
+     - open
+   * - S17
+     - minor
+     - tbuf_rd and ref_rd were planned late for the half-period read, which the change lengthens by about 3 ns at
+       ss; they would buy nothing and still cost hold.
+     - The schedule is derived again once the read has its longer window.
+     - Schedule report of the first layout with the chopper, not yet built.
+     - open
+   * - S18
+     - minor
+     - The ss read-capture bound of 2.73 ns does not follow the ff bound's method: (3.26 + 0.129) x 0.8 gives
+       2.71 ns.
+     - No fix: the plan's margin is a fifth of the hold itself, so the bound is 3.262 + 0.129 - 0.652 = 2.739 ns,
+       rounded down to 2.73, and the ff bound is 1.328 + 0.036 - 0.266 = 1.098, rounded down to 1.09. The ff bound
+       binds in any case.
+     - Run r11.
+     - closed: both bounds follow the stated method

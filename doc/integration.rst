@@ -26,8 +26,9 @@ sign-off holds to the layout.
      - :doc:`schedule`
 
 The constraints stand alone: every clock arrival that a port budget counts from is written out as a number, and
-each file carries its corner's SRAM derate. They read back with the flow's slack at each corner. The timing
-models are written without the port driving cells, so the fast model carries fast clock-to-output delays.
+each file of release 1.1 carries its corner's SRAM derate. They read back with the flow's slack at each corner.
+The timing models are written without the port driving cells, so the fast model carries fast clock-to-output
+delays.
 
 Outline and pins
 ----------------
@@ -93,19 +94,22 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-The SRAMs have a typical timing view only, so every figure on a path through an SRAM is an estimate. Their
-delays are scaled by 2.243 (late) and 0.900 (early) at ss_100C_1v60, and by 0.637 (early) and 1.100 (late) at
-ff_n40C_1v95, from the kit's standard-cell delay ratios (see :doc:`plan`). A read capture may be clocked after
-its SRAM by at most 1.09 ns at ff and 2.73 ns at ss, from the measured hold of dout1 after the rising edge of clk1
-(1.33 and 3.26 ns, run r11, a reduced transistor-level deck without wiring). The same deck reads 3.1 to 3.9 ns
-after the falling edge at ss, where the derated Liberty gives about 1 ns, so the read paths' slack at ss is
-smaller than the timing views show (design review S7).
+The views in ``views/`` are release 1.1's, timed on the SRAMs' typical view scaled by 2.243 (late) and 0.900
+(early) at ss_100C_1v60 and by 0.637 (early) and 1.100 (late) at ff_n40C_1v95, from the kit's standard-cell delay
+ratios. Those figures are estimates. Views measured from the macro's extracted layout (see :doc:`plan`, SRAM
+timing views, and runs r22 and r23) show that the kit's typical view is far too fast: at tt the read takes
+several times the view's 0.4 to 0.5 ns, setup into the macro is negative and hold positive (the macro's own clock
+driver delays its internal clock by 0.26 to 0.57 ns), and at ss a read does not resolve inside the 6.4 ns low
+phase of a 50% clock at 78.125 MHz. Timed with the measured views, release 1.1's layout misses at ss (run r25).
+A chip that uses this block at the slow corner needs the SRAM clock change that the plan specifies (SRAM clock),
+which is not built yet.
 
 Not checked
 -----------
 
-- The SRAMs' timing at ss and ff beyond the derated typical view, and their read time against the transistor
-  netlist with extracted wiring.
+- The measured SRAM views leave out wire resistance, the array's cell-to-cell couplings, local mismatch and
+  supply drop (runs r22 and r23), and sign-off's own judgement of them against the macro's layout did not finish
+  (signoff/pending).
 - Crosstalk and signal integrity, which sign-off does not judge.
 - Flat timing with the chip: the timing models stand in for the block.
 - IR drop with the chip's own grid and bumps, and dynamic drop.

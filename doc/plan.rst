@@ -534,29 +534,127 @@ and are made as ECOs on the frozen database.
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
 
-The SRAM Liberty is characterized at tt_025C_1v80 only. It is scaled at each corner by the ratio of the kit's
-standard-cell delays at that corner to tt_025C_1v80, taken as the median over the centre entries of all 2,524
-delay tables (``scripts/sram_derate.py``): 2.136 at ss_100C_1v60 (deciles 1.94 to 2.48) and 0.671 at
-ff_n40C_1v95 (deciles 0.58 to 0.78). With the 5% OCV on top and at least 10% each way, the derates are:
+The kit gives sky130_sram_2kbyte_1rw1r_32x512_8 a Liberty view at tt_025C_1v80 only, and its tables are flat
+estimates: clk1 falling to dout1 in 0.38 to 0.53 ns, where the macro's transistor netlist takes 2.1 to 2.7 ns at tt
+(run r11). The block is therefore timed with views measured from the macro's own layout, one at each corner
+(``make sram-views``, runs r22 and r23):
+
+- ``make sram-extract`` extracts the kit's layout with Magic (capacitance with couplings, no resistance). The
+  replicated bit-cell array is an empty cell in that run, since Magic flattens the whole array into every level
+  above it, and its parts (bit cell, replica columns, dummy rows) are extracted alone.
+- ``scripts/sram_char_read.py`` assembles port 1's read in the extracted bank: the periphery of both ports and
+  all wiring as extracted, real bit cells on the rows and columns that are read (dout1[0], the bit farthest from
+  port 1's control logic, and dout1[31], the nearest), and multiplied bit cells for the rest of each line. It
+  measures clk1 falling to dout1, dout1's earliest change after clk1 rises, and the clock pulse widths.
+- ``scripts/sram_char_inputs.py`` measures setup, hold and capacitance of every input on the macro's extracted top
+  level, the bank replaced by its input load.
+- ``scripts/sram_liberty.py`` writes a view for each corner in the kit's structure with the measured tables.
+  dout1 gets a second arc, from the rising edge of clk1, whose delay is dout1's earliest change, so that static
+  timing holds a late read capture to it.
+
+The views are built, not committed, since they come from the kit's data. CI's flow, which stops at global
+placement, reads a stand-in instead (``SRAM_VIEWS=standin``): the kit's view scaled by the standard cells' delay
+ratio, 2.243 at ss and 0.637 at ff, as release 1.1 was timed. What the characterization leaves out, and what it is
+worth, is in the run records: the array's strips and cell-to-cell couplings, wire resistance, mismatch and supply
+drop.
+
+The measured figures, at a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF (runs r22 and r23), against the
+kit's typical view:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
-     - Early
-     - Late
-   * - ss_100C_1v60
-     - 0.900
-     - 2.243
-   * - tt_025C_1v80
-     - 0.900
-     - 1.100
-   * - ff_n40C_1v95
-     - 0.637
-     - 1.100
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Kit, tt (ns)
+   * - clk1 falling to dout1 rising (ns)
+     - 9.22 to 10.06
+     - 5.40 to 5.93
+     - 4.08 to 4.17
+     - 0.38 to 0.53
+   * - dout1's earliest change after clk1 rising (ns)
+     - 4.55
+     - 2.78
+     - 2.00
+     - none
+   * - Setup / hold, worst input, data rising (ns)
+     - -0.45 / 0.50
+     - -0.32 / 0.35
+     - -0.26 / 0.28
+     - 0.103 / -0.056
+   * - Shortest clk1 low phase that reads a 1 (ns)
+     - over 6.4
+     - 4.8 to 6.4
+     - not yet measured
+     - 0.978
 
-Every figure that rests on the SRAM view is an estimate. The macro's 0.04 ns slew limit on its address and mask
-pins lies outside its own tables and no cell meets it; the flow holds those pins to the view's default of 0.5 ns.
+At ss the read was measured with the low phase stretched to 12.8 ns, since it had not resolved in 6.4 ns. A
+stored 0 needs no read: dout1 falls while the precharge runs in the high phase, before clk1 falls. The views of
+the first timing run (r25) took the kit's pulse widths where none was measured yet and 6.45 ns for clk1's low
+phase at ss, a lower bound.
+
+
+The macro's 0.04 ns slew limit on its address and mask pins lies outside its own tables and no cell meets it; the
+flow holds those pins to the view's default of 0.5 ns.
+
+SRAM clock
+~~~~~~~~~~
+
+This section specifies a change that is not yet made, and that the measured read at ss shows to be
+insufficient: the RTL of release 1.1 clocks each macro's clk0 and clk1 with core_clk itself, at 50% duty.
+
+Port 1 of the macro reads in the low phase of clk1. The sense enable fires from the replica bit line after the
+falling edge and drops again when clk1 rises, and dout1 has no latch, so the read must resolve inside the macro's
+own low phase. No skew schedule changes that phase, since both of its edges move together. In the measured runs
+(run r22) a read of a stored 1 had not resolved when clk1 rose after a 6.4 ns low phase at ss_100C_1v60, and at
+tt_025C_1v80 a 4.8 ns low phase was too short and 6.4 ns enough. At 78.125 MHz and 50% duty the block therefore
+cannot read its SRAMs at ss. The macro's low phase must be longer than half the period.
+
+Each ``trd_sram`` gets a clock chopper, ``trd_sram_clock``, in front of the macro's clk1 pin only. Port 0 only
+writes, takes its address and data at the rising edge, and gains nothing from a longer low phase, so clk0 stays
+on the sram_clk tap as it is.
+
+- The macro's clk1 is ``clk AND NOT delayed(clk)``, where the delay is a chain of N clkdlybuf4s50_1 cells behind
+  an inverter. It rises with core_clk and falls one chain delay later, so it is high for h and low for 12.8 - h
+  ns in every cycle. The read starts at the earlier falling edge and has 12.8 - h ns until the capture at the next
+  rising edge of core_clk, in place of 6.4 ns.
+- A clkdlybuf4s50_1 takes 0.76, 0.45 and 0.30 ns at ss, tt and ff into a light load, so the chain's delay at ss
+  is 2.53 times that at ff. N must give h at ff of at least the minimum high pulse at ff with 20% margin, and
+  12.8 - h at ss of at least the minimum low pulse at ss with 20% margin: with H and L those minima, the change
+  works only where L + 2.53 H stays below 10.67 ns. Both minima are measured with the chopped clock itself, since
+  a short high phase cuts the precharge short and changes the next read, and N is chosen from those runs. Where
+  no N meets both, the change does not close the read, and a slower read clock would be the only lever left.
+  The read measured at ss with a stretched low phase (9.2 to 10.1 ns, run r22) already puts L near 10 ns, so
+  no N meets this rule (design review S9): the chopper does not close the read at ss either.
+- The chopper stands beside the clk1 pin on a leaf of its own. Its AND gate adds to the macro's insertion, so
+  sram_clk is planned again with it, on the SRAM trunk (flow/clock_trunk.tcl) where an early offset is needed.
+- The chain's cells are kept by name and set don't-touch, and the branch balance on the routed wires leaves them
+  out, since it changes delay cells among the same family.
+- In test mode the chopper runs as in function, and both ports stay deselected. The shift constraints define
+  the chopped clock from scan_clk as the functional ones do from core_clk.
+- The change is made as an ECO: the wrapper's change as a patch in eco/ that make applies to a copy of the
+  frozen RTL, the chopper placed and routed by a script on the routed database, and a sign-off configuration of
+  its own with the same limits and a [frozen] table.
+
+Static timing models the chopped clock as a generated clock on the AND gate's output whose rising edge follows
+core_clk through the AND gate's clock input and whose falling edge is shifted by the chain's delay. The shift is
+taken for each corner from a timing run of the routed chain, inverter and AND arcs included, with the early value
+for the high phase and the late value for the read. The minimum pulse widths of the measured views then judge both
+phases, and the rising-edge dout1 arc holds the capture to dout1's earliest change as before. The skew schedule
+is derived again once the read has its longer window. Equivalence treats the chopper as a black box on both sides
+(logically ``clk AND NOT clk`` is 0) and a script checks its cell list. The bench runs the RTL with a behavioural
+model of the chain (a fixed delay), and the netlist runs with back-annotated delays, since without them the pulse
+has no width. CI keeps the stand-in views with release 1.1's derates.
+
+At ss the macro needs about 10 ns from the falling edge of clk1 to a resolved read and about 3 ns of high phase
+for its precharge (the earliest change of dout1 after the rising edge, 4.55 ns, bounds it from above), so its own
+cycle is longer than the 12.8 ns period. A read at 78.125 MHz must therefore span two core cycles, with each
+macro's port 1 clocked at half the rate and the reads of the transform and detector spread over two macros or two
+cycles. That changes the buffer organization and the pipelines whose budgets the requirements fix (a transform
+in at most 5,200 cycles, the butterfly's read address to write-back in six cycles or fewer), and it is not yet
+specified.
 
 SRAM antenna view
 ~~~~~~~~~~~~~~~~~

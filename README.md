@@ -9,11 +9,15 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 
 ![Routed layout: the eight SRAMs in two rows, the logic in the centre channel, the delay line in its region west of the macros](doc/images/angora_trd.png)
 
-**Release 1.1 is signed off.** Run r21 (`make signoff` from a clean clone of commit 533da86, then
-`signoff run --release` on that build) ended SIGNOFF PASS in both the `--record` and the `--release` run, the
-project's own checks passed, and signoff/pending is empty. Release 1.1 replaces release 1.0, whose layout breaks
-the antenna rule on six nets into the SRAMs once sign-off reads the SRAM LEF with gate areas (run r20). See
-[Status](#status).
+**Release 1.1 is signed off** on the SRAMs' derated typical timing view. Run r21 (`make signoff` from a clean
+clone of commit 533da86, then `signoff run --release` on that build) ended SIGNOFF PASS in both the `--record`
+and the `--release` run, the project's own checks passed, and signoff/pending was empty.
+
+**Release 1.2 is not signed off.** It times the SRAMs with Liberty views measured from the macro's extracted
+layout (`make sram-views`, runs r22 and r23) in place of the derated typical view, and those runs show that at
+ss_100C_1v60 the macro's read does not resolve inside its own 6.4 ns low phase. No skew schedule changes that
+phase. The plan now specifies a clock chopper behind each SRAM wrapper that lengthens the macro's low phase
+(doc/plan.rst, SRAM clock); it has been reviewed and is not yet built. See [Status](#status).
 
 ## Targets and results
 
@@ -38,7 +42,7 @@ the antenna rule on six nets into the SRAMs once sign-off reads the SRAM LEF wit
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
 
-Figures are from run r21: `make signoff` from a clean clone of commit 533da86 and its `--record` run. Timing,
+The table is release 1.1's. Figures are from run r21: `make signoff` from a clean clone of commit 533da86 and its `--record` run. Timing,
 IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
 hold buffers are the schedule report's ([doc/schedule.rst](doc/schedule.rst), generated from the same layout).
 Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
@@ -74,14 +78,28 @@ Antennas: the router repairs them after global and detailed routing, and an ante
 layout as sign-off reads it and places a buffer beside each SRAM pin still over a ratio (doc/plan.rst, SRAM
 antenna view). In r21 it placed six, on write-data pins.
 
-Open: nothing in signoff/pending. Known risks, in doc/design_review.rst:
+Release 1.2, in progress and not signed off:
 
-- S7: the SRAM's transistor netlist reads dout1 3.1 to 3.9 ns after the falling edge at ss without wiring (run
-  r11), where the derated Liberty gives about 1 ns, so the read paths' slack at ss is smaller than sign-off shows.
-  The transform's read capture lands 0.3 ns late for that reason, which adds 0.33 ns to its read; the figure
-  rests on a reduced deck, and no characterized slow view of the macro exists.
-- The SRAM input pins' antenna gate area, 0.06 um2, is the flow's assumption; the kit's LEF states none. The
-  antenna check at the macro pins is only as good as that figure (doc/integration.rst, Not checked).
+- Done: the SRAM's Liberty views are measured from its extracted layout at ss, tt and ff (`make sram-views`;
+  runs r22 and r23), and the flow, the constraints and sign-off read the view of each corner in place of the
+  derated typical one. CI's flow, which stops at global placement, reads a stand-in scaled like release 1.1.
+  Setup into the macro is negative and hold positive at every corner (the macro's own clock driver delays its
+  flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. An early sram_clk trunk is in
+  the flow (run r24, 0.66 ns early at ss on the stand-in views).
+- Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase (run
+  r22), and release 1.1's layout timed with the measured views misses at ss (run r25: setup -6.79 ns at ss on all 256 read bits, hold -0.13 ns at ff on 19 SRAM address pins, clk1's pulse width at ss, and dout1's slew). A skew
+  schedule moves the capture, not the macro's low phase, so it cannot close this (design review S7). The plan's
+  SRAM clock section specifies a chopper on each macro's clk1 that lengthens the low phase; its review found
+  three serious faults (S9 to S11: the high phase may be too short at ff, the chopper's own delay, and how timing
+  sees the pulse), which the plan now answers, and the pulse widths with the chopped clock are still to be
+  measured before it is built as an ECO. The rows in signoff/pending list each miss with its figure.
+- Not run: sign-off's own judgement of the measured views against the macro's layout (signoff/sram_models.toml):
+  its flat extraction of the whole macro had not finished after 60 minutes. The minimum pulse widths of the
+  measured views were still running when this was written (r22).
+
+Known risks of release 1.1, in doc/design_review.rst: S7 above, which the measured views turn from a risk into a
+miss at ss, and the SRAM input pins' antenna gate area, 0.06 um2, which is the flow's assumption; the kit's LEF
+states none (doc/integration.rst, Not checked).
 
 The placed cell count rose from 36,640 at r05 to about 40,000 with port buffers, the 500 um wire cap and the clock
 tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer, but
@@ -90,6 +108,9 @@ specification's `cells` limit (74,000) is a ceiling on the synthesized count, tw
 about 37,000, because synthesis settings alone move the count by about half.
 
 ## Releases
+
+Release 1.2 is not made. It is to time the SRAMs with the measured views, which at ss need the SRAM clock change
+that the plan specifies (see [Status](#status)); release 1.1 stays the signed-off release.
 
 Release 1.1 is commit 533da86, tagged v1.1. The release run (`signoff run signoff/angora_trd.toml --release`
 on r21's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
@@ -110,20 +131,24 @@ groups by 1 ps, and the layout holds 8 more cells (six buffers and two diodes).
 The test command is `make ci` (what `.ci/run` calls): the model's tests, the testbench through sign-off, the flow
 from synthesis to placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL,
 early sign-off of the constraints, the four-state run, the scan shift through every chain, the project's checks
-on copies of their inputs broken on purpose, and the mutants. It ends with a line `N passed, N failed`.
+on copies of their inputs broken on purpose, and the mutants. It ends with a line `N passed, N failed`. Its
+flow reads the stand-in SRAM views (`SRAM_VIEWS=standin`), since the measured ones take hours to build.
 
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
 | `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
 | `make sram-hold` | The SRAM's dout1 hold after the rising edge from its transistor netlist, held against the schedule's bound |
+| `make sram-extract` | Capacitance extraction of the kit's SRAM layout (Magic, about four minutes) in build/sram/extract |
+| `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro (build/sram/lib; hours, and several GB of memory per run) |
+| `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout |
-| `make signoff` | Everything from a clean checkout to GDS, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv) |
+| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv) |
 | `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
 | `make ci` | The CI run |
 
-Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), the synthesis,
+Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Magic and ngspice for the SRAM views, the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD for pictures and
 the antenna check of the routed layout, KLayout for the GDS merge, Verilator, Python 3 with numpy and pytest, and
 the sky130A kit with its SRAM macros.
