@@ -84,8 +84,9 @@ ns after clk1 falls at ss, is longer than the 6.4 ns between the falling edge an
 early SRAM clock moves the capture by about 1 ns at most (run r24), and the macro's low phase would still end
 before the read resolves. The hold into the macros at ff breaks on 19 write and read addresses, since the measured
 hold is about +0.28 ns where the kit gave -0.056 ns; the early SRAM trunk of r24 would give about 0.27 ns there,
-and hold repair the rest. dout1's measured transition (up to 4.1 ns at ss into the routed nets) breaks the views'
-default limit of 0.5 ns. With the read hold now in the view, the capture holds at ff by 1.74 ns.
+and hold repair the rest. dout1's measured transition (falling, as the precharge pulls it down, 2.5 to 4.5 ns
+at ss) breaks the views' default limit of 0.5 ns. With the read hold now in the view, the capture holds at ff by
+1.74 ns.
 
 What it decided
 ---------------

@@ -15,9 +15,10 @@ and the `--release` run, the project's own checks passed, and signoff/pending wa
 
 **Release 1.2 is not signed off.** It times the SRAMs with Liberty views measured from the macro's extracted
 layout (`make sram-views`, runs r22 and r23) in place of the derated typical view, and those runs show that at
-ss_100C_1v60 the macro's read does not resolve inside its own 6.4 ns low phase. No skew schedule changes that
-phase. The plan now specifies a clock chopper behind each SRAM wrapper that lengthens the macro's low phase
-(doc/plan.rst, SRAM clock); it has been reviewed and is not yet built. See [Status](#status).
+ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
+clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
+reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
+does not specify yet. See [Status](#status).
 
 ## Targets and results
 
@@ -54,7 +55,7 @@ r21's final DEF.
 RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
 from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
 
-Closed: every target above. The function and the bench (twelve runs, all pass, soft bits and loop words held
+Closed for release 1.1 (run r21): every target above. The function and the bench (twelve runs, all pass, soft bits and loop words held
 exactly to the bit-exact model wherever it follows the run), coverage (99.3% of lines, 97.7% of branches), the
 mutants, equivalence of the synthesized, placed and final netlists with the RTL, structure, crossings, timing of
 both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets and port skew, clocks, electrical
@@ -86,13 +87,14 @@ Release 1.2, in progress and not signed off:
   Setup into the macro is negative and hold positive at every corner (the macro's own clock driver delays its
   flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. An early sram_clk trunk is in
   the flow (run r24, 0.66 ns early at ss on the stand-in views).
-- Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase (run
-  r22), and release 1.1's layout timed with the measured views misses at ss (run r25: setup -6.79 ns at ss on all 256 read bits, hold -0.13 ns at ff on 19 SRAM address pins, clk1's pulse width at ss, and dout1's slew). A skew
-  schedule moves the capture, not the macro's low phase, so it cannot close this (design review S7). The plan's
-  SRAM clock section specifies a chopper on each macro's clk1 that lengthens the low phase; its review found
-  three serious faults (S9 to S11: the high phase may be too short at ff, the chopper's own delay, and how timing
-  sees the pulse), which the plan now answers, and the pulse widths with the chopped clock are still to be
-  measured before it is built as an ECO. The rows in signoff/pending list each miss with its figure.
+- Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase, and
+  with the low phase stretched it takes 9.2 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
+  with the measured views misses setup at ss by 6.79 ns on all 256 read bits, hold at ff by 0.13 ns on 19 SRAM
+  address pins, clk1's pulse width at ss, and dout1's slew (run r25). A skew schedule moves the capture, not the
+  macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
+  close it either, since the read alone fills most of the period (S9). The macro needs a read over two core
+  cycles, which changes the buffer organization and the transform's and detector's pipelines; the plan does
+  not specify it yet (doc/plan.rst, SRAM clock). The rows in signoff/pending give each miss with its figure.
 - Not run: sign-off's own judgement of the measured views against the macro's layout (signoff/sram_models.toml):
   its flat extraction of the whole macro had not finished after 60 minutes. The minimum pulse widths of the
   measured views were still running when this was written (r22).
@@ -109,8 +111,8 @@ about 37,000, because synthesis settings alone move the count by about half.
 
 ## Releases
 
-Release 1.2 is not made. It is to time the SRAMs with the measured views, which at ss need the SRAM clock change
-that the plan specifies (see [Status](#status)); release 1.1 stays the signed-off release.
+Release 1.2 is not made. It is to time the SRAMs with the measured views, which at ss need a read over two core
+cycles that the plan does not specify yet (see [Status](#status)); release 1.1 stays the signed-off release.
 
 Release 1.1 is commit 533da86, tagged v1.1. The release run (`signoff run signoff/angora_trd.toml --release`
 on r21's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
