@@ -543,9 +543,10 @@ estimates: clk1 falling to dout1 in 0.38 to 0.53 ns, where the macro's transisto
   replicated bit-cell array is an empty cell in that run, since Magic flattens the whole array into every level
   above it, and its parts (bit cell, replica columns, dummy rows) are extracted alone.
 - ``scripts/sram_char_read.py`` assembles port 1's read in the extracted bank: the periphery of both ports and
-  all wiring as extracted, real bit cells on the rows and columns that are read (dout1[0], the bit farthest from
-  port 1's control logic, and dout1[31], the nearest), and multiplied bit cells for the rest of each line. It
-  measures clk1 falling to dout1, dout1's earliest change after clk1 rises, and the clock pulse widths.
+  all wiring as extracted, the extracted replica column and dummy rows, real bit cells on the two rows that are
+  read, and multiplied bit cells for the rest of each column. It measures clk1 falling to dout1 on every bit
+  (dout1[0] is the farthest from port 1's control logic), dout1's earliest change after clk1 rises, and the
+  clock pulse widths.
 - ``scripts/sram_char_inputs.py`` measures setup, hold and capacitance of every input on the macro's extracted top
   level, the bank replaced by its input load.
 - ``scripts/sram_liberty.py`` writes a view for each corner in the kit's structure with the measured tables.
