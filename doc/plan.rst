@@ -571,8 +571,8 @@ kit's typical view:
      - ff_n40C_1v95
      - Kit, tt (ns)
    * - clk1 falling to dout1 rising (ns)
-     - 9.22 to 10.06
-     - 5.40 to 5.93
+     - 8.93 to 10.06
+     - 5.23 to 5.93
      - 4.08 to 4.17
      - 0.38 to 0.53
    * - dout1's earliest change after clk1 rising (ns)
@@ -627,7 +627,7 @@ on the sram_clk tap as it is.
   works only where L + 2.53 H stays below 10.67 ns. Both minima are measured with the chopped clock itself, since
   a short high phase cuts the precharge short and changes the next read, and N is chosen from those runs. Where
   no N meets both, the change does not close the read, and a slower read clock would be the only lever left.
-  The read measured at ss with a stretched low phase (9.2 to 10.1 ns, run r22) already puts L near 10 ns, so
+  The read measured at ss with a stretched low phase (8.9 to 10.1 ns, run r22) already puts L near 10 ns, so
   no N meets this rule (design review S9): the chopper does not close the read at ss either.
 - The chopper stands beside the clk1 pin on a leaf of its own. Its AND gate adds to the macro's insertion, so
   sram_clk is planned again with it, on the SRAM trunk (flow/clock_trunk.tcl) where an early offset is needed.
@@ -649,13 +649,13 @@ is derived again once the read has its longer window. Equivalence treats the cho
 model of the chain (a fixed delay), and the netlist runs with back-annotated delays, since without them the pulse
 has no width. CI keeps the stand-in views with release 1.1's derates.
 
-At ss the macro needs about 10 ns from the falling edge of clk1 to a resolved read and about 3 ns of high phase
-for its precharge (the earliest change of dout1 after the rising edge, 4.55 ns, bounds it from above), so its own
-cycle is longer than the 12.8 ns period. A read at 78.125 MHz must therefore span two core cycles, with each
-macro's port 1 clocked at half the rate and the reads of the transform and detector spread over two macros or two
-cycles. That changes the buffer organization and the pipelines whose budgets the requirements fix (a transform
-in at most 5,200 cycles, the butterfly's read address to write-back in six cycles or fewer), and it is not yet
-specified.
+At ss the macro needs about 10 ns from the falling edge of clk1 to a resolved read, and its precharge needs the
+rest of the 12.8 ns period and more, so one read per macro per core cycle is not possible at ss. A macro that reads
+once in two cycles halves the buffers' read rate. The transform reads two words in every cycle from the two macros
+of its buffer (5,120 butterflies in at most 5,200 cycles), and port 0 is busy with the write-back, so the four
+transform macros that the requirements fix cannot carry the in-place radix-2 transform at half the read rate.
+Closing the read at ss therefore needs a decision on the requirements (more transform macros, a lower core clock,
+or a slow corner that the SRAM reads need not meet), and no such change is specified here.
 
 SRAM antenna view
 ~~~~~~~~~~~~~~~~~

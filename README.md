@@ -15,10 +15,10 @@ and the `--release` run, the project's own checks passed, and signoff/pending wa
 
 **Release 1.2 is not signed off.** It times the SRAMs with Liberty views measured from the macro's extracted
 layout (`make sram-views`, runs r22 and r23) in place of the derated typical view, and those runs show that at
-ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
+ss_100C_1v60 the macro's read takes 8.9 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
 clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
 reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
-does not specify yet. See [Status](#status).
+cannot give within the requirements' four transform macros and 5,200-cycle transform. See [Status](#status).
 
 ## Targets and results
 
@@ -88,13 +88,15 @@ Release 1.2, in progress and not signed off:
   flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. An early sram_clk trunk is in
   the flow (run r24, 0.66 ns early at ss on the stand-in views).
 - Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase, and
-  with the low phase stretched it takes 9.2 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
+  with the low phase stretched it takes 8.9 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
   with the measured views misses setup at ss by 6.79 ns on all 256 read bits, hold at ff by 0.13 ns on 19 SRAM
   address pins, clk1's pulse width at ss, and dout1's slew (run r25). A skew schedule moves the capture, not the
   macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
-  close it either, since the read alone fills most of the period (S9). The macro needs a read over two core
-  cycles, which changes the buffer organization and the transform's and detector's pipelines; the plan does
-  not specify it yet (doc/plan.rst, SRAM clock). The rows in signoff/pending give each miss with its figure.
+  close it either, since the read alone fills most of the period (S9). One read per macro per cycle is not
+  possible at ss, and at half the read rate the four transform macros cannot carry the radix-2 transform in
+  5,200 cycles, so closing the read at ss needs a decision on the requirements (more transform macros, a lower
+  clock, or a slow corner that SRAM reads need not meet; doc/plan.rst, SRAM clock). The rows in signoff/pending
+  give each miss with its figure.
 - Not run: sign-off's own judgement of the measured views against the macro's layout (signoff/sram_models.toml):
   its flat extraction of the whole macro had not finished after 60 minutes. The minimum pulse widths of the
   measured views were still running when this was written (r22).
@@ -112,7 +114,8 @@ about 37,000, because synthesis settings alone move the count by about half.
 ## Releases
 
 Release 1.2 is not made. It is to time the SRAMs with the measured views, which at ss need a read over two core
-cycles that the plan does not specify yet (see [Status](#status)); release 1.1 stays the signed-off release.
+cycles that the requirements' SRAM count and transform time do not leave room for (see [Status](#status));
+release 1.1 stays the signed-off release.
 
 Release 1.1 is commit 533da86, tagged v1.1. The release run (`signoff run signoff/angora_trd.toml --release`
 on r21's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
