@@ -79,7 +79,7 @@ The shift mode misses the same hold and slew items. Worst slack of each kind of 
      - +0.223
      - +0.032
 
-Every read misses at ss, all 256 dout1 bits of the eight macros, and at tt too. The read's own time, 9.2 to 10.1
+Every read misses at ss, all 256 dout1 bits of the eight macros, and at tt too. The read's own time, 8.9 to 10.1
 ns after clk1 falls at ss, is longer than the 6.4 ns between the falling edge and the capture; a late capture or an
 early SRAM clock moves the capture by about 1 ns at most (run r24), and the macro's low phase would still end
 before the read resolves. The hold into the macros at ff breaks on 19 write and read addresses, since the measured
@@ -92,6 +92,7 @@ What it decided
 ---------------
 
 Release 1.1's layout does not time with the measured views, and the misses at ss are the macro's read itself, not
-the schedule. Release 1.1 stays signed off on the derated typical view, and release 1.2 needs the read over two
-cycles (plan, SRAM clock). Not checked: the remaining sign-off groups on these views, and the finished views (with
+the schedule. Release 1.1 stays signed off on the derated typical view. Release 1.2 needs the read over two
+cycles, which the requirements' four transform macros and 5,200-cycle transform leave no room for (plan, SRAM
+clock). Not checked: the remaining sign-off groups on these views, and the finished views (with
 measured pulse widths), which can only move the misses further.
