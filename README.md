@@ -43,7 +43,9 @@ cannot give within the requirements' four transform macros and 5,200-cycle trans
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
 
-The table is release 1.1's. Figures are from run r21: `make signoff` from a clean clone of commit 533da86 and its `--record` run. Timing,
+The table is release 1.1's, timed on the SRAMs' derated typical view. Figures are from run r21: `make signoff`
+from a clean clone of commit 533da86 and its `--record` run. Timed with the measured SRAM views (run r25), the
+same layout misses setup at ss by 6.79 ns and hold at ff by 0.13 ns (see [Status](#status)). Timing,
 IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
 hold buffers are the schedule report's ([doc/schedule.rst](doc/schedule.rst), generated from the same layout).
 Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
