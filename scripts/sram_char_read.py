@@ -2,6 +2,7 @@
 import argparse
 import fcntl
 import json
+import math
 import sys
 import threading
 import time
@@ -89,10 +90,11 @@ def pulse_cycles(kind, widths):
         # precharge.
         cycles += [normal((1, 0)), normal((126, 0))]
         checks += [(2, 1, 0.0, None), (3, 0, 0.0, None)]
+        # each 1 follows a 0, so that dout1 starts from its low rail
         for index, width in enumerate(widths):
-            address = (1, 2) if index % 2 == 0 else (1, 0)
-            cycles.append({"clk1": (HALF, width), "clk0": (HALF, width), "read": address})
-            checks.append((len(cycles), 1, "hold", index))
+            for address in ((126, 0), (1, 2)):
+                cycles.append({"clk1": (HALF, width), "clk0": (HALF, width), "read": address})
+                checks.append((len(cycles), deck.WORDS[address], "hold" if deck.WORDS[address] else 0.0, index))
         cycles.append(normal((1, 3)))
     elif kind == "clk1_high":
         for index, width in enumerate(widths):
@@ -320,6 +322,8 @@ def main():
     parser.add_argument("--measure-only", action="store_true")
     parser.add_argument("--collect", action="store_true", help="only write read.json from the runs there are")
     parser.add_argument("--r11", action="store_true", help="one read at run r11's clk1 slew and dout1 loads")
+    parser.add_argument("--clk1-low-from-reads", action="store_true",
+                        help="take clk1's shortest low phase from the grid's reads instead of a sweep")
     parser.add_argument("--low", type=float, default=HALF, help="nominal low phase of the clocks (ns)")
     parser.add_argument("--split", action="store_true", help="one run for each slew")
     parser.add_argument("--points", type=int, default=SWEEP_POINTS, help="widths in each pulse-width round after "
@@ -356,8 +360,19 @@ def main():
             fail(f"{folder} is missing")
 
     build = args.build.resolve()
+    if args.clk1_low_from_reads:
+        for corner in corners:
+            try:
+                result = clk1_low_from_reads(build, corner)
+            except DeckError as error:
+                fail(str(error))
+            (build / corner / "clk1_low.json").write_text(json.dumps(result, indent=1) + "\n")
+            print(f"{corner}: clk1 low at least {result['min_ns']} ns (dout1 at 90% {result['ready_ns']} ns "
+                  "after clk1 falls)")
+        if not args.collect:
+            return
     if args.collect:
-        incomplete = collect(build, corners)
+        incomplete = collect(build, corners, args.build)
         if incomplete:
             fail("missing runs: " + "; ".join(incomplete))
         return
@@ -406,7 +421,7 @@ def main():
             for slew in block:
                 runner.log(f"{corner} slew {slew}: {headline([row for row in rows if row['slew_ns'] == slew])}")
         except DeckError as error:
-            errors.append(f"{corner} reads: {error}")
+            errors.append(str(error))
 
     def sweep(corner, kind):
         vdd = deck.CORNERS[corner]["vdd"]
@@ -493,14 +508,55 @@ def main():
 
     if errors:
         fail("; ".join(errors))
-    incomplete = collect(build, corners)
+    incomplete = collect(build, corners, args.build)
     if incomplete:
         print("no read.json for " + "; ".join(incomplete))
         if args.collect:
             fail("missing runs: " + "; ".join(incomplete))
 
 
-def collect(build, corners):
+def clk1_low_from_reads(build, corner):
+    """The shortest clk1 low phase from the grid's reads at the middle slew: a read of 1 that follows a 0 must
+    bring dout1 within 10% of VDD by the rising edge, which is the 90% time of the slowest bit, rounded up to
+    RESOLUTION. A sweep of short low phases repeats this only in reads of 1 after 1, where dout1 starts from
+    wherever the precharge left it, so it finds a shorter phase."""
+    global LOW
+    vdd = deck.CORNERS[corner]["vdd"]
+    worst = None
+    runs = []
+    for folder in sorted((build / corner).glob("read_light*")):
+        if folder.name.endswith("_r11") or not (folder / "done").is_file():
+            continue
+        name = folder.name
+        LOW = float(name.split("_low")[1].split("_")[0]) if "_low" in name else HALF
+        block = [float(name.split("_s")[-1]) / 1000] if "_s" in name.split("light")[-1] else SLEWS
+        if SLEWS[MIDDLE] not in block:
+            continue
+        cycles = deck.schedule([dict(cycle) for cycle in read_cycles(block)])
+        waves = deck.read_waves(folder / "waves.txt")
+        clock = edges(waves, cycles, vdd)
+        for index in range(1, len(cycles) - 1):
+            if cycles[index].get("slew") != SLEWS[MIDDLE] or deck.WORDS[cycles[index]["read"]] != 1 \
+                    or deck.WORDS[cycles[index - 1]["read"]] != 0:
+                continue
+            fall, next_rise = clock[index][1], clock[index + 1][0]
+            for bit in range(deck.WORD_BITS):
+                ready = deck.crossing(waves["time"], waves[f"v(dout1_{bit})"], (1 - DEPARTURE) * vdd, fall,
+                                      rising=True, end=next_rise)
+                if ready is None:
+                    raise DeckError(f"{corner}: dout1[{bit}] does not reach 90% in cycle {index} of {folder}")
+                worst = max(worst or 0.0, ready - fall)
+        runs.append(str(folder))
+    LOW = HALF
+    if worst is None:
+        raise DeckError(f"{corner}: no finished read at the middle slew")
+    minimum = round(math.ceil(worst / RESOLUTION - 1e-9) * RESOLUTION, 3)
+    return {"min_ns": minimum, "bracket_ns": [round(minimum - RESOLUTION, 3), minimum], "ready_ns": round(worst, 4),
+            "method": "90% time of dout1 in the grid's reads of 1 after 0, slowest bit, clk1 slew "
+                      f"{SLEWS[MIDDLE]} ns", "steps": [{"run": run} for run in runs]}
+
+
+def collect(build, corners, shown):
     """Writes read.json for every corner whose grid and pulse widths are all measured; returns what is missing."""
     incomplete = []
     for corner in corners:
@@ -542,7 +598,7 @@ def collect(build, corners):
         for kind in PULSES:
             out[kind.replace("_", "_min_") + "_ns"] = pulses[kind]["min_ns"]
         out["bits"] = list(range(deck.WORD_BITS))
-        out["runs"] = runs
+        out["runs"] = sorted({str(shown / Path(run).relative_to(build)) for run in runs})
         target = build / corner / "read.json"
         temporary = target.with_suffix(".tmp")
         temporary.write_text(json.dumps(out, indent=1) + "\n")

@@ -244,7 +244,6 @@ def assemble(macro_path, flat_folder, kit, target, real_rows, real_columns):
         raise DeckError(f"bit cell ports {cell['ports']} not understood")
     storage = cell_storage_nodes(cell)
 
-
     # pins of the assembled array that the bank leaves open stay inside it
     outside = [pin for pin in array_ports if pin in ("vdd", "gnd") or joined.get(array_pins[pin])]
     body = []
