@@ -178,9 +178,24 @@ SPICE_VERSION = $(shell ngspice --version 2>/dev/null | grep -m1 -o 'ngspice-[0-
 $(SRAM_BUILD)/stamps/read.sum: $(SRAM_EXTRACT) FORCE
 	$(call stamp,$(SRAM_EXTRACT) $(wildcard $(SRAM_BUILD)/extract/mag/array/*.spice) scripts/sram_char_read.py scripts/sram_deck.py,$(SPICE_VERSION))
 
+# The runs of record r22, in order: the read grid (ss with a 12.8 ns low phase, since the read does not finish
+# in 6.4 ns there, one run for each clk1 slew), one round of each pulse-width sweep with the first widths that
+# r22 used, clk1's low phase at ss and ff from the grid's reads, and read.json. Each deck takes about 6.7 GB and
+# 17 minutes to set up, so at most SRAM_JOBS run at once (lock files in $(SRAM_CHAR)/slots); the whole takes
+# about five hours at 6.
+SRAM_JOBS ?= 6
+SRAM_READ = $(PYTHON) scripts/sram_char_read.py --netlist $(SRAM_EXTRACT) --ext $(SRAM_BUILD)/extract/mag \
+	--build $(SRAM_CHAR) --light --jobs $(SRAM_JOBS)
 $(SRAM_READ_JSON) &: $(SRAM_BUILD)/stamps/read.sum
-	$(PYTHON) scripts/sram_char_read.py --netlist $(SRAM_EXTRACT) --parts $(SRAM_BUILD)/extract/mag/array \
-	    --build $(SRAM_CHAR) --jobs $(THREADS)
+	$(SRAM_READ) --corners tt_025C_1v80,ff_n40C_1v95 --pulses "" --timeout 9000
+	$(SRAM_READ) --corners ss_100C_1v60 --low 12.8 --split --pulses "" --timeout 9000
+	$(SRAM_READ) --corners tt_025C_1v80 --slews "" --pulses clk1_low,clk1_high,clk0_low,clk0_high --rounds 1 \
+	    --widths clk1_low=6.25,6.2,6.15,6.1,6.05 --widths clk0_low=5.6,4.8,4.0,3.4,2.9,2.4
+	$(SRAM_READ) --corners ff_n40C_1v95 --slews "" --pulses clk1_high,clk0_low,clk0_high --rounds 1
+	$(SRAM_READ) --corners ss_100C_1v60 --low 12.8 --slews "" --pulses clk1_high,clk0_low,clk0_high --rounds 1 \
+	    --widths clk1_high=5.6,4.8,4.0,3.4,2.8,2.4,2.0 --timeout 9000
+	$(SRAM_READ) --corners ss_100C_1v60,ff_n40C_1v95 --clk1-low-from-reads
+	$(SRAM_READ) --collect
 
 $(SRAM_BUILD)/stamps/inputs.sum: $(SRAM_EXTRACT) FORCE
 	$(call stamp,$(SRAM_EXTRACT) scripts/sram_char_inputs.py,$(SPICE_VERSION))

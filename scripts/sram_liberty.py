@@ -26,6 +26,10 @@ CAPACITANCES = [name for name, _, _ in INPUTS] + ["clk0", "clk1"]
 BUS_TYPES = {"din0": "data", "addr0": "addr", "wmask0": "wmask", "addr1": "addr"}
 
 READ_TABLES = ["read_rise_ns", "read_fall_ns", "rise_transition_ns", "fall_transition_ns", "hold_change_ns"]
+# the longest low phase that any run used (ss_100C_1v60, whose read does not finish in the block's 6.4 ns)
+MAX_LOW_NS = 12.8
+# the largest dip of a transition with growing load that the writer takes as measurement noise
+DIP_LIMIT = 0.05
 PULSE_WIDTHS = ["clk1_min_low_ns", "clk1_min_high_ns", "clk0_min_low_ns", "clk0_min_high_ns"]
 
 
@@ -211,6 +215,48 @@ def delay_table(value, rows, columns, where):
     return values
 
 
+def clamp_fall(value, rows, columns, where):
+    """A stored 0 needs no drive: the precharge pulls dout1 down after clk1 rises, and where the column is kept
+    the fall is over before clk1 falls, so the measured falling read is negative (ff, and tt at the smallest
+    load). The falling arc is written as 0 ns there: later than measured, which is safe for setup, and dout1's
+    earliest change for hold is carried by the rising-edge arc, not by this one. A fall earlier than one low
+    phase before clk1 falls would put it before clk1 rose, which no read does: such a table is refused."""
+    values = table(value, rows, columns, where)
+    if any(v < -MAX_LOW_NS for row in values for v in row):
+        raise Refused(f"{where}: a fall more than {MAX_LOW_NS} ns before clk1 falls in {values}")
+    clamped = sum(v < 0 for row in values for v in row)
+    return [[max(v, 0.0) for v in row] for row in values], clamped
+
+
+def envelope(value, rows, columns, where, lower=False):
+    """dout1's edges are set by the sense amplifier's internal node more than by the load or the clock's slew,
+    so a measured table is nearly flat and may dip by a few ps where the load or the slew grows (ss rise
+    transition: 1.799, 1.781, 1.761 ns over load; ff earliest change: 1.998, 1.998, 2.000 ns over slew). The
+    upper envelope writes each entry as the largest value at no larger load and slew, never a faster edge than
+    measured (transitions); the lower envelope writes the smallest value at no smaller load and slew, never a
+    later change than measured (the earliest change, for hold). A dip of more than DIP_LIMIT is not such noise:
+    that table is refused."""
+    values = table(value, rows, columns, where)
+    out = [[0.0] * columns for _ in range(rows)]
+    changed = 0
+    order = [(i, j) for i in range(rows) for j in range(columns)]
+    for i, j in (reversed(order) if lower else order):
+        if lower:
+            near = [out[i + 1][j]] if i + 1 < rows else []
+            near += [out[i][j + 1]] if j + 1 < columns else []
+            bound = min([values[i][j]] + near)
+        else:
+            near = [out[i - 1][j]] if i else []
+            near += [out[i][j - 1]] if j else []
+            bound = max([values[i][j]] + near)
+        if bound != values[i][j]:
+            if abs(bound - values[i][j]) > DIP_LIMIT * max(abs(bound), abs(values[i][j])):
+                raise Refused(f"{where}: not monotonic in load and slew by more than {DIP_LIMIT:.0%} in {values}")
+            changed += 1
+        out[i][j] = bound
+    return out, changed
+
+
 def read_figures(path, corner):
     data = load_json(path)
     if need(data, "corner", path) != corner:
@@ -222,7 +268,13 @@ def read_figures(path, corner):
     loads = axis(data, "loads_pf", path)
     figures = {"slews": slews, "loads": loads}
     for key in READ_TABLES:
-        figures[key] = delay_table(need(data, key, path), len(slews), len(loads), f"{path}: {key}")
+        value = need(data, key, path)
+        if key == "read_fall_ns":
+            value, figures["fall_clamped"] = clamp_fall(value, len(slews), len(loads), f"{path}: {key}")
+        if key.endswith("transition_ns") or key == "hold_change_ns":
+            value, figures[f"{key}_evened"] = envelope(value, len(slews), len(loads), f"{path}: {key}",
+                                                       lower=key == "hold_change_ns")
+        figures[key] = delay_table(value, len(slews), len(loads), f"{path}: {key}")
     for key in PULSE_WIDTHS:
         value = number(need(data, key, path), f"{path}: {key}")
         if value <= 0:
@@ -407,6 +459,16 @@ def liberty(corner, kit, read, inputs, read_path, inputs_path):
 
     transitions = [("rise_transition", "CELL_TABLE", read["rise_transition_ns"]),
                    ("fall_transition", "CELL_TABLE", read["fall_transition_ns"])]
+    evened = read["rise_transition_ns_evened"] + read["fall_transition_ns_evened"]
+    if evened:
+        text += (f"    /* {evened} entries of dout1's transition tables dipped as the load or slew grew and are\n"
+                 "       written as the largest transition at no larger load and slew */\n")
+    if read["hold_change_ns_evened"]:
+        text += (f"    /* {read['hold_change_ns_evened']} entries of dout1's earliest change were not monotonic and are\n"
+                 "       written as the smallest change at no smaller load and slew */\n")
+    if read["fall_clamped"]:
+        text += (f"    /* {read['fall_clamped']} entries of dout1's cell_fall were measured negative (the precharge's 0\n"
+                 "       arrives before clk1 falls) and are written as 0 ns */\n")
     arcs = arc_text("clk1", "falling_edge", [("cell_rise", "CELL_TABLE", read["read_rise_ns"]),
                                              ("cell_fall", "CELL_TABLE", read["read_fall_ns"])] + transitions,
                     "            ")
