@@ -66,6 +66,13 @@ output_ns = [0.0, 16.0]
 name = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
 reason = "the macro view limits these pins to 0.04 ns slew, outside its own tables and met by no cell of the library"
 
+# The measured views keep the kit view's default_max_transition of 0.5 ns, which is no measurement: the macro's
+# own output gives dout1 a rising transition of 1.16 ns at ff, 1.41 ns at tt and 1.80 ns at ss at the smallest
+# load (record r22; the sense amplifier's internal node sets the edge), so no load that the block could give meets it.
+[[timing.macro_pin]]
+name = ["u_*.u_macro/dout1[*]"]
+reason = "the view's 0.5 ns output limit lies below the macro's own measured dout1 transition at any load (1.4 ns at tt); held to the SDC's 1.5 ns"
+
 # supply feed points at the die edges, copied from the grid stage's power_sources.toml
 [power]
 sources.VPWR = [["met5", 1.000, 1207.680], ["met5", 4960.280, 1207.680], ["met5", 1.000, 1153.280], ["met5", 4960.280, 1153.280], ["met5", 1.000, 1098.880], ["met5", 4960.280, 1098.880], ["met5", 1.000, 1044.480], ["met5", 4960.280, 1044.480], ["met5", 1.000, 990.080], ["met5", 4960.280, 990.080], ["met5", 1.000, 935.680], ["met5", 4960.280, 935.680], ["met5", 1.000, 881.280], ["met5", 4960.280, 881.280], ["met5", 1.000, 826.880], ["met5", 4960.280, 826.880], ["met5", 1.000, 772.480], ["met5", 4960.280, 772.480], ["met5", 1.000, 718.080], ["met5", 4960.280, 718.080], ["met5", 1.000, 663.680], ["met5", 4960.280, 663.680], ["met5", 1.000, 609.280], ["met5", 4960.280, 609.280], ["met5", 1.000, 554.880], ["met5", 4960.280, 554.880], ["met5", 1.000, 500.480], ["met5", 4960.280, 500.480], ["met5", 1.000, 446.080], ["met5", 4960.280, 446.080], ["met5", 1.000, 391.680], ["met5", 4960.280, 391.680], ["met5", 1.000, 337.280], ["met5", 4960.280, 337.280], ["met5", 1.000, 282.880], ["met5", 4960.280, 282.880], ["met5", 1.000, 228.480], ["met5", 4960.280, 228.480], ["met5", 1.000, 174.080], ["met5", 4960.280, 174.080], ["met5", 1.000, 119.680], ["met5", 4960.280, 119.680], ["met5", 1.000, 65.280], ["met5", 4960.280, 65.280], ["met4", 4946.920, 1.000], ["met4", 4946.920, 1239.320], ["met4", 4892.520, 1.000], ["met4", 4892.520, 1239.320], ["met4", 4838.120, 1.000], ["met4", 4838.120, 1239.320], ["met4", 4783.720, 1.000], ["met4", 4783.720, 1239.320], ["met4", 4729.320, 1239.320], ["met4", 4729.320, 1.000], ["met4", 4674.920, 1239.320], ["met4", 4674.920, 1.000], ["met4", 4620.520, 1239.320], ["met4", 4620.520, 1.000], ["met4", 4566.120, 1239.320], ["met4", 4566.120, 1.000], ["met4", 4511.720, 1239.320], ["met4", 4511.720, 1.000], ["met4", 4457.320, 1239.320], ["met4", 4457.320, 1.000], ["met4", 4402.920, 1239.320], ["met4", 4402.920, 1.000], ["met4", 4348.520, 1239.320], ["met4", 4348.520, 1.000], ["met4", 4294.120, 1239.320], ["met4", 4294.120, 1.000], ["met4", 4239.720, 1239.320], ["met4", 4239.720, 1.000], ["met4", 4185.320, 1239.320], ["met4", 4185.320, 1.000], ["met4", 4130.920, 1239.320], ["met4", 4130.920, 1.000], ["met4", 4076.520, 1239.320], ["met4", 4076.520, 1.000], ["met4", 4022.120, 1.000], ["met4", 4022.120, 1239.320], ["met4", 3967.720, 1239.320], ["met4", 3967.720, 1.000], ["met4", 3913.320, 1239.320], ["met4", 3913.320, 1.000], ["met4", 3858.920, 1239.320], ["met4", 3858.920, 1.000], ["met4", 3804.520, 1239.320], ["met4", 3804.520, 1.000], ["met4", 3750.120, 1239.320], ["met4", 3750.120, 1.000], ["met4", 3695.720, 1239.320], ["met4", 3695.720, 1.000], ["met4", 3641.320, 1239.320], ["met4", 3641.320, 1.000], ["met4", 3586.920, 1239.320], ["met4", 3586.920, 1.000], ["met4", 3532.520, 1239.320], ["met4", 3532.520, 1.000], ["met4", 3478.120, 1239.320], ["met4", 3478.120, 1.000], ["met4", 3423.720, 1239.320], ["met4", 3423.720, 1.000], ["met4", 3369.320, 1239.320], ["met4", 3369.320, 1.000], ["met4", 3314.920, 1239.320], ["met4", 3314.920, 1.000], ["met4", 3260.520, 1.000], ["met4", 3260.520, 1239.320], ["met4", 3206.120, 1239.320], ["met4", 3206.120, 1.000], ["met4", 3151.720, 1239.320], ["met4", 3151.720, 1.000], ["met4", 3097.320, 1239.320], ["met4", 3097.320, 1.000], ["met4", 3042.920, 1239.320], ["met4", 3042.920, 1.000], ["met4", 2988.520, 1239.320], ["met4", 2988.520, 1.000], ["met4", 2934.120, 1239.320], ["met4", 2934.120, 1.000], ["met4", 2879.720, 1239.320], ["met4", 2879.720, 1.000], ["met4", 2825.320, 1239.320], ["met4", 2825.320, 1.000], ["met4", 2770.920, 1239.320], ["met4", 2770.920, 1.000], ["met4", 2716.520, 1239.320], ["met4", 2716.520, 1.000], ["met4", 2662.120, 1239.320], ["met4", 2662.120, 1.000], ["met4", 2607.720, 1239.320], ["met4", 2607.720, 1.000], ["met4", 2553.320, 1239.320], ["met4", 2553.320, 1.000], ["met4", 2498.920, 1.000], ["met4", 2498.920, 1239.320], ["met4", 2444.520, 1239.320], ["met4", 2444.520, 1.000], ["met4", 2390.120, 1239.320], ["met4", 2390.120, 1.000], ["met4", 2335.720, 1239.320], ["met4", 2335.720, 1.000], ["met4", 2281.320, 1239.320], ["met4", 2281.320, 1.000], ["met4", 2226.920, 1239.320], ["met4", 2226.920, 1.000], ["met4", 2172.520, 1239.320], ["met4", 2172.520, 1.000], ["met4", 2118.120, 1239.320], ["met4", 2118.120, 1.000], ["met4", 2063.720, 1239.320], ["met4", 2063.720, 1.000], ["met4", 2009.320, 1239.320], ["met4", 2009.320, 1.000], ["met4", 1954.920, 1239.320], ["met4", 1954.920, 1.000], ["met4", 1900.520, 1239.320], ["met4", 1900.520, 1.000], ["met4", 1846.120, 1239.320], ["met4", 1846.120, 1.000], ["met4", 1791.720, 1239.320], ["met4", 1791.720, 1.000], ["met4", 1737.320, 1.000], ["met4", 1737.320, 1239.320], ["met4", 1682.920, 1.000], ["met4", 1682.920, 1239.320], ["met4", 1628.520, 1.000], ["met4", 1628.520, 1239.320], ["met4", 1574.120, 1.000], ["met4", 1574.120, 1239.320], ["met4", 1519.720, 1.000], ["met4", 1519.720, 1239.320], ["met4", 1465.320, 1.000], ["met4", 1465.320, 1239.320], ["met4", 1410.920, 1.000], ["met4", 1410.920, 1239.320], ["met4", 1356.520, 1.000], ["met4", 1356.520, 1239.320], ["met4", 1302.120, 1.000], ["met4", 1302.120, 1239.320], ["met4", 1247.720, 1.000], ["met4", 1247.720, 1239.320], ["met4", 1193.320, 1.000], ["met4", 1193.320, 1239.320], ["met4", 1138.920, 1.000], ["met4", 1138.920, 1239.320], ["met4", 1084.520, 1.000], ["met4", 1084.520, 1239.320], ["met4", 1030.120, 1.000], ["met4", 1030.120, 1239.320], ["met4", 975.720, 1.000], ["met4", 975.720, 1239.320], ["met4", 921.320, 1.000], ["met4", 921.320, 1239.320], ["met4", 866.920, 1.000], ["met4", 866.920, 1239.320], ["met4", 812.520, 1.000], ["met4", 812.520, 1239.320], ["met4", 758.120, 1.000], ["met4", 758.120, 1239.320], ["met4", 703.720, 1.000], ["met4", 703.720, 1239.320], ["met4", 649.320, 1.000], ["met4", 649.320, 1239.320], ["met4", 594.920, 1.000], ["met4", 594.920, 1239.320], ["met4", 540.520, 1.000], ["met4", 540.520, 1239.320], ["met4", 486.120, 1.000], ["met4", 486.120, 1239.320], ["met4", 431.720, 1.000], ["met4", 431.720, 1239.320], ["met4", 377.320, 1.000], ["met4", 377.320, 1239.320], ["met4", 322.920, 1.000], ["met4", 322.920, 1239.320], ["met4", 268.520, 1.000], ["met4", 268.520, 1239.320], ["met4", 214.120, 1.000], ["met4", 214.120, 1239.320], ["met4", 159.720, 1.000], ["met4", 159.720, 1239.320], ["met4", 105.320, 1.000], ["met4", 105.320, 1239.320], ["met4", 50.920, 1.000], ["met4", 50.920, 1239.320]]

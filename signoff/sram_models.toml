@@ -2,6 +2,8 @@
 # transistor-level runs of the same layout.
 kind = "models"
 kit = "sky130hd"
+# the flat extraction of the whole macro stopped at its time-out after 60 minutes at patience 1 (record r22)
+patience = 6
 
 [[corner]]
 name = "ss_100C_1v60"
