@@ -28,5 +28,9 @@ set route_end_iterations 64
 # filler cells, after routing
 set filler_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
-# detailed routing starts only when setup at global route is no worse than this
+# detailed routing starts only when setup at global route is no worse than this; a record run that must reach
+# sign-off with a known miss (such as the SRAM reads at ss on the measured views) sets ROUTE_LEAST_GLOBAL_SLACK
 set route_least_global_slack -0.2
+if {[info exists ::env(ROUTE_LEAST_GLOBAL_SLACK)] && $::env(ROUTE_LEAST_GLOBAL_SLACK) ne ""} {
+    set route_least_global_slack $::env(ROUTE_LEAST_GLOBAL_SLACK)
+}
