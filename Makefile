@@ -82,7 +82,7 @@ endif
 
 # measured SRAM views: a capacitance extraction of the kit's layout, transistor-level runs at each corner,
 # and the Liberty writer
-sram-views: $(SRAM_MEASURED_LIBS)
+sram-views: $(SRAM_MEASURED_LIBS) $(SRAM_BUILD)/lib/$(SRAM).v
 sram-extract: $(SRAM_EXTRACT)
 
 # The replicated bit-cell array (cells, replica columns, dummy rows and caps) is extracted part by part, and the
@@ -205,9 +205,10 @@ $(SRAM_INPUTS_JSON) &: $(SRAM_BUILD)/stamps/inputs.sum
 	    --flat-capacitance --grid full --out $(SRAM_CHAR) --work $(SRAM_CHAR)/inputs --jobs $(THREADS)
 
 $(SRAM_BUILD)/stamps/lib.sum: $(SRAM_READ_JSON) $(SRAM_INPUTS_JSON) FORCE
-	$(call stamp,$(SRAM_READ_JSON) $(SRAM_INPUTS_JSON) scripts/sram_liberty.py $(KIT_SRAM_LIB),)
+	$(call stamp,$(SRAM_READ_JSON) $(SRAM_INPUTS_JSON) scripts/sram_liberty.py $(KIT_SRAM_LIB) tb/models/$(SRAM).v,)
 
-$(SRAM_MEASURED_LIBS) &: $(SRAM_BUILD)/stamps/lib.sum
+# the Liberty views, and a Verilog timing view (the bench's model with the measured delays) for their judgement
+$(SRAM_MEASURED_LIBS) $(SRAM_BUILD)/lib/$(SRAM).v &: $(SRAM_BUILD)/stamps/lib.sum
 	$(PYTHON) scripts/sram_liberty.py --char $(SRAM_CHAR) --out $(SRAM_BUILD)/lib --kit $(KIT_SRAM_LIB)
 
 # dout1 hold after the rising edge of clk1, from the SRAM's transistor netlist, at tt, ss and ff
