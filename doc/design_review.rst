@@ -178,13 +178,13 @@ when its test or run exists in the project and passes.
        enable drops when clk1 rises and dout1 has no latch. A later capture cannot help: release 1.1 scheduled the
        captures 0.3 and 0.2 ns late, and a capture one cycle later would find dout1 gone, because a stored 1
        decays in the next high phase (run r11). The plan's SRAM clock section specifies a chopper that shortens
-       the macro's high phase, reviewed in rows S9 to S18. Read with the low phase stretched, the macro takes 8.9
+       the macro's high phase, reviewed in rows S9 to S18. Read with the low phase stretched, the macro takes 9.2
        to 10.1 ns at ss (run r22), so no chopper closes it (S9), and one read per macro per cycle is not possible
        at ss. At half the read rate the four transform macros cannot carry the transform in 5,200 cycles, so the
        read at ss needs a decision on the requirements (plan, SRAM clock).
      - Runs r22 and r23 (the measured views), r24 (an early sram_clk trunk, which moves the capture only) and r25
        (release 1.1's layout timed with the measured views).
-     - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 8.9 to 10.1
+     - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 9.2 to 10.1
        ns with a longer low phase (r22); release 1.1 stays signed off on the derated typical view
    * - S8
      - serious
@@ -208,7 +208,7 @@ when its test or run exists in the project and passes.
      - The minimum high and low pulses are to be measured with the chopped clock itself at each corner, and N
        chosen from those runs. The change works only where L + 2.53 H stays below 10.67 ns; otherwise it does not
        close the read (plan, SRAM clock).
-     - Run r22: with the low phase stretched to 12.8 ns the read at ss takes 8.9 to 10.1 ns, so L alone is about
+     - Run r22: with the low phase stretched to 12.8 ns the read at ss takes 9.2 to 10.1 ns, so L alone is about
        10 ns and no N meets the rule. Characterization with the chopped clock was not run.
      - open: the failing case holds; the chopper does not close the read at ss, and a two-cycle read is needed
    * - S10

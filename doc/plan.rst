@@ -571,31 +571,48 @@ kit's typical view:
      - ff_n40C_1v95
      - Kit, tt (ns)
    * - clk1 falling to dout1 rising (ns)
-     - 8.93 to 10.06
-     - 5.23 to 5.93
-     - 4.08 to 4.17
+     - 9.22 to 10.05
+     - 5.40 to 5.92
+     - 4.09 to 4.16
      - 0.38 to 0.53
    * - dout1's earliest change after clk1 rising (ns)
-     - 4.55
-     - 2.78
-     - 2.00
+     - 4.55 to 4.80
+     - 2.79 to 2.90
+     - 2.00 to 2.06
      - none
+   * - dout1's transition, rising / falling (ns)
+     - 1.76 to 1.80 / 2.49 to 4.48
+     - 1.38 to 1.41 / 0.65 to 1.27
+     - 1.16 / 0.38 to 0.67
+     - 0.002 to 0.016
    * - Setup / hold, worst input, data rising (ns)
      - -0.45 / 0.50
      - -0.32 / 0.35
      - -0.26 / 0.28
      - 0.103 / -0.056
-   * - Shortest clk1 low phase that reads a 1 (ns)
-     - over 6.4
-     - 4.8 to 6.4
-     - not yet measured
-     - 0.978
+   * - Shortest clk1 low / high phase (ns)
+     - 10.30 / 4.8
+     - 6.15 / 6.4 (2.0 fails)
+     - 4.35 / 2.0
+     - 0.978 / 0.978
+   * - Shortest clk0 low / high phase (ns)
+     - 4.8 / 6.4 (2.0 fails)
+     - 2.9 / 1.4
+     - 2.4 / 1.4
+     - 0.978 / 0.978
 
-At ss the read was measured with the low phase stretched to 12.8 ns, since it had not resolved in 6.4 ns. A
-stored 0 needs no read: dout1 falls while the precharge runs in the high phase, before clk1 falls. The views of
-the first timing run (r25) took the kit's pulse widths where none was measured yet and 6.45 ns for clk1's low
-phase at ss, a lower bound.
+At ss the read was measured with the low phase stretched to 12.8 ns, since it had not resolved in 6.4 ns. The
+pulse widths had one round of widths each, so most are the smallest passing width of a coarse sweep with the
+failing width below it in record r22. A stored 0 needs no read: dout1 falls while the precharge runs in the high
+phase, and where the column is kept that fall is over before clk1 falls. The writer gives the falling read those
+figures where they are positive and 0 ns where they are not (ff, and tt at the smallest load): later than
+measured, which is safe for setup, while the rising-edge arc carries dout1's earliest change for hold. Transition
+and earliest-change tables that dip by a few ps as the load or slew grows are evened out conservatively, and a
+larger dip is refused. The views of the first timing run (r25) took the kit's pulse widths where none was measured
+yet and 6.45 ns for clk1's low phase at ss, a lower bound.
 
+The kit view's default output limit of 0.5 ns stays in the measured views, although the macro's own output gives
+dout1 more than that at any load; sign-off lists dout1 with the macro pins held to the SDC's 1.5 ns.
 
 The macro's 0.04 ns slew limit on its address and mask pins lies outside its own tables and no cell meets it; the
 flow holds those pins to the view's default of 0.5 ns.
@@ -627,7 +644,7 @@ on the sram_clk tap as it is.
   works only where L + 2.53 H stays below 10.67 ns. Both minima are measured with the chopped clock itself, since
   a short high phase cuts the precharge short and changes the next read, and N is chosen from those runs. Where
   no N meets both, the change does not close the read, and a slower read clock would be the only lever left.
-  The read measured at ss with a stretched low phase (8.9 to 10.1 ns, run r22) already puts L near 10 ns, so
+  The read measured at ss with a stretched low phase (9.2 to 10.1 ns, run r22) already puts L near 10 ns, so
   no N meets this rule (design review S9): the chopper does not close the read at ss either.
 - The chopper stands beside the clk1 pin on a leaf of its own. Its AND gate adds to the macro's insertion, so
   sram_clk is planned again with it, on the SRAM trunk (flow/clock_trunk.tcl) where an early offset is needed.
@@ -922,6 +939,51 @@ is recorded in run r16. The read captures stay far inside the measured bound: tb
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.
+
+The schedule with the measured SRAM views
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The table above was derived on the kit's typical view, derated. With the measured views (runs r22, r23) the read
+captures are derived again from two bounds. A read that clk1's falling edge starts and the next rising edge of
+core_clk captures needs the capture clock to land after the macro's clk1 by at least the read time less the
+6.4 ns low phase plus the flop's setup and the 0.4 ns uncertainty, and by at most dout1's earliest change after
+clk1 rises less the flop's hold, less a fifth of that difference as margin. The same offset, built of cells, is
+about 0.68 times as long at ff as at tt and 1.78 times as long at ss (core_clk's insertion in run r26: 1.124,
+1.658 and 2.948 ns).
+
+.. list-table:: Bounds on the read capture's lateness after the macro's clk1 (slowest bit, 25 fF on dout1)
+   :header-rows: 1
+
+   * - Corner
+     - Read (ns)
+     - At least (ns)
+     - At most (ns)
+     - Shortest clk1 low phase (ns)
+   * - ss_100C_1v60
+     - 10.05, with a 12.8 ns low phase
+     - 10.05 - 6.4 + 0.2 + 0.4 = 4.25
+     - 4.55 + 0.13 - 0.93 = 3.75
+     - 10.30, over the 6.4 ns that core_clk gives
+   * - tt_025C_1v80
+     - 5.92
+     - 5.92 - 6.4 + 0.17 + 0.4 = 0.09
+     - 2.79 + 0.04 - 0.56 = 2.27
+     - 6.15
+   * - ff_n40C_1v95
+     - 4.16
+     - none
+     - 2.00 + 0.04 - 0.40 = 1.63
+     - 4.35
+
+At ss no capture offset helps: the macro resolves a read of 1 only with a low phase of at least 10.30 ns, and
+dout1 has no latch to hold a word that was not resolved when clk1 rose. Were the low phase long enough, the
+capture would still need 4.25 ns of lateness, over the 2.5 ns offset limit and over the earliest change that
+bounds it from above. At tt a window is open: in the first layout with the measured views (run r26) the read
+also pays 0.75 ns in two buffers that repair puts on dout1's wire, and clk1's falling edge reaches the macros
+0.40 ns later than the rising edge reaches the captures, so the capture needs about 1.2 ns at tt. That is more
+than the late cap of 3.5 ns less the base insertion less 0.3 ns (0.34 ns in r21), and would need the early
+sram_clk of run r24 besides, within 1.63 ns at ff (about 0.8 ns there). That schedule is not built, because it
+cannot close ss; the limiting paths stay the 256 read captures.
 
 References
 ----------

@@ -15,7 +15,7 @@ and the `--release` run, the project's own checks passed, and signoff/pending wa
 
 **Release 1.2 is not signed off.** It times the SRAMs with Liberty views measured from the macro's extracted
 layout (`make sram-views`, runs r22 and r23) in place of the derated typical view, and those runs show that at
-ss_100C_1v60 the macro's read takes 8.9 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
+ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
 clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
 reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
 cannot give within the requirements' four transform macros and 5,200-cycle transform. See [Status](#status).
@@ -91,7 +91,7 @@ Release 1.2, in progress and not signed off:
   flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. An early sram_clk trunk is in
   the flow (run r24, 0.66 ns early at ss on the stand-in views).
 - Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase, and
-  with the low phase stretched it takes 8.9 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
+  with the low phase stretched it takes 9.2 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
   with the measured views misses setup at ss by 6.79 ns on all 256 read bits, hold at ff by 0.13 ns on 19 SRAM
   address pins, clk1's pulse width at ss, and dout1's slew (run r25). A skew schedule moves the capture, not the
   macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
