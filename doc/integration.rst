@@ -100,16 +100,41 @@ ratios. Those figures are estimates. Views measured from the macro's extracted l
 timing views, and runs r22 and r23) show that the kit's typical view is far too fast: at tt the read takes
 several times the view's 0.4 to 0.5 ns, setup into the macro is negative and hold positive (the macro's own clock
 driver delays its internal clock by 0.26 to 0.57 ns), and at ss a read does not resolve inside the 6.4 ns low
-phase of a 50% clock at 78.125 MHz. Timed with the measured views, release 1.1's layout misses at ss (run r25).
-A chip that uses this block at the slow corner needs the SRAM clock change that the plan specifies (SRAM clock),
-which is not built yet.
+phase of a 50% clock at 78.125 MHz.
+
+.. list-table:: The measured views against the kit's typical view (plan, SRAM timing views; run r22)
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Kit, tt
+   * - clk1 falling to dout1 rising (ns)
+     - 9.22 to 10.05
+     - 5.40 to 5.92
+     - 4.09 to 4.16
+     - 0.38 to 0.53
+   * - Shortest clk1 low / high phase (ns)
+     - 10.30 / 4.8
+     - 6.15 / 6.4
+     - 4.35 / 2.0
+     - 0.978 / 0.978
+
+Timed with the measured views, release 1.1's layout misses setup at ss by 6.79 ns and at tt by 1.26 ns on the
+256 read bits, and hold at ff by 0.13 ns on 19 SRAM address pins (run r25). Built with them, the block meets hold
+at every corner and misses setup at ss by 6.11 ns and at tt by 0.94 ns, with clk1's pulse width and period at ss
+(run r26). Neither is released. No clocking inside the block closes the read at ss, since the macro needs a clk1
+low phase of 10.30 ns in a 12.8 ns cycle with a high phase of at least 4.8 ns (plan, SRAM clock); a chip that
+needs this block at the slow corner needs the requirements changed first (more transform macros, a lower clock,
+or a slow corner that the SRAM reads need not meet).
 
 Not checked
 -----------
 
 - The measured SRAM views leave out wire resistance, the array's cell-to-cell couplings, local mismatch and
   supply drop (runs r22 and r23), and sign-off's own judgement of them against the macro's layout did not finish
-  (signoff/pending).
+  (signoff/pending). Their pulse widths come from one coarse sweep each (record r22).
 - Crosstalk and signal integrity, which sign-off does not judge.
 - Flat timing with the chip: the timing models stand in for the block.
 - IR drop with the chip's own grid and bumps, and dynamic drop.

@@ -18,7 +18,10 @@ layout (`make sram-views`, runs r22 and r23) in place of the derated typical vie
 ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
 clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
 reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
-cannot give within the requirements' four transform macros and 5,200-cycle transform. See [Status](#status).
+cannot give within the requirements' four transform macros and 5,200-cycle transform. The block built and
+signed off with the measured views (run r26, from commit f3a89cf) ends SIGNOFF FAIL: setup at ss misses by
+6.11 ns and at tt by 0.94 ns, clk1's pulse width and period at ss miss, and the macros' outputs break the slew
+limit at ss. See [Status](#status).
 
 ## Targets and results
 
@@ -45,7 +48,8 @@ cannot give within the requirements' four transform macros and 5,200-cycle trans
 
 The table is release 1.1's, timed on the SRAMs' derated typical view. Figures are from run r21: `make signoff`
 from a clean clone of commit 533da86 and its `--record` run. Timed with the measured SRAM views (run r25), the
-same layout misses setup at ss by 6.79 ns and hold at ff by 0.13 ns (see [Status](#status)). Timing,
+same layout misses setup at ss by 6.79 ns and hold at ff by 0.13 ns; built with them (run r26), the block
+misses setup at ss by 6.11 ns and at tt by 0.94 ns and meets hold (see [Status](#status)). Timing,
 IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
 hold buffers are the schedule report's ([doc/schedule.rst](doc/schedule.rst), generated from the same layout).
 Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
@@ -88,21 +92,31 @@ Release 1.2, in progress and not signed off:
   runs r22 and r23), and the flow, the constraints and sign-off read the view of each corner in place of the
   derated typical one. CI's flow, which stops at global placement, reads a stand-in scaled like release 1.1.
   Setup into the macro is negative and hold positive at every corner (the macro's own clock driver delays its
-  flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. An early sram_clk trunk is in
-  the flow (run r24, 0.66 ns early at ss on the stand-in views).
+  flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. The views carry the measured
+  minimum pulse widths (clk1 low 10.30 / 6.15 / 4.35 ns and high 4.8 / 6.4 / 2.0 ns at ss / tt / ff), and
+  `make sram-views` also writes a Verilog timing view of the macro for their judgement. An early sram_clk trunk
+  is in the flow (run r24, 0.66 ns early at ss on the stand-in views).
 - Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase, and
   with the low phase stretched it takes 9.2 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
   with the measured views misses setup at ss by 6.79 ns on all 256 read bits, hold at ff by 0.13 ns on 19 SRAM
-  address pins, clk1's pulse width at ss, and dout1's slew (run r25). A skew schedule moves the capture, not the
+  address pins, clk1's pulse width at ss, and dout1's slew (run r25). The block built with the measured views
+  (run r26: a clean clone of commit f3a89cf, `make signoff SIGNOFF_FLAGS=--record ROUTE_LEAST_GLOBAL_SLACK=-8`,
+  which lets the route stage go on past its -0.2 ns bound on setup) ends SIGNOFF FAIL: setup at ss -6.11 ns on
+  317 endpoints and at tt -0.94 ns on 246, clk1's pulse width at ss -4.10 ns and its minimum period -2.3 ns;
+  hold is met at every corner (+0.073 ns at ff), since the flow's hold repair now sees the measured hold into
+  the macros. Its electrical group fails on the macros' output slew at ss, and its rebuilt group because the
+  committed hand-off views are release 1.1's. The run's folder was lost before its record was written, so the
+  record gives the figures without report excerpts. A skew schedule moves the capture, not the
   macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
   close it either, since the read alone fills most of the period (S9). One read per macro per cycle is not
   possible at ss, and at half the read rate the four transform macros cannot carry the radix-2 transform in
   5,200 cycles, so closing the read at ss needs a decision on the requirements (more transform macros, a lower
   clock, or a slow corner that SRAM reads need not meet; doc/plan.rst, SRAM clock). The rows in signoff/pending
   give each miss with its figure.
-- Not run: sign-off's own judgement of the measured views against the macro's layout (signoff/sram_models.toml):
-  its flat extraction of the whole macro had not finished after 60 minutes. The minimum pulse widths of the
-  measured views were still running when this was written (r22).
+- Not run to the end: sign-off's own judgement of the measured views against the macro's layout
+  (signoff/sram_models.toml). Its flat extraction of the whole macro had not finished after 60 minutes (r22); a
+  second run at six times the time-outs passed the liberty check (19 of 19) and found nothing to compare with the
+  kit's views, which have no ss or ff, and was ended with its machine while the extraction ran.
 
 Known risks of release 1.1, in doc/design_review.rst: S7 above, which the measured views turn from a risk into a
 miss at ss, and the SRAM input pins' antenna gate area, 0.06 um2, which is the flow's assumption; the kit's LEF
