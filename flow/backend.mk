@@ -132,3 +132,10 @@ sram-paths: $(FINAL_DB)
 	SRAM_PATHS=$(BUILD)/final/sram_paths.tsv STAGE=final $(PNR_RUN) -log $(BUILD)/final/sram_paths.log flow/sram_paths.tcl \
 	    > /dev/null || { tail -30 $(BUILD)/final/sram_paths.log; exit 1; }
 	@cat $(BUILD)/final/sram_paths.tsv
+
+# every setup endpoint that misses at ss and tt, by class (read, into an SRAM, logic)
+.PHONY: failing-endpoints
+failing-endpoints: $(FINAL_DB)
+	FAILING_ENDPOINTS=$(BUILD)/final/failing_endpoints.tsv STAGE=final $(PNR_RUN) -log $(BUILD)/final/failing_endpoints.log \
+	    flow/failing_endpoints.tcl > /dev/null || { tail -30 $(BUILD)/final/failing_endpoints.log; exit 1; }
+	@grep -v '^#' $(BUILD)/final/failing_endpoints.tsv | awk -F'\t' 'NR > 1 { n[$$1 " " $$2]++ } END { for (k in n) print k, n[k] }' | sort

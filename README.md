@@ -162,11 +162,12 @@ flow reads the stand-in SRAM views (`SRAM_VIEWS=standin`), since the measured on
 | `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
 | `make sram-hold` | The SRAM's dout1 hold after the rising edge from its transistor netlist, held against the schedule's bound |
 | `make sram-extract` | Capacitance extraction of the kit's SRAM layout (Magic, about four minutes) in build/sram/extract |
-| `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro (build/sram/lib; hours, and several GB of memory per run) |
+| `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro, and a Verilog timing view of it for their judgement (build/sram/lib; about five hours, 6.7 GB of memory per run, `SRAM_JOBS` runs at once) |
 | `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout |
+| `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class (read, into an SRAM, logic) |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout |
-| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv) |
+| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv; `ROUTE_LEAST_GLOBAL_SLACK=-8` lets routing go on past the route stage's -0.2 ns bound on setup at global route, for a run that must reach sign-off with a known miss) |
 | `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
 | `make ci` | The CI run |
 
