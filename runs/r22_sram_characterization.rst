@@ -330,6 +330,20 @@ end them at 195 ns; their logs were checked for solver errors, and they were the
 ``--measure-only``. ``make sram-views`` runs the grid and the pulse widths in the same order, with these first
 widths, one round each and a 9,000 s time-out for every grid run (Makefile, ``SRAM_READ``).
 
+Repeat on a new machine
+-----------------------
+
+The machine that ran these runs was shut down with its build folder, and the views were built again on a new
+machine of the same kind from commit 977e181: ``make sram-extract`` (under five minutes), then the Makefile's seven
+``SRAM_READ`` steps with the first five started side by side and sharing five slots, then
+``make sram-views`` for the inputs of run r23 and the Liberty writer. The reads took 3 hours 18 minutes against
+about five hours one step after another. Every figure of the table above (rising and falling read, both
+transitions and the earliest change at each corner) came out equal to the third decimal, the grid's spans are
+those given above, and every pulse-width sweep gave the same minimum and the same failing width below it
+(clk1 low 10.3 / 6.15 / 4.35 ns, clk1 high 4.8 / 6.4 / 2.0 ns, clk0 low 4.8 / 2.9 / 2.4 ns and clk0 high
+6.4 / 1.4 / 1.4 ns at ss / tt / ff). The Liberty writer read the three views back with OpenSTA and Yosys
+without a warning.
+
 Not checked
 -----------
 
