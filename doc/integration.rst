@@ -94,9 +94,11 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-The views in ``views/`` are release 1.1's, timed on the SRAMs' typical view scaled by 2.243 (late) and 0.900
-(early) at ss_100C_1v60 and by 0.637 (early) and 1.100 (late) at ff_n40C_1v95, from the kit's standard-cell delay
-ratios. Those figures are estimates. Views measured from the macro's extracted layout (see :doc:`plan`, SRAM
+The views in ``views/`` on the main line are those of run r27, the block built with the measured SRAM views,
+which is not signed off; sign-off holds them to what the main line builds. Release 1.1's views, at tag v1.1, are
+timed on the SRAMs' typical view scaled by 2.243 (late) and 0.900 (early) at ss_100C_1v60 and by 0.637 (early)
+and 1.100 (late) at ff_n40C_1v95, from the kit's standard-cell delay ratios; those figures are estimates, and a
+chip integrates release 1.1 from that tag. Views measured from the macro's extracted layout (see :doc:`plan`, SRAM
 timing views, and runs r22 and r23) show that the kit's typical view is far too fast: at tt the read takes
 several times the view's 0.4 to 0.5 ns, setup into the macro is negative and hold positive (the macro's own clock
 driver delays its internal clock by 0.26 to 0.57 ns), and at ss a read does not resolve inside the 6.4 ns low
