@@ -126,7 +126,7 @@ phase of a 50% clock at 78.125 MHz.
 Timed with the measured views, release 1.1's layout misses setup at ss by 6.79 ns and at tt by 1.26 ns on the
 256 read bits, and hold at ff by 0.13 ns on 19 SRAM address pins (run r25). Built with them, the block meets hold
 at every corner and misses setup at ss by 6.11 ns and at tt by 0.94 ns, with clk1's pulse width and period at ss
-(run r26). Neither is released. No clocking inside the block closes the read at ss, since the macro needs a clk1
+(runs r26 and r27). Neither is released. No clocking inside the block closes the read at ss, since the macro needs a clk1
 low phase of 10.30 ns in a 12.8 ns cycle with a high phase of at least 4.8 ns (plan, SRAM clock); a chip that
 needs this block at the slow corner needs the requirements changed first (more transform macros, a lower clock,
 or a slow corner that the SRAM reads need not meet).

@@ -127,4 +127,5 @@ The block built with the measured views misses at ss for the macro's own reasons
 chopper in the block can change (plan, SRAM clock and the schedule with the measured SRAM views). tt misses by
 0.94 ns, inside the window that the plan's bounds leave at tt, but a schedule that closes tt cannot close ss and
 was not built. Release 1.2 is not signed off; release 1.1 stays signed off on the derated typical view. Not
-checked: the electrical group with dout0 held to 1.5 ns, and the 61 non-read endpoints at ss.
+checked here: the electrical group with dout0 held to 1.5 ns, and the 61 non-read endpoints at ss. Run r27
+repeated this run with the same sign-off figures and read both (record r27).

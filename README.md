@@ -19,9 +19,9 @@ ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than
 clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
 reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
 cannot give within the requirements' four transform macros and 5,200-cycle transform. The block built and
-signed off with the measured views (run r26, from commit f3a89cf) ends SIGNOFF FAIL: setup at ss misses by
-6.11 ns and at tt by 0.94 ns, clk1's pulse width and period at ss miss, and the macros' outputs break the slew
-limit at ss. See [Status](#status).
+signed off with the measured views (run r26 from commit f3a89cf, repeated as r27 from commit 977e181 with the
+same figures) ends with setup at ss missed by 6.11 ns and at tt by 0.94 ns, clk1's pulse width and period at ss
+missed, and the macros' outputs over the slew limit at ss. See [Status](#status).
 
 ## Targets and results
 
@@ -104,9 +104,12 @@ Release 1.2, in progress and not signed off:
   which lets the route stage go on past its -0.2 ns bound on setup) ends SIGNOFF FAIL: setup at ss -6.11 ns on
   317 endpoints and at tt -0.94 ns on 246, clk1's pulse width at ss -4.10 ns and its minimum period -2.3 ns;
   hold is met at every corner (+0.073 ns at ff), since the flow's hold repair now sees the measured hold into
-  the macros. Its electrical group fails on the macros' output slew at ss, and its rebuilt group because the
-  committed hand-off views are release 1.1's. The run's folder was lost before its record was written, so the
-  record gives the figures without report excerpts. A skew schedule moves the capture, not the
+  the macros. Its electrical group fails on the macros' output slew at ss (768 pins: dout1 at up to 2.99 ns,
+  dout0 at 2.32 ns, and the cells behind dout1), and its rebuilt group failed because the committed hand-off
+  views were release 1.1's; views/ now holds this build's. r26's folder was lost with its machine before its
+  reports were excerpted; run r27 repeated it with equal figures and its reports read: at ss 66 logic endpoints
+  (up to -1.02 ns) miss besides the 256 read bits, because the flow's setup repair stops at the read it cannot
+  mend, and at tt only reads miss. A skew schedule moves the capture, not the
   macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
   close it either, since the read alone fills most of the period (S9). One read per macro per cycle is not
   possible at ss, and at half the read rate the four transform macros cannot carry the radix-2 transform in
@@ -115,8 +118,10 @@ Release 1.2, in progress and not signed off:
   give each miss with its figure.
 - Not run to the end: sign-off's own judgement of the measured views against the macro's layout
   (signoff/sram_models.toml). Its flat extraction of the whole macro had not finished after 60 minutes (r22); a
-  second run at six times the time-outs passed the liberty check (19 of 19) and found nothing to compare with the
-  kit's views, which have no ss or ff, and was ended with its machine while the extraction ran.
+  second and a third run at six times the time-outs passed the liberty check (19 of 19); the second was ended
+  with its machine while the extraction ran, and the third was still extracting after two hours when this was
+  written. Their reference check found no kit view of the macro to compare with at any corner, although the
+  kit ships a typical one; the project's own comparison with it is in run r22.
 
 Known risks of release 1.1, in doc/design_review.rst: S7 above, which the measured views turn from a risk into a
 miss at ss, and the SRAM input pins' antenna gate area, 0.06 um2, which is the flow's assumption; the kit's LEF
@@ -167,7 +172,7 @@ flow reads the stand-in SRAM views (`SRAM_VIEWS=standin`), since the measured on
 | `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class (read, into an SRAM, logic) |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r27's, not released; release 1.1's are at tag v1.1) |
-| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv; `ROUTE_LEAST_GLOBAL_SLACK=-8` lets routing go on past the route stage's -0.2 ns bound on setup at global route, for a run that must reach sign-off with a known miss) |
+| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv; `ROUTE_LEAST_GLOBAL_SLACK=-8` lets routing go on past the route stage's -0.2 ns bound on setup at global route, for a run that must reach sign-off with a known miss; later make calls on that build need the same value, or make routes it again) |
 | `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
 | `make ci` | The CI run |
 
