@@ -978,9 +978,11 @@ about 0.68 times as long at ff as at tt and 1.78 times as long at ss (core_clk's
 At ss no capture offset helps: the macro resolves a read of 1 only with a low phase of at least 10.30 ns, and
 dout1 has no latch to hold a word that was not resolved when clk1 rose. Were the low phase long enough, the
 capture would still need 4.25 ns of lateness, over the 2.5 ns offset limit and over the earliest change that
-bounds it from above. At tt a window is open: in the first layout with the measured views (run r26) the read
-also pays 0.75 ns in two buffers that repair puts on dout1's wire, and clk1's falling edge reaches the macros
-0.40 ns later than the rising edge reaches the captures, so the capture needs about 1.2 ns at tt. That is more
+bounds it from above. At tt a window is open: on the worst read path of the layouts with the measured views
+(runs r26 and r27, -0.937 ns at tt) the read also pays 0.73 ns in two buffers that repair puts on dout1's wire,
+and clk1's falling edge reaches the macro 2.04 ns after the clock edge, where the capture flop's rising edge
+lands after 1.70 ns with its 0.3 ns offset, so the capture needs about 0.94 ns more, some 1.2 ns after
+the base in all. That is more
 than the late cap of 3.5 ns less the base insertion less 0.3 ns (0.34 ns in r21), and would need the early
 sram_clk of run r24 besides, within 1.63 ns at ff (about 0.8 ns there). That schedule is not built, because it
 cannot close ss; the limiting paths stay the 256 read captures.
