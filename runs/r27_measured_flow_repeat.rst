@@ -53,7 +53,16 @@ routing. Figures: 35,776 synthesized cells, 40,466 placed, 529,752 um2 of standa
 detailed routing with 0 violations.
 
 rebuilt failed because the committed views/ were release 1.1's. With this build's views copied in
-(``make handoff-views``), sign-off's rebuilt check passed 4 of 4 items, and views/ now holds them.
+(``make handoff-views``), sign-off's rebuilt check passed 4 of 4 items, and views/ now holds them. Run once more
+with those views and the pending rows of commit 0ecee3f (``--only rebuilt,slack,electrical``, its own output
+folder), sign-off passed rebuilt and listed slack and electrical as OPEN, each under its row::
+
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    OPEN  electrical   17 of 19 items passed, 333 s
+    OPEN  slack        38 of 42 items passed, 334 s
+
+With the 26 groups that passed in the whole run, the main line's sign-off is therefore open, not failed, on
+this layout; ``make signoff`` still exits 1, since the project's schedule check fails on the three read groups.
 
 Electrical
 ^^^^^^^^^^
