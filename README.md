@@ -119,9 +119,11 @@ Release 1.2, in progress and not signed off:
 - Not run to the end: sign-off's own judgement of the measured views against the macro's layout
   (signoff/sram_models.toml). Its flat extraction of the whole macro had not finished after 60 minutes (r22); a
   second and a third run at six times the time-outs passed the liberty check (19 of 19); the second was ended
-  with its machine while the extraction ran, and the third was still extracting after two hours when this was
-  written. Their reference check found no kit view of the macro to compare with at any corner, although the
-  kit ships a typical one; the project's own comparison with it is in run r22.
+  with its machine while the extraction ran, and the third finished the flat extraction in 82 minutes and was
+  running its logic decks when this was written; the arcs were still to come. Its Verilog bench printed unknown
+  output levels on every vector, since the bench model's array starts unknown, which the logic check may count
+  as a miss. The reference check found no kit view of the macro to compare with at any corner, although the kit
+  ships a typical one; the project's own comparison with it is in run r22.
 
 Known risks of release 1.1, in doc/design_review.rst: S7 above, which the measured views turn from a risk into a
 miss at ss, and the SRAM input pins' antenna gate area, 0.06 um2, which is the flow's assumption; the kit's LEF
