@@ -86,14 +86,9 @@ At tt every miss is a read. At ss 66 endpoints outside the reads miss by up to 1
 sb_tready into u_aligner (sb_tuser, symbols_sent; worst -1.024 ns), 37 from u_farrow (its accumulator into
 u_nco_mixer.phase_q, worst -0.703 ns, and its g_rail registers), and a few in u_adc_fifo, u_tbuf_ctrl.wr_data
 and the butterfly's product. None of them touches an SRAM, and all met timing in release 1.1 (worst +0.320 ns at
-ss). The flow's setup repair after the clock tree shows why:
-
-.. code-block:: text
-
-   [INFO RSZ-0094] Found 286 endpoints with setup violations.
-   [INFO RSZ-0099] Repairing 286 out of 286 (100.00%) violating endpoints...
-           0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -6.284 |    -1324.4 |    286 | u_tbuf_b1.rd_data_q\[30\]$_DFF_P_/D
-       final |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -6.284 |    -1295.9 |    280 | u_tbuf_b1.rd_data_q\[30\]$_DFF_P_/D
+ss). The flow's setup repair after the clock tree shows why: it found 286 violating endpoints, the worst
+u_tbuf_b1.rd_data_q[30] at -6.284 ns, and ended its pass with no cell removed, resized, inserted or cloned
+(``tools/logs/cts_repair_r27.txt``).
 
 It changed no cell: its pass starts at the worst endpoint, a read that no cell change can mend, and ends there.
 So while the reads miss by 6 ns, the repair leaves the other paths as placement left them. That is a weakness of
