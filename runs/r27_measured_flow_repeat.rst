@@ -90,8 +90,8 @@ ss). The flow's setup repair after the clock tree shows why: it found 286 violat
 u_tbuf_b1.rd_data_q[30] at -6.284 ns, and ended its pass with no cell removed, resized, inserted or cloned
 (``tools/logs/cts_repair_r27.txt``).
 
-It changed no cell: its pass starts at the worst endpoint, a read that no cell change can mend, and ends there.
-So while the reads miss by 6 ns, the repair leaves the other paths as placement left them. That is a weakness of
+The log gives no reason; read with the paths, the pass stops at its worst endpoint, a read that no cell change
+can mend, so while the reads miss by 6 ns the other paths stay as the tree left them. That is a weakness of
 this flow with the measured views, not of the logic. It was not mended here, and whether the repair reaches
 those paths once the reads close, as it did in release 1.1, was not run.
 
