@@ -120,7 +120,8 @@ Release 1.2, in progress and not signed off:
   (signoff/sram_models.toml). Its flat extraction of the whole macro had not finished after 60 minutes (r22); a
   second and a third run at six times the time-outs passed the liberty check (19 of 19); the second was ended
   with its machine while the extraction ran, and the third finished the flat extraction in 82 minutes and was
-  running its logic decks when this was written; the arcs were still to come. Its Verilog bench printed unknown
+  running its logic decks when this was written, each a transient of 8.58 us of the whole flat macro, which
+  at the pace of the project's reduced deck would take about two days; the arcs were still to come. Its Verilog bench printed unknown
   output levels on every vector, since the bench model's array starts unknown, which the logic check may count
   as a miss. The reference check found no kit view of the macro to compare with at any corner, although the kit
   ships a typical one; the project's own comparison with it is in run r22.
