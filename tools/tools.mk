@@ -10,6 +10,11 @@ SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 # setup repair changes only the cells of failing paths; without this it resizes and rebuffers paths that meet
 REPAIR_TIMING_OPTIONS := -few_cells
 export REPAIR_TIMING_OPTIONS
+# Setup repair after the tree and at global route: every cell may be sized, whichever ends fail, but no cone of
+# logic is rebuilt. With -few_cells there, the repair changed no cell while the SRAM reads missed at ss, and 27
+# logic ends after the tree (66 at sign-off) stayed behind (run r27); without it they met (run r28).
+LATE_REPAIR_TIMING_OPTIONS := -skip_remap
+export LATE_REPAIR_TIMING_OPTIONS
 # The tree builder's own bounds on skew and leaf slew. A leaf aim of 0.2 ns at ss keeps the typical clock-pin
 # slew under 0.15 ns, and left the builder no room for skew on purpose, which had made the tree later.
 CTS_OPTIONS ?= -max_skew 0.3 -max_slew 0.2
