@@ -304,7 +304,7 @@ foreach name $before_tree {
 set tree_cells [lmap name [instance_names] { expr {[dict exists $known $name] ? [continue] : $name} }]
 lappend tree_cells [dict get $scan_clock_muxes core_clk]
 set_dont_touch $tree_cells
-repair_timing -setup -setup_margin $cts_setup_margin {*}$repair_timing_options
+repair_timing -setup -setup_margin $cts_setup_margin {*}$late_repair_timing_options
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $cts_hold_margin
 write_new_instances [file join $reports hold_cells.txt] $before_hold

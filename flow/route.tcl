@@ -64,7 +64,7 @@ repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
     repair_design -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin $route_setup_margin {*}$repair_timing_options
+    repair_timing -setup -setup_margin $route_setup_margin {*}$late_repair_timing_options
     set before_hold [instance_names]
     repair_timing -hold -hold_margin $route_hold_margin
     write_new_instances [file join $reports hold_cells_$round.txt] $before_hold

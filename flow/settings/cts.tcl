@@ -67,6 +67,8 @@ set scan_balance_sample 200
 set max_wire_length 500
 
 # repair after the tree
+# options of the setup repair after the tree and at global route, by make variable; else those of placement
+set late_repair_timing_options [expr {[info exists ::env(LATE_REPAIR_TIMING_OPTIONS)] ? $::env(LATE_REPAIR_TIMING_OPTIONS) : $repair_timing_options}]
 set cts_setup_margin 0.1
 set cts_hold_margin 0.1
 
