@@ -63,21 +63,30 @@ def read_settings(folder):
             fail(f"{path} is missing")
     script = "".join(f"source {{{path}}}\n" for path in files) + (
         'foreach {group patterns planned} $skew_groups { puts "group\\t$group\\t$planned" }\n'
-        'dict for {scene bound} $capture_after_sram_bound { puts "bound\\t$scene\\t$bound" }\n')
+        'dict for {scene bound} $capture_after_sram_bound { puts "bound\\t$scene\\t$bound" }\n'
+        'if {[info exists capture_after_sram_least]} {\n'
+        '    dict for {scene least} $capture_after_sram_least { puts "least\\t$scene\\t$least" }\n'
+        '}\n')
     result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"the settings in {folder} do not read: {result.stderr.strip()}")
     planned = {}
     bounds = {}
+    least = {}
     for line in result.stdout.splitlines():
         kind, name, value = line.split("\t")
-        (planned if kind == "group" else bounds)[name] = number(value, f"{folder} {name}")
+        if kind == "least" and value == "none":
+            least[name] = None
+            continue
+        {"group": planned, "bound": bounds, "least": least}[kind][name] = number(value, f"{folder} {name}")
     if not planned:
         fail(f"no skew_groups in {folder / 'cts.tcl'}")
     for scene in CAPTURE_SCENES:
         if scene not in bounds:
             fail(f"capture_after_sram_bound in {folder / 'schedule.tcl'} has no {scene} value")
-    return planned, bounds
+        if scene not in least:
+            fail(f"capture_after_sram_least in {folder / 'schedule.tcl'} has no {scene} value")
+    return planned, bounds, least
 
 
 def table(headers, rows):
@@ -99,7 +108,7 @@ def main():
     build = Path(args.build)
     final = build / "final"
     measured = build / "schedule"
-    planned, bounds = read_settings(Path(args.settings))
+    planned, bounds, least = read_settings(Path(args.settings))
     misses = []
 
     # clock sinks: the nominal arrival is midway between early and late
@@ -199,18 +208,21 @@ def main():
             fail(f"read-capture group {group} has no sinks in clock_sinks.tsv")
         row = [group]
         for scene in CAPTURE_SCENES:
-            worst = None
+            lags = []
             for _, pin in scheduled[group]:
                 sram_pin = f"{pin.split('.', 1)[0]}.{SRAM_READ_CLOCK_PIN}"
                 if (scene, pin) not in arrival_by_pin or (scene, sram_pin) not in arrival_by_pin:
                     fail(f"no {scene} arrival for {pin} or its SRAM clock {sram_pin}")
-                lag = arrival_by_pin[(scene, pin)] - arrival_by_pin[(scene, sram_pin)]
-                if worst is None or lag > worst[0]:
-                    worst = (lag, pin)
-            row += [f"{worst[0]:+.3f}", f"{bounds[scene]:+.3f}"]
-            if worst[0] > bounds[scene]:
-                misses.append(f"{group} captures {worst[0]:.3f} ns after its SRAM at {scene} (``{worst[1]}``), "
+                lags.append((arrival_by_pin[(scene, pin)] - arrival_by_pin[(scene, sram_pin)], pin))
+            earliest, latest = min(lags), max(lags)
+            row += [f"{earliest[0]:+.3f}", f"{latest[0]:+.3f}",
+                    "none" if least[scene] is None else f"{least[scene]:+.3f}", f"{bounds[scene]:+.3f}"]
+            if latest[0] > bounds[scene]:
+                misses.append(f"{group} captures {latest[0]:.3f} ns after its SRAM at {scene} (``{latest[1]}``), "
                               f"beyond the bound of {bounds[scene]} ns")
+            if least[scene] is not None and earliest[0] < least[scene]:
+                misses.append(f"{group} captures {earliest[0]:.3f} ns after its SRAM at {scene} (``{earliest[1]}``), "
+                              f"before the read's least lateness of {least[scene]} ns")
         capture_rows.append(row)
 
     # shift mode: scan_clk through the clock muxes, by functional clock
@@ -276,10 +288,14 @@ def main():
                   "Setup out (ns)", "Bought (ns)", "Hold in (ns)", "Hold out (ns)"], group_rows)
     doc += ["SRAM read capture", "-----------------", "",
             "Each ``rd_data_q`` register takes dout1 of the SRAM beside it at the rising edge after the read. The "
-            "table gives the latest register's clock arrival less the arrival at that SRAM's clk1, against the bound "
-            "in the flow settings (``capture_after_sram_bound``).", ""]
-    doc += table(["Group", f"{CAPTURE_SCENES[0]} (ns)", f"{CAPTURE_SCENES[0]} bound (ns)",
-                  f"{CAPTURE_SCENES[1]} (ns)", f"{CAPTURE_SCENES[1]} bound (ns)"], capture_rows)
+            "table gives the earliest and the latest register's clock arrival less the arrival at that SRAM's clk1, "
+            "against two bounds in the flow settings: the least lateness that the read needs "
+            "(``capture_after_sram_least``; none where the read ends within the low phase) and the most that "
+            "dout1's earliest change allows (``capture_after_sram_bound``).", ""]
+    headers = ["Group"]
+    for scene in CAPTURE_SCENES:
+        headers += [f"{scene} earliest (ns)", f"{scene} latest (ns)", f"{scene} at least (ns)", f"{scene} at most (ns)"]
+    doc += table(headers, capture_rows)
     doc += ["Clocks", "------", "",
             f"Insertion is the latest sink at {SETUP_SCENE}, at most {INSERTION_NS['core_clk']} ns for core_clk and "
             f"{INSERTION_NS['adc_clk']} ns for adc_clk and sat_clk. Skew counts the unscheduled sinks only, at most "
