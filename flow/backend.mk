@@ -139,3 +139,14 @@ failing-endpoints: $(FINAL_DB)
 	FAILING_ENDPOINTS=$(BUILD)/final/failing_endpoints.tsv STAGE=final $(PNR_RUN) -log $(BUILD)/final/failing_endpoints.log \
 	    flow/failing_endpoints.tcl > /dev/null || { tail -30 $(BUILD)/final/failing_endpoints.log; exit 1; }
 	@grep -v '^#' $(BUILD)/final/failing_endpoints.tsv | awk -F'\t' 'NR > 1 { n[$$1 " " $$2]++ } END { for (k in n) print k, n[k] }' | sort
+
+# Trials of the setup repair after the tree on the tree database, each in a session of its own (record r28):
+# the repair of placement, the same with the SRAM reads out of its setup checks, and the repair after the tree.
+REPAIR_TRIALS := placement placement_reads_apart late
+.PHONY: repair-trial
+repair-trial: $(CTS_DB)
+	@for trial in $(REPAIR_TRIALS); do \
+	    REPAIR_TRIAL=$$trial STAGE=cts $(PNR_RUN) -log $(BUILD)/cts/repair_trial_$$trial.log flow/repair_trial.tcl > /dev/null \
+	        || { tail -30 $(BUILD)/cts/repair_trial_$$trial.log; exit 1; }; \
+	    grep '^repair trial' $(BUILD)/cts/repair_trial_$$trial.log; \
+	done
