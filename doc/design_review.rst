@@ -183,11 +183,11 @@ when its test or run exists in the project and passes.
        at ss. At half the read rate the four transform macros cannot carry the transform in 5,200 cycles, so the
        read at ss needs a decision on the requirements (plan, SRAM clock).
      - Runs r22 and r23 (the measured views), r24 (an early sram_clk trunk, which moves the capture only), r25
-       (release 1.1's layout timed with the measured views), r26 and its repeat r27 (the block built and signed off
-       with them).
+       (release 1.1's layout timed with the measured views), r26, r27 and r28 (the block built and signed off
+       with them; in r28 only the reads miss).
      - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 9.2 to 10.1
-       ns with a longer low phase (r22); built with the measured views the block misses setup at ss by 6.11 ns
-       and at tt by 0.94 ns (r26, r27); release 1.1 stays signed off on the derated typical view
+       ns with a longer low phase (r22); built with the measured views the block misses setup at ss by 5.75 ns
+       and at tt by 0.73 ns, on the reads alone (r28); release 1.1 stays signed off on the derated typical view
    * - S8
      - serious
      - Sign-off read the kit's SRAM LEF, which states no antenna gate area, so its antenna check judged nothing at

@@ -94,7 +94,7 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-The views in ``views/`` on the main line are those of run r27, the block built with the measured SRAM views,
+The views in ``views/`` on the main line are those of run r28, the block built with the measured SRAM views,
 which is not signed off; sign-off holds them to what the main line builds. Release 1.1's views, at tag v1.1, are
 timed on the SRAMs' typical view scaled by 2.243 (late) and 0.900 (early) at ss_100C_1v60 and by 0.637 (early)
 and 1.100 (late) at ff_n40C_1v95, from the kit's standard-cell delay ratios; those figures are estimates, and a
@@ -125,8 +125,8 @@ phase of a 50% clock at 78.125 MHz.
 
 Timed with the measured views, release 1.1's layout misses setup at ss by 6.79 ns and at tt by 1.26 ns on the
 256 read bits, and hold at ff by 0.13 ns on 19 SRAM address pins (run r25). Built with them, the block meets hold
-at every corner and misses setup at ss by 6.11 ns and at tt by 0.94 ns, with clk1's pulse width and period at ss
-(runs r26 and r27). Neither is released. No clocking inside the block closes the read at ss, since the macro needs a clk1
+at every corner and misses setup at ss by 5.75 ns and at tt by 0.73 ns on the read bits alone, with clk1's pulse
+width and period at ss and the macros' output slew at ss (run r28; every other path meets timing). Neither is released. No clocking inside the block closes the read at ss, since the macro needs a clk1
 low phase of 10.30 ns in a 12.8 ns cycle with a high phase of at least 4.8 ns (plan, SRAM clock); a chip that
 needs this block at the slow corner needs the requirements changed first (more transform macros, a lower clock,
 or a slow corner that the SRAM reads need not meet).

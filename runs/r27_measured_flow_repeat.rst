@@ -95,6 +95,12 @@ can mend, so while the reads miss by 6 ns the other paths stay as the tree left 
 this flow with the measured views, not of the logic. It was not mended here, and whether the repair reaches
 those paths once the reads close, as it did in release 1.1, was not run.
 
+Correction (record r28): that reading was wrong. Trials on this run's tree database (``make repair-trial``,
+``tools/logs/repair_trial_r27.txt``) show that the reads are not what stops the repair: with every path through
+an SRAM output taken out of its setup checks, the same repair still changed no cell and left 27 endpoints at
+ss. The repair's own settings stopped it; with the options that the flow now gives the repair after the tree
+(``LATE_REPAIR_TIMING_OPTIONS``, tools/tools.mk) every endpoint outside the reads met.
+
 SRAM paths
 ^^^^^^^^^^
 

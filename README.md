@@ -19,9 +19,9 @@ ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than
 clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
 reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
 cannot give within the requirements' four transform macros and 5,200-cycle transform. The block built and
-signed off with the measured views (run r26 from commit f3a89cf, repeated as r27 from commit 977e181 with the
-same figures) ends with setup at ss missed by 6.11 ns and at tt by 0.94 ns, clk1's pulse width and period at ss
-missed, and the macros' outputs over the slew limit at ss. See [Status](#status).
+signed off with the measured views (run r28 from commit da34608, after r26 and r27) ends with setup missed at ss
+by 5.75 ns and at tt by 0.73 ns on the SRAM reads alone, clk1's pulse width and period at ss missed, and the
+macros' outputs over the slew limit at ss; every other path meets timing. See [Status](#status).
 
 ## Targets and results
 
@@ -48,10 +48,11 @@ missed, and the macros' outputs over the slew limit at ss. See [Status](#status)
 
 The table is release 1.1's, timed on the SRAMs' derated typical view. Figures are from run r21: `make signoff`
 from a clean clone of commit 533da86 and its `--record` run. Timed with the measured SRAM views (run r25), the
-same layout misses setup at ss by 6.79 ns and hold at ff by 0.13 ns; built with them (run r26), the block
-misses setup at ss by 6.11 ns and at tt by 0.94 ns and meets hold (see [Status](#status)). Timing,
-IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read capture and
-hold buffers are the schedule report's ([doc/schedule.rst](doc/schedule.rst), generated from the same layout).
+same layout misses setup at ss by 6.79 ns and hold at ff by 0.13 ns; built with them (run r28), the block
+misses setup at ss by 5.75 ns and at tt by 0.73 ns on the reads alone and meets hold (see [Status](#status)).
+Timing, IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read
+capture and hold buffers are the schedule report's, r21's as it stands at tag v1.1 (doc/schedule.rst there).
+The main line's [doc/schedule.rst](doc/schedule.rst) is run r28's, with the measured views.
 Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
 on the SRAMs' typical-only view are estimates. The picture above is drawn by `scripts/layout_picture.py` from
 r21's final DEF.
@@ -106,10 +107,19 @@ Release 1.2, in progress and not signed off:
   hold is met at every corner (+0.073 ns at ff), since the flow's hold repair now sees the measured hold into
   the macros. Its electrical group fails on the macros' output slew at ss (768 pins: dout1 at up to 2.99 ns,
   dout0 at 2.32 ns, and the cells behind dout1), and its rebuilt group failed because the committed hand-off
-  views were release 1.1's; views/ now holds this build's. r26's folder was lost with its machine before its
-  reports were excerpted; run r27 repeated it with equal figures and its reports read: at ss 66 logic endpoints
-  (up to -1.02 ns) miss besides the 256 read bits, because the flow's setup repair stops at the read it cannot
-  mend, and at tt only reads miss. A skew schedule moves the capture, not the
+  views were release 1.1's; r26's folder was lost with its machine before its reports were excerpted; run r27
+  repeated it with equal figures and its reports read: at ss 66 endpoints outside the reads (up to -1.02 ns)
+  missed besides the 256 read bits. Trials on r27's tree database showed that the setup repair after the tree
+  did not reach them because its options kept it to the cells of failing paths, not because of the reads; with
+  options of its own that let it size any cell (tools/tools.mk), run r28 (a clean clone of commit da34608, the
+  same command) meets every endpoint outside the reads: setup at ss -5.75 ns on the 256 reads alone, at tt
+  -0.73 ns on 248 reads, clk1's pulse width -4.09 ns and period -2.3 ns at ss, hold +0.082 ns at ff, and 769
+  pins over the slew limit at ss, all at the macros' outputs and on their wires, for 2.0% more standard-cell
+  area (540,174 um2). views/ holds r28's hand-off views, so that sign-off's rebuilt check passes (4 of 4), and
+  the main line's sign-off on that layout is open on the slack and electrical rows, not failed. The schedule
+  report ([doc/schedule.rst](doc/schedule.rst), run r28) now holds each read capture to the least lateness that
+  the measured read needs as well as to dout1's hold bound: at ss the captures land at most 0.56 ns after their
+  SRAM's clk1, where the read needs 4.25 ns; `make signoff` exits 1 on it. A skew schedule moves the capture, not the
   macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
   close it either, since the read alone fills most of the period (S9). One read per macro per cycle is not
   possible at ss, and at half the read rate the four transform macros cannot carry the radix-2 transform in
@@ -120,7 +130,7 @@ Release 1.2, in progress and not signed off:
   (signoff/sram_models.toml). Its flat extraction of the whole macro had not finished after 60 minutes (r22); a
   second and a third run at six times the time-outs passed the liberty check (19 of 19); the second was ended
   with its machine while the extraction ran, and the third finished the flat extraction in 82 minutes and was
-  running its logic decks when this was written, each a transient of 8.58 us of the whole flat macro, which
+  ended with its session while its logic decks ran, each a transient of 8.58 us of the whole flat macro, which
   at the pace of the project's reduced deck would take about two days; the arcs were still to come. Its Verilog bench printed unknown
   output levels on every vector, since the bench model's array starts unknown, which the logic check may count
   as a miss. The reference check found no kit view of the macro to compare with at any corner, although the kit
@@ -174,7 +184,7 @@ flow reads the stand-in SRAM views (`SRAM_VIEWS=standin`), since the measured on
 | `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout |
 | `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class (read, into an SRAM, logic) |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
-| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r27's, not released; release 1.1's are at tag v1.1) |
+| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r28's, not released; release 1.1's are at tag v1.1) |
 | `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv; `ROUTE_LEAST_GLOBAL_SLACK=-8` lets routing go on past the route stage's -0.2 ns bound on setup at global route, for a run that must reach sign-off with a known miss; later make calls on that build need the same value, or make routes it again) |
 | `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
 | `make ci` | The CI run |
