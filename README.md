@@ -183,6 +183,7 @@ flow reads the stand-in SRAM views (`SRAM_VIEWS=standin`), since the measured on
 | `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro, and a Verilog timing view of it for their judgement (build/sram/lib; about five hours, 6.7 GB of memory per run, `SRAM_JOBS` runs at once) |
 | `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout |
 | `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class (read, into an SRAM, logic) |
+| `make repair-trial` | Three trials of the setup repair on the tree database, each in a session of its own: placement's repair, the same with the SRAM reads out of its setup checks, and the repair after the tree (record r28) |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
 | `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r28's, not released; release 1.1's are at tag v1.1) |
 | `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv; `ROUTE_LEAST_GLOBAL_SLACK=-8` lets routing go on past the route stage's -0.2 ns bound on setup at global route, for a run that must reach sign-off with a known miss; later make calls on that build need the same value, or make routes it again) |
