@@ -985,7 +985,14 @@ lands after 1.70 ns with its 0.3 ns offset, so the capture needs about 0.94 ns m
 the base in all. That is more
 than the late cap of 3.5 ns less the base insertion less 0.3 ns (0.34 ns in r21), and would need the early
 sram_clk of run r24 besides, within 1.63 ns at ff (about 0.8 ns there). That schedule is not built, because it
-cannot close ss; the limiting paths stay the 256 read captures.
+cannot close ss; the limiting paths stay the 256 read captures. In run r28, whose setup repair after the tree
+may size any cell, those 256 captures are the only setup misses at ss, and at tt the worst read misses by
+0.731 ns with 0.60 ns in four repair cells on dout1's wire.
+
+``make schedule`` holds each capture to both bounds: the earliest capture to the least lateness of this table at
+ss (``capture_after_sram_least``; none at ff, where the read ends within the low phase), and the latest to the
+bound of ``make sram-hold`` at ss and ff, which the deck without wiring gives and which is tighter than the
+measured views' (2.73 against 3.75 ns at ss, 1.09 against 1.63 ns at ff).
 
 References
 ----------
