@@ -372,8 +372,10 @@ It passes only when every check passes the good input and fails each broken copy
 crash fails a check too. It runs in under a minute and is part of ``make ci``. The results are in run record r12.
 The checks that read a routed build (the schedule report, the hand-off constraints read back, the capture bound)
 were broken by hand on routed builds and are not in ``make negative``: run r12 records them, run r16 the
-schedule report's read-capture plan rule, and run r20 the antenna stage's final check, which failed on the
-routed layout of run r18.
+schedule report's read-capture plan rule, run r20 the antenna stage's final check, which failed on the
+routed layout of run r18, and run r28 the schedule report's least lateness of the read capture, which failed on
+the layouts of runs r27 and r28, passed on r27's with its ss bound lowered in a copy of the settings, and stopped
+the report when the settings gave no ss value.
 
 Known gaps
 ----------
