@@ -72,10 +72,10 @@ checks: the skew schedule with its insertion, skew, slew, offsets and hold-buffe
 the measured dout1 hold, the scan shift through all eight chains, the four-state run, the floorplan and scan
 checks, the antenna stage's check, and each check on inputs broken on purpose (runs r12, r16 and r20).
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit f417a20 with an empty HOME in 13
-minutes (774 s, "9 passed, 0 failed"), against its aim of 20 minutes; the longest parts are the mutants (375 s)
-and sign-off's early check of the placed design (198 s). Its flow reads the stand-in SRAM views. The commits
-after f417a20 change documents, the pending rows, the hand-off views and tools/README.rst only.
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 0e7e9d4 with an empty HOME in 11
+minutes (635 s, "9 passed, 0 failed"), against its aim of 20 minutes; the longest parts are the mutants (298 s)
+and sign-off's early check of the placed design (174 s). Its flow reads the stand-in SRAM views. The commits
+after 0e7e9d4 change documents only.
 
 The core_clk tree is built by script (doc/plan.rst, Clock tree): the mux at the pin with a buffer beside it, an
 inverter trunk to eight taps, a feed of its own for the clock gates, register clusters below, the branches
