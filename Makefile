@@ -15,23 +15,30 @@ SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 KIT_SRAM_LIB := $(KIT)/sky130_sram_macros/lib/$(SRAM)_TT_1p8V_25C.lib
 KIT_SRAM_LEF := $(KIT)/sky130_sram_macros/lef/$(SRAM).lef
 
-# run-time copies of the SRAM views, with a Liberty view for each corner
+# run-time copies of the SRAM views: sign-off's Liberty view for each corner, and the flow's
 SRAM_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-SRAM_LIB_SS := $(BUILD)/views/ss_100C_1v60/$(SRAM).lib
-SRAM_LIB_TT := $(BUILD)/views/tt_025C_1v80/$(SRAM).lib
-SRAM_LIB_FF := $(BUILD)/views/ff_n40C_1v95/$(SRAM).lib
+SIGNOFF_SRAM_LIBS := $(foreach corner,$(SRAM_CORNERS),$(BUILD)/views/$(corner)/$(SRAM).lib)
+SRAM_LIB_SS := $(BUILD)/flow_views/ss_100C_1v60/$(SRAM).lib
+SRAM_LIB_TT := $(BUILD)/flow_views/tt_025C_1v80/$(SRAM).lib
+SRAM_LIB_FF := $(BUILD)/flow_views/ff_n40C_1v95/$(SRAM).lib
 SRAM_LIBS := $(SRAM_LIB_SS) $(SRAM_LIB_TT) $(SRAM_LIB_FF)
 SRAM_LIB := $(SRAM_LIB_SS)
 SRAM_LEF := $(BUILD)/views/$(SRAM).lef
 
-# The SRAM's Liberty views are measured from its extracted layout (make sram-views). The CI flow, which stops at
-# global placement and judges no timing, takes the kit's typical view scaled by the standard cells' corner ratio
-# (SRAM_VIEWS=standin).
-SRAM_VIEWS ?= measured
+# Sign-off times the SRAMs with the kit's typical view, derated to each corner (SRAM_VIEWS=derated), or with
+# the views measured from the macro's extracted layout (SRAM_VIEWS=measured, make sram-views). On the derated
+# basis the flow raises the view's input checks to the measured ones where those are stricter
+# (SRAM_INPUT_CHECKS=measured), so that hold into the macros meets both; CI's flow has no measured views.
+SRAM_VIEWS ?= derated
+SRAM_INPUT_CHECKS ?= measured
 SRAM_BUILD := build/sram
 SRAM_MAG := $(KIT)/sky130_sram_macros/mag
 SRAM_EXTRACT := $(SRAM_BUILD)/extract/mag/$(SRAM).spice
 SRAM_MEASURED_LIBS := $(foreach corner,$(SRAM_CORNERS),$(SRAM_BUILD)/lib/$(corner)/$(SRAM).lib)
+
+# reports of the layout against sign-off's SRAM views, where the flow read its own
+SIGNOFF_SRAM_ENV = SRAM_LIB_SS=$(BUILD)/views/ss_100C_1v60/$(SRAM).lib SRAM_LIB_TT=$(BUILD)/views/tt_025C_1v80/$(SRAM).lib \
+	SRAM_LIB_FF=$(BUILD)/views/ff_n40C_1v95/$(SRAM).lib
 
 # sources: the design file list, else every module with the package first
 ifneq ($(wildcard design.json),)
@@ -58,7 +65,7 @@ SCAN_REPORT_DIR := $(BUILD)/scan
 export TOP THREADS PDK_ROOT SLOW_LIB TECH_LEF CELL_LEF SRAM_LIB SRAM_LIB_SS SRAM_LIB_TT SRAM_LIB_FF SRAM_LEF RTL_FILES SCAN_SWAP_TCL POST_GLOBAL_PLACE_TCL
 export FLOW_BUILD SCAN_REPORT_DIR
 
-.PHONY: all synth floorplan grid place flow-ci equiv check picture views sram-views sram-extract sram-hold clean FORCE
+.PHONY: all synth floorplan grid place flow-ci equiv check picture views sram-views sram-extract sram-hold sram-models clean FORCE
 all: place
 
 # a stage runs again only when the content of its inputs changes
@@ -68,16 +75,31 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stage inputs changed: $(notdir $@)"; fi
 endef
 
-views: $(SRAM_LIBS) $(SRAM_LEF)
+views: $(SIGNOFF_SRAM_LIBS) $(SRAM_LIBS) $(SRAM_LEF)
 
 # The views are copied only when their content changed, so that stages after them keep their stamps.
 ifeq ($(SRAM_VIEWS),measured)
 $(BUILD)/views/%/$(SRAM).lib: $(SRAM_BUILD)/lib/%/$(SRAM).lib
 	@mkdir -p $(@D)
 	@cmp -s $< $@ || cp $< $@
+else ifeq ($(SRAM_VIEWS),derated)
+$(BUILD)/views/%/$(SRAM).lib: $(KIT_SRAM_LIB) scripts/sram_derated.py scripts/sram_derate.py
+	$(PYTHON) scripts/sram_derated.py --corner $* --output $@.new $(KIT_SRAM_LIB)
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
 else
-$(BUILD)/views/%/$(SRAM).lib: $(KIT_SRAM_LIB) scripts/sram_standin.py scripts/sram_derate.py
-	$(PYTHON) scripts/sram_standin.py --corner $* --output $@ $(KIT_SRAM_LIB)
+$(error SRAM_VIEWS is derated or measured, not $(SRAM_VIEWS))
+endif
+
+ifeq ($(SRAM_VIEWS)-$(SRAM_INPUT_CHECKS),derated-measured)
+$(BUILD)/flow_views/%/$(SRAM).lib: $(BUILD)/views/%/$(SRAM).lib $(SRAM_BUILD)/lib/%/$(SRAM).lib scripts/sram_input_checks.py
+	$(PYTHON) scripts/sram_input_checks.py --derated $< --measured $(SRAM_BUILD)/lib/$*/$(SRAM).lib --output $@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@
+else ifneq ($(filter $(SRAM_INPUT_CHECKS),measured derated),)
+$(BUILD)/flow_views/%/$(SRAM).lib: $(BUILD)/views/%/$(SRAM).lib
+	@mkdir -p $(@D)
+	@cmp -s $< $@ || cp $< $@
+else
+$(error SRAM_INPUT_CHECKS is measured or derated, not $(SRAM_INPUT_CHECKS))
 endif
 
 # measured SRAM views: a capacitance extraction of the kit's layout, transistor-level runs at each corner,
@@ -216,8 +238,13 @@ sram-hold:
 	$(PYTHON) scripts/sram_read_hold.py --build $(BUILD)/sram_read_hold --threads $(THREADS) \
 	    --settings flow/settings/schedule.tcl
 
+# sign-off's judgement of the measured views against the macro's own layout, apart from make signoff
+sram-models: $(SRAM_MEASURED_LIBS) $(SRAM_BUILD)/lib/$(SRAM).v
+	signoff run signoff/sram_models.toml -j $(THREADS) --out build/signoff_sram_models
+
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/views
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/grid $(BUILD)/place $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/views \
+	    $(BUILD)/flow_views
 
 # clock tree, routing and hand-off views
 -include flow/backend.mk
@@ -225,8 +252,9 @@ clean:
 # continuous integration and project checks
 -include ci.mk
 
-# The whole sign-off: every stage from the sources to GDS and the hand-off views, the sign-off command, and the
-# project's own checks of what the command does not measure. Each runs whatever failed before it.
+# The whole sign-off: every stage from the sources to GDS and the hand-off views, the sign-off command, the
+# project's own checks of what the command does not measure, and the timing of the layout with the measured
+# SRAM views. Each runs whatever failed before it.
 # SIGNOFF_FLAGS passes options to the sign-off command, such as --record for a run that updates runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -234,7 +262,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds handoff || status=1; \
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	for check in schedule scan-shift fourstate sram-hold; do \
+	for check in schedule scan-shift fourstate sram-hold sram-paths; do \
 	    $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status

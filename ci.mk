@@ -36,13 +36,13 @@ negative: $(PLACE_DB)
 
 # Every part runs, whatever failed before it, and one that can't start or overruns its limit fails.
 # The flow runs in a folder of its own, and the parts after flow-ci take the layout as flow-ci left it. It
-# reads the stand-in SRAM views, since the measured ones take a transistor-level characterization.
+# reads the derated SRAM views alone, since the measured ones take a transistor-level characterization.
 ci:
 	@rm -rf $(CI_BUILD)/logs && mkdir -p $(CI_BUILD)/logs
 	@passed=0; failed=0; \
 	for entry in $(CI_PARTS); do \
 	    part=$${entry%%:*}; limit=$${entry##*:}; log=$(CI_BUILD)/logs/$$part.log; \
-	    options="BUILD=$(CI_FLOW) SRAM_VIEWS=standin"; \
+	    options="BUILD=$(CI_FLOW) SRAM_INPUT_CHECKS=derated"; \
 	    case $$part in equiv|early|scan-shift|negative) options="$$options -o $(CI_FLOW)/place/$(TOP).odb";; esac; \
 	    case $$part in equiv) options="$$options EQUIV_DIR=$$(cd $(CI_BUILD) && pwd -P)/equiv";; esac; \
 	    start=$$(date +%s); \

@@ -9,8 +9,9 @@ again with the measured SRAM views from a clean clone.
 Trials on r27's tree database
 -----------------------------
 
-``make repair-trial`` (flow/repair_trial.tcl) reads the tree database, times it with the flow's constraints and
-placement parasitics, runs one setup repair with the tree's margin of 0.1 ns, and counts the endpoints that miss
+``make repair-trial`` (flow/repair_trial.tcl, as of commit 35df0df; the target and its script served these trials
+alone and have since left the project, so they are run from a checkout of that commit) reads the tree database,
+times it with the flow's constraints and placement parasitics, runs one setup repair with the tree's margin of 0.1 ns, and counts the endpoints that miss
 before and after, split into reads (paths from an SRAM output) and the rest. Each trial is a session of its own
 on the unchanged database, at 4 threads, on r27's build (commit 977e181). The log lines are in
 ``tools/logs/repair_trial_r27.txt``.

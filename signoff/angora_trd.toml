@@ -19,7 +19,7 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The flow's run-time copy of the LEF, which gives each input pin a gate area, so that the antenna check
-# judges the nets into the macros, and the Liberty views measured from the macro's extracted layout.
+# judges the nets into the macros, and the kit's typical Liberty view derated to each corner (scripts/sram_derated.py).
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
@@ -65,14 +65,6 @@ output_ns = [0.0, 16.0]
 [[timing.macro_pin]]
 name = ["u_*.u_macro/addr0[*]", "u_*.u_macro/addr1[*]", "u_*.u_macro/wmask0[*]"]
 reason = "the macro view limits these pins to 0.04 ns slew, outside its own tables and met by no cell of the library"
-
-# The measured views keep the kit view's default_max_transition of 0.5 ns, which is no measurement: the macro's
-# own output gives dout1 a rising transition of 1.16 ns at ff, 1.41 ns at tt and 1.80 ns at ss at the smallest
-# load (record r22; the sense amplifier's internal node sets the edge), so no load that the block could give meets it.
-# dout0 (port 0 only writes in this block, so its outputs are open) has the kit's tables scaled by the measured read.
-[[timing.macro_pin]]
-name = ["u_*.u_macro/dout1[*]", "u_*.u_macro/dout0[*]"]
-reason = "the view's 0.5 ns output limit lies below the macro's own measured read transition at any load (1.4 ns at tt); held to the SDC's 1.5 ns"
 
 # supply feed points at the die edges, copied from the grid stage's power_sources.toml
 [power]
