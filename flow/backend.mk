@@ -126,12 +126,26 @@ handoff-views:
 	mkdir -p views
 	cp $(HANDOFF)/$(TOP).lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib) views/
 
-# worst slack of every path into and out of each SRAM, at ss and ff
+# The final layout timed with the measured SRAM views at each corner, in a session of its own, in both modes:
+# the read and its hold against dout1's earliest change, setup and hold into both ports, the clock pulse widths
+# at the macros and dout1's transition. Misses are listed and do not fail the target, since sign-off judges
+# the derated view. A figure that can't be made does.
+SRAM_PATHS_DIR := $(BUILD)/final/sram_paths
+SRAM_PATHS_ENV = SRAM_LIB_SS=$(SRAM_BUILD)/lib/ss_100C_1v60/$(SRAM).lib SRAM_LIB_TT=$(SRAM_BUILD)/lib/tt_025C_1v80/$(SRAM).lib \
+	SRAM_LIB_FF=$(SRAM_BUILD)/lib/ff_n40C_1v95/$(SRAM).lib
 .PHONY: sram-paths
 sram-paths: $(FINAL_DB)
-	SRAM_PATHS=$(BUILD)/final/sram_paths.tsv STAGE=final $(PNR_RUN) -log $(BUILD)/final/sram_paths.log flow/sram_paths.tcl \
-	    > /dev/null || { tail -30 $(BUILD)/final/sram_paths.log; exit 1; }
-	@cat $(BUILD)/final/sram_paths.tsv
+	@rm -rf $(SRAM_PATHS_DIR) && mkdir -p $(SRAM_PATHS_DIR)
+	@for file in $(SRAM_MEASURED_LIBS) $(FINAL_DB) $(BUILD)/final/$(TOP).spef; do \
+	    test -f $$file || { echo "sram-paths: $$file is missing"; exit 1; }; \
+	done
+	@for corner in $(SRAM_CORNERS); do \
+	    echo "sram-paths: $$corner"; \
+	    SRAM_PATHS_CORNER=$$corner SRAM_PATHS=$(SRAM_PATHS_DIR)/$$corner.tsv STAGE=final $(SRAM_PATHS_ENV) \
+	        $(PNR_RUN) -log $(SRAM_PATHS_DIR)/$$corner.log flow/sram_paths.tcl > /dev/null || \
+	        { tail -30 $(SRAM_PATHS_DIR)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/sram_paths.py --out $(BUILD)/final/sram_paths.tsv $(foreach corner,$(SRAM_CORNERS),$(SRAM_PATHS_DIR)/$(corner).tsv)
 
 # every setup endpoint that misses at ss and tt, by class (read, into an SRAM, logic)
 .PHONY: failing-endpoints
