@@ -2,10 +2,12 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work began, and again by a second reading of the
-plan and requirements. Rows S9 to S18 come from a review of the SRAM clock change (plan, SRAM clock) by a reader
-of the requirements and the plan who had no part in the change. Each row gives a failing case that the review showed, its severity, the fix now in the
+plan and requirements. Rows S9 to S18 come from a review of a clock chopper for the macros' clk1, which the plan
+specified and has since dropped (plan, SRAM clock), by a reader of the requirements and the plan who had no part in
+the change. Each row gives a failing case that the review showed, its severity, the fix now in the
 specification (or the reason for none), the test or run that covers it, and where that stands. A row is closed only
-when its test or run exists in the project and passes.
+when its test or run exists in the project and passes, or, for rows S10 to S17, because the chopper that they
+review is not built (S9).
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +131,7 @@ when its test or run exists in the project and passes.
        at ss. A capture group may land after sram_clk by at most 1.09 ns at ff and 2.73 ns at ss (the hold less the
        capture flop's hold and a fifth of the hold as margin).
      - Run r11 (``make sram-hold``), and the skew schedule report, which checks the bound at ss and ff.
-     - closed: the routed layout's captures land within the bound at both corners (see doc/schedule.rst)
+     - closed: the routed layout's captures land within the bound at both corners (see :doc:`schedule`)
    * - S3
      - serious
      - One bit error in the unprotected symbol index (a notch on one signalling carrier) misrouted a symbol and
@@ -173,21 +175,23 @@ when its test or run exists in the project and passes.
        without wiring, where the Liberty, derated by 2.243, gives about 0.9 to 1.2 ns. The read path's slack at ss
        is then 2.3 to 2.7 ns smaller than sign-off shows, and with estimated wiring the deck's read misses the next
        rising edge at ss.
-     - The SRAMs are timed with views measured from their extracted layout (plan, SRAM timing views). Those
-       runs show that at ss a read does not resolve inside the macro's own 6.4 ns low phase, since the sense
+     - Views measured from the macro's extracted layout are the analysis of record, and every release lists
+       their misses, while sign-off stays on the requirements' derated typical view (plan, SRAM timing views).
+       Those runs show that at ss a read does not resolve inside the macro's own 6.4 ns low phase, since the sense
        enable drops when clk1 rises and dout1 has no latch. A later capture cannot help: release 1.1 scheduled the
        captures 0.3 and 0.2 ns late, and a capture one cycle later would find dout1 gone, because a stored 1
-       decays in the next high phase (run r11). The plan's SRAM clock section specifies a chopper that shortens
-       the macro's high phase, reviewed in rows S9 to S18. Read with the low phase stretched, the macro takes 9.2
-       to 10.1 ns at ss (run r22), so no chopper closes it (S9), and one read per macro per cycle is not possible
-       at ss. At half the read rate the four transform macros cannot carry the transform in 5,200 cycles, so the
-       read at ss needs a decision on the requirements (plan, SRAM clock).
+       decays in the next high phase (run r11). A chopper that shortens the macro's high phase was specified and
+       reviewed in rows S9 to S18 and is not built, because the macro needs a 10.30 ns low phase and a 4.8 ns
+       high phase at ss (run r22, S9). One read per macro per cycle is not possible at ss, and at half the read
+       rate the four transform macros cannot carry the transform in 5,200 cycles. The options and their costs
+       are in the plan (SRAM clock).
      - Runs r22 and r23 (the measured views), r24 (an early sram_clk trunk, which moves the capture only), r25
        (release 1.1's layout timed with the measured views), r26, r27 and r28 (the block built and signed off
        with them; in r28 only the reads miss).
      - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 9.2 to 10.1
        ns with a longer low phase (r22); built with the measured views the block misses setup at ss by 5.75 ns
-       and at tt by 0.73 ns, on the reads alone (r28); release 1.1 stays signed off on the derated typical view
+       and at tt by 0.73 ns, on the reads alone (r28); release 1.1 is signed off on the derated typical view, and
+       the read at ss waits for a decision of the chip team
    * - S8
      - serious
      - Sign-off read the kit's SRAM LEF, which states no antenna gate area, so its antenna check judged nothing at
@@ -212,7 +216,8 @@ when its test or run exists in the project and passes.
        close the read (plan, SRAM clock).
      - Run r22: with the low phase stretched to 12.8 ns the read at ss takes 9.2 to 10.1 ns, so L alone is about
        10 ns and no N meets the rule. Characterization with the chopped clock was not run.
-     - open: the failing case holds; the chopper does not close the read at ss, and a two-cycle read is needed
+     - open: the failing case holds, so the chopper is not built (plan, SRAM clock), and the read at ss stays
+       open under S7
    * - S10
      - serious
      - One AND gate driving both clk0 and clk1 spans about 437 um of wire, breaks the 250 um leaf rule and adds
@@ -220,8 +225,8 @@ when its test or run exists in the project and passes.
        of the 0.17 ns hold into the macro at ff. The generated clock's latency as planned left that delay out.
      - Only clk1 is chopped, by a chopper beside the pin on a leaf of its own. Its AND arc counts in the latency,
        and sram_clk is planned again on the SRAM trunk.
-     - Schedule report of the first layout with the chopper, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S11
      - serious
      - A falling edge taken as a constant from Liberty into a light load leaves out OCV, the inverter, the AND
@@ -229,51 +234,52 @@ when its test or run exists in the project and passes.
        1.14 ns, and the read would be timed from 3.04 ns at ss where the late value is about 3.19 ns.
      - The shift is taken for each corner from a timing run of the routed chain, early for the high phase and
        late for the read.
-     - Sign-off's pulse-width and setup checks on the first layout with the chopper, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S12
      - minor
      - Replacing the SRAM derates by the chain's delay would leave CI's flow timing reads with the kit's 0.38 to
        0.53 ns.
-     - CI's flow keeps the stand-in views, the kit's view scaled by release 1.1's derates (``SRAM_VIEWS=standin``).
-     - CI's flow-ci part.
-     - closed: the stand-in views are built by scripts/sram_standin.py
+     - CI's flow keeps the kit's view scaled by release 1.1's derates.
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock); CI's
+       flow reads the derated view (``SRAM_VIEWS=derated``, ``SRAM_INPUT_CHECKS=derated``)
    * - S13
      - minor
      - The balance step on the routed wires changes delay cells among the clkdlybuf4 family, so it could resize the
        chain and change h.
      - The chain is kept by name, set don't-touch and left out of the balance.
-     - The balance step's log of the first layout with the chopper, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S14
      - minor
      - The shift mode times scan_clk only, so a generated clock with core_clk as master matches nothing there, and
        scan_clk would reach clk1 through both AND inputs with opposite senses.
      - The shift constraints define the chopped clock from scan_clk.
-     - Sign-off's shift-mode checks with the chopper, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S15
      - minor
      - Logically the chopper is clk AND NOT clk, which is 0: a netlist with clk1 tied low would still prove
        equivalent, and a netlist run without delays gives a pulse of no width.
      - The chopper is a black box on both sides of the equivalence check, a script checks its cell list, and the
        netlist runs with back-annotated delays.
-     - Equivalence and netlist simulation of the ECO, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S16
      - minor
      - The RTL is frozen, so new cells in the wrapper break the freeze rule unless made as an ECO.
      - The change is an ECO: a patch in eco/ applied to a copy, a script on the routed database, and a sign-off
        configuration of its own with a [frozen] table.
-     - The ECO's own sign-off, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S17
      - minor
      - tbuf_rd and ref_rd were planned late for the half-period read, which the change lengthens by about 3 ns at
        ss; they would buy nothing and still cost hold.
      - The schedule is derived again once the read has its longer window.
-     - Schedule report of the first layout with the chopper, not yet built.
-     - open
+     - None, since the chopper is not built.
+     - closed: not built, since S9 shows that the chopper cannot close the read at ss (plan, SRAM clock)
    * - S18
      - minor
      - The ss read-capture bound of 2.73 ns does not follow the ff bound's method: (3.26 + 0.129) x 0.8 gives

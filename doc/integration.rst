@@ -94,17 +94,17 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-The views in ``views/`` on the main line are those of run r28, the block built with the measured SRAM views,
-which is not signed off; sign-off holds them to what the main line builds. Release 1.1's views, at tag v1.1, are
-timed on the SRAMs' typical view scaled by 2.243 (late) and 0.900 (early) at ss_100C_1v60 and by 0.637 (early)
-and 1.100 (late) at ff_n40C_1v95, from the kit's standard-cell delay ratios; those figures are estimates, and a
-chip integrates release 1.1 from that tag. Views measured from the macro's extracted layout (see :doc:`plan`, SRAM
-timing views, and runs r22 and r23) show that the kit's typical view is far too fast: at tt the read takes
-several times the view's 0.4 to 0.5 ns, setup into the macro is negative and hold positive (the macro's own clock
-driver delays its internal clock by 0.26 to 0.57 ns), and at ss a read does not resolve inside the 6.4 ns low
-phase of a 50% clock at 78.125 MHz.
+Release 1.1 (commit 533da86, tagged v1.1) is signed off on the kit's typical SRAM view, scaled by 2.243 (late)
+and 0.900 (early) at ss_100C_1v60 and by 0.637 (early) and 1.100 (late) at ff_n40C_1v95 from the kit's
+standard-cell delay ratios. Those figures are estimates, and a chip integrates release 1.1 from that commit. The
+main line is being signed off again on the same basis (see :doc:`plan`, SRAM timing views), and release 1.2
+has not been run. The views in ``views/`` on the main line are those of run r28, which built the block on the
+measured SRAM views and is not signed off.
 
-.. list-table:: The measured views against the kit's typical view (plan, SRAM timing views; run r22)
+The views measured from the macro's extracted layout (runs r22 and r23) show that the kit's typical view is far
+too fast. At a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF:
+
+.. list-table::
    :header-rows: 1
 
    * - Figure
@@ -117,26 +117,137 @@ phase of a 50% clock at 78.125 MHz.
      - 5.40 to 5.92
      - 4.09 to 4.16
      - 0.38 to 0.53
+   * - dout1's earliest change after clk1 rising (ns)
+     - 4.55 to 4.80
+     - 2.79 to 2.90
+     - 2.00 to 2.06
+     - none
+   * - dout1's transition, rising / falling (ns)
+     - 1.76 to 1.80 / 2.49 to 4.48
+     - 1.38 to 1.41 / 0.65 to 1.27
+     - 1.16 / 0.38 to 0.67
+     - 0.002 to 0.016
+   * - Setup over all inputs and slews (ns)
+     - -0.49 to -0.31
+     - -0.35 to -0.19
+     - -0.28 to -0.14
+     - 0.103
+   * - Hold over all inputs and slews (ns)
+     - 0.33 to 0.53
+     - 0.20 to 0.38
+     - 0.16 to 0.30
+     - -0.056
+   * - clk0 / clk1 pin to the macro's internal clock (ns)
+     - 0.57 / 0.50
+     - 0.39 / 0.34
+     - 0.31 / 0.26
+     - none
    * - Shortest clk1 low / high phase (ns)
      - 10.30 / 4.8
      - 6.15 / 6.4
      - 4.35 / 2.0
      - 0.978 / 0.978
+   * - Shortest clk0 low / high phase (ns)
+     - 4.8 / 6.4
+     - 2.9 / 1.4
+     - 2.4 / 1.4
+     - 0.978 / 0.978
 
-Timed with the measured views, release 1.1's layout misses setup at ss by 6.79 ns and at tt by 1.26 ns on the
-256 read bits, and hold at ff by 0.13 ns on 19 SRAM address pins (run r25). Built with them, the block meets hold
-at every corner and misses setup at ss by 5.75 ns and at tt by 0.73 ns on the read bits alone, with clk1's pulse
-width and period at ss and the macros' output slew at ss (run r28; every other path meets timing). Neither is released. No clocking inside the block closes the read at ss, since the macro needs a clk1
-low phase of 10.30 ns in a 12.8 ns cycle with a high phase of at least 4.8 ns (plan, SRAM clock); a chip that
-needs this block at the slow corner needs the requirements changed first (more transform macros, a lower clock,
-or a slow corner that the SRAM reads need not meet).
+Setup into the macro is negative and hold positive at every corner, since the macro's clock driver delays its
+flops' clock. The flow therefore repairs hold and setup into the macros against the measured checks wherever they
+are stricter than the derated view's, while sign-off reads the derated view alone. Pin capacitance is 7.4 to
+14.7 fF on the inputs against the kit's 6.89 fF (addr1 the largest), and 4.9 to 7.0 fF on the clocks (run r23).
+
+The read at ss
+~~~~~~~~~~~~~~
+
+At ss the macro needs clk1 low for 10.30 ns and high for 4.8 ns, 15.1 ns in all, where core_clk gives 6.4 and
+6.4 ns. One read per macro per core cycle is therefore not possible at ss, whatever the duty cycle or skew
+schedule, and at half the read rate the four transform macros cannot carry the transform in 5,200 cycles. At tt
+and ff the phases fit the 50% clock. A chip that needs this block at the slow corner needs one of these changes
+to the requirements first (derived in :doc:`plan`, SRAM clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Cost
+   * - Half-rate reads with twice the transform macros
+     - Twelve SRAMs in place of eight, about 1.14 mm2 more macro area and a core of about 8.5 mm2 against
+       6.0 mm2 at 46% utilization, and an RTL change to the buffers after the freeze
+   * - A core clock of at most about 66 MHz at ss
+     - A 15.1 ns cycle with clk1 low for 68% of it, or 20.6 ns (48.5 MHz) at 50% duty, with no margin in either
+       figure, in place of 78.125 MHz
+   * - A faster macro
+     - A macro other than the requirements' 512x32 SRAM, not yet characterized, with new views, floorplan and
+       wrapper
+
+Misses on the measured views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r28 (a clean clone of commit da34608) is the main line's last run. It built the block on the measured views
+and signed it off. Run r25 timed release 1.1's layout with provisional measured views (clk1's low phase at ss
+taken as 6.45 ns, a lower bound, and the kit's other pulse widths).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - r25, release 1.1's layout
+     - r28, main line
+   * - Setup at ss
+     - -6.791 ns, 256 endpoints, all reads
+     - -5.752 ns, 256 endpoints, all reads
+   * - Setup at tt
+     - -1.264 ns, 256 endpoints, all reads
+     - -0.731 ns, 248 endpoints, all reads
+   * - Hold at ff
+     - -0.130 ns, 19 address pins of the macros
+     - +0.082 ns, met
+   * - clk1 pulse width at ss
+     - -0.155 ns on 8 macros
+     - -4.092 ns on 8 macros
+   * - clk1 minimum period at ss
+     - met
+     - -2.3 ns on 8 macros
+   * - Slew at ss, against 1.5 ns (r25 against the view's 0.5 ns)
+     - 809 pins, worst dout1 at 4.144 ns
+     - 769 pins: 256 dout1 at 2.569 to 3.005 ns, 256 dout0 at 2.321 ns, 257 cell inputs on dout1's wires at
+       1.926 to 2.254 ns
+   * - Read capture after its SRAM's clk1 at ss (schedule report, at least 4.25 ns)
+     - not reported
+     - -0.104 to +0.562 ns (tbuf_rd), +0.132 to +0.444 ns (ref_rd)
+
+In r28 every endpoint outside the 256 reads meets setup at every corner, tt and ff meet the slew limit, and
+``make sram-paths`` gives the read at -5.712 ns at ss and every path into the macros at +0.098 ns or more of
+hold at ff. The sizing after the clock tree and at global route that meets those endpoints costs 2.0% of
+standard-cell area (540,174 um2 against r27's 529,752 um2). With this build's views in ``views/``, sign-off on
+r28's layout is open on its slack and electrical rows, not failed, and ``make signoff`` exits 1 on the schedule
+report. At tt a read capture about 1.2 ns late with an early sram_clk would meet the read, but that schedule is
+not built, since it cannot close ss.
 
 Not checked
 -----------
 
-- The measured SRAM views leave out wire resistance, the array's cell-to-cell couplings, local mismatch and
-  supply drop (runs r22 and r23), and sign-off's own judgement of them against the macro's layout did not finish
-  (signoff/pending). Their pulse widths come from one coarse sweep each (record r22).
+- The derated SRAM view, on which the block is signed off, is a typical-only estimate whose read is a tenth to a
+  fifteenth of the macro's own, so every sign-off figure that rests on SRAM timing is an estimate.
+- The measured views leave out the replicated array's own metal, and wire resistance, local mismatch and supply
+  drop, each of which makes the read slower, and the wiring across cell boundaries is an estimate (runs r22 and
+  r23). Their pulse widths come from one coarse sweep each, so clk1's high phase at tt lies anywhere between 2.0
+  and 6.4 ns, and clk1's low phase at ss and ff comes from the reads alone. Port 0's read (dout0) and the macro's
+  power were not measured. The input decks ran without the bank switching, on two bits of each bus, with the
+  other pins held low.
+- Sign-off's judgement of the measured views against the macro's layout (``make sram-models``) has not run to the
+  end in three runs. Its liberty check passed (19 of 19) and its flat extraction of the whole macro finished in
+  82 minutes in the third run, but its logic decks need about two days, and its arcs were still to come when
+  that run ended. Its Verilog bench printed an unknown level on every output, since the bench model's array
+  starts unknown, and whether the check counts that as a miss was not seen. Its reference check found no kit
+  view of the macro, although the kit ships a typical one, and the project's own comparison with that view is in
+  run r22.
+- The early sram_clk trunk (run r24) was tried only on the stand-in views at four threads, and its insertion and
+  port-skew misses were not pursued. It is not tried on the measured views.
+- How much of r28's gain on the read (0.36 ns against r27) comes from sizing the capture flops and how much from
+  the repair buffers on dout1's wires was not traced.
 - Crosstalk and signal integrity, which sign-off does not judge.
 - Flat timing with the chip: the timing models stand in for the block.
 - IR drop with the chip's own grid and bumps, and dynamic drop.

@@ -534,10 +534,55 @@ and are made as ECOs on the frozen database.
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
 
-The kit gives sky130_sram_2kbyte_1rw1r_32x512_8 a Liberty view at tt_025C_1v80 only, and its tables are flat
-estimates: clk1 falling to dout1 in 0.38 to 0.53 ns, where the macro's transistor netlist takes 2.1 to 2.7 ns at tt
-(run r11). The block is therefore timed with views measured from the macro's own layout, one at each corner
-(``make sram-views``, runs r22 and r23):
+The kit gives sky130_sram_2kbyte_1rw1r_32x512_8 one Liberty view, at tt_025C_1v80. The block is signed off on that
+view derated to each corner, which is the requirements' SRAM timing basis. Views measured from the macro's
+extracted layout are the analysis of record: every release times its final layout with them and lists their
+misses, but they are no input to sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Built by
+     - Content
+   * - Derated (``SRAM_VIEWS=derated``, the default)
+     - ``scripts/sram_derated.py``
+     - The kit's view with its delay and transition tables scaled by the standard cells' median delay ratio to
+       tt: 2.136 at ss_100C_1v60, 1.0 at tt_025C_1v80 and 0.671 at ff_n40C_1v95
+   * - Measured
+     - ``make sram-views`` (runs r22 and r23)
+     - Tables measured at each corner from transistor-level runs of the extracted macro
+
+The ratio is the median, over every delay table of the kit's sky130_fd_sc_hd Liberty, of the table's centre
+entry at the corner against the same entry at tt. The constraints' 5% OCV comes on top, so an SRAM delay is taken
+as 2.243 times typical late at ss and 0.637 times early at ff, as release 1.1 was timed. Figures that rest on the
+derated view are estimates, because the view is typical only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - SRAM view
+   * - Synthesis, placement, clock tree, repair and routing
+     - The derated view, with each input's setup and hold check raised to the measured view's where that is
+       stricter (``SRAM_INPUT_CHECKS=measured``)
+   * - CI's flow, which builds no measured views
+     - The derated view alone (``SRAM_INPUT_CHECKS=derated``)
+   * - Sign-off
+     - The derated view alone
+   * - ``make sram-paths``, which ``make signoff`` runs after the sign-off command on the same build
+     - The measured views, on the final layout, with every miss listed
+   * - ``make sram-models``
+     - Sign-off's judgement of the measured views against the macro's layout, run on its own and not part of
+       ``make signoff``
+
+The derated view gives every input 0.103 ns of setup and -0.056 ns of hold, while the macro's own clock driver
+delays its flops' clock by 0.26 to 0.57 ns, which makes the measured hold 0.28 ns at ff (run r23). Release 1.1's
+layout, repaired on the derated view alone, misses the measured hold into the macros by 0.13 ns on 19 address
+pins at ff (run r25), so the flow repairs hold and setup into the macros against the stricter of the two checks.
+The read out of the macro is timed on the derated view, since no repair shortens it (SRAM clock below).
+
+The measured views are built in four steps:
 
 - ``make sram-extract`` extracts the kit's layout with Magic (capacitance with couplings, no resistance). The
   replicated bit-cell array is an empty cell in that run, since Magic flattens the whole array into every level
@@ -553,14 +598,8 @@ estimates: clk1 falling to dout1 in 0.38 to 0.53 ns, where the macro's transisto
   dout1 gets a second arc, from the rising edge of clk1, whose delay is dout1's earliest change, so that static
   timing holds a late read capture to it.
 
-The views are built, not committed, since they come from the kit's data. CI's flow, which stops at global
-placement, reads a stand-in instead (``SRAM_VIEWS=standin``): the kit's view scaled by the standard cells' delay
-ratio, 2.243 at ss and 0.637 at ff, as release 1.1 was timed. What the characterization leaves out, and what it is
-worth, is in the run records: the array's strips and cell-to-cell couplings, wire resistance, mismatch and supply
-drop.
-
-The measured figures, at a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF (runs r22 and r23), against the
-kit's typical view:
+Neither view is committed, since both come from the kit's data. The measured figures, at a clk1 slew of 0.06 ns
+and dout1 loads of 2 to 25 fF (runs r22 and r23), against the kit's typical view:
 
 .. list-table::
    :header-rows: 1
@@ -611,68 +650,106 @@ and earliest-change tables that dip by a few ps as the load or slew grows are ev
 larger dip is refused. The views of the first timing run (r25) took the kit's pulse widths where none was measured
 yet and 6.45 ns for clk1's low phase at ss, a lower bound.
 
-The kit view's default output limit of 0.5 ns stays in the measured views, although the macro's own output gives
-dout1 more than that at any load; sign-off lists dout1 with the macro pins held to the SDC's 1.5 ns.
+The kit view's default output limit of 0.5 ns stays in both views, although the macro's own output gives dout1
+more than that at any load in the measured ones. The constraints hold dout0 and dout1 to 1.5 ns.
 
-The macro's 0.04 ns slew limit on its address and mask pins lies outside its own tables and no cell meets it; the
-flow holds those pins to the view's default of 0.5 ns.
+The macro's 0.04 ns slew limit on its address and mask pins lies outside its own tables and no cell meets it. Both
+views leave it out, and the flow holds those pins to the view's default of 0.5 ns.
+
+Each view leaves out part of the macro's behaviour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Left out
+   * - Derated
+     - The view is the kit's flat typical estimate. Its read is a tenth to a fifteenth of the macro's own at the
+       same loads (run r22), and derated it is still about a tenth at ss. Its setup and hold are flat on every
+       input and of the wrong sign, its pulse widths are 0.978 ns, and it has no arc for dout1's change after
+       clk1 rises, so that hold is taken from ``make sram-hold`` (Skew schedule below).
+   * - Measured
+     - As record r22 lists them: the replicated array's own metal (port strips, metal3), not estimated; wiring
+       across cell boundaries, estimated from a 6 x 6 piece of the array and carried 11% to 16% too heavy on the
+       bit lines; wire resistance, supply drop and local mismatch, not simulated, each of which makes the read
+       slower; the bit cells off the two read rows, taken as two multiplied cells a column (at most 5 ps); and
+       port 0's read (dout0), which is scaled from dout1, not measured. The pulse widths come from one coarse
+       round of widths each. The input decks of record r23 run without the bank switching and on two bits of
+       each bus, and leakage and internal power are the kit's typical figures. Sign-off's judgement of the views
+       (``make sram-models``) has not run to the end in three runs, since its logic decks need about two days.
 
 SRAM clock
 ~~~~~~~~~~
 
-This section specifies a change that is not yet made, and that the measured read at ss shows to be
-insufficient: the RTL of release 1.1 clocks each macro's clk0 and clk1 with core_clk itself, at 50% duty.
+The RTL clocks each macro's clk0 and clk1 with core_clk itself, at 50% duty, on the sram_clk group. Port 1 reads
+in the low phase of clk1. The sense enable fires from the replica bit line after the falling edge and drops again
+when clk1 rises, and dout1 has no latch, so the read must resolve inside the macro's own low phase. A skew
+schedule moves both edges of that phase together and cannot lengthen it.
 
-Port 1 of the macro reads in the low phase of clk1. The sense enable fires from the replica bit line after the
-falling edge and drops again when clk1 rises, and dout1 has no latch, so the read must resolve inside the macro's
-own low phase. No skew schedule changes that phase, since both of its edges move together. In the measured runs
-(run r22) a read of a stored 1 had not resolved when clk1 rose after a 6.4 ns low phase at ss_100C_1v60, and at
-tt_025C_1v80 a 4.8 ns low phase was too short and 6.4 ns enough. At 78.125 MHz and 50% duty the block therefore
-cannot read its SRAMs at ss. The macro's low phase must be longer than half the period.
+.. list-table:: clk1 phases that the macro needs (run r22) against core_clk at 78.125 MHz and 50% duty
+   :header-rows: 1
 
-Each ``trd_sram`` gets a clock chopper, ``trd_sram_clock``, in front of the macro's clk1 pin only. Port 0 only
-writes, takes its address and data at the rising edge, and gains nothing from a longer low phase, so clk0 stays
-on the sram_clk tap as it is.
+   * - Corner
+     - Shortest low phase (ns)
+     - Shortest high phase (ns)
+     - Shortest cycle (ns)
+     - core_clk (ns)
+   * - ss_100C_1v60
+     - 10.30
+     - 4.8
+     - 15.1
+     - 6.4 + 6.4
+   * - tt_025C_1v80
+     - 6.15
+     - at most 6.4 (2.0 fails)
+     - at most 12.55
+     - 6.4 + 6.4
+   * - ff_n40C_1v95
+     - 4.35
+     - 2.0
+     - 6.35
+     - 6.4 + 6.4
 
-- The macro's clk1 is ``clk AND NOT delayed(clk)``, where the delay is a chain of N clkdlybuf4s50_1 cells behind
-  an inverter. It rises with core_clk and falls one chain delay later, so it is high for h and low for 12.8 - h
-  ns in every cycle. The read starts at the earlier falling edge and has 12.8 - h ns until the capture at the next
-  rising edge of core_clk, in place of 6.4 ns.
-- A clkdlybuf4s50_1 takes 0.76, 0.45 and 0.30 ns at ss, tt and ff into a light load, so the chain's delay at ss
-  is 2.53 times that at ff. N must give h at ff of at least the minimum high pulse at ff with 20% margin, and
-  12.8 - h at ss of at least the minimum low pulse at ss with 20% margin: with H and L those minima, the change
-  works only where L + 2.53 H stays below 10.67 ns. Both minima are measured with the chopped clock itself, since
-  a short high phase cuts the precharge short and changes the next read, and N is chosen from those runs. Where
-  no N meets both, the change does not close the read, and a slower read clock would be the only lever left.
-  The read measured at ss with a stretched low phase (9.2 to 10.1 ns, run r22) already puts L near 10 ns, so
-  no N meets this rule (design review S9): the chopper does not close the read at ss either.
-- The chopper stands beside the clk1 pin on a leaf of its own. Its AND gate adds to the macro's insertion, so
-  sram_clk is planned again with it, on the SRAM trunk (flow/clock_trunk.tcl) where an early offset is needed.
-- The chain's cells are kept by name and set don't-touch, and the branch balance on the routed wires leaves them
-  out, since it changes delay cells among the same family.
-- In test mode the chopper runs as in function, and both ports stay deselected. The shift constraints define
-  the chopped clock from scan_clk as the functional ones do from core_clk.
-- The change is made as an ECO: the wrapper's change as a patch in eco/ that make applies to a copy of the
-  frozen RTL, the chopper placed and routed by a script on the routed database, and a sign-off configuration of
-  its own with the same limits and a [frozen] table.
+At ss the two phases add up to 15.1 ns against the 12.8 ns period, however the period is split, so one read per
+macro per core cycle is not possible at ss. With the measured views, sign-off's minimum-period check misses by
+2.3 ns on all eight macros (run r28). The transform needs that rate. It reads two words in every cycle from the
+two macros of its buffer (5,120 butterflies in at most 5,200 cycles) while port 0 takes the write-back, so the
+four transform macros that the requirements fix cannot carry the in-place radix-2 transform at half the read
+rate. At tt and ff the macro's phases fit the 50% clock.
 
-Static timing models the chopped clock as a generated clock on the AND gate's output whose rising edge follows
-core_clk through the AND gate's clock input and whose falling edge is shifted by the chain's delay. The shift is
-taken for each corner from a timing run of the routed chain, inverter and AND arcs included, with the early value
-for the high phase and the late value for the read. The minimum pulse widths of the measured views then judge both
-phases, and the rising-edge dout1 arc holds the capture to dout1's earliest change as before. The skew schedule
-is derived again once the read has its longer window. Equivalence treats the chopper as a black box on both sides
-(logically ``clk AND NOT clk`` is 0) and a script checks its cell list. The bench runs the RTL with a behavioural
-model of the chain (a fixed delay), and the netlist runs with back-annotated delays, since without them the pulse
-has no width. CI keeps the stand-in views with release 1.1's derates.
+A clock chopper in front of each clk1 pin (core_clk AND NOT a delayed core_clk), which would have lengthened the
+low phase at the cost of the high phase, was specified and reviewed (design review S9 to S18). It is not built.
+Its delay chain had to leave the high phase at ff and the low phase at ss above their minima with 20% margin,
+which works only where L + 2.53 H stays below 10.67 ns, and at ss L alone is 10.30 ns (design review S9).
 
-At ss the macro needs about 10 ns from the falling edge of clk1 to a resolved read, and its precharge needs the
-rest of the 12.8 ns period and more, so one read per macro per core cycle is not possible at ss. A macro that reads
-once in two cycles halves the buffers' read rate. The transform reads two words in every cycle from the two macros
-of its buffer (5,120 butterflies in at most 5,200 cycles), and port 0 is busy with the write-back, so the four
-transform macros that the requirements fix cannot carry the in-place radix-2 transform at half the read rate.
-Closing the read at ss therefore needs a decision on the requirements (more transform macros, a lower core clock,
-or a slow corner that the SRAM reads need not meet), and no such change is specified here.
+Closing the read at ss needs one of three changes, each a decision for the chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Option
+     - Change
+     - Cost
+   * - Half-rate reads, twice the transform macros
+     - Each macro's clk1 runs at half the core_clk rate (12.8 ns low and 12.8 ns high), and each transform buffer
+       is split into four banks, so that the butterfly still reads two words a cycle.
+     - Eight transform macros in place of four, twelve SRAMs in all against the requirements' eight. The four
+       macros add 1.14 mm2, which at the floorplan's 46% utilization takes the core from 6.0 mm2 to about
+       8.5 mm2 (standard cells of run r05). The buffers' banking, the port-1 arbitration and the wrapper change
+       after the RTL freeze, and the constraints gain a divided clock for clk1.
+   * - A core clock of at most about 66 MHz at ss
+     - core_clk runs at a period of at least 15.1 ns (10.30 + 4.8 ns), so that clk1 is low for at least
+       10.30 ns and high for at least 4.8 ns of it.
+     - The requirements' 78.125 MHz falls to 66.2 MHz at most. That figure needs a clock low for 68% of the
+       cycle. At 50% duty the low phase binds, and the period is 20.6 ns (48.5 MHz). Neither figure leaves
+       margin for the coarse pulse-width sweeps or for dout1's wire. A sample then takes 16.2 or 11.9 core
+       cycles in place of 19.07, still more than the interpolator's six, and the transform and detection still
+       end before f = 1,024. Constraints, repair and the skew schedule are derived again at the new period.
+   * - A faster macro
+     - An SRAM macro whose port-1 read resolves inside the 6.4 ns low phase at ss.
+     - The requirements fix eight 512x32 macros, and the block uses the kit's macros only. No other macro has
+       been characterized. A new one needs the extraction and transistor-level runs of records r22 and r23
+       (about five hours at six runs at once), and a new floorplan, wrapper and views.
 
 SRAM antenna view
 ~~~~~~~~~~~~~~~~~

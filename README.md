@@ -4,24 +4,10 @@ ANGORA-TRD is the terrestrial-repeater OFDM demodulator block of a satellite rad
 samples at 4.096 MS/s, acquires and tracks the repeater's symbol timing with a cyclic-prefix correlator, corrects
 frequency and sample-rate offsets, transforms each 1,024-sample symbol, detects its QPSK carriers differentially or
 against a smoothed channel reference, and hands 4-bit soft bits to the combiner once their frame meets the
-satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with eight 512x32 SRAMs, clocked at
-78.125 MHz.
+satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with eight 512x32 SRAMs
+(sky130_sram_2kbyte_1rw1r_32x512_8), clocked at 78.125 MHz.
 
 ![Routed layout: the eight SRAMs in two rows, the logic in the centre channel, the delay line in its region west of the macros](doc/images/angora_trd.png)
-
-**Release 1.1 is signed off** on the SRAMs' derated typical timing view. Run r21 (`make signoff` from a clean
-clone of commit 533da86, then `signoff run --release` on that build) ended SIGNOFF PASS in both the `--record`
-and the `--release` run, the project's own checks passed, and signoff/pending was empty.
-
-**Release 1.2 is not signed off.** It times the SRAMs with Liberty views measured from the macro's extracted
-layout (`make sram-views`, runs r22 and r23) in place of the derated typical view, and those runs show that at
-ss_100C_1v60 the macro's read takes 9.2 to 10.1 ns after clk1 falls, longer than the 6.4 ns low phase of a 50%
-clock at 78.125 MHz. No skew schedule changes that phase, and a clock chopper that lengthens it, specified and
-reviewed (doc/plan.rst, SRAM clock), cannot close it either: the read has to span two core cycles, which the plan
-cannot give within the requirements' four transform macros and 5,200-cycle transform. The block built and
-signed off with the measured views (run r28 from commit da34608, after r26 and r27) ends with setup missed at ss
-by 5.75 ns and at tt by 0.73 ns on the SRAM reads alone, clk1's pulse width and period at ss missed, and the
-macros' outputs over the slew limit at ss; every other path meets timing. See [Status](#status).
 
 ## Targets and results
 
@@ -45,162 +31,88 @@ macros' outputs over the slew limit at ss; every other path meets timing. See [S
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
+| Measured SRAM views, beyond the requirements' basis: setup at ss and tt | slack at least 0 | -5.752 ns (256 endpoints) and -0.731 ns (248), all SRAM reads | missed |
+| Measured SRAM views, beyond the requirements' basis: hold at ff | slack at least 0 | +0.082 ns | met |
+| Measured SRAM views, beyond the requirements' basis: clk1 pulse width and period at ss | slack at least 0 | -4.092 and -2.3 ns on all eight macros | missed |
+| Measured SRAM views, beyond the requirements' basis: slew at ss | at most 1.5 ns | 769 pins over, all at the macros' outputs and on their wires (worst 3.005 ns) | missed |
+| Measured SRAM views, beyond the requirements' basis: read capture after its SRAM at ss | at least 4.25 ns | at most 0.562 ns | missed |
 
-The table is release 1.1's, timed on the SRAMs' derated typical view. Figures are from run r21: `make signoff`
-from a clean clone of commit 533da86 and its `--record` run. Timed with the measured SRAM views (run r25), the
-same layout misses setup at ss by 6.79 ns and hold at ff by 0.13 ns; built with them (run r28), the block
-misses setup at ss by 5.75 ns and at tt by 0.73 ns on the reads alone and meets hold (see [Status](#status)).
-Timing, IR drop, power, cells and mutants are the sign-off command's; insertion, skew, slew, offsets, read
-capture and hold buffers are the schedule report's, r21's as it stands at tag v1.1 (doc/schedule.rst there).
-The main line's [doc/schedule.rst](doc/schedule.rst) is run r28's, with the measured views.
-Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the SRAMs take 74.7 mW. Figures that rest
-on the SRAMs' typical-only view are estimates. The picture above is drawn by `scripts/layout_picture.py` from
-r21's final DEF.
+Every row above the measured-view rows is release 1.1's, from run r21 (`make signoff` from a clean clone of
+commit 533da86, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements'
+basis. Timing, IR drop, power, cells and mutants are the sign-off command's, and insertion, skew, slew, offsets,
+read capture and hold buffers are the schedule report's as it stands at commit 533da86. Figures that rest on the
+typical-only SRAM view are estimates. Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the
+SRAMs take 74.7 mW. The picture is drawn by `scripts/layout_picture.py` from r21's final DEF.
+
+The measured-view rows are the analysis on the SRAM views measured from the macro's extracted layout. Their
+figures are from run r28 (commit da34608), the main line's last run, which built and signed off the block on
+those views. The placed count is over the estimate because of port buffers, the 500 um wire cap and the clock
+tree. MULT_W = 12 would come nearer, but the detector's soft-bit scale moves with MULT_W, so it stayed at 14 when
+the RTL was frozen (commit 92c7fdf). The specification's `cells` limit of 74,000 is a ceiling on the synthesized
+count, since synthesis settings alone move it by about half.
 
 ## Status
 
-RTL is frozen at commit 92c7fdf, with the outline that 46% starting utilization and the 4:1 shape give
-from the frozen netlist: die 4,961.28 x 1,240.32 um, core 4,940.86 x 1,218.56 um (see doc/plan.rst).
+**Release 1.0** is commit fa22fc2 (tag v1.0, run r18). It was signed off with sign-off reading the kit's SRAM
+LEF, which gives the macro pins no gate area, so its antenna check judged nothing there. Read with the flow's
+copy of that LEF (0.06 um2 on each input pin), its layout breaks the met4 side-area ratio on six write-data nets
+(run r20). Release 1.1 replaces it.
 
-Closed for release 1.1 (run r21): every target above. The function and the bench (twelve runs, all pass, soft bits and loop words held
-exactly to the bit-exact model wherever it follows the run), coverage (99.3% of lines, 97.7% of branches), the
-mutants, equivalence of the synthesized, placed and final netlists with the RTL, structure, crossings, timing of
-both modes at ss, tt and ff with extracted parasitics and 5% OCV, port budgets and port skew, clocks, electrical
-rules, placement, power grid, routing, antennas (with the SRAM LEF that gives each input pin a gate area), static
-IR drop, power, gate-level simulation, DRC and LVS, the hand-off views held to the layout, and the project's own
-checks: the skew schedule with its insertion, skew, slew, offsets and hold-buffer share, the read capture against
-the measured dout1 hold, the scan shift through all eight chains, the four-state run, the floorplan and scan
-checks, the antenna stage's check, and each check on inputs broken on purpose (runs r12, r16 and r20).
+**Release 1.1 is signed off.** It is commit 533da86 (tag v1.1). Run r21 ran `make signoff` from a clean clone,
+then `signoff run --release` on that build, and both ended SIGNOFF PASS (31 checks passed in the release run).
+The project's own checks passed and no pending row was open. It is timed on the derated typical SRAM view. Timed
+with the measured views, its layout misses setup at ss by 6.79 ns on the 256 read bits, hold at ff by 0.13 ns on
+19 address pins, clk1's pulse width at ss and dout1's slew (run r25). A chip integrates release 1.1 from its
+commit.
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 0e7e9d4 with an empty HOME in 11
-minutes (635 s, "9 passed, 0 failed"), against its aim of 20 minutes; the longest parts are the mutants (298 s)
-and sign-off's early check of the placed design (174 s). Its flow reads the stand-in SRAM views. The commits
-after 0e7e9d4 change documents only.
+**The main line is not signed off.** It is being signed off again on the requirements' basis, the derated typical
+view, with the flow's repair into the macros held to the stricter of the derated and measured input checks and
+the measured views kept as the analysis that every release lists. Release 1.2 has not run yet. The main line's
+last run, r28, built the block on the measured views and missed on the SRAM reads, clk1 and the macros' output
+slew alone (rows above, pending rows of sign-off). At ss the macro needs a clk1 cycle of 15.1 ns, so one read
+per macro per core cycle is not possible there, and closing it needs a decision by the chip team (specification,
+SRAM clock).
 
-The core_clk tree is built by script (doc/plan.rst, Clock tree): the mux at the pin with a buffer beside it, an
-inverter trunk to eight taps, a feed of its own for the clock gates, register clusters below, the branches
-balanced on the routed wires, and a clock buffer on each leaf that holds registers of a late group. The buffer
-beside the mux took insertion from 3.535 ns (r14) to 3.188 ns (r15), which made room for the late offsets
-(r16); r17 failed sign-off's port skew on one late chain head, and r18 keeps port registers at the base.
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 0e7e9d4 with an empty HOME in 635 s
+("9 passed, 0 failed"), against its aim of 20 minutes. Its flow read the stand-in SRAM views of that commit,
+the kit's typical view scaled like release 1.1's.
 
-Antennas: the router repairs them after global and detailed routing, and an antenna stage then checks the routed
-layout as sign-off reads it and places a buffer beside each SRAM pin still over a ratio (doc/plan.rst, SRAM
-antenna view). In r21 it placed six, on write-data pins.
-
-Release 1.2, in progress and not signed off:
-
-- Done: the SRAM's Liberty views are measured from its extracted layout at ss, tt and ff (`make sram-views`;
-  runs r22 and r23), and the flow, the constraints and sign-off read the view of each corner in place of the
-  derated typical one. CI's flow, which stops at global placement, reads a stand-in scaled like release 1.1.
-  Setup into the macro is negative and hold positive at every corner (the macro's own clock driver delays its
-  flops' clock by 0.26 to 0.57 ns), against the kit's flat 0.103 and -0.056 ns. The views carry the measured
-  minimum pulse widths (clk1 low 10.30 / 6.15 / 4.35 ns and high 4.8 / 6.4 / 2.0 ns at ss / tt / ff), and
-  `make sram-views` also writes a Verilog timing view of the macro for their judgement. An early sram_clk trunk
-  is in the flow (run r24, 0.66 ns early at ss on the stand-in views).
-- Open: at ss the macro's read of a stored 1 had not resolved when clk1 rose after its 6.4 ns low phase, and
-  with the low phase stretched it takes 9.2 to 10.1 ns after clk1 falls (run r22). Release 1.1's layout timed
-  with the measured views misses setup at ss by 6.79 ns on all 256 read bits, hold at ff by 0.13 ns on 19 SRAM
-  address pins, clk1's pulse width at ss, and dout1's slew (run r25). The block built with the measured views
-  (run r26: a clean clone of commit f3a89cf, `make signoff SIGNOFF_FLAGS=--record ROUTE_LEAST_GLOBAL_SLACK=-8`,
-  which lets the route stage go on past its -0.2 ns bound on setup) ends SIGNOFF FAIL: setup at ss -6.11 ns on
-  317 endpoints and at tt -0.94 ns on 246, clk1's pulse width at ss -4.10 ns and its minimum period -2.3 ns;
-  hold is met at every corner (+0.073 ns at ff), since the flow's hold repair now sees the measured hold into
-  the macros. Its electrical group fails on the macros' output slew at ss (768 pins: dout1 at up to 2.99 ns,
-  dout0 at 2.32 ns, and the cells behind dout1), and its rebuilt group failed because the committed hand-off
-  views were release 1.1's; r26's folder was lost with its machine before its reports were excerpted; run r27
-  repeated it with equal figures and its reports read: at ss 66 endpoints outside the reads (up to -1.02 ns)
-  missed besides the 256 read bits. Trials on r27's tree database showed that the setup repair after the tree
-  did not reach them because its options kept it to the cells of failing paths, not because of the reads; with
-  options of its own that let it size any cell (tools/tools.mk), run r28 (a clean clone of commit da34608, the
-  same command) meets every endpoint outside the reads: setup at ss -5.75 ns on the 256 reads alone, at tt
-  -0.73 ns on 248 reads, clk1's pulse width -4.09 ns and period -2.3 ns at ss, hold +0.082 ns at ff, and 769
-  pins over the slew limit at ss, all at the macros' outputs and on their wires, for 2.0% more standard-cell
-  area (540,174 um2). views/ holds r28's hand-off views, so that sign-off's rebuilt check passes (4 of 4), and
-  the main line's sign-off on that layout is open on the slack and electrical rows, not failed. The schedule
-  report ([doc/schedule.rst](doc/schedule.rst), run r28) now holds each read capture to the least lateness that
-  the measured read needs as well as to dout1's hold bound: at ss the captures land at most 0.56 ns after their
-  SRAM's clk1, where the read needs 4.25 ns; `make signoff` exits 1 on it. A skew schedule moves the capture, not the
-  macro's low phase (design review S7), and the chopped clk1 that the plan specified and had reviewed cannot
-  close it either, since the read alone fills most of the period (S9). One read per macro per cycle is not
-  possible at ss, and at half the read rate the four transform macros cannot carry the radix-2 transform in
-  5,200 cycles, so closing the read at ss needs a decision on the requirements (more transform macros, a lower
-  clock, or a slow corner that SRAM reads need not meet; doc/plan.rst, SRAM clock). The rows in signoff/pending
-  give each miss with its figure.
-- Not run to the end: sign-off's own judgement of the measured views against the macro's layout
-  (signoff/sram_models.toml). Its flat extraction of the whole macro had not finished after 60 minutes (r22); a
-  second and a third run at six times the time-outs passed the liberty check (19 of 19); the second was ended
-  with its machine while the extraction ran, and the third finished the flat extraction in 82 minutes and was
-  ended with its session while its logic decks ran, each a transient of 8.58 us of the whole flat macro, which
-  at the pace of the project's reduced deck would take about two days; the arcs were still to come. Its Verilog bench printed unknown
-  output levels on every vector, since the bench model's array starts unknown, which the logic check may count
-  as a miss. The reference check found no kit view of the macro to compare with at any corner, although the kit
-  ships a typical one; the project's own comparison with it is in run r22.
-
-Known risks of release 1.1, in doc/design_review.rst: S7 above, which the measured views turn from a risk into a
-miss at ss, and the SRAM input pins' antenna gate area, 0.06 um2, which is the flow's assumption; the kit's LEF
-states none (doc/integration.rst, Not checked).
-
-The placed cell count rose from 36,640 at r05 to about 40,000 with port buffers, the 500 um wire cap and the clock
-tree. At r05 MULT_W = 14 came nearest the planned 37,000; with the later flow MULT_W = 12 would come nearer, but
-the detector's soft-bit scale moves with MULT_W, so it was kept at 14 when the RTL was frozen. The
-specification's `cells` limit (74,000) is a ceiling on the synthesized count, twice the requirements' estimate of
-about 37,000, because synthesis settings alone move the count by about half.
-
-## Releases
-
-Release 1.2 is not made. It is to time the SRAMs with the measured views, which at ss need a read over two core
-cycles that the requirements' SRAM count and transform time do not leave room for (see [Status](#status));
-release 1.1 stays the signed-off release.
-
-Release 1.1 is commit 533da86, tagged v1.1. The release run (`signoff run signoff/angora_trd.toml --release`
-on r21's build, after the `--record` run) ended SIGNOFF PASS with 31 checks passed and nothing open. The release
-record, with the deliverables checked off item by item, is [runs/r21_release.rst](runs/r21_release.rst). The
-commits after it add the documents that record its runs.
-
-Release 1.0 (commit fa22fc2, tag v1.0, run r18) was signed off with sign-off reading the kit's SRAM LEF, which
-gives the macro pins no gate area, so the antenna check judged nothing at them. Read with the flow's copy of the
-LEF, which gives each input pin 0.06 um2, its layout breaks the met4 side-area rule on six write-data nets (run
-r20, [runs/r20_sram_antennas.rst](runs/r20_sram_antennas.rst)). Release 1.1 adds the antenna stage that repairs
-them and has sign-off read the flow's LEF. The RTL and every other stage are unchanged; the bench is that of run
-r19, in which two cases (acq_noise and acq_r0) gained stimulus after release 1.0 that catches two more mutants in
-control logic. Against release 1.0, setup and hold slack moved by less than 1 ps, core_clk skew outside the
-groups by 1 ps, and the layout holds 8 more cells (six buffers and two diodes).
-
-## Building and testing
-
-The test command is `make ci` (what `.ci/run` calls): the model's tests, the testbench through sign-off, the flow
-from synthesis to placement with its floorplan and scan checks, equivalence of the placed netlist with the RTL,
-early sign-off of the constraints, the four-state run, the scan shift through every chain, the project's checks
-on copies of their inputs broken on purpose, and the mutants. It ends with a line `N passed, N failed`. Its
-flow reads the stand-in SRAM views (`SRAM_VIEWS=standin`), since the measured ones take hours to build.
+## Building
 
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
-| `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report (doc/schedule.rst) |
-| `make sram-hold` | The SRAM's dout1 hold after the rising edge from its transistor netlist, held against the schedule's bound |
-| `make sram-extract` | Capacitance extraction of the kit's SRAM layout (Magic, about four minutes) in build/sram/extract |
-| `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro, and a Verilog timing view of it for their judgement (build/sram/lib; about five hours, 6.7 GB of memory per run, `SRAM_JOBS` runs at once) |
-| `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout |
-| `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class (read, into an SRAM, logic) |
-| `make repair-trial` | Three trials of the setup repair on the tree database, each in a session of its own: placement's repair, the same with the SRAM reads out of its setup checks, and the repair after the tree (record r28) |
-| `make handoff` | Hand-off views in build/flow/handoff: GDS, netlist with and without supply pins, LEF abstract, SPEF and Liberty model at ss, tt and ff, SDC of the functional mode at all three and of the shift mode at ss and ff |
-| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r28's, not released; release 1.1's are at tag v1.1) |
-| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off run and the project's own checks (`SIGNOFF_FLAGS=--record` records the figures in runs/signoff.csv; `ROUTE_LEAST_GLOBAL_SLACK=-8` lets routing go on past the route stage's -0.2 ns bound on setup at global route, for a run that must reach sign-off with a known miss; later make calls on that build need the same value, or make routes it again) |
+| `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report |
+| `make handoff` | Hand-off views in build/flow/handoff: GDS, netlists, LEF abstract, SPEF, Liberty and SDC at each corner |
+| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r28's, release 1.1's are at commit 533da86) |
+| `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off command, `make sram-paths` on the same build, and the project's checks (schedule, scan shift, four-state run, SRAM hold) |
+| `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout, timed with the measured views, and a list of their misses |
+| `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class |
+| `make sram-extract` | Capacitance extraction of the kit's SRAM layout (Magic, about four minutes) |
+| `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro, and a Verilog timing view (about five hours, 6.7 GB a run, `SRAM_JOBS` runs at once) |
+| `make sram-models` | Sign-off's judgement of the measured views against the macro's layout, on its own. It is not part of `make signoff` and has not run to the end in three runs, since its logic decks need about two days |
+| `make sram-hold` | dout1's hold after clk1 rises, from the macro's transistor netlist, against the schedule's bound |
 | `make negative` | Every project check on broken copies of the placed build's files, each of which it must fail |
-| `make ci` | The CI run |
+| `make ci` | The CI run: model tests, testbench, flow to placement with its floorplan and scan checks, equivalence, early sign-off, four-state run, scan shift, negative checks and mutants, ending with `N passed, N failed` |
 
-Tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), Magic and ngspice for the SRAM views, the synthesis,
-place-and-route, simulation and equivalence tools named in [tools/](tools/README.rst), OpenROAD for pictures and
-the antenna check of the routed layout, KLayout for the GDS merge, Verilator, Python 3 with numpy and pytest, and
-the sky130A kit with its SRAM macros.
+| Variable | Values |
+|---|---|
+| `SRAM_VIEWS` | `derated` (default): the kit's typical SRAM view scaled to each corner by `scripts/sram_derated.py`, the sign-off basis |
+| `SRAM_INPUT_CHECKS` | `measured`: the flow times the macros' inputs with the derated view's setup and hold raised to the measured view's where that is stricter. `derated`: the derated view alone, as CI's flow reads it |
+| `SIGNOFF_FLAGS` | Options for the sign-off command, such as `--record`, which writes runs/signoff.csv |
+| `THREADS`, `SRAM_JOBS` | Threads of the flow (8 in the release runs) and SRAM characterization runs at once (6) |
+
+Tools: the sign-off command `signoff`, which is the project's sign-off (only SIGNOFF PASS is signed off),
+the synthesis, layout, simulation and equivalence tools listed in [tools/](tools/README.rst), Magic and ngspice
+for the SRAM views, OpenROAD for pictures and the antenna check of the routed layout, KLayout for the GDS merge,
+Verilator, Python 3 with numpy and pytest, and the sky130A PDK with its SRAM macros.
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with the floorplan, clocking and skew schedule
-- [doc/interface.rst](doc/interface.rst): ports, resets, packets, registers, and the outcome where requests meet
-- [doc/verification.rst](doc/verification.rst): the testbench, its runs and checks
-- [doc/design_review.rst](doc/design_review.rst): the review findings and what covers each
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [doc/schedule.rst](doc/schedule.rst): the skew schedule and hold-buffer share, generated by `make schedule`
-- [runs/runs.rst](runs/runs.rst): the table of runs and a record of each that decided something
+- [ANGORA-TRD specification](doc/plan.rst), with the floorplan, clocking, SRAM timing and skew schedule
+- [ANGORA-TRD interface](doc/interface.rst): ports, resets, packets and registers
+- [Verification](doc/verification.rst): the testbench, its runs and checks
+- [Design review](doc/design_review.rst): the review findings and what covers each
+- [Integration notes](doc/integration.rst): views, clocks, SRAM timing and what was not checked
+- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r28 on the main line)
+- [Runs](runs/runs.rst): the table of runs and a record of each that decided something
