@@ -67,7 +67,10 @@ commit.
 
 **The main line is not signed off.** It is being signed off again on the requirements' basis, the derated typical
 view, with the flow's repair into the macros held to the stricter of the derated and measured input checks and
-the measured views kept as the analysis that every release lists. Release 1.2 has not run yet. The main line's
+the measured views kept as the analysis that every release lists. Release 1.2 has not run yet. Run r29a (commit
+3b8b14f, the flow without the sign-off command) meets every check of the flow on that basis (setup +0.633 ns at
+ss, hold +0.090 ns at ff) and the measured hold into the macros (+0.112 ns at ff); on the measured views its
+reads miss by 6.74 ns at ss and 1.37 ns at tt (record r29). The main line's
 last run, r28, built the block on the measured views and missed on the SRAM reads, clk1 and the macros' output
 slew alone (rows above, pending rows of sign-off). At ss the macro needs a clk1 cycle of 15.1 ns, so one read
 per macro per core cycle is not possible there, and closing it needs a decision by the chip team (specification,
