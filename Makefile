@@ -140,7 +140,7 @@ $(STAMPS)/grid.sum: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(FLOW_COMMON) flow/grid.tcl flow/taps.tcl flow/pdn.tcl flow/settings/grid.tcl,$(shell $(PNR_TOOL) -version))
 
 $(STAMPS)/place.sum: $(GRID_DB) FORCE
-	$(call stamp,$(GRID_DB) $(FLOW_COMMON) flow/place.tcl flow/pins.tcl flow/reports.tcl flow/settings/place.tcl $(CONSTRAINTS) $(POST_GLOBAL_PLACE_TCL),$(shell $(PNR_TOOL) -version))
+	$(call stamp,$(GRID_DB) $(FLOW_COMMON) flow/place.tcl flow/capture_place.tcl flow/pins.tcl flow/reports.tcl flow/settings/place.tcl $(CONSTRAINTS) $(POST_GLOBAL_PLACE_TCL),$(shell $(PNR_TOOL) -version))
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum

@@ -45,6 +45,7 @@ foreach port $case_analysis_ports {
 }
 
 global_placement -skip_initial_place -density $place_density
+source [file join $flow_dir capture_place.tcl]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 

@@ -29,6 +29,14 @@ set placement_regions {
     delay_line {1020.0 357.0 1480.0 877.0} {u_cp_sync.g_line*}
 }
 
+# Read captures beside their SRAM's dout1 pins, in the centre channel that the pins face, so that the read's wire
+# needs no repair buffer (the worst tt read of run r29a passed three). Two rows centred on the 32 pins keep the
+# captures' clock wires short; one row along all 388 um of the pins made the tree's latest branch later (run r30).
+set capture_pin_pattern {dout1*}
+set capture_register_pattern {*.rd_data_q*}
+set capture_offset 12.0
+set capture_rows 2
+
 # Longest unbuffered wire. At ss a buf_2 drives 500 um of met2 to met4 (about 0.09 pF) at some 0.7 ns of slew,
 # half the limit, which leaves room for detours at global route.
 set max_wire_length 500
