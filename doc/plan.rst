@@ -517,11 +517,12 @@ wires a port, and moving a unit west would lengthen those wires and the clock tr
 delay line has only its 32-bit input and output and the clock, so it is the unit that can use the west area. Macros have a 10 um halo and soft blockages at the mouths
 of the column gaps. Repair caps every net at 500 um of wire. Signals use met1 to met4.
 
-Each SRAM's 32 read-capture registers (``rd_data_q``) stand in two rows 12 um beyond its port-1 edge, in the
-centre channel, centred on its dout1 pins and in their order, so that no dout1 wire is longer than about 100 um
-and none needs a repair buffer. Placed with the rest of the logic, the worst read at tt passed repair buffers on
-a dout1 wire over the 500 um cap (three in run r29a). One row along all 388 um of the pins made the clock tree's
-latest branch later than two rows do (run r30).
+Each SRAM's 32 read-capture registers (``rd_data_q``) stand in one row 12 um beyond its port-1 edge, in the
+centre channel, centred on its dout1 pins and in their order, so that no dout1 wire is longer than about 50 um and
+none needs a repair buffer. Placed with the rest of the logic, 149 of the 256 read wires had a repair buffer (run
+r30's baseline), and the worst read at tt of run r29a passed three on a wire over the 500 um cap. Two rows centred
+on the pins still left 113 wires over dout1's capacitance limit (run r30). The rows join the clock tree's latest branch, so tbuf_rd
+has no late offset (Skew schedule).
 
 The power grid has met1 rails, vertical met4 straps in the channels and the west region, and horizontal met5 straps
 across the whole die and over the macros, joined to the macros' met4 rings. It is fed at the block edges (met5

@@ -30,12 +30,13 @@ set placement_regions {
 }
 
 # Read captures beside their SRAM's dout1 pins, in the centre channel that the pins face, so that the read's wire
-# needs no repair buffer (the worst tt read of run r29a passed three). Two rows centred on the 32 pins keep the
-# captures' clock wires short; one row along all 388 um of the pins made the tree's latest branch later (run r30).
+# needs no repair buffer (the worst tt read of run r29a passed three). One row in the pins' order keeps every wire
+# under about 50 um; two rows centred on the pins left 113 of the 256 wires over dout1's capacitance limit, each
+# with a buffer (run r30).
 set capture_pin_pattern {dout1*}
 set capture_register_pattern {*.rd_data_q*}
 set capture_offset 12.0
-set capture_rows 2
+set capture_rows 1
 
 # Longest unbuffered wire. At ss a buf_2 drives 500 um of met2 to met4 (about 0.09 pF) at some 0.7 ns of slew,
 # half the limit, which leaves room for detours at global route.
