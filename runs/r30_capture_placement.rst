@@ -97,6 +97,41 @@ The router's last global route overflowed by 59 tracks on 59 gcell edges in D, n
 1,109 tracks on 864 edges in A, 60 of them short (adjusted capacity; ``route.log``), and detailed routing ended
 with no violation in both. D's standard cells take 537,954.7 um2 (196 hold cells), against 536,751.0 um2 in A.
 
+Measured views
+--------------
+
+Once the measured views were built again (record r31), ``make sram-paths SRAM_INPUT_CHECKS=derated THREADS=2``
+timed the final layouts of A and D with them. Both flows had repaired on the derated views alone.
+
+.. list-table:: ``make sram-paths``, func mode
+   :header-rows: 1
+
+   * - Figure
+     - A
+     - D
+   * - Read setup at ss (ns, bits missing)
+     - -6.750 (256)
+     - -5.336 (256)
+   * - Read setup at tt (ns, bits missing)
+     - -1.373 (251)
+     - -0.592 (249)
+   * - Read setup at ff (ns)
+     - +0.977
+     - +1.495
+   * - Hold into the macros at ff (ns, pins missing)
+     - -0.066 (addr0, 9 pins; addr1, 2 pins)
+     - -0.061 (addr0, 11 pins; addr1, 7 pins)
+   * - dout1's transition at ss against 1.5 ns (ns)
+     - 4.120
+     - 3.563
+   * - clk1 low pulse at ss / tt against 10.30 / 6.15 ns (slack, ns)
+     - -3.997 / +0.185
+     - -3.996 / +0.185
+
+The placement gains 0.78 ns on the tt read and 1.41 ns on the ss read. Repaired on the derated view alone, both
+layouts miss the measured hold into the macros at ff, by 0.06 to 0.07 ns on address pins, which is why the flow
+of the release repairs against the measured input checks where they are stricter (``SRAM_INPUT_CHECKS=measured``).
+
 What it decided
 ---------------
 
@@ -105,4 +140,4 @@ layout of release 1.2. Its figures on the measured views come from the release r
 signoff/angora_trd.toml --only drc,lvs -j 1`` passed DRC (3 of 3 items) and LVS (10 of 10), with the SRAMs as
 the kit's black boxes. Not run here: the rest of the sign-off command on any of these layouts (a first whole run
 on C was stopped during its decks, since with the SRAM characterization running the machine ran out of memory and
-its routing check was ended by the kernel), the measured views, and any layout at 8 threads.
+its routing check was ended by the kernel) and any layout at 8 threads.
