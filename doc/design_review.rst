@@ -187,11 +187,14 @@ review is not built (S9).
        are in the plan (SRAM clock).
      - Runs r22 and r23 (the measured views), r24 (an early sram_clk trunk, which moves the capture only), r25
        (release 1.1's layout timed with the measured views), r26, r27 and r28 (the block built and signed off
-       with them; in r28 only the reads miss).
+       with them; in r28 only the reads miss), r29 and r30 (the early trunk again, and the read captures beside
+       their SRAM), and r31, whose ``make signoff`` runs ``make sram-paths`` on release 1.2's final layout.
      - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 9.2 to 10.1
-       ns with a longer low phase (r22); built with the measured views the block misses setup at ss by 5.75 ns
-       and at tt by 0.73 ns, on the reads alone (r28); release 1.1 is signed off on the derated typical view, and
-       the read at ss waits for a decision of the chip team
+       ns with a longer low phase (r22). Release 1.2 is signed off on the derated typical view; on the measured
+       views its layout misses the read at ss by 5.331 ns (256 bits) and at tt by 0.589 ns (249 bits), clk1's
+       low pulse at ss by 3.996 ns and dout1's transition at ss (3.510 ns against 1.5 ns), and meets every other
+       path, hold into the macros included (+0.108 ns at ff), and clk1's low pulse at tt by 0.185 ns (r31). The
+       read at ss waits for a decision of the chip team
    * - S8
      - serious
      - Sign-off read the kit's SRAM LEF, which states no antenna gate area, so its antenna check judged nothing at

@@ -26,7 +26,7 @@ sign-off holds to the layout.
      - :doc:`schedule`
 
 The constraints stand alone: every clock arrival that a port budget counts from is written out as a number, and
-each file of release 1.1 carries its corner's SRAM derate. They read back with the flow's slack at each corner.
+each file of release 1.2 carries its corner's SRAM derate. They read back with the flow's slack at each corner.
 The timing models are written without the port driving cells, so the fast model carries fast clock-to-output
 delays.
 
@@ -42,15 +42,15 @@ on the south edge near x = 2,490 um.
 Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: met4 straps running north-south
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
-there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.59% of the supply
-in run r21, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
+in run r31, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
-clock to the block's mean arrival below. Arrivals are from the pin, the midpoint of early and late, in the final
-layout of run r21.
+clock to the block's mean arrival below. Arrivals are from the pin to the registers' clock pins, the midpoint of
+early and late, in the final layout of run r31 (release 1.2).
 
 .. list-table::
    :header-rows: 1
@@ -61,22 +61,22 @@ layout of run r21.
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 2.869
-     - 2.669 to 3.466
-     - 1.169
-     - 1.078 to 1.442
+     - 2.865
+     - 2.662 to 3.267
+     - 1.167
+     - 1.075 to 1.356
    * - adc_clk
-     - 2.514
-     - 2.497 to 2.530
-     - 1.008
-     - 0.994 to 1.026
+     - 2.406
+     - 2.368 to 2.424
+     - 0.969
+     - 0.938 to 0.986
    * - sat_clk
-     - 2.073
-     - 2.068 to 2.075
-     - 0.801
-     - 0.797 to 0.806
+     - 2.064
+     - 2.058 to 2.067
+     - 0.799
+     - 0.794 to 0.803
 
-core_clk's latest sinks are the transform buffers' read captures, which the skew schedule clocks 0.3 ns late
+core_clk's latest sinks are the farrow_coef registers, which the skew schedule clocks 0.2 ns late, at 3.267 ns
 (:doc:`schedule`). The three clocks are asynchronous to each other, and no path between them is timed.
 
 Resets and test
@@ -94,12 +94,11 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-Release 1.1 (commit 533da86, tagged v1.1) is signed off on the kit's typical SRAM view, scaled by 2.243 (late)
-and 0.900 (early) at ss_100C_1v60 and by 0.637 (early) and 1.100 (late) at ff_n40C_1v95 from the kit's
-standard-cell delay ratios. Those figures are estimates, and a chip integrates release 1.1 from that commit. The
-main line is being signed off again on the same basis (see :doc:`plan`, SRAM timing views), and release 1.2
-has not been run. The views in ``views/`` on the main line are those of run r28, which built the block on the
-measured SRAM views and is not signed off.
+Release 1.2 (commit 1502d4b, tag v1.2) is signed off on the kit's typical SRAM view, scaled by 2.243 (late) and
+0.900 (early) at ss_100C_1v60 and by 0.637 (early) and 1.100 (late) at ff_n40C_1v95 from the kit's standard-cell
+delay ratios, as release 1.1 (commit 533da86) was. Those figures are estimates. The flow repairs setup and hold
+into the macros against the stricter of that view's input checks and the measured ones, and the views in
+``views/`` are release 1.2's.
 
 The views measured from the macro's extracted layout (runs r22 and r23) show that the kit's typical view is far
 too fast. At a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF:
@@ -185,46 +184,74 @@ to the requirements first (derived in :doc:`plan`, SRAM clock):
 Misses on the measured views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Run r28 (a clean clone of commit da34608) is the main line's last run. It built the block on the measured views
-and signed it off. Run r25 timed release 1.1's layout with provisional measured views (clk1's low phase at ss
-taken as 6.45 ns, a lower bound, and the kit's other pulse widths).
+``make sram-paths`` times release 1.2's final layout with the measured views at each corner in both modes, on
+the build of its sign-off run (run r31, ``build/flow/final/sram_paths.tsv``). Run r25 timed release 1.1's layout
+with provisional measured views, and run r28 built a layout on the measured views themselves; neither is a release
+of this line.
 
-.. list-table::
+.. list-table:: Measured views, func mode (shift mode gives the same slews and meets every timing check)
    :header-rows: 1
 
    * - Check
+     - Release 1.2 (r31)
      - r25, release 1.1's layout
-     - r28, main line
-   * - Setup at ss
-     - -6.791 ns, 256 endpoints, all reads
-     - -5.752 ns, 256 endpoints, all reads
-   * - Setup at tt
-     - -1.264 ns, 256 endpoints, all reads
-     - -0.731 ns, 248 endpoints, all reads
-   * - Hold at ff
-     - -0.130 ns, 19 address pins of the macros
-     - +0.082 ns, met
-   * - clk1 pulse width at ss
-     - -0.155 ns on 8 macros
-     - -4.092 ns on 8 macros
-   * - clk1 minimum period at ss
-     - met
-     - -2.3 ns on 8 macros
-   * - Slew at ss, against 1.5 ns (r25 against the view's 0.5 ns)
-     - 809 pins, worst dout1 at 4.144 ns
-     - 769 pins: 256 dout1 at 2.569 to 3.005 ns, 256 dout0 at 2.321 ns, 257 cell inputs on dout1's wires at
-       1.926 to 2.254 ns
-   * - Read capture after its SRAM's clk1 at ss (schedule report, at least 4.25 ns)
+     - r28
+   * - Read setup at ss
+     - -5.331 ns, 256 bits
+     - -6.791 ns, 256 bits
+     - -5.712 ns, 256 bits
+   * - Read setup at tt
+     - -0.589 ns, 249 bits
+     - -1.264 ns, 256 bits
+     - -0.731 ns, 248 bits
+   * - Read setup at ff
+     - +1.497 ns, met
      - not reported
-     - -0.104 to +0.562 ns (tbuf_rd), +0.132 to +0.444 ns (ref_rd)
+     - not reported
+   * - Read hold against dout1's earliest change at ss / tt / ff
+     - +4.408 / +2.605 / +1.765 ns, met
+     - not reported
+     - not reported
+   * - Setup into the macros at ss (address, data, selects)
+     - +8.255 ns or more, met
+     - met
+     - met
+   * - Hold into the macros at ff / tt / ss
+     - +0.108 / +0.243 / +0.617 ns, met
+     - -0.130 ns at ff, 19 address pins
+     - +0.098 ns at ff, met
+   * - clk1 low pulse at ss / tt / ff, against 10.30 / 6.15 / 4.35 ns
+     - 6.304 ns, missed by 3.996 ns on all 8 macros / 6.335 ns, met by 0.185 ns / met
+     - -0.155 ns at ss (against 6.45 ns)
+     - -4.092 ns at ss
+   * - clk1 high pulse at ss / tt / ff, against 4.8 / 6.4 / 2.0 ns
+     - met by 1.656 / 0.046 / 4.395 ns
+     - not reported
+     - not reported
+   * - clk0 high and low pulses
+     - met at every corner; high at ss by 0.056 ns against 6.4 ns
+     - not reported
+     - not reported
+   * - dout1's transition at ss against 1.5 ns
+     - 256 pins at 2.601 to 3.510 ns, and the 257 cell inputs on their wires (the captures and one scan input)
+       at 1.951 to 2.633 ns
+     - 809 pins, worst 4.144 ns
+     - 769 pins, worst 3.005 ns
+   * - dout1's transition at tt / ff
+     - 1.407 / 1.162 ns, met
+     - not reported
+     - met
 
-In r28 every endpoint outside the 256 reads meets setup at every corner, tt and ff meet the slew limit, and
-``make sram-paths`` gives the read at -5.712 ns at ss and every path into the macros at +0.098 ns or more of
-hold at ff. The sizing after the clock tree and at global route that meets those endpoints costs 2.0% of
-standard-cell area (540,174 um2 against r27's 529,752 um2). With this build's views in ``views/``, sign-off on
-r28's layout is open on its slack and electrical rows, not failed, and ``make signoff`` exits 1 on the schedule
-report. At tt a read capture about 1.2 ns late with an early sram_clk would meet the read, but that schedule is
-not built, since it cannot close ss.
+Every path outside the reads meets setup and hold at every corner with the measured views. At ss the read cannot
+close in the 6.4 ns low phase (above). At tt the worst read misses because the capture flop's clock rises 0.29 ns
+before the macro's clk1 falls, where the read needs it about 0.3 ns after: a capture about 0.6 ns later would meet
+it, but a late offset on the transform buffers' captures took them over the 3.5 ns insertion limit (run r30) and
+an early SRAM clock broke the skew, clock-pin slew and pulse-width targets (run r29). The read captures stand
+beside their SRAM's dout1 pins with no buffer on the wire, which gained 0.78 ns at tt against the same flow with
+the captures placed among the logic (run r30). dout1's falling transition at ss is the macro's own, behind its
+sense amplifier, and grows with the load, so the captures' wires of up to about 50 um put it above r28's, whose
+repair buffers beside the pins shielded the load. The clk1 high pulse at tt meets its measured minimum by 0.046 ns
+only, and that minimum comes from a coarse sweep between 2.0 and 6.4 ns (Not checked).
 
 Not checked
 -----------
@@ -244,8 +271,9 @@ Not checked
   starts unknown, and whether the check counts that as a miss was not seen. Its reference check found no kit
   view of the macro, although the kit ships a typical one, and the project's own comparison with that view is in
   run r22.
-- The early sram_clk trunk (run r24) was tried only on the stand-in views at four threads, and its insertion and
-  port-skew misses were not pursued. It is not tried on the measured views.
+- The early sram_clk trunk was tried on the stand-in views (run r24) and once on the measured views at four
+  threads (run r29b), where it broke three clock targets. A schedule that combines it with captures beside the
+  pins, and late captures on branches with room under the insertion limit, was not tried.
 - How much of r28's gain on the read (0.36 ns against r27) comes from sizing the capture flops and how much from
   the repair buffers on dout1's wires was not traced.
 - Crosstalk and signal integrity, which sign-off does not judge.

@@ -944,26 +944,105 @@ The same deck reads in 3.1 to 3.9 ns after the falling edge at ss (2.1 to 2.7 ns
 estimate from a deck without wiring, and it is listed as an open risk in the design review.
 
 The schedule was first planned from the placed timing at ss (run r05, ideal clocks), re-derived on the routed
-layout of the scripted tree (run r13), and derived again once the mux driver had taken the tree 0.35 ns earlier
-(run r15). The table gives the worst setup slack at ss and hold slack at ff into and out of each group on the
-routed layout of r15, with every group at zero. Its base insertion is 2.857 ns, so a late offset may reach
-3.5 - 2.857 - 0.3 = 0.343 ns; in r13 (base 3.173 ns) the cap had been 0.03 ns, and every group stayed at zero.
+layout of the scripted tree (run r13), again once the mux driver had taken the tree 0.35 ns earlier (runs r15 and
+r16), and for release 1.2 on the routed layout with the read captures beside their SRAMs (runs r30 and r31). The
+limits that bound it are those above: a late offset lands within 3.5 ns of insertion wherever it is tapped, a read
+capture within the bound that dout1's hold sets, and no group splits a single-cycle loop.
 
-A group is planned late where its limiting side is the setup into it, and by at most the cap. An early offset
-would need a tap nearer the root, which the tree does not build. The worst path of the design lies outside every
-group (from the transform's butterfly to the buffer's write data at +0.432 ns in r15, and inside the
-correlator's multiplier in r16), so no offset buys slack where the whole design is short; the offsets buy it
-where each group is short:
+On the derated basis the paths that limit the block at ss lie outside every group. In release 1.1 (run r21) they
+were ``u_tbuf_ctrl.lap_pos`` to a transform buffer's rd_addr (+0.320 ns), the butterfly's product to the write
+data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.2 (run r31) the worst are
+inside u_cp_sync and at the soft-bit port, all unscheduled registers at the base:
 
-- tbuf_rd, 0.3 ns late: the setup into it is the transform's half-period read from its SRAM, 2.50 ns at ss on
-  the derated view. Design review S7 finds the SRAM's transistor netlist reading 2.3 to 2.7 ns later than that
-  view at ss, so this read has the least real margin of any path in the block, and the late capture adds to it.
-- ref_rd, 0.2 ns late: the detector's read, limited on the way in (4.08 ns, against 10.29 ns out).
-- farrow_coef, 0.2 ns late: the coefficient path out of the mu loop is limited on the way in (1.47 ns, against
-  9.92 ns out).
-- nco_lut stays at zero: its setup into it limits too (1.72 ns), but its registers already land 0.18 ns after
-  the base on their branch and near 3.2 ns of insertion, so a late offset would leave no room under the
-  insertion limit. sram_clk and corr_mag are limited on the way out, which only an early offset would help.
+.. list-table:: Worst setup paths at ss on the routed layout of run r31 (derated SRAM view, 5% OCV)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Slack (ns)
+     - Group
+   * - ``u_cp_sync.line_count[7]``
+     - ``u_cp_sync.delta_re[15]``
+     - +0.736
+     - none
+   * - ``u_cp_sync.u_cordic.step[2]``
+     - ``u_cp_sync.u_cordic.z[15]``
+     - +0.921
+     - none; the CORDIC's iteration loop
+   * - ``sb_tready`` (port)
+     - ``u_aligner.sb_tuser[11]``
+     - +0.945
+     - none; a port register, which stays at the base
+   * - ``u_tbuf_ctrl`` write data, u_cp_sync and butterfly products, u_farrow operands
+     - their registers
+     - +1.08 to +1.19
+     - none
+
+None of these registers is in a group, and the schedule adds none for them: the CORDIC's z is a single-cycle
+loop, which no group may split, sb_tuser meets a port, whose registers stay at the base, and every path of the
+block meets setup with 0.736 ns to spare. The offsets buy slack where each group is short. The table gives the worst setup slack at ss and hold slack at ff into and out of each group on
+the routed layout of r31 as built, and what its offset buys, from the schedule report. The base insertion there is
+2.862 ns, so a late offset may reach 3.5 - 2.862 - 0.3 = 0.338 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - Setup in / out at ss (ns)
+     - Hold in / out at ff (ns)
+     - Planned / achieved offset (ns)
+     - Bought at ss (ns)
+     - Reason
+   * - sram_clk
+     - 8 macros
+     - 7.777 / 4.311
+     - 0.092 / 6.490
+     - 0 / -0.020
+     - +0.021
+     - Limited on the way out (the reads); an early offset broke the skew, clock-pin slew and pulse-width
+       targets (run r29b)
+   * - tbuf_rd
+     - 128
+     - 4.311 / 8.178
+     - 0.205 / 0.205
+     - 0 / +0.109
+     - +0.110
+     - The captures stand on the tree's latest branch beside u_tbuf_a0, where the late offset's buffer took them
+       over the insertion limit (run r30)
+   * - ref_rd
+     - 64
+     - 4.619 / 9.823
+     - 0.170 / 0.170
+     - +0.2 / +0.145
+     - +0.145
+     - Limited on the way in
+   * - nco_lut
+     - 28
+     - 2.462 / 4.367
+     - 0.206 / 0.206
+     - 0 / +0.177
+     - +0.177
+     - Its registers already land 0.18 ns late on their branch; no room under the insertion limit
+   * - farrow_coef
+     - 15 (u_farrow.mu_*)
+     - 2.868 / 9.542
+     - 0.193 / 0.193
+     - +0.2 / +0.352
+     - +0.352
+     - Limited on the way in
+   * - corr_mag
+     - 91
+     - 8.242 / 3.258
+     - 0.154 / 0.154
+     - 0 / +0.037
+     - -0.037
+     - Limited on the way out; an early offset is not built
+
+On the derated view the reads into tbuf_rd and ref_rd have 4.3 ns and more of setup at ss, so the derated basis
+asks no lateness of them. The measured views do, at tt (below), and there the late offset would help by its own
+size, but on tbuf_rd it costs the insertion limit, so the transform buffers' captures give it up; the placement
+beside the pins gained more than the 0.3 ns that release 1.1 planned there (run r30).
 
 A late offset is a clock buffer (clkbuf_8) on each leaf net that drives the group's registers there, alone or fed
 by a delay cell. In r16 the buffer alone came nearest each plan; a delay cell adds at least 0.3 ns more. Port
@@ -972,54 +1051,9 @@ meets a port within 0.5 ns of it. The first flop of a scan chain, which scan_in 
 ``u_tbuf_a0.rd_data_q[1]`` stood 0.60 ns from the mean with the offset in run r17, and 0.34 ns without it in
 run r18. A first trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin
 slew at tt on the reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it
-is recorded in run r16. The read captures stay far inside the measured bound: tbuf_rd lands 0.48 ns (ss) and
-0.20 ns (ff) after sram_clk in r18, against 2.73 and 1.09 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Registers
-     - Setup in / out at ss, all at zero (ns)
-     - Hold in / out at ff, all at zero (ns)
-     - Planned offset (ns)
-     - Reason
-   * - sram_clk
-     - 8 macros
-     - 7.80 / 2.50
-     - 0.17 / 6.56
-     - 0
-     - Limited on the way out (the reads); an early offset is not built
-   * - tbuf_rd
-     - 128
-     - 2.50 / 9.02
-     - 0.15 / 0.15
-     - +0.3
-     - Limited on the way in, by the read with the least real margin (S7)
-   * - ref_rd
-     - 64
-     - 4.08 / 10.29
-     - 0.17 / 0.17
-     - +0.2
-     - Limited on the way in
-   * - nco_lut
-     - 28
-     - 1.72 / 4.69
-     - 0.21 / 0.21
-     - 0
-     - Its registers already land 0.18 ns late; no room under the insertion limit
-   * - farrow_coef
-     - 15 (u_farrow.mu_*)
-     - 1.47 / 9.92
-     - 0.18 / 0.18
-     - +0.2
-     - Limited on the way in
-   * - corr_mag
-     - 91
-     - 8.03 / 3.37
-     - 0.19 / 0.19
-     - 0
-     - Limited on the way out; an early offset is not built
+is recorded in run r16. The read captures stay far inside the measured bound: in r31 tbuf_rd lands 0.117 ns
+before to 0.129 ns after its SRAM at ss and 0.041 ns before to 0.065 ns after at ff, and ref_rd 0.126 to 0.354 ns
+and 0.036 to 0.143 ns after, against at most 2.73 and 1.09 ns.
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.
@@ -1062,21 +1096,22 @@ about 0.68 times as long at ff as at tt and 1.78 times as long at ss (core_clk's
 At ss no capture offset helps: the macro resolves a read of 1 only with a low phase of at least 10.30 ns, and
 dout1 has no latch to hold a word that was not resolved when clk1 rose. Were the low phase long enough, the
 capture would still need 4.25 ns of lateness, over the 2.5 ns offset limit and over the earliest change that
-bounds it from above. At tt a window is open: on the worst read path of the layouts with the measured views
-(runs r26 and r27, -0.937 ns at tt) the read also pays 0.73 ns in two buffers that repair puts on dout1's wire,
-and clk1's falling edge reaches the macro 2.04 ns after the clock edge, where the capture flop's rising edge
-lands after 1.70 ns with its 0.3 ns offset, so the capture needs about 0.94 ns more, some 1.2 ns after
-the base in all. That is more
-than the late cap of 3.5 ns less the base insertion less 0.3 ns (0.34 ns in r21), and would need the early
-sram_clk of run r24 besides, within 1.63 ns at ff (about 0.8 ns there). That schedule is not built, because it
-cannot close ss; the limiting paths stay the 256 read captures. In run r28, whose setup repair after the tree
-may size any cell, those 256 captures are the only setup misses at ss, and at tt the worst read misses by
-0.731 ns with 0.60 ns in four repair cells on dout1's wire.
+bounds it from above. At tt a window is open. On the worst read at tt in release 1.2 (run r31,
+``u_tbuf_a0.u_macro/dout1[30]`` to ``u_tbuf_a0.rd_data_q[30]``, -0.589 ns on the measured views with 5% OCV),
+clk1 falls at the macro 1.913 ns after the clock edge and the macro takes 6.145 ns to dout1 at 12 fF, with no
+repair cell on the wire, while the capture flop's clock rises 1.628 ns after the edge, 0.29 ns before the
+macro's clk1. A capture about 0.6 ns later would meet the read, and would stay within the 1.09 ns bound at ff
+(about 0.4 ns there). It is not built: a late offset on tbuf_rd took u_tbuf_a0's captures over the 3.5 ns
+insertion limit (run r30), and the early sram_clk trunk of run r24 broke the skew, clock-pin slew and pulse-width
+targets (run r29b). The read at tt therefore stays a listed miss of the analysis, 249 of 256 bits, against
+1.373 ns placed with the logic (runs r29 and r30) and 0.731 ns in run r28, whose flow sized the capture path on
+the measured views.
 
-``make schedule`` holds each capture to both bounds: the earliest capture to the least lateness of this table at
-ss (``capture_after_sram_least``; none at ff, where the read ends within the low phase), and the latest to the
-bound of ``make sram-hold`` at ss and ff, which the deck without wiring gives and which is tighter than the
-measured views' (2.73 against 3.75 ns at ss, 1.09 against 1.63 ns at ff).
+``make schedule`` holds each capture to both bounds: the earliest capture to the least lateness that the
+sign-off view's read needs (``capture_after_sram_least``; none at ss or ff on the derated view, whose read ends
+within the low phase), and the latest to the bound of ``make sram-hold`` at ss and ff, which the deck without
+wiring gives and which is tighter than the measured views' (2.73 against 3.75 ns at ss, 1.09 against 1.63 ns at
+ff). The measured read's lateness shows as the read setup of ``make sram-paths``.
 
 References
 ----------

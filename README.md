@@ -13,72 +13,66 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 
 | Target | Requirement | Measured | Result |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.320 ns | met |
-| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.347 / +0.092 ns | met |
-| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +8.966 ns, hold +0.473 / +0.092 ns | met |
-| core_clk insertion at ss, every sink | at most 3.5 ns | 3.466 ns | met |
-| core_clk skew outside the groups | at most 0.6 ns | 0.517 ns | met |
-| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.530 and 0.033 ns | met |
-| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.075 and 0.007 ns | met |
-| Clock-pin slew at typical | at most 150 ps | 139 ps (adc_clk; core_clk 128 ps) | met |
-| Scheduled offsets: tbuf_rd +0.3 ns, ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.186 ns of plan; they buy +0.331, +0.164 and +0.341 ns of setup at ss | met |
-| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.198 ns at ff, 0.484 ns at ss | met |
-| Hold buffers at ff | under 8% of standard-cell area | 0.18% (169 cells) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.59% | met |
+| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.846 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.389 / +0.090 ns | met |
+| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +10.467 ns, hold +0.505 / +0.090 ns | met |
+| core_clk insertion at ss, every sink | at most 3.5 ns | 3.267 ns | met |
+| core_clk skew outside the groups | at most 0.6 ns | 0.513 ns | met |
+| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.424 and 0.056 ns | met |
+| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.067 and 0.009 ns | met |
+| Clock-pin slew at typical | at most 150 ps | 129 ps (core_clk) | met |
+| Scheduled offsets: ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.177 ns of plan; ref_rd and farrow_coef buy +0.145 and +0.352 ns of setup at ss | met |
+| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.143 ns at ff, 0.354 ns at ss | met |
+| Hold buffers at ff | under 8% of standard-cell area | 0.37% (362 cells) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.58% | met |
 | Transform time | at most 5,200 cycles | 5,182 cycles | met |
-| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.6% routed | met |
-| Cells | about 37,000 | 35,547 synthesized, 40,210 placed (sign-off's counts) | estimate, 9% over |
+| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.8% routed | met |
+| Cells | about 37,000 | 35,547 synthesized, 40,575 placed (sign-off's counts) | estimate, 10% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
-| Measured SRAM views, beyond the requirements' basis: setup at ss and tt | slack at least 0 | -5.752 ns (256 endpoints) and -0.731 ns (248), all SRAM reads | missed |
-| Measured SRAM views, beyond the requirements' basis: hold at ff | slack at least 0 | +0.082 ns | met |
-| Measured SRAM views, beyond the requirements' basis: clk1 pulse width and period at ss | slack at least 0 | -4.092 and -2.3 ns on all eight macros | missed |
-| Measured SRAM views, beyond the requirements' basis: slew at ss | at most 1.5 ns | 769 pins over, all at the macros' outputs and on their wires (worst 3.005 ns) | missed |
-| Measured SRAM views, beyond the requirements' basis: read capture after its SRAM at ss | at least 4.25 ns | at most 0.562 ns | missed |
+| Measured SRAM views, beyond the requirements' basis: read setup at ss / tt / ff | slack at least 0 | -5.331 ns (256 bits) / -0.589 ns (249 bits) / +1.497 ns | missed at ss and tt |
+| Measured SRAM views, beyond the requirements' basis: setup and hold into the macros | slack at least 0 | setup +8.255 ns at ss; hold +0.108 / +0.243 / +0.617 ns at ff / tt / ss | met |
+| Measured SRAM views, beyond the requirements' basis: clk1 low pulse at the macros, ss / tt | at least 10.30 / 6.15 ns | 6.304 / 6.335 ns on all eight macros | missed at ss, met at tt |
+| Measured SRAM views, beyond the requirements' basis: dout1 transition at ss / tt / ff | at most 1.5 ns | 3.510 / 1.407 / 1.162 ns | missed at ss |
 
-Every row above the measured-view rows is release 1.1's, from run r21 (`make signoff` from a clean clone of
-commit 533da86, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements'
+Every row above the measured-view rows is release 1.2's, from run r31 (`make signoff` from a clean clone of
+commit 1502d4b, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements'
 basis. Timing, IR drop, power, cells and mutants are the sign-off command's, and insertion, skew, slew, offsets,
-read capture and hold buffers are the schedule report's as it stands at commit 533da86. Figures that rest on the
-typical-only SRAM view are estimates. Power on the sustained workload at tt_025C_1v80 is 107.2 mW, of which the
-SRAMs take 74.7 mW. The picture is drawn by `scripts/layout_picture.py` from r21's final DEF.
+read capture and hold buffers are the schedule report's. Figures that rest on the typical-only SRAM view are
+estimates. Power on the sustained workload at tt_025C_1v80 is 107.0 mW, of which the SRAMs take 74.7 mW. The
+picture is drawn by `scripts/layout_picture.py` from r31's final DEF.
 
-The measured-view rows are the analysis on the SRAM views measured from the macro's extracted layout. Their
-figures are from run r28 (commit da34608), the main line's last run, which built and signed off the block on
-those views. The placed count is over the estimate because of port buffers, the 500 um wire cap and the clock
-tree. MULT_W = 12 would come nearer, but the detector's soft-bit scale moves with MULT_W, so it stayed at 14 when
-the RTL was frozen (commit 92c7fdf). The specification's `cells` limit of 74,000 is a ceiling on the synthesized
-count, since synthesis settings alone move it by about half.
+The measured-view rows are the analysis on the SRAM views measured from the macro's extracted layout, from
+`make sram-paths` on the same build of run r31; every path that they do not list meets setup and hold at every
+corner. The placed count is over the estimate because of port buffers, the 500 um wire cap and the clock tree.
+MULT_W = 12 would come nearer, but the detector's soft-bit scale moves with MULT_W, so it stayed at 14 when the RTL
+was frozen (commit 92c7fdf). The specification's `cells` limit of 74,000 is a ceiling on the synthesized count,
+since synthesis settings alone move it by about half.
 
 ## Status
 
-**Release 1.0** is commit fa22fc2 (tag v1.0, run r18). It was signed off with sign-off reading the kit's SRAM
-LEF, which gives the macro pins no gate area, so its antenna check judged nothing there. Read with the flow's
-copy of that LEF (0.06 um2 on each input pin), its layout breaks the met4 side-area ratio on six write-data nets
-(run r20). Release 1.1 replaces it.
+**Release 1.2 is signed off.** It is commit 1502d4b (tag v1.2). Run r31 ran `make signoff` from a clean clone,
+then `signoff run --release` on that build; both ended SIGNOFF PASS, the project's own checks passed (schedule,
+scan shift, four-state run, SRAM hold) and `signoff/pending` is empty. It is timed on the derated typical SRAM
+view, with the flow's repair into the macros held to the stricter of that view's and the measured input checks.
+Against release 1.1 its read captures stand beside their SRAM's dout1 pins (run r30). Timed with the measured
+views, it misses the read at ss and tt, clk1's low pulse at ss and dout1's transition at ss (rows above). At ss
+the macro needs a clk1 cycle of 15.1 ns, so one read per macro per core cycle is not possible there, and closing
+it needs a decision by the chip team (specification, SRAM clock; integration notes). A chip integrates release 1.2
+from its commit.
 
-**Release 1.1 is signed off.** It is commit 533da86 (tag v1.1). Run r21 ran `make signoff` from a clean clone,
-then `signoff run --release` on that build, and both ended SIGNOFF PASS (31 checks passed in the release run).
-The project's own checks passed and no pending row was open. It is timed on the derated typical SRAM view. Timed
-with the measured views, its layout misses setup at ss by 6.79 ns on the 256 read bits, hold at ff by 0.13 ns on
-19 address pins, clk1's pulse width at ss and dout1's slew (run r25). A chip integrates release 1.1 from its
-commit.
+**Release 1.1** is commit 533da86 (tag v1.1, run r21), signed off on the same basis. Its layout misses the
+measured hold into the macros at ff by 0.13 ns on 19 address pins (run r25), which release 1.2 meets.
 
-**The main line is not signed off.** It is being signed off again on the requirements' basis, the derated typical
-view, with the flow's repair into the macros held to the stricter of the derated and measured input checks and
-the measured views kept as the analysis that every release lists. Release 1.2 has not run yet. Run r29a (commit
-3b8b14f, the flow without the sign-off command) meets every check of the flow on that basis (setup +0.633 ns at
-ss, hold +0.090 ns at ff) and the measured hold into the macros (+0.112 ns at ff); on the measured views its
-reads miss by 6.74 ns at ss and 1.37 ns at tt (record r29). The main line's
-last run, r28, built the block on the measured views and missed on the SRAM reads, clk1 and the macros' output
-slew alone (rows above, pending rows of sign-off). At ss the macro needs a clk1 cycle of 15.1 ns, so one read
-per macro per core cycle is not possible there, and closing it needs a decision by the chip team (specification,
-SRAM clock).
+**Release 1.0** is commit fa22fc2 (tag v1.0, run r18). Its antenna check judged nothing at the macro pins, and
+read with the flow's SRAM LEF its layout breaks the met4 side-area ratio on six write-data nets (run r20).
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 0e7e9d4 with an empty HOME in 635 s
-("9 passed, 0 failed"), against its aim of 20 minutes. Its flow read the stand-in SRAM views of that commit,
-the kit's typical view scaled like release 1.1's.
+Not signed off: sign-off's judgement of the measured SRAM views against the macro's layout (`make sram-models`)
+has not run to the end in three runs (below).
+
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 7ccb2b0 with an empty HOME in 464 s
+("9 passed, 0 failed"), against its aim of 20 minutes.
 
 ## Building
 
@@ -87,9 +81,9 @@ the kit's typical view scaled like release 1.1's.
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
 | `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlists, LEF abstract, SPEF, Liberty and SDC at each corner |
-| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ on the main line is run r28's, release 1.1's are at commit 533da86) |
+| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ is release 1.2's, run r31) |
 | `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off command, `make sram-paths` on the same build, and the project's checks (schedule, scan shift, four-state run, SRAM hold) |
-| `make sram-paths` | Worst slack into and out of every SRAM at ss and ff on the final layout, timed with the measured views, and a list of their misses |
+| `make sram-paths` | The final layout timed with the measured SRAM views at ss, tt and ff in both modes: read, hold against dout1's earliest change, setup and hold into the macros, clock pulses at the macro pins and dout1's transition, with every miss listed |
 | `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class |
 | `make sram-extract` | Capacitance extraction of the kit's SRAM layout (Magic, about four minutes) |
 | `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro, and a Verilog timing view (about five hours, 6.7 GB a run, `SRAM_JOBS` runs at once) |
@@ -117,5 +111,5 @@ Verilator, Python 3 with numpy and pytest, and the sky130A PDK with its SRAM mac
 - [Verification](doc/verification.rst): the testbench, its runs and checks
 - [Design review](doc/design_review.rst): the review findings and what covers each
 - [Integration notes](doc/integration.rst): views, clocks, SRAM timing and what was not checked
-- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r28 on the main line)
+- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r31, release 1.2)
 - [Runs](runs/runs.rst): the table of runs and a record of each that decided something
