@@ -71,7 +71,7 @@ read with the flow's SRAM LEF its layout breaks the met4 side-area ratio on six 
 Not signed off: sign-off's judgement of the measured SRAM views against the macro's layout (`make sram-models`)
 has not run to the end in three runs (below).
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 7ccb2b0 with an empty HOME in 464 s
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 534e050 with an empty HOME in 436 s
 ("9 passed, 0 failed"), against its aim of 20 minutes.
 
 ## Building
