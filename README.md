@@ -47,8 +47,8 @@ The measured-view rows are the analysis on the SRAM views measured from the macr
 `make sram-paths` on the same build of run r31; every path that they do not list meets setup and hold at every
 corner. The placed count is over the estimate because of port buffers, the 500 um wire cap and the clock tree.
 MULT_W = 12 would come nearer, but the detector's soft-bit scale moves with MULT_W, so it stayed at 14 when the RTL
-was frozen (commit 92c7fdf). The specification's `cells` limit of 74,000 is a ceiling on the synthesized count,
-since synthesis settings alone move it by about half.
+was frozen (commit 92c7fdf). The specification's `cells` limit is the requirements' estimate of 37,000, and sign-off
+allows a synthesized count of up to 1.5 times it.
 
 ## Status
 
