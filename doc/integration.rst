@@ -25,8 +25,9 @@ sign-off holds to the layout.
    * - Skew schedule
      - :doc:`schedule`
 
-The constraints stand alone: every clock arrival that a port budget counts from is written out as a number, and
-each file of release 1.2 carries its corner's SRAM derate. They read back with the flow's slack at each corner.
+The constraints stand alone: every clock arrival that a port budget counts from is written out as a number. They
+carry the 5% OCV and no SRAM derate, which is in the derated SRAM Liberty views (SRAM timing, below), and they read
+back with the flow's slack at each corner when those views are read with them.
 The timing models are written without the port driving cells, so the fast model carries fast clock-to-output
 delays.
 
@@ -94,9 +95,13 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-Release 1.2 (commit 1502d4b, tag v1.2) is signed off on the kit's typical SRAM view, scaled by 2.243 (late) and
-0.900 (early) at ss_100C_1v60 and by 0.637 (early) and 1.100 (late) at ff_n40C_1v95 from the kit's standard-cell
-delay ratios, as release 1.1 (commit 533da86) was. Those figures are estimates. The flow repairs setup and hold
+Release 1.2 (commit 1502d4b, tag v1.2) is signed off on the kit's typical SRAM view with its delay and transition
+tables scaled by 2.136 at ss_100C_1v60 and 0.671 at ff_n40C_1v95, the kit's standard-cell delay ratios. With the
+constraints' 5% OCV an SRAM delay is taken as 2.243 (late) and 2.029 (early) times typical at ss, and 0.637 (early)
+and 0.705 (late) times typical at ff. Those figures are estimates. The derated views are not among the hand-off
+files, so an integrator who times the block from the hand-off netlist, parasitics and constraints with the kit's
+typical view times every SRAM read at typical speed. ``make views SRAM_INPUT_CHECKS=derated`` writes them from the
+kit's view (``scripts/sram_derated.py``) to ``build/flow/views/<corner>/``. The flow repairs setup and hold
 into the macros against the stricter of that view's input checks and the measured ones, and the views in
 ``views/`` are release 1.2's.
 

@@ -232,7 +232,8 @@ Clock domains and resets
 
 Each functional clock passes a clock mux that selects scan_clk while test_mode is high. test_mode changes only with
 the clocks stopped. Each domain has its own active-low reset, asserted asynchronously and released through a
-two-flop synchronizer that test_mode holds inactive.
+two-flop synchronizer that test_mode holds inactive. A sample or marker in the first two cycles of its own clock
+after its reset input rises is dropped and not counted.
 
 .. list-table::
    :header-rows: 1
@@ -268,7 +269,7 @@ in bits 3:0). sb_tlast marks the 201st beat. sb_tuser is the same on every beat 
      - Symbol index from the index flywheel
    * - 12
      - late
-     - A marker with a later index arrived before this symbol's own
+     - A kept marker with a later index arrived before this symbol's own
    * - 13
      - overflow
      - Released because the packer needed its words
@@ -347,7 +348,7 @@ Registers
      - 15:0 LOCK_THRESHOLD, 19:16 LOSS_COUNT
      - 0x4_0080
      - RW
-     - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock
+     - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1)
    * - 0x03
      - TRACK
      - 6:0 BACKOFF, 14:8 WINDOW
@@ -396,13 +397,13 @@ Registers
      - 15:0 metric, 26:16 position
      -
      - RO
-     - Last correlator peak
+     - Peak of the last search, in acquisition or tracking, whether it passed the threshold or not
    * - 0x14
      - SYMBOLS
      - 15:0
      -
      - RO
-     - Symbols sent, saturating
+     - Symbols sent, saturating, counted when a symbol's last beat is taken
    * - 0x15
      - DROPS
      - 7:0 ADC samples, 15:8 markers, 23:16 symbols
@@ -414,7 +415,7 @@ Registers
      - 7:0 late, 15:8 overflow
      -
      - RO
-     - Symbols sent with each flag, saturating
+     - Symbols sent with each flag, saturating, counted when a symbol's last beat is taken
    * - 0x17
      - TRANSFORM
      - 12:0
@@ -449,4 +450,5 @@ Where requests meet
      - The sample is dropped and counted
    * - Marker handshake
      - A marker while the previous one is still in flight
-     - The new marker is dropped and counted on the satellite side
+     - The new marker is dropped and counted on the satellite side. At the rated clocks a marker at least 8 sat_clk
+       cycles after the last one taken is always taken

@@ -179,8 +179,8 @@ so no unwritten or stale word reaches the sum. From then the correlator reads th
 be written. The peak search starts once the sum holds 128 real products and covers 1,152 positions. A search whose
 peak fails the threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
 a symbol's last sample. The count f runs modulo 1,152 from the core reset, returns to 0 after each swap and keeps
-counting through an entry to acquisition; with the interpolator's two-sample lag, input sample n (counted from
-the core reset) has f = (n + 2) mod 1,152 until the first swap.
+counting through an entry to acquisition. The count f holds while ENABLE is low. With the interpolator's
+two-sample lag, input sample n (counted from the core reset) has f = (n + 2) mod 1,152 until the first swap.
 
 At lock the angle of S at the peak, which is unambiguous to half a carrier spacing, is added to the NCO's total
 offset (frac plus the common-phase loop's integrator), and the result is wrapped into plus or minus 2 kHz around
@@ -227,9 +227,13 @@ Pilot loops
 ~~~~~~~~~~~
 
 Two PI loops update once per released symbol. The common-phase loop drives the NCO offset and the timing loop the
-interpolator's drift. Gains are powers of two (CPE_KP, CPE_KI, TIM_KP, TIM_KI). The loops learn only from
-symbols detected while locked: their integrators hold in acquisition, on reference-loading symbols and while the
-tracked peak misses, and never take an unknown value. Integrators carry eight fraction bits and saturate.
+interpolator's drift. Gains are powers of two (CPE_KP, CPE_KI, TIM_KP, TIM_KI). Each update adds e / 2^KI to a
+saturating integrator with eight fraction bits (16 integer bits for the phase loop, 19 for timing), and the output
+is (e >> KP) plus the integrator's integer part, where e is the 14-bit pilot error of Detection (pi = 8,192). The
+phase loop's output is in the frequency word's LSB and is added to frac. The timing loop runs on the negated timing
+error, and its output is in D's LSB. The loops learn only from symbols detected while locked: their integrators
+hold in acquisition, on reference-loading symbols and while the tracked peak misses, and never take an unknown
+value.
 
 Alignment
 ---------
@@ -243,11 +247,14 @@ The packer writes one 32-bit word of eight soft bits at a time into the alignmen
 words in one circular buffer, word w in u_aln(w mod 2) at w / 2). A symbol is committed when its 201st word is
 written, and the stream reads committed words only, so a marker that arrives while its symbol is being packed waits
 for the commit. The oldest committed symbol leaves when the marker with its index has arrived (before or after the
-commit). If a marker with a later index (modulo 4,096, within half the range) arrives first, the symbol leaves at
-once with the late flag. If the packer, starting a symbol, finds fewer than 201 free words, the oldest symbol that is still waiting leaves
-at once with the overflow flag (one that is already leaving keeps its flags), and if backpressure keeps its words
-from being freed in time, the new symbol is dropped whole and counted. An aborted symbol is dropped: the packer returns its write pointer, word count
-and partly filled word to the last commit. No symbol waits for ever, and no word is overwritten before it has been
+commit). If a marker with a later index (1 to 2,047 ahead, modulo 4,096) arrives first, the symbol leaves at
+once with the late flag. Kept markers are compared with the oldest waiting symbol in every cycle, and a release
+forgets every kept marker that is not later than the released symbol. A symbol is leaving from the cycle it is
+released, on its own marker, a later one or the overflow, even while the stream still sends an earlier symbol. If
+the packer, starting a symbol, finds fewer than 201 free words, the oldest symbol that is still waiting leaves at
+once with the overflow flag (one that is already leaving keeps its flags), and if backpressure keeps its words from
+being freed in time, the new symbol is dropped whole and counted. An aborted symbol is dropped: the packer returns
+its write pointer, word count and partly filled word to the last commit. No symbol waits for ever, and no word is overwritten before it has been
 read.
 
 Memories
@@ -466,7 +473,9 @@ Configuration
 
 cfg_port drives each register field of :doc:`interface` as an output named ``cfg_`` and the field's name in lower
 case (for example cfg_backoff, cfg_nco_start), plus the pulse cfg_acquire. Register fields keep their value until
-written; a write takes effect in the next cycle.
+written; a write takes effect in the next cycle, except that the detector takes DETECT_MODE, SOFT_SHIFT and SMOOTH
+when a symbol's detection starts. A write to them during a detection therefore applies from the next symbol, and
+after a change of DETECT_MODE that next symbol is the reference-loading one.
 
 Floorplan
 ---------
@@ -562,7 +571,7 @@ misses, but they are no input to sign-off.
 
 The ratio is the median, over every delay table of the kit's sky130_fd_sc_hd Liberty, of the table's centre
 entry at the corner against the same entry at tt. The constraints' 5% OCV comes on top, so an SRAM delay is taken
-as 2.243 times typical late at ss and 0.637 times early at ff, as release 1.1 was timed. Figures that rest on the
+as 2.243 (late) and 2.029 (early) times typical at ss, and 0.637 (early) and 0.705 (late) times typical at ff. Figures that rest on the
 derated view are estimates, because the view is typical only.
 
 .. list-table::

@@ -388,8 +388,6 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
-- The timing loop's output has no stated scale in the specification. DRIFT is held to the model's word in the
-  runs that the model follows, and only checked for moving in the others.
 - Mutants (seed-0 draw, sign-off run with acq_noise's search cut short and acq_r0's index jump): 29 of 30 drawn
   over all modules are caught (26 needed) and 19 of 20 in control logic (14 needed). Line coverage stays at 1,414
   of 1,424 and branch coverage at 583 of 597. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
