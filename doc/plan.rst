@@ -883,7 +883,9 @@ hanging on the trunk. The branches (each tap, tap copy and gate) are balanced at
 estimates, with delay cells (clkbuf_2 or clkdlybuf4s15 to s50) at each branch input, to within 0.08 ns of the
 latest branch that has none. An ECO stage then balances them again on the extracted wires of the routed layout,
 by changing each delay cell's master among cells of one width, so that no cell moves and only those cells' nets
-are routed again (run r13). adc_clk and sat_clk keep trees from the tree builder, from their pins.
+are routed again (run r13). From routing on, each corner is timed on its own extraction, with the kit's maximum
+rules at ss, nominal rules at tt and minimum rules at ff, as in sign-off: the last hold repair, the routed branch
+balance, the final reports, the skew schedule and the paths on the measured SRAM views. adc_clk and sat_clk keep trees from the tree builder, from their pins.
 
 The mux is a mux2_4, held at the pin by the RTL. Driving the four inverters of the root and the gate feeds
 (0.17 pF) it took 0.87 ns and passed 0.77 ns of slew to them at ss, which cost the root another 0.3 ns (run r14,

@@ -32,7 +32,7 @@ $(ROUTE_DB): $(STAMPS)/route.sum
 	STAGE=route $(PNR_RUN) -log $(BUILD)/route/route.log flow/route.tcl > /dev/null || { tail -30 $(BUILD)/route/route.log; exit 1; }
 
 $(STAMPS)/eco.sum: $(ROUTE_DB) FORCE
-	$(call stamp,$(ROUTE_DB) $(BUILD)/route/$(TOP).spef $(BACKEND_COMMON) flow/eco.tcl flow/clock_balance.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
+	$(call stamp,$(ROUTE_DB) $(foreach corner,$(SRAM_CORNERS),$(BUILD)/route/$(TOP)_$(corner).spef) $(BACKEND_COMMON) flow/eco.tcl flow/clock_balance.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version))
 
 # ECO: branch balance on the routed wires
 eco: $(ECO_DB)
@@ -136,7 +136,7 @@ SRAM_PATHS_ENV = SRAM_LIB_SS=$(SRAM_BUILD)/lib/ss_100C_1v60/$(SRAM).lib SRAM_LIB
 .PHONY: sram-paths
 sram-paths: $(FINAL_DB)
 	@rm -rf $(SRAM_PATHS_DIR) && mkdir -p $(SRAM_PATHS_DIR)
-	@for file in $(SRAM_MEASURED_LIBS) $(FINAL_DB) $(BUILD)/final/$(TOP).spef; do \
+	@for file in $(SRAM_MEASURED_LIBS) $(FINAL_DB) $(foreach corner,$(SRAM_CORNERS),$(BUILD)/final/$(TOP)_$(corner).spef); do \
 	    test -f $$file || { echo "sram-paths: $$file is missing"; exit 1; }; \
 	done
 	@for corner in $(SRAM_CORNERS); do \

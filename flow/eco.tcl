@@ -10,7 +10,7 @@ read_db [stage_file route odb]
 set ::clock_tree_built 1
 read_scene_constraints
 set_routing_layers -signal $signal_layers
-read_spef [stage_file route spef]
+read_corner_parasitics [file join $build route]
 
 # Branch balance on the routed wires, since placement estimates left branches up to 0.4 ns off. A delay cell
 # changes only to a cell of its own width, so nothing moves and only its nets are routed again.

@@ -6,7 +6,7 @@ read_scene_views
 read_db [stage_file final odb]
 set ::clock_tree_built 1
 read_scene_constraints
-read_spef [stage_file final spef]
+read_corner_parasitics [file join $build final]
 
 # Every setup endpoint that misses at ss and tt on the final layout, with its start point, and a class: a read
 # from an SRAM's dout1, a path into an SRAM, or logic. The flow's parasitics; sign-off's own figures may differ.

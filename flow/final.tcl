@@ -2,20 +2,18 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir settings/cts.tcl]
 source [file join $flow_dir timing.tcl]
 set reports [file join $build $stage]
-set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms/sky130hd]
 
 read_scene_views
 read_db [stage_file antenna odb]
 
 # The database and the DEF are written before extraction, which drops the router's patches.
 save_stage $stage
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [file join $reports $design_top.spef]
+write_corner_parasitics $reports
 
 # Port delays count from the mean clock arrival, so the constraints are read on extracted wires, as in sign-off.
 set ::clock_tree_built 1
 read_scene_constraints
-read_spef [file join $reports $design_top.spef]
+read_corner_parasitics $reports
 write_sdc -mode $setup_scene [file join $reports $design_top.sdc]
 
 write_timing_reports $reports

@@ -3,7 +3,6 @@ source [file join $flow_dir settings/cts.tcl]
 source [file join $flow_dir settings/route.tcl]
 source [file join $flow_dir timing.tcl]
 set reports [file join $build $stage]
-set platform [file join [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}] platforms/sky130hd]
 file mkdir [file join $reports global]
 
 read_scene_views
@@ -90,7 +89,9 @@ detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_la
 
 # Hold on extracted wires: the skew of the routed tree leaves a few ends short, so one round of repair
 # follows and the router finishes the nets it touched.
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules] -for_timing
+file mkdir [file join $reports routed]
+write_corner_parasitics [file join $reports routed]
+read_corner_parasitics [file join $reports routed]
 global_route -start_incremental
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
@@ -122,5 +123,4 @@ save_stage $stage
 
 # parasitics of the routed wires for the ECO stage, written after the database since extraction drops the
 # router's patches
-extract_parasitics -ext_model_file [file join $platform rcx_patterns.rules]
-write_spef [stage_file $stage spef]
+write_corner_parasitics $reports

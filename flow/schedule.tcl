@@ -8,7 +8,7 @@ read_scene_views
 read_db [stage_file final odb]
 set ::clock_tree_built 1
 read_scene_constraints
-read_spef [stage_file final spef]
+read_corner_parasitics [file join $build final]
 
 # clock arrivals at ss as the final stage measured them
 set in [open [file join $final clock_sinks.tsv]]

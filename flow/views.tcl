@@ -5,13 +5,11 @@ set handoff [file join $build handoff]
 set work [file join $handoff work]
 file mkdir $work
 
-# corners: standard-cell Liberty by make variable, and the kit's RC rules
-# The platform's rcx_patterns.rules holds a single nominal model, so each corner is extracted with the kit's
-# own minimum, nominal or maximum rules instead, as sign-off does.
+# standard-cell Liberty of each corner, by make variable
 set corner_views {
-    ss_100C_1v60 {SLOW_LIB max}
-    tt_025C_1v80 {TYPICAL_LIB nom}
-    ff_n40C_1v95 {FAST_LIB min}
+    ss_100C_1v60 SLOW_LIB
+    tt_025C_1v80 TYPICAL_LIB
+    ff_n40C_1v95 FAST_LIB
 }
 set step $::env(VIEW_STEP)
 
@@ -32,7 +30,7 @@ proc mode_of {scene} {
 
 proc read_corner_views {corner} {
     global corner_views
-    read_liberty $::env([lindex [dict get $corner_views $corner] 0])
+    read_liberty $::env([dict get $corner_views $corner])
     read_liberty [sram_view $corner]
 }
 
@@ -78,17 +76,13 @@ switch $step {
         }
         close $out
 
-        # parasitics at each corner
-        foreach {corner views} $corner_views {
-            set rules [file join $::env(PDK_ROOT) sky130A/libs.tech/openlane/rules.openrcx.sky130A.[lindex $views 1].calibre]
-            extract_parasitics -ext_model_file $rules
-            write_spef [file join $handoff ${design_top}_$corner.spef]
-        }
+        # parasitics at each corner, on the kit's rules of that corner
+        write_corner_parasitics $handoff
     }
 
     constraints {
-        # The flow's own constraints, resolved in a session with this corner alone and the flow's parasitics,
-        # as the final stage reads them.
+        # The flow's own constraints, resolved in a session with this corner alone and its parasitics, as the
+        # final stage reads them.
         set corner $::env(VIEW_CORNER)
         set timing_scenes [corner_scenes $timing_scenes $corner]
         set shift_scenes [corner_scenes $shift_scenes $corner]
@@ -96,7 +90,7 @@ switch $step {
         read_db [stage_file final odb]
         set ::clock_tree_built 1
         read_scene_constraints
-        read_spef [stage_file final spef]
+        read_corner_parasitics [file join $build final]
 
         foreach {scene scene_corner variable} [active_scenes] {
             write_sdc -mode $scene [file join $handoff ${design_top}_[mode_of $scene]_$corner.sdc]
@@ -116,7 +110,9 @@ switch $step {
             define_scene $scene -mode $scene -liberty [list $::env($variable) [sram_view $corner]]
             lappend scenes $scene $scene_corner $variable
         }
-        read_spef [stage_file final spef]
+        foreach {scene scene_corner variable} $scenes {
+            read_spef -corner $scene [corner_spef [file join $build final] $corner]
+        }
         write_slack [file join $work read_slack_$corner.tsv] $corner $scenes
 
         # same worst slack as the session that wrote them, to the written precision

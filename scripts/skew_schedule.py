@@ -28,6 +28,7 @@ HOLD_SHARE_PCT = 8.0
 SHIFT_SCENE = "ss_shift"
 SHIFT_CLOCK = "scan_clk"
 SHIFT_SPREAD_NS = 1.2
+EXTRACTION_RULES = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
 
 
 def fail(message):
@@ -110,6 +111,19 @@ def main():
     measured = build / "schedule"
     planned, bounds, least = read_settings(Path(args.settings))
     misses = []
+
+    # every figure on its own corner's extraction
+    extraction = {}
+    for row in read_table(final / "parasitics.tsv"):
+        extraction[row["corner"]] = row
+    for corner, rules in EXTRACTION_RULES.items():
+        if corner not in extraction:
+            fail(f"no parasitics at {corner} in {final / 'parasitics.tsv'}")
+        row = extraction[corner]
+        if row["rules"] != rules or not row["rules_file"].endswith(f".{rules}.calibre"):
+            fail(f"the parasitics at {corner} come from {row['rules_file']}, not the kit's {rules} rules")
+        if not Path(row["spef"]).is_file():
+            fail(f"the parasitics at {corner}, {row['spef']}, are missing")
 
     # clock sinks: the nominal arrival is midway between early and late
     arrivals = {}
@@ -277,7 +291,9 @@ def main():
            "do not edit", "", "Skew schedule", "=============", "",
            f"The clock tree of run {args.run} {verdict}. Offsets are measured at {SETUP_SCENE} against the mean "
            f"arrival of the {unscheduled} unscheduled {SCHEDULED_CLOCK} registers, {core_base:.3f} ns, and every "
-           "arrival is taken midway between its early and late value.", "",
+           "arrival is taken midway between its early and late value. Every figure at a corner is timed on that "
+           "corner's own extraction of the routed layout, with the kit's maximum rules at ss, nominal rules at tt "
+           "and minimum rules at ff.", "",
            "Scheduled groups", "----------------", "",
            f"A group must stay within {OFFSET_NS} ns of the base and within {OFFSET_TOLERANCE_NS} ns of its plan. "
            f"Setup slack is at {SETUP_SCENE} and hold slack at {HOLD_SCENE}, into the group's registers and out of "
