@@ -33,6 +33,8 @@ module adc_fifo (
   logic              full;
   logic              write;
   logic [23:0]       entries [DEPTH];
+  logic              drop;
+  logic              drop_settled;
   logic [7:0]        drop_bin;
   logic [7:0]        drop_bin_next;
   logic [7:0]        drop_gray;
@@ -114,13 +116,25 @@ module adc_fifo (
   end
 
   // drop counter, kept through a core reset so that held samples count
+  // The core reset clears write_ready, wr_bin and the read pointer's copy at any time against adc_clk, so the
+  // drop decision passes a synchronizer before the counter takes it. Each flop of the counter then sees one
+  // settled enable, and a sample at the reset edge counts once or not at all.
+  assign drop = adc_valid_q && (!write_ready || full);
+
+  trd_sync u_drop_sync (
+    .clk   (adc_clk),
+    .rst_n (adc_rst_n),
+    .d     (drop),
+    .q     (drop_settled)
+  );
+
   assign drop_bin_next = drop_bin + 8'd1;
 
   always_ff @(posedge adc_clk or negedge adc_rst_n) begin
     if (!adc_rst_n) begin
       drop_bin <= '0;
       drop_gray <= '0;
-    end else if (adc_valid_q && (!write_ready || full)) begin
+    end else if (drop_settled) begin
       drop_bin <= drop_bin_next;
       drop_gray <= drop_bin_next ^ (drop_bin_next >> 1);
     end
