@@ -4,17 +4,22 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF_RUN = signoff run $(SIGNOFF_CONFIG) -j $(THREADS) -D views=$(BUILD)/views
 SCAN_CHAINS = $(SCAN_REPORT_DIR)/chains.rpt
 
-# parts of the CI run in order, each with its limit in seconds (140 minutes in all)
-CI_PARTS := test-model:300 bench:600 flow-ci:1800 equiv:1500 early:1200 fourstate:300 scan-shift:600 negative:300 \
-    mutants:1800
+# parts of the CI run in order, each with its limit in seconds (145 minutes in all)
+CI_PARTS := test-model:300 bench:600 reset-crossings:300 flow-ci:1800 equiv:1500 early:1200 fourstate:300 \
+    scan-shift:600 negative:300 mutants:1800
 
-.PHONY: ci test-model bench mutants early scan-shift negative
+.PHONY: ci test-model bench reset-crossings mutants early scan-shift negative
 
 test-model:
 	$(PYTHON) -m pytest -q tests
 
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_BUILD)/bench
+
+# reset-domain crossings of the RTL, against the list of safe ones in scripts/reset_crossings.toml
+reset-crossings:
+	$(PYTHON) scripts/check_reset_crossings.py --top $(TOP) --config scripts/reset_crossings.toml --lib $(SLOW_LIB) \
+	    --lib $(KIT_SRAM_LIB) --work $(CI_BUILD)/reset_crossings $(RTL_FILES)
 
 # the bench again, its coverage (from RTL freeze on), then once for each mutant
 mutants:
@@ -32,7 +37,8 @@ scan-shift: $(PLACE_DB)
 
 # each check once more on a copy of its input broken on purpose, which it must fail
 negative: $(PLACE_DB)
-	PYTHON=$(PYTHON) FOURSTATE_FILES='$(FOURSTATE_FILES)' scripts/negative_checks.sh $(BUILD) $(CI_BUILD)/negative
+	PYTHON=$(PYTHON) FOURSTATE_FILES='$(FOURSTATE_FILES)' RTL_FILES='$(RTL_FILES)' scripts/negative_checks.sh $(BUILD) \
+	    $(CI_BUILD)/negative
 
 # Every part runs, whatever failed before it, and one that can't start or overruns its limit fails.
 # The flow runs in a folder of its own, and the parts after flow-ci take the layout as flow-ci left it. It

@@ -201,6 +201,25 @@ broken_copy "$work/status_reset/cfg_port.sv" sed "/if (!rst_n) begin/,/end else/
     [ "$broken_files" != "$files" ] &&
     fails status_reset 'unknown control output: .*sts_tvalid x' fourstate "$work/status_reset" "$broken_files"
 
+# reset-domain crossings; the broken copy is release 1.2's FIFO, whose drop counter took its enable from the
+# write side that the core reset clears
+reset_crossings() {
+    make --no-print-directory reset-crossings CI_BUILD="$1" RTL_FILES="$2"
+}
+
+rtl_files=${RTL_FILES:?RTL_FILES comes from make negative}
+passes reset_crossings reset_crossings "$work/reset_crossings_good" "$rtl_files"
+
+mkdir -p "$work/release_fifo"
+broken_rtl=${rtl_files/rtl\/adc_fifo.sv/$work/release_fifo/adc_fifo.sv}
+[ "$broken_rtl" != "$rtl_files" ] || problems+=("rtl/adc_fifo.sv is not in the RTL file list")
+if git show a1c68bb:rtl/adc_fifo.sv > "$work/release_fifo/adc_fifo.sv" && [ "$broken_rtl" != "$rtl_files" ]; then
+    fails release_fifo 'FAIL u_adc_fifo\.drop_bin .* takes .*u_adc_fifo\.write_ready' reset_crossings "$work/release_fifo" \
+        "$broken_rtl"
+else
+    problems+=("could not take release 1.2's adc_fifo.sv from the history")
+fi
+
 # cell count
 cell_count() {
     "$python" scripts/cell_count.py "$1" --lef "$cell_lef" --lef "$sram_lef"
