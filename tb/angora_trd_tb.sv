@@ -546,6 +546,28 @@ module angora_trd_tb;
   realtime contiguous_from = 0.0;
   event sample_tick;
 
+  // The write side is held from the fall of core_rst_n to the third adc_clk edge after the core reset's release,
+  // which comes on the second core_clk edge after core_rst_n rises. A sample taken on one adc_clk edge is written
+  // or dropped on the next.
+  bit sample_driven = 0;
+  bit sample_taken = 0;
+  bit write_held = 0;
+  int core_release_edges = 0;
+  int release_edges = 0;
+  int held_drops = 0;
+
+  always @(negedge core_rst_n) begin
+    write_held = 1;
+    core_release_edges = 0;
+    release_edges = 0;
+  end
+
+  always @(posedge core_clk) begin
+    if (write_held && core_rst_n && core_release_edges < 2) begin
+      core_release_edges++;
+    end
+  end
+
   typedef struct {
     int at;
     int index;
@@ -617,11 +639,23 @@ module angora_trd_tb;
     marker_queue.push_back(m);
   endfunction
 
+  realtime last_core_edge = 0.0;
+
   always @(posedge core_clk) begin
     core_edges++;
+    last_core_edge = $realtime;
   end
 
   always @(posedge adc_clk) begin
+    if (sample_taken && write_held) begin
+      held_drops++;
+    end
+    sample_taken = sample_driven;
+    sample_driven = 0;
+    if (write_held && core_release_edges == 2) begin
+      release_edges++;
+      write_held = release_edges < 3;
+    end
     adc_valid <= 1'b0;
     adc_edges++;
     adc_phase = (adc_phase + 1) % ADC_CYCLES_PER_SAMPLE;
@@ -634,6 +668,7 @@ module angora_trd_tb;
     end
     if (burst_left > 0) begin
       adc_valid <= 1'b1;
+      sample_driven = 1;
       adc_i <= '0;
       adc_q <= '0;
       burst_left--;
@@ -641,6 +676,7 @@ module angora_trd_tb;
     if (feeding && adc_phase == 0) begin
       if (sample_count < samples.size()) begin
         adc_valid <= 1'b1;
+        sample_driven = 1;
         adc_i <= samples[sample_count][23:12];
         adc_q <= samples[sample_count][11:0];
         if (!core_rst_n) begin
@@ -1467,7 +1503,68 @@ module angora_trd_tb;
         fail($sformatf("ADC drop count rose by %0d over a core reset that %0d samples met", counted, sent));
       end
     end
+    core_reset_sweep();
     wait_sample(samples.size() + drain_samples);
+  endtask
+
+  // Core resets in traffic whose edges fall near the samples' edges, on either side. The fall is placed a number
+  // of adc_clk edges after a sample is sent, then 0.3 ns after that edge, 0.3 ns before the next or mid-cycle. The
+  // rise is placed so that the write side is released on a chosen adc_clk edge after a sample is sent: the
+  // eighth puts the next sample's write on the last held edge, the seventh on the first free one.
+  task automatic core_reset_sweep();
+    localparam int RESETS = 6;
+    localparam real NEAR = 0.3;
+    int fall_edges[RESETS] = '{1, 2, 0, 1, 4, 7};
+    int fall_where[RESETS] = '{1, 0, 0, 0, 2, 1};
+    int release_edge[RESETS] = '{8, 7, 8, 7, 4, 8};
+    int held_samples[RESETS] = '{2, 3, 2, 4, 3, 2};
+    for (int i = 0; i < RESETS; i++) begin
+      logic [31:0] drops_earlier;
+      logic [31:0] drops_later;
+      realtime release_at;
+      realtime rise_at;
+      int expected;
+      int counted;
+      read_register(REG_DROPS, drops_earlier);
+      expected = held_drops;
+      lock_port();
+      @(sample_tick);
+      repeat (fall_edges[i]) @(posedge adc_clk);
+      #(fall_where[i] == 0 ? NEAR : fall_where[i] == 1 ? adc_period - NEAR : adc_period / 2.0);
+      core_rst_n = 1'b0;
+      model_valid = 0;
+      core_epoch++;
+
+      // the core reset is released on the second core_clk edge after the rise, and the write side on the first
+      // adc_clk edge after that
+      repeat (held_samples[i]) @(sample_tick);
+      release_at = $realtime + release_edge[i] * adc_period;
+      rise_at = last_core_edge;
+      while (rise_at + core_period < release_at - NEAR) begin
+        rise_at += core_period;
+      end
+      rise_at += NEAR - 2.0 * core_period;
+      if (rise_at > $realtime) begin
+        #(rise_at - $realtime);
+      end else begin
+        fail($sformatf("core reset %0d: its release is due before the sample that it follows", i));
+      end
+      core_rst_n = 1'b1;
+      contiguous_from = $realtime;
+      count_origin = sample_count;
+      count_rule = COUNT_FROM_RESET;
+      repeat (4) @(sample_tick);
+      cfg_busy = 0;
+      read_register(REG_DROPS, drops_later);
+      expected = held_drops - expected;
+      counted = (drops_later[7:0] - drops_earlier[7:0]) & 8'hff;
+      note($sformatf("core reset %0d: %0d samples met the held write side, ADC drop count rose by %0d", i, expected,
+                     counted));
+      if (counted != expected) begin
+        fail($sformatf("ADC drop count rose by %0d over core reset %0d, in which %0d samples met the held write side",
+                       counted, i, expected));
+      end
+    end
   endtask
 
   // an ADC reset alone in mid-traffic, with a sample in the first adc_clk cycle after it
