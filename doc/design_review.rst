@@ -4,10 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, and again by a second reading of the
 plan and requirements. Rows S9 to S18 come from a review of a clock chopper for the macros' clk1, which the plan
 specified and has since dropped (plan, SRAM clock), by a reader of the requirements and the plan who had no part in
-the change. Each row gives a failing case that the review showed, its severity, the fix now in the
-specification (or the reason for none), the test or run that covers it, and where that stands. A row is closed only
-when its test or run exists in the project and passes, or, for rows S10 to S17, because the chopper that they
-review is not built (S9).
+the change. Row S19 is a failing case found in release 1.2. Each row gives a failing case that the review showed,
+its severity, the fix now in the specification (or the reason for none), the test or run that covers it, and where
+that stands. A row is closed only when its test or run exists in the project and passes, or, for rows S10 to S17,
+because the chopper that they review is not built (S9).
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +292,19 @@ review is not built (S9).
        binds in any case.
      - Run r11.
      - closed: both bounds follow the stated method
+   * - S19
+     - serious
+     - An adc_clk cycle in which the ADC input register holds a sample and the FIFO is not full, with core_rst_n
+       falling within the setup and hold window of the edge that ends it. The core reset cleared write_ready,
+       wr_bin and the read pointer's synchronizers at once, and they fed the enable of drop_bin and drop_gray,
+       which only the ADC reset clears. Each counter flop could resolve the enable on its own, so drop_bin took
+       part of an increment (0x7F to 0xFF or 0x00 in place of 0x80), drop_gray disagreed with it, and the ADC
+       field of DROPS stayed wrong until an ADC reset.
+     - The drop decision passes a trd_sync on adc_clk that only the ADC reset clears, and the counter takes its
+       enable from it, so a sample at the reset edge is counted once or not at all. Samples that meet the held
+       write side are still dropped and counted.
+     - Reset-domain crossing check (``make reset-crossings``, in CI and in ``make negative`` on release 1.2's
+       adc_fifo.sv); bench run reset_core with six core resets whose edges fall 0.3 ns from a sample's edges.
+     - closed: the check finds 8 crossings, 7 into synchronizers and the FIFO words listed, and fails release
+       1.2 on drop_bin and drop_gray. DROPS rises by 4, 3, 4, 5, 3 and 3 over the six resets, as the bench counts.
+       A simulation without delays cannot show the metastable capture, so release 1.2 passes the run too

@@ -36,7 +36,8 @@ Runs
 ----
 
 Sign-off takes at most twelve runs, so some runs carry two scenarios on one case. overflow_ready is also the
-acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the ADC reset in traffic.
+acquisition from reset of the acq_r513_m1900 case, acq_noise also takes the ADC reset in traffic, and reset_core
+also takes six core resets at the samples' edges.
 
 .. list-table::
    :header-rows: 1
@@ -70,8 +71,9 @@ acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the 
      - core_rst_n alone, asserted in the middle of a released symbol, with a marker in flight and a configuration
        packet half sent. A marker is sent during the reset, and a read packet waits on cfg_t* in the first cycle
        after it. No sample is sent within three adc_clk cycles of either reset edge, and the ADC drop count must
-       rise by exactly the number of samples sent during the reset. The position count of the next lock starts
-       from the first sample after the reset.
+       rise by exactly the number of samples sent during the reset. Six more core resets follow in the traffic,
+       each edge next to a sample's edge (see below). The position count of the next lock starts from the first
+       sample after the last reset.
    * - acq_noise
      - acq_noise
      - Two locks on noise, each followed by an acquire command, a search on noise cut short by a third command,
@@ -181,6 +183,23 @@ FIFO and register checks
 The burst of the packets run must drop at most 48 - 16 samples, since the FIFO takes at least its 16 entries,
 and at least 48 - 16 minus the reads that ticks six cycles apart allow during the burst (20). The drops then count
 in the DROPS check at the end.
+
+The write side of the FIFO is held from the fall of core_rst_n to the third adc_clk edge after the core reset
+is released, which happens on the second core_clk edge after core_rst_n rises. A sample that adc_valid brings in
+on one adc_clk edge is written or dropped on the next, and one that meets the held write side is dropped and
+counted. The bench applies this rule to every sample it sends. In silicon a sample within the setup and hold
+window of either end of the held window may fall on either side of it, and it is counted at most once.
+
+In the six core resets that follow the first one in reset_core, core_rst_n falls 0.3 ns before the edge that
+writes a sample, 0.3 ns after it, 0.3 ns after the edge that sends a sample, 0.3 ns after the edge that takes
+it, mid-cycle, and 0.3 ns before the next sample is sent. It rises where the write side is then released on the
+edge that writes the next sample, or one edge earlier. Over each reset DROPS must rise by exactly the samples
+that met the held write side, which are 4, 3, 4, 5, 3 and 3. Copies of adc_fifo.sv, kept outside the repository,
+whose held window ends one adc_clk edge later or earlier, or starts one edge later, fail two or three of the six
+resets and pass the first reset of the run.
+
+A simulation without delays cannot show a flop that takes a changing enable on its own, so release 1.2's RTL
+passes reset_core as well. Its fault is shown by the reset-domain crossing check below.
 
 After the first released symbol of the packets run, a TRACK write of the values already held must leave STATUS
 locked. The next symbol's marker is then withheld until the symbol has surely been committed (60 samples past
@@ -361,15 +380,56 @@ must never be unknown, and sb_tdata, sb_tuser and sts_tdata must be known whenev
 ``FOURSTATE PASS`` and is run by ``make fourstate`` (tb/fourstate.mk). With ``+skip_core_reset`` the core reset is
 never asserted, and the run must fail.
 
+Reset-domain crossings
+----------------------
+
+scripts/check_reset_crossings.py elaborates the RTL with Yosys (read_slang) into flip-flops and gates and
+traces the reset of every register, through the reset synchronizers, to core_rst_n, adc_rst_n and sat_rst_n. A
+register without reset is taken into the domain of its own clock's reset, since nothing in it is meant to outlive
+that reset. The check finds every register whose data or enable cone holds a register that some reset clears
+while leaving the destination alone. Such a crossing passes when it enters the first flop of a trd_sync whose
+output reaches only the second flop, or when scripts/reset_crossings.toml lists it with a reason. Any other
+crossing fails the check, and so do a listed crossing that matches nothing, RTL that does not elaborate and a
+register whose clock or reset cannot be traced. It is run by ``make reset-crossings``, a part of ``make ci``.
+Sign-off's crossing check leaves reset-domain crossings out, so the two do not overlap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Destination (domain)
+     - Sources (reset that clears them)
+     - Form
+   * - u_adc_fifo.u_drop_sync (adc_rst_n)
+     - u_adc_fifo.write_ready, wr_bin, g_rd_sync (core_rst_n)
+     - synchronizer
+   * - u_adc_fifo.g_drop_sync, g_wr_sync, u_adc_ready_sync (core_rst_n)
+     - u_adc_fifo.drop_gray, wr_gray, u_adc_reset_sync (adc_rst_n)
+     - synchronizer
+   * - u_sat_if.g_drop_sync, u_req_sync (core_rst_n)
+     - u_sat_if.drop_gray, req_q (sat_rst_n)
+     - synchronizer
+   * - u_sat_if.u_ack_sync (sat_rst_n)
+     - u_sat_if.ack_q (core_rst_n)
+     - synchronizer
+   * - u_adc_fifo.entries (adc_rst_n, no reset of its own)
+     - u_adc_fifo.write_ready, wr_bin, g_rd_sync (core_rst_n)
+     - listed: a word whose write a core reset cuts short is written again before it can be read
+
+On release 1.2's adc_fifo.sv the check fails on drop_bin and drop_gray. Only adc_rst_n clears them, and they took
+their enable from write_ready, wr_bin and the read pointer's synchronizers, which core_rst_n clears. The chains of
+the reset synchronizers are not crossings, since both flops of each share one reset, and the clock gates and
+cfg_port see only registers of the core_clk domain.
+
 Checks on broken inputs
 -----------------------
 
-``make negative`` runs the floorplan and scan check, the scan shift, the four-state run, the cell count and the
-flow log check once on the placed build and once on each of 13 copies broken on purpose. Among them are a macro off
-its grid, a turned macro, a pin on the wrong edge, a layout without scan flops, crossed scan chains, a status
-register without reset, a cell master that no LEF defines, an unconstrained endpoint and an error line in the log.
-It passes only when every check passes the good input and fails each broken copy with the expected line, since a
-crash fails a check too. It runs in under a minute and is part of ``make ci``. The results are in run record r12.
+``make negative`` runs the floorplan and scan check, the scan shift, the four-state run, the reset-domain crossing
+check, the cell count and the flow log check once on the placed build and once on each of 14 copies broken on
+purpose. Among them are a macro off its grid, a turned macro, a pin on the wrong edge, a layout without scan flops,
+crossed scan chains, a status register without reset, release 1.2's adc_fifo.sv, a cell master that no LEF
+defines, an unconstrained endpoint and an error line in the log. It passes only when every check passes the good
+input and fails each broken copy with the expected line, since a crash fails a check too. It runs in under a
+minute and is part of ``make ci``. The results are in run record r12.
 The checks that read a routed build (the schedule report, the hand-off constraints read back, the capture bound)
 were broken by hand on routed builds and are not in ``make negative``: run r12 records them, run r16 the
 schedule report's read-capture plan rule, run r20 the antenna stage's final check, which failed on the
@@ -388,6 +448,11 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
+- The reset-domain crossing check takes sat_if's index_q into the sat_clk reset domain, although it keeps its value
+  through a sat_clk reset so that a request cut short by that reset can still be taken. Its load enable comes from
+  registers that the reset clears. A sat_clk reset asserted at the sat_clk edge after a marker is taken, while a
+  second marker arrives, can open that enable for a moment as req_q and frame_q clear, and change index_q before
+  the core takes the first marker's index. The check does not report this, and no run covers it.
 - The timing loop's output has no stated scale in the specification. DRIFT is held to the model's word in the
   runs that the model follows, and only checked for moving in the others.
 - Mutants (seed-0 draw, sign-off run with acq_noise's search cut short and acq_r0's index jump): 29 of 30 drawn
