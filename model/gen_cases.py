@@ -14,7 +14,8 @@ from angora_model import carriers as c  # noqa: E402
 from angora_model.cases import Case, block_config, case_result, case_text, lock_text  # noqa: E402
 from angora_model.receiver_fixed import (ADC_CYCLES_PER_SAMPLE, ADC_FIRST, ADC_PERIOD, CORE_FIRST,  # noqa: E402
                                          CORE_PERIOD, Block)
-from angora_model.receiver_float import Acquisition, FloatReceiver, FrontEnd, metric, wrap_frequency  # noqa: E402
+from angora_model.receiver_float import (Acquisition, FloatReceiver, FrontEnd, metric, search_peak,  # noqa: E402
+                                         window_limits, wrap_frequency)
 from angora_model.transmitter import ADC_MAX, CREST_FACTOR, Channel, make_burst  # noqa: E402
 
 GENERATOR = 'model/gen_cases.py'
@@ -43,10 +44,10 @@ def main():
 NOISE_THRESHOLD = 8
 # samples from the input count at an acquire command to the float model's entry
 ACQUIRE_LATENCY = 3
-NOISE_CASE = Case('acq_noise', 155, 11, 700, Channel(25, 1500.0, 0.0, first_sample=7488),
+NOISE_CASE = Case('acq_noise', 155, 11, 700, Channel(25, 1500.0, 0.0, first_sample=7520),
                   note='noise alone until symbol 0, with acquire commands at the listed input samples')
-# The third command lands about 960 positions into the search that the second one started, before it decides.
-NOISE_ACQUIRES = (2352, 4800 + ACQUIRE_LATENCY, 6912 + ACQUIRE_LATENCY)
+# The third command lands about 720 positions into the search that the second one started, before it decides.
+NOISE_ACQUIRES = (2352, 5040 + ACQUIRE_LATENCY, 6912 + ACQUIRE_LATENCY)
 NOISE_LOCKS = 2
 # The bench sends each command alone on the port, so its byte is taken on a known core edge, and the restart
 # reaches the block three edges later, as a loss of lock does two edges after its decision.
@@ -79,11 +80,12 @@ def search(front, entry, threshold, until):
     acquisition = Acquisition(entry, 0)
     first = entry + 1151
     while True:
-        last = first + 1151
+        searched = search_peak(front, first)
+        if searched is None:
+            raise RuntimeError(f'no lock after entry at sample {entry}')
+        first, last = searched
         if last >= until:
             return None
-        if not front.extend(last):
-            raise RuntimeError(f'no lock after entry at sample {entry}')
         sums = front.correlation(first, last)
         metrics = metric(sums)
         best = int(np.argmax(metrics))
@@ -120,7 +122,7 @@ def noise_locks(burst, settings, entries):
         unwrapped.append(held)
         acquisition.frequency = frac
         front.set_rates(frac, settings.farrow_drift)
-        swap = acquisition.peak - settings.backoff
+        swap = acquisition.peak - window_limits(settings)[0]
         while swap <= acquisition.search_end:
             swap += c.SYMBOL
         acquisition.first_swap = swap

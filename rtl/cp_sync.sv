@@ -50,6 +50,9 @@ module cp_sync
   localparam int SUM_W = 23;
   localparam int METRIC_W = SUM_W;
   localparam logic [10:0] SEARCH_LAST = 11'(SYMBOL_LEN - 1);
+  localparam logic [7:0]  PEAK_AGE = 8'(CP_LEN);
+  localparam logic [6:0]  BACKOFF_MIN = 7'd6;
+  localparam logic [6:0]  WINDOW_MIN = 7'd5;
 
   typedef enum logic {
     MODE_ACQUIRE,
@@ -137,7 +140,14 @@ module cp_sync
   logic        track_position;
   logic        search_first;
   logic        search_last;
+  logic        search_restart;
   logic [10:0] search_count;
+  logic        better;
+  logic [7:0]  best_age;
+  logic [7:0]  best_age_next;
+  logic        best_early;
+  logic        best_early_next;
+  logic        best_old;
   logic [METRIC_W-1:0] best_metric;
   logic [10:0] best_pos;
   logic signed [SUM_W-1:0] best_re;
@@ -149,7 +159,13 @@ module cp_sync
   logic        decide_track;
   logic [METRIC_W-1:0] decide_metric;
   logic [10:0] decide_pos;
-  logic        decide_edge;
+  logic        decide_low;
+  logic        decide_high;
+  logic        edge_low;
+  logic        edge_high;
+  logic [1:0]  edge_laps;
+  logic        same_edge;
+  logic        edge_miss;
   logic [16:0] threshold_bits;
   logic [15:0] threshold_level;
   logic [31:0] threshold_product;
@@ -160,15 +176,16 @@ module cp_sync
   logic [10:0] swap_pos;
 
   // window limits
-  // B is held at 2 or more and W between 1 and B - 1, so the window never reaches f below 0.
+  // B is held at 6 or more and W between 5 and B - 1, so the window never reaches f below 0. A narrower
+  // window would lose lock on a clean signal, whose peak moves by several samples from lap to lap.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       track_backoff <= 7'd16;
       track_window <= 7'd8;
     end else begin
-      track_backoff <= (cfg_backoff < 7'd2) ? 7'd2 : cfg_backoff;
-      if (cfg_window == 7'd0) begin
-        track_window <= 7'd1;
+      track_backoff <= (cfg_backoff < BACKOFF_MIN) ? BACKOFF_MIN : cfg_backoff;
+      if (cfg_window < WINDOW_MIN) begin
+        track_window <= WINDOW_MIN;
       end else if (cfg_window >= track_backoff) begin
         track_window <= track_backoff - 7'd1;
       end else begin
@@ -384,30 +401,47 @@ module cp_sync
     metric <= METRIC_W'(larger) + METRIC_W'(smaller >> 1);
   end
 
-  // peak search: 1,152 positions in acquisition, the window around B - 1 in tracking
+  // peak search: at least 1,152 positions in acquisition, the window around B - 1 in tracking
+  // An acquisition peak counts only with 128 searched positions on each side of it. One among the first 128 may
+  // be the falling side of an earlier symbol end, so the search starts again once 128 positions have followed it.
   assign acquire_position = metric_valid && mode == MODE_ACQUIRE && sum_eligible && !deciding;
   assign track_position = metric_valid && mode == MODE_TRACK && sum_track && sum_pos >= window_low
                           && sum_pos <= window_high;
   assign search_first = acquire_position ? (search_count == 11'd0) : (sum_pos == window_low);
-  assign search_last = acquire_position ? (search_count == SEARCH_LAST) : (sum_pos == window_high);
+  assign better = search_first || metric > best_metric;
+  assign best_age_next = better ? 8'd0 : best_age + 8'(best_age != PEAK_AGE);
+  assign best_early_next = better ? search_count < 11'(CP_LEN) : best_early;
+  assign best_old = best_age_next == PEAK_AGE;
+  assign search_last = acquire_position ? (search_count == SEARCH_LAST && best_old) : (sum_pos == window_high);
+  assign search_restart = acquire_position && best_early_next && best_old;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_count <= 11'd0;
       search_end <= 1'b0;
+      best_age <= 8'd0;
+      best_early <= 1'b0;
     end else begin
       search_end <= 1'b0;
       if (acq_restart || lock_pulse) begin
         search_count <= 11'd0;
       end else if (acquire_position || track_position) begin
-        search_count <= search_last ? 11'd0 : search_count + 11'd1;
+        if (search_last || search_restart) begin
+          search_count <= 11'd0;
+        end else if (search_count != SEARCH_LAST) begin
+          search_count <= search_count + 11'd1;
+        end
         search_end <= search_last;
+      end
+      if (acquire_position) begin
+        best_age <= best_age_next;
+        best_early <= best_early_next;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((acquire_position || track_position) && (search_first || metric > best_metric)) begin
+    if ((acquire_position || track_position) && better) begin
       best_metric <= metric;
       best_pos <= sum_pos;
       best_re <= mag_re;
@@ -433,7 +467,8 @@ module cp_sync
     if (search_end) begin
       decide_metric <= best_metric;
       decide_pos <= best_pos;
-      decide_edge <= best_pos == window_low || best_pos == window_high;
+      decide_low <= best_pos == window_low;
+      decide_high <= best_pos == window_high;
       decide_track <= mode == MODE_TRACK;
       threshold_bits <= {cfg_lock_threshold, 1'b1};
       threshold_level <= energy[25:10];
@@ -444,8 +479,12 @@ module cp_sync
     end
   end
 
+  // edge rule: a tracked peak on an edge misses only as the third in a row on that edge
+  assign same_edge = (decide_low && edge_low) || (decide_high && edge_high);
+  assign edge_miss = same_edge && edge_laps == 2'd2;
+
   // |S| >= LOCK_THRESHOLD / 256 x 128 E, as 2 |S| >= LOCK_THRESHOLD x E
-  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !(decide_track && decide_edge);
+  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !(decide_track && edge_miss);
   assign swap_pos = (decide_pos >= 11'(track_backoff)) ? decide_pos - 11'(track_backoff)
                     : decide_pos + 11'(SYMBOL_LEN) - 11'(track_backoff);
 
@@ -461,6 +500,9 @@ module cp_sync
       locked <= 1'b0;
       loss <= 1'b0;
       misses <= 4'd0;
+      edge_low <= 1'b0;
+      edge_high <= 1'b0;
+      edge_laps <= 2'd0;
       peak_metric <= 16'd0;
       peak_pos <= 11'd0;
     end else begin
@@ -472,6 +514,9 @@ module cp_sync
         acq_active <= 1'b1;
         locked <= 1'b0;
         misses <= 4'd0;
+        edge_low <= 1'b0;
+        edge_high <= 1'b0;
+        edge_laps <= 2'd0;
       end else begin
         if (search_end) begin
           deciding <= 1'b1;
@@ -489,13 +534,24 @@ module cp_sync
               lock_angle <= angle;
               lock_swap_pos <= swap_pos;
             end
-          end else if (peak_passed) begin
-            locked <= 1'b1;
-            misses <= 4'd0;
           end else begin
-            locked <= 1'b0;
-            misses <= misses + 4'd1;
-            loss <= (5'(misses) + 5'd1 >= 5'(cfg_loss_count));
+            edge_low <= decide_low;
+            edge_high <= decide_high;
+            if (!decide_low && !decide_high) begin
+              edge_laps <= 2'd0;
+            end else if (!same_edge) begin
+              edge_laps <= 2'd1;
+            end else if (edge_laps != 2'd2) begin
+              edge_laps <= edge_laps + 2'd1;
+            end
+            if (peak_passed) begin
+              locked <= 1'b1;
+              misses <= 4'd0;
+            end else begin
+              locked <= 1'b0;
+              misses <= misses + 4'd1;
+              loss <= (5'(misses) + 5'd1 >= 5'(cfg_loss_count));
+            end
           end
         end
       end

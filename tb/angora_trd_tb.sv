@@ -41,6 +41,8 @@ module angora_trd_tb;
   localparam real RELOCK_FREQUENCY_TOLERANCE = 4.0;
   localparam real OFFSET_FREQUENCY_TOLERANCE = 40.0;
   localparam int LOCK_SEEN_WITHIN = 24;
+  localparam int CLEAN_LOCK_TOLERANCE = 3;
+  localparam int CLEAN_SYMBOLS = 40;
   localparam real WORD_PER_HZ = 16777216.0 / 4.096e6;
 
   // FIFO bursts
@@ -527,6 +529,7 @@ module angora_trd_tb;
   int expected_marker_drops = 0;
   bit read_transform = 0;
   bit acquisition_time_check = 0;
+  bit clean_signal = 0;
   int transform_max = -1;
   int transform_reads = 0;
 
@@ -573,7 +576,7 @@ module angora_trd_tb;
           6: delay = 280;
           7: delay = 340;
           8: delay = -1000000;
-          default: delay = position >= 11 ? -1000000 : marker_delay;
+          default: delay = position >= symbols.size() - 3 ? -1000000 : marker_delay;
         endcase
         if (position == 9) begin
           planned_marker_t fake = entry;
@@ -1190,7 +1193,8 @@ module angora_trd_tb;
       if (magnitude(frequency - expected.frequency) > frequency_tolerance) begin
         fail($sformatf("%s: FREQUENCY %0.0f, the model's is %0.1f", what, frequency, expected.frequency));
       end
-      if (sample_count < decided || sample_count > decided + LOCK_SEEN_WITHIN) begin
+      // A search that starts elsewhere on the data may start again once, so only the exact model fixes its end.
+      if (sample_count < decided || sample_count > decided + (soft_exact ? LOCK_SEEN_WITHIN : SYMBOL_LEN)) begin
         fail($sformatf("%s: the search ends after sample %0d", what, decided));
       end
     end else begin
@@ -1204,6 +1208,16 @@ module angora_trd_tb;
         if (!near_count(position, count, COUNT_TOLERANCE + 1)) begin
           fail($sformatf("%s: position %0d, a symbol ends at %0d", what, position, wrap_count(count)));
         end
+      end
+    end
+
+    // a clean signal locks once, within a few samples of a symbol's last sample
+    if (clean_signal) begin
+      int count = symbol_end[0] - count_origin + INTERPOLATOR_LATENCY;
+      if (locks_seen > 0) begin
+        fail($sformatf("%s: a clean signal lost lock", what));
+      end else if (!near_count(position, count, CLEAN_LOCK_TOLERANCE)) begin
+        fail($sformatf("%s: position %0d, a symbol ends at %0d", what, position, wrap_count(count)));
       end
     end
     locks_seen++;
@@ -1516,7 +1530,8 @@ module angora_trd_tb;
 
   task automatic run_backpressure();
     int first_position;
-    case_name = "workload";
+    case_name = "clean_b29_w3";
+    clean_signal = 1;
     overflow_allowed = 1;
     allowed_missing = -2;
     load_case();
@@ -1529,7 +1544,7 @@ module angora_trd_tb;
     first_position = position_of.exists(int'(packet_user[11:0])) ? position_of[int'(packet_user[11:0])] : 5;
     note($sformatf("sb_tready held low from beat %0d of symbol 0x%03h", beat_count, packet_user[11:0]));
     if (first_position + 7 >= symbols.size()) begin
-      fail("workload case too short to fill the alignment buffer");
+      fail("case too short to fill the alignment buffer");
     end
     wait_sample(symbol_end[first_position + 6 < symbols.size() ? first_position + 6 : symbols.size() - 1] + 500);
     ready_hold_low = 0;
@@ -1538,12 +1553,13 @@ module angora_trd_tb;
   endtask
 
   task automatic run_markers();
-    case_name = "workload";
+    case_name = "clean_b16_w8";
+    clean_signal = 1;
     overflow_allowed = 1;
     expected_marker_drops = 1;
     load_case();
-    if (symbols.size() < 13) begin
-      fail("workload case too short for the marker run");
+    if (symbols.size() < 15) begin
+      fail("case too short for the marker run");
     end
     start_up();
     start_feed();
@@ -2013,6 +2029,10 @@ module angora_trd_tb;
       if (check_tail && last_position < tail_position) begin
         fail($sformatf("output stopped: the last symbol left is position %0d of %0d", last_position, tail_position));
       end
+      if (clean_signal && last_position - first_position + 1 < CLEAN_SYMBOLS) begin
+        fail($sformatf("a clean signal tracked over %0d symbols, fewer than %0d", last_position - first_position + 1,
+                       CLEAN_SYMBOLS));
+      end
     end
     if (jump_sample >= 0) begin
       note($sformatf("locked symbols: %0d before the jump, %0d after it", before_jump, after_jump));
@@ -2254,7 +2274,7 @@ module angora_trd_tb;
   endtask
 
   // watchdog
-  realtime watchdog_ns = 12.0e6;
+  realtime watchdog_ns = 16.0e6;
 
   initial begin
     #(watchdog_ns);

@@ -14,6 +14,7 @@ sys.path.insert(0, str(ROOT / 'model'))
 
 from angora_model import carriers as c  # noqa: E402
 from angora_model import receiver_fixed as fixed  # noqa: E402
+from angora_model import receiver_float  # noqa: E402
 from angora_model.cases import (CASES, crosses_phase_step, expected_soft, float_windows, simulate,  # noqa: E402
                                 write_case, write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
@@ -119,6 +120,52 @@ def test_handoff_relocks_on_true_peak():
     after = [symbol for symbol, window in float_windows(run).items() if window.end > again.first_swap]
     assert len(after) >= 4
     assert len(run.block.locks) == 2 and len(run.block.restarts) == 1
+
+
+def test_clean_search_starts_on_a_falling_side():
+    # the case's data: the first searched position beats every later one of its 1,152, and is 9 inputs past an end
+    run = result('clean_b16_w8')
+    acquisition = run.receiver.acquisitions[0]
+    metrics = receiver_float.metric(run.receiver.front.correlation(1151, 2302))
+    assert int(np.argmax(metrics)) == 0 and metrics[0] > np.max(metrics[c.PREFIX:])
+    assert run.case.channel.first_sample + c.SYMBOL - 1 == 1140
+    assert acquisition.peak == 2292 and fixed_lock_count(run, 0) == 2292 % c.SYMBOL
+
+
+def fixed_lock_count(run, number):
+    # input sample count of a lock from the reset, as case.txt gives it
+    lock = run.block.locks[number]
+    return (lock.position - 2 if lock.first else lock.position) % c.SYMBOL
+
+
+@pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
+def test_clean_signal_locks_on_the_end_and_keeps_lock(name):
+    run = result(name)
+    ends = run.case.channel.first_sample + c.SYMBOL - 1
+    assert len(run.block.locks) == 1 and not run.block.restarts
+    distance = (fixed_lock_count(run, 0) - ends) % c.SYMBOL
+    assert min(distance, c.SYMBOL - distance) <= 1
+    released = [run.block.windows[number] for number in run.released]
+    assert len(released) >= 40 and all(window.locked for window in released)
+    symbols = [run.window_symbol[number] for number in run.released]
+    assert symbols == list(range(symbols[0], symbols[0] + len(symbols)))
+
+
+def test_tracking_tolerates_edges_short_of_three_in_a_row():
+    # the narrow case has tracked peaks on an edge, none of which is a miss
+    run = result('clean_b29_w3')
+    backoff, window = fixed.window_limits(run.block.config)
+    offsets = [search[1] - (backoff - 1) for search in run.block.searches if search[4]]
+    assert window == 5 and sum(abs(offset) == window for offset in offsets) >= 3
+    assert all(search[3] for search in run.block.searches)
+
+
+def test_window_limits():
+    for (backoff, window), limits in (((16, 8), (16, 8)), ((2, 0), (6, 5)), ((29, 3), (29, 5)), ((64, 63), (64, 63)),
+                                      ((10, 20), (10, 9)), ((5, 5), (6, 5))):
+        config = fixed.Config(backoff=backoff, window=window)
+        assert fixed.window_limits(config) == limits
+        assert receiver_float.window_limits(receiver_float.Settings(backoff=backoff, window=window)) == limits
 
 
 def test_transform_is_dft_over_1024():

@@ -8,6 +8,7 @@ from .receiver_float import FloatReceiver, Settings
 from .transmitter import Channel, make_burst, transmit_times
 
 TAIL = 600
+CLEAN = float('inf')
 
 
 @dataclass
@@ -49,6 +50,11 @@ CASES = [
          Settings(soft_shift=4),
          note='write DETECT = 0x14 before the first sample; the carrier phase steps by 2 rad where symbol 6 starts, '
               'so the pilot errors of symbol 6 saturate'),
+    Case('clean_b16_w8', 830, 46, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11),
+         note='no noise; input 1,140 ends a symbol, and the search from reset starts on the falling side of its peak, '
+              'which is higher than the next peak'),
+    Case('clean_b29_w3', 401, 46, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300), Settings(backoff=29, window=3),
+         note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5'),
 ]
 
 

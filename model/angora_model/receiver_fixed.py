@@ -28,6 +28,13 @@ METRIC_DELAY = 12
 
 ACQUIRE, TRACK = 0, 1
 
+# search and window rules of cp_sync
+SEARCH_POSITIONS = 1152
+PEAK_AGE = 128
+EDGE_LAPS = 3
+BACKOFF_MIN = 6
+WINDOW_MIN = 5
+
 
 def wrap(value, bits):
     value = int(value) & ((1 << bits) - 1)
@@ -308,6 +315,11 @@ class Config:
     farrow_drift: int = 0
 
 
+def window_limits(config):
+    backoff = max(config.backoff, BACKOFF_MIN)
+    return backoff, min(max(config.window, WINDOW_MIN), backoff - 1)
+
+
 @dataclass
 class Window:
     number: int
@@ -406,6 +418,10 @@ class Block:
         self.deciding_from = -1
         self.search_count = 0
         self.best = None
+        self.best_age = 0
+        self.best_early = False
+        self.edge_side = 0
+        self.edge_laps = 0
         self.misses = 0
         self.locked = False
         self.peak_metric = 0
@@ -481,9 +497,7 @@ class Block:
     def sample(self, edge, y_i, y_q, position):
         if self.restart_within(edge, edge):
             return
-        s = self.config
-        backoff = max(s.backoff, 2)
-        window = 1 if s.window == 0 else min(s.window, backoff - 1)
+        backoff, window = window_limits(self.config)
         f = self.lap_pos
         number = self.output_count
         self.output_count += 1
@@ -565,9 +579,7 @@ class Block:
         sample = edge - METRIC_DELAY
         if self.restart_within(sample + 1, edge):
             return
-        s = self.config
-        backoff = max(s.backoff, 2)
-        window = 1 if s.window == 0 else min(s.window, backoff - 1)
+        backoff, window = window_limits(self.config)
         low, high = backoff - 1 - window, backoff - 1 + window
         magnitude_re = sum_re ^ -1 if sum_re < 0 else sum_re
         magnitude_im = sum_im ^ -1 if sum_im < 0 else sum_im
@@ -579,24 +591,46 @@ class Block:
         if not (acquire or tracked):
             return
         first = self.search_count == 0 if acquire else f == low
-        last = self.search_count == 1151 if acquire else f == high
-        if first or metric > self.best[0]:
+        better = first or metric > self.best[0]
+        if better:
             self.best = (metric, f, sum_re, sum_im, self.output_count - 1)
-        self.search_count = 0 if last else self.search_count + 1
+
+        # an acquisition peak needs 128 searched positions on each side, else the search starts again
+        restart = False
+        if acquire:
+            self.best_age = 0 if better else min(self.best_age + 1, PEAK_AGE)
+            if better:
+                self.best_early = self.search_count < PEAK_AGE
+            old = self.best_age == PEAK_AGE
+            last = self.search_count == SEARCH_POSITIONS - 1 and old
+            restart = self.best_early and old
+        else:
+            last = f == high
+        if last or restart:
+            self.search_count = 0
+        elif self.search_count != SEARCH_POSITIONS - 1:
+            self.search_count += 1
         if last:
             self.deciding_from = edge + 2
             self.deciding_until = edge + DECISION_DELAY
             level = energy >> 10
-            decide_edge = self.best[1] in (low, high)
-            self.at(edge + DECISION_DELAY, 1, self.decide, self.best, level, self.mode == TRACK, decide_edge,
+            side = -1 if self.best[1] == low else 1 if self.best[1] == high else 0
+            self.at(edge + DECISION_DELAY, 1, self.decide, self.best, level, self.mode == TRACK, side,
                     self.output_count - 1)
 
-    def decide(self, edge, best, level, track, on_edge, last_output):
+    def decide(self, edge, best, level, track, side, last_output):
         if self.restart_within(edge, edge):
             return
         s = self.config
         metric, position, best_re, best_im, _ = best
-        passed = 2 * metric >= s.lock_threshold * level and not (track and on_edge)
+
+        # a tracked peak on an edge misses only as the third in a row on that edge
+        same_edge = side != 0 and side == self.edge_side
+        edge_miss = same_edge and self.edge_laps == EDGE_LAPS - 1
+        passed = 2 * metric >= s.lock_threshold * level and not (track and edge_miss)
+        if track:
+            self.edge_side = side
+            self.edge_laps = 0 if side == 0 else min(self.edge_laps + 1, EDGE_LAPS - 1) if same_edge else 1
         self.peak_metric = min(metric >> 4, 0xFFFF)
         self.peak_pos = position
         self.searches.append((edge, position, metric, passed, track))
@@ -605,7 +639,7 @@ class Block:
                 self.mode = TRACK
                 self.acq_active = False
                 angle = cordic_vector(best_re, best_im)
-                backoff = max(s.backoff, 2)
+                backoff, _ = window_limits(s)
                 swap_pos = position - backoff if position >= backoff else position + 1152 - backoff
                 self.at(edge + 1, 2, self.lock, swap_pos, angle, position, metric, last_output)
         elif passed:
@@ -648,6 +682,8 @@ class Block:
         self.locked = False
         self.misses = 0
         self.search_count = 0
+        self.edge_side = 0
+        self.edge_laps = 0
 
     def command(self, edge, threshold):
         self.config = replace(self.config, lock_threshold=threshold)

@@ -6,6 +6,10 @@ from . import carriers as c
 
 ADC_TO_SAMPLE = 8
 LOOP_DELAY = 512
+PEAK_AGE = 128
+EDGE_LAPS = 3
+BACKOFF_MIN = 6
+WINDOW_MIN = 5
 
 
 @dataclass
@@ -130,6 +134,39 @@ def metric(sums):
     return np.maximum(real, imag) + np.minimum(real, imag) / 2
 
 
+def window_limits(settings):
+    backoff = max(settings.backoff, BACKOFF_MIN)
+    return backoff, min(max(settings.window, WINDOW_MIN), backoff - 1)
+
+
+def search_peak(front, first):
+    # The kept peak needs 128 searched positions on each side. The search decides once it has covered 1,152
+    # positions and 128 have followed the peak, and starts again after a peak among its first 128 positions.
+    # The front end is extended no further than the decision, where the NCO takes the lock angle.
+    start = first
+    while True:
+        if not front.extend(start + c.SYMBOL - 1):
+            return None
+        metrics = list(metric(front.correlation(start, start + c.SYMBOL - 1)))
+        best = 0
+        count = 0
+        while True:
+            count += 1
+            if count == len(metrics):
+                if not front.extend(start + count):
+                    return None
+                metrics.append(metric(front.correlation(start + count, start + count))[0])
+            if metrics[count] > metrics[best]:
+                best = count
+            if count - best < PEAK_AGE:
+                continue
+            if best < PEAK_AGE:
+                start += count + 1
+                break
+            if count >= c.SYMBOL - 1:
+                return start, start + count
+
+
 def wrap_frequency(value, start):
     half = 0.5 / c.FFT_SIZE
     return start + (value - start + half) % (2 * half) - half
@@ -178,15 +215,17 @@ class FloatReceiver:
         self.front = front
         entry, write_index, count_origin = 0, 0, 0
 
+        backoff, half_width = window_limits(s)
         while True:
             acquisition = Acquisition(entry, write_index, count_origin=count_origin)
             self.acquisitions.append(acquisition)
             search_first = entry + 1151
             locked_search = False
             while not locked_search:
-                search_last = search_first + 1151
-                if not front.extend(search_last):
+                searched = search_peak(front, search_first)
+                if searched is None:
                     return self
+                search_first, search_last = searched
                 sums = front.correlation(search_first, search_last)
                 metrics = metric(sums)
                 best = int(np.argmax(metrics))
@@ -204,7 +243,7 @@ class FloatReceiver:
             cpe_integrator = 0.0
             acquisition.frequency = frac
             front.set_rates(frac, s.farrow_drift + timing_integrator)
-            swap = acquisition.peak - s.backoff
+            swap = acquisition.peak - backoff
             while swap <= acquisition.search_end:
                 swap += c.SYMBOL
             acquisition.first_swap = swap
@@ -212,12 +251,13 @@ class FloatReceiver:
 
             reference = None
             misses = 0
+            edge_side, edge_laps = 0, 0
             lap = 0
             while True:
                 end = swap + lap * c.SYMBOL
                 window = Window(end=end, lap=lap, start_phase=acquisition.start_phase)
-                check_first = end + s.backoff - s.window
-                check_last = end + s.backoff + s.window
+                check_first = end + backoff - half_width
+                check_last = end + backoff + half_width
                 if not front.extend(check_last):
                     return self
                 window.samples = front.output[end - 1023:end + 1].copy()
@@ -227,12 +267,18 @@ class FloatReceiver:
                 best = int(np.argmax(metrics))
                 window.peak_position = check_first + best
                 threshold = s.lock_threshold / 256 * 128 * front.power[window.peak_position]
-                window.peak_passed = metrics[best] >= threshold and 0 < best < len(metrics) - 1
+                # a peak on an edge misses only as the third in a row on that edge
+                side = -1 if best == 0 else 1 if best == len(metrics) - 1 else 0
+                same_edge = side != 0 and side == edge_side
+                edge_miss = same_edge and edge_laps == EDGE_LAPS - 1
+                edge_side = side
+                edge_laps = 0 if side == 0 else min(edge_laps + 1, EDGE_LAPS - 1) if same_edge else 1
+                window.peak_passed = metrics[best] >= threshold and not edge_miss
                 misses = 0 if window.peak_passed else misses + 1
                 self.windows.append(window)
                 if misses >= s.loss_count:
                     entry = check_last + 1
-                    write_index = (s.backoff + s.window - c.PREFIX) % c.FFT_SIZE
+                    write_index = (backoff + half_width - c.PREFIX) % c.FFT_SIZE
                     # the position count keeps running from the last swap
                     count_origin = end + 1
                     break
