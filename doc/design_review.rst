@@ -7,7 +7,8 @@ specified and has since dropped (plan, SRAM clock), by a reader of the requireme
 the change. Each row gives a failing case that the review showed, its severity, the fix now in the
 specification (or the reason for none), the test or run that covers it, and where that stands. A row is closed only
 when its test or run exists in the project and passes, or, for rows S10 to S17, because the chopper that they
-review is not built (S9).
+review is not built (S9). Row S19 records a fault of release 1.2 in the acquisition and tracking rules, seen on
+a clean signal, and the rules that replace them.
 
 .. list-table::
    :header-rows: 1
@@ -292,3 +293,29 @@ review is not built (S9).
        binds in any case.
      - Run r11.
      - closed: both bounds follow the stated method
+   * - S19
+     - serious
+     - On a clean signal the receiver locked late and then missed. Acquisition kept the largest metric of 1,152
+       positions from wherever the search started, so a search that started 9 samples after a symbol's end kept
+       that peak's falling side when the next peak was lower (clean_b16_w8: 15,712 against 15,526 in PEAK's units),
+       and one that ended just before a peak kept its rising side. Tracking missed on every peak on a window edge,
+       although the largest ``|S|`` of a clean lap lies 1 sample from the end in 38% of laps, 2 or 3 in 19%, 4 or
+       more in 7.9%, and up to 35 in about 990,000 laps of the bit-exact correlator. With the lock on the end,
+       0.61% of laps put it on an edge at W = 8 and 18% at W = 2, and 22% of 40-symbol runs at the reset
+       configuration released a symbol with the locked flag low (28% with the lock that one search gives).
+       Release 1.2 locked
+       clean_b16_w8 9 samples late, released 7 of 37 symbols with the locked flag low and lost lock once, and
+       released 5 of 41 low in clean_b29_w3 (B = 29, W = 3).
+     - A decided acquisition peak has 128 searched positions on each side: the search decides once it has covered
+       1,152 positions and 128 have followed the kept peak, and starts again after a kept peak among its first 128
+       positions. A tracked peak on an edge misses only as the third in a row on that edge, and TRACK holds W at 5
+       or more and B at 6 or more (plan, Acquisition and lock). The lock is still the largest metric of one search,
+       4 or more samples from the end in 7.9% of clean acquisitions and 8 or more in 1.2%. No further change is
+       made here. Taking the lock from the median of the peaks of three laps would bring these to 0.7% and 0.02%.
+     - Bench runs markers (clean_b16_w8) and backpressure (clean_b29_w3), each with one lock within 3 samples of
+       a symbol's end, no symbol with the locked flag low, nothing lost and 40 tracked symbols; tests/test_model.py
+       on both cases and on the limits of TRACK.
+     - open: both runs pass, and both fail on the cp_sync of release 1.2. Over about 990,000 clean laps with the
+       lock on the end no edge miss was seen from W = 5 on (4.2e-6 a lap estimated at W = 5). With the lock that
+       one search gives, 1.4% of 40-symbol runs at W = 8 still release a symbol with the locked flag low and 0.9%
+       lose lock, all from locks several samples off the end

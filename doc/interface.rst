@@ -353,8 +353,8 @@ Registers
      - 6:0 BACKOFF, 14:8 WINDOW
      - 0x0810
      - RW
-     - B (2 to 64) and W (1 to B - 1; larger values act as B - 1); a write that changes either restarts
-       acquisition
+     - B (6 to 64, smaller values act as 6) and W (5 to B - 1, smaller values act as 5 and larger ones as
+       B - 1); a write that changes either restarts acquisition
    * - 0x04
      - LOOP
      - 3:0 CPE_KP, 7:4 CPE_KI, 11:8 TIM_KP, 15:12 TIM_KI

@@ -167,8 +167,8 @@ Acquisition and lock
 ~~~~~~~~~~~~~~~~~~~~
 
 Acquisition starts after reset, after a reset of the ADC side, on the command ACQUIRE, on a write that changes
-BACKOFF or WINDOW, and on loss of lock. Loss of lock is the tracked peak below its threshold, or on the edge of the
-window, in LOSS_COUNT consecutive symbols (4 after reset). Entry to acquisition aborts any transform and detection
+BACKOFF or WINDOW, and on loss of lock. Loss of lock is a miss of the tracked peak (see below) in LOSS_COUNT
+consecutive symbols (4 after reset). Entry to acquisition aborts any transform and detection
 at once, and the aligner drops the symbol it is packing. The PI loops hold their integrators, and the NCO and
 interpolator keep the held rates.
 
@@ -176,8 +176,12 @@ In acquisition the fill buffer is written circularly from wherever its write ind
 sample is written at index 0 of buffer A. The product line and
 the sum are cleared on entry, and products are zero until the fill buffer has been written 1,024 times since entry,
 so no unwritten or stale word reaches the sum. From then the correlator reads the fill buffer at the index about to
-be written. The peak search starts once the sum holds 128 real products and covers 1,152 positions. A search whose
-peak fails the threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
+be written. The peak search starts once the sum holds 128 real products and keeps the largest metric. It decides
+once it has covered 1,152 positions and 128 positions have followed the kept peak, so that a peak near the end of
+the search is followed over its top. A kept peak among the first 128 positions of the search may be the falling
+side of an earlier symbol end, so once 128 positions have followed it the search starts again at the next
+position. A decided peak has therefore been searched 128 positions to either side. A search whose peak fails the
+threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
 a symbol's last sample. The count f runs modulo 1,152 from the core reset, returns to 0 after each swap and keeps
 counting through an entry to acquisition; with the interpolator's two-sample lag, input sample n (counted from
 the core reset) has f = (n + 2) mod 1,152 until the first swap.
@@ -198,7 +202,15 @@ of detector mode also starts with one reference-loading symbol.
 
 In tracking the period stays 1,152 samples. The expected peak is at f = B - 1 of each lap, and the search covers
 f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interpolator, so the window never moves
-by a whole sample while locked. A peak on either edge of the window, or below the threshold, is a miss.
+by a whole sample while locked. A tracked peak below its threshold is a miss. On a clean signal the largest ``|S|``
+of a lap lies up to several samples from the symbol's end and moves from lap to lap, because each step of the sum
+adds or removes one sample's energy. A peak on an edge of the window is therefore a miss only when the tracked
+peaks of the two laps before it were on the same edge, and a timing slip out of the window misses from its third
+lap on. W is at least 5 and B at least 6. In about 990,000 laps of clean signals through the bit-exact
+correlator, with the window centred on the symbol's end, three edge peaks in a row on one edge were never seen from
+W = 5 on, and the single-edge rates at W = 5 (1.04% low, 1.45% high) give about 4e-6 a lap. The lock itself is
+the largest metric of one search, which lies 4 or more samples from the symbol's end in 7.9% of clean acquisitions,
+and with such a lock a clean signal can still miss (:doc:`design_review`, row S19).
 
 Detection
 ---------
@@ -372,7 +384,7 @@ Acquisition and transform
      - 1
      - cp_sync
      - detector, aligner, cfg_port
-     - Tracking, and the last tracked peak passed
+     - Tracking, and the last tracked peak was not a miss
    * - peak_metric, peak_pos
      - 16, 11
      - cp_sync

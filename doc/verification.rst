@@ -36,7 +36,8 @@ Runs
 ----
 
 Sign-off takes at most twelve runs, so some runs carry two scenarios on one case. overflow_ready is also the
-acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the ADC reset in traffic.
+acquisition from reset of the acq_r513_m1900 case, acq_noise also takes the ADC reset in traffic, and markers and
+backpressure also hold the lock on a clean signal (see "Clean signals" below).
 
 .. list-table::
    :header-rows: 1
@@ -85,13 +86,14 @@ acquisition from reset of the acq_r513_m1900 case, and acq_noise also takes the 
        saturate in the detector and its data bits are wrong. The model gives that symbol's wrong decisions, and the
        loops' kick after it is held to the model through FREQUENCY and DRIFT.
    * - backpressure
-     - workload
-     - sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
+     - clean_b29_w3
+     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
        released. At least one symbol must be dropped, and the DROPS count must equal the symbols missing from the
        stream.
    * - markers
-     - workload
-     - An early marker (100 samples before the symbol ends), two during packing (280 and 340 samples after), a
+     - clean_b16_w8
+     - A clean signal at the reset configuration whose search from reset starts on the falling side of a peak. An
+       early marker (100 samples before the symbol ends), two during packing (280 and 340 samples after), a
        skipped index, a frame with sat_valid low carrying a later index, a second marker two cycles after another
        (dropped and counted), and markers stopped for the last three symbols, which a later index then releases.
    * - packets
@@ -140,7 +142,9 @@ past the interpolation point) adds to the model's count. A re-acquisition from t
 last swap, and its search trails the input by that latency.
 
 A modelled lock must be seen no earlier than the model's last searched sample (two samples later for a
-re-acquisition) and at most 24 samples after it, so a search that ends early or takes an extra lap fails.
+re-acquisition) and at most 24 samples after it, so a search that ends early or takes an extra lap fails. Where the
+model does not follow the run exactly (the packets run), the search starts elsewhere on the data and may start
+again, so the lock may then be seen up to 1,152 samples after the model's last searched sample.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +179,40 @@ run (see "Comparison with the model"), each modelled lock must match them exactl
 apply only where it does not. The 40 LSB (about 10 Hz) bound covers the spread of the cyclic-prefix angle at 25 dB and with
 the second path of the coherent case.
 
+Clean signals
+~~~~~~~~~~~~~
+
+The cases clean_b16_w8 and clean_b29_w3 carry 46 symbols without noise, frequency or sample-rate offset, at an rms
+of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers inputs
+1,149 to 2,300 and starts 9 samples after that peak, on its falling side. There the bit-exact metric is 15,712 in
+PEAK's units, and the largest after it, at the next symbol's end (input 2,292), is 15,526. clean_b29_w3 runs at
+B = 29 with WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and five of its 45
+tracked peaks lie on an edge of the window, never three in a row on one edge.
+
+The markers and backpressure runs on these cases must see exactly one lock, within 3 samples of a symbol's last
+sample, and at least 40 tracked symbols between the first and the last released one. No symbol may leave with the
+locked flag low, and none may be missing except those that DROPS counts in the backpressure run. The lock must also
+equal the model's, as in every modelled run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - cp_sync of release 1.2
+     - cp_sync now
+   * - markers (clean_b16_w8)
+     - Lock at position 1,151, 9 samples late. 7 of 37 released symbols with the locked flag low, one loss of
+       lock, 9 positions missing. 612 checks fail
+     - Lock at 1,142, the symbol's end (input 2,292). 42 symbols released, all locked. Passes
+   * - backpressure (clean_b29_w3)
+     - 5 of 41 released symbols with the locked flag low, 7 positions missing where DROPS counts 2. 553 checks
+       fail
+     - Lock at 301, the symbol's end (input 1,451). 41 symbols released, all locked, 2 dropped and counted.
+       Passes
+
+The other runs of the old cp_sync fail too, on lock figures, since every case was generated again by the new
+rules.
+
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -205,19 +243,20 @@ with four committed symbols fails the run, because the oldest then leaves before
 Acquisition on noise
 ~~~~~~~~~~~~~~~~~~~~
 
-The acq_noise case holds noise alone, at the full ADC level, until sample 7,488. The run writes LOCK_THRESHOLD = 8
+The acq_noise case holds noise alone, at the full ADC level, until sample 7,520. The run writes LOCK_THRESHOLD = 8
 before the first sample, so the search from reset locks on the largest noise peak. An acquire command after input
 sample 2,352 starts a second search on noise, which locks too. ACQ is then written back to 0x4_0080, and a
-command after sample 4,803 starts a third search. Its positions begin at sample 5,951, and a command after sample
-6,915, about 960 positions later and before that search decides, starts the fourth search, which finds the
+command after sample 5,043 starts a third search. Its positions begin at sample 6,191, and a command after sample
+6,915, about 720 positions later and before that search decides, starts the fourth search, which finds the
 signal. No lock may be seen between the second and the third command. Every command comes before any symbol is
 detected on noise, so the loops learn nothing from it and each lock adds only its peak angle to the held offset.
 
 The fourth search must cover all 1,152 positions from its own start, so its lock is decided after sample 9,216. A
-search count that an entry leaves where it was would end that search about 960 positions early, and the lock
-would come one search later. A copy of the RTL, kept outside the repository, whose search count is not cleared at
-entry or lock fails the run that way: the signal lock is seen at sample 9,421, and the loops' words and the soft
-bits of the next symbol differ from the model's.
+search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
+copy of the RTL, kept outside the repository, whose search count is not cleared at entry or lock failed the run
+that way in its earlier form, when the third command came about 960 positions into the third search: the signal
+lock was seen at sample 9,421, and the loops' words and the soft bits of the next symbol differed from the
+model's.
 
 The fixed-point model restarts acquisition on a core_clk edge, and the NCO phase of every later sample depends on
 that edge. The run therefore waits for the sample 16 before each command, takes the configuration port, sends the
@@ -246,13 +285,13 @@ the carrier offset (6,144), and the first released symbol must be the model's fi
      - 3,301, 3,301
      - 3,656, 3,656
    * - Third, signal
-     - 577, 577
-     - 18,887, 18,887
-     - 6,137, 6,137
+     - 609, 609
+     - 18,925, 18,925
+     - 6,170, 6,170
    * - After the ADC reset
      - Not judged, 10
-     - Not judged, 16,941
-     - Within 40 of 6,144, 6,117
+     - Not judged, 17,012
+     - Within 40 of 6,144, 6,142
 
 In the model the held offset after the two noise locks is +892 Hz. Without the wrap at lock it would be
 -3,108 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
@@ -390,6 +429,12 @@ Known gaps
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
 - The timing loop's output has no stated scale in the specification. DRIFT is held to the model's word in the
   runs that the model follows, and only checked for moving in the others.
+- On a clean signal the lock is the largest metric of one search, which lies 4 or more samples from the symbol's
+  end in 7.9% of acquisitions. With such a lock edge misses are no longer rare: 1.4% of 40-symbol runs at W = 8
+  release a symbol with the locked flag low, and 0.9% lose lock. Both clean cases lock on the end, so no run shows
+  it (:doc:`design_review`, row S19). These rates, and the edge rates in the plan, were measured on about 990,000
+  clean laps with the bit-exact model's correlator arithmetic (mixer at phase 0, no loop updates), in scripts
+  that are not kept in the project.
 - Mutants (seed-0 draw, sign-off run with acq_noise's search cut short and acq_r0's index jump): 29 of 30 drawn
   over all modules are caught (26 needed) and 19 of 20 in control logic (14 needed). Line coverage stays at 1,414
   of 1,424 and branch coverage at 583 of 597. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
