@@ -60,7 +60,7 @@ def elaborate(args, work):
               f"hierarchy -top {args.top}; setattr -set module_port 1 x:*; proc; flatten -scopename; opt_expr; "
               f"opt_dff -nodffe -nosdff; memory_map; opt_expr; opt_clean; wreduce; techmap; opt_clean; "
               f"write_json {netlist}")
-    command = [args.yosys, "-m", "slang", "-q", "-l", str(log), "-p", script]
+    command = [args.yosys, "-q", "-l", str(log), "-p", script]
     (work / "yosys.cmd").write_text(" ".join(command[:-1]) + f" -p '{script}'\n")
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=args.timeout)
