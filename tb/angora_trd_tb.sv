@@ -840,7 +840,8 @@ module angora_trd_tb;
                      !soft_compared ? "soft bits not compared" : soft_exact && model_valid
                      ? $sformatf("%0d soft bits differ from the model", soft_mismatches)
                      : $sformatf("soft error %0.3f LSB", soft_error)));
-      if (!r.locked && !unlocked_allowed) begin
+      if (!r.locked && !unlocked_allowed && !(clean_signal && jump_sample >= 0 && symbol_end[r.position] >= jump_sample))
+      begin
         fail($sformatf("symbol 0x%03h left without the locked flag", r.index));
       end
       if (r.locked && !pass_rule) begin
@@ -1211,8 +1212,8 @@ module angora_trd_tb;
       end
     end
 
-    // a clean signal locks once, within a few samples of a symbol's last sample
-    if (clean_signal) begin
+    // A clean signal locks once, within a few samples of a symbol's last sample, and again only after a timing jump.
+    if (clean_signal && (jump_sample < 0 || sample_count < jump_sample)) begin
       int count = symbol_end[0] - count_origin + INTERPOLATOR_LATENCY;
       if (locks_seen > 0) begin
         fail($sformatf("%s: a clean signal lost lock", what));
@@ -2015,8 +2016,9 @@ module angora_trd_tb;
     if (last_position < 0) begin
       fail("no locked symbol left");
     end else begin
+      // symbols from a timing jump on are lost with the lock
       for (int position = first_position; position <= last_position; position++) begin
-        if (!seen.exists(position)) begin
+        if (!seen.exists(position) && (jump_sample < 0 || symbol_end[position] < jump_sample)) begin
           missing++;
         end
       end
@@ -2029,15 +2031,24 @@ module angora_trd_tb;
       if (check_tail && last_position < tail_position) begin
         fail($sformatf("output stopped: the last symbol left is position %0d of %0d", last_position, tail_position));
       end
-      if (clean_signal && last_position - first_position + 1 < CLEAN_SYMBOLS) begin
-        fail($sformatf("a clean signal tracked over %0d symbols, fewer than %0d", last_position - first_position + 1,
-                       CLEAN_SYMBOLS));
+      if (clean_signal) begin
+        int tracked_last = last_position;
+        while (jump_sample >= 0 && tracked_last >= first_position && symbol_end[tracked_last] >= jump_sample) begin
+          tracked_last--;
+        end
+        if (tracked_last - first_position + 1 < CLEAN_SYMBOLS) begin
+          fail($sformatf("a clean signal tracked over %0d symbols, fewer than %0d", tracked_last - first_position + 1,
+                         CLEAN_SYMBOLS));
+        end
       end
     end
     if (jump_sample >= 0) begin
       note($sformatf("locked symbols: %0d before the jump, %0d after it", before_jump, after_jump));
       if (before_jump < 1 || after_jump < 2) begin
         fail("no relock after the timing jump");
+      end
+      if (clean_signal && locks_seen != 2) begin
+        fail($sformatf("%0d locks seen, expected one before the timing jump and one after it", locks_seen));
       end
     end
 
@@ -2274,7 +2285,7 @@ module angora_trd_tb;
   endtask
 
   // watchdog
-  realtime watchdog_ns = 16.0e6;
+  realtime watchdog_ns = 20.0e6;
 
   initial begin
     #(watchdog_ns);

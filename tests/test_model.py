@@ -15,8 +15,8 @@ sys.path.insert(0, str(ROOT / 'model'))
 from angora_model import carriers as c  # noqa: E402
 from angora_model import receiver_fixed as fixed  # noqa: E402
 from angora_model import receiver_float  # noqa: E402
-from angora_model.cases import (CASES, crosses_phase_step, expected_soft, float_windows, simulate,  # noqa: E402
-                                write_case, write_transform_vectors)
+from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expected_soft, float_windows,  # noqa: E402
+                                loops_part, simulate, symbol_end, write_case, write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
@@ -29,8 +29,11 @@ def result(name):
 
 
 def clean_released(run):
+    parted = loops_part(run)
     return [number for number in run.released
-            if run.clean[number] and not crosses_phase_step(run.case, run.window_symbol[number])]
+            if run.clean[number] and not crosses_phase_step(run.case, run.window_symbol[number])
+            and not crosses_jump(run.case, run.window_symbol[number])
+            and (parted is None or run.window_symbol[number] < parted)]
 
 
 def read_hex(path):
@@ -140,24 +143,46 @@ def fixed_lock_count(run, number):
 
 @pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
 def test_clean_signal_locks_on_the_end_and_keeps_lock(name):
+    # until the timing jump of clean_b29_w3, which must then cost the lock once
     run = result(name)
+    jump = run.case.channel.jump_sample
+    assert len(run.block.locks) == (1 if jump is None else 2)
+    assert len(run.block.restarts) == (0 if jump is None else 1)
     ends = run.case.channel.first_sample + c.SYMBOL - 1
-    assert len(run.block.locks) == 1 and not run.block.restarts
     distance = (fixed_lock_count(run, 0) - ends) % c.SYMBOL
     assert min(distance, c.SYMBOL - distance) <= 1
-    released = [run.block.windows[number] for number in run.released]
-    assert len(released) >= 40 and all(window.locked for window in released)
-    symbols = [run.window_symbol[number] for number in run.released]
+    before = [number for number in run.released
+              if jump is None or symbol_end(run.case, run.window_symbol[number]) < jump]
+    assert len(before) >= 40 and all(run.block.windows[number].locked for number in before)
+    symbols = [run.window_symbol[number] for number in before]
     assert symbols == list(range(symbols[0], symbols[0] + len(symbols)))
 
 
-def test_tracking_tolerates_edges_short_of_three_in_a_row():
-    # the narrow case has tracked peaks on an edge, none of which is a miss
-    run = result('clean_b29_w3')
+def tracked_peaks(run):
+    # offset from B - 1 and outcome of each tracked peak before the first restart
     backoff, window = fixed.window_limits(run.block.config)
-    offsets = [search[1] - (backoff - 1) for search in run.block.searches if search[4]]
-    assert window == 5 and sum(abs(offset) == window for offset in offsets) >= 3
-    assert all(search[3] for search in run.block.searches)
+    restart = min(run.block.restarts, default=None)
+    return window, [(search[1] - (backoff - 1), search[3]) for search in run.block.searches
+                    if search[4] and (restart is None or search[0] < restart)]
+
+
+def test_tracking_tolerates_edges_short_of_three_in_a_row():
+    # the narrow case has tracked peaks on an edge before its jump, none of which is a miss
+    window, tracked = tracked_peaks(result('clean_b29_w3'))
+    first_miss = next(number for number, (_, passed) in enumerate(tracked) if not passed)
+    assert window == 5 and first_miss >= 40
+    assert sum(abs(offset) == window for offset, _ in tracked[:first_miss]) >= 3
+
+
+def test_timing_slip_misses_from_the_third_edge_peak():
+    # the delay shrinks by 20 samples, so the peaks stay on the low edge, and the third and later ones miss
+    run = result('clean_b29_w3')
+    window, tracked = tracked_peaks(run)
+    length = 0
+    while length < len(tracked) and tracked[-1 - length][0] == -window:
+        length += 1
+    outcomes = [passed for _, passed in tracked[len(tracked) - length:]]
+    assert outcomes == [True, True] + [False] * run.case.settings.loss_count
 
 
 def test_window_limits():

@@ -53,8 +53,10 @@ CASES = [
     Case('clean_b16_w8', 830, 46, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11),
          note='no noise; input 1,140 ends a symbol, and the search from reset starts on the falling side of its peak, '
               'which is higher than the next peak'),
-    Case('clean_b29_w3', 401, 46, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300), Settings(backoff=29, window=3),
-         note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5'),
+    Case('clean_b29_w3', 401, 58, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300, jump_sample=300 + 44 * c.SYMBOL + 600,
+                                                 jump_delay=-20), Settings(backoff=29, window=3),
+         note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5; the delay shrinks '
+              'by 20 samples in symbol 44, so the tracked peaks stay on the low edge of the window until lock is lost'),
 ]
 
 
@@ -102,6 +104,22 @@ def crosses_phase_step(case, symbol):
         return False
     step_symbol = int((transmit_times(case.channel, step + 1)[step] + case.settings.backoff) // c.SYMBOL)
     return step_symbol <= symbol <= step_symbol + 1
+
+
+def crosses_jump(case, symbol):
+    # the symbol that a timing jump falls in, and the next one, whose differential reference it is
+    jump = case.channel.jump_sample
+    if jump is None:
+        return False
+    jump_symbol = int((transmit_times(case.channel, jump + 1)[jump] + case.settings.backoff) // c.SYMBOL)
+    return jump_symbol <= symbol <= jump_symbol + 1
+
+
+def loops_part(result):
+    # The first symbol that the block releases locked across a timing jump. The loops learn from its pilot errors,
+    # which neither model gives with meaning, so the two models' loops part from there.
+    locked = [result.window_symbol[number] for number in result.released if result.block.windows[number].locked]
+    return min((symbol for symbol in locked if crosses_jump(result.case, symbol)), default=None)
 
 
 def loop_words(block, feed_adc_edge):
@@ -174,11 +192,13 @@ def case_result(case, burst, receiver, block):
 def float_windows(result):
     # the float receiver's released windows by transmitted symbol
     windows = {}
+    parted = loops_part(result)
     for window in result.receiver.windows:
         if window.detected and not window.reference_load:
             symbol = symbol_of_window(result.case, window)
             if (0 <= symbol < result.case.symbols and window_is_clean(result.case, window, symbol)
-                    and not crosses_phase_step(result.case, symbol)):
+                    and not crosses_phase_step(result.case, symbol) and not crosses_jump(result.case, symbol)
+                    and (parted is None or symbol < parted)):
                 windows.setdefault(symbol, window)
     return windows
 
