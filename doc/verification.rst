@@ -87,7 +87,8 @@ backpressure also hold the lock on a clean signal (see "Clean signals" below).
        loops' kick after it is held to the model through FREQUENCY and DRIFT.
    * - backpressure
      - clean_b29_w3
-     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
+     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window, and a timing
+       slip of 20 samples after 41 tracked symbols. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
        released. At least one symbol must be dropped, and the DROPS count must equal the symbols missing from the
        stream.
    * - markers
@@ -182,17 +183,21 @@ the second path of the coherent case.
 Clean signals
 ~~~~~~~~~~~~~
 
-The cases clean_b16_w8 and clean_b29_w3 carry 46 symbols without noise, frequency or sample-rate offset, at an rms
-of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers inputs
+The cases clean_b16_w8 and clean_b29_w3 carry 46 and 58 symbols without noise, frequency or sample-rate offset,
+at an rms of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers inputs
 1,149 to 2,300 and starts 9 samples after that peak, on its falling side. There the bit-exact metric is 15,712 in
 PEAK's units, and the largest after it, at the next symbol's end (input 2,292), is 15,526. clean_b29_w3 runs at
-B = 29 with WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and five of its 45
-tracked peaks lie on an edge of the window, never three in a row on one edge.
+B = 29 with WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and five of its first 43
+tracked peaks lie on an edge of the window, never three in a row on one edge. In the body of symbol 44 the delay
+then shrinks by 20 samples. The lap across the jump misses on its threshold, the next peak lies 4 samples early,
+and the six after it lie on the low edge: the first two pass, the next four miss, and lock is lost and found again
+at the symbol's end.
 
-The markers and backpressure runs on these cases must see exactly one lock, within 3 samples of a symbol's last
-sample, and at least 40 tracked symbols between the first and the last released one. No symbol may leave with the
-locked flag low, and none may be missing except those that DROPS counts in the backpressure run. The lock must also
-equal the model's, as in every modelled run.
+The markers and backpressure runs on these cases must see exactly one lock before any timing jump, within 3
+samples of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
+Up to the jump no symbol may leave with the locked flag low, and none may be missing except those that DROPS
+counts. After the jump of clean_b29_w3 the run must see one more lock and two locked symbols after it, as in the
+handoff run. Every lock must also equal the model's, as in every modelled run.
 
 .. list-table::
    :header-rows: 1
@@ -205,13 +210,13 @@ equal the model's, as in every modelled run.
        lock, 9 positions missing. 612 checks fail
      - Lock at 1,142, the symbol's end (input 2,292). 42 symbols released, all locked. Passes
    * - backpressure (clean_b29_w3)
-     - 5 of 41 released symbols with the locked flag low, 7 positions missing where DROPS counts 2. 553 checks
-       fail
-     - Lock at 301, the symbol's end (input 1,451). 41 symbols released, all locked, 2 dropped and counted.
-       Passes
+     - Before the jump, 5 of 39 released symbols with the locked flag low, where DROPS counts 2. 561 checks fail
+     - Lock at 301, the symbol's end (input 1,451). Before the jump 39 symbols released, all locked, 2 dropped
+       and counted. Lock lost 6 laps after the jump and found again. Passes
 
 The other runs of the old cp_sync fail too, on lock figures, since every case was generated again by the new
-rules.
+rules. A copy of the present cp_sync whose record of a low-edge peak is never set keeps the lock through the jump
+of clean_b29_w3 and fails the backpressure run (156 checks), which is the one run with three edge peaks in a row.
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -429,6 +434,10 @@ Known gaps
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
 - The timing loop's output has no stated scale in the specification. DRIFT is held to the model's word in the
   runs that the model follows, and only checked for moving in the others.
+- After a timing slip out of the window the receiver keeps the locked flag for two more laps. In clean_b29_w3
+  symbol 45, whose reference window holds the jump, leaves locked with 294 wrong bits, which the model gives too
+  (``bit_errors_expected``), and the loops learn from its pilot errors. The tests in tests/test_model.py therefore
+  hold the two models together only up to that symbol.
 - On a clean signal the lock is the largest metric of one search, which lies 4 or more samples from the symbol's
   end in 7.9% of acquisitions. With such a lock edge misses are no longer rare: 1.4% of 40-symbol runs at W = 8
   release a symbol with the locked flag low, and 0.9% lose lock. Both clean cases lock on the end, so no run shows
