@@ -314,9 +314,11 @@ a clean signal, and the rules that replace them.
        made here. Taking the lock from the median of the peaks of three laps would bring these to 0.7% and 0.02%.
      - Bench runs markers (clean_b16_w8) and backpressure (clean_b29_w3), each with one lock within 3 samples of
        a symbol's end, no symbol with the locked flag low, nothing lost and 40 tracked symbols, then in
-       clean_b29_w3 a slip of 20 samples that must lose lock from its third edge peak on; tests/test_model.py on
-       both cases and on the limits of TRACK.
-     - open: both runs pass, and both fail on the cp_sync of release 1.2. Over about 990,000 clean laps with the
+       clean_b29_w3 a slip of 20 samples that must lose lock from its third edge peak on. Bench run acq_noise,
+       whose signal search reaches 1,152 positions 17 samples before a peak and must follow it over its top.
+       tests/test_model.py on both clean cases and on the limits of TRACK.
+     - open: the three runs pass, and all three fail on the cp_sync of release 1.2 (acq_noise locks 17 samples
+       early, on the rising side). Over about 990,000 clean laps with the
        lock on the end no edge miss was seen from W = 5 on (4.2e-6 a lap estimated at W = 5). With the lock that
        one search gives, 1.4% of 40-symbol runs at W = 8 still release a symbol with the locked flag low and 0.9%
        lose lock, all from locks several samples off the end. A slip out of the window now keeps the locked flag

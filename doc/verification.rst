@@ -248,7 +248,7 @@ with four committed symbols fails the run, because the oldest then leaves before
 Acquisition on noise
 ~~~~~~~~~~~~~~~~~~~~
 
-The acq_noise case holds noise alone, at the full ADC level, until sample 7,520. The run writes LOCK_THRESHOLD = 8
+The acq_noise case holds noise alone, at the full ADC level, until sample 8,080. The run writes LOCK_THRESHOLD = 8
 before the first sample, so the search from reset locks on the largest noise peak. An acquire command after input
 sample 2,352 starts a second search on noise, which locks too. ACQ is then written back to 0x4_0080, and a
 command after sample 5,043 starts a third search. Its positions begin at sample 6,191, and a command after sample
@@ -256,8 +256,10 @@ command after sample 5,043 starts a third search. Its positions begin at sample 
 signal. No lock may be seen between the second and the third command. Every command comes before any symbol is
 detected on noise, so the loops learn nothing from it and each lock adds only its peak angle to the held offset.
 
-The fourth search must cover all 1,152 positions from its own start, so its lock is decided after sample 9,216. A
-search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
+The fourth search starts at sample 8,063 and has covered 1,152 positions at sample 9,214, 17 samples before the
+signal's first symbol ends, when its kept peak is still on the rising side. It goes on until 128 positions have
+followed the peak at 9,231 and decides after sample 9,361. The cp_sync of release 1.2 decided at 9,214 on the
+rising side, with PEAK position 0 and metric 15,603 against the model's 17 and 18,969. A search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
 copy of the RTL, kept outside the repository, whose search count is not cleared at entry or lock failed the run
 that way in its earlier form, when the third command came about 960 positions into the third search: the signal
 lock was seen at sample 9,421, and the loops' words and the soft bits of the next symbol differed from the
@@ -290,13 +292,13 @@ the carrier offset (6,144), and the first released symbol must be the model's fi
      - 3,301, 3,301
      - 3,656, 3,656
    * - Third, signal
-     - 609, 609
-     - 18,925, 18,925
-     - 6,170, 6,170
+     - 17, 17
+     - 18,969, 18,969
+     - 6,147, 6,147
    * - After the ADC reset
      - Not judged, 10
-     - Not judged, 17,012
-     - Within 40 of 6,144, 6,142
+     - Not judged, 17,059
+     - Within 40 of 6,144, 6,148
 
 In the model the held offset after the two noise locks is +892 Hz. Without the wrap at lock it would be
 -3,108 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
