@@ -446,9 +446,9 @@ Known gaps
   it (:doc:`design_review`, row S19). These rates, and the edge rates in the plan, were measured on about 990,000
   clean laps with the bit-exact model's correlator arithmetic (mixer at phase 0, no loop updates), in scripts
   that are not kept in the project.
-- Mutants (seed-0 draw, sign-off run with acq_noise's search cut short and acq_r0's index jump): 29 of 30 drawn
-  over all modules are caught (26 needed) and 19 of 20 in control logic (14 needed). Line coverage stays at 1,414
-  of 1,424 and branch coverage at 583 of 597. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
+- Mutants (seed-0 draw, sign-off run with the clean cases in markers and backpressure and the rising-side search
+  of acq_noise): 29 of 30 drawn over all modules are caught (26 needed) and 19 of 20 in control logic (14
+  needed). Line coverage is 1,442 of 1,450 and branch coverage 600 of 609. The twelve runs take 30.6 s together. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
   it is in every run, since a transform always takes 5,182 cycles and an aborted one leaves the register alone.
   The survivor in control logic loads decide_metric in every cycle rather than at the end of a search, which
   changes nothing. The best metric changes only at a searched position. Acquisition searches no position while a
