@@ -89,7 +89,8 @@ also takes six core resets at the samples' edges, and markers and backpressure a
        loops' kick after it is held to the model through FREQUENCY and DRIFT.
    * - backpressure
      - clean_b29_w3
-     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
+     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window, and a timing
+       slip of 20 samples after 41 tracked symbols. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
        released. At least one symbol must be dropped, and the DROPS count must equal the symbols missing from the
        stream.
    * - markers
@@ -184,17 +185,21 @@ the second path of the coherent case.
 Clean signals
 ~~~~~~~~~~~~~
 
-The cases clean_b16_w8 and clean_b29_w3 carry 46 symbols without noise, frequency or sample-rate offset, at an rms
-of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers inputs
+The cases clean_b16_w8 and clean_b29_w3 carry 46 and 58 symbols without noise, frequency or sample-rate offset,
+at an rms of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers inputs
 1,149 to 2,300 and starts 9 samples after that peak, on its falling side. There the bit-exact metric is 15,712 in
 PEAK's units, and the largest after it, at the next symbol's end (input 2,292), is 15,526. clean_b29_w3 runs at
-B = 29 with WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and five of its 45
-tracked peaks lie on an edge of the window, never three in a row on one edge.
+B = 29 with WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and five of its first 43
+tracked peaks lie on an edge of the window, never three in a row on one edge. In the body of symbol 44 the delay
+then shrinks by 20 samples. The lap across the jump misses on its threshold, the next peak lies 4 samples early,
+and the six after it lie on the low edge: the first two pass, the next four miss, and lock is lost and found again
+at the symbol's end.
 
-The markers and backpressure runs on these cases must see exactly one lock, within 3 samples of a symbol's last
-sample, and at least 40 tracked symbols between the first and the last released one. No symbol may leave with the
-locked flag low, and none may be missing except those that DROPS counts in the backpressure run. The lock must also
-equal the model's, as in every modelled run.
+The markers and backpressure runs on these cases must see exactly one lock before any timing jump, within 3
+samples of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
+Up to the jump no symbol may leave with the locked flag low, and none may be missing except those that DROPS
+counts. After the jump of clean_b29_w3 the run must see one more lock and two locked symbols after it, as in the
+handoff run. Every lock must also equal the model's, as in every modelled run.
 
 .. list-table::
    :header-rows: 1
@@ -207,13 +212,13 @@ equal the model's, as in every modelled run.
        lock, 9 positions missing. 612 checks fail
      - Lock at 1,142, the symbol's end (input 2,292). 42 symbols released, all locked. Passes
    * - backpressure (clean_b29_w3)
-     - 5 of 41 released symbols with the locked flag low, 7 positions missing where DROPS counts 2. 553 checks
-       fail
-     - Lock at 301, the symbol's end (input 1,451). 41 symbols released, all locked, 2 dropped and counted.
-       Passes
+     - Before the jump, 5 of 39 released symbols with the locked flag low, where DROPS counts 2. 561 checks fail
+     - Lock at 301, the symbol's end (input 1,451). Before the jump 39 symbols released, all locked, 2 dropped
+       and counted. Lock lost 6 laps after the jump and found again. Passes
 
 The other runs of the old cp_sync fail too, on lock figures, since every case was generated again by the new
-rules.
+rules. A copy of the present cp_sync whose record of a low-edge peak is never set keeps the lock through the jump
+of clean_b29_w3 and fails the backpressure run (156 checks), which is the one run with three edge peaks in a row.
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -262,7 +267,7 @@ with four committed symbols fails the run, because the oldest then leaves before
 Acquisition on noise
 ~~~~~~~~~~~~~~~~~~~~
 
-The acq_noise case holds noise alone, at the full ADC level, until sample 7,520. The run writes LOCK_THRESHOLD = 8
+The acq_noise case holds noise alone, at the full ADC level, until sample 8,080. The run writes LOCK_THRESHOLD = 8
 before the first sample, so the search from reset locks on the largest noise peak. An acquire command after input
 sample 2,352 starts a second search on noise, which locks too. ACQ is then written back to 0x4_0080, and a
 command after sample 5,043 starts a third search. Its positions begin at sample 6,191, and a command after sample
@@ -270,8 +275,10 @@ command after sample 5,043 starts a third search. Its positions begin at sample 
 signal. No lock may be seen between the second and the third command. Every command comes before any symbol is
 detected on noise, so the loops learn nothing from it and each lock adds only its peak angle to the held offset.
 
-The fourth search must cover all 1,152 positions from its own start, so its lock is decided after sample 9,216. A
-search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
+The fourth search starts at sample 8,063 and has covered 1,152 positions at sample 9,214, 17 samples before the
+signal's first symbol ends, when its kept peak is still on the rising side. It goes on until 128 positions have
+followed the peak at 9,231 and decides after sample 9,361. The cp_sync of release 1.2 decided at 9,214 on the
+rising side, with PEAK position 0 and metric 15,603 against the model's 17 and 18,969. A search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
 copy of the RTL, kept outside the repository, whose search count is not cleared at entry or lock failed the run
 that way in its earlier form, when the third command came about 960 positions into the third search: the signal
 lock was seen at sample 9,421, and the loops' words and the soft bits of the next symbol differed from the
@@ -304,13 +311,13 @@ the carrier offset (6,144), and the first released symbol must be the model's fi
      - 3,301, 3,301
      - 3,656, 3,656
    * - Third, signal
-     - 609, 609
-     - 18,925, 18,925
-     - 6,170, 6,170
+     - 17, 17
+     - 18,969, 18,969
+     - 6,147, 6,147
    * - After the ADC reset
      - Not judged, 10
-     - Not judged, 17,012
-     - Within 40 of 6,144, 6,142
+     - Not judged, 17,059
+     - Within 40 of 6,144, 6,148
 
 In the model the held offset after the two noise locks is +892 Hz. Without the wrap at lock it would be
 -3,108 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
@@ -493,15 +500,19 @@ Known gaps
   registers that the reset clears. A sat_clk reset asserted at the sat_clk edge after a marker is taken, while a
   second marker arrives, can open that enable for a moment as req_q and frame_q clear, and change index_q before
   the core takes the first marker's index. The check does not report this, and no run covers it.
+- After a timing slip out of the window the receiver keeps the locked flag for two more laps. In clean_b29_w3
+  symbol 45, whose reference window holds the jump, leaves locked with 294 wrong bits, which the model gives too
+  (``bit_errors_expected``), and the loops learn from its pilot errors. The tests in tests/test_model.py therefore
+  hold the two models together only up to that symbol.
 - On a clean signal the lock is the largest metric of one search, which lies 4 or more samples from the symbol's
   end in 7.9% of acquisitions. With such a lock edge misses are no longer rare: 1.4% of 40-symbol runs at W = 8
   release a symbol with the locked flag low, and 0.9% lose lock. Both clean cases lock on the end, so no run shows
   it (:doc:`design_review`, row S20). These rates, and the edge rates in the plan, were measured on about 990,000
   clean laps with the bit-exact model's correlator arithmetic (mixer at phase 0, no loop updates), in scripts
   that are not kept in the project.
-- Mutants (seed-0 draw, sign-off run with acq_noise's search cut short and acq_r0's index jump): 29 of 30 drawn
-  over all modules are caught (26 needed) and 19 of 20 in control logic (14 needed). Line coverage stays at 1,414
-  of 1,424 and branch coverage at 583 of 597. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
+- Mutants (seed-0 draw, sign-off run with the clean cases in markers and backpressure and the rising-side search
+  of acq_noise): 29 of 30 drawn over all modules are caught (26 needed) and 19 of 20 in control logic (14
+  needed). Line coverage is 1,442 of 1,450 and branch coverage 600 of 609. The twelve runs take 30.6 s together. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
   it is in every run, since a transform always takes 5,182 cycles and an aborted one leaves the register alone.
   The survivor in control logic loads decide_metric in every cycle rather than at the end of a search, which
   changes nothing. The best metric changes only at a searched position. Acquisition searches no position while a
