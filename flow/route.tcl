@@ -62,7 +62,7 @@ if {[llength $scan_delays] > 0} {
 repair_antennas $antenna_diode_cell -ratio_margin $antenna_ratio_margin
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length
+    repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin
     repair_timing -setup -setup_margin $route_setup_margin {*}$late_repair_timing_options
     set before_hold [instance_names]
     repair_timing -hold -hold_margin $route_hold_margin

@@ -13,6 +13,10 @@ set congestion_iterations 100
 set route_repair_rounds 2
 set route_setup_margin 0.05
 set route_hold_margin 0.05
+# Global-route estimates follow the nominal extraction, where sign-off's ss extraction has about 1.36 times the wire
+# resistance and 1.1 times the capacitance. A long wire's own slew grows with both, by about 1.5 times, so the
+# repair aims 35% under the slew limit.
+set route_slew_margin 35
 
 # antennas
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
