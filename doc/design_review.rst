@@ -89,9 +89,10 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - closed: with a buffer taking the clock mux's load, core_clk insertion at ss is 3.466 ns on the latest sink,
-       a read capture scheduled 0.3 ns late, and the base is 2.862 ns (run r18; 3.971 ns in r10, 3.535 ns in
-       r14); every offset lands within 0.19 ns of its plan
+     - open: timed on the kit's maximum extraction at ss, core_clk insertion is 3.531 ns on the latest sink and the
+       base is 3.118 ns (run r32), over the limit by 0.031 ns, and the skew outside the groups is 0.702 ns; every
+       offset lands within 0.22 ns of its plan. On the nominal extraction the same tree had met it (3.466 ns in
+       run r18, 3.267 ns in run r31)
    * - R9
      - minor
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
@@ -155,9 +156,10 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Late offsets are capped at 3.5 ns minus the base insertion minus 0.3 ns; more time comes from early groups
        taken from trunk taps nearer the root.
      - Skew schedule report of the routed design.
-     - closed: with a base of 2.862 ns the cap is 0.34 ns; the late groups are planned at 0.2 and 0.3 ns, and the
-       latest sink is at 3.466 ns (run r18). Port registers stay at the base, inside sign-off's port-skew limit
-       (run r17 failed it with one late chain head)
+     - open: on the kit's maximum extraction at ss the base is 3.118 ns, so the cap is 0.082 ns, and ref_rd and
+       farrow_coef, planned at 0.2 ns, stand over it (run r32; the cap was 0.34 ns on the nominal extraction of
+       run r18). Port registers stay at the base, inside sign-off's port-skew limit (run r17 failed it with one
+       late chain head)
    * - S6
      - minor
      - A third clock gate, on the correlator's delay line, was added after the plan. A gated branch that the tree
@@ -189,12 +191,13 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Runs r22 and r23 (the measured views), r24 (an early sram_clk trunk, which moves the capture only), r25
        (release 1.1's layout timed with the measured views), r26, r27 and r28 (the block built and signed off
        with them; in r28 only the reads miss), r29 and r30 (the early trunk again, and the read captures beside
-       their SRAM), and r31, whose ``make signoff`` runs ``make sram-paths`` on release 1.2's final layout.
+       their SRAM), r31, whose ``make signoff`` runs ``make sram-paths`` on release 1.2's final layout, and r32, which
+       does the same on release 1.3's, each corner on its own extraction.
      - open: at ss the read of a stored 1 had not resolved when clk1 rose after 6.4 ns, and takes 9.2 to 10.1
-       ns with a longer low phase (r22). Release 1.2 is signed off on the derated typical view; on the measured
-       views its layout misses the read at ss by 5.331 ns (256 bits) and at tt by 0.589 ns (249 bits), clk1's
-       low pulse at ss by 3.996 ns and dout1's transition at ss (3.510 ns against 1.5 ns), and meets every other
-       path, hold into the macros included (+0.108 ns at ff), and clk1's low pulse at tt by 0.185 ns (r31). The
+       ns with a longer low phase (r22). Release 1.3 is signed off on the derated typical view; on the measured
+       views its layout misses the read at ss by 5.405 ns (256 bits) and at tt by 0.623 ns (256 bits), clk1's
+       low pulse at ss by 4.099 ns and dout1's transition at ss (3.681 ns against 1.5 ns), and meets every other
+       path, hold into the macros included (+0.102 ns at ff), and clk1's low pulse at tt by 0.118 ns (r32). The
        read at ss waits for a decision of the chip team
    * - S8
      - serious

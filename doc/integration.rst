@@ -43,15 +43,16 @@ on the south edge near x = 2,490 um.
 Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: met4 straps running north-south
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
-there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
-in run r31, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.59% of the supply
+in run r32, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
 clock to the block's mean arrival below. Arrivals are from the pin to the registers' clock pins, the midpoint of
-early and late, in the final layout of run r31 (release 1.2).
+early and late, in the final layout of run r32 (release 1.3), each corner on its own extraction (the kit's maximum
+rules at ss and minimum rules at ff).
 
 .. list-table::
    :header-rows: 1
@@ -62,23 +63,25 @@ early and late, in the final layout of run r31 (release 1.2).
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 2.865
-     - 2.662 to 3.267
-     - 1.167
-     - 1.075 to 1.356
+     - 3.123
+     - 2.829 to 3.531
+     - 1.175
+     - 1.052 to 1.327
    * - adc_clk
-     - 2.406
-     - 2.368 to 2.424
-     - 0.969
-     - 0.938 to 0.986
+     - 2.372
+     - 2.346 to 2.383
+     - 0.894
+     - 0.881 to 0.901
    * - sat_clk
-     - 2.064
-     - 2.058 to 2.067
-     - 0.799
-     - 0.794 to 0.803
+     - 2.244
+     - 2.238 to 2.248
+     - 0.814
+     - 0.808 to 0.817
 
-core_clk's latest sinks are the farrow_coef registers, which the skew schedule clocks 0.2 ns late, at 3.267 ns
-(:doc:`schedule`). The three clocks are asynchronous to each other, and no path between them is timed.
+core_clk's latest sink arrives 3.531 ns after the pin at ss, over the 3.5 ns target, and its unscheduled sinks
+spread over 0.702 ns, over the 0.6 ns target: the eight clock gates of the correlator's delay line arrive about
+0.4 ns before the other branches on the maximum extraction (:doc:`schedule`). The three clocks are asynchronous to
+each other, and no path between them is timed.
 
 Resets and test
 ---------------
@@ -95,7 +98,7 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-Release 1.2 (commit 1502d4b, tag v1.2) is signed off on the kit's typical SRAM view with its delay and transition
+Release 1.3 (commit 4952613, tag v1.3) is signed off on the kit's typical SRAM view with its delay and transition
 tables scaled by 2.136 at ss_100C_1v60 and 0.671 at ff_n40C_1v95, the kit's standard-cell delay ratios. With the
 constraints' 5% OCV an SRAM delay is taken as 2.243 (late) and 2.029 (early) times typical at ss, and 0.637 (early)
 and 0.705 (late) times typical at ff. Those figures are estimates. The derated views are not among the hand-off
@@ -103,7 +106,7 @@ files, so an integrator who times the block from the hand-off netlist, parasitic
 typical view times every SRAM read at typical speed. ``make views SRAM_INPUT_CHECKS=derated`` writes them from the
 kit's view (``scripts/sram_derated.py``) to ``build/flow/views/<corner>/``. The flow repairs setup and hold
 into the macros against the stricter of that view's input checks and the measured ones, and the views in
-``views/`` are release 1.2's.
+``views/`` are release 1.3's.
 
 The views measured from the macro's extracted layout (runs r22 and r23) show that the kit's typical view is far
 too fast. At a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF:
@@ -189,8 +192,8 @@ to the requirements first (derived in :doc:`plan`, SRAM clock):
 Misses on the measured views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sram-paths`` times release 1.2's final layout with the measured views at each corner in both modes, on
-the build of its sign-off run (run r31, ``build/flow/final/sram_paths.tsv``). Run r25 timed release 1.1's layout
+``make sram-paths`` times release 1.3's final layout with the measured views at each corner in both modes, each
+corner on its own extraction, on the build of its sign-off run (run r32, ``build/flow/final/sram_paths.tsv``). Run r25 timed release 1.1's layout
 with provisional measured views, and run r28 built a layout on the measured views themselves; neither is a release
 of this line.
 
@@ -198,48 +201,48 @@ of this line.
    :header-rows: 1
 
    * - Check
-     - Release 1.2 (r31)
+     - Release 1.3 (r32)
      - r25, release 1.1's layout
      - r28
    * - Read setup at ss
-     - -5.331 ns, 256 bits
+     - -5.405 ns, 256 bits
      - -6.791 ns, 256 bits
      - -5.712 ns, 256 bits
    * - Read setup at tt
-     - -0.589 ns, 249 bits
+     - -0.623 ns, 256 bits
      - -1.264 ns, 256 bits
      - -0.731 ns, 248 bits
    * - Read setup at ff
-     - +1.497 ns, met
+     - +1.473 ns, met
      - not reported
      - not reported
    * - Read hold against dout1's earliest change at ss / tt / ff
-     - +4.408 / +2.605 / +1.765 ns, met
+     - +4.439 / +2.634 / +1.793 ns, met
      - not reported
      - not reported
    * - Setup into the macros at ss (address, data, selects)
-     - +8.255 ns or more, met
+     - +7.724 ns or more, met
      - met
      - met
    * - Hold into the macros at ff / tt / ss
-     - +0.108 / +0.243 / +0.617 ns, met
+     - +0.102 / +0.234 / +0.608 ns, met
      - -0.130 ns at ff, 19 address pins
      - +0.098 ns at ff, met
    * - clk1 low pulse at ss / tt / ff, against 10.30 / 6.15 / 4.35 ns
-     - 6.304 ns, missed by 3.996 ns on all 8 macros / 6.335 ns, met by 0.185 ns / met
+     - 6.201 ns, missed by 4.099 ns on all 8 macros / 6.268 ns, met by 0.118 ns / met
      - -0.155 ns at ss (against 6.45 ns)
      - -4.092 ns at ss
    * - clk1 high pulse at ss / tt / ff, against 4.8 / 6.4 / 2.0 ns
-     - met by 1.656 / 0.046 / 4.395 ns
+     - met by 1.641 / 0.036 / 4.397 ns
      - not reported
      - not reported
    * - clk0 high and low pulses
-     - met at every corner; high at ss by 0.056 ns against 6.4 ns
+     - met at every corner; high at ss by 0.051 ns against 6.4 ns
      - not reported
      - not reported
    * - dout1's transition at ss against 1.5 ns
-     - 256 pins at 2.601 to 3.510 ns, and the 257 cell inputs on their wires (the captures and one scan input)
-       at 1.951 to 2.633 ns
+     - 256 pins, worst 3.681 ns, and the cell inputs on their wires (the captures and one scan input), worst
+       2.761 ns
      - 809 pins, worst 4.144 ns
      - 769 pins, worst 3.005 ns
    * - dout1's transition at tt / ff
@@ -248,14 +251,14 @@ of this line.
      - met
 
 Every path outside the reads meets setup and hold at every corner with the measured views. At ss the read cannot
-close in the 6.4 ns low phase (above). At tt the worst read misses because the capture flop's clock rises 0.29 ns
-before the macro's clk1 falls, where the read needs it about 0.3 ns after: a capture about 0.6 ns later would meet
+close in the 6.4 ns low phase (above). At tt the worst read misses because the capture flop's clock rises 0.35 ns
+before the macro's clk1 falls, where the read needs it about 0.3 ns after: a capture about 0.65 ns later would meet
 it, but a late offset on the transform buffers' captures took them over the 3.5 ns insertion limit (run r30) and
 an early SRAM clock broke the skew, clock-pin slew and pulse-width targets (run r29). The read captures stand
 beside their SRAM's dout1 pins with no buffer on the wire, which gained 0.78 ns at tt against the same flow with
 the captures placed among the logic (run r30). dout1's falling transition at ss is the macro's own, behind its
 sense amplifier, and grows with the load, so the captures' wires of up to about 50 um put it above r28's, whose
-repair buffers beside the pins shielded the load. The clk1 high pulse at tt meets its measured minimum by 0.046 ns
+repair buffers beside the pins shielded the load. The clk1 high pulse at tt meets its measured minimum by 0.036 ns
 only, and that minimum comes from a coarse sweep between 2.0 and 6.4 ns (Not checked).
 
 Not checked

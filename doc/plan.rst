@@ -974,40 +974,41 @@ capture within the bound that dout1's hold sets, and no group splits a single-cy
 
 On the derated basis the paths that limit the block at ss lie outside every group. In release 1.1 (run r21) they
 were ``u_tbuf_ctrl.lap_pos`` to a transform buffer's rd_addr (+0.320 ns), the butterfly's product to the write
-data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.2 (run r31) the worst are
-inside u_cp_sync and at the soft-bit port, all unscheduled registers at the base:
+data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.3 (run r32), with every
+corner timed on its own extraction, the worst are the correlator's products, all of them unscheduled registers:
 
-.. list-table:: Worst setup paths at ss on the routed layout of run r31 (derated SRAM view, 5% OCV)
+.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r32 (derated SRAM view, 5% OCV)
    :header-rows: 1
 
    * - From
      - To
      - Slack (ns)
      - Group
-   * - ``u_cp_sync.line_count[7]``
-     - ``u_cp_sync.delta_re[15]``
-     - +0.736
+   * - ``u_cp_sync.operand_i[8]``
+     - ``u_cp_sync.product_ii[22]``
+     - +0.378
      - none
-   * - ``u_cp_sync.u_cordic.step[2]``
-     - ``u_cp_sync.u_cordic.z[15]``
-     - +0.921
-     - none; the CORDIC's iteration loop
-   * - ``sb_tready`` (port)
-     - ``u_aligner.sb_tuser[11]``
-     - +0.945
-     - none; a port register, which stays at the base
-   * - ``u_tbuf_ctrl`` write data, u_cp_sync and butterfly products, u_farrow operands
-     - their registers
-     - +1.08 to +1.19
+   * - ``u_cp_sync.operand_q[2]``
+     - ``u_cp_sync.product_qi[21]``
+     - +0.716
+     - none
+   * - ``u_farrow.line[1][0][1]``
+     - ``u_farrow.g_rail[1].twice_a_plus_d[17]``
+     - +0.782
+     - none
+   * - ``u_detector.operand_x_im[1]``, the butterfly, u_cp_sync's other operands
+     - their products and the transform's write data
+     - +0.80 to +0.87
      - none
 
-None of these registers is in a group, and the schedule adds none for them: the CORDIC's z is a single-cycle
-loop, which no group may split, sb_tuser meets a port, whose registers stay at the base, and every path of the
-block meets setup with 0.736 ns to spare. The offsets buy slack where each group is short. The table gives the worst setup slack at ss and hold slack at ff into and out of each group on
-the routed layout of r31 as built, and what its offset buys, from the schedule report. The base insertion there is
-2.862 ns, so a late offset may reach 3.5 - 2.862 - 0.3 = 0.338 ns.
+None of these registers is in a group, and the schedule adds none for them. Sign-off's own extraction gives the
+same layout +0.709 ns at ss. The offsets buy slack where each group is short. The table gives the worst setup
+slack at ss and hold slack at ff into and out of each group on the routed layout of r32 as built, and what its
+offset buys, from the schedule report. The base insertion there is 3.118 ns, so a late offset may reach only
+3.5 - 3.118 - 0.3 = 0.082 ns. The plan's +0.2 ns on ref_rd and farrow_coef is over that headroom and was kept as
+built, so the schedule report lists both groups as misses.
 
-.. list-table::
+.. list-table:: Scheduled groups on the routed layout of run r32 (maximum extraction at ss, minimum at ff)
    :header-rows: 1
 
    * - Group
@@ -1019,50 +1020,59 @@ the routed layout of r31 as built, and what its offset buys, from the schedule r
      - Reason
    * - sram_clk
      - 8 macros
-     - 7.777 / 4.311
-     - 0.092 / 6.490
-     - 0 / -0.020
-     - +0.021
+     - 7.325 / 4.266
+     - 0.098 / 6.550
+     - 0 / +0.125
+     - -0.125
      - Limited on the way out (the reads); an early offset broke the skew, clock-pin slew and pulse-width
        targets (run r29b)
    * - tbuf_rd
      - 128
-     - 4.311 / 8.178
-     - 0.205 / 0.205
-     - 0 / +0.109
-     - +0.110
-     - The captures stand on the tree's latest branch beside u_tbuf_a0, where the late offset's buffer took them
-       over the insertion limit (run r30)
+     - 4.266 / 7.412
+     - 0.154 / 0.154
+     - 0 / +0.211
+     - +0.211
+     - The captures beside u_tbuf_b1 stand on the tree's latest branch, and a late offset's buffer took those
+       beside u_tbuf_a0 over the insertion limit (run r30)
    * - ref_rd
      - 64
-     - 4.619 / 9.823
-     - 0.170 / 0.170
-     - +0.2 / +0.145
-     - +0.145
+     - 4.489 / 9.937
+     - 0.193 / 0.193
+     - +0.2 / +0.264
+     - +0.264
      - Limited on the way in
    * - nco_lut
      - 28
-     - 2.462 / 4.367
-     - 0.206 / 0.206
-     - 0 / +0.177
-     - +0.177
-     - Its registers already land 0.18 ns late on their branch; no room under the insertion limit
+     - 2.272 / 5.742
+     - 0.173 / 0.173
+     - 0 / +0.091
+     - +0.091
+     - Its registers already land 0.09 ns late on their branch, with no room under the insertion limit
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 2.868 / 9.542
-     - 0.193 / 0.193
-     - +0.2 / +0.352
-     - +0.352
+     - 2.619 / 10.139
+     - 0.196 / 0.196
+     - +0.2 / +0.281
+     - +0.281
      - Limited on the way in
    * - corr_mag
      - 91
-     - 8.242 / 3.258
-     - 0.154 / 0.154
+     - 8.152 / 3.076
+     - 0.191 / 0.191
      - 0 / +0.037
      - -0.037
      - Limited on the way out; an early offset is not built
 
-On the derated view the reads into tbuf_rd and ref_rd have 4.3 ns and more of setup at ss, so the derated basis
+The clock tree itself misses two targets on the maximum extraction. core_clk's skew outside the groups is 0.702 ns,
+over 0.6 ns. Every unscheduled sink more than 0.6 ns before the latest is a register of one of the eight gate
+branches of u_cp_sync.g_line, the earliest at 2.829 ns, because on the routed layout those branches land 0.366 to
+0.431 ns before the routed balance's target of 3.338 ns. Their only balance cells are clkbuf_2 buffers, which the
+routed balance cannot change, since it swaps a delay cell only among cells of one width. core_clk's insertion is
+3.531 ns at ``u_tbuf_ctrl.wr_data[3][30]``, over 3.5 ns. That register stands on the branch of
+``core_clk_trunk_node_1_0_0_copy1``, which lands 0.030 ns after the target. The branch's own balance cell is also a
+clkbuf_2, so the routed balance cannot change it either.
+
+On the derated view the reads into tbuf_rd and ref_rd have 4.2 ns and more of setup at ss, so the derated basis
 asks no lateness of them. The measured views do, at tt (below), and there the late offset would help by its own
 size, but on tbuf_rd it costs the insertion limit, so the transform buffers' captures give it up; the placement
 beside the pins gained more than the 0.3 ns that release 1.1 planned there (run r30).
@@ -1074,9 +1084,9 @@ meets a port within 0.5 ns of it. The first flop of a scan chain, which scan_in 
 ``u_tbuf_a0.rd_data_q[1]`` stood 0.60 ns from the mean with the offset in run r17, and 0.34 ns without it in
 run r18. A first trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin
 slew at tt on the reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it
-is recorded in run r16. The read captures stay far inside the measured bound: in r31 tbuf_rd lands 0.117 ns
-before to 0.129 ns after its SRAM at ss and 0.041 ns before to 0.065 ns after at ff, and ref_rd 0.126 to 0.354 ns
-and 0.036 to 0.143 ns after, against at most 2.73 and 1.09 ns.
+is recorded in run r16. The read captures stay far inside the measured bound: in r32 tbuf_rd lands 0.096 ns
+before to 0.127 ns after its SRAM at ss and 0.033 ns before to 0.047 ns after at ff, and ref_rd 0.088 to 0.299 ns
+and 0.032 to 0.108 ns after, against at most 2.73 and 1.09 ns.
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.
@@ -1119,14 +1129,14 @@ about 0.68 times as long at ff as at tt and 1.78 times as long at ss (core_clk's
 At ss no capture offset helps: the macro resolves a read of 1 only with a low phase of at least 10.30 ns, and
 dout1 has no latch to hold a word that was not resolved when clk1 rose. Were the low phase long enough, the
 capture would still need 4.25 ns of lateness, over the 2.5 ns offset limit and over the earliest change that
-bounds it from above. At tt a window is open. On the worst read at tt in release 1.2 (run r31,
-``u_tbuf_a0.u_macro/dout1[30]`` to ``u_tbuf_a0.rd_data_q[30]``, -0.589 ns on the measured views with 5% OCV),
-clk1 falls at the macro 1.913 ns after the clock edge and the macro takes 6.145 ns to dout1 at 12 fF, with no
-repair cell on the wire, while the capture flop's clock rises 1.628 ns after the edge, 0.29 ns before the
-macro's clk1. A capture about 0.6 ns later would meet the read, and would stay within the 1.09 ns bound at ff
-(about 0.4 ns there). It is not built: a late offset on tbuf_rd took u_tbuf_a0's captures over the 3.5 ns
+bounds it from above. At tt a window is open. On the worst read at tt in release 1.3 (run r32,
+``u_tbuf_b1.u_macro/dout1[3]`` to ``u_tbuf_b1.rd_data_q[3]``, -0.623 ns on the measured views with 5% OCV),
+clk1 falls at the macro 2.160 ns after the clock edge and the macro takes 6.147 ns to dout1 at 11 fF, with no
+repair cell on the wire, while the capture flop's clock rises 1.812 ns after the edge, 0.35 ns before the
+macro's clk1. A capture about 0.65 ns later would meet the read, and would stay within the 1.09 ns bound at ff
+(about 0.45 ns there). It is not built: a late offset on tbuf_rd took u_tbuf_a0's captures over the 3.5 ns
 insertion limit (run r30), and the early sram_clk trunk of run r24 broke the skew, clock-pin slew and pulse-width
-targets (run r29b). The read at tt therefore stays a listed miss of the analysis, 249 of 256 bits, against
+targets (run r29b). The read at tt therefore stays a listed miss of the analysis, 256 of 256 bits, against
 1.373 ns placed with the logic (runs r29 and r30) and 0.731 ns in run r28, whose flow sized the capture path on
 the measured views.
 
