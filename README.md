@@ -43,8 +43,8 @@ Every row above the clean-signal rows is release 1.3's, from run r32 (`make sign
 at each corner on that corner's own extraction (the kit's maximum rules at ss, minimum at ff). Timing, IR drop,
 power, cells and mutants are the sign-off command's, and insertion, skew, slew, offsets, read capture and hold
 buffers are the schedule report's ([Skew schedule](doc/schedule.rst)). Figures that rest on the typical-only SRAM
-view are estimates. Power on the sustained workload at tt_025C_1v80 is 107.3 mW, of which the SRAMs take 74.7 mW. The picture is drawn by
-`scripts/layout_picture.py` from r32's final DEF.
+view are estimates. Power on the sustained workload at tt_025C_1v80 is 107.3 mW, of which the SRAMs take
+74.7 mW. The picture is drawn by `scripts/layout_picture.py` from r32's final DEF.
 
 The clean-signal rows are the testbench's runs and the model's rates (design review, row S20). The measured-view
 rows are the analysis on the SRAM views measured from the macro's extracted layout, from `make sram-paths` on the
@@ -65,12 +65,13 @@ extraction from routing on (run r32). A chip integrates release 1.3 from its com
 
 Open in release 1.3:
 
-- The schedule report misses three of the clock tree's targets on the kit's maximum extraction at ss: core_clk
-  insertion (3.531 ns against 3.5 ns), skew outside the groups (0.702 ns against 0.6 ns), and the late offsets of
-  ref_rd and farrow_coef, which stand over the 0.082 ns of headroom that insertion leaves. The eight clock gates of
+- On the kit's maximum extraction at ss the clock tree misses two of the requirements' targets, core_clk
+  insertion (3.531 ns against 3.5 ns) and skew outside the groups (0.702 ns against 0.6 ns), and the schedule
+  report also lists the late offsets of ref_rd and farrow_coef, which stand over the 0.082 ns of headroom that
+  insertion leaves them. The eight clock gates of
   the correlator's delay line land about 0.4 ns early on the routed maximum extraction, and their balance cells
   are not of the width that the routed balance can change (specification, Skew schedule; run r32). `make signoff`
-  therefore exits 1 on its schedule step.
+  therefore fails on its schedule step.
 - On a clean signal the lock rests on the largest metric of one search, 4 or more samples from the symbol's end in
   7.9% of acquisitions, and with such a lock 1.4% of 40-symbol runs at the reset configuration still release a
   symbol with the locked flag low (row S20). Taking the lock from the median of three laps' peaks would bring that
