@@ -131,7 +131,20 @@ The project's checks of ``make signoff``: the schedule report failed on its four
 all 8 chains, the four-state run saw 0 unknown outputs in 160,000 core cycles, the SRAM hold check gave the bounds
 2.730 ns at ss and 1.090 ns at ff, and ``make sram-paths`` wrote 138 figures with 9 missed.
 
-RELEASE_LINES
+The ``--release`` run passed every check of the ``--record`` run again, the record check among them, which holds
+the build's figures to runs/signoff.csv (25 minutes at 8 threads, beside the CI run); its last lines:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1474 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS angora_trd: 31 passed; not applicable: frozen, levels, faults
+
+CI then passed from a clean clone of commit d7fe959 with an empty HOME (10 passed, 541 s).
+
 
 
 The measured views

@@ -96,7 +96,7 @@ by 0.13 ns on 19 address pins (run r25), which later releases meet.
 **Release 1.0** is commit fa22fc2 (tag v1.0, run r18). Its antenna check judged nothing at the macro pins, and
 read with the flow's SRAM LEF its layout breaks the met4 side-area ratio on six write-data nets (run r20).
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 93dcb6a with an empty HOME in 536 s
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit d7fe959 with an empty HOME in 541 s
 ("10 passed, 0 failed"), against its aim of 20 minutes.
 
 ## Building
