@@ -44,7 +44,7 @@ def main():
 NOISE_THRESHOLD = 8
 # samples from the input count at an acquire command to the float model's entry
 ACQUIRE_LATENCY = 3
-NOISE_CASE = Case('acq_noise', 155, 11, 700, Channel(25, 1500.0, 0.0, first_sample=8080),
+NOISE_CASE = Case('acq_noise', 150, 11, 700, Channel(25, 1500.0, 0.0, first_sample=8080),
                   note='noise alone until symbol 0, with acquire commands at the listed input samples')
 # The third command lands about 720 positions into the search that the second one started, before it decides.
 NOISE_ACQUIRES = (2352, 5040 + ACQUIRE_LATENCY, 6912 + ACQUIRE_LATENCY)
@@ -88,10 +88,12 @@ def search(front, entry, threshold, until):
             return None
         sums = front.correlation(first, last)
         metrics = metric(sums)
-        best = int(np.argmax(metrics))
+        chosen = front.selection(first, last)
+        best = int(np.argmax(chosen))
         acquisition.peak = first + best
         acquisition.metric = metrics[best]
-        acquisition.runner_up = np.max(np.delete(metrics, best))
+        acquisition.selection = chosen[best]
+        acquisition.runner_up = np.max(np.delete(chosen, best))
         acquisition.angle = np.angle(sums[best])
         acquisition.search_end = last
         if metrics[best] >= threshold / 256 * 128 * front.power[acquisition.peak]:

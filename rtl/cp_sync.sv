@@ -49,6 +49,7 @@ module cp_sync
   localparam int SECTION_DEPTH = LINE_DEPTH / LINE_SECTIONS;
   localparam int SUM_W = 23;
   localparam int METRIC_W = SUM_W;
+  localparam int SELECT_W = SUM_W + 2;
   localparam logic [10:0] SEARCH_LAST = 11'(SYMBOL_LEN - 1);
   localparam logic [7:0]  PEAK_AGE = 8'(CP_LEN);
   localparam logic [6:0]  BACKOFF_MIN = 7'd6;
@@ -88,9 +89,12 @@ module cp_sync
   logic signed [PRODUCT_W-1:0] product_iq;
   logic signed [PRODUCT_W-1:0] square_i;
   logic signed [PRODUCT_W-1:0] square_q;
+  logic signed [PRODUCT_W-1:0] partner_square_i;
+  logic signed [PRODUCT_W-1:0] partner_square_q;
   logic signed [PRODUCT_W:0]   product_re_full;
   logic signed [PRODUCT_W:0]   product_im_full;
   logic signed [PRODUCT_W:0]   power_full;
+  logic signed [PRODUCT_W:0]   partner_power_full;
 
   logic        scaled_valid;
   logic [LINE_SECTIONS-1:0] line_clk;
@@ -98,10 +102,13 @@ module cp_sync
   logic signed [15:0] scaled_re;
   logic signed [15:0] scaled_im;
   logic [15:0] power;
+  logic [15:0] partner_power;
+  logic [16:0] pair_power;
 
   // delay line and moving sum
   logic signed [15:0] section_in_re [LINE_SECTIONS+1];
   logic signed [15:0] section_in_im [LINE_SECTIONS+1];
+  logic [15:0] section_in_power [LINE_SECTIONS+1];
   logic [7:0]  line_count;
   logic [7:0]  real_count;
   logic [7:0]  real_count_next;
@@ -109,8 +116,10 @@ module cp_sync
   logic        delta_eligible;
   logic signed [16:0] delta_re;
   logic signed [16:0] delta_im;
+  logic signed [16:0] delta_power;
   logic signed [SUM_W-1:0] sum_re;
   logic signed [SUM_W-1:0] sum_im;
+  logic [SUM_W-1:0] sum_power;
   logic        sum_valid;
   logic        sum_eligible;
   logic        sum_track;
@@ -126,11 +135,16 @@ module cp_sync
   logic [SUM_W-2:0] mag_abs_im;
   logic signed [SUM_W-1:0] mag_re;
   logic signed [SUM_W-1:0] mag_im;
+  logic [SUM_W-1:0] mag_power;
   logic        order_valid;
   logic [SUM_W-2:0] larger;
   logic [SUM_W-2:0] smaller;
+  logic [SUM_W-1:0] order_power;
+  logic [SUM_W-1:0] blended;
+  logic [SUM_W-1:0] close_magnitude;
   logic        metric_valid;
   logic [METRIC_W-1:0] metric;
+  logic signed [SELECT_W-1:0] select;
 
   // peak search
   mode_t       mode;
@@ -149,6 +163,7 @@ module cp_sync
   logic        best_early_next;
   logic        best_old;
   logic [METRIC_W-1:0] best_metric;
+  logic signed [SELECT_W-1:0] best_select;
   logic [10:0] best_pos;
   logic signed [SUM_W-1:0] best_re;
   logic signed [SUM_W-1:0] best_im;
@@ -270,31 +285,38 @@ module cp_sync
     product_iq <= operand_i * partner_q;
     square_i <= operand_i * operand_i + PRODUCT_HALF;
     square_q <= operand_q * operand_q;
+    partner_square_i <= partner_i * partner_i + PRODUCT_HALF;
+    partner_square_q <= partner_q * partner_q;
     product_real <= operand_real;
   end
 
   assign product_re_full = (PRODUCT_W + 1)'(product_ii) + (PRODUCT_W + 1)'(product_qq);
   assign product_im_full = (PRODUCT_W + 1)'(product_qi) - (PRODUCT_W + 1)'(product_iq);
   assign power_full = (PRODUCT_W + 1)'(square_i) + (PRODUCT_W + 1)'(square_q);
+  assign partner_power_full = (PRODUCT_W + 1)'(partner_square_i) + (PRODUCT_W + 1)'(partner_square_q);
 
   always_ff @(posedge clk) begin
     scaled_re <= 16'(product_re_full >>> PRODUCT_SHIFT);
     scaled_im <= 16'(product_im_full >>> PRODUCT_SHIFT);
     power <= 16'(power_full >>> PRODUCT_SHIFT);
+    partner_power <= 16'(partner_power_full >>> PRODUCT_SHIFT);
     scaled_real <= product_real;
   end
 
-  // product delay line
+  // product and power delay line
   // The line is never cleared. Its tail is subtracted only once 128 products have entered since the last
-  // entry to acquisition, which is the same as clearing it, without a clear on 4,096 flops.
-  // The line shifts once a sample, so its 4,096 flops run on gated clocks rather than behind enables.
+  // entry to acquisition, which is the same as clearing it, without a clear on 6,144 flops.
+  // The line shifts once a sample, so its 6,144 flops run on gated clocks rather than behind enables.
   // One gate for each section of the line keeps every gated branch of the clock tree shallow.
+  assign pair_power = 17'(power) + 17'(partner_power);
   assign section_in_re[0] = scaled_re;
   assign section_in_im[0] = scaled_im;
+  assign section_in_power[0] = pair_power[16:1];
 
   for (genvar section = 0; section < LINE_SECTIONS; section++) begin : g_line
     logic signed [15:0] line_re [SECTION_DEPTH];
     logic signed [15:0] line_im [SECTION_DEPTH];
+    logic [15:0] line_power [SECTION_DEPTH];
 
     trd_clock_gate u_line_gate (
       .clk     (clk),
@@ -306,14 +328,17 @@ module cp_sync
     always_ff @(posedge line_clk[section]) begin
       line_re[0] <= section_in_re[section];
       line_im[0] <= section_in_im[section];
+      line_power[0] <= section_in_power[section];
       for (int k = 1; k < SECTION_DEPTH; k++) begin
         line_re[k] <= line_re[k-1];
         line_im[k] <= line_im[k-1];
+        line_power[k] <= line_power[k-1];
       end
     end
 
     assign section_in_re[section+1] = line_re[SECTION_DEPTH-1];
     assign section_in_im[section+1] = line_im[SECTION_DEPTH-1];
+    assign section_in_power[section+1] = line_power[SECTION_DEPTH-1];
   end
 
   assign real_count_next = real_count + 8'(scaled_real && !real_count[7]);
@@ -335,22 +360,26 @@ module cp_sync
     if (scaled_valid) begin
       delta_re <= 17'(scaled_re) - (line_count[7] ? 17'(section_in_re[LINE_SECTIONS]) : 17'sd0);
       delta_im <= 17'(scaled_im) - (line_count[7] ? 17'(section_in_im[LINE_SECTIONS]) : 17'sd0);
+      delta_power <= 17'(section_in_power[0]) - (line_count[7] ? 17'(section_in_power[LINE_SECTIONS]) : 17'd0);
       delta_eligible <= real_count_next[7];
       energy_delta <= 17'(power) - 17'(energy[25:10]);
     end
   end
 
-  // moving sum, the single-cycle loop
+  // moving sums, the single-cycle loop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_re <= '0;
       sum_im <= '0;
+      sum_power <= '0;
     end else if (acq_restart) begin
       sum_re <= '0;
       sum_im <= '0;
+      sum_power <= '0;
     end else if (delta_valid) begin
       sum_re <= sum_re + SUM_W'(delta_re);
       sum_im <= sum_im + SUM_W'(delta_im);
+      sum_power <= sum_power + SUM_W'(delta_power);
     end
   end
 
@@ -372,7 +401,10 @@ module cp_sync
     end
   end
 
-  // magnitude, max + min / 2
+  // magnitude, max + min / 2, and the selection metric
+  // A peak is chosen by |S| less the mean power of both windows, which on a clean signal is largest exactly at
+  // the symbol's end, where |S| alone is flat over several samples. |S| is taken there as the larger of max and
+  // 7/8 max + min / 2, within 3% at any angle, since an error of the magnitude scales the power term against it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mag_valid <= 1'b0;
@@ -396,10 +428,16 @@ module cp_sync
       mag_re <= sum_re;
       mag_im <= sum_im;
     end
+    mag_power <= sum_power;
     larger <= (mag_abs_re >= mag_abs_im) ? mag_abs_re : mag_abs_im;
     smaller <= (mag_abs_re >= mag_abs_im) ? mag_abs_im : mag_abs_re;
+    order_power <= mag_power;
     metric <= METRIC_W'(larger) + METRIC_W'(smaller >> 1);
+    select <= $signed({2'b00, close_magnitude}) - $signed({2'b00, order_power});
   end
+
+  assign blended = SUM_W'(larger) - SUM_W'(larger >> 3) + SUM_W'(smaller >> 1);
+  assign close_magnitude = (blended > SUM_W'(larger)) ? blended : SUM_W'(larger);
 
   // peak search: at least 1,152 positions in acquisition, the window around B - 1 in tracking
   // An acquisition peak counts only with 128 searched positions on each side of it. One among the first 128 may
@@ -408,7 +446,7 @@ module cp_sync
   assign track_position = metric_valid && mode == MODE_TRACK && sum_track && sum_pos >= window_low
                           && sum_pos <= window_high;
   assign search_first = acquire_position ? (search_count == 11'd0) : (sum_pos == window_low);
-  assign better = search_first || metric > best_metric;
+  assign better = search_first || select > best_select;
   assign best_age_next = better ? 8'd0 : best_age + 8'(best_age != PEAK_AGE);
   assign best_early_next = better ? search_count < 11'(CP_LEN) : best_early;
   assign best_old = best_age_next == PEAK_AGE;
@@ -443,6 +481,7 @@ module cp_sync
   always_ff @(posedge clk) begin
     if ((acquire_position || track_position) && better) begin
       best_metric <= metric;
+      best_select <= select;
       best_pos <= sum_pos;
       best_re <= mag_re;
       best_im <= mag_im;

@@ -41,7 +41,7 @@ module angora_trd_tb;
   localparam real RELOCK_FREQUENCY_TOLERANCE = 4.0;
   localparam real OFFSET_FREQUENCY_TOLERANCE = 40.0;
   localparam int LOCK_SEEN_WITHIN = 24;
-  localparam int CLEAN_LOCK_TOLERANCE = 3;
+  localparam int CLEAN_LOCK_TOLERANCE = 1;
   localparam int CLEAN_SYMBOLS = 40;
   localparam real WORD_PER_HZ = 16777216.0 / 4.096e6;
 

@@ -31,7 +31,7 @@ CASES = [
          note='sustained input, index wraps from 4095 to 0, write TRACK = 0x0F10 before the first sample'),
     Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10), index_step=(8, 2)),
     Case('acq_r1_p1900', 124, 10, 1000, Channel(25, 1900.0, 0.0, first_sample=785)),
-    Case('acq_r513_m1900', 116, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273)),
+    Case('acq_r513_m1900', 120, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273)),
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
                                           jump_delay=300),
          note='the delay grows by 300 samples in the body of symbol 6'),
@@ -50,7 +50,7 @@ CASES = [
          Settings(soft_shift=4),
          note='write DETECT = 0x14 before the first sample; the carrier phase steps by 2 rad where symbol 6 starts, '
               'so the pilot errors of symbol 6 saturate'),
-    Case('clean_b16_w8', 830, 46, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11),
+    Case('clean_b16_w8', 3085, 46, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11),
          note='no noise; input 1,140 ends a symbol, and the search from reset starts on the falling side of its peak, '
               'which is higher than the next peak'),
     Case('clean_b29_w3', 401, 58, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300, jump_sample=300 + 44 * c.SYMBOL + 600,
@@ -257,7 +257,7 @@ def case_text(result):
         f'search = samples {acquisition.entry + 1151} to {acquisition.entry + 2302}',
         f'peak = sample {acquisition.peak}, end of symbol '
         f'{int(round((transmit_times(case.channel, acquisition.peak + 1)[acquisition.peak] + 1) / c.SYMBOL)) - 1}',
-        f'peak_margin_percent = {100 * (1 - acquisition.runner_up / acquisition.metric):.2f}',
+        f'peak_margin_percent = {100 * (acquisition.selection - acquisition.runner_up) / acquisition.metric:.2f}',
         f'first_swap = after sample {acquisition.first_swap} = {acquisition.peak} + '
         f'{(acquisition.first_swap - acquisition.peak + s.backoff)} - {s.backoff}',
         f'start_phase_r = ({acquisition.first_swap} - 1023) mod 1024 = {acquisition.start_phase}',

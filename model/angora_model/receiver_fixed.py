@@ -406,11 +406,13 @@ class Block:
         self.restarts = []
         self.line_re = [0] * 128
         self.line_im = [0] * 128
+        self.line_power = [0] * 128
         self.line_head = 0
         self.line_count = 0
         self.real_count = 0
         self.sum_re = 0
         self.sum_im = 0
+        self.sum_power = 0
         self.energy = 0
         self.mode = ACQUIRE
         self.acq_active = True
@@ -559,11 +561,15 @@ class Block:
         scaled_re = wrap((operand[0] * partner[0] + half + operand[1] * partner[1]) >> shift, 16)
         scaled_im = wrap((operand[1] * partner[0] + half - operand[0] * partner[1]) >> shift, 16)
         power = ((operand[0] ** 2 + half + operand[1] ** 2) >> shift) & 0xFFFF
+        partner_power = ((partner[0] ** 2 + half + partner[1] ** 2) >> shift) & 0xFFFF
+        pair_power = (power + partner_power) >> 1
         tail = self.line_head
         delta_re = scaled_re - (self.line_re[tail] if self.line_count >= 128 else 0)
         delta_im = scaled_im - (self.line_im[tail] if self.line_count >= 128 else 0)
+        delta_power = pair_power - (self.line_power[tail] if self.line_count >= 128 else 0)
         self.line_re[tail] = scaled_re
         self.line_im[tail] = scaled_im
+        self.line_power[tail] = pair_power
         self.line_head = (tail + 1) % 128
         self.line_count = min(self.line_count + 1, 128)
         self.real_count = min(self.real_count + int(real), 128)
@@ -573,9 +579,11 @@ class Block:
         if not self.restart_within(edge, edge):
             self.sum_re = wrap(self.sum_re + delta_re, 23)
             self.sum_im = wrap(self.sum_im + delta_im, 23)
-        self.at(sample + METRIC_DELAY, 0, self.search, self.sum_re, self.sum_im, eligible, f, track, self.energy)
+            self.sum_power = (self.sum_power + delta_power) & ((1 << 23) - 1)
+        self.at(sample + METRIC_DELAY, 0, self.search, self.sum_re, self.sum_im, self.sum_power, eligible, f, track,
+                self.energy)
 
-    def search(self, edge, sum_re, sum_im, eligible, f, track, energy):
+    def search(self, edge, sum_re, sum_im, sum_power, eligible, f, track, energy):
         sample = edge - METRIC_DELAY
         if self.restart_within(sample + 1, edge):
             return
@@ -585,15 +593,18 @@ class Block:
         magnitude_im = sum_im ^ -1 if sum_im < 0 else sum_im
         larger, smaller = max(magnitude_re, magnitude_im), min(magnitude_re, magnitude_im)
         metric = larger + (smaller >> 1)
+        # the peak is chosen by |S|, within 3% at any angle, less the mean power of both windows
+        blended = (larger - (larger >> 3) + (smaller >> 1)) & ((1 << 23) - 1)
+        select = max(larger, blended) - sum_power
         deciding = self.deciding_from <= edge <= self.deciding_until
         acquire = self.mode == ACQUIRE and eligible and not deciding
         tracked = self.mode == TRACK and track and low <= f <= high
         if not (acquire or tracked):
             return
         first = self.search_count == 0 if acquire else f == low
-        better = first or metric > self.best[0]
+        better = first or select > self.best[5]
         if better:
-            self.best = (metric, f, sum_re, sum_im, self.output_count - 1)
+            self.best = (metric, f, sum_re, sum_im, self.output_count - 1, select)
 
         # an acquisition peak needs 128 searched positions on each side, else the search starts again
         restart = False
@@ -622,7 +633,7 @@ class Block:
         if self.restart_within(edge, edge):
             return
         s = self.config
-        metric, position, best_re, best_im, _ = best
+        metric, position, best_re, best_im, _, _ = best
 
         # a tracked peak on an edge misses only as the third in a row on that edge
         same_edge = side != 0 and side == self.edge_side
@@ -675,7 +686,7 @@ class Block:
         self.ref_pending = False
         self.line_count = 0
         self.real_count = 0
-        self.sum_re = self.sum_im = 0
+        self.sum_re = self.sum_im = self.sum_power = 0
         self.mode = ACQUIRE
         self.deciding_until = -1
         self.acq_active = True

@@ -57,6 +57,7 @@ class Acquisition:
     write_index: int
     peak: int = -1
     metric: float = 0.0
+    selection: float = 0.0
     runner_up: float = 0.0
     threshold: float = 0.0
     angle: float = 0.0
@@ -128,10 +129,27 @@ class FrontEnd:
         running = np.concatenate([[0], np.cumsum(products)])
         return running[128:] - running[:-128]
 
+    def window_power(self, first, last):
+        # mean of the two windows' power, each over the 128 samples of the sum
+        products_first = first - 127
+        current = np.abs(self.output[products_first:last + 1]) ** 2
+        delayed = np.abs(self.output[products_first - 1024:last + 1 - 1024]) ** 2
+        running = np.concatenate([[0], np.cumsum((current + delayed) / 2)])
+        return running[128:] - running[:-128]
+
+    def selection(self, first, last):
+        return close_magnitude(self.correlation(first, last)) - self.window_power(first, last)
+
 
 def metric(sums):
     real, imag = np.abs(sums.real), np.abs(sums.imag)
     return np.maximum(real, imag) + np.minimum(real, imag) / 2
+
+
+def close_magnitude(sums):
+    real, imag = np.abs(sums.real), np.abs(sums.imag)
+    larger, smaller = np.maximum(real, imag), np.minimum(real, imag)
+    return np.maximum(larger, 7 * larger / 8 + smaller / 2)
 
 
 def window_limits(settings):
@@ -147,7 +165,7 @@ def search_peak(front, first):
     while True:
         if not front.extend(start + c.SYMBOL - 1):
             return None
-        metrics = list(metric(front.correlation(start, start + c.SYMBOL - 1)))
+        metrics = list(front.selection(start, start + c.SYMBOL - 1))
         best = 0
         count = 0
         while True:
@@ -155,7 +173,7 @@ def search_peak(front, first):
             if count == len(metrics):
                 if not front.extend(start + count):
                     return None
-                metrics.append(metric(front.correlation(start + count, start + count))[0])
+                metrics.append(front.selection(start + count, start + count)[0])
             if metrics[count] > metrics[best]:
                 best = count
             if count - best < PEAK_AGE:
@@ -228,10 +246,12 @@ class FloatReceiver:
                 search_first, search_last = searched
                 sums = front.correlation(search_first, search_last)
                 metrics = metric(sums)
-                best = int(np.argmax(metrics))
+                chosen = front.selection(search_first, search_last)
+                best = int(np.argmax(chosen))
                 acquisition.peak = search_first + best
                 acquisition.metric = metrics[best]
-                acquisition.runner_up = np.max(np.delete(metrics, best))
+                acquisition.selection = chosen[best]
+                acquisition.runner_up = np.max(np.delete(chosen, best))
                 acquisition.threshold = s.lock_threshold / 256 * 128 * front.power[acquisition.peak]
                 acquisition.angle = np.angle(sums[best])
                 acquisition.search_end = search_last
@@ -264,7 +284,7 @@ class FloatReceiver:
                 window.input_position = front.positions[end]
                 sums = front.correlation(check_first, check_last)
                 metrics = metric(sums)
-                best = int(np.argmax(metrics))
+                best = int(np.argmax(front.selection(check_first, check_last)))
                 window.peak_position = check_first + best
                 threshold = s.lock_threshold / 256 * 128 * front.power[window.peak_position]
                 # a peak on an edge misses only as the third in a row on that edge
