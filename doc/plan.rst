@@ -91,7 +91,10 @@ Number formats
 ~~~~~~~~~~~~~~
 
 Samples after the mixer and interpolator are 16-bit two's complement I and Q, scaled by 8 against the ADC's 12-bit
-values, so the magnitude of any sample stays below 23,170 and cannot overflow the transform. The shared multiplier
+values, so the magnitude of a mixer output stays below 23,170. Between full-scale samples the cubic overshoots by up
+to a quarter (20,470 on a rail, a magnitude below 29,000), which the transform takes without overflow, since the
+magnitude of a butterfly's outputs never exceeds the largest of its inputs. The correlator holds its operands at
+its own limit (Correlator). The shared multiplier
 width ``MULT_W`` (12 to 16, planned 14) sets the width of sine and twiddle tables, interpolator coefficients and
 the operands that the correlator and the detector round their inputs to. Transform buffers always hold 16-bit I
 (bits 31:16) and Q (bits 15:0). MULT_W is 14: the first synthesis gave 36,573 cells at 14 and 33,632 at 12, and
@@ -154,14 +157,25 @@ one address in one cycle in any SRAM.
 Correlator
 ~~~~~~~~~~
 
-Each sample gives the product p[n] = r[n] conj(r[n - 1,024]), with both operands rounded to MULT_W bits. A
-128-deep delay line of products feeds the moving sum S[n] = S[n - 1] + p[n] - p[n - 128], which is a single-cycle
-loop. The metric is ``|S|`` by the approximation ``max(|Re|, |Im|) + min(|Re|, |Im|) / 2``. A leaky average E of ``|r|^2``
-(time constant 1,024 samples) gives the reference level: a peak counts when ``|S|`` is at least LOCK_THRESHOLD / 256
-times 128 E. Each product is shifted right by 2 MULT_W - 18 with rounding, so the largest product of two samples below
-23,170 fits 16-bit I and Q, and the sum is 23 bits. The delay line
-shifts once a sample on a clock gated by the product strobe. The sum holds S[n] nine cycles after the sample's
-strobe, and the magnitude registers (mag_*) load from it in that cycle.
+Each sample gives the product p[n] = r[n] conj(r[n - 1,024]) and the pair power
+q[n] = (|r[n]|^2 + |r[n - 1,024]|^2) / 2, with both operands rounded to MULT_W bits. A 128-deep delay line of
+products and pair powers feeds the moving sums S[n] = S[n - 1] + p[n] - p[n - 128] and P[n] = P[n - 1] + q[n] -
+q[n - 128], which are single-cycle loops. The metric is ``|S|`` by the approximation
+``max(|Re|, |Im|) + min(|Re|, |Im|) / 2``. A leaky average E of ``|r|^2`` (time constant 1,024 samples) gives the
+reference level: a peak counts when its metric is at least LOCK_THRESHOLD / 256 times 128 E.
+
+The peak search does not keep the largest metric. It keeps the position with the largest selection value
+M = ``|S|`` - P, where ``|S|`` is taken here as the larger of ``max(|Re|, |Im|)`` and
+``7/8 max(|Re|, |Im|) + min(|Re|, |Im|) / 2`` (within 3% of ``|S|`` at any angle). ``|S|`` never exceeds P, and the two
+are equal only where both windows hold the same samples, so on a clean signal M is largest exactly at a symbol's last
+sample. ``|S|`` alone is flat over several samples there, because each step of the sum adds or removes one sample's
+energy, and its largest value lies up to several samples from the end. An error e of the magnitude weighs P against
+``|S|`` by 1 / (1 + e), which is why the coarse metric is not used for M.
+
+Each operand is held within 2^(MULT_W - 2) - 1 after its rounding (4,095), and each product and power is shifted
+right by 2 MULT_W - 18 with rounding, so the largest product fits 16-bit I and Q, and each sum is 23 bits. The pair power keeps 16 bits after its halving. The delay line
+shifts once a sample on a clock gated by the product strobe. The sums hold S[n] and P[n] nine cycles after the
+sample's strobe, and the magnitude registers (mag_*) load from them in that cycle.
 
 Acquisition and lock
 ~~~~~~~~~~~~~~~~~~~~
@@ -176,7 +190,7 @@ In acquisition the fill buffer is written circularly from wherever its write ind
 sample is written at index 0 of buffer A. The product line and
 the sum are cleared on entry, and products are zero until the fill buffer has been written 1,024 times since entry,
 so no unwritten or stale word reaches the sum. From then the correlator reads the fill buffer at the index about to
-be written. The peak search starts once the sum holds 128 real products and keeps the largest metric. It decides
+be written. The peak search starts once the sum holds 128 real products and keeps the largest M. It decides
 once it has covered 1,152 positions and 128 positions have followed the kept peak, so that a peak near the end of
 the search is followed over its top. A kept peak among the first 128 positions of the search may be the falling
 side of an earlier symbol end, so once 128 positions have followed it the search starts again at the next
@@ -202,15 +216,11 @@ of detector mode also starts with one reference-loading symbol.
 
 In tracking the period stays 1,152 samples. The expected peak is at f = B - 1 of each lap, and the search covers
 f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interpolator, so the window never moves
-by a whole sample while locked. A tracked peak below its threshold is a miss. On a clean signal the largest ``|S|``
-of a lap lies up to several samples from the symbol's end and moves from lap to lap, because each step of the sum
-adds or removes one sample's energy. A peak on an edge of the window is therefore a miss only when the tracked
-peaks of the two laps before it were on the same edge, and a timing slip out of the window misses from its third
-lap on. W is at least 5 and B at least 6. In about 990,000 laps of clean signals through the bit-exact
-correlator, with the window centred on the symbol's end, three edge peaks in a row on one edge were never seen from
-W = 5 on, and the single-edge rates at W = 5 (1.04% low, 1.45% high) give about 4e-6 a lap. The lock itself is
-the largest metric of one search, which lies 4 or more samples from the symbol's end in 7.9% of clean acquisitions,
-and with such a lock a clean signal can still miss (:doc:`design_review`, row S20).
+by a whole sample while locked. A tracked peak below its threshold is a miss, and so is a peak on an edge of the
+window when the tracked peaks of the two laps before it were on the same edge. A single lap whose peak lands on an
+edge therefore costs nothing, and a timing slip out of the window misses from its third lap on. W is at least 5
+and B at least 6. On a clean signal the lock and every tracked peak lie on the symbol's last sample or next to it
+(:doc:`design_review`, row S20).
 
 Detection
 ---------

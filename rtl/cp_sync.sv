@@ -41,6 +41,7 @@ module cp_sync
   // operand rounding to MULT_W bits, and product scaling to 16 bits
   localparam int ROUND_SHIFT = 16 - MULT_W;
   localparam int ROUND_HALF = (ROUND_SHIFT > 0) ? (1 << (ROUND_SHIFT - 1)) : 0;
+  localparam logic signed [16:0] OPERAND_LIMIT = 17'((1 << (MULT_W - 2)) - 1);
   localparam int PRODUCT_W = 2 * MULT_W;
   localparam int PRODUCT_SHIFT = 2 * MULT_W - 18;
   localparam logic signed [PRODUCT_W-1:0] PRODUCT_HALF = PRODUCT_W'(1) <<< (PRODUCT_SHIFT - 1);
@@ -229,16 +230,30 @@ module cp_sync
     end
   end
 
+  // The interpolator overshoots full scale by up to a quarter, so each rounded operand is held within
+  // 2^(MULT_W - 2) - 1, whose square with its partner's still fits a 16-bit product.
+  function automatic logic signed [MULT_W-1:0] operand_of(logic [15:0] value);
+    logic signed [16:0] rounded;
+    rounded = (17'($signed(value)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT;
+    if (rounded > OPERAND_LIMIT) begin
+      return MULT_W'(OPERAND_LIMIT);
+    end
+    if (rounded < -OPERAND_LIMIT) begin
+      return MULT_W'(-OPERAND_LIMIT);
+    end
+    return MULT_W'(rounded);
+  endfunction
+
   // current sample, rounded and held for its delayed partner
   always_ff @(posedge clk) begin
     if (smp_valid) begin
-      sample_i <= MULT_W'((17'($signed(smp_i)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
-      sample_q <= MULT_W'((17'($signed(smp_q)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
+      sample_i <= operand_of(smp_i);
+      sample_q <= operand_of(smp_q);
     end
   end
 
-  assign delayed_i = MULT_W'((17'($signed(corr_i)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
-  assign delayed_q = MULT_W'((17'($signed(corr_q)) + 17'(ROUND_HALF)) >>> ROUND_SHIFT);
+  assign delayed_i = operand_of(corr_i);
+  assign delayed_q = operand_of(corr_q);
 
   // valid chain up to the sum
   always_ff @(posedge clk or negedge rst_n) begin

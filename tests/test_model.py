@@ -18,6 +18,7 @@ from angora_model import receiver_float  # noqa: E402
 from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expected_soft, float_windows,  # noqa: E402
                                 loops_part, simulate, symbol_end, write_case, write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
+from angora_model.transmitter import CREST_FACTOR  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
 GENERATOR = 'model/gen_cases.py'
@@ -92,8 +93,10 @@ def test_soft_bit_statistics(name):
     assert soft.min() >= -8 and soft.max() <= 7
     shift = run.case.settings.soft_shift
     magnitude = np.mean(np.abs(soft))
+    # d = X conj(R) grows with the square of the input level, whose reference is an rms of 512 per component
+    level = (CREST_FACTOR / run.case.channel.crest_factor) ** 2
     if shift == 10:
-        assert 1.8 < magnitude < 2.8
+        assert 1.8 * level < magnitude < 2.8 * level
         assert abs(np.mean(soft > 0) - 0.5) < 0.05
     else:
         assert np.mean((soft == 7) | (soft == -8)) > 0.9
@@ -404,3 +407,24 @@ def test_noise_case_commands_restart_the_block():
     result, (_, _, edges) = noise_result()
     assert len(result.block.locks) == 3
     assert len(result.block.restarts) == len(edges)
+
+
+def test_correlator_operand_limit(monkeypatch):
+    # full-scale rails overshoot in the cubic: (-A, A, A, -A) at mu = 1/2 gives 1.25 A
+    top = fixed.interpolate(-16376, 16376, 16376, -16376, 1 << (fixed.MULT_W - 2))
+    assert top > 20000
+    limit = (1 << (fixed.MULT_W - 2)) - 1
+    assert fixed.correlator_operand(top) == limit and fixed.correlator_operand(-top) == -limit
+    assert fixed.correlator_operand(16381) == limit and fixed.correlator_operand(16382) == limit
+    # the product of a sample with itself then stays positive in 16 bits, as r conj(r) must at the peak
+    shift = 2 * fixed.MULT_W - 18
+    product = (2 * limit * limit + (1 << (shift - 1))) >> shift
+    assert fixed.wrap(product, 16) == product
+    unheld = (top + 2) >> 2
+    assert fixed.wrap((2 * unheld * unheld + (1 << (shift - 1))) >> shift, 16) < 0
+    # the traffic case drives the limit, so the bench compares it with the RTL
+    held = []
+    plain = fixed.correlator_operand
+    monkeypatch.setattr(fixed, 'correlator_operand', lambda value: held.append(abs(value) > 16381) or plain(value))
+    simulate(next(case for case in CASES if case.name == 'traffic'))
+    assert sum(held) == 68

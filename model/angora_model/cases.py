@@ -39,7 +39,9 @@ CASES = [
                                             second_path_delay=7),
          Settings(coherent=True), note='write CONTROL = 0x3 before the first lock, and 0x1 once two symbols have left',
          mode_switch_release=2),
-    Case('traffic', 107, 10, 123, Channel(25, 100.0, -10.0, first_sample=650)),
+    Case('traffic', 107, 10, 123, Channel(25, 100.0, -10.0, first_sample=650, crest_factor=3.0),
+         note='ADC rms 682 per component, so the interpolator overshoots full scale and the correlator holds 68 '
+              'operands at its limit'),
     Case('track_b64_w63', 108, 10, 64, Channel(25, -500.0, 0.0, first_sample=200),
          Settings(backoff=64, window=63),
          note='write TRACK = 0x3F40 before the first sample reaches the correlator, because the write restarts acquisition'),

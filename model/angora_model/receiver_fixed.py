@@ -134,6 +134,12 @@ def interpolate(a, b, c_, d, mu, fraction=MULT_W - 1):
     return wrap((87381 * sixfold + (1 << 18)) >> 19, 16)
 
 
+def correlator_operand(value, mult_w=MULT_W):
+    # rounded to MULT_W bits, and held where the square of two operands fits the 16-bit product
+    limit = (1 << (mult_w - 2)) - 1
+    return min(max((value + (1 << (SAMPLE_BITS - mult_w - 1))) >> (SAMPLE_BITS - mult_w), -limit), limit)
+
+
 def round_operand(values, mult_w=MULT_W):
     drop = SAMPLE_BITS - mult_w
     return wrap_array((np.asarray(values, np.int64) + (1 << (drop - 1))) >> drop, mult_w)
@@ -535,8 +541,8 @@ class Block:
             self.at(edge + SYMBOL_READY, 1, self.start_detection, buffer[0].copy(), buffer[1].copy(), reference_load,
                     edge, self.window_end_output)
 
-        operand = [wrap((v + 2) >> 2, MULT_W) for v in (y_i, y_q)]
-        partner = [wrap((v + 2) >> 2, MULT_W) for v in partner] if partner else [0, 0]
+        operand = [correlator_operand(v) for v in (y_i, y_q)]
+        partner = [correlator_operand(v) for v in partner] if partner else [0, 0]
         self.at(edge + 8, 0, self.correlate, operand, partner, corr_read, f, track)
 
     def swap(self, number):
