@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements before design work began, and again by a second reading of the
 plan and requirements. Rows S9 to S18 come from a review of a clock chopper for the macros' clk1, which the plan
 specified and has since dropped (plan, SRAM clock), by a reader of the requirements and the plan who had no part in
-the change. Rows S19 and S20 are faults found in release 1.2: the ADC drop counter across a core reset, and the
-acquisition and tracking rules on a clean signal, with the rules that replace them. Each row gives a failing case
+the change. Rows S19 and S20 are faults found in release 1.2 and, for S20, still in release 1.3: the ADC drop
+counter across a core reset, and the acquisition and tracking rules on a clean signal, with the rules that replace
+them. Rows S21 to S26 come from a review of the new peak choice of row S20, again by a reader of the requirements
+and the plan who had no part in the change. Each row gives a failing case
 that the review showed, its severity, the fix now in the specification (or the reason for none), the test or run
 that covers it, and where that stands. A row is closed only when its test or run exists in the project and passes,
 or, for rows S10 to S17, because the chopper that they review is not built (S9).
@@ -316,29 +318,93 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - serious
      - On a clean signal the receiver locked late and then missed. Acquisition kept the largest metric of 1,152
        positions from wherever the search started, so a search that started 9 samples after a symbol's end kept
-       that peak's falling side when the next peak was lower (clean_b16_w8: 15,712 against 15,526 in PEAK's units),
-       and one that ended just before a peak kept its rising side. Tracking missed on every peak on a window edge,
-       although the largest ``|S|`` of a clean lap lies 1 sample from the end in 38% of laps, 2 or 3 in 19%, 4 or
-       more in 7.9%, and up to 35 in about 990,000 laps of the bit-exact correlator. With the lock on the end,
-       0.61% of laps put it on an edge at W = 8 and 18% at W = 2, and 22% of 40-symbol runs at the reset
-       configuration released a symbol with the locked flag low (28% with the lock that one search gives).
-       Release 1.2 locked
-       clean_b16_w8 9 samples late, released 7 of 37 symbols with the locked flag low and lost lock once, and
-       released 5 of 41 low in clean_b29_w3 (B = 29, W = 3).
-     - A decided acquisition peak has 128 searched positions on each side: the search decides once it has covered
-       1,152 positions and 128 have followed the kept peak, and starts again after a kept peak among its first 128
-       positions. A tracked peak on an edge misses only as the third in a row on that edge, and TRACK holds W at 5
-       or more and B at 6 or more (plan, Acquisition and lock). The lock is still the largest metric of one search,
-       4 or more samples from the end in 7.9% of clean acquisitions and 8 or more in 1.2%. No further change is
-       made here. Taking the lock from the median of the peaks of three laps would bring these to 0.7% and 0.02%.
-     - Bench runs markers (clean_b16_w8) and backpressure (clean_b29_w3), each with one lock within 3 samples of
+       that peak's falling side when the next peak was lower, and one that ended just before a peak kept its
+       rising side. Tracking missed on every peak on a window edge, although the largest ``|S|`` of a clean lap
+       lies several samples from the end in a quarter of laps, because each step of the sum adds or removes one
+       sample's energy: over 80,000 clean laps through the correlator's integer arithmetic it lay on the end in
+       35%, 2 or more samples off in 27%, 4 or more in 7.7%, and up to 23. Release 1.2 locked clean_b16_w8 9
+       samples late and released 5 of 41 symbols low in clean_b29_w3 (B = 29, W = 3). With the rules of release
+       1.3 (decided peaks searched 128 positions on each side, the edge rule), the lock was still the largest
+       metric of one search: the present clean_b16_w8, whose deciding search has its largest metric 7 samples
+       before the end, locks there on that release's cp_sync, misses once and releases a symbol with the locked
+       flag low.
+     - The search keeps the position of the largest M = ``|S|`` - P, where P is the mean power of the two
+       windows, which is largest exactly at a symbol's end on a clean signal (plan, Correlator). A decided peak
+       still has 128 searched positions on each side, a tracked peak on an edge misses only as the third in a
+       row on that edge, and TRACK holds W at 5 or more and B at 6 or more (plan, Acquisition and lock).
+     - Bench runs markers (clean_b16_w8) and backpressure (clean_b29_w3), each with one lock within 1 sample of
        a symbol's end, no symbol with the locked flag low, nothing lost and 40 tracked symbols, then in
        clean_b29_w3 a slip of 20 samples that must lose lock from its third edge peak on. Bench run acq_noise,
        whose signal search reaches 1,152 positions 17 samples before a peak and must follow it over its top.
-       tests/test_model.py on both clean cases and on the limits of TRACK.
-     - open: the three runs pass, and all three fail on the cp_sync of release 1.2 (acq_noise locks 17 samples
-       early, on the rising side). Over about 990,000 clean laps with the
-       lock on the end no edge miss was seen from W = 5 on (4.2e-6 a lap estimated at W = 5). With the lock that
-       one search gives, 1.4% of 40-symbol runs at W = 8 still release a symbol with the locked flag low and 0.9%
-       lose lock, all from locks several samples off the end. A slip out of the window now keeps the locked flag
-       for two more laps (verification, Known gaps)
+       tests/test_model.py on both clean cases (every tracked peak within a sample of B - 1) and on the limits
+       of TRACK.
+     - closed: the runs pass. markers fails on the cp_sync of release 1.3 (lock 7 samples early, 810 checks),
+       and markers, backpressure and acq_noise fail on that of release 1.2. Over the same 80,000 clean laps M
+       was largest on the symbol's end in 99.96% and one sample early in the rest. In 200 clean 46-symbol runs of the
+       bit-exact model at the reset configuration and 200 at W = 5, all without carrier offset, every lock fell on
+       the end, and no tracked peak missed (at some offsets the lock lands up to 2 samples early, row S23).
+   * - S21
+     - moderate
+     - Between full-scale samples the cubic interpolator overshoots by up to a quarter: rails of (-A, A, A, -A)
+       with A = 16,376 at mu = 1/2 give 20,470, whose operand of 5,118 squares to 51,180 after the shift and
+       wraps the 16-bit product negative. At a symbol's end that takes 65,536 out of S but not out of P. With
+       the ADC at an rms of 2,048 per component a floating model of the plan put M within 8 samples of the end
+       in 96.0% of symbols (worst 45), against 100% without the wrap. The plan's claim that every sample stays
+       below a magnitude of 23,170 did not hold after the interpolator.
+     - The correlator holds each rounded operand within 2^(MULT_W - 2) - 1 (4,095), so every product fits. The
+       plan's number formats state the overshoot, which the transform takes since a butterfly's outputs never
+       exceed the largest magnitude of its inputs.
+     - tests/test_model.py (the worst overshoot, with and without the limit). The traffic case runs at an ADC
+       rms of 682, where 55 interpolated samples pass the limit and the lock's sums hold one of them.
+     - open: the model's test passes, but no bench run shows the limit in the RTL. The operands that traffic
+       takes to the limit lose at most one LSB there and change no compared figure, and a cp_sync without the
+       limit passes every run (verification, Known gaps).
+   * - S22
+     - minor
+     - The plan said that ``|S|`` never exceeds P. That holds for the exact magnitude, but the approximation that
+       M uses reads up to 0.78% high (at 29.7 degrees), so M at a clean symbol's end is positive by up to 0.78%
+       of P. A build that takes M as unsigned, or clamps it at zero, would break at the true peak.
+     - The plan states that M is signed and may exceed zero by up to 0.8% of P. The RTL forms it in 25 signed
+       bits.
+     - Bench runs on every case, whose locks and tracked peaks must equal the model's.
+     - closed: the runs pass
+   * - S23
+     - minor
+     - At carrier offsets where the angle of S sits near a corner of the magnitude approximation (14 or 45
+       degrees, near 156, 500 and 844 Hz), a clean lock lands 1 or 2 samples before the symbol's end, against
+       the plan's "exactly at a symbol's last sample". Tracked peaks, taken after the lock angle has been
+       removed, lie on the end, so they then sit up to 2 samples from the window's centre for the whole lock.
+     - No change to the RTL: with W at 5 or more the offset leaves at least 3 samples to either edge. The plan
+       states the bound. A vectoring CORDIC for M's magnitude would remove it at the cost of a pipeline stage.
+     - tests/test_model.py at 0, 156, 500 and 844 Hz (within 2 samples early, and on the end at 0 Hz).
+     - closed: the test passes
+   * - S24
+     - moderate
+     - A second path that arrives later and stronger moves the lock to that path's symbol end, so the transform
+       takes samples of the first path's next symbol: with a path 60 samples later at 1.1 times the first at
+       25 dB, the window ends more than B = 16 samples past the first path's end in 86% of acquisitions (81% with
+       the old metric). If the later path grows stronger after lock, the new rule loses lock more often (55
+       losses in 4,000 laps at 1.5 times, against 4 to 11 with the old metric), and acquisition then finds the
+       later path.
+     - No change: a prefix correlator finds the strongest path's timing under either metric, and the case lies
+       outside the channels that the requirements state. B can be raised with TRACK: B of about 64 keeps both
+       lock positions free of the next symbol for paths up to 64 samples apart.
+     - None in the project; the figures come from the review's own model of the plan.
+     - open: no test
+   * - S25
+     - moderate
+     - The plan's floorplan and clock sections still counted the 128-deep line at 4,096 flops on eight gates of
+       512. With the power lane it holds 6,144, each gate drives 768, and synthesis gives about 3,000 more cells.
+     - The plan's floorplan, clock and area figures are those of the new line (plan, Correlator, Floorplan).
+     - The flow's cell count and the sign-off size check; the schedule report's branch figures.
+     - closed: see the run record of the release
+   * - S26
+     - moderate
+     - After a handoff jump out of the window with a low LOCK_THRESHOLD, the receiver keeps lock on noise for
+       a long time: at 16 (1/16 of 128 E) the peak on noise passes in 80% of laps and sits on an edge in only
+       28%, so loss of lock takes 360 to 490 laps (about 0.1 s), and the passing laps feed noise to the pilot
+       loops. At 32 it takes 11 laps and at 48 about 5. The old metric took longer still.
+     - No change to the RTL: the reset value is 128, and the interface states that a threshold below 48 can hold
+       a lost lock on noise for hundreds of laps.
+     - None in the project; the figures come from the review's own model of the plan.
+     - open: no test

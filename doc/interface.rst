@@ -348,7 +348,8 @@ Registers
      - 15:0 LOCK_THRESHOLD, 19:16 LOSS_COUNT
      - 0x4_0080
      - RW
-     - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1)
+     - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1). Below about 48,
+       a peak on noise passes often enough that a lock lost in a handoff can stand for hundreds of laps
    * - 0x03
      - TRACK
      - 6:0 BACKOFF, 14:8 WINDOW
@@ -397,7 +398,8 @@ Registers
      - 15:0 metric, 26:16 position
      -
      - RO
-     - Peak of the last search, in acquisition or tracking, whether it passed the threshold or not
+     - Last search's peak, in acquisition or tracking, whether it passed the threshold or not: the metric
+       (``|S| >> 4``, saturated) and position f of the position that the search kept (plan, Correlator)
    * - 0x14
      - SYMBOLS
      - 15:0

@@ -170,7 +170,12 @@ M = ``|S|`` - P, where ``|S|`` is taken here as the larger of ``max(|Re|, |Im|)`
 are equal only where both windows hold the same samples, so on a clean signal M is largest exactly at a symbol's last
 sample. ``|S|`` alone is flat over several samples there, because each step of the sum adds or removes one sample's
 energy, and its largest value lies up to several samples from the end. An error e of the magnitude weighs P against
-``|S|`` by 1 / (1 + e), which is why the coarse metric is not used for M.
+``|S|`` by 1 / (1 + e), so M takes the closer approximation: over carrier offsets up to 500 Hz the coarse one moved
+a clean peak off the end in 3% of laps of a floating-point model, the closer one in 0.6%. M is signed, since the
+approximation reads up to 0.8% high and M at a clean symbol's end can exceed zero by as much of P. Where the angle
+of S lies near a corner of the approximation (near 14 and 45 degrees, carrier offsets near 156, 500 and 844 Hz) a
+clean lock can land 1 or 2 samples before the end. Tracked peaks, once the NCO has taken the lock angle, lie on the
+end.
 
 Each operand is held within 2^(MULT_W - 2) - 1 after its rounding (4,095), and each product and power is shifted
 right by 2 MULT_W - 18 with rounding, so the largest product fits 16-bit I and Q, and each sum is 23 bits. The pair power keeps 16 bits after its halving. The delay line
@@ -219,8 +224,8 @@ f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interp
 by a whole sample while locked. A tracked peak below its threshold is a miss, and so is a peak on an edge of the
 window when the tracked peaks of the two laps before it were on the same edge. A single lap whose peak lands on an
 edge therefore costs nothing, and a timing slip out of the window misses from its third lap on. W is at least 5
-and B at least 6. On a clean signal the lock and every tracked peak lie on the symbol's last sample or next to it
-(:doc:`design_review`, row S20).
+and B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples before it
+(Correlator), and every tracked peak on that sample (:doc:`design_review`, rows S20 and S23).
 
 Detection
 ---------
@@ -520,7 +525,7 @@ leaves a centre channel of 266.56 um. Columns are 80 um apart, because each macr
    * - 0 to 1,020
      - Port wires of the ADC interface only
    * - 1,020 to 1,480
-     - The correlator's delay line (4,096 flops on eight clock gates), y = 357 to 877 um
+     - The correlator's delay line (6,144 flops on eight clock gates), y = 357 to 877 um
    * - 1,480 to 1,769
      - Front end: adc_fifo, nco_mixer, farrow, the rest of cp_sync and cfg_port, against the macros' west ends
    * - 1,769 to 3,215
@@ -537,7 +542,7 @@ nearest the centroid of its sinks, so that its trunk climbs the gap to the centr
 macro, and the test pins stand beside it. The adc_clk domain (the FIFO's write side, the ADC input registers and
 their reset synchronizer) is held in a region at the east side of the west region (x = 1,500 to 1,755 um,
 y = 480 to 760 um), so that its clock tree stays short. The correlator's delay line is held in a region west of
-it (x = 1,020 to 1,480 um, y = 357 to 877 um). Left free, the placer spread its 4,096 shift flops along the
+it (x = 1,020 to 1,480 um, y = 357 to 877 um). Left free, the placer spread its shift flops along the
 strips above and below the macro rows, up to 1,600 um apart, so that each of its eight clock gates drove
 flops across half the die. In the region each gate drives about 200 x 400 um.
 
@@ -545,7 +550,7 @@ The outline is fixed by the 46% utilization and the 4:1 ratio, and the eight mac
 so about 1,700 um of the west end is left after the macro columns. The rest of the logic stays in the centre
 channel beside the macros that it reads and writes, because every unit there is tied to its SRAMs by 32 to 64
 wires a port, and moving a unit west would lengthen those wires and the clock tree by the same distance. The
-delay line has only its 32-bit input and output and the clock, so it is the unit that can use the west area. Macros have a 10 um halo and soft blockages at the mouths
+delay line has only its 48-bit input and output and the clock, so it is the unit that can use the west area. Macros have a 10 um halo and soft blockages at the mouths
 of the column gaps. Repair caps every net at 500 um of wire. Signals use met1 to met4.
 
 Each SRAM's 32 read-capture registers (``rd_data_q``) stand in one row 12 um beyond its port-1 edge, in the
@@ -851,7 +856,7 @@ Clocks and modes
 
 Each functional clock passes a clock mux (``trd_clock_mux``) that selects scan_clk while test_mode is high. Clock
 gates (``trd_clock_gate``, sky130_fd_sc_hd__sdlclkp) stop the transform and detector datapaths when idle, clock
-the correlator's 4,096-flop delay line once a sample, and open on scan_en. Crossings use ``trd_sync`` (two flops) and the Gray FIFO. Crossings and reset inputs carry a maximum
+the correlator's 6,144-flop delay line once a sample (768 flops a gate), and open on scan_en. Crossings use ``trd_sync`` (two flops) and the Gray FIFO. Crossings and reset inputs carry a maximum
 delay of one core period with the hold check removed.
 
 Clock tree

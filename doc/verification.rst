@@ -186,17 +186,18 @@ Clean signals
 ~~~~~~~~~~~~~
 
 The cases clean_b16_w8 and clean_b29_w3 carry 46 and 58 symbols without noise, frequency or sample-rate offset,
-at an rms of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers inputs
-1,149 to 2,300 and starts 9 samples after that peak, on its falling side. There the bit-exact metric is 15,712 in
-PEAK's units, and the largest after it, at the next symbol's end (input 2,292), is 15,526. clean_b29_w3 runs at
-B = 29 with WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and five of its first 43
-tracked peaks lie on an edge of the window, never three in a row on one edge. In the body of symbol 44 the delay
-then shrinks by 20 samples. The lap across the jump misses on its threshold, the next peak lies 4 samples early,
-and the six after it lie on the low edge: the first two pass, the next four miss, and lock is lost and found again
-at the symbol's end.
+at an rms of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers
+inputs 1,149 to 2,300 and starts 9 samples after that peak, on its falling side, where the metric is 9.7% above
+the largest metric after it. The search that decides holds its largest metric at input 2,285, 7 samples before the
+end at 2,292 (both in the floating-point model), and the lock must take that end. clean_b29_w3 runs at B = 29 with
+WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and every one of its tracked peaks
+before the jump lies on B - 1. In the body of symbol 44 the delay then shrinks by 20 samples. The lap across the
+jump correlates nowhere in the window and misses on its threshold with its peak on the low edge, and the five
+after it lie on that edge too: the first passes, the next four miss, and lock is lost and found again at the
+symbol's end.
 
-The markers and backpressure runs on these cases must see exactly one lock before any timing jump, within 3
-samples of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
+The markers and backpressure runs on these cases must see exactly one lock before any timing jump, within 1
+sample of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
 Up to the jump no symbol may leave with the locked flag low, and none may be missing except those that DROPS
 counts. After the jump of clean_b29_w3 the run must see one more lock and two locked symbols after it, as in the
 handoff run. Every lock must also equal the model's, as in every modelled run.
@@ -205,20 +206,21 @@ handoff run. Every lock must also equal the model's, as in every modelled run.
    :header-rows: 1
 
    * - Run
-     - cp_sync of release 1.2
+     - cp_sync of release 1.3
      - cp_sync now
    * - markers (clean_b16_w8)
-     - Lock at position 1,151, 9 samples late. 7 of 37 released symbols with the locked flag low, one loss of
-       lock, 9 positions missing. 612 checks fail
+     - Lock at position 1,135, 7 samples early. The symbol at position 24 leaves with the locked flag low. 810
+       checks fail
      - Lock at 1,142, the symbol's end (input 2,292). 42 symbols released, all locked. Passes
    * - backpressure (clean_b29_w3)
-     - Before the jump, 5 of 39 released symbols with the locked flag low, where DROPS counts 2. 561 checks fail
+     - Lock at 301, on the end, but decided 28 samples before the model's search ends. 124 checks fail, on that
+       and on what follows from it
      - Lock at 301, the symbol's end (input 1,451). Before the jump 39 symbols released, all locked, 2 dropped
        and counted. Lock lost 6 laps after the jump and found again. Passes
 
 The other runs of the old cp_sync fail too, on lock figures, since every case was generated again by the new
-rules. A copy of the present cp_sync whose record of a low-edge peak is never set keeps the lock through the jump
-of clean_b29_w3 and fails the backpressure run (156 checks), which is the one run with three edge peaks in a row.
+rule. A copy of the present cp_sync whose record of a low-edge peak is never set keeps the lock through the jump
+of clean_b29_w3 and fails the backpressure run (231 checks), which is the one run with three edge peaks in a row.
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -277,8 +279,9 @@ detected on noise, so the loops learn nothing from it and each lock adds only it
 
 The fourth search starts at sample 8,063 and has covered 1,152 positions at sample 9,214, 17 samples before the
 signal's first symbol ends, when its kept peak is still on the rising side. It goes on until 128 positions have
-followed the peak at 9,231 and decides after sample 9,361. The cp_sync of release 1.2 decided at 9,214 on the
-rising side, with PEAK position 0 and metric 15,603 against the model's 17 and 18,969. A search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
+followed the peak at 9,231 and decides after sample 9,361. A copy of the present cp_sync that decides at the
+1,152nd position, as release 1.2 did, locks at 9,214 on the rising side, with PEAK position 0 and metric 17,387
+against the model's 17 and 19,420, and fails acq_noise (43 checks) and no other run. A search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
 copy of the RTL, kept outside the repository, whose search count is not cleared at entry or lock failed the run
 that way in its earlier form, when the third command came about 960 positions into the third search: the signal
 lock was seen at sample 9,421, and the loops' words and the soft bits of the next symbol differed from the
@@ -500,16 +503,20 @@ Known gaps
   registers that the reset clears. A sat_clk reset asserted at the sat_clk edge after a marker is taken, while a
   second marker arrives, can open that enable for a moment as req_q and frame_q clear, and change index_q before
   the core takes the first marker's index. The check does not report this, and no run covers it.
-- After a timing slip out of the window the receiver keeps the locked flag for two more laps. In clean_b29_w3
-  symbol 45, whose reference window holds the jump, leaves locked with 294 wrong bits, which the model gives too
-  (``bit_errors_expected``), and the loops learn from its pilot errors. The tests in tests/test_model.py therefore
-  hold the two models together only up to that symbol.
-- On a clean signal the lock is the largest metric of one search, which lies 4 or more samples from the symbol's
-  end in 7.9% of acquisitions. With such a lock edge misses are no longer rare: 1.4% of 40-symbol runs at W = 8
-  release a symbol with the locked flag low, and 0.9% lose lock. Both clean cases lock on the end, so no run shows
-  it (:doc:`design_review`, row S20). These rates, and the edge rates in the plan, were measured on about 990,000
-  clean laps with the bit-exact model's correlator arithmetic (mixer at phase 0, no loop updates), in scripts
-  that are not kept in the project.
+- After a timing slip out of the window the receiver keeps the locked flag for one lap after the lap across the
+  jump. In clean_b29_w3 symbol 44, whose window holds the jump, leaves with the locked flag low and 443 wrong bits,
+  and symbol 45 leaves locked with 409 wrong bits. The model gives both (``bit_errors_expected``). The loops learn
+  about -22 ppm from their pilot errors, so that symbol 54, after the relock, still leaves with 4 wrong bits. The
+  tests in tests/test_model.py therefore hold the two models together only up to the jump.
+- The clean-signal rates of the design review (row S20) come from scripts outside the project, which are not
+  kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
+  loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset.
+- No bench run shows the correlator's operand limit in the RTL. The traffic case takes 55 interpolated samples past
+  the limit, but each loses at most one LSB there and changes no compared figure, so a cp_sync without the limit
+  passes every run (:doc:`design_review`, row S21). tests/test_model.py shows the limit in the model only.
+- tests/test_model.py holds the floating-point model's second lock of clean_b29_w3 as an expected failure. After
+  the slip the loops have learned about -22 ppm from the slipped symbol, and that lock lands 69 LSB from the
+  carrier offset, over the bench's 40 LSB. The fixed-point model's lock, which the bench compares, lands 7 LSB off.
 - Mutants (seed-0 draw, sign-off run with the clean cases in markers and backpressure and the rising-side search
   of acq_noise): 29 of 30 drawn over all modules are caught (26 needed) and 19 of 20 in control logic (14
   needed). Line coverage is 1,442 of 1,450 and branch coverage 600 of 609. The twelve runs take 30.6 s together. The survivor over all modules sets bit 11 of TRANSFORM to 0, which

@@ -44,7 +44,7 @@ def main():
 NOISE_THRESHOLD = 8
 # samples from the input count at an acquire command to the float model's entry
 ACQUIRE_LATENCY = 3
-NOISE_CASE = Case('acq_noise', 150, 11, 700, Channel(25, 1500.0, 0.0, first_sample=8080),
+NOISE_CASE = Case('acq_noise', 408, 11, 700, Channel(25, 1500.0, 0.0, first_sample=8080),
                   note='noise alone until symbol 0, with acquire commands at the listed input samples')
 # The third command lands about 720 positions into the search that the second one started, before it decides.
 NOISE_ACQUIRES = (2352, 5040 + ACQUIRE_LATENCY, 6912 + ACQUIRE_LATENCY)

@@ -18,7 +18,8 @@ from angora_model import receiver_float  # noqa: E402
 from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expected_soft, float_windows,  # noqa: E402
                                 loops_part, simulate, symbol_end, write_case, write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
-from angora_model.transmitter import CREST_FACTOR  # noqa: E402
+from angora_model.cases import CLEAN  # noqa: E402
+from angora_model.transmitter import CREST_FACTOR, Channel, make_burst  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
 GENERATOR = 'model/gen_cases.py'
@@ -428,3 +429,19 @@ def test_correlator_operand_limit(monkeypatch):
     monkeypatch.setattr(fixed, 'correlator_operand', lambda value: held.append(abs(value) > 16381) or plain(value))
     simulate(next(case for case in CASES if case.name == 'traffic'))
     assert sum(held) == 68
+
+
+@pytest.mark.parametrize('offset_hz', [0.0, 156.0, 500.0, 844.0])
+def test_clean_selection_near_the_end_at_carrier_offsets(offset_hz):
+    # the magnitude approximation's corners can pull the chosen position up to two samples early
+    found = []
+    for seed in range(4):
+        burst = make_burst(7000 + seed, 12, 0, Channel(CLEAN, offset_hz, 0.0, first_sample=0), 12 * c.SYMBOL)
+        front = receiver_float.FrontEnd(burst.adc_i, burst.adc_q, 0.0, 0.0)
+        front.extend(12 * c.SYMBOL - 10)
+        for symbol in range(1, 11):
+            end = (symbol + 1) * c.SYMBOL - 1
+            found.append(int(np.argmax(front.selection(end - 64, end + 64))) - 64)
+    assert all(-2 <= offset <= 0 for offset in found)
+    if offset_hz == 0.0:
+        assert all(offset == 0 for offset in found)
