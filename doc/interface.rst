@@ -249,7 +249,8 @@ after its reset input rises is dropped and not counted.
      - The FIFO is emptied on both sides, the ADC input registers clear, and the core enters acquisition. Samples
        that arrive during the reset are dropped without being counted, and the ADC drop counter clears.
    * - sat_rst_n
-     - A marker in flight is lost. The symbol waiting for it leaves late (on the next marker) or on overflow.
+     - A marker in flight is lost, unless the core has already seen its request, and then it is taken with its own
+       index. The symbol waiting for a lost marker leaves late (on the next marker) or on overflow.
        Markers that arrive during the reset are not taken and not counted, and the marker drop counter clears.
 
 Soft-bit stream

@@ -469,6 +469,18 @@ their enable from write_ready, wr_bin and the read pointer's synchronizers, whic
 the reset synchronizers are not crossings, since both flops of each share one reset, and the clock gates and
 cfg_port see only registers of the core_clk domain.
 
+A register that keeps its value through its own domain's reset on purpose is listed in the file as kept, with its
+reason. Any register of its next-value cone that the reset clears can take its reset value at the reset's edge on
+its own, so a kept register passes only when a register that no reset clears holds it at that edge: for some value
+of that register, its next value is its present value whatever the other bits of the cone. The check enumerates the
+cone (at most 16 bits) to show it. The one kept register is u_sat_if.index_q, which sat_rst_n leaves alone because
+a request that the reset cuts short can still be taken. Its load waits for req_hold_q, req_q one sat_clk cycle
+earlier, which no reset clears. On release 1.3's sat_if.sv, whose load read frame_q, valid_q, req_q and ack_sat
+alone, the check fails on index_q (``make negative``), since clearing req_q and ack_sat at the reset's edge could
+open the load while a second marker was sampled. The check does not show that req_hold_q holds the value that
+blocks the load whenever an index is pending; that follows from req_q falling only on ack_sat, at least two
+sat_clk cycles before ack_sat falls.
+
 Checks on broken inputs
 -----------------------
 
@@ -498,11 +510,6 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
-- The reset-domain crossing check takes sat_if's index_q into the sat_clk reset domain, although it keeps its value
-  through a sat_clk reset so that a request cut short by that reset can still be taken. Its load enable comes from
-  registers that the reset clears. A sat_clk reset asserted at the sat_clk edge after a marker is taken, while a
-  second marker arrives, can open that enable for a moment as req_q and frame_q clear, and change index_q before
-  the core takes the first marker's index. The check does not report this, and no run covers it.
 - After a timing slip out of the window the receiver keeps the locked flag for one lap after the lap across the
   jump. In clean_b29_w3 symbol 44, whose window holds the jump, leaves with the locked flag low and 443 wrong bits,
   and symbol 45 leaves locked with 409 wrong bits. The model gives both (``bit_errors_expected``). The loops learn

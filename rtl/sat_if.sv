@@ -15,6 +15,7 @@ module sat_if (
   logic        valid_q;
   logic [11:0] symbol_q;
   logic        req_q;
+  logic        req_hold_q;
   logic [11:0] index_q;
   logic        ack_sat;
   logic        idle;
@@ -68,9 +69,15 @@ module sat_if (
     end
   end
 
-  // the index keeps its value through a sat_clk reset, because a request cut short by that reset can still be taken
+  // The index keeps its value through a sat_clk reset, because a request cut short by that reset can still be
+  // taken. Its load also waits for req_hold_q, which the reset leaves alone, so that req_q and ack_sat clearing
+  // at the reset's edge cannot open the load while a pending index is still to be taken.
   always_ff @(posedge sat_clk) begin
-    if (frame_q && valid_q && idle) begin
+    req_hold_q <= req_q;
+  end
+
+  always_ff @(posedge sat_clk) begin
+    if (frame_q && valid_q && idle && !req_hold_q) begin
       index_q <= symbol_q;
     end
   end

@@ -9,6 +9,7 @@ import subprocess
 import sys
 import tomllib
 from collections import defaultdict
+from itertools import product
 from pathlib import Path
 
 GATES = {"$_BUF_", "$_NOT_", "$_AND_", "$_OR_", "$_XOR_", "$_NAND_", "$_NOR_", "$_XNOR_", "$_ANDNOT_", "$_ORNOT_",
@@ -34,7 +35,7 @@ def load_config(path):
         config = tomllib.loads(path.read_text())
     except (OSError, tomllib.TOMLDecodeError) as error:
         fail(f"cannot read {path}: {error}")
-    known = {"reset", "test_inputs", "synchronizer", "cell", "crossing"}
+    known = {"reset", "test_inputs", "synchronizer", "cell", "crossing", "kept"}
     unknown = sorted(set(config) - known)
     if unknown:
         fail(f"{path}: unknown keys {', '.join(unknown)}")
@@ -43,6 +44,9 @@ def load_config(path):
     for entry in config.get("crossing", []):
         if not entry.get("to") or not entry.get("from") or not entry.get("reason", "").strip():
             fail(f"{path}: a listed crossing needs to, from and a reason")
+    for entry in config.get("kept", []):
+        if not entry.get("register") or not entry.get("reset") or not entry.get("reason", "").strip():
+            fail(f"{path}: a kept register needs register, reset and a reason")
     for entry in config.get("cell", []):
         if entry.get("kind") not in ("logic", "clock_gate", "memory"):
             fail(f"{path}: cell {entry.get('name')} has kind {entry.get('kind')}")
@@ -215,6 +219,96 @@ class Design:
             else:
                 return None
         return ports
+
+
+def evaluate(design, bit, values, memo):
+    """The value of a bit, given the values of the leaves of its cone."""
+    if bit in values:
+        return values[bit]
+    if bit in ("0", "1"):
+        return int(bit)
+    if bit in memo:
+        return memo[bit]
+    cell = design.cells[design.driver[bit]]
+    pins = {pin: evaluate(design, bits[0], values, memo) for pin, bits in cell["connections"].items()
+            if cell["port_directions"][pin] == "input"}
+    kind = cell["type"]
+    a, b = pins.get("A"), pins.get("B")
+    result = {
+        "$_BUF_": lambda: a, "$_NOT_": lambda: 1 - a, "$_AND_": lambda: a & b, "$_OR_": lambda: a | b,
+        "$_XOR_": lambda: a ^ b, "$_NAND_": lambda: 1 - (a & b), "$_NOR_": lambda: 1 - (a | b),
+        "$_XNOR_": lambda: 1 - (a ^ b), "$_ANDNOT_": lambda: a & (1 - b), "$_ORNOT_": lambda: a | (1 - b),
+        "$_MUX_": lambda: b if pins["S"] else a, "$_NMUX_": lambda: 1 - (b if pins["S"] else a),
+        "$_AOI3_": lambda: 1 - ((a & b) | pins["C"]), "$_OAI3_": lambda: 1 - ((a | b) & pins["C"]),
+        "$_AOI4_": lambda: 1 - ((a & b) | (pins["C"] & pins["D"])),
+        "$_OAI4_": lambda: 1 - ((a | b) & (pins["C"] | pins["D"])),
+    }[kind]()
+    memo[bit] = result
+    return result
+
+
+def leaves(design, bit):
+    """Register outputs, ports and constants that a bit's logic cone reads."""
+    found = set()
+    stack = [bit]
+    seen = set()
+    while stack:
+        bit = stack.pop()
+        if bit in seen or bit in ("0", "1", "x", "z"):
+            continue
+        seen.add(bit)
+        driver = design.driver.get(bit)
+        if bit in design.port_of or driver is None or driver in design.storage:
+            found.add(bit)
+        else:
+            stack.extend(design.inputs(driver))
+    return found
+
+
+def kept_problems(design, domains, config):
+    """A register that keeps its value through a reset may change at that reset's edge when its next value reads
+    registers that the reset clears: each of them can take its reset value at that edge on its own. It is safe
+    only if a register that no reset clears, sampled before the edge, holds it."""
+    problems = []
+    for entry in config.get("kept", []):
+        pattern = glob(entry["register"])
+        flops = [name for name in design.storage if design.storage[name][0] == "flop"
+                 and pattern.match(design.register(name))]
+        if not flops:
+            problems.append(f"kept register {entry['register']} matches no register")
+            continue
+        for name in flops:
+            if domains[name]:
+                problems.append(f"kept register {design.register(name)} has a reset")
+                continue
+            cell = design.cells[name]
+            q = cell["connections"]["Q"][0]
+            d = cell["connections"]["D"][0]
+            inputs = leaves(design, d)
+            cleared = [bit for bit in inputs if design.driver.get(bit) in design.storage
+                       and entry["reset"] in domains[design.driver[bit]]]
+            if not cleared:
+                continue
+            free = [bit for bit in inputs if bit != q and design.driver.get(bit) in design.storage
+                    and design.storage[design.driver[bit]][0] == "flop" and not domains[design.driver[bit]]]
+            order = sorted(inputs | {q}, key=str)
+            if len(order) > 16:
+                problems.append(f"kept register {design.register(name)}: its next value reads {len(order)} bits")
+                continue
+            held = False
+            for blocker in free:
+                for value in (0, 1):
+                    rest = [bit for bit in order if bit != blocker]
+                    if all(evaluate(design, d, dict(zip(rest, bits)) | {blocker: value}, {}) ==
+                           dict(zip(rest, bits))[q]
+                           for bits in product((0, 1), repeat=len(rest))):
+                        held = True
+            if not held:
+                sources = sorted({design.register(design.driver[bit]) for bit in cleared})
+                problems.append(f"kept register {design.register(name)} can change at the edge of {entry['reset']}: "
+                                f"its next value reads {', '.join(sources)}, and no register that the reset "
+                                f"leaves alone holds it")
+    return problems
 
 
 def reset_domains(design, config):
@@ -429,6 +523,11 @@ def main():
         if index not in used:
             failed += 1
             print(f"FAIL listed crossing into {item['to']} matches nothing")
+    kept = sorted(set(kept_problems(design, domains, config)))
+    for problem in kept:
+        failed += 1
+        print(f"FAIL {problem}")
+    print(f"{len(config.get('kept', []))} kept registers checked, {len(kept)} failed")
     print(f"{len(crossings)} reset-domain crossings: {through} into synchronizers, {waived} listed, {failed} failed")
     print(f"{failed} failed" if failed else "reset crossings PASS")
     sys.exit(1 if failed else 0)

@@ -221,6 +221,19 @@ else
     problems+=("could not make the broken copy of adc_fifo.sv")
 fi
 
+# the broken copy loads the satellite index without waiting for req_hold_q, as release 1.3 did
+mkdir -p "$work/release_sat_if"
+broken_rtl=${rtl_files/rtl\/sat_if.sv/$work/release_sat_if/sat_if.sv}
+[ "$broken_rtl" != "$rtl_files" ] || problems+=("rtl/sat_if.sv is not in the RTL file list")
+if sed 's/if (frame_q \&\& valid_q \&\& idle \&\& !req_hold_q) begin/if (frame_q \&\& valid_q \&\& idle) begin/' rtl/sat_if.sv \
+    > "$work/release_sat_if/sat_if.sv" && ! cmp -s rtl/sat_if.sv "$work/release_sat_if/sat_if.sv" &&
+    [ "$broken_rtl" != "$rtl_files" ]; then
+    fails release_sat_if 'FAIL kept register u_sat_if\.index_q can change at the edge of sat_rst_n' reset_crossings \
+        "$work/release_sat_if" "$broken_rtl"
+else
+    problems+=("could not make the broken copy of sat_if.sv")
+fi
+
 # cell count
 cell_count() {
     "$python" scripts/cell_count.py "$1" --lef "$cell_lef" --lef "$sram_lef"
