@@ -305,15 +305,21 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        wr_bin and the read pointer's synchronizers at once, and they fed the enable of drop_bin and drop_gray,
        which only the ADC reset clears. Each counter flop could resolve the enable on its own, so drop_bin took
        part of an increment (0x7F to 0xFF or 0x00 in place of 0x80), drop_gray disagreed with it, and the ADC
-       field of DROPS stayed wrong until an ADC reset.
+       field of DROPS stayed wrong until an ADC reset. The same family held in release 1.3 at sat_if's index_q,
+       which keeps its value through a sat_clk reset: its load read only registers that the reset clears, so
+       their clearing at the reset's edge could open it while a second marker was sampled and change a pending
+       index.
      - The drop decision passes a trd_sync on adc_clk that only the ADC reset clears, and the counter takes its
        enable from it, so a sample at the reset edge is counted once or not at all. Samples that meet the held
-       write side are still dropped and counted.
+       write side are still dropped and counted. index_q's load waits for req_hold_q, which no reset clears.
      - Reset-domain crossing check (``make reset-crossings``, in CI, and in ``make negative`` on a copy whose
-       counter takes the drop decision straight from the write side, as release 1.2's did); bench run reset_core with six core resets whose edges fall 0.3 ns from a sample's edges.
+       counter takes the drop decision straight from the write side, as release 1.2's did, and on a copy of
+       release 1.3's sat_if.sv); bench run reset_core with six core resets whose edges fall 0.3 ns from a
+       sample's edges.
      - closed: the check finds 8 crossings, 7 into synchronizers and the FIFO words listed, and fails release
        1.2 on drop_bin and drop_gray. DROPS rises by 4, 3, 4, 5, 3 and 3 over the six resets, as the bench counts.
-       A simulation without delays cannot show the metastable capture, so release 1.2 passes the run too
+       A simulation without delays cannot show the metastable capture, so release 1.2 passes the run too. The
+       check's kept registers fail release 1.3's sat_if.sv on index_q and pass this one
    * - S20
      - serious
      - On a clean signal the receiver locked late and then missed. Acquisition kept the largest metric of 1,152
