@@ -24,7 +24,7 @@ $(CTS_DB): $(STAMPS)/cts.sum
 	STAGE=cts $(PNR_RUN) -log $(BUILD)/cts/cts.log flow/cts.tcl > /dev/null || { tail -30 $(BUILD)/cts/cts.log; exit 1; }
 
 $(STAMPS)/route.sum: $(CTS_DB) FORCE
-	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version) $(ROUTE_LEAST_GLOBAL_SLACK) $(LATE_REPAIR_TIMING_OPTIONS))
+	$(call stamp,$(CTS_DB) $(BACKEND_COMMON) flow/route.tcl flow/clock_balance.tcl flow/settings/route.tcl $(CONSTRAINTS),$(shell $(PNR_TOOL) -version) $(ROUTE_LEAST_GLOBAL_SLACK) $(LATE_REPAIR_TIMING_OPTIONS))
 
 route: $(ROUTE_DB)
 $(ROUTE_DB): $(STAMPS)/route.sum

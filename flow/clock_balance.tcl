@@ -32,6 +32,30 @@ proc clock_cell_sinks {name} {
     return $found
 }
 
+# a clock cell's own delay, input to output, midway between early and late
+proc cell_delay {name} {
+    global setup_scene
+    set inst [[ord::get_db_block] findInst $name]
+    set times {}
+    foreach iterm [list [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}] \
+        [output_iterm $inst]] {
+        set pin [get_pins $name/[[$iterm getMTerm] getName]]
+        # the rising clock edge arrives as a rise or, behind an odd number of inverters, as a fall
+        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 $pin]
+        if {![regexp {\(core_clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+            error "no core_clk arrival at [get_full_name $pin]"
+        }
+        if {[string is double -strict $rise_late]} {
+            lappend times [expr {($rise_early + $rise_late) / 2.0}]
+        } elseif {[string is double -strict $fall_late]} {
+            lappend times [expr {($fall_early + $fall_late) / 2.0}]
+        } else {
+            error "no core_clk arrival at [get_full_name $pin]"
+        }
+    }
+    return [expr {[lindex $times 1] - [lindex $times 0]}]
+}
+
 proc mean_arrival {pin_names} {
     global setup_scene
     set times {}
@@ -73,10 +97,10 @@ proc balance_cells {name} {
     return $cells
 }
 
-# Brings each branch within branch_tolerance of the latest branch that has no delay cells: first the masters of
-# the delay cells that a branch has, nearest the branch first, removing those of a branch still late, then new
-# cells where it is still early. Returns the new cells.
-proc balance_branches {branches estimate {branch_cell_sizes {}}} {
+# Brings each branch within branch_tolerance of the latest branch that has no delay cells, or of a target that
+# the caller gives: first the masters of the delay cells that a branch has, nearest the branch first, removing
+# those of a branch still late, then new cells where it is still early. Returns the target and the new cells.
+proc balance_branches {branches estimate {branch_cell_sizes {}} {target ""}} {
     global branch_delay_cells branch_tolerance
     set block [ord::get_db_block]
     set sinks [dict create]
@@ -89,7 +113,9 @@ proc balance_branches {branches estimate {branch_cell_sizes {}}} {
             lappend free [dict get $means $name]
         }
     }
-    set target [tcl::mathfunc::max {*}[expr {[llength $free] > 0 ? $free : [dict values $means]}]]
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[expr {[llength $free] > 0 ? $free : [dict values $means]}]]
+    }
     puts [format "branch balance: target %.3f ns" $target]
     set added {}
     foreach name $branches {
@@ -113,8 +139,8 @@ proc balance_branches {branches estimate {branch_cell_sizes {}}} {
             $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
             set left [lindex $best 1]
 
-            # a branch still late loses the cell
-            if {$left < -$branch_tolerance} {
+            # a branch still late loses the cell, unless it would then land further from the target
+            if {$left < -$branch_tolerance && abs($left + [cell_delay $cell]) < abs($left)} {
                 set input_net [[$inst findITerm A] getNet]
                 set output_net [[output_iterm $inst] getNet]
                 foreach iterm [$output_net getITerms] {
@@ -190,7 +216,7 @@ proc balance_branches {branches estimate {branch_cell_sizes {}}} {
         }
     }
     eval $estimate
-    return $added
+    return [list $target $added]
 }
 
 # On routed wires a branch's delay cells change master only among cells of one width, so that no cell moves and
@@ -236,4 +262,82 @@ proc balance_routed {branches branch_tolerance} {
         }
     }
     return $changed
+}
+
+# mean rising-edge arrival at the setup scene of the unscheduled core_clk registers ("-") and of each group
+proc clock_means {} {
+    global setup_scene skew_groups
+    set group_of [dict create]
+    foreach {group patterns planned} $skew_groups {
+        foreach pin [group_clock_pins $patterns] {
+            dict set group_of [get_full_name $pin] $group
+        }
+    }
+    set sums [dict create]
+    set_mode $setup_scene
+    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "-"}]
+        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 $pin]
+        if {[regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
+            dict lappend sums $group [expr {($early + $late) / 2.0}]
+        }
+    }
+    return [dict map {group times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
+}
+
+proc remove_offset_cell {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[output_iterm $inst] getNet]
+    foreach iterm [$output_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output_net
+}
+
+# Late offsets on the extracted wires: each group's delay cells change size together, or go where the buffers
+# alone land nearer the plan. Without its delay cell a group lands earlier by that cell's own delay.
+proc retune_offsets {} {
+    global skew_groups offset_delay_cells setup_scene
+    set block [ord::get_db_block]
+    foreach {group patterns planned} $skew_groups {
+        if {$planned <= 0.0} continue
+        set delays {}
+        foreach inst [$block getInsts] {
+            if {[string match ${group}_delay_* [$inst getName]]} {
+                lappend delays $inst
+            }
+        }
+        if {[llength $delays] == 0} continue
+        set best ""
+        foreach master_name $offset_delay_cells {
+            foreach inst $delays {
+                $inst swapMaster [[ord::get_db] findMaster $master_name]
+            }
+            set means [clock_means]
+            set achieved [expr {[dict get $means $group] - [dict get $means -]}]
+            if {$best eq "" || abs($achieved - $planned) < abs([lindex $best 1] - $planned)} {
+                set best [list $master_name $achieved]
+            }
+        }
+        foreach inst $delays {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+        }
+        set means [clock_means]
+        set achieved [expr {[dict get $means $group] - [dict get $means -]}]
+        set cell_delays [lmap inst $delays { cell_delay [$inst getName] }]
+        set without [expr {$achieved - [tcl::mathop::+ {*}$cell_delays] / [llength $cell_delays]}]
+        if {abs($without - $planned) < abs($achieved - $planned)} {
+            foreach inst $delays {
+                remove_offset_cell [$inst getName]
+            }
+            puts [format "routed offset %s: delay cells removed, about %.3f ns, planned %.3f ns" $group $without $planned]
+        } else {
+            puts [format "routed offset %s: %s, %.3f ns, planned %.3f ns" $group [lindex $best 0] $achieved $planned]
+        }
+    }
 }

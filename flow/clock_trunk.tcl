@@ -221,11 +221,6 @@ foreach inst [$block getInsts] {
 set channel_y [expr {($south_top + $north_bottom) / 2.0}]
 puts [format "core_clk trunk: taps from x %.0f to %.0f um along y %.0f um" $span_low $span_high $channel_y]
 
-# One inverter at the mux drives the riser up the column gap and the first level of the tree, since every
-# inverter on the way costs more than the wire.
-set span_middle [expr {($span_low + $span_high) / 2.0}]
-set node_net [trunk_cell $trunk_buffer_cell core_clk_trunk_root [list $pin_x [expr {[lindex $mux_centre 1] + 5.0}]] $root_net]
-
 # binary tree: each node drives two children at the middles of its halves, and the leaves are the taps
 set taps {}
 proc trunk_node {name low high level net} {
@@ -241,7 +236,18 @@ proc trunk_node {name low high level net} {
         trunk_node ${name}_$suffix $half_low $half_high [expr {$level + 1}] $child_net
     }
 }
-trunk_node core_clk_trunk_node $span_low $span_high 0 $node_net
+# Each half of the trunk has its own inverter at the mux, which drives the riser up the column gap and the half's
+# first node. One inverter for both took 0.52 ns into 0.53 pF at ss on the maximum extraction, and its 0.57 ns of
+# slew cost the next level another 0.58 ns (run r32).
+set span_middle [expr {($span_low + $span_high) / 2.0}]
+foreach {half_low half_high suffix} [list $span_low $span_middle 0 $span_middle $span_high 1] {
+    set half_root_net [trunk_cell $trunk_buffer_cell core_clk_trunk_root$suffix \
+        [list [expr {$pin_x - 5.0 + 10.0 * $suffix}] [expr {[lindex $mux_centre 1] + 5.0}]] $root_net]
+    set child [expr {($half_low + $half_high) / 2.0}]
+    set child_net [trunk_wire core_clk_trunk_node_$suffix [list $span_middle $channel_y] [list $child $channel_y] \
+        $half_root_net $trunk_buffer_cell]
+    trunk_node core_clk_trunk_node_$suffix $half_low $half_high 1 $child_net
+}
 
 proc nearest_span {spans x} {
     set best ""

@@ -71,7 +71,7 @@ foreach name [concat [list [dict get $scan_clock_muxes core_clk]] $trunk_cell_na
 # Branch balance: every tap and gate is brought to the latest branch's mean arrival with delay cells at its
 # input, since the tree's cells are placed by script and no builder balances the branches.
 set_mode $setup_scene
-lappend trunk_cell_names {*}[balance_branches $trunk_branch_cells {estimate_parasitics -placement}]
+lappend trunk_cell_names {*}[lindex [balance_branches $trunk_branch_cells {estimate_parasitics -placement}] 1]
 set out [open [file join $reports clock_branches.txt] w]
 puts $out $trunk_branch_cells
 close $out
@@ -84,43 +84,8 @@ estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 estimate_parasitics -placement
 
-# mean rising-edge arrival at the setup scene of the unscheduled core_clk registers ("-") and of each group
-proc clock_means {} {
-    global setup_scene skew_groups
-    set group_of [dict create]
-    foreach {group patterns planned} $skew_groups {
-        foreach pin [group_clock_pins $patterns] {
-            dict set group_of [get_full_name $pin] $group
-        }
-    }
-    set sums [dict create]
-    set_mode $setup_scene
-    foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-        set name [get_full_name $pin]
-        set group [expr {[dict exists $group_of $name] ? [dict get $group_of $name] : "-"}]
-        with_output_to_variable text [list report_arrival -scene $setup_scene -digits 6 $pin]
-        if {[regexp {\(core_clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
-            dict lappend sums $group [expr {($early + $late) / 2.0}]
-        }
-    }
-    return [dict map {group times} $sums { expr {[tcl::mathop::+ {*}$times] / [llength $times]} }]
-}
-
 # late offsets: each leaf net's group sinks go behind a clock buffer, and the buffers alone or fed by a delay
 # cell of each size are tried, keeping whichever lands nearest the plan
-proc remove_offset_cell {name} {
-    set inst [[ord::get_db_block] findInst $name]
-    set input_net [[$inst findITerm A] getNet]
-    set output_net [[output_iterm $inst] getNet]
-    foreach iterm [$output_net getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        $iterm disconnect
-        $iterm connect $input_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output_net
-}
-
 # Port registers stay at the base: port budgets count from the mean arrival at the registers, and sign-off
 # holds every register that a data port reaches or that reaches an output (the first flop of each scan chain
 # among them) within its port-skew limit of that mean.

@@ -2,6 +2,7 @@ source [file join [file dirname [file normalize [info script]]] setup.tcl]
 source [file join $flow_dir settings/cts.tcl]
 source [file join $flow_dir settings/route.tcl]
 source [file join $flow_dir timing.tcl]
+source [file join $flow_dir clock_balance.tcl]
 set reports [file join $build $stage]
 file mkdir [file join $reports global]
 
@@ -93,6 +94,30 @@ file mkdir [file join $reports routed]
 write_corner_parasitics [file join $reports routed]
 read_corner_parasitics [file join $reports routed]
 global_route -start_incremental
+
+# Branch balance on the extracted wires, ahead of that repair, since placement estimates left branches up to
+# 0.4 ns off the maximum extraction at ss, early on one run and late on the next (runs r32 and r33). Each round's
+# changes are routed and extracted again before the next round, since a new or reconnected net is timed
+# without its wire until then. Every round keeps the first round's target: a branch that loses its delay cells
+# and stays late would otherwise raise the target of the next.
+set branch_file [open [file join $build cts clock_branches.txt]]
+set branches [read -nonewline $branch_file]
+close $branch_file
+set target ""
+for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
+    set_mode $setup_scene
+    lassign [balance_branches $branches {} $branch_cell_sizes $target] target balance_cells
+    puts "routed branch balance $round: [llength $balance_cells] delay cells added"
+    retune_offsets
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc [file join $reports route_drc.rpt] -bottom_routing_layer $route_bottom_layer \
+        -top_routing_layer $route_top_layer -droute_end_iter $route_end_iterations -verbose 1
+    write_corner_parasitics [file join $reports routed]
+    read_corner_parasitics [file join $reports routed]
+    global_route -start_incremental
+}
+
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
 write_new_instances [file join $reports hold_cells_routed.txt] $before_hold

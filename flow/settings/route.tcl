@@ -18,6 +18,9 @@ set route_hold_margin 0.05
 # repair aims 35% under the slew limit.
 set route_slew_margin 35
 
+# rounds of clock branch balance on the extracted wires, each routed and extracted again
+set routed_balance_rounds 2
+
 # antennas
 set antenna_diode_cell sky130_fd_sc_hd__diode_2
 set antenna_ratio_margin 30
