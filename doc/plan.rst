@@ -879,8 +879,8 @@ run r10). Its levels are:
      - One clkbuf_16
      - Beside the mux. It takes the mux's whole load: the root and the three gate feeds.
    * - Root
-     - One clkinv_16
-     - Beside the mux. It drives the riser up the column gap and the first level of the trunk.
+     - Two clkinv_16, one for each half of the trunk
+     - Beside the mux. Each drives a riser up the column gap and its half's first node.
    * - Trunk
      - Three levels of clkinv_16, eight taps
      - Each node at the middle of its span of the channel, on the channel's centre line. The span runs from the
@@ -904,13 +904,20 @@ run r10). Its levels are:
      - Beside those registers, which it alone drives; port registers stay on the leaf
 
 At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 takes 0.30 to 0.46 ns, and 900 um
-of met3 adds only about 0.2 pF, so the trunk is made of inverters without repeaters. A gate and its driver take
+of met3 adds only about 0.2 pF, so the trunk is made of inverters without repeaters. One root inverter for both
+halves took 0.52 ns into 0.53 pF on the maximum extraction at ss, and its 0.57 ns of slew cost the next level
+another 0.58 ns (run r32), so each half has its own. A gate and its driver take
 about 0.6 ns longer than a tap, which is why the gates have a feed of their own from the mux instead of
 hanging on the trunk. The branches (each tap, tap copy and gate) are balanced at the tree stage on placement
 estimates, with delay cells (clkbuf_2 or clkdlybuf4s15 to s50) at each branch input, to within 0.08 ns of the
-latest branch that has none. An ECO stage then balances them again on the extracted wires of the routed layout,
-by changing each delay cell's master among cells of one width, so that no cell moves and only those cells' nets
-are routed again (run r13). From routing on, each corner is timed on its own extraction, with the kit's maximum
+latest branch that has none. Those estimates left branches up to 0.4 ns off the routed maximum extraction at ss,
+early in one run and late in the next, so the route stage balances them again on the extracted wires, in two
+rounds ahead of its last hold repair. In each round a branch's delay cells change master, go or are added, and
+a branch cell may be weakened, a cell going only where the branch then lands nearer the target. The delay cells of
+each late offset change size together, or go where the buffers alone land nearer the plan. Each round's changes
+are routed and extracted again before the next. An ECO stage then balances the branches once more on the final
+wires, by changing each delay cell's master among cells of one width, so that no cell moves and only those cells'
+nets are routed again (run r13). From routing on, each corner is timed on its own extraction, with the kit's maximum
 rules at ss, nominal rules at tt and minimum rules at ff, as in sign-off: the last hold repair, the routed branch
 balance, the final reports, the skew schedule and the paths on the measured SRAM views. adc_clk and sat_clk keep trees from the tree builder, from their pins.
 

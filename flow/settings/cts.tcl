@@ -26,8 +26,8 @@ set clock_pin_slew_limit 0.15
 # scheduled groups: clock pins and planned offset at ss in ns, later than the unscheduled registers when positive
 # Derived on the routed layout of the tree with the mux driver (doc/plan.rst, Skew schedule; runs r15, r16 and r30).
 # ref_rd and farrow_coef land 0.2 ns late, since the setup into them is their limiting side. On the maximum
-# extraction at ss the base insertion is about 3.1 ns, so the late-offset cap of 3.5 ns less the base less 0.3 ns
-# is under 0.1 ns and both stand over it, which the schedule report lists. tbuf_rd stays at the base: with the read
+# extraction at ss the base insertion is about 2.9 ns, so the late-offset cap of 3.5 ns less the base less 0.3 ns
+# leaves them about 0.27 ns. tbuf_rd stays at the base: with the read
 # captures beside their SRAM (settings/place.tcl) its capture row joins the tree's latest branch, where the late
 # offset's clock buffer took the captures over the 3.5 ns insertion limit (run r30). sram_clk and corr_mag are
 # limited on the way out, which only an early offset would help, and nco_lut's registers already land about
