@@ -91,10 +91,10 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - open: timed on the kit's maximum extraction at ss, core_clk insertion is 3.531 ns on the latest sink and the
-       base is 3.118 ns (run r32), over the limit by 0.031 ns, and the skew outside the groups is 0.702 ns; every
-       offset lands within 0.22 ns of its plan. On the nominal extraction the same tree had met it (3.466 ns in
-       run r18, 3.267 ns in run r31)
+     - closed: timed on the kit's maximum extraction at ss, core_clk insertion is 3.183 ns on the latest sink, the
+       base 2.925 ns and the skew outside the groups 0.565 ns (run r33), with a root inverter for each half of
+       the trunk and the branches balanced on the extracted wires at the route stage. Release 1.3 had missed it
+       on that extraction (3.531 ns and 0.702 ns, run r32)
    * - R9
      - minor
      - The pilot phase is unambiguous only to 1,778 Hz between symbols, so an offset of 1,900 Hz left to that loop
@@ -158,10 +158,10 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Late offsets are capped at 3.5 ns minus the base insertion minus 0.3 ns; more time comes from early groups
        taken from trunk taps nearer the root.
      - Skew schedule report of the routed design.
-     - open: on the kit's maximum extraction at ss the base is 3.118 ns, so the cap is 0.082 ns, and ref_rd and
-       farrow_coef, planned at 0.2 ns, stand over it (run r32; the cap was 0.34 ns on the nominal extraction of
-       run r18). Port registers stay at the base, inside sign-off's port-skew limit (run r17 failed it with one
-       late chain head)
+     - closed: on the kit's maximum extraction at ss the base is 2.925 ns, so the cap is 0.275 ns, and ref_rd and
+       farrow_coef, planned at 0.2 ns, stand under it (run r33; release 1.3's base of 3.118 ns left 0.082 ns).
+       Port registers stay at the base, inside sign-off's port-skew limit (run r17 failed it with one late chain
+       head)
    * - S6
      - minor
      - A third clock gate, on the correlator's delay line, was added after the plan. A gated branch that the tree
@@ -360,11 +360,13 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - The correlator holds each rounded operand within 2^(MULT_W - 2) - 1 (4,095), so every product fits. The
        plan's number formats state the overshoot, which the transform takes since a butterfly's outputs never
        exceed the largest magnitude of its inputs.
-     - tests/test_model.py (the worst overshoot, with and without the limit). The traffic case runs at an ADC
-       rms of 682, where 55 interpolated samples pass the limit and the lock's sums hold one of them.
-     - open: the model's test passes, but no bench run shows the limit in the RTL. The operands that traffic
-       takes to the limit lose at most one LSB there and change no compared figure, and a cp_sync without the
-       limit passes every run (verification, Known gaps).
+     - tests/test_model.py (the worst overshoot, with and without the limit). The acq_r513_m1900 case runs at an
+       ADC rms of 682, where 52 interpolated samples pass the limit and the lock's sums hold some of them, so
+       bench run overflow_ready compares the limit with the model through the lock's PEAK metric, which it
+       holds exactly.
+     - closed: the test and the run pass. A cp_sync whose negative limit is two LSB off (mutant 21 of the
+       sign-off draw, which survived on the earlier cases) fails overflow_ready, and so would one without the
+       limit wherever a held operand enters a compared sum.
    * - S22
      - minor
      - The plan said that ``|S|`` never exceeds P. That holds for the exact magnitude, but the approximation that

@@ -51,7 +51,7 @@ Clocks
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
 clock to the block's mean arrival below. Arrivals are from the pin to the registers' clock pins, the midpoint of
-early and late, in the final layout of run r32 (release 1.3), each corner on its own extraction (the kit's maximum
+early and late, in the final layout of run r33 (release 1.4), each corner on its own extraction (the kit's maximum
 rules at ss and minimum rules at ff).
 
 .. list-table::
@@ -63,25 +63,24 @@ rules at ss and minimum rules at ff).
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 3.123
-     - 2.829 to 3.531
-     - 1.175
-     - 1.052 to 1.327
+     - 2.926
+     - 2.618 to 3.183
+     - 1.103
+     - 1.001 to 1.216
    * - adc_clk
-     - 2.372
-     - 2.346 to 2.383
-     - 0.894
-     - 0.881 to 0.901
+     - 2.396
+     - 2.377 to 2.414
+     - 0.877
+     - 0.866 to 0.886
    * - sat_clk
-     - 2.244
-     - 2.238 to 2.248
-     - 0.814
-     - 0.808 to 0.817
+     - 2.601
+     - 2.590 to 2.606
+     - 0.954
+     - 0.944 to 0.969
 
-core_clk's latest sink arrives 3.531 ns after the pin at ss, over the 3.5 ns target, and its unscheduled sinks
-spread over 0.702 ns, over the 0.6 ns target: the eight clock gates of the correlator's delay line arrive about
-0.4 ns before the other branches on the maximum extraction (:doc:`schedule`). The three clocks are asynchronous to
-each other, and no path between them is timed.
+core_clk's latest sink arrives 3.183 ns after the pin at ss, under the 3.5 ns target, and its unscheduled sinks
+spread over 0.565 ns, under the 0.6 ns target (:doc:`schedule`). The three clocks are asynchronous to each other,
+and no path between them is timed.
 
 Resets and test
 ---------------
@@ -91,7 +90,7 @@ be asserted at any time and is released through the block's own synchronizer.
 
 In test, test_mode selects scan_clk for every flop, deselects the SRAMs and holds the resets inactive. It must
 change only with all clocks stopped. In shift (test_mode = 1, scan_en = 1) eight chains run from scan_in[i] to
-scan_out[i] at 25 MHz, with 1,326 flops each (1,325 in chain 7), 10,607 in all. Twelve lockup latches
+scan_out[i] at 25 MHz, with 1,610 flops each in chains 0 to 3 and 1,609 in chains 4 to 7, 12,876 in all. Twelve lockup latches
 (sky130_fd_sc_hd__dlxtn) join the chain segments where a chain changes clock tree. The SRAMs are outside scan, and
 their outputs are registered by scan flops. The shift mode's constraints give every scan port 16 of the 40 ns.
 

@@ -571,8 +571,9 @@ RTL freeze
 The RTL is frozen as of commit 92c7fdf, whose netlist synthesizes to 35,537 cells (10,607 registers) with
 492,599 um2 of standard cells after the scan swap. At 46% utilization with the macros and a 4:1 outline this
 gives a die of 4,961.28 x 1,240.32 um (6.154 mm2) and a core of 4,940.86 x 1,218.56 um (6.021 mm2), with 448
-rows. The die area can now join the specification's limits. Later changes to the RTL go through the same review
-and are made as ECOs on the frozen database.
+rows. The die area joined the specification's limits then. Later changes to the RTL go through the same review.
+Releases 1.3 and 1.4 changed the RTL and were new runs from it on the same outline: release 1.4's netlist
+synthesizes to 38,825 cells (12,888 registers).
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~

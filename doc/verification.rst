@@ -58,7 +58,9 @@ also takes six core resets at the samples' edges, and markers and backpressure a
        acquisition sequence predicts. acq_r1_p1900 also toggles sb_tready at random. In acq_r0 one symbol in the
        middle of the case carries a corrupted index, and the transmitted index later skips one value (see below).
        overflow_ready holds every marker back until the alignment buffer overflows, with sb_tready high (see
-       below).
+       below). Its case's signal is 2.5 dB stronger (rms 682 per component), so the interpolator overshoots
+       full scale and the lock's sums hold operands at the correlator's limit, whose PEAK metric is compared
+       exactly.
    * - handoff
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are
@@ -518,9 +520,6 @@ Known gaps
 - The clean-signal rates of the design review (row S20) come from scripts outside the project, which are not
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
   loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset.
-- No bench run shows the correlator's operand limit in the RTL. The traffic case takes 55 interpolated samples past
-  the limit, but each loses at most one LSB there and changes no compared figure, so a cp_sync without the limit
-  passes every run (:doc:`design_review`, row S21). tests/test_model.py shows the limit in the model only.
 - tests/test_model.py holds the floating-point model's second lock of clean_b29_w3 as an expected failure. After
   the slip the loops have learned about -22 ppm from the slipped symbol, and that lock lands 69 LSB from the
   carrier offset, over the bench's 40 LSB. The fixed-point model's lock, which the bench compares, lands 7 LSB off.

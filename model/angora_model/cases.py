@@ -31,7 +31,9 @@ CASES = [
          note='sustained input, index wraps from 4095 to 0, write TRACK = 0x0F10 before the first sample'),
     Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10), index_step=(8, 2)),
     Case('acq_r1_p1900', 124, 10, 1000, Channel(25, 1900.0, 0.0, first_sample=785)),
-    Case('acq_r513_m1900', 120, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273)),
+    Case('acq_r513_m1900', 120, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273, crest_factor=3.0),
+         note='ADC rms 682 per component, so the interpolator overshoots full scale and the lock\'s sums hold '
+              'operands at the correlator\'s limit'),
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
                                           jump_delay=300),
          note='the delay grows by 300 samples in the body of symbol 6'),
@@ -39,9 +41,7 @@ CASES = [
                                             second_path_delay=7),
          Settings(coherent=True), note='write CONTROL = 0x3 before the first lock, and 0x1 once two symbols have left',
          mode_switch_release=2),
-    Case('traffic', 107, 10, 123, Channel(25, 100.0, -10.0, first_sample=650, crest_factor=3.0),
-         note='ADC rms 682 per component, so the interpolator overshoots full scale and the correlator holds 68 '
-              'operands at its limit'),
+    Case('traffic', 107, 10, 123, Channel(25, 100.0, -10.0, first_sample=650)),
     Case('track_b64_w63', 108, 10, 64, Channel(25, -500.0, 0.0, first_sample=200),
          Settings(backoff=64, window=63),
          note='write TRACK = 0x3F40 before the first sample reaches the correlator, because the write restarts acquisition'),
