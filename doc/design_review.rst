@@ -360,13 +360,13 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - The correlator holds each rounded operand within 2^(MULT_W - 2) - 1 (4,095), so every product fits. The
        plan's number formats state the overshoot, which the transform takes since a butterfly's outputs never
        exceed the largest magnitude of its inputs.
-     - tests/test_model.py (the worst overshoot, with and without the limit). The acq_r513_m1900 case runs at an
-       ADC rms of 682, where 52 interpolated samples pass the limit and the lock's sums hold some of them, so
-       bench run overflow_ready compares the limit with the model through the lock's PEAK metric, which it
-       holds exactly.
-     - closed: the test and the run pass. A cp_sync whose negative limit is two LSB off (mutant 21 of the
-       sign-off draw, which survived on the earlier cases) fails overflow_ready, and so would one without the
-       limit wherever a held operand enters a compared sum.
+     - tests/test_model.py (the worst overshoot, with and without the limit). In the acq_r513_m1900 case two
+       samples near the end of symbol 0 hold full-scale negative I and Q (inputs 1,340 and 1,360), with their
+       copies in the prefix turned by the carrier offset, so the lock's sums take both rails at the limit and
+       bench run overflow_ready compares the limit with the model through the lock's PEAK metric, which it holds
+       exactly.
+     - closed: the test and the run pass. Sign-off's mutant 21, which changes the current sample's held negative
+       I and had survived on the earlier cases, fails overflow_ready.
    * - S22
      - minor
      - The plan said that ``|S|`` never exceeds P. That holds for the exact magnitude, but the approximation that
@@ -405,7 +405,8 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        512. With the power lane it holds 6,144, each gate drives 768, and synthesis gives about 3,000 more cells.
      - The plan's floorplan, clock and area figures are those of the new line (plan, Correlator, Floorplan).
      - The flow's cell count and the sign-off size check; the schedule report's branch figures.
-     - closed: see the run record of the release
+     - closed: synthesis gives 38,825 cells (12,888 registers) and sign-off's size check passes, and the eight
+       gate branches of 769 sinks each are balanced with the rest of the tree (run r33)
    * - S26
      - moderate
      - After a handoff jump out of the window with a low LOCK_THRESHOLD, the receiver keeps lock on noise for

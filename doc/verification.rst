@@ -58,9 +58,9 @@ also takes six core resets at the samples' edges, and markers and backpressure a
        acquisition sequence predicts. acq_r1_p1900 also toggles sb_tready at random. In acq_r0 one symbol in the
        middle of the case carries a corrupted index, and the transmitted index later skips one value (see below).
        overflow_ready holds every marker back until the alignment buffer overflows, with sb_tready high (see
-       below). Its case's signal is 2.5 dB stronger (rms 682 per component), so the interpolator overshoots
-       full scale and the lock's sums hold operands at the correlator's limit, whose PEAK metric is compared
-       exactly.
+       below). In its case inputs 1,340 and 1,360, near the end of symbol 0, hold full-scale negative I and Q,
+       and their copies in the prefix are turned by the carrier offset, so that the lock's sums hold both rails
+       at the correlator's operand limit and its PEAK metric, compared exactly, shows the limit.
    * - handoff
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are

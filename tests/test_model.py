@@ -423,14 +423,14 @@ def test_correlator_operand_limit(monkeypatch):
     assert fixed.wrap(product, 16) == product
     unheld = (top + 2) >> 2
     assert fixed.wrap((2 * unheld * unheld + (1 << (shift - 1))) >> shift, 16) < 0
-    # The acq_r513_m1900 case drives the limit, and its lock's PEAK metric, which the bench compares exactly,
-    # moves when the negative limit is two LSB off.
+    # The acq_r513_m1900 case holds full-scale samples in the lock's sums, and its lock's PEAK metric, which the
+    # bench compares exactly, moves when the negative limit is two LSB off.
     case = next(case for case in CASES if case.name == 'acq_r513_m1900')
     held = []
     plain = fixed.correlator_operand
     monkeypatch.setattr(fixed, 'correlator_operand', lambda value: held.append(abs(value) > 16381) or plain(value))
     good = simulate(case).block.locks[0]
-    assert sum(held) == 52
+    assert sum(held) == 7
     monkeypatch.setattr(fixed, 'correlator_operand', lambda value: -limit + 2 if value < -16381 else plain(value))
     bad = simulate(case).block.locks[0]
     assert bad.position == good.position and bad.peak_metric != good.peak_metric

@@ -24,6 +24,7 @@ class Case:
     index_step: tuple | None = None
     feed_adc_edge: int = 1024
     mode_switch_release: int | None = None
+    injected: tuple = ()
 
 
 CASES = [
@@ -31,9 +32,10 @@ CASES = [
          note='sustained input, index wraps from 4095 to 0, write TRACK = 0x0F10 before the first sample'),
     Case('acq_r0', 103, 10, 17, Channel(25, 0.0, 0.0, first_sample=784), corrupted_index=(6, 10), index_step=(8, 2)),
     Case('acq_r1_p1900', 124, 10, 1000, Channel(25, 1900.0, 0.0, first_sample=785)),
-    Case('acq_r513_m1900', 120, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273, crest_factor=3.0),
-         note='ADC rms 682 per component, so the interpolator overshoots full scale and the lock\'s sums hold '
-              'operands at the correlator\'s limit'),
+    Case('acq_r513_m1900', 120, 10, 2047, Channel(25, -1900.0, 0.0, first_sample=273),
+         note='inputs 1,340 and 1,360 near the end of symbol 0 hold full-scale I and Q, which the correlator takes to '
+              'its operand limit in the lock\'s sums, and their copies in the prefix are turned by the offset',
+         injected=((316, 2038, -222), (336, 222, 2038), (1340, -2048, -100), (1360, 100, -2048))),
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
                                           jump_delay=300),
          note='the delay grows by 300 samples in the body of symbol 6'),
@@ -172,6 +174,10 @@ def simulate(case):
     length += TAIL
     burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index,
                        case.index_step)
+    # samples written over the signal, as (input sample, I, Q)
+    for sample, value_i, value_q in case.injected:
+        burst.adc_i[sample] = value_i
+        burst.adc_q[sample] = value_q
     receiver = FloatReceiver(case.settings).run(burst.adc_i, burst.adc_q)
     return case_result(case, burst, receiver, fixed_model(case, burst))
 
