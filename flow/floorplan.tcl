@@ -37,6 +37,9 @@ set b [expr {2.0 * $margin_x + 2.0 * $a * $margin_y}]
 set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
 set die_height_raw [expr {($b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set rows [expr {int(round(($die_height_raw - 2.0 * $margin_y) / $row_height))}]
+if {[info exists core_rows]} {
+    set rows $core_rows
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2.0 * $margin_y}]
 set die_width [expr {$a * $die_height}]

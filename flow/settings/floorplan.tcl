@@ -1,6 +1,9 @@
 # outline
 set target_utilization 0.46
 set aspect_ratio 4.0
+# The outline was fixed at RTL freeze, and the specification's die-area goal holds it: 448 rows give the die of
+# 4,961.28 x 1,240.32 um. Later RTL fills it at a higher utilization.
+set core_rows 448
 set core_margin 10.0
 set row_height 2.72
 set site_width 0.46
