@@ -13,6 +13,8 @@ from pathlib import Path
 
 UTILIZATION = 0.46
 UTILIZATION_TOLERANCE = 0.01
+# the outline fixed at RTL freeze, which later RTL fills at a higher utilization
+FROZEN_DIE = (4961.28, 1240.32)
 ASPECT = 4.0
 ASPECT_TOLERANCE = 0.01
 CHAINS = 8
@@ -131,8 +133,9 @@ def utilization(report, floorplan, sizes):
         width, height = sizes[master]
         used += width * height
     value = used / core if core else 0.0
-    report.check(abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"utilization at the floorplan {100 * value:.1f}% (target {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f})")
+    report.check(value >= UTILIZATION - UTILIZATION_TOLERANCE,
+                 f"utilization at the floorplan {100 * value:.1f}% (at least the {100 * UTILIZATION:.0f}% of RTL freeze, "
+                 f"less {100 * UTILIZATION_TOLERANCE:.0f})")
 
 
 def outline(report, placed):
@@ -140,6 +143,8 @@ def outline(report, placed):
     width, height = x2 - x1, y2 - y1
     report.check(width > height and abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
                  f"outline {width:.2f} x {height:.2f} um, {width / height:.3f}:1 with long edges east-west")
+    report.check(abs(width - FROZEN_DIE[0]) <= EPSILON and abs(height - FROZEN_DIE[1]) <= EPSILON,
+                 f"outline {width:.2f} x {height:.2f} um, the RTL freeze's {FROZEN_DIE[0]:.2f} x {FROZEN_DIE[1]:.2f} um")
 
 
 def macros(report, placed, sizes, settings):

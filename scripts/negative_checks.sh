@@ -110,6 +110,12 @@ broken_copy "$work/macro_rotated/place/$top.def" \
     awk '$1 == "-" && $2 == "u_aln1.u_macro" && $5 == "FIXED" { $10 = "N"; done = 1 } { print } END { exit !done }' &&
     fails macro_rotated 'FAIL u_aln1\.u_macro: orientation N' floorplan_check "$work/macro_rotated"
 
+# a die grown by eight rows, as a floorplan sized from the cell area alone gives for larger RTL
+case_folder die_grown
+broken_copy "$work/die_grown/place/$top.def" \
+    awk '/^DIEAREA/ { $8 += 21760; done = 1 } { print } END { exit !done }' &&
+    fails die_grown "FAIL outline .* the RTL freeze's" floorplan_check "$work/die_grown"
+
 case_folder pin_wrong_edge
 broken_copy "$work/pin_wrong_edge/place/$top.def" \
     awk '/^DIEAREA/ { east = $7 }
