@@ -118,6 +118,10 @@ for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
     global_route -start_incremental
 }
 
+# Slews on the extracted wires: a net that the global-route estimate put under its margin read 1.52 ns at ss in
+# sign-off after routing (run r33), over the 1.5 ns limit.
+repair_design -slew_margin $routed_slew_margin
+
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
 write_new_instances [file join $reports hold_cells_routed.txt] $before_hold

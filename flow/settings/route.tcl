@@ -17,6 +17,9 @@ set route_hold_margin 0.05
 # resistance and 1.1 times the capacitance. A long wire's own slew grows with both, by about 1.5 times, so the
 # repair aims 35% under the slew limit.
 set route_slew_margin 35
+# On the extracted wires ahead of the last hold repair. Sign-off's extraction read 1.522 ns at ss where this
+# stage's read 1.30 ns (run r33), so the margin covers that 17% and the antenna repairs that follow.
+set routed_slew_margin 25
 
 # rounds of clock branch balance on the extracted wires, each routed and extracted again
 set routed_balance_rounds 2
