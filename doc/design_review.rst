@@ -91,8 +91,8 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Clock root at the centroid of the sinks, base insertion budgeted at 2.5 to 3 ns, insertion checked at ss for
        every sink, offsets planned from the first placed timing.
      - Skew schedule report of the routed design.
-     - closed: timed on the kit's maximum extraction at ss, core_clk insertion is 3.183 ns on the latest sink, the
-       base 2.925 ns and the skew outside the groups 0.565 ns (run r33), with a root inverter for each half of
+     - closed: timed on the kit's maximum extraction at ss, core_clk insertion is 3.265 ns on the latest sink, the
+       base 2.841 ns and the skew outside the groups 0.547 ns (run r33), with a root inverter for each half of
        the trunk and the branches balanced on the extracted wires at the route stage. Release 1.3 had missed it
        on that extraction (3.531 ns and 0.702 ns, run r32)
    * - R9
@@ -158,7 +158,7 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Late offsets are capped at 3.5 ns minus the base insertion minus 0.3 ns; more time comes from early groups
        taken from trunk taps nearer the root.
      - Skew schedule report of the routed design.
-     - closed: on the kit's maximum extraction at ss the base is 2.925 ns, so the cap is 0.275 ns, and ref_rd and
+     - closed: on the kit's maximum extraction at ss the base is 2.841 ns, so the cap is 0.359 ns, and ref_rd and
        farrow_coef, planned at 0.2 ns, stand under it (run r33; release 1.3's base of 3.118 ns left 0.082 ns).
        Port registers stay at the base, inside sign-off's port-skew limit (run r17 failed it with one late chain
        head)
@@ -413,7 +413,7 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        a long time: at 16 (1/16 of 128 E) the peak on noise passes in 80% of laps and sits on an edge in only
        28%, so loss of lock takes 360 to 490 laps (about 0.1 s), and the passing laps feed noise to the pilot
        loops. At 32 it takes 11 laps and at 48 about 5. The old metric took longer still.
-     - No change to the RTL: the reset value is 128, and the interface states that a threshold below 48 can hold
-       a lost lock on noise for hundreds of laps.
+     - No change to the RTL: the reset value is 128, and the interface states what a low threshold does after a
+       handoff.
      - None in the project; the figures come from the review's own model of the plan.
      - open: no test

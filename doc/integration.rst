@@ -43,8 +43,8 @@ on the south edge near x = 2,490 um.
 Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: met4 straps running north-south
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
-there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.59% of the supply
-in run r32, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
+in run r33, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
@@ -63,23 +63,23 @@ rules at ss and minimum rules at ff).
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 2.926
-     - 2.618 to 3.183
-     - 1.103
-     - 1.001 to 1.216
+     - 2.843
+     - 2.516 to 3.265
+     - 1.076
+     - 0.976 to 1.241
    * - adc_clk
-     - 2.396
-     - 2.377 to 2.414
-     - 0.877
-     - 0.866 to 0.886
+     - 2.346
+     - 2.322 to 2.382
+     - 0.863
+     - 0.846 to 0.884
    * - sat_clk
-     - 2.601
-     - 2.590 to 2.606
-     - 0.954
-     - 0.944 to 0.969
+     - 2.370
+     - 2.366 to 2.373
+     - 0.872
+     - 0.871 to 0.874
 
-core_clk's latest sink arrives 3.183 ns after the pin at ss, under the 3.5 ns target, and its unscheduled sinks
-spread over 0.565 ns, under the 0.6 ns target (:doc:`schedule`). The three clocks are asynchronous to each other,
+core_clk's latest sink arrives 3.265 ns after the pin at ss, under the 3.5 ns target, and its unscheduled sinks
+spread over 0.547 ns, under the 0.6 ns target (:doc:`schedule`). The three clocks are asynchronous to each other,
 and no path between them is timed.
 
 Resets and test
@@ -97,7 +97,7 @@ their outputs are registered by scan flops. The shift mode's constraints give ev
 SRAM timing
 -----------
 
-Release 1.3 (commit 4952613, tag v1.3) is signed off on the kit's typical SRAM view with its delay and transition
+Release 1.4 (commit cc04370, tag v1.4) is signed off on the kit's typical SRAM view with its delay and transition
 tables scaled by 2.136 at ss_100C_1v60 and 0.671 at ff_n40C_1v95, the kit's standard-cell delay ratios. With the
 constraints' 5% OCV an SRAM delay is taken as 2.243 (late) and 2.029 (early) times typical at ss, and 0.637 (early)
 and 0.705 (late) times typical at ff. Those figures are estimates. The derated views are not among the hand-off
@@ -105,7 +105,7 @@ files, so an integrator who times the block from the hand-off netlist, parasitic
 typical view times every SRAM read at typical speed. ``make views SRAM_INPUT_CHECKS=derated`` writes them from the
 kit's view (``scripts/sram_derated.py``) to ``build/flow/views/<corner>/``. The flow repairs setup and hold
 into the macros against the stricter of that view's input checks and the measured ones, and the views in
-``views/`` are release 1.3's.
+``views/`` are release 1.4's.
 
 The views measured from the macro's extracted layout (runs r22 and r23) show that the kit's typical view is far
 too fast. At a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF:
@@ -191,8 +191,8 @@ to the requirements first (derived in :doc:`plan`, SRAM clock):
 Misses on the measured views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sram-paths`` times release 1.3's final layout with the measured views at each corner in both modes, each
-corner on its own extraction, on the build of its sign-off run (run r32, ``build/flow/final/sram_paths.tsv``). Run r25 timed release 1.1's layout
+``make sram-paths`` times release 1.4's final layout with the measured views at each corner in both modes, each
+corner on its own extraction, on the build of its sign-off run (run r33, ``build/flow/final/sram_paths.tsv``; the table's release 1.3 column is run r32's). Run r25 timed release 1.1's layout
 with provisional measured views, and run r28 built a layout on the measured views themselves; neither is a release
 of this line.
 

@@ -349,8 +349,9 @@ Registers
      - 15:0 LOCK_THRESHOLD, 19:16 LOSS_COUNT
      - 0x4_0080
      - RW
-     - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1). Below about 48,
-       a peak on noise passes often enough that a lock lost in a handoff can stand for hundreds of laps
+     - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1). A low threshold
+       lets peaks on noise pass: after a handoff out of the window a lock stood for hundreds of laps at 16 and
+       about 11 at 32 in a model of the plan
    * - 0x03
      - TRACK
      - 6:0 BACKOFF, 14:8 WINDOW

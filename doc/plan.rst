@@ -171,7 +171,7 @@ are equal only where both windows hold the same samples, so on a clean signal M 
 sample. ``|S|`` alone is flat over several samples there, because each step of the sum adds or removes one sample's
 energy, and its largest value lies up to several samples from the end. An error e of the magnitude weighs P against
 ``|S|`` by 1 / (1 + e), so M takes the closer approximation: over carrier offsets up to 500 Hz the coarse one moved
-a clean peak off the end in 3% of laps of a floating-point model, the closer one in 0.6%. M is signed, since the
+a clean peak off the end in 3% of laps of a model of the correlator's arithmetic, the closer one in 0.6%. M is signed, since the
 approximation reads up to 0.8% high and M at a clean symbol's end can exceed zero by as much of P. Where the angle
 of S lies near a corner of the approximation (near 14 and 45 degrees, carrier offsets near 156, 500 and 844 Hz) a
 clean lock can land 1 or 2 samples before the end. Tracked peaks, once the NCO has taken the lock angle, lie on the
@@ -510,7 +510,8 @@ Floorplan
 The block is a 4:1 rectangle with its long edges east-west, sized for 46% utilization at the floorplan, counting
 the macros. The frozen figures come from run r05: standard cells with their scan flops take 490,654 um2 and the
 eight macros 2,276,308 um2 (8 x 683.1 x 416.54 um), so the core is 6.015 mm2. With 10 um margins and the row
-grid of 2.72 um, the die is 4,961.28 x 1,240.32 um and the core 4,940.86 x 1,218.56 um (448 rows).
+grid of 2.72 um, the die is 4,961.28 x 1,240.32 um and the core 4,940.86 x 1,218.56 um (448 rows). The floorplan
+keeps those 448 rows for later RTL, which fills them at a higher utilization (47.1% in release 1.4).
 
 The macros stand in two rows of four with their 683.1 um edges east-west. The south row is unrotated (R0) and the
 north row mirrored (MX), so each macro's port-1 edge faces the centre channel and its port-0 edge the die edge.
@@ -572,8 +573,8 @@ The RTL is frozen as of commit 92c7fdf, whose netlist synthesizes to 35,537 cell
 492,599 um2 of standard cells after the scan swap. At 46% utilization with the macros and a 4:1 outline this
 gives a die of 4,961.28 x 1,240.32 um (6.154 mm2) and a core of 4,940.86 x 1,218.56 um (6.021 mm2), with 448
 rows. The die area joined the specification's limits then. Later changes to the RTL go through the same review.
-Releases 1.3 and 1.4 changed the RTL and were new runs from it on the same outline: release 1.4's netlist
-synthesizes to 38,825 cells (12,888 registers).
+Releases 1.3 and 1.4 changed the RTL and were new runs from it on the same outline, which the floorplan holds at
+its 448 rows whatever the cell area: release 1.4's netlist synthesizes to 38,825 cells (12,888 registers).
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
@@ -997,41 +998,37 @@ capture within the bound that dout1's hold sets, and no group splits a single-cy
 
 On the derated basis the paths that limit the block at ss lie outside every group. In release 1.1 (run r21) they
 were ``u_tbuf_ctrl.lap_pos`` to a transform buffer's rd_addr (+0.320 ns), the butterfly's product to the write
-data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.3 (run r32), with every
-corner timed on its own extraction, the worst are the correlator's products, all of them unscheduled registers:
+data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.4 (run r33), with every
+corner timed on its own extraction, the worst are the correlator's new power lane, the interpolator's Horner
+products and the soft-bit stream's ready path, all of them outside the groups:
 
-.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r32 (derated SRAM view, 5% OCV)
+.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r33 (derated SRAM view, 5% OCV)
    :header-rows: 1
 
    * - From
      - To
      - Slack (ns)
      - Group
-   * - ``u_cp_sync.operand_i[8]``
-     - ``u_cp_sync.product_ii[22]``
-     - +0.378
+   * - ``u_cp_sync.power``
+     - ``u_cp_sync.delta_power``, the pair power less the line's tail
+     - +0.789 to +0.933
      - none
-   * - ``u_cp_sync.operand_q[2]``
-     - ``u_cp_sync.product_qi[21]``
-     - +0.716
+   * - ``u_farrow.step_mu``
+     - ``u_farrow.g_rail[1].product[24]``
+     - +0.813
      - none
-   * - ``u_farrow.line[1][0][1]``
-     - ``u_farrow.g_rail[1].twice_a_plus_d[17]``
-     - +0.782
-     - none
-   * - ``u_detector.operand_x_im[1]``, the butterfly, u_cp_sync's other operands
-     - their products and the transform's write data
-     - +0.80 to +0.87
+   * - sb_tready (port budget)
+     - ``u_aligner.sb_tuser``
+     - +0.889 to +0.939
      - none
 
 None of these registers is in a group, and the schedule adds none for them. Sign-off's own extraction gives the
-same layout +0.709 ns at ss. The offsets buy slack where each group is short. The table gives the worst setup
-slack at ss and hold slack at ff into and out of each group on the routed layout of r32 as built, and what its
-offset buys, from the schedule report. The base insertion there is 3.118 ns, so a late offset may reach only
-3.5 - 3.118 - 0.3 = 0.082 ns. The plan's +0.2 ns on ref_rd and farrow_coef is over that headroom and was kept as
-built, so the schedule report lists both groups as misses.
+same layout +0.961 ns at ss. The offsets buy slack where each group is short. The table gives the worst setup
+slack at ss and hold slack at ff into and out of each group on the routed layout of r33 as built, and what its
+offset buys, from the schedule report. The base insertion there is 2.841 ns, so a late offset may reach
+3.5 - 2.841 - 0.3 = 0.359 ns.
 
-.. list-table:: Scheduled groups on the routed layout of run r32 (maximum extraction at ss, minimum at ff)
+.. list-table:: Scheduled groups on the routed layout of run r33 (maximum extraction at ss, minimum at ff)
    :header-rows: 1
 
    * - Group
@@ -1043,57 +1040,53 @@ built, so the schedule report lists both groups as misses.
      - Reason
    * - sram_clk
      - 8 macros
-     - 7.325 / 4.266
-     - 0.098 / 6.550
-     - 0 / +0.125
-     - -0.125
+     - 7.657 / 4.091
+     - 0.084 / 6.524
+     - 0 / -0.003
+     - +0.003
      - Limited on the way out (the reads); an early offset broke the skew, clock-pin slew and pulse-width
        targets (run r29b)
    * - tbuf_rd
      - 128
-     - 4.266 / 7.412
-     - 0.154 / 0.154
-     - 0 / +0.211
-     - +0.211
-     - The captures beside u_tbuf_b1 stand on the tree's latest branch, and a late offset's buffer took those
-       beside u_tbuf_a0 over the insertion limit (run r30)
+     - 4.091 / 6.461
+     - 0.186 / 0.186
+     - 0 / +0.034
+     - +0.034
+     - A late offset's buffer took the captures beside u_tbuf_a0 over the insertion limit (run r30)
    * - ref_rd
      - 64
-     - 4.489 / 9.937
-     - 0.193 / 0.193
-     - +0.2 / +0.264
-     - +0.264
-     - Limited on the way in
+     - 4.606 / 10.207
+     - 0.202 / 0.202
+     - +0.2 / -0.073
+     - -0.073
+     - Limited on the way in. The buffers alone land it 0.273 ns short of its plan, inside the 0.3 ns tolerance;
+       with a delay cell the tree stage put it 0.27 ns over
    * - nco_lut
      - 28
-     - 2.272 / 5.742
-     - 0.173 / 0.173
-     - 0 / +0.091
-     - +0.091
-     - Its registers already land 0.09 ns late on their branch, with no room under the insertion limit
+     - 1.840 / 5.526
+     - 0.242 / 0.242
+     - 0 / +0.039
+     - +0.039
+     - Limited on the way in, with no room for a late offset that keeps its registers in the insertion limit
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 2.619 / 10.139
-     - 0.196 / 0.196
-     - +0.2 / +0.281
-     - +0.281
+     - 3.144 / 9.714
+     - 0.211 / 0.211
+     - +0.2 / +0.375
+     - +0.375
      - Limited on the way in
    * - corr_mag
-     - 91
-     - 8.152 / 3.076
-     - 0.191 / 0.191
-     - 0 / +0.037
-     - -0.037
+     - 114
+     - 7.070 / 2.974
+     - 0.175 / 0.175
+     - 0 / +0.129
+     - -0.129
      - Limited on the way out; an early offset is not built
 
-The clock tree itself misses two targets on the maximum extraction. core_clk's skew outside the groups is 0.702 ns,
-over 0.6 ns. Every unscheduled sink more than 0.6 ns before the latest is a register of one of the eight gate
-branches of u_cp_sync.g_line, the earliest at 2.829 ns, because on the routed layout those branches land 0.366 to
-0.431 ns before the routed balance's target of 3.338 ns. Their only balance cells are clkbuf_2 buffers, which the
-routed balance cannot change, since it swaps a delay cell only among cells of one width. core_clk's insertion is
-3.531 ns at ``u_tbuf_ctrl.wr_data[3][30]``, over 3.5 ns. That register stands on the branch of
-``core_clk_trunk_node_1_0_0_copy1``, which lands 0.030 ns after the target. The branch's own balance cell is also a
-clkbuf_2, so the routed balance cannot change it either.
+The clock tree meets its targets on the maximum extraction: core_clk's insertion is 3.265 ns on the latest sink
+and its skew outside the groups 0.547 ns. The route stage's two rounds bring the branches near their first
+round's target. A branch whose fastest delay cell still leaves it late keeps that cell where removing it would
+leave the branch further off, and a gate with no delay cell left stays where it lands.
 
 On the derated view the reads into tbuf_rd and ref_rd have 4.2 ns and more of setup at ss, so the derated basis
 asks no lateness of them. The measured views do, at tt (below), and there the late offset would help by its own
@@ -1107,9 +1100,9 @@ meets a port within 0.5 ns of it. The first flop of a scan chain, which scan_in 
 ``u_tbuf_a0.rd_data_q[1]`` stood 0.60 ns from the mean with the offset in run r17, and 0.34 ns without it in
 run r18. A first trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin
 slew at tt on the reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it
-is recorded in run r16. The read captures stay far inside the measured bound: in r32 tbuf_rd lands 0.096 ns
-before to 0.127 ns after its SRAM at ss and 0.033 ns before to 0.047 ns after at ff, and ref_rd 0.088 to 0.299 ns
-and 0.032 to 0.108 ns after, against at most 2.73 and 1.09 ns.
+is recorded in run r16. The read captures stay far inside the measured bound: in r33 tbuf_rd lands 0.200 ns
+before to 0.088 ns after its SRAM at ss and 0.072 ns before to 0.031 ns after at ff, and ref_rd 0.125 to 0.260 ns
+and 0.040 to 0.091 ns after, against at most 2.73 and 1.09 ns.
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.

@@ -523,9 +523,10 @@ Known gaps
 - tests/test_model.py holds the floating-point model's second lock of clean_b29_w3 as an expected failure. After
   the slip the loops have learned about -22 ppm from the slipped symbol, and that lock lands 69 LSB from the
   carrier offset, over the bench's 40 LSB. The fixed-point model's lock, which the bench compares, lands 7 LSB off.
-- Mutants (seed-0 draw, sign-off run with the clean cases in markers and backpressure and the rising-side search
-  of acq_noise): 29 of 30 drawn over all modules are caught (26 needed) and 19 of 20 in control logic (14
-  needed). Line coverage is 1,442 of 1,450 and branch coverage 600 of 609. The twelve runs take 30.6 s together. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
+- Mutants (seed-0 draw on the RTL of release 1.4): 29 of 30 drawn over all modules are caught (26 needed) and 19
+  of 20 in control logic (14 needed). Line coverage is 1,462 of 1,470 and branch coverage 604 of 613. Mutant 21,
+  which changes the correlator's held negative I of the current sample, survived until acq_r513_m1900 put
+  full-scale samples into the lock's sums. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
   it is in every run, since a transform always takes 5,182 cycles and an aborted one leaves the register alone.
   The survivor in control logic loads decide_metric in every cycle rather than at the end of a search, which
   changes nothing. The best metric changes only at a searched position. Acquisition searches no position while a

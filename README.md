@@ -13,82 +13,78 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 
 | Target | Requirement | Measured | Result |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.709 ns | met |
-| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.399 / +0.084 ns | met |
-| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +7.697 ns, hold +0.516 / +0.084 ns | met |
-| core_clk insertion at ss, every sink | at most 3.5 ns | 3.531 ns | missed by 0.031 ns |
-| core_clk skew outside the groups | at most 0.6 ns | 0.702 ns | missed by 0.102 ns |
-| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.383 and 0.037 ns | met |
-| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.248 and 0.010 ns | met |
-| Clock-pin slew at typical | at most 150 ps | 127 ps (core_clk) | met |
-| Scheduled offsets: ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.211 ns of plan; ref_rd and farrow_coef buy +0.264 and +0.281 ns of setup at ss | met; the two late offsets stand over the 0.082 ns that insertion leaves them |
-| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.108 ns at ff, 0.299 ns at ss | met |
-| Hold buffers at ff | under 8% of standard-cell area | 0.56% (513 cells) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.59% | met |
+| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.961 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.379 / +0.087 ns | met |
+| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +7.077 ns, hold +0.478 / +0.087 ns | met |
+| core_clk insertion at ss, every sink | at most 3.5 ns | 3.265 ns | met |
+| core_clk skew outside the groups | at most 0.6 ns | 0.547 ns | met |
+| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.382 and 0.060 ns | met |
+| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.373 and 0.008 ns | met |
+| Clock-pin slew at typical | at most 150 ps | 134 ps (core_clk) | met |
+| Scheduled offsets: ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.273 ns of plan (ref_rd lands at -0.073 ns); farrow_coef buys +0.375 ns of setup at ss | met |
+| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.091 ns at ff, 0.260 ns at ss | met |
+| Hold buffers at ff | under 8% of standard-cell area | 0.41% (471 cells) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.58% | met |
 | Transform time | at most 5,200 cycles | 5,182 cycles | met |
-| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at the floorplan, 47.8% routed | met |
-| Cells | about 37,000 | 35,814 synthesized, 41,494 placed (sign-off's counts) | estimate, 12% over |
+| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at RTL freeze, 47.1% at this floorplan, 48.9% routed | met |
+| Cells | about 37,000 | 38,823 synthesized, 44,109 placed (sign-off's counts) | estimate, 19% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
-| Clean signal, reset configuration and smallest W (clean_b16_w8, clean_b29_w3) | lock on the symbol's end, no locked-low symbol, no loss of lock | lock within 3 samples of the end, 40 tracked symbols each, none low, none lost | met in both runs |
-| Clean signal, model estimate over many acquisitions | never a locked-low symbol or a loss of lock | 1.4% of 40-symbol runs at W = 8 release a locked-low symbol and 0.9% lose lock, from locks 4 or more samples off the end (7.9% of acquisitions) | missed |
-| Measured SRAM views, beyond the requirements' basis: read setup at ss / tt / ff | slack at least 0 | -5.405 ns (256 bits) / -0.623 ns (256 bits) / +1.473 ns | missed at ss and tt |
-| Measured SRAM views, beyond the requirements' basis: setup and hold into the macros | slack at least 0 | setup +7.724 ns at ss; hold +0.102 / +0.234 / +0.608 ns at ff / tt / ss | met |
-| Measured SRAM views, beyond the requirements' basis: clk1 low pulse at the macros, ss / tt | at least 10.30 / 6.15 ns | 6.201 / 6.268 ns on all eight macros | missed at ss, met at tt |
-| Measured SRAM views, beyond the requirements' basis: dout1 transition at ss / tt / ff | at most 1.5 ns | 3.681 / 1.407 / 1.162 ns | missed at ss |
+| Clean signal, reset configuration and smallest W (clean_b16_w8, clean_b29_w3) | lock on the symbol's end, no locked-low symbol, no loss of lock | lock on the end, 40 tracked symbols each, none low, none lost | met in both runs |
+| Clean signal, model estimate over many acquisitions | never a locked-low symbol or a loss of lock | none in 200 runs of 46 symbols at W = 8 and 200 at W = 5, every lock on the end (no carrier offset) | met |
+| Measured SRAM views, beyond the requirements' basis: read setup at ss / tt / ff | slack at least 0 | -5.551 ns (256 bits) / -0.697 ns (252 bits) / +1.412 ns | missed at ss and tt |
+| Measured SRAM views, beyond the requirements' basis: setup and hold into the macros | slack at least 0 | setup met at ss; hold +0.092 / +0.240 / +0.605 ns at ff / tt / ss | met |
+| Measured SRAM views, beyond the requirements' basis: clk1 low pulse at the macros, ss / tt | at least 10.30 / 6.15 ns | 6.214 / 6.279 ns on all eight macros | missed at ss, met at tt |
+| Measured SRAM views, beyond the requirements' basis: dout1 transition at ss / tt / ff | at most 1.5 ns | 3.535 / 1.407 / 1.161 ns | missed at ss |
 
-Every row above the clean-signal rows is release 1.3's, from run r32 (`make signoff` from a clean clone of commit
-4952613, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements' basis, and
+Every row above the clean-signal rows is release 1.4's, from run r33 (`make signoff` from a clean clone of commit
+cc04370, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements' basis, and
 at each corner on that corner's own extraction (the kit's maximum rules at ss, minimum at ff). Timing, IR drop,
 power, cells and mutants are the sign-off command's, and insertion, skew, slew, offsets, read capture and hold
 buffers are the schedule report's ([Skew schedule](doc/schedule.rst)). Figures that rest on the typical-only SRAM
-view are estimates. Power on the sustained workload at tt_025C_1v80 is 107.3 mW, of which the SRAMs take
-74.7 mW. The picture is drawn by `scripts/layout_picture.py` from r32's final DEF.
+view are estimates. Power on the sustained workload at tt_025C_1v80 is 108.4 mW, of which the SRAMs take 74.7 mW.
+The picture is drawn by `scripts/layout_picture.py` from r33's final DEF.
 
-The clean-signal rows are the testbench's runs and the model's rates (design review, row S20). The measured-view
-rows are the analysis on the SRAM views measured from the macro's extracted layout, from `make sram-paths` on the
-same build of run r32; every path that they do not list meets setup and hold at every corner. The placed count is
-over the estimate because of port buffers, the 500 um wire cap and the clock tree. MULT_W = 12 would come nearer,
-but the detector's soft-bit scale moves with MULT_W, so it stayed at 14 when the RTL was frozen (commit 92c7fdf).
+The clean-signal rows are the testbench's runs and model runs outside the project (design review, row S20). At
+some carrier offsets a clean lock lands 1 or 2 samples before the end (row S23). The measured-view rows are the
+analysis on the SRAM views measured from the macro's extracted layout, from `make sram-paths` on the same build of
+run r33; every path that they do not list meets setup and hold at every corner. The placed count is over the
+estimate because of port buffers, the 500 um wire cap, the clock tree and the correlator's power lane (row S20).
 The specification's `cells` limit is the requirements' estimate of 37,000, and sign-off allows a synthesized count
 of up to 1.5 times it.
 
 ## Status
 
-**Release 1.3 is signed off.** It is commit 4952613 (tag v1.3). Run r32 ran `make signoff` from a clean clone,
+**Release 1.4 is signed off.** It is commit cc04370 (tag v1.4). Run r33 ran `make signoff` from a clean clone,
 then `signoff run --release` on that build; both ended SIGNOFF PASS and `signoff/pending` is empty. It is timed on
 the derated typical SRAM view, with the flow's repair into the macros held to the stricter of that view's and the
-measured input checks. Against release 1.2 it changes the correlator's acquisition and tracking rules (design
-review, row S20), gives the ADC drop counter a synchronized enable (row S19), and times every corner on its own
-extraction from routing on (run r32). A chip integrates release 1.3 from its commit.
+measured input checks. Against release 1.3 it chooses the correlator's peak by M = |S| - P, so that a clean
+signal locks on the symbol's end and keeps lock (design review, row S20), holds the correlator's operands at
+4,095 (row S21), makes the satellite index's load wait for a register that no reset clears (row S19), and meets
+every clock-tree target on the kit's maximum extraction (rows R8 and S5, run r33). A chip integrates release 1.4
+from its commit.
 
-Open in release 1.3:
+Open in release 1.4:
 
-- On the kit's maximum extraction at ss the clock tree misses two of the requirements' targets, core_clk
-  insertion (3.531 ns against 3.5 ns) and skew outside the groups (0.702 ns against 0.6 ns), and the schedule
-  report also lists the late offsets of ref_rd and farrow_coef, which stand over the 0.082 ns of headroom that
-  insertion leaves them. The eight clock gates of
-  the correlator's delay line land about 0.4 ns early on the routed maximum extraction, and their balance cells
-  are not of the width that the routed balance can change (specification, Skew schedule; run r32). `make signoff`
-  therefore fails on its schedule step.
-- On a clean signal the lock rests on the largest metric of one search, 4 or more samples from the symbol's end in
-  7.9% of acquisitions, and with such a lock 1.4% of 40-symbol runs at the reset configuration still release a
-  symbol with the locked flag low (row S20). Taking the lock from the median of three laps' peaks would bring that
-  to about 0.01%; it is not built.
+- A later and stronger second path moves the lock to that path, and a LOCK_THRESHOLD below about 48 can hold a
+  lock lost in a handoff for hundreds of laps. Neither is changed, and neither has a test in the project (rows S24
+  and S26).
 - Timed with the measured SRAM views, the layout misses the read at ss and tt, clk1's low pulse at ss and dout1's
   transition at ss (rows above). At ss the macro needs a clk1 cycle of 15.1 ns, so one read per macro per core
   cycle is not possible there, and closing it needs a decision by the chip team (specification, SRAM clock;
   integration notes).
-- A sat_clk reset asserted at the edge after a marker is taken, while a second marker arrives, can change the
-  index that the core is about to take (verification, Known gaps). No run covers it.
 - Sign-off's judgement of the measured SRAM views against the macro's layout (`make sram-models`) has not run to
   the end in three runs (below).
 
-**Release 1.2** is commit 1502d4b (tag v1.2, run r31), signed off on the same basis with its flow timing every
-corner on the platform's nominal extraction. Its correlator can lock on the falling side of a symbol's end and
-miss on a clean signal (row S20), and its ADC drop counter can take part of an increment when the core reset falls
-at a sample's edge (row S19).
+**Release 1.3** is commit 4952613 (tag v1.3, run r32). On the kit's maximum extraction its clock tree misses
+core_clk insertion (3.531 ns) and skew (0.702 ns), its correlator can lock several samples off a clean symbol's
+end and then miss (row S20), and its satellite index can change at a sat_clk reset's edge (row S19).
+
+**Release 1.2** is commit 1502d4b (tag v1.2, run r31), signed off with its flow timing every corner on the
+platform's nominal extraction. Its correlator can lock on the falling side of a symbol's end and miss on a clean
+signal (row S20), and its ADC drop counter can take part of an increment when the core reset falls at a sample's
+edge (row S19).
 
 **Release 1.1** is commit 533da86 (tag v1.1, run r21). Its layout misses the measured hold into the macros at ff
 by 0.13 ns on 19 address pins (run r25), which later releases meet.
@@ -96,7 +92,7 @@ by 0.13 ns on 19 address pins (run r25), which later releases meet.
 **Release 1.0** is commit fa22fc2 (tag v1.0, run r18). Its antenna check judged nothing at the macro pins, and
 read with the flow's SRAM LEF its layout breaks the met4 side-area ratio on six write-data nets (run r20).
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit d7fe959 with an empty HOME in 541 s
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit cc04370 with an empty HOME in 545 s
 ("10 passed, 0 failed"), against its aim of 20 minutes.
 
 ## Building
@@ -104,9 +100,9 @@ CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit d7fe95
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
-| `make gds schedule` | Clock tree, routing, the ECO that balances the tree on the routed wires, the antenna stage, final extraction, GDS, and the skew schedule report |
+| `make gds schedule` | Clock tree, routing with two rounds of clock balance on the extracted wires, the ECO that balances the tree once more, the antenna stage, final extraction, GDS, and the skew schedule report |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlists, LEF abstract, SPEF, Liberty and SDC at each corner |
-| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ is release 1.3's, run r32) |
+| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ is release 1.4's, run r33) |
 | `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off command, `make sram-paths` on the same build, and the project's checks (schedule, scan shift, four-state run, SRAM hold) |
 | `make sram-paths` | The final layout timed with the measured SRAM views at ss, tt and ff in both modes: read, hold against dout1's earliest change, setup and hold into the macros, clock pulses at the macro pins and dout1's transition, with every miss listed |
 | `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class |
@@ -114,7 +110,7 @@ CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit d7fe95
 | `make sram-views` | The SRAM's Liberty views at ss, tt and ff from transistor-level runs of the extracted macro, and a Verilog timing view (about five hours, 6.7 GB a run, `SRAM_JOBS` runs at once) |
 | `make sram-models` | Sign-off's judgement of the measured views against the macro's layout, on its own. It is not part of `make signoff` and has not run to the end in three runs, since its logic decks need about two days |
 | `make sram-hold` | dout1's hold after clk1 rises, from the macro's transistor netlist, against the schedule's bound |
-| `make reset-crossings` | Every flop that takes data or an enable from a flop of another reset domain, against the safe forms and the list in scripts/reset_crossings.toml |
+| `make reset-crossings` | Every flop that takes data or an enable from a flop of another reset domain, against the safe forms and the list in scripts/reset_crossings.toml, and every register kept through its own reset |
 | `make negative` | Every project check on broken copies of the placed build's files or the RTL, each of which it must fail |
 | `make ci` | The CI run: model tests, testbench, reset-domain crossings, flow to placement with its floorplan and scan checks, equivalence, early sign-off, four-state run, scan shift, negative checks and mutants, ending with `N passed, N failed` |
 
@@ -137,5 +133,5 @@ Verilator, Yosys for the reset-domain crossing check, Python 3 with numpy and py
 - [Verification](doc/verification.rst): the testbench, its runs and checks
 - [Design review](doc/design_review.rst): the review findings and what covers each
 - [Integration notes](doc/integration.rst): views, clocks, SRAM timing and what was not checked
-- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r32, release 1.3)
+- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r33, release 1.4)
 - [Runs](runs/runs.rst): the table of runs and a record of each that decided something
