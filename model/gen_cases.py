@@ -54,6 +54,8 @@ NOISE_LOCKS = 2
 COMMAND_TO_RESTART = 3
 # edges kept clear of decisions before a command, to cover the threshold write sent just ahead of it
 COMMAND_CLEARANCE = 40
+# The third command is taken a few edges late, so that its entry meets the strobe of a sample, which f must count.
+ENTRY_ON_SAMPLE = 2
 
 
 def command_edge(case, sample):
@@ -159,13 +161,21 @@ def simulate_noise_case(case):
     # the block itself, with the commands on their core edges and the usual threshold for the last search
     edges = [command_edge(case, sample) for sample in NOISE_ACQUIRES]
     thresholds = [NOISE_THRESHOLD] * (NOISE_LOCKS - 1) + [s.lock_threshold] * (len(edges) - NOISE_LOCKS + 1)
-    commands = [(edge + COMMAND_TO_RESTART, threshold) for edge, threshold in zip(edges, thresholds)]
     config = replace(block_config(s), lock_threshold=NOISE_THRESHOLD)
-    block = Block(burst.adc_i, burst.adc_q, config, case.feed_adc_edge, commands=commands).run()
+
+    def block_run():
+        commands = [(edge + COMMAND_TO_RESTART, threshold) for edge, threshold in zip(edges, thresholds)]
+        return Block(burst.adc_i, burst.adc_q, config, case.feed_adc_edge, commands=commands).run()
+
+    entry = edges[ENTRY_ON_SAMPLE] + COMMAND_TO_RESTART
+    edges[ENTRY_ON_SAMPLE] += min(edge for edge in block_run().sample_edges if edge >= entry) - entry
+    block = block_run()
+    if block.entry_samples != [edges[ENTRY_ON_SAMPLE] + COMMAND_TO_RESTART]:
+        raise RuntimeError(f'entries on the edges of samples: {block.entry_samples}')
     for edge in edges:
         if any(edge - COMMAND_CLEARANCE <= search[0] <= edge + COMMAND_TO_RESTART for search in block.searches):
             raise RuntimeError(f'a search decides within {COMMAND_CLEARANCE} edges of the command on edge {edge}')
-    if len(block.locks) != len(locks) or len(block.restarts) != len(commands):
+    if len(block.locks) != len(locks) or len(block.restarts) != len(edges):
         raise RuntimeError(f'the block locks {len(block.locks)} times and restarts {len(block.restarts)} times')
     for number, (lock, acquisition) in enumerate(zip(block.locks, locks)):
         count = (acquisition.peak - acquisition.count_origin) % c.SYMBOL

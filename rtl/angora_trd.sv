@@ -60,6 +60,7 @@ module angora_trd (
   logic [15:0] corr_i;
   logic [15:0] corr_q;
   logic        acq_restart;
+  logic        count_hold;
   logic [10:0] lock_swap_pos;
   logic [6:0]  track_backoff;
   logic [6:0]  track_window;
@@ -288,6 +289,7 @@ module angora_trd (
     .corr_i             (corr_i),
     .corr_q             (corr_q),
     .acq_restart        (acq_restart),
+    .count_hold         (count_hold),
     .lock_swap_pos      (lock_swap_pos),
     .track_backoff      (track_backoff),
     .track_window       (track_window),
@@ -307,6 +309,7 @@ module angora_trd (
     .smp_i              (smp_i),
     .smp_q              (smp_q),
     .acq_restart        (acq_restart),
+    .count_hold         (count_hold),
     .lock_pulse         (lock_pulse),
     .lock_swap_pos      (lock_swap_pos),
     .track_backoff      (track_backoff),

@@ -25,6 +25,7 @@ module cp_sync
   input  logic [15:0] corr_q,
 
   output logic        acq_restart,
+  output logic        count_hold,
   output logic [10:0] lock_swap_pos,
   output logic [6:0]  track_backoff,
   output logic [6:0]  track_window,
@@ -177,11 +178,7 @@ module cp_sync
   logic [10:0] decide_pos;
   logic        decide_low;
   logic        decide_high;
-  logic        edge_low;
-  logic        edge_high;
-  logic [1:0]  edge_laps;
-  logic        same_edge;
-  logic        edge_miss;
+  logic        edge_peak;
   logic [16:0] threshold_bits;
   logic [15:0] threshold_level;
   logic [31:0] threshold_product;
@@ -222,11 +219,13 @@ module cp_sync
       enable_q <= 1'b0;
       acq_abort <= 1'b0;
       acq_restart <= 1'b1;
+      count_hold <= 1'b1;
     end else begin
       start_pending <= 1'b0;
       enable_q <= cfg_enable;
       acq_abort <= entry;
       acq_restart <= entry || !cfg_enable;
+      count_hold <= !cfg_enable;
     end
   end
 
@@ -533,12 +532,11 @@ module cp_sync
     end
   end
 
-  // edge rule: a tracked peak on an edge misses only as the third in a row on that edge
-  assign same_edge = (decide_low && edge_low) || (decide_high && edge_high);
-  assign edge_miss = same_edge && edge_laps == 2'd2;
+  // A tracked peak on either edge of the window misses, so that the loops hold from the first lap after a slip.
+  assign edge_peak = decide_track && (decide_low || decide_high);
 
   // |S| >= LOCK_THRESHOLD / 256 x 128 E, as 2 |S| >= LOCK_THRESHOLD x E
-  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !(decide_track && edge_miss);
+  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !edge_peak;
   assign swap_pos = (decide_pos >= 11'(track_backoff)) ? decide_pos - 11'(track_backoff)
                     : decide_pos + 11'(SYMBOL_LEN) - 11'(track_backoff);
 
@@ -554,9 +552,6 @@ module cp_sync
       locked <= 1'b0;
       loss <= 1'b0;
       misses <= 4'd0;
-      edge_low <= 1'b0;
-      edge_high <= 1'b0;
-      edge_laps <= 2'd0;
       peak_metric <= 16'd0;
       peak_pos <= 11'd0;
     end else begin
@@ -568,9 +563,6 @@ module cp_sync
         acq_active <= 1'b1;
         locked <= 1'b0;
         misses <= 4'd0;
-        edge_low <= 1'b0;
-        edge_high <= 1'b0;
-        edge_laps <= 2'd0;
       end else begin
         if (search_end) begin
           deciding <= 1'b1;
@@ -589,15 +581,6 @@ module cp_sync
               lock_swap_pos <= swap_pos;
             end
           end else begin
-            edge_low <= decide_low;
-            edge_high <= decide_high;
-            if (!decide_low && !decide_high) begin
-              edge_laps <= 2'd0;
-            end else if (!same_edge) begin
-              edge_laps <= 2'd1;
-            end else if (edge_laps != 2'd2) begin
-              edge_laps <= edge_laps + 2'd1;
-            end
             if (peak_passed) begin
               locked <= 1'b1;
               misses <= 4'd0;

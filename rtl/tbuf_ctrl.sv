@@ -9,6 +9,7 @@ module tbuf_ctrl
   input  logic [15:0] smp_q,
 
   input  logic        acq_restart,
+  input  logic        count_hold,
   input  logic        lock_pulse,
   input  logic [10:0] lock_swap_pos,
   input  logic [6:0]  track_backoff,
@@ -82,6 +83,7 @@ module tbuf_ctrl
 
   // lap state
   logic        sample;
+  logic        count_sample;
   logic [10:0] lap_pos;
   logic [9:0]  fill_index;
   logic        fill_buffer;
@@ -141,6 +143,7 @@ module tbuf_ctrl
   logic [31:0] rd_data [4];
 
   assign sample = smp_valid && !acq_restart;
+  assign count_sample = smp_valid && !count_hold;
   assign swap = sample && ((tracking && lap_pos == LAP_LAST) || (swap_pending && lap_pos == swap_pos));
   assign window_end = 11'(track_backoff) + 11'(track_window);
   assign transform_pos = window_end + 11'd4;
@@ -161,6 +164,10 @@ module tbuf_ctrl
       prev_transform <= 1'b0;
       ref_pending <= 1'b0;
     end else if (acq_restart) begin
+      // an entry pulse drops its sample from the buffers, but f counts it
+      if (count_sample) begin
+        lap_pos <= (lap_pos == LAP_LAST) ? 11'd0 : lap_pos + 11'd1;
+      end
       tracking <= 1'b0;
       swap_pending <= 1'b0;
       written <= 11'd0;

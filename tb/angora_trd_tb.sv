@@ -43,6 +43,7 @@ module angora_trd_tb;
   localparam int LOCK_SEEN_WITHIN = 24;
   localparam int CLEAN_LOCK_TOLERANCE = 1;
   localparam int CLEAN_SYMBOLS = 40;
+  localparam int HOLD_READS = 100;
   localparam real WORD_PER_HZ = 16777216.0 / 4.096e6;
 
   // FIFO bursts
@@ -531,6 +532,13 @@ module angora_trd_tb;
   bit acquisition_time_check = 0;
   bit clean_signal = 0;
   int transform_max = -1;
+
+  // loop words held from the last locked symbol before a clean signal's timing jump until the next lock
+  bit hold_check = 0;
+  bit hold_valid = 0;
+  int hold_reads = 0;
+  logic [23:0] held_frequency;
+  logic [19:0] held_drift;
   int transform_reads = 0;
 
   // sample feed
@@ -876,6 +884,10 @@ module angora_trd_tb;
                      !soft_compared ? "soft bits not compared" : soft_exact && model_valid
                      ? $sformatf("%0d soft bits differ from the model", soft_mismatches)
                      : $sformatf("soft error %0.3f LSB", soft_error)));
+      if (clean_signal && jump_sample >= 0 && r.locked && r.position >= 0 && r.position + 1 < symbol_end.size()
+          && symbol_end[r.position] < jump_sample && symbol_end[r.position + 1] >= jump_sample) begin
+        hold_check = 1;
+      end
       if (!r.locked && !unlocked_allowed && !(clean_signal && jump_sample >= 0 && symbol_end[r.position] >= jump_sample))
       begin
         fail($sformatf("symbol 0x%03h left without the locked flag", r.index));
@@ -1284,6 +1296,30 @@ module angora_trd_tb;
     end
   endfunction
 
+  // A read that a new lock overtakes is left out.
+  task automatic check_held_loops(logic [31:0] status_before);
+    logic [31:0] drift;
+    logic [31:0] frequency;
+    logic [31:0] status_after;
+    read_register(REG_DRIFT, drift);
+    read_register(REG_FREQUENCY, frequency);
+    read_register(REG_STATUS, status_after);
+    if (!core_rst_n || (status_before[1] && !status_after[1])) begin
+      return;
+    end
+    if (!hold_valid) begin
+      held_frequency = frequency[23:0];
+      held_drift = drift[19:0];
+      hold_valid = 1;
+      note($sformatf("loops held from sample %0d: FREQUENCY 0x%06h, DRIFT 0x%05h", sample_count, held_frequency,
+                     held_drift));
+    end else if (frequency[23:0] != held_frequency || drift[19:0] != held_drift) begin
+      fail($sformatf("FREQUENCY 0x%06h and DRIFT 0x%05h at sample %0d, held at 0x%06h and 0x%05h since the jump",
+                     frequency[23:0], drift[19:0], sample_count, held_frequency, held_drift));
+    end
+    hold_reads++;
+  endtask
+
   // STATUS is polled every eight samples, well inside the B + W samples between a lock and the first tracked peak
   initial begin
     bit acquiring = 1;
@@ -1306,6 +1342,9 @@ module angora_trd_tb;
         judge_lock(peak, frequency);
       end
       acquiring = status[1];
+      if (hold_check && locks_seen < 2) begin
+        check_held_loops(status);
+      end
       if (status[1:0] == 2'b01 && sample_count % 64 < 8) begin
         logic [31:0] drift;
         logic [31:0] loop_frequency;
@@ -2146,6 +2185,13 @@ module angora_trd_tb;
       end
       if (clean_signal && locks_seen != 2) begin
         fail($sformatf("%0d locks seen, expected one before the timing jump and one after it", locks_seen));
+      end
+      if (clean_signal) begin
+        note($sformatf("loops read %0d times between the last locked symbol before the jump and the next lock",
+                       hold_reads));
+        if (hold_reads < HOLD_READS) begin
+          fail($sformatf("loops read %0d times through the timing jump, fewer than %0d", hold_reads, HOLD_READS));
+        end
       end
     end
 

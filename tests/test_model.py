@@ -16,7 +16,8 @@ from angora_model import carriers as c  # noqa: E402
 from angora_model import receiver_fixed as fixed  # noqa: E402
 from angora_model import receiver_float  # noqa: E402
 from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expected_soft, float_windows,  # noqa: E402
-                                loops_part, simulate, symbol_end, write_case, write_transform_vectors)
+                                loop_words, loops_part, simulate, symbol_end, write_case,
+                                write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
 from angora_model.cases import CLEAN  # noqa: E402
 from angora_model.transmitter import CREST_FACTOR, Channel, make_burst  # noqa: E402
@@ -190,16 +191,31 @@ def test_clean_tracked_peaks_stay_on_the_end(name):
     assert all(abs(offset) <= 1 for offset, _ in tracked[:first_miss])
 
 
-def test_timing_slip_misses_from_the_third_edge_peak():
-    # The delay shrinks by 20 samples, so the peaks stay on the low edge, and the third and later ones miss. The
-    # lap that holds the jump correlates nowhere in the window and misses on its threshold.
-    run = result('clean_b29_w3')
+@pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
+def test_timing_slip_misses_from_the_first_edge_peak(name):
+    # From the lap across the jump every tracked peak lies on an edge of the window and misses, until lock is
+    # lost. In clean_b29_w3 the lap that holds the jump also correlates nowhere in the window.
+    run = result(name)
     window, tracked = tracked_peaks(run)
-    length = 0
-    while length < len(tracked) and tracked[-1 - length][0] == -window:
-        length += 1
-    outcomes = [passed for _, passed in tracked[len(tracked) - length:]]
-    assert outcomes == [False, True] + [False] * run.case.settings.loss_count
+    first_edge = next(number for number, (offset, _) in enumerate(tracked) if abs(offset) == window)
+    after = tracked[first_edge:]
+    assert first_edge >= 40 and len(after) == run.case.settings.loss_count
+    assert all(abs(offset) == window and not passed for offset, passed in after)
+
+
+@pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
+def test_loops_hold_through_a_slip(name):
+    # FREQUENCY and DRIFT keep the words of the last symbol before the jump until the block locks again
+    run = result(name)
+    jump = run.case.channel.jump_sample
+    last_before = max(symbol for symbol in range(run.case.symbols) if symbol_end(run.case, symbol) < jump)
+    words = loop_words(run.block, run.case.feed_adc_edge)
+    held_from = symbol_end(run.case, last_before) + 600
+    relock = run.block.locks[1].decided_output
+    assert [word for word in words if held_from < word[0] <= relock] == []
+    assert [symbol for symbol in range(last_before + 1, run.case.symbols) if symbol_end(run.case, symbol) < relock
+            and any(run.window_symbol[number] == symbol and run.block.windows[number].locked
+                    for number in run.released)] == []
 
 
 def test_window_limits():
@@ -317,13 +333,7 @@ def test_transform_vectors_match_generator_and_dft(tmp_path):
         assert np.max(np.abs(got - exact)) < 6
 
 
-# After the slip of clean_b29_w3 the loops have learned a drift of about -22 ppm from the slipped symbol, and the
-# floating-point model's second lock lands 69 LSB from the offset (the fixed-point model's 7 LSB).
-SLIPPED_LOCK = pytest.mark.xfail(strict=True, reason='the loops learn a drift from the slipped symbol')
-
-
-@pytest.mark.parametrize('name', [pytest.param(name, marks=SLIPPED_LOCK) if name == 'clean_b29_w3' else name
-                                  for name in CASE_NAMES])
+@pytest.mark.parametrize('name', CASE_NAMES)
 def test_lock_frequency_near_offset(name):
     # the bench allows 40 LSB (about 10 Hz) between a lock's FREQUENCY and the carrier offset
     run = result(name)

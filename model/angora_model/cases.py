@@ -54,9 +54,11 @@ CASES = [
          Settings(soft_shift=4),
          note='write DETECT = 0x14 before the first sample; the carrier phase steps by 2 rad where symbol 6 starts, '
               'so the pilot errors of symbol 6 saturate'),
-    Case('clean_b16_w8', 3085, 46, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11),
+    Case('clean_b16_w8', 3085, 54, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11,
+                                                  jump_sample=1140 + 43 * c.SYMBOL + 20, jump_delay=-23),
          note='no noise; input 1,140 ends a symbol, and the search from reset starts on the falling side of its peak, '
-              'which is higher than the next peak'),
+              'which is higher than the next peak; 20 samples after symbol 43 ends, after its tracked search, the '
+              'delay shrinks by 23 samples, so the next symbol ends 15 samples below the window'),
     Case('clean_b29_w3', 401, 58, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300, jump_sample=300 + 44 * c.SYMBOL + 600,
                                                  jump_delay=-20), Settings(backoff=29, window=3),
          note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5; the delay shrinks '

@@ -31,7 +31,6 @@ ACQUIRE, TRACK = 0, 1
 # search and window rules of cp_sync
 SEARCH_POSITIONS = 1152
 PEAK_AGE = 128
-EDGE_LAPS = 3
 BACKOFF_MIN = 6
 WINDOW_MIN = 5
 
@@ -392,7 +391,9 @@ class Block:
         self.loop_freq = Timeline(0)
         self.loop_drift = Timeline(0)
 
-        # tbuf_ctrl
+        # tbuf_ctrl, with the edges that take a sample and those of them that an entry also meets
+        self.sample_edges = []
+        self.entry_samples = []
         self.lap_pos = 0
         self.fill_index = 0
         self.fill_buffer = 0
@@ -428,8 +429,6 @@ class Block:
         self.best = None
         self.best_age = 0
         self.best_early = False
-        self.edge_side = 0
-        self.edge_laps = 0
         self.misses = 0
         self.locked = False
         self.peak_metric = 0
@@ -503,7 +502,11 @@ class Block:
 
     # tbuf_ctrl and the front of cp_sync, at the edge that takes smp_valid
     def sample(self, edge, y_i, y_q, position):
+        # an entry in the cycle of a sample drops the sample, but f counts it
+        self.sample_edges.append(edge)
         if self.restart_within(edge, edge):
+            self.entry_samples.append(edge)
+            self.lap_pos = 0 if self.lap_pos == 1151 else self.lap_pos + 1
             return
         backoff, window = window_limits(self.config)
         f = self.lap_pos
@@ -641,13 +644,8 @@ class Block:
         s = self.config
         metric, position, best_re, best_im, _, _ = best
 
-        # a tracked peak on an edge misses only as the third in a row on that edge
-        same_edge = side != 0 and side == self.edge_side
-        edge_miss = same_edge and self.edge_laps == EDGE_LAPS - 1
-        passed = 2 * metric >= s.lock_threshold * level and not (track and edge_miss)
-        if track:
-            self.edge_side = side
-            self.edge_laps = 0 if side == 0 else min(self.edge_laps + 1, EDGE_LAPS - 1) if same_edge else 1
+        # a tracked peak on either edge of the window misses
+        passed = 2 * metric >= s.lock_threshold * level and not (track and side != 0)
         self.peak_metric = min(metric >> 4, 0xFFFF)
         self.peak_pos = position
         self.searches.append((edge, position, metric, passed, track))
@@ -699,8 +697,6 @@ class Block:
         self.locked = False
         self.misses = 0
         self.search_count = 0
-        self.edge_side = 0
-        self.edge_laps = 0
 
     def command(self, edge, threshold):
         self.config = replace(self.config, lock_threshold=threshold)

@@ -7,7 +7,6 @@ from . import carriers as c
 ADC_TO_SAMPLE = 8
 LOOP_DELAY = 512
 PEAK_AGE = 128
-EDGE_LAPS = 3
 BACKOFF_MIN = 6
 WINDOW_MIN = 5
 
@@ -271,7 +270,6 @@ class FloatReceiver:
 
             reference = None
             misses = 0
-            edge_side, edge_laps = 0, 0
             lap = 0
             while True:
                 end = swap + lap * c.SYMBOL
@@ -287,13 +285,9 @@ class FloatReceiver:
                 best = int(np.argmax(front.selection(check_first, check_last)))
                 window.peak_position = check_first + best
                 threshold = s.lock_threshold / 256 * 128 * front.power[window.peak_position]
-                # a peak on an edge misses only as the third in a row on that edge
-                side = -1 if best == 0 else 1 if best == len(metrics) - 1 else 0
-                same_edge = side != 0 and side == edge_side
-                edge_miss = same_edge and edge_laps == EDGE_LAPS - 1
-                edge_side = side
-                edge_laps = 0 if side == 0 else min(edge_laps + 1, EDGE_LAPS - 1) if same_edge else 1
-                window.peak_passed = metrics[best] >= threshold and not edge_miss
+                # a peak on either edge of the window misses
+                on_edge = best == 0 or best == len(metrics) - 1
+                window.peak_passed = metrics[best] >= threshold and not on_edge
                 misses = 0 if window.peak_passed else misses + 1
                 self.windows.append(window)
                 if misses >= s.loss_count:
