@@ -1717,7 +1717,6 @@ module angora_trd_tb;
                                     '{32'hffff_ffff, 32'h0000_a5c3}, '{32'hffff_ffff, 32'h0000_0015},
                                     '{32'hffff_ffff, 32'h0005_a5a5}};
     case_name = "traffic";
-    // the burst before the feed moves the position count by the samples that the FIFO took
     soft_exact = 0;
     check_tail = 0;
     allowed_missing = -1;
@@ -1804,8 +1803,12 @@ module angora_trd_tb;
     end
     sts_ready_random = 0;
 
-    // a burst at the full adc_clk rate overfills the FIFO before the case starts
+    // A burst at the full adc_clk rate overfills the FIFO before the case starts. ENABLE is low until the FIFO
+    // has drained, so f must not count the burst's samples.
+    write_register(REG_CONTROL, 32'h0000_0000);
     fifo_burst();
+    repeat (4 * FIFO_DEPTH * TICK_CYCLES) @(posedge core_clk);
+    write_register(REG_CONTROL, 32'h0000_0001);
 
     // a TRACK write of the same values keeps the lock
     start_feed();
@@ -1904,7 +1907,6 @@ module angora_trd_tb;
       fail($sformatf("a burst of %0d samples dropped %0d", BURST, dropped));
     end
     expected_adc_drops += dropped;
-    count_origin -= BURST - dropped;
   endtask
 
   // test mode, where every flop runs on scan_clk; inputs change and are judged on its falling edge
