@@ -336,11 +336,11 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        flag low.
      - The search keeps the position of the largest M = ``|S|`` - P, where P is the mean power of the two
        windows, which is largest exactly at a symbol's end on a clean signal (plan, Correlator). A decided peak
-       still has 128 searched positions on each side, a tracked peak on an edge misses only as the third in a
-       row on that edge, and TRACK holds W at 5 or more and B at 6 or more (plan, Acquisition and lock).
+       still has 128 searched positions on each side, a tracked peak on an edge of the window misses (row S27),
+       and TRACK holds W at 5 or more and B at 6 or more (plan, Acquisition and lock).
      - Bench runs markers (clean_b16_w8) and backpressure (clean_b29_w3), each with one lock within 1 sample of
        a symbol's end, no symbol with the locked flag low, nothing lost and 40 tracked symbols, then in
-       clean_b29_w3 a slip of 20 samples that must lose lock from its third edge peak on. Bench run acq_noise,
+       both cases a slip out of the window that must lose lock (row S27). Bench run acq_noise,
        whose signal search reaches 1,152 positions 17 samples before a peak and must follow it over its top.
        tests/test_model.py on both clean cases (every tracked peak within a sample of B - 1) and on the limits
        of TRACK.
@@ -409,11 +409,45 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        gate branches of 769 sinks each are balanced with the rest of the tree (run r33)
    * - S26
      - moderate
-     - After a handoff jump out of the window with a low LOCK_THRESHOLD, the receiver keeps lock on noise for
-       a long time: at 16 (1/16 of 128 E) the peak on noise passes in 80% of laps and sits on an edge in only
-       28%, so loss of lock takes 360 to 490 laps (about 0.1 s), and the passing laps feed noise to the pilot
-       loops. At 32 it takes 11 laps and at 48 about 5. The old metric took longer still.
+     - After a handoff jump out of the window with a low LOCK_THRESHOLD, the receiver keeps lock on the data
+       around the old position for many laps, and the laps that pass feed the pilot loops. In the bit-exact
+       model with the edge rule of row S27, at 25 dB and handoffs of +300 and -300 samples (model runs outside
+       the project), loss of lock took 6 to 211 laps at 16 (1/16 of 128 E, 16 runs), of which up to 132
+       passed, 4 to 19 laps at 32, and exactly LOSS_COUNT (4) at 48 in every one of 14 runs. Under the earlier
+       edge rule the review's own model of the plan gave 360 to 490 laps at 16.
      - No change to the RTL: the reset value is 128, and the interface states what a low threshold does after a
        handoff.
-     - None in the project; the figures come from the review's own model of the plan.
+     - None in the project; the figures come from model runs outside it.
      - open: no test
+   * - S27
+     - serious
+     - After a repeater handoff that moves the symbol's end out of the tracking window, a tracked peak on an edge
+       missed only as the third in a row on that edge, and a peak on the opposite edge started the count again.
+       In clean_b16_w8 at the reset configuration, a handoff of -23 samples placed 20 samples after symbol 43
+       ends (after that lap's search) puts the next end at f = -8, 15 samples below the window. On release 1.4
+       symbol 44 left with the locked flag high and 744 wrong bits, the loops learned from its pilot errors
+       (DRIFT went from 0 to -931), and no lock followed within the case. The requirements' Sync paragraph asks
+       that the loops hold through a handoff.
+     - Every tracked peak on an edge of the window is a miss (plan, Acquisition and lock), so the loops hold from
+       the first lap whose peak the slip moves onto an edge, and its symbol leaves with the locked flag low. On a
+       clean signal the tracked peaks lie within 2 samples of B - 1 (rows S20 and S23), at least 3 samples from
+       an edge with W at 5 or more.
+     - Bench run markers (clean_b16_w8 with the handoff) holds FREQUENCY and DRIFT from the last locked symbol
+       before the jump to the next lock, and needs one lock before and one after, 40 tracked symbols and no
+       locked-low symbol before the jump. backpressure does the same for the -20-sample slip of clean_b29_w3 at
+       W = 5. tests/test_model.py: every tracked peak from the lap across each jump misses, the loops hold in
+       both models, and the float model's lock after the slip lies within 40 LSB of the offset.
+     - closed: the runs pass. markers (1,217 checks) and backpressure (808) fail on the cp_sync of release 1.4.
+       In 400 clean 46-symbol runs of the bit-exact model with the new rule (200 at the reset configuration and
+       200 at W = 5 with B from 8 to 40, half of each at a carrier offset within 1,900 Hz; model runs outside
+       the project) each locked once, every tracked peak passed and no symbol left with the locked flag low
+   * - S28
+     - minor
+     - The count f lost a sample when an entry to acquisition fell in the core cycle of a sample's strobe, since
+       tbuf_ctrl took no sample in that cycle, against the plan's rule that f keeps counting through an entry.
+       Every later position, and the PEAK register, read one short.
+     - tbuf_ctrl counts each sample in f unless ENABLE is low, and only the buffers and the sum drop the sample
+       of the entry cycle (plan, Acquisition and lock).
+     - Bench run acq_noise, whose third acquire command is taken so that its entry meets a sample's strobe. The
+       signal lock after it must report the model's position.
+     - closed: the run passes, and fails on the tbuf_ctrl of release 1.4 (position 16 against 17)

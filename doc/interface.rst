@@ -350,8 +350,8 @@ Registers
      - 0x4_0080
      - RW
      - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1). A low threshold
-       lets peaks on noise pass: after a handoff out of the window a lock stood for hundreds of laps at 16 and
-       about 11 at 32 in a model of the plan
+       lets peaks on noise pass: after a handoff out of the window at 25 dB a lock stood for up to 211 laps at
+       16 and up to 19 at 32 in the bit-exact model, and for LOSS_COUNT laps at 48
    * - 0x03
      - TRACK
      - 6:0 BACKOFF, 14:8 WINDOW

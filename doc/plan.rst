@@ -202,7 +202,8 @@ side of an earlier symbol end, so once 128 positions have followed it the search
 position. A decided peak has therefore been searched 128 positions to either side. A search whose peak fails the
 threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
 a symbol's last sample. The count f runs modulo 1,152 from the core reset, returns to 0 after each swap and keeps
-counting through an entry to acquisition. The count f holds while ENABLE is low. With the interpolator's
+counting through an entry to acquisition. A sample whose strobe arrives in the cycle of the entry pulse is
+dropped from the buffers and the sum but still counted in f. The count f holds while ENABLE is low. With the interpolator's
 two-sample lag, input sample n (counted from the core reset) has f = (n + 2) mod 1,152 until the first swap.
 
 At lock the angle of S at the peak, which is unambiguous to half a carrier spacing, is added to the NCO's total
@@ -221,11 +222,13 @@ of detector mode also starts with one reference-loading symbol.
 
 In tracking the period stays 1,152 samples. The expected peak is at f = B - 1 of each lap, and the search covers
 f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interpolator, so the window never moves
-by a whole sample while locked. A tracked peak below its threshold is a miss, and so is a peak on an edge of the
-window when the tracked peaks of the two laps before it were on the same edge. A single lap whose peak lands on an
-edge therefore costs nothing, and a timing slip out of the window misses from its third lap on. W is at least 5
-and B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples before it
-(Correlator), and every tracked peak on that sample (:doc:`design_review`, rows S20 and S23).
+by a whole sample while locked. A tracked peak below its threshold is a miss, and so is every peak on an edge of
+the window, because the symbol's end may then lie outside it. A timing slip out of the window (a repeater handoff
+or a FIFO overflow that drops samples) therefore misses from the first lap whose peak it moves onto an edge. That
+symbol leaves with the locked flag low, and the loops, which learn only from symbols whose tracked peak passed,
+hold until the next lock. W is at least 5 and B at least 6. On a clean signal the lock lies on the symbol's last
+sample or up to 2 samples before it (Correlator), and every tracked peak on that sample, at least 3 samples from
+either edge (:doc:`design_review`, rows S20, S23 and S27).
 
 Detection
 ---------

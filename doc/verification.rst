@@ -97,7 +97,8 @@ also takes six core resets at the samples' edges, and markers and backpressure a
        stream.
    * - markers
      - clean_b16_w8
-     - A clean signal at the reset configuration whose search from reset starts on the falling side of a peak. An
+     - A clean signal at the reset configuration whose search from reset starts on the falling side of a peak,
+       and a handoff of -23 samples after 40 tracked symbols, through which FREQUENCY and DRIFT must hold. An
        early marker (100 samples before the symbol ends), two during packing (280 and 340 samples after), a
        skipped index, a frame with sat_valid low carrying a later index, a second marker two cycles after another
        (dropped and counted), and markers stopped for the last three symbols, which a later index then releases.
@@ -105,9 +106,9 @@ also takes six core resets at the samples' edges, and markers and backpressure a
      - traffic
      - Reset values, every writable register written and read back with two patterns, writes to read-only and
        unused registers, unknown commands, wrong lengths and responses under sts_tready backpressure. Then a
-       burst of 48 zero samples on consecutive adc_clk cycles, the TRACK writes, the acquire command once the
-       receiver has locked again, and the test-mode check. The burst comes before the case's samples, so the
-       position count of the first lock includes the samples that the FIFO took.
+       burst of 48 zero samples on consecutive adc_clk cycles with ENABLE low, the TRACK writes, the acquire
+       command once the receiver has locked again, and the test-mode check. ENABLE stays low until the FIFO has
+       drained, so the position count of the first lock must not include the samples that the FIFO took.
 
 Checks
 ------
@@ -187,42 +188,51 @@ the second path of the coherent case.
 Clean signals
 ~~~~~~~~~~~~~
 
-The cases clean_b16_w8 and clean_b29_w3 carry 46 and 58 symbols without noise, frequency or sample-rate offset,
+The cases clean_b16_w8 and clean_b29_w3 carry 54 and 58 symbols without noise, frequency or sample-rate offset,
 at an rms of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers
 inputs 1,149 to 2,300 and starts 9 samples after that peak, on its falling side, where the metric is 9.7% above
 the largest metric after it. The search that decides holds its largest metric at input 2,285, 7 samples before the
 end at 2,292 (both in the floating-point model), and the lock must take that end. clean_b29_w3 runs at B = 29 with
 WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and every one of its tracked peaks
 before the jump lies on B - 1. In the body of symbol 44 the delay then shrinks by 20 samples. The lap across the
-jump correlates nowhere in the window and misses on its threshold with its peak on the low edge, and the five
-after it lie on that edge too: the first passes, the next four miss, and lock is lost and found again at the
-symbol's end.
+jump correlates nowhere in the window and misses on its threshold with its peak on the low edge, and the three
+after it miss on that edge, so lock is lost at the fourth miss and found again at the symbol's end.
 
-The markers and backpressure runs on these cases must see exactly one lock before any timing jump, within 1
+clean_b16_w8 carries a repeater handoff placed as the requirements' Sync paragraph describes it. Symbol 43 ends at
+input 50,676, after 40 tracked symbols, and from input 50,696 on, after that lap's search, every input is the one
+23 samples later in the transmitted stream. The next symbol therefore ends at f = -8, 15 samples below the window
+(f = 7 to 23), and each of the four tracked peaks from the lap across the jump lies on an edge and misses.
+Symbols 44 to 46 leave with the locked flag low, and the receiver locks again after sample 58,105 on symbol 49's
+end.
+
+The markers and backpressure runs on these cases must see exactly one lock before the timing jump, within 1
 sample of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
 Up to the jump no symbol may leave with the locked flag low, and none may be missing except those that DROPS
-counts. After the jump of clean_b29_w3 the run must see one more lock and two locked symbols after it, as in the
-handoff run. Every lock must also equal the model's, as in every modelled run.
+counts. After the jump the run must see one more lock and two locked symbols after it, as in the handoff run.
+From the release of the last locked symbol before the jump until that lock, the run reads FREQUENCY and DRIFT at
+every STATUS poll (every eight samples), and each read must equal the first, so the loops learn nothing from the
+symbols around the jump. At least 100 such reads must be made. Every lock must also equal the model's, as in
+every modelled run.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - cp_sync of release 1.3
+     - cp_sync of release 1.4
      - cp_sync now
    * - markers (clean_b16_w8)
-     - Lock at position 1,135, 7 samples early. The symbol at position 24 leaves with the locked flag low. 810
-       checks fail
-     - Lock at 1,142, the symbol's end (input 2,292). 42 symbols released, all locked. Passes
+     - Symbol 44, whose window holds the jump, leaves with the locked flag high and 744 wrong bits. DRIFT
+       goes to 0xffc5d (-931) and FREQUENCY to 0x000601, and no lock follows before the case ends. 1,217 checks
+       fail
+     - Lock at 1,142, the symbol's end (input 2,292). 40 symbols released locked before the jump, 44 to 46 low,
+       then lock at 1,144 after sample 58,105 and 2 locked symbols. FREQUENCY 0x000001 and DRIFT 0 over 681 reads
+       through the jump. Passes
    * - backpressure (clean_b29_w3)
-     - Lock at 301, on the end, but decided 28 samples before the model's search ends. 124 checks fail, on that
-       and on what follows from it
+     - Symbol 45 leaves locked with 294 wrong bits, FREQUENCY and DRIFT move to 0xffffa9 and 0xfffaf, and the
+       symbols after the relock differ from the model. 808 checks fail
      - Lock at 301, the symbol's end (input 1,451). Before the jump 39 symbols released, all locked, 2 dropped
-       and counted. Lock lost 6 laps after the jump and found again. Passes
-
-The other runs of the old cp_sync fail too, on lock figures, since every case was generated again by the new
-rule. A copy of the present cp_sync whose record of a low-edge peak is never set keeps the lock through the jump
-of clean_b29_w3 and fails the backpressure run (231 checks), which is the one run with three edge peaks in a row.
+       and counted. Symbols 44 to 46 low, lock lost 4 laps after the jump and found again. FREQUENCY and DRIFT 0
+       over 668 reads. Passes
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -281,7 +291,7 @@ detected on noise, so the loops learn nothing from it and each lock adds only it
 
 The fourth search starts at sample 8,063 and has covered 1,152 positions at sample 9,214, 17 samples before the
 signal's first symbol ends, when its kept peak is still on the rising side. It goes on until 128 positions have
-followed the peak at 9,231 and decides after sample 9,361. A copy of the present cp_sync that decides at the
+followed the peak at 9,231 and decides after sample 9,360. A copy of the present cp_sync that decides at the
 1,152nd position, as release 1.2 did, locks at 9,214 on the rising side, with PEAK position 0 and metric 17,387
 against the model's 17 and 19,420, and fails acq_noise (43 checks) and no other run. A search count that an entry leaves where it was would end that search early, and the lock would come elsewhere. A
 copy of the RTL, kept outside the repository, whose search count is not cleared at entry or lock failed the run
@@ -294,7 +304,11 @@ that edge. The run therefore waits for the sample 16 before each command, takes 
 ACQ write where one is due, and sends the command byte so that the block takes it on the core_clk edge that
 case.txt gives. It fails when the port comes free too late for that edge. The model restarts three edges after the
 byte is taken, and the generator makes sure that no search decides within 40 edges before a command, where the
-threshold write would change its outcome.
+threshold write would change its outcome. The third command is taken 3 edges after the second core edge that
+follows its sample, on edge 134,340, so that its entry pulse meets the strobe of a sample. That sample is dropped
+from the buffers but counted in f, and the signal lock's PEAK position shows it. The tbuf_ctrl of release 1.4,
+which left such a sample out of f, reports position 16 against the model's 17 and fails the run on that check
+alone.
 
 All three locks are judged as modelled, the first as a first lock and the others as later ones, and the run must
 see exactly four locks, the last after the ADC reset. After the last sample FREQUENCY must lie within 40 LSB of
@@ -308,24 +322,24 @@ the carrier offset (6,144), and the first released symbol must be the model's fi
      - Metric, model and design
      - FREQUENCY, model and design
    * - First, noise
-     - 771 + 2, 773
-     - 3,110, 3,110
-     - -5,570, -5,570
+     - 222 + 2, 224
+     - 3,139, 3,139
+     - -7,555, -7,555
    * - Second, noise
-     - 627, 627
-     - 3,301, 3,301
-     - 3,656, 3,656
+     - 1,035, 1,035
+     - 2,071, 2,071
+     - 5,130, 5,130
    * - Third, signal
      - 17, 17
-     - 18,969, 18,969
+     - 19,420, 19,420
      - 6,147, 6,147
    * - After the ADC reset
-     - Not judged, 10
-     - Not judged, 17,059
+     - Not judged, 9
+     - Not judged, 17,146
      - Within 40 of 6,144, 6,148
 
-In the model the held offset after the two noise locks is +892 Hz. Without the wrap at lock it would be
--3,108 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
+In the model the held offset after the two noise locks is +1,253 Hz. Without the wrap at lock it would be
+-2,747 Hz, and the signal lock would land at -2,500 Hz, a whole carrier off. A copy of the RTL, kept outside the
 repository, whose frac is 24 bits wide and never wraps failed the run in its earlier form, which sent the commands
 on the sample count and judged the locks within the tolerances of the table above. FREQUENCY then read -12,728
 after the second noise lock and -10,250 after the signal lock, and every symbol after the signal lock carried an
@@ -348,8 +362,8 @@ is an erasure. Every hard decision must equal the transmitted bit, except in a s
 ``bit_errors_expected`` (symbol 6 of the phase_step case), whose wrong decisions the model gives. Where soft.hex
 holds the symbol, its 1,608 soft bits must equal the model's exactly, as long as the model follows the run. It
 stops following at a reset, at a register write that it does not model (the TRACK writes of the packets run), and
-in the packets run as a whole, because the FIFO burst before the feed moves the position count by the samples that
-the FIFO took. The ACQ writes and acquire commands of acq_noise land on core_clk edges that the model
+in the packets run as a whole, because the model takes neither the FIFO burst nor the CONTROL writes before the
+feed. The ACQ writes and acquire commands of acq_noise land on core_clk edges that the model
 knows, so it follows them. There the older tolerance rule applies where the detector mode matches the case: at most 8
 erasures (0.5%) and a mean absolute difference of at most 0.3 LSB from the model. The rule is the function
 ``compare_symbol`` in the testbench.
@@ -512,17 +526,10 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
-- After a timing slip out of the window the receiver keeps the locked flag for one lap after the lap across the
-  jump. In clean_b29_w3 symbol 44, whose window holds the jump, leaves with the locked flag low and 443 wrong bits,
-  and symbol 45 leaves locked with 409 wrong bits. The model gives both (``bit_errors_expected``). The loops learn
-  about -22 ppm from their pilot errors, so that symbol 54, after the relock, still leaves with 4 wrong bits. The
-  tests in tests/test_model.py therefore hold the two models together only up to the jump.
 - The clean-signal rates of the design review (row S20) come from scripts outside the project, which are not
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
-  loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset.
-- tests/test_model.py holds the floating-point model's second lock of clean_b29_w3 as an expected failure. After
-  the slip the loops have learned about -22 ppm from the slipped symbol, and that lock lands 69 LSB from the
-  carrier offset, over the bench's 40 LSB. The fixed-point model's lock, which the bench compares, lands 7 LSB off.
+  loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset. So do the 400
+  clean runs of the bit-exact model with the present edge rule (row S27), half of them at carrier offsets.
 - Mutants (seed-0 draw on the RTL of release 1.4): 29 of 30 drawn over all modules are caught (26 needed) and 19
   of 20 in control logic (14 needed). Line coverage is 1,462 of 1,470 and branch coverage 604 of 613. Mutant 21,
   which changes the correlator's held negative I of the current sample, survived until acq_r513_m1900 put
