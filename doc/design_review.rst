@@ -7,7 +7,9 @@ specified and has since dropped (plan, SRAM clock), by a reader of the requireme
 the change. Rows S19 and S20 are faults found in release 1.2 and, for S20, still in release 1.3: the ADC drop
 counter across a core reset, and the acquisition and tracking rules on a clean signal, with the rules that replace
 them. Rows S21 to S26 come from a review of the new peak choice of row S20, again by a reader of the requirements
-and the plan who had no part in the change. Each row gives a failing case
+and the plan who had no part in the change. Rows S27 and S28 are faults found in release 1.4, the tracking rule
+through a handoff and the count f at an entry, and rows S29 to S31 come from the same kind of review of their
+fixes. Each row gives a failing case
 that the review showed, its severity, the fix now in the specification (or the reason for none), the test or run
 that covers it, and where that stands. A row is closed only when its test or run exists in the project and passes,
 or, for rows S10 to S17, because the chopper that they review is not built (S9).
@@ -414,10 +416,15 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        model with the edge rule of row S27, at 25 dB and handoffs of +300 and -300 samples (model runs outside
        the project), loss of lock took 6 to 211 laps at 16 (1/16 of 128 E, 16 runs), of which up to 132
        passed, 4 to 19 laps at 32, and exactly LOSS_COUNT (4) at 48 in every one of 14 runs. Under the earlier
-       edge rule the review's own model of the plan gave 360 to 490 laps at 16.
-     - No change to the RTL: the reset value is 128, and the interface states what a low threshold does after a
-       handoff.
-     - None in the project; the figures come from model runs outside it.
+       edge rule the review's own model of the plan gave 360 to 490 laps at 16. The review of row S27 found the
+       same for slips of 150 to 576 samples, which leave no slope of the peak in the window: there the kept peak
+       lies inside the window in 61 to 78% of laps, with a metric of at most 94/256 of 128 E, and passes 32 in
+       18 to 25% of laps and 48 in 4 to 5.5%, each pass releasing a locked symbol from a window that holds no
+       symbol end.
+     - No change to the RTL: the reset value is 128, above the largest metric of an empty window, and the
+       interface states what a threshold below about 96 does after a handoff.
+     - None in the project; the figures come from model runs outside it. Bench run handoff, at the reset
+       value, misses every lap after its 300-sample jump.
      - open: no test
    * - S27
      - serious
@@ -451,3 +458,39 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Bench run acq_noise, whose third acquire command is taken so that its entry meets a sample's strobe. The
        signal lock after it must report the model's position.
      - closed: the run passes, and fails on the tbuf_ctrl of release 1.4 (position 16 against 17)
+   * - S29
+     - moderate
+     - An echo that arrives more than W samples after the first path moves the tracked peak onto an edge, which
+       now misses. With a second path of equal power 12 samples late at 25 dB and B = 16, W = 8, the review's
+       floating-point model of the plan missed 14.6% of laps and lost lock 60 times in 80,000 laps (0.65% and 7
+       under the earlier edge rule), and at W = 5 an equal echo 5 samples late missed 11.6%. The windows were
+       free of the next symbol in every case, so those symbols leave with the locked flag low although their
+       soft bits are good. The bit-exact model missed 9 of 29 laps with the 12-sample echo.
+     - No change to the rule: a peak on an edge cannot tell an echo from a slip out of the window, and row S27
+       needs the symbol flagged and the loops held from the first such lap. Counting it toward loss of lock only
+       as the third on one edge would cut the losses but not the flagged symbols, and peaks that alternate
+       between the edges would again hold off loss of lock. The plan and the interface state that W must exceed
+       the longest echo delay to be tracked, which TRACK allows up to 63 samples with B = 64.
+     - tests/test_model.py: equal-power echoes of 6 samples at W = 8 and 4 samples at W = 5, 25 dB, 30 symbols,
+       where every tracked peak must pass and lie off the edges. With the echo at 12 samples and W = 8 the test
+       fails.
+     - closed for echoes within W: the test passes. Longer echoes flag their symbols as stated
+   * - S30
+     - minor
+     - The plan's new tracking paragraph said that the loops hold until the next lock, while its pilot-loop
+       section holds them only for symbols whose tracked peak missed. With the isolated edge peaks of row S29 the
+       first reading would freeze the loops from one miss to the next loss of lock.
+     - The plan says that the loops skip a symbol whose peak missed, and that after a slip every later lap misses,
+       so they hold until the next lock. The RTL learns from each symbol whose locked flag is high.
+     - The markers and backpressure runs hold the loops through a slip, and every modelled run holds the loops'
+       words to the model while locked. No case has an isolated miss that the next lap ends.
+     - open: the resumption after an isolated miss is not simulated
+   * - S31
+     - minor
+     - The plan had f both held (ENABLE low) and counted (a sample in the cycle of an entry pulse) when an
+       acquire command, a TRACK write or an ADC-side reset arrives while ENABLE is low and meets a strobe.
+     - ENABLE low takes precedence: f holds whatever entries arrive (plan, Acquisition and lock), as count_hold
+       in the RTL already does.
+     - Bench run packets sends its FIFO burst with ENABLE low, and its first lock must leave the burst out of f.
+     - closed: the run passes, and a copy of tbuf_ctrl that counts every strobe fails it (position 685 against
+       651)

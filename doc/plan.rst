@@ -203,7 +203,8 @@ position. A decided peak has therefore been searched 128 positions to either sid
 threshold starts again. A peak's position is the count f of the newest sample in the sum, that is
 a symbol's last sample. The count f runs modulo 1,152 from the core reset, returns to 0 after each swap and keeps
 counting through an entry to acquisition. A sample whose strobe arrives in the cycle of the entry pulse is
-dropped from the buffers and the sum but still counted in f. The count f holds while ENABLE is low. With the interpolator's
+dropped from the buffers and the sum but still counted in f. The count f holds while ENABLE is low, whatever
+entries arrive then. With the interpolator's
 two-sample lag, input sample n (counted from the core reset) has f = (n + 2) mod 1,152 until the first swap.
 
 At lock the angle of S at the peak, which is unambiguous to half a carrier spacing, is added to the NCO's total
@@ -225,10 +226,12 @@ f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interp
 by a whole sample while locked. A tracked peak below its threshold is a miss, and so is every peak on an edge of
 the window, because the symbol's end may then lie outside it. A timing slip out of the window (a repeater handoff
 or a FIFO overflow that drops samples) therefore misses from the first lap whose peak it moves onto an edge. That
-symbol leaves with the locked flag low, and the loops, which learn only from symbols whose tracked peak passed,
-hold until the next lock. W is at least 5 and B at least 6. On a clean signal the lock lies on the symbol's last
-sample or up to 2 samples before it (Correlator), and every tracked peak on that sample, at least 3 samples from
-either edge (:doc:`design_review`, rows S20, S23 and S27).
+symbol leaves with the locked flag low and the loops skip it, since they learn only from symbols whose tracked
+peak passed. After a slip every later lap misses too, so the loops hold until the next lock. W is at least 5 and
+B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples before it
+(Correlator), and every tracked peak on that sample, clear of both edges (:doc:`design_review`, rows S20, S23
+and S27). An echo moves the tracked peak over the span between the two paths' ends, so W must exceed the
+longest echo delay that is to be tracked without misses, and B must exceed W (row S29).
 
 Detection
 ---------

@@ -526,6 +526,9 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
+- No case has an isolated tracked miss that a passing lap follows, so no run shows the loops skipping one symbol
+  and learning again from the next (design review, row S30). Every tracked miss in the cases belongs to a run of
+  LOSS_COUNT misses.
 - The clean-signal rates of the design review (row S20) come from scripts outside the project, which are not
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
   loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset. So do the 400

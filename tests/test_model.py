@@ -19,7 +19,8 @@ from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expecte
                                 loop_words, loops_part, simulate, symbol_end, write_case,
                                 write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
-from angora_model.cases import CLEAN  # noqa: E402
+from angora_model.cases import CLEAN, Case  # noqa: E402
+from angora_model.receiver_float import Settings  # noqa: E402
 from angora_model.transmitter import CREST_FACTOR, Channel, make_burst  # noqa: E402
 
 CASE_NAMES = [case.name for case in CASES]
@@ -189,6 +190,18 @@ def test_clean_tracked_peaks_stay_on_the_end(name):
     first_miss = next((number for number, (_, passed) in enumerate(tracked) if not passed), len(tracked))
     assert first_miss >= 40
     assert all(abs(offset) <= 1 for offset, _ in tracked[:first_miss])
+
+
+@pytest.mark.parametrize('delay, window', [(6, 8), (4, 3)])
+def test_echo_within_the_window_never_misses(delay, window):
+    # an equal-power echo up to W samples late moves the tracked peak over the echo's span but never onto an edge
+    case = Case('echo', 77, 30, 0x300, Channel(25, 0.0, 0.0, first_sample=500, second_path_gain=1.0,
+                                               second_path_delay=delay), Settings(window=window))
+    run = simulate(case)
+    backoff, limit = fixed.window_limits(run.block.config)
+    tracked = [search for search in run.block.searches if search[4]]
+    assert len(run.block.locks) == 1 and len(tracked) >= 25
+    assert all(search[3] and abs(search[1] - (backoff - 1)) < limit for search in tracked)
 
 
 @pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
