@@ -482,9 +482,11 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        first reading would freeze the loops from one miss to the next loss of lock.
      - The plan says that the loops skip a symbol whose peak missed, and that after a slip every later lap misses,
        so they hold until the next lock. The RTL learns from each symbol whose locked flag is high.
-     - The markers and backpressure runs hold the loops through a slip, and every modelled run holds the loops'
-       words to the model while locked. No case has an isolated miss that the next lap ends.
-     - open: the resumption after an isolated miss is not simulated
+     - Bench run handoff, in whose case the first 112 samples of symbol 14's prefix hold noise alone, so that
+       its tracked peak alone misses while its window keeps the symbol. The loops' words must equal the model's
+       from the next symbol on. The markers and backpressure runs hold the loops through a slip.
+     - closed: the runs pass. A copy of the RTL whose loops freeze from a miss until the next lock fails
+       handoff (60 checks)
    * - S31
      - minor
      - The plan had f both held (ENABLE low) and counted (a sample in the cycle of an entry pulse) when an

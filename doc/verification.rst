@@ -64,7 +64,9 @@ also takes six core resets at the samples' edges, and markers and backpressure a
    * - handoff
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are
-       not compared. At least one locked symbol must leave before the jump and two after it.
+       not compared. At least one locked symbol must leave before the jump and two after it. After the relock the
+       prefix of symbol 14 holds noise alone over its first 112 samples, so that its tracked peak alone misses,
+       and the loops must skip that symbol and learn from the next as the model does.
    * - coherent
      - coherent
      - DETECT_MODE = 1 from reset, changed to 0 after two released symbols. Exactly one symbol (the
@@ -526,9 +528,6 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
-- No case has an isolated tracked miss that a passing lap follows, so no run shows the loops skipping one symbol
-  and learning again from the next (design review, row S30). Every tracked miss in the cases belongs to a run of
-  LOSS_COUNT misses.
 - The clean-signal rates of the design review (row S20) come from scripts outside the project, which are not
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
   loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset. So do the 400

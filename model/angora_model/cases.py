@@ -37,8 +37,9 @@ CASES = [
               'its operand limit in the lock\'s sums, and their copies in the prefix are turned by the offset',
          injected=((316, 2038, -222), (336, 222, 2038), (1340, -2048, -100), (1360, 100, -2048))),
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
-                                          jump_delay=300),
-         note='the delay grows by 300 samples in the body of symbol 6'),
+                                          jump_delay=300, fade=(100 + 14 * c.SYMBOL + 300, 112)),
+         note='the delay grows by 300 samples in the body of symbol 6; the first 112 samples of symbol 14\'s prefix '
+              'hold noise alone, so its tracked peak alone misses, and the window keeps the symbol'),
     Case('coherent', 106, 10, 3000, Channel(25, 150.0, 0.0, first_sample=500, second_path_gain=0.3 * np.exp(1j),
                                             second_path_delay=7),
          Settings(coherent=True), note='write CONTROL = 0x3 before the first lock, and 0x1 once two symbols have left',

@@ -22,6 +22,8 @@ class Channel:
     crest_factor: float = CREST_FACTOR
     phase_step: float = 0.0
     phase_step_sample: int | None = None
+    # input samples (first, count) where the signal fades out and the noise stays
+    fade: tuple | None = None
 
 
 @dataclass
@@ -106,6 +108,9 @@ def make_burst(seed, symbol_count, first_index, channel, sample_count, corrupted
     if channel.phase_step_sample is not None:
         rotation[channel.phase_step_sample:] += channel.phase_step
     signal *= np.exp(1j * (rotation + channel.carrier_phase))
+    if channel.fade is not None:
+        first, count = channel.fade
+        signal[first:first + count] = 0
     noise = noise_source.normal(size=(sample_count, 2)) * np.sqrt(noise_power / 2)
     received = signal + noise[:, 0] + 1j * noise[:, 1]
 
