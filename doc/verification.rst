@@ -200,12 +200,12 @@ before the jump lies on B - 1. In the body of symbol 44 the delay then shrinks b
 jump correlates nowhere in the window and misses on its threshold with its peak on the low edge, and the three
 after it miss on that edge, so lock is lost at the fourth miss and found again at the symbol's end.
 
-clean_b16_w8 carries a repeater handoff placed as the requirements' Sync paragraph describes it. Symbol 43 ends at
-input 50,676, after 40 tracked symbols, and from input 50,696 on, after that lap's search, every input is the one
-23 samples later in the transmitted stream. The next symbol therefore ends at f = -8, 15 samples below the window
-(f = 7 to 23), and each of the four tracked peaks from the lap across the jump lies on an edge and misses.
-Symbols 44 to 46 leave with the locked flag low, and the receiver locks again after sample 58,105 on symbol 49's
-end.
+clean_b16_w8 then carries a repeater handoff, through which the requirements' Sync paragraph has the loops hold.
+Symbol 43 ends at input 50,676, after 40 tracked symbols, and from input 50,696 on, after that lap's search, every
+input is the one 23 samples later in the transmitted stream. The next symbol therefore ends at f = -8, 15 samples
+below the window (f = 7 to 23), and each of the four tracked peaks from the lap across the jump lies on an edge and
+misses. Symbols 44 to 46 leave with the locked flag low, and the receiver locks again after sample 58,105 on symbol
+49's end.
 
 The markers and backpressure runs on these cases must see exactly one lock before the timing jump, within 1
 sample of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
@@ -215,26 +215,6 @@ From the release of the last locked symbol before the jump until that lock, the 
 every STATUS poll (every eight samples), and each read must equal the first, so the loops learn nothing from the
 symbols around the jump. At least 100 such reads must be made. Every lock must also equal the model's, as in
 every modelled run.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Run
-     - cp_sync of release 1.4
-     - cp_sync now
-   * - markers (clean_b16_w8)
-     - Symbol 44, whose window holds the jump, leaves with the locked flag high and 744 wrong bits. DRIFT
-       goes to 0xffc5d (-931) and FREQUENCY to 0x000601, and no lock follows before the case ends. 1,217 checks
-       fail
-     - Lock at 1,142, the symbol's end (input 2,292). 40 symbols released locked before the jump, 44 to 46 low,
-       then lock at 1,144 after sample 58,105 and 2 locked symbols. FREQUENCY 0x000001 and DRIFT 0 over 681 reads
-       through the jump. Passes
-   * - backpressure (clean_b29_w3)
-     - Symbol 45 leaves locked with 294 wrong bits, FREQUENCY and DRIFT move to 0xffffa9 and 0xfffaf, and the
-       symbols after the relock differ from the model. 808 checks fail
-     - Lock at 301, the symbol's end (input 1,451). Before the jump 39 symbols released, all locked, 2 dropped
-       and counted. Symbols 44 to 46 low, lock lost 4 laps after the jump and found again. FREQUENCY and DRIFT 0
-       over 668 reads. Passes
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,9 +288,7 @@ case.txt gives. It fails when the port comes free too late for that edge. The mo
 byte is taken, and the generator makes sure that no search decides within 40 edges before a command, where the
 threshold write would change its outcome. The third command is taken 3 edges after the second core edge that
 follows its sample, on edge 134,340, so that its entry pulse meets the strobe of a sample. That sample is dropped
-from the buffers but counted in f, and the signal lock's PEAK position shows it. The tbuf_ctrl of release 1.4,
-which left such a sample out of f, reports position 16 against the model's 17 and fails the run on that check
-alone.
+from the buffers but counted in f, and the signal lock's PEAK position shows it.
 
 All three locks are judged as modelled, the first as a first lock and the others as later ones, and the run must
 see exactly four locks, the last after the ADC reset. After the last sample FREQUENCY must lie within 40 LSB of
