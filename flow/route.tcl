@@ -119,8 +119,13 @@ for {set round 1} {$round <= $routed_balance_rounds} {incr round} {
 }
 
 # Slews on the extracted wires: a net that the global-route estimate put under its margin read 1.52 ns at ss in
-# sign-off after routing (run r33), over the 1.5 ns limit.
+# sign-off after routing (run r33), over the 1.5 ns limit. scan_en is constant in every scene, so timing gives
+# its buffer tree no slew, while sign-off holds those pins to the limit too (1.77 ns at ss on a 538 um net of
+# the tree in run r34). The repair therefore runs with scan_en free in the setup scene.
+set_mode $setup_scene
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $routed_slew_margin
+set_case_analysis 0 [get_ports scan_en]
 
 set before_hold [instance_names]
 repair_timing -hold -hold_margin $route_hold_margin
