@@ -100,6 +100,7 @@ proc inversions_to_root {net} {
 # own input. Returns the driver and its copies.
 proc cluster_tree {name net middle_fanout} {
     global leaf_fanout leaf_span middle_span middle_cell leaf_inverter_cell leaf_buffer_cell branch_drive_limit
+    global macro_leaf_inverter_cell macro_leaf_buffer_cell
     set points {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -110,7 +111,9 @@ proc cluster_tree {name net middle_fanout} {
     }
     set driver [[$net getFirstOutput] getInst]
     set driver_input [[$driver findITerm A] getNet]
-    set leaf_cell [expr {([inversions_to_root $net] + 1) % 2 ? $leaf_inverter_cell : $leaf_buffer_cell}]
+    set inverting [expr {([inversions_to_root $net] + 1) % 2}]
+    set leaf_cell [expr {$inverting ? $leaf_inverter_cell : $leaf_buffer_cell}]
+    set macro_leaf_cell [expr {$inverting ? $macro_leaf_inverter_cell : $macro_leaf_buffer_cell}]
     set leaves [lmap group [split_groups $points $leaf_fanout $leaf_span] { concat [centroid $group] [list $group] }]
     set middles [lmap group [split_groups $leaves $middle_fanout $middle_span] { concat [centroid $group] [list $group] }]
     set drivers {}
@@ -128,7 +131,13 @@ proc cluster_tree {name net middle_fanout} {
             set middle_net [trunk_cell $middle_cell ${name}_mid$index [lrange $middle 0 1] $share_net]
             set leaf_index 0
             foreach leaf [lindex $middle 2] {
-                set leaf_net [trunk_cell $leaf_cell ${name}_leaf${index}_$leaf_index [lrange $leaf 0 1] $middle_net]
+                set cell $leaf_cell
+                foreach point [lindex $leaf 2] {
+                    if {[[[[lindex $point 2] getInst] getMaster] isBlock]} {
+                        set cell $macro_leaf_cell
+                    }
+                }
+                set leaf_net [trunk_cell $cell ${name}_leaf${index}_$leaf_index [lrange $leaf 0 1] $middle_net]
                 foreach point [lindex $leaf 2] {
                     set iterm [lindex $point 2]
                     $iterm disconnect

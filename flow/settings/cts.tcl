@@ -111,6 +111,10 @@ set branch_drive_limit 4
 set middle_cell sky130_fd_sc_hd__clkinv_16
 set leaf_inverter_cell sky130_fd_sc_hd__clkinv_8
 set leaf_buffer_cell sky130_fd_sc_hd__clkbuf_8
+# A leaf with a macro clock pin drives the pin's load beside its registers: a clkinv_8 leaf with u_tbuf_b1's clk0
+# and 14 registers gave that pin 0.154 ns of slew at tt, over the 0.15 ns limit (run r34).
+set macro_leaf_inverter_cell sky130_fd_sc_hd__clkinv_16
+set macro_leaf_buffer_cell sky130_fd_sc_hd__clkbuf_16
 
 # branch balance after the tree: delay cells at a tap or gate input, within this tolerance of the latest branch
 set branch_delay_cells {
