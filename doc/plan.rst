@@ -517,7 +517,7 @@ The block is a 4:1 rectangle with its long edges east-west, sized for 46% utiliz
 the macros. The frozen figures come from run r05: standard cells with their scan flops take 490,654 um2 and the
 eight macros 2,276,308 um2 (8 x 683.1 x 416.54 um), so the core is 6.015 mm2. With 10 um margins and the row
 grid of 2.72 um, the die is 4,961.28 x 1,240.32 um and the core 4,940.86 x 1,218.56 um (448 rows). The floorplan
-keeps those 448 rows for later RTL, which fills them at a higher utilization (47.1% in release 1.4).
+keeps those 448 rows for later RTL, which fills them at a higher utilization (49.4% routed in release 1.5).
 
 The macros stand in two rows of four with their 683.1 um edges east-west. The south row is unrotated (R0) and the
 north row mirrored (MX), so each macro's port-1 edge faces the centre channel and its port-0 edge the die edge.
@@ -579,8 +579,9 @@ The RTL is frozen as of commit 92c7fdf, whose netlist synthesizes to 35,537 cell
 492,599 um2 of standard cells after the scan swap. At 46% utilization with the macros and a 4:1 outline this
 gives a die of 4,961.28 x 1,240.32 um (6.154 mm2) and a core of 4,940.86 x 1,218.56 um (6.021 mm2), with 448
 rows. The die area joined the specification's limits then. Later changes to the RTL go through the same review.
-Releases 1.3 and 1.4 changed the RTL and were new runs from it on the same outline, which the floorplan holds at
-its 448 rows whatever the cell area: release 1.4's netlist synthesizes to 38,825 cells (12,888 registers).
+Releases 1.3 to 1.5 changed the RTL and were new runs from it on the same outline, which the floorplan holds at
+its 448 rows whatever the cell area: release 1.5's netlist synthesizes to 39,578 cells by sign-off's count (12,873
+registers before the scan swap).
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
@@ -1004,37 +1005,32 @@ capture within the bound that dout1's hold sets, and no group splits a single-cy
 
 On the derated basis the paths that limit the block at ss lie outside every group. In release 1.1 (run r21) they
 were ``u_tbuf_ctrl.lap_pos`` to a transform buffer's rd_addr (+0.320 ns), the butterfly's product to the write
-data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.4 (run r33), with every
-corner timed on its own extraction, the worst are the correlator's new power lane, the interpolator's Horner
-products and the soft-bit stream's ready path, all of them outside the groups:
+data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.5 (run r34), with every
+corner timed on its own extraction, the worst are the correlator's sums and products, outside the groups:
 
-.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r33 (derated SRAM view, 5% OCV)
+.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r34 (derated SRAM view, 5% OCV)
    :header-rows: 1
 
    * - From
      - To
      - Slack (ns)
      - Group
-   * - ``u_cp_sync.power``
-     - ``u_cp_sync.delta_power``, the pair power less the line's tail
-     - +0.789 to +0.933
+   * - ``u_cp_sync.line_count``
+     - ``u_cp_sync.delta_re``, the product less the line's tail
+     - +0.235
      - none
-   * - ``u_farrow.step_mu``
-     - ``u_farrow.g_rail[1].product[24]``
-     - +0.813
-     - none
-   * - sb_tready (port budget)
-     - ``u_aligner.sb_tuser``
-     - +0.889 to +0.939
+   * - ``u_cp_sync.operand_i``
+     - ``u_cp_sync.product_ii``
+     - +0.373
      - none
 
-None of these registers is in a group, and the schedule adds none for them. Sign-off's own extraction gives the
-same layout +0.961 ns at ss. The offsets buy slack where each group is short. The table gives the worst setup
-slack at ss and hold slack at ff into and out of each group on the routed layout of r33 as built, and what its
-offset buys, from the schedule report. The base insertion there is 2.841 ns, so a late offset may reach
-3.5 - 2.841 - 0.3 = 0.359 ns.
+None of these registers is in a group, and the schedule adds none for them. The offsets buy slack where each
+group is short. The table gives the worst setup slack at ss and hold slack at ff into and out of each group on
+the routed layout of r34 as built, and what its offset buys, from the schedule report. The base insertion there
+is 3.104 ns, so a late offset may reach 3.5 - 3.104 - 0.3 = 0.096 ns, less than the 0.2 ns planned for ref_rd
+and farrow_coef (run r34; the schedule report lists both).
 
-.. list-table:: Scheduled groups on the routed layout of run r33 (maximum extraction at ss, minimum at ff)
+.. list-table:: Scheduled groups on the routed layout of run r34 (maximum extraction at ss, minimum at ff)
    :header-rows: 1
 
    * - Group
@@ -1046,51 +1042,52 @@ offset buys, from the schedule report. The base insertion there is 2.841 ns, so 
      - Reason
    * - sram_clk
      - 8 macros
-     - 7.657 / 4.091
-     - 0.084 / 6.524
-     - 0 / -0.003
-     - +0.003
+     - 7.714 / 3.994
+     - 0.087 / 6.565
+     - 0 / +0.009
+     - -0.009
      - Limited on the way out (the reads); an early offset broke the skew, clock-pin slew and pulse-width
        targets (run r29b)
    * - tbuf_rd
      - 128
-     - 4.091 / 6.461
-     - 0.186 / 0.186
-     - 0 / +0.034
-     - +0.034
+     - 3.994 / 7.901
+     - 0.174 / 0.174
+     - 0 / +0.022
+     - +0.022
      - A late offset's buffer took the captures beside u_tbuf_a0 over the insertion limit (run r30)
    * - ref_rd
      - 64
-     - 4.606 / 10.207
-     - 0.202 / 0.202
-     - +0.2 / -0.073
-     - -0.073
-     - Limited on the way in. The buffers alone land it 0.273 ns short of its plan, inside the 0.3 ns tolerance;
-       with a delay cell the tree stage put it 0.27 ns over
+     - 4.564 / 9.886
+     - 0.234 / 0.234
+     - +0.2 / +0.080
+     - +0.080
+     - Limited on the way in. The buffers alone land it 0.120 ns short of its plan, inside the 0.3 ns tolerance
    * - nco_lut
      - 28
-     - 1.840 / 5.526
-     - 0.242 / 0.242
-     - 0 / +0.039
-     - +0.039
+     - 1.622 / 5.081
+     - 0.196 / 0.208
+     - 0 / -0.102
+     - -0.102
      - Limited on the way in, with no room for a late offset that keeps its registers in the insertion limit
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 3.144 / 9.714
-     - 0.211 / 0.211
-     - +0.2 / +0.375
-     - +0.375
+     - 3.098 / 9.845
+     - 0.197 / 0.197
+     - +0.2 / +0.304
+     - +0.304
      - Limited on the way in
    * - corr_mag
      - 114
-     - 7.070 / 2.974
-     - 0.175 / 0.175
-     - 0 / +0.129
-     - -0.129
+     - 6.062 / 3.057
+     - 0.162 / 0.162
+     - 0 / -0.002
+     - +0.002
      - Limited on the way out; an early offset is not built
 
-The clock tree meets its targets on the maximum extraction: core_clk's insertion is 3.265 ns on the latest sink
-and its skew outside the groups 0.547 ns. The route stage's two rounds bring the branches near their first
+The clock tree meets the requirements' targets on the maximum extraction: core_clk's insertion is 3.458 ns on the
+latest sink, its skew outside the groups 0.559 ns and its worst clock-pin slew at tt 0.144 ns. A leaf that drives
+a macro clock pin is a clkinv_16, since a clkinv_8 leaf with u_tbuf_b1's clk0 and 14 registers gave that pin
+0.154 ns (run r34). The route stage's two rounds bring the branches near their first
 round's target. A branch whose fastest delay cell still leaves it late keeps that cell where removing it would
 leave the branch further off, and a gate with no delay cell left stays where it lands.
 
@@ -1106,9 +1103,9 @@ meets a port within 0.5 ns of it. The first flop of a scan chain, which scan_in 
 ``u_tbuf_a0.rd_data_q[1]`` stood 0.60 ns from the mean with the offset in run r17, and 0.34 ns without it in
 run r18. A first trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin
 slew at tt on the reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it
-is recorded in run r16. The read captures stay far inside the measured bound: in r33 tbuf_rd lands 0.200 ns
-before to 0.088 ns after its SRAM at ss and 0.072 ns before to 0.031 ns after at ff, and ref_rd 0.125 to 0.260 ns
-and 0.040 to 0.091 ns after, against at most 2.73 and 1.09 ns.
+is recorded in run r16. The read captures stay far inside the measured bound: in r34 tbuf_rd lands 0.351 ns
+before to 0.074 ns after its SRAM at ss and 0.146 ns before to 0.025 ns after at ff, and ref_rd 0.190 to 0.315 ns
+and 0.067 to 0.110 ns after, against at most 2.73 and 1.09 ns.
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.
