@@ -107,7 +107,8 @@ pulse-width minimum came out as run r22 gives it. The sign-off command ended SIG
 project's checks the scan shift passed on all 8 chains, the four-state run saw 0 unknown outputs in 160,000 core
 cycles, the SRAM hold check gave the bounds 2.730 ns at ss and 1.090 ns at ff, and ``make sram-paths`` wrote 138
 figures with 9 missed. The schedule report failed on its two listed misses, so ``make signoff`` exited with an
-error. The clone's final DEF equals the main checkout's byte for byte.
+error. The clone's final DEF equals the main checkout's byte for byte. The miss stands in ``signoff/pending`` under
+the key ``schedule``, which was written after the release runs; the release commit has that file empty.
 
 .. code-block:: text
 

@@ -61,7 +61,8 @@ requirements' estimate of 37,000, and sign-off allows a synthesized count of up 
 
 **Release 1.5 is signed off by the sign-off command; the schedule report lists two misses of its own margin
 rule.** It is commit 14c526e (tag v1.5). Run r34 ran `make signoff` from a clean clone, then `signoff run
---release` on that build; both sign-off runs ended SIGNOFF PASS and `signoff/pending` is empty. It is timed on
+--release` on that build; both sign-off runs ended SIGNOFF PASS. `signoff/pending` holds one row, the schedule
+report's miss below, written after those runs. It is timed on
 the derated typical SRAM view, with the flow's repair into the macros held to the stricter of that view's and the
 measured input checks. Against release 1.4 a tracked peak on either edge of the window is a miss from the first
 such lap, so after a repeater handoff out of the window the symbols detected through it leave with the locked
