@@ -182,6 +182,12 @@ module cp_sync
   logic [16:0] threshold_bits;
   logic [15:0] threshold_level;
   logic [31:0] threshold_product;
+  logic signed [SELECT_W-1:0] decide_select;
+  logic signed [SELECT_W-1:0] passed_select;
+  logic [7:0]  floor_bits;
+  logic [22:0] floor_product;
+  logic signed [SELECT_W+1:0] floor_margin;
+  logic        floor_met;
   logic        angle_done;
   logic [13:0] angle;
   logic        peak_passed;
@@ -526,17 +532,32 @@ module cp_sync
       threshold_bits <= {cfg_lock_threshold, 1'b1};
       threshold_level <= energy[25:10];
       threshold_product <= '0;
-    end else if (threshold_bits != 17'h10000) begin
-      threshold_bits <= {threshold_bits[15:0], 1'b0};
-      threshold_product <= {threshold_product[30:0], 1'b0} + (threshold_bits[16] ? 32'(threshold_level) : 32'd0);
+      decide_select <= best_select;
+      floor_bits <= {track_window + 7'd4, 1'b1};
+      floor_product <= '0;
+    end else begin
+      if (threshold_bits != 17'h10000) begin
+        threshold_bits <= {threshold_bits[15:0], 1'b0};
+        threshold_product <= {threshold_product[30:0], 1'b0} + (threshold_bits[16] ? 32'(threshold_level) : 32'd0);
+      end
+      if (floor_bits != 8'h80) begin
+        floor_bits <= {floor_bits[6:0], 1'b0};
+        floor_product <= {floor_product[21:0], 1'b0} + (floor_bits[7] ? 23'(threshold_level) : 23'd0);
+      end
     end
   end
 
   // A tracked peak on either edge of the window misses, so that the loops hold from the first lap after a slip.
   assign edge_peak = decide_track && (decide_low || decide_high);
 
+  // A tracked peak whose M lies more than (W + 4) E below that of the last peak that passed misses too. Sums that
+  // straddle a timing jump lose more matching products than an echo shorter than W takes, wherever the peak lies.
+  assign floor_margin = (SELECT_W + 2)'(decide_select) - (SELECT_W + 2)'(passed_select)
+                        + (SELECT_W + 2)'(floor_product);
+  assign floor_met = !decide_track || !floor_margin[SELECT_W+1];
+
   // |S| >= LOCK_THRESHOLD / 256 x 128 E, as 2 |S| >= LOCK_THRESHOLD x E
-  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !edge_peak;
+  assign peak_passed = {8'd0, decide_metric, 1'b0} >= threshold_product && !edge_peak && floor_met;
   assign swap_pos = (decide_pos >= 11'(track_backoff)) ? decide_pos - 11'(track_backoff)
                     : decide_pos + 11'(SYMBOL_LEN) - 11'(track_backoff);
 
@@ -554,6 +575,7 @@ module cp_sync
       misses <= 4'd0;
       peak_metric <= 16'd0;
       peak_pos <= 11'd0;
+      passed_select <= '0;
     end else begin
       lock_pulse <= 1'b0;
       loss <= 1'b0;
@@ -572,6 +594,9 @@ module cp_sync
           peak_metric <= (decide_metric[METRIC_W-1:4] > (METRIC_W - 4)'(16'hffff)) ? 16'hffff
                          : 16'(decide_metric[METRIC_W-1:4]);
           peak_pos <= decide_pos;
+          if (peak_passed) begin
+            passed_select <= decide_select;
+          end
           if (!decide_track) begin
             if (peak_passed) begin
               mode <= MODE_TRACK;

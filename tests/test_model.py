@@ -19,7 +19,7 @@ from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expecte
                                 loop_words, loops_part, simulate, symbol_end, write_case,
                                 write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
-from angora_model.cases import CLEAN, Case  # noqa: E402
+from angora_model.cases import CLEAN, Case, block_config, symbol_of_window  # noqa: E402
 from angora_model.receiver_float import Settings  # noqa: E402
 from angora_model.transmitter import CREST_FACTOR, Channel, make_burst  # noqa: E402
 
@@ -192,11 +192,12 @@ def test_clean_tracked_peaks_stay_on_the_end(name):
     assert all(abs(offset) <= 1 for offset, _ in tracked[:first_miss])
 
 
-@pytest.mark.parametrize('delay, window', [(6, 8), (4, 3)])
-def test_echo_within_the_window_never_misses(delay, window):
-    # an equal-power echo up to W samples late moves the tracked peak over the echo's span but never onto an edge
+@pytest.mark.parametrize('delay, backoff, window', [(6, 16, 8), (7, 16, 8), (4, 16, 3), (33, 40, 36), (62, 64, 63)])
+def test_echo_within_the_window_never_misses(delay, backoff, window):
+    # An equal-power echo less than W samples late moves the tracked peak over the echo's span but never onto an
+    # edge, and lowers M by less than (W + 4) E.
     case = Case('echo', 77, 30, 0x300, Channel(25, 0.0, 0.0, first_sample=500, second_path_gain=1.0,
-                                               second_path_delay=delay), Settings(window=window))
+                                               second_path_delay=delay), Settings(backoff=backoff, window=window))
     run = simulate(case)
     backoff, limit = fixed.window_limits(run.block.config)
     tracked = [search for search in run.block.searches if search[4]]
@@ -205,30 +206,67 @@ def test_echo_within_the_window_never_misses(delay, window):
 
 
 @pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
-def test_timing_slip_misses_from_the_first_edge_peak(name):
-    # From the lap across the jump every tracked peak lies on an edge of the window and misses, until lock is
-    # lost. In clean_b29_w3 the lap that holds the jump also correlates nowhere in the window.
+def test_timing_slip_misses_from_the_lap_across_the_jump(name):
+    # Every tracked peak from the lap across the jump misses until lock is lost. That lap's sums straddle the jump,
+    # so its peak lies inside the window and misses on its M. The later ones lie on the low edge.
     run = result(name)
     window, tracked = tracked_peaks(run)
-    first_edge = next(number for number, (offset, _) in enumerate(tracked) if abs(offset) == window)
-    after = tracked[first_edge:]
-    assert first_edge >= 40 and len(after) == run.case.settings.loss_count
-    assert all(abs(offset) == window and not passed for offset, passed in after)
+    first_miss = next(number for number, (_, passed) in enumerate(tracked) if not passed)
+    after = tracked[first_miss:]
+    assert first_miss >= 40 and len(after) == run.case.settings.loss_count
+    assert abs(after[0][0]) < window and all(offset == -window for offset, _ in after[1:])
+    assert not any(passed for _, passed in after)
+
+
+def held_through_jump(case, block, symbol_of):
+    # loop words that change between the last symbol before the jump and the next lock, and the symbols after the
+    # jump that leave locked before that lock
+    jump = case.channel.jump_sample
+    last_before = max(symbol for symbol in range(case.symbols) if symbol_end(case, symbol) < jump)
+    held_from = symbol_end(case, last_before) + 600
+    relock = block.locks[1].decided_output
+    changed = [word for word in loop_words(block, case.feed_adc_edge) if held_from < word[0] <= relock]
+    locked = [symbol_of(window) for window in block.windows if window.released and window.locked
+              and last_before < symbol_of(window) and symbol_end(case, symbol_of(window)) < relock]
+    return changed, locked
 
 
 @pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
 def test_loops_hold_through_a_slip(name):
     # FREQUENCY and DRIFT keep the words of the last symbol before the jump until the block locks again
     run = result(name)
-    jump = run.case.channel.jump_sample
-    last_before = max(symbol for symbol in range(run.case.symbols) if symbol_end(run.case, symbol) < jump)
-    words = loop_words(run.block, run.case.feed_adc_edge)
-    held_from = symbol_end(run.case, last_before) + 600
-    relock = run.block.locks[1].decided_output
-    assert [word for word in words if held_from < word[0] <= relock] == []
-    assert [symbol for symbol in range(last_before + 1, run.case.symbols) if symbol_end(run.case, symbol) < relock
-            and any(run.window_symbol[number] == symbol and run.block.windows[number].locked
-                    for number in run.released)] == []
+    numbers = {id(run.block.windows[number]): number for number in run.released}
+    assert held_through_jump(run.case, run.block, lambda window: run.window_symbol[numbers[id(window)]]) == ([], [])
+
+
+# clean handoffs 20 samples after symbol 10 ends (after that lap's search), W + 12 to W + 50 samples either way
+HANDOFFS = {8: (-20, -27, -35, -44, -58, 20, 35, 58), 5: (-17, -25, -36, -44, -55, 17, 36, 55)}
+
+
+@pytest.mark.parametrize('window', sorted(HANDOFFS))
+def test_handoff_out_of_the_window_holds_the_loops(window):
+    # No tracked peak passes from the lap across the jump to the next lock, so the loops keep their words and no
+    # symbol through the old window leaves locked. In several of these placements the sums of the lap across the
+    # jump peak inside the window, where only their M makes them miss.
+    first = 300
+    inside = 0
+    for delay in HANDOFFS[window]:
+        case = Case('handoff_window', 33, 18, 0x200,
+                    Channel(CLEAN, 0.0, 0.0, first_sample=first, jump_sample=first + 11 * c.SYMBOL - 1 + 20,
+                            jump_delay=delay), Settings(window=window))
+        burst = make_burst(case.seed, case.symbols, case.first_index, case.channel,
+                           first + case.symbols * c.SYMBOL + max(delay, 0) + 600)
+        block = fixed.Block(burst.adc_i, burst.adc_q, block_config(case.settings), case.feed_adc_edge).run()
+        assert len(block.locks) == 2 and len(block.restarts) == 1, delay
+        backoff, limit = fixed.window_limits(block.config)
+        tracked = [(search[1] - (backoff - 1), search[3]) for search in block.searches
+                   if search[4] and search[0] < block.restarts[0]]
+        passed = [outcome for _, outcome in tracked]
+        first_miss = passed.index(False)
+        assert first_miss >= 8 and passed[first_miss:] == [False] * case.settings.loss_count, delay
+        inside += abs(tracked[first_miss][0]) < limit
+        assert held_through_jump(case, block, lambda window: symbol_of_window(case, window)) == ([], []), delay
+    assert inside >= 3
 
 
 def test_window_limits():

@@ -56,14 +56,16 @@ CASES = [
          note='write DETECT = 0x14 before the first sample; the carrier phase steps by 2 rad where symbol 6 starts, '
               'so the pilot errors of symbol 6 saturate'),
     Case('clean_b16_w8', 3085, 54, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11,
-                                                  jump_sample=1140 + 43 * c.SYMBOL + 20, jump_delay=-23),
+                                                  jump_sample=1140 + 43 * c.SYMBOL + 20, jump_delay=-29),
          note='no noise; input 1,140 ends a symbol, and the search from reset starts on the falling side of its peak, '
               'which is higher than the next peak; 20 samples after symbol 43 ends, after its tracked search, the '
-              'delay shrinks by 23 samples, so the next symbol ends 15 samples below the window'),
-    Case('clean_b29_w3', 401, 58, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300, jump_sample=300 + 44 * c.SYMBOL + 600,
-                                                 jump_delay=-20), Settings(backoff=29, window=3),
-         note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5; the delay shrinks '
-              'by 20 samples in symbol 44, so the tracked peaks stay on the low edge of the window until lock is lost'),
+              'delay shrinks by 29 samples, so the next symbol ends 21 samples below the window, and the sums of the '
+              'lap across the jump peak inside it'),
+    Case('clean_b29_w3', 401, 58, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300, jump_sample=300 + 44 * c.SYMBOL + 19,
+                                                 jump_delay=-35), Settings(backoff=29, window=3),
+         note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5; 20 samples after '
+              'symbol 43 ends the delay shrinks by 35 samples, so the sums of the lap across the jump peak inside the '
+              'window and the later ones on its low edge until lock is lost'),
 ]
 
 

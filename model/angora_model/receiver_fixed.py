@@ -433,6 +433,7 @@ class Block:
         self.locked = False
         self.peak_metric = 0
         self.peak_pos = 0
+        self.passed_select = 0
 
         # detector and loops
         self.reference = (np.zeros(c.USED, np.int64), np.zeros(c.USED, np.int64))
@@ -644,8 +645,13 @@ class Block:
         s = self.config
         metric, position, best_re, best_im, _, _ = best
 
-        # a tracked peak on either edge of the window misses
-        passed = 2 * metric >= s.lock_threshold * level and not (track and side != 0)
+        # a tracked peak on either edge of the window misses, and so does one whose M lies more than (W + 4) E
+        # below that of the last peak that passed
+        _, window = window_limits(s)
+        floor_met = best[5] - self.passed_select + (window + 4) * level >= 0
+        passed = 2 * metric >= s.lock_threshold * level and not (track and (side != 0 or not floor_met))
+        if passed:
+            self.passed_select = best[5]
         self.peak_metric = min(metric >> 4, 0xFFFF)
         self.peak_pos = position
         self.searches.append((edge, position, metric, passed, track))

@@ -257,6 +257,8 @@ class FloatReceiver:
                 locked_search = acquisition.metric >= acquisition.threshold
                 search_first = search_last + 1
 
+            passed_selection = acquisition.selection
+
             # lock: the peak angle joins the held offset and the result wraps round the start frequency
             frac = wrap_frequency(frac + cpe_integrator + acquisition.angle / (2 * np.pi * c.FFT_SIZE), s.nco_start)
             cpe_integrator = 0.0
@@ -282,12 +284,18 @@ class FloatReceiver:
                 window.input_position = front.positions[end]
                 sums = front.correlation(check_first, check_last)
                 metrics = metric(sums)
-                best = int(np.argmax(front.selection(check_first, check_last)))
+                selections = front.selection(check_first, check_last)
+                best = int(np.argmax(selections))
                 window.peak_position = check_first + best
-                threshold = s.lock_threshold / 256 * 128 * front.power[window.peak_position]
-                # a peak on either edge of the window misses
+                level = front.power[window.peak_position]
+                threshold = s.lock_threshold / 256 * 128 * level
+                # a peak on either edge of the window misses, and so does one whose M lies more than (W + 4) E
+                # below that of the last peak that passed
                 on_edge = best == 0 or best == len(metrics) - 1
-                window.peak_passed = metrics[best] >= threshold and not on_edge
+                floor_met = selections[best] - passed_selection >= -(half_width + 4) * level
+                window.peak_passed = metrics[best] >= threshold and not on_edge and floor_met
+                if window.peak_passed:
+                    passed_selection = selections[best]
                 misses = 0 if window.peak_passed else misses + 1
                 self.windows.append(window)
                 if misses >= s.loss_count:
