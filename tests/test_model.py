@@ -269,6 +269,21 @@ def test_handoff_out_of_the_window_holds_the_loops(window):
     assert inside >= 3
 
 
+@pytest.mark.parametrize('delay', [300, -300])
+def test_low_threshold_loses_lock_after_a_handoff(delay):
+    # At a LOCK_THRESHOLD of 16 a window that holds no symbol end still misses on its M, so lock is lost after
+    # exactly LOSS_COUNT laps and no lap passes on the old position.
+    first = 300
+    channel = Channel(25, 0.0, 0.0, first_sample=first, jump_sample=first + 8 * c.SYMBOL + 600, jump_delay=delay)
+    burst = make_burst(41, 18, 0x100, channel, first + 18 * c.SYMBOL + max(delay, 0) + 600)
+    settings = Settings(lock_threshold=16)
+    block = fixed.Block(burst.adc_i, burst.adc_q, block_config(settings), 1024).run()
+    assert len(block.locks) == 2 and len(block.restarts) == 1
+    passed = [search[3] for search in block.searches if search[4] and search[0] < block.restarts[0]]
+    first_miss = passed.index(False)
+    assert first_miss >= 5 and passed[first_miss:] == [False] * settings.loss_count
+
+
 def test_window_limits():
     for (backoff, window), limits in (((16, 8), (16, 8)), ((2, 0), (6, 5)), ((29, 3), (29, 5)), ((64, 63), (64, 63)),
                                       ((10, 20), (10, 9)), ((5, 5), (6, 5))):
