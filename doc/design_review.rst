@@ -9,7 +9,9 @@ counter across a core reset, and the acquisition and tracking rules on a clean s
 them. Rows S21 to S26 come from a review of the new peak choice of row S20, again by a reader of the requirements
 and the plan who had no part in the change. Rows S27 and S28 are faults found in release 1.4, the tracking rule
 through a handoff and the count f at an entry, and rows S29 to S31 come from the same kind of review of their
-fixes. Each row gives a failing case
+fixes. Row S32 is a fault found in release 1.5, the lap across a handoff that skips samples, and rows S33 to S37
+come from the same kind of review of its fix, with the reviewer's own floating-point model of the plan. Each row
+gives a failing case
 that the review showed, its severity, the fix now in the specification (or the reason for none), the test or run
 that covers it, and where that stands. A row is closed only when its test or run exists in the project and passes,
 or, for rows S10 to S17, because the chopper that they review is not built (S9).
@@ -421,11 +423,14 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        lies inside the window in 61 to 78% of laps, with a metric of at most 94/256 of 128 E, and passes 32 in
        18 to 25% of laps and 48 in 4 to 5.5%, each pass releasing a locked symbol from a window that holds no
        symbol end.
-     - No change to the RTL: the reset value is 128, above the largest metric of an empty window, and the
-       interface states what a threshold below about 96 does after a handoff.
-     - None in the project; the figures come from model runs outside it. Bench run handoff, at the reset
+     - The floor of row S32: a window that holds no symbol end has M far more than (W + 4) E below the last
+       passed peak's, so it misses at any threshold. In the bit-exact model, after handoffs of +300 and -300
+       samples at 25 dB, lock was lost after exactly LOSS_COUNT laps with no lap passing, in each of 64 runs at
+       thresholds of 8, 16, 32 and 48 (model runs outside the project).
+     - tests/test_model.py: handoffs of +300 and -300 samples at 25 dB and LOCK_THRESHOLD 16 must lose lock
+       after exactly LOSS_COUNT misses, with no lap passing from the first miss. Bench run handoff, at the reset
        value, misses every lap after its 300-sample jump.
-     - open: no test
+     - closed: the test passes, and fails on the tracking rule of release 1.5
    * - S27
      - serious
      - After a repeater handoff that moves the symbol's end out of the tracking window, a tracked peak on an edge
@@ -496,3 +501,95 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - Bench run packets sends its FIFO burst with ENABLE low, and its first lock must leave the burst out of f.
      - closed: the run passes, and a copy of tbuf_ctrl that counts every strobe fails it (position 685 against
        651)
+   * - S32
+     - serious
+     - A handoff that skips samples puts the sums of the lap across the jump astride it. Every sum of that window
+       loses the products whose older sample lies before the jump or whose newer one lies past the shifted
+       symbol end, so M is flat over the window and its largest value lies on an edge only now and then. On
+       release 1.5, in clean_b16_w8 at the reset configuration with a skip of 29 samples 20 samples after symbol
+       43 ends, the lap across the jump peaks 6 samples below B - 1 and passes: symbol 44 leaves locked with 720
+       wrong bits, FREQUENCY goes to 0xfffb57 and DRIFT to 0x0046e. In the bit-exact model the lap across the jump
+       passed in 41 of 100 skips of W + 12 to W + 50 samples placed W + 3 to W + 40 samples after a symbol's end
+       at the reset configuration, 41 of 100 at W = 5 and 32 of 100 at B 14 to 40 and W 5 to 12, and in none of
+       the 300 handoffs to a longer path.
+     - A tracked peak whose M lies more than (W + 4) E below the M of the last peak that passed misses (plan,
+       Acquisition and lock). An equal-power echo less than W samples late lowers M by about W / 2 E at most,
+       and the floor follows the M of the passed peaks, so stationary noise does not make peaks miss. With the
+       rule none of the 600 handoffs above passed a lap between the jump and the new lock.
+     - Bench run markers (clean_b16_w8, skip of 29 samples) and backpressure (clean_b29_w3 at W = 5, skip of 35
+       samples 20 samples after symbol 43 ends), in both of which the lap across the jump peaks inside the
+       window, hold FREQUENCY and DRIFT from the last locked symbol before the jump to the next lock.
+       tests/test_model.py: 16 handoffs of W + 12 to W + 50 samples either way 20 samples after a symbol's end,
+       at W = 8 and W = 5, must hold the loops and release no locked symbol until the next lock, and at least
+       three of each set must have the lap across the jump peak inside the window.
+     - closed: the runs and tests pass. On the cp_sync of release 1.5 markers fails 1,217 checks and
+       backpressure 876 (symbol 44 locked with 732 wrong bits), and the model test fails on the old rule
+   * - S33
+     - moderate
+     - A slip just out of the window, placed within a few samples of a symbol's end, is not caught. With a skip
+       of W + 1 to about 2W + 4 samples, M of the lap across the jump drops by about (a + d) E, but the largest
+       of a flat, random stretch lies 4 to 7 E above that mean. In the review's model at the reset configuration
+       and 25 dB the lap across the jump passed in 70 to 77% of runs for skips of 9 and 12 samples placed 4
+       samples before to 2 samples after a symbol's end, in 20% for 16 samples at the end, and never for 20
+       samples from the end on. At W = 63 with B = 64 a skip of 64 samples passed in 60 to 77%. Over uniformly
+       placed jumps that is 0.35 to 0.75% of skips of 9 to 16 samples at W = 8. One such symbol had 74% of its
+       data carriers wrong, and the loops learned from it.
+     - No change. No floor separates these laps, whose M lay between -4.4 and -11.5 E, from an equal-power echo
+       within W, which lowers M by up to 5.3 E in the review's model and 6.8 E in the bit-exact one. The review
+       proposes to hold each passed symbol's pilot errors until the next lap's decision and to use them only if
+       that lap passes too, which removed every such leak in its model but delays each loop update and locked
+       flag by one symbol. The plan states the gap.
+     - None in the project; the figures come from the review's model. In the bit-exact model jumps of W + 12
+       and W + 20 samples 0 to 20 samples after a symbol's end, at W of 8, 16, 24 and 40, passed a lap in 1 of
+       240 runs (W = 40, jump at the end).
+     - open: no change, no test
+   * - S34
+     - moderate
+     - A handoff within the window (a skip or delay of 1 to W - 1 samples) releases the symbol detected across it
+       with the locked flag high, detected against a reference at the old timing, and the loops learn from it. In
+       the review's model at 25 dB, with the jump within about 5 samples of a symbol's end, the lap across it
+       passed in every run, with 70% of data carriers wrong at a skip of 1 sample and 85% at 2; with the jump
+       later in the symbol the next lap passes and its symbol is detected against the one that held the jump
+       (39% wrong at 2 samples, 66% at 4). Release 1.5 does the same.
+     - No change. The window still holds the symbol's end, so tracking goes on by design and the timing loop
+       takes the new delay. The review proposes a test of the pilots' coherence (the magnitude of their sum over
+       the sum of their magnitudes, at least about 0.7, which the normal symbols of its model met from 6 dB up
+       and these symbols did not), or a reference-loading symbol after each miss, which covers only the later
+       jumps.
+     - None in the project.
+     - open: no change, no test
+   * - S35
+     - moderate
+     - After a slip of W + 1 to W + 8 samples out of the window, noise can put the largest M of a later lap one or
+       two samples inside the edge, where the floor does not catch it, since M drops by only about the distance
+       to the end times E. Each such pass starts the miss count again. In the review's model, jumps placed 60
+       samples after a symbol's end gave at least one such pass in 8 to 36% of slips at 10 dB, 0 to 20% at 15 dB
+       and 0 to 4% at 25 dB at the reset configuration. Loss of lock came up to 15 laps late, and in one run at
+       10 dB never came within it.
+     - No change. The plan states that such slips are not caught every time. The review proposes the
+       confirmation of row S33 and clearing the miss count only after two passes in a row.
+     - None in the project.
+     - open: no change, no test
+   * - S36
+     - minor
+     - The floor costs a lap on some changes of the signal. In the review's model a step of the input level by
+       4.5 dB or more gave one miss in 7 to 10 of 10 runs (3 dB gave none), an echo that appears at once gave one
+       miss and no loss, and flat Rayleigh fading at 25 dB raised the misses from 4.1 to 5.9% at 200 Hz Doppler
+       and from 7.8 to 13% at 300 Hz. At 2 to 4 dB the floor alone made 1.6 to 6.5% of laps miss at W = 5. In
+       the bit-exact model at 3 dB, 53 of 304 laps missed at W = 5 against 21 on release 1.5, and 11 against 10
+       at W = 8; at 5 dB 5 against 2 and 1 against 1, and none at 8 dB or above either way.
+     - No change: the plan states the cost.
+     - None in the project; the figures come from model runs outside it.
+     - open: stated, no test
+   * - S37
+     - minor
+     - The plan's first text of the rule said that M is flat over the whole window after a skip, which holds only
+       for jumps more than W samples after a symbol's end, and that an echo that appears at once makes the laps
+       miss until loss of lock, where an echo within W costs one lap. A rise of the noise from 25 to 8 dB lost
+       lock in only 2 of 10 runs, since the floor followed the lap that straddles the step. The review's model
+       also locked 1 sample after a clean symbol's end in 4 of 159 locks, with no miss.
+     - The plan now states where M is flat, what an echo or level step that appears at once costs, and that a
+       smaller rise of the noise is followed. The lock position is left as the plan states it for the bit-exact
+       design (rows S20 and S23); a lock one sample late tracks with the peak 1 sample below B - 1.
+     - The plan's text.
+     - closed

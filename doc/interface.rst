@@ -350,9 +350,9 @@ Registers
      - 0x4_0080
      - RW
      - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1). A low threshold
-       lets peaks on noise pass: after a handoff out of the window at 25 dB a lock stood for up to 211 laps at
-       16 and up to 19 at 32 in the bit-exact model, and for LOSS_COUNT laps at 48. Below about 96 a peak in a
-       window that holds no symbol end can pass
+       lets acquisition lock on noise. A tracked window that holds no symbol end misses at any threshold, since
+       its M lies far more than (W + 4) E below the last passed peak's: after handoffs of 300 samples either way
+       at 25 dB, lock was lost after exactly LOSS_COUNT laps at thresholds of 8 to 48 in the bit-exact model
    * - 0x03
      - TRACK
      - 6:0 BACKOFF, 14:8 WINDOW
@@ -360,7 +360,8 @@ Registers
      - RW
      - B (6 to 64, smaller values act as 6) and W (5 to B - 1, smaller values act as 5 and larger ones as
        B - 1); a write that changes either restarts acquisition. A tracked peak on an edge of the window
-       misses, so W must exceed the longest echo delay to be tracked without misses
+       misses, so W must exceed the longest echo delay to be tracked without misses. A tracked peak whose M lies
+       more than (W + 4) E below the last passed peak's misses too
    * - 0x04
      - LOOP
      - 3:0 CPE_KP, 7:4 CPE_KI, 11:8 TIM_KP, 15:12 TIM_KI

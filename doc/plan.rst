@@ -223,15 +223,41 @@ of detector mode also starts with one reference-loading symbol.
 
 In tracking the period stays 1,152 samples. The expected peak is at f = B - 1 of each lap, and the search covers
 f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interpolator, so the window never moves
-by a whole sample while locked. A tracked peak below its threshold is a miss, and so is every peak on an edge of
-the window, because the symbol's end may then lie outside it. A timing slip out of the window (a repeater handoff
-or a FIFO overflow that drops samples) therefore misses from the first lap whose peak it moves onto an edge. That
-symbol leaves with the locked flag low and the loops skip it, since they learn only from symbols whose tracked
-peak passed. After a slip every later lap misses too, so the loops hold until the next lock. W is at least 5 and
-B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples before it
-(Correlator), and every tracked peak on that sample, clear of both edges (:doc:`design_review`, rows S20, S23
-and S27). An echo moves the tracked peak over the span between the two paths' ends, so W must exceed the
-longest echo delay that is to be tracked without misses, and B must exceed W (row S29).
+by a whole sample while locked. A tracked peak misses when its metric is below the threshold, when it lies on an
+edge of the window, because the symbol's end may then lie outside it, and when its M lies more than (W + 4) E
+below the M of the last peak that passed (the lock's or a tracked one). A miss leaves its symbol with the locked
+flag low, and the loops skip that symbol, since they learn only from symbols whose tracked peak passed.
+
+The third rule is for the lap whose sums straddle a timing jump (a repeater handoff, or a FIFO overflow that drops
+samples). A product r[n] conj(r[n - 1,024]) matches only when r[n - 1,024] lies after the jump and r[n] no later
+than the shifted symbol's end. After a skip of d samples (a path d samples shorter) placed a samples after a
+symbol's end, with a greater than W, every sum of the next window therefore holds about 128 - a - d matching
+products, wherever it lies, so M is flat over the window, some (a + d) E below a symbol end's, and its largest
+value lands wherever the ripple of the unmatched products puts it. A jump placed closer to the end leaves M flat
+over the lower part of the window and falling above it. A jump to a longer path leaves the window on the rising
+side of the next end, where M grows towards the high edge, and the largest M lies on that edge in most laps.
+
+An equal-power echo D samples late lowers M at the tracked peak by about D / 2 E, because D products of the sum,
+split between its two ends, match in one path only, so with D < W the echo stays more than W / 2 E above the
+floor. The floor follows the M of the peaks that pass, so noise, which lowers M by about 128 E N / (S + N) at every
+lap, moves the floor with it. A change of the signal itself costs the one lap whose sums straddle it: a step of
+the input level by about 4.5 dB or more, or an echo that appears at once. A rise of the noise level that lowers M
+by more than (W + 4) E at once makes every later lap miss until loss of lock and a new lock, and a smaller rise is
+followed.
+
+A timing slip of W + 12 samples or more out of the window, placed after a lap's search, therefore misses from the
+lap across it, whichever way it goes, and every later lap misses too, on an edge, below its threshold or below
+the floor, so the loops hold until the next lock. Two kinds of slip are not caught every time. A jump within a
+few samples of a symbol's end that moves the end by no more than about 2W + 4 samples leaves M close enough to a
+symbol end's that the lap across it can pass, and after a slip of up to W + 8 samples noise can put
+the largest M of a later lap just inside the edge, where it passes (:doc:`design_review`, rows S33 and S35). A
+handoff within the window is tracked, and the symbol detected across it leaves locked (row S34).
+
+W is at least 5 and B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples
+before it (Correlator), and every tracked peak on that sample, clear of both edges (rows S20, S23 and S27). An
+echo moves the tracked peak over the span between the two paths' ends, so W must exceed the longest echo delay
+that is to be tracked without misses, and B must exceed W (row S29). Rows S32 to S37 give the figures of the floor
+in the bit-exact model and in the review's model.
 
 Detection
 ---------

@@ -93,14 +93,15 @@ also takes six core resets at the samples' edges, and markers and backpressure a
        loops' kick after it is held to the model through FREQUENCY and DRIFT.
    * - backpressure
      - clean_b29_w3
-     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window, and a timing
-       slip of 20 samples after 41 tracked symbols. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
+     - A clean signal at B = 29 with WINDOW written as 3, which acts as 5, the narrowest window, and a skip of
+       35 samples after 41 tracked symbols, whose lap across the jump peaks inside the window. sb_tready held low from beat 50 of the first released symbol until six more symbols have ended, then
        released. At least one symbol must be dropped, and the DROPS count must equal the symbols missing from the
        stream.
    * - markers
      - clean_b16_w8
      - A clean signal at the reset configuration whose search from reset starts on the falling side of a peak,
-       and a handoff of -23 samples after 40 tracked symbols, through which FREQUENCY and DRIFT must hold. An
+       and a handoff that skips 29 samples after 40 tracked symbols, whose lap across the jump peaks inside the
+       window, through which FREQUENCY and DRIFT must hold. An
        early marker (100 samples before the symbol ends), two during packing (280 and 340 samples after), a
        skipped index, a frame with sat_valid low carrying a later index, a second marker two cycles after another
        (dropped and counted), and markers stopped for the last three symbols, which a later index then releases.
@@ -196,16 +197,19 @@ inputs 1,149 to 2,300 and starts 9 samples after that peak, on its falling side,
 the largest metric after it. The search that decides holds its largest metric at input 2,285, 7 samples before the
 end at 2,292 (both in the floating-point model), and the lock must take that end. clean_b29_w3 runs at B = 29 with
 WINDOW written as 3, so the window is the narrowest that TRACK gives (W = 5), and every one of its tracked peaks
-before the jump lies on B - 1. In the body of symbol 44 the delay then shrinks by 20 samples. The lap across the
-jump correlates nowhere in the window and misses on its threshold with its peak on the low edge, and the three
-after it miss on that edge, so lock is lost at the fourth miss and found again at the symbol's end.
+before the jump lies on B - 1.
 
-clean_b16_w8 then carries a repeater handoff, through which the requirements' Sync paragraph has the loops hold.
-Symbol 43 ends at input 50,676, after 40 tracked symbols, and from input 50,696 on, after that lap's search, every
-input is the one 23 samples later in the transmitted stream. The next symbol therefore ends at f = -8, 15 samples
-below the window (f = 7 to 23), and each of the four tracked peaks from the lap across the jump lies on an edge and
-misses. Symbols 44 to 46 leave with the locked flag low, and the receiver locks again after sample 58,105 on symbol
-49's end.
+Both cases then carry a repeater handoff, through which the requirements' Sync paragraph has the loops hold. In
+clean_b16_w8 symbol 43 ends at input 50,676, after 40 tracked symbols, and from input 50,696 on, after that lap's
+search, every input is the one 29 samples later in the transmitted stream. The next symbol therefore ends at
+f = -14, 21 samples below the window (f = 7 to 23). The sums of the lap across the jump straddle it, and their
+largest M lies at f = 9, inside the window, where it misses on the floor of M (plan, Acquisition and lock); the
+three tracked peaks after it lie on the low edge and miss. Symbols 44 to 46 leave with the locked flag low, and
+the receiver locks again after sample 58,099 on symbol 49's end. In clean_b29_w3 the skip is 35 samples, from
+input 51,007 on, 20 samples after symbol 43 ends. The lap across the jump peaks 3 samples above B - 1 and misses
+on the floor, the three after it miss on the low edge, and lock is lost at the fourth miss and found again after
+sample 58,261. On the cp_sync of release 1.5 both laps across the jump pass, symbol 44 leaves locked with 720 and
+732 wrong bits, and the loops learn from it (markers fails 1,217 checks and backpressure 876).
 
 The markers and backpressure runs on these cases must see exactly one lock before the timing jump, within 1
 sample of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
@@ -215,6 +219,15 @@ From the release of the last locked symbol before the jump until that lock, the 
 every STATUS poll (every eight samples), and each read must equal the first, so the loops learn nothing from the
 symbols around the jump. At least 100 such reads must be made. Every lock must also equal the model's, as in
 every modelled run.
+
+tests/test_model.py holds the bit-exact model to the same rule over more handoffs than the bench can run: 16
+clean handoffs of W + 12 to W + 50 samples either way, 20 samples after a symbol ends, at W = 8 and W = 5 (B = 16),
+must each lose lock exactly once, miss every tracked lap from the one across the jump, keep FREQUENCY and DRIFT
+and release no locked symbol until the new lock. In at least three of each set the lap across the jump peaks
+inside the window. Equal-power echoes of 7 samples at W = 8, 33 at W = 36 and 62 at W = 63 (25 dB, 30 symbols)
+must never miss, and handoffs of 300 samples either way at LOCK_THRESHOLD 16 must lose lock after exactly
+LOSS_COUNT misses. On the tracking rule of release 1.5 the handoff and threshold tests fail, and a floor of a
+fixed 16 E fails the two longer echoes.
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,6 +519,10 @@ Known gaps
   detection on noise.
 - acq_noise resets the ADC side after the first released symbol, so it compares only that symbol exactly.
 - No run checks that a symbol that is already leaving keeps its flags when the packer needs its words.
+- No bench run carries an equal-power echo, since its nulls make decisions wrong that the runs compare with the
+  transmitted bits. The echo tests of the floor of M run on the bit-exact model alone.
+- The handoff, echo, noise and threshold figures of design review rows S26 and S32 to S37 come from model runs
+  outside the project (the bit-exact model, or the review's own floating-point model), which are not kept.
 - The clean-signal rates of the design review (row S20) come from scripts outside the project, which are not
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
   loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset. So do the 400
