@@ -43,15 +43,15 @@ on the south edge near x = 2,490 um.
 Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: met4 straps running north-south
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
-there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.57% of the supply
-in run r34, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
+in run r35, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
 clock to the block's mean arrival below. Arrivals are from the pin to the registers' clock pins, the midpoint of
-early and late, in the final layout of run r34 (release 1.5), each corner on its own extraction (the kit's maximum
+early and late, in the final layout of run r35 (release 1.6), each corner on its own extraction (the kit's maximum
 rules at ss and minimum rules at ff).
 
 .. list-table::
@@ -63,23 +63,23 @@ rules at ss and minimum rules at ff).
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 3.105
-     - 2.899 to 3.458
-     - 1.161
-     - 1.070 to 1.294
+     - 2.934
+     - 2.695 to 3.335
+     - 1.110
+     - 1.016 to 1.264
    * - adc_clk
-     - 2.769
-     - 2.750 to 2.783
-     - 1.015
-     - 1.007 to 1.024
+     - 2.560
+     - 2.549 to 2.570
+     - 0.946
+     - 0.940 to 0.951
    * - sat_clk
-     - 2.051
-     - 2.047 to 2.053
-     - 0.764
-     - 0.760 to 0.765
+     - 2.348
+     - 2.337 to 2.352
+     - 0.873
+     - 0.868 to 0.879
 
-core_clk's latest sink arrives 3.458 ns after the pin at ss, under the 3.5 ns target, and its unscheduled sinks
-spread over 0.559 ns, under the 0.6 ns target (:doc:`schedule`). The three clocks are asynchronous to each other,
+core_clk's latest sink arrives 3.335 ns after the pin at ss, under the 3.5 ns target, and its unscheduled sinks
+spread over 0.460 ns, under the 0.6 ns target (:doc:`schedule`). The three clocks are asynchronous to each other,
 and no path between them is timed.
 
 Resets and test
@@ -90,14 +90,14 @@ be asserted at any time and is released through the block's own synchronizer.
 
 In test, test_mode selects scan_clk for every flop, deselects the SRAMs and holds the resets inactive. It must
 change only with all clocks stopped. In shift (test_mode = 1, scan_en = 1) eight chains run from scan_in[i] to
-scan_out[i] at 25 MHz, with 1,610 flops in chain 0 and 1,609 in chains 1 to 7, 12,873 in all. Twelve lockup latches
+scan_out[i] at 25 MHz, with 1,620 flops in chains 0 and 1 and 1,619 in chains 2 to 7, 12,954 in all. Twelve lockup latches
 (sky130_fd_sc_hd__dlxtn) join the chain segments where a chain changes clock tree. The SRAMs are outside scan, and
 their outputs are registered by scan flops. The shift mode's constraints give every scan port 16 of the 40 ns.
 
 SRAM timing
 -----------
 
-Release 1.5 (commit 14c526e, tag v1.5) is signed off on the kit's typical SRAM view with its delay and transition
+Release 1.6 (commit 37fb143, tag v1.6) is signed off on the kit's typical SRAM view with its delay and transition
 tables scaled by 2.136 at ss_100C_1v60 and 0.671 at ff_n40C_1v95, the kit's standard-cell delay ratios. With the
 constraints' 5% OCV an SRAM delay is taken as 2.243 (late) and 2.029 (early) times typical at ss, and 0.637 (early)
 and 0.705 (late) times typical at ff. Those figures are estimates. The derated views are not among the hand-off
@@ -105,7 +105,7 @@ files, so an integrator who times the block from the hand-off netlist, parasitic
 typical view times every SRAM read at typical speed. ``make views SRAM_INPUT_CHECKS=derated`` writes them from the
 kit's view (``scripts/sram_derated.py``) to ``build/flow/views/<corner>/``. The flow repairs setup and hold
 into the macros against the stricter of that view's input checks and the measured ones, and the views in
-``views/`` are release 1.5's.
+``views/`` are release 1.6's.
 
 The views measured from the macro's extracted layout (runs r22 and r23) show that the kit's typical view is far
 too fast. At a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF:
@@ -191,8 +191,8 @@ to the requirements first (derived in :doc:`plan`, SRAM clock):
 Misses on the measured views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sram-paths`` times release 1.5's final layout with the measured views at each corner in both modes, each
-corner on its own extraction, on the build of its sign-off run (run r34, ``build/flow/final/sram_paths.tsv``).
+``make sram-paths`` times release 1.6's final layout with the measured views at each corner in both modes, each
+corner on its own extraction, on the build of its sign-off run (run r35, ``build/flow/final/sram_paths.tsv``).
 Run r25 timed release 1.1's layout
 with provisional measured views, and run r28 built a layout on the measured views themselves; neither is a release
 of this line.
@@ -201,59 +201,58 @@ of this line.
    :header-rows: 1
 
    * - Check
-     - Release 1.5 (r34)
+     - Release 1.6 (r35)
      - r25, release 1.1's layout
      - r28
    * - Read setup at ss
-     - -5.667 ns, 256 bits
+     - -5.553 ns, 256 bits
      - -6.791 ns, 256 bits
      - -5.712 ns, 256 bits
    * - Read setup at tt
-     - -0.786 ns, 256 bits
+     - -0.703 ns, 252 bits
      - -1.264 ns, 256 bits
      - -0.731 ns, 248 bits
    * - Read setup at ff
-     - +1.357 ns, met
+     - +1.400 ns, met
      - not reported
      - not reported
    * - Read hold against dout1's earliest change at ss / tt / ff
-     - +4.448 / +2.641 / +1.796 ns, met
+     - +4.434 / +2.637 / +1.795 ns, met
      - not reported
      - not reported
    * - Setup into the macros at ss (address, data, selects)
-     - +8.151 ns or more, met
+     - +8.454 ns or more, met
      - met
      - met
    * - Hold into the macros at ff / tt / ss
-     - +0.119 / +0.246 / +0.642 ns, met
+     - +0.095 / +0.229 / +0.592 ns, met
      - -0.130 ns at ff, 19 address pins
      - +0.098 ns at ff, met
    * - clk1 low pulse at ss / tt / ff, against 10.30 / 6.15 / 4.35 ns
-     - 6.217 ns, missed by 4.083 ns on all 8 macros / 6.279 ns, met by 0.129 ns / met
+     - 6.215 ns, missed by 4.086 ns on all 8 macros / 6.277 ns, met by 0.127 ns / met
      - -0.155 ns at ss (against 6.45 ns)
      - -4.092 ns at ss
    * - clk1 high pulse at ss / tt / ff, against 4.8 / 6.4 / 2.0 ns
-     - met by 1.646 / 0.031 / 4.393 ns
+     - met by 1.677 / 0.035 / 4.393 ns
      - not reported
      - not reported
    * - clk0 high and low pulses
-     - met at every corner; high at ss by 0.045 ns against 6.4 ns
+     - met at every corner; high at ss by 0.078 ns against 6.4 ns
      - not reported
      - not reported
    * - dout1's transition at ss against 1.5 ns
-     - 256 pins, worst 3.675 ns, and the cell inputs on their wires (the captures and the antenna diodes), worst
-       2.756 ns
+     - 256 pins, worst 3.522 ns, and the cell inputs on their wires (the captures and the antenna diodes), worst
+       2.642 ns
      - 809 pins, worst 4.144 ns
      - 769 pins, worst 3.005 ns
    * - dout1's transition at tt / ff
-     - 1.407 / 1.162 ns, met
+     - 1.407 / 1.161 ns, met
      - not reported
      - met
 
 Every path outside the reads meets setup and hold at every corner with the measured views. At ss the read cannot
-close in the 6.4 ns low phase (above). At tt the worst read misses because the capture flop's clock rises 0.35 ns
-before the macro's clk1 falls, where the read needs it about 0.3 ns after: a capture about 0.65 ns later would meet
-it, but a late offset on the transform buffers' captures took them over the 3.5 ns insertion limit (run r30) and
+close in the 6.4 ns low phase (above). At tt the worst read misses by 0.703 ns, so a capture clock about 0.7 ns
+later would meet it, but a late offset on the transform buffers' captures took them over the 3.5 ns insertion limit (run r30) and
 an early SRAM clock broke the skew, clock-pin slew and pulse-width targets (run r29). The read captures stand
 beside their SRAM's dout1 pins with no buffer on the wire, which gained 0.78 ns at tt against the same flow with
 the captures placed among the logic (run r30). dout1's falling transition at ss is the macro's own, behind its

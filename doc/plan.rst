@@ -543,7 +543,7 @@ The block is a 4:1 rectangle with its long edges east-west, sized for 46% utiliz
 the macros. The frozen figures come from run r05: standard cells with their scan flops take 490,654 um2 and the
 eight macros 2,276,308 um2 (8 x 683.1 x 416.54 um), so the core is 6.015 mm2. With 10 um margins and the row
 grid of 2.72 um, the die is 4,961.28 x 1,240.32 um and the core 4,940.86 x 1,218.56 um (448 rows). The floorplan
-keeps those 448 rows for later RTL, which fills them at a higher utilization (49.4% routed in release 1.5).
+keeps those 448 rows for later RTL, which fills them at a higher utilization (49.1% routed in release 1.6).
 
 The macros stand in two rows of four with their 683.1 um edges east-west. The south row is unrotated (R0) and the
 north row mirrored (MX), so each macro's port-1 edge faces the centre channel and its port-0 edge the die edge.
@@ -605,8 +605,8 @@ The RTL is frozen as of commit 92c7fdf, whose netlist synthesizes to 35,537 cell
 492,599 um2 of standard cells after the scan swap. At 46% utilization with the macros and a 4:1 outline this
 gives a die of 4,961.28 x 1,240.32 um (6.154 mm2) and a core of 4,940.86 x 1,218.56 um (6.021 mm2), with 448
 rows. The die area joined the specification's limits then. Later changes to the RTL go through the same review.
-Releases 1.3 to 1.5 changed the RTL and were new runs from it on the same outline, which the floorplan holds at
-its 448 rows whatever the cell area: release 1.5's netlist synthesizes to 39,578 cells by sign-off's count (12,873
+Releases 1.3 to 1.6 changed the RTL and were new runs from it on the same outline, which the floorplan holds at
+its 448 rows whatever the cell area: release 1.6's netlist synthesizes to 40,039 cells by sign-off's count (12,954
 registers before the scan swap).
 
 SRAM timing views
@@ -1031,32 +1031,42 @@ capture within the bound that dout1's hold sets, and no group splits a single-cy
 
 On the derated basis the paths that limit the block at ss lie outside every group. In release 1.1 (run r21) they
 were ``u_tbuf_ctrl.lap_pos`` to a transform buffer's rd_addr (+0.320 ns), the butterfly's product to the write
-data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.5 (run r34), with every
-corner timed on its own extraction, the worst are the correlator's sums and products, outside the groups:
+data (+0.450 ns) and an operand to a product in u_cp_sync (+0.485 ns). In release 1.6 (run r35), with every
+corner timed on its own extraction, the worst are sb_tready into the aligner's sent count, the mixer's products and
+the butterfly's write data, outside the groups:
 
-.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r34 (derated SRAM view, 5% OCV)
+.. list-table:: Worst setup paths at ss on the flow's maximum extraction of run r35 (derated SRAM view, 5% OCV)
    :header-rows: 1
 
    * - From
      - To
      - Slack (ns)
      - Group
-   * - ``u_cp_sync.line_count``
-     - ``u_cp_sync.delta_re``, the product less the line's tail
-     - +0.235
+   * - ``sb_tready`` (input port)
+     - ``u_aligner.symbols_sent``
+     - +0.153
      - none
-   * - ``u_cp_sync.operand_i``
-     - ``u_cp_sync.product_ii``
-     - +0.373
+   * - ``u_nco_mixer.sample_q_c``
+     - ``u_nco_mixer.q_cos_d``
+     - +0.240
+     - none
+   * - ``u_fft_engine.u_butterfly.product_ic``
+     - ``u_tbuf_ctrl.wr_data``
+     - +0.255
+     - none
+   * - ``u_cp_sync.power``
+     - ``u_cp_sync.delta_power``
+     - +0.457
      - none
 
-None of these registers is in a group, and the schedule adds none for them. The offsets buy slack where each
-group is short. The table gives the worst setup slack at ss and hold slack at ff into and out of each group on
-the routed layout of r34 as built, and what its offset buys, from the schedule report. The base insertion there
-is 3.104 ns, so a late offset may reach 3.5 - 3.104 - 0.3 = 0.096 ns, less than the 0.2 ns planned for ref_rd
-and farrow_coef (run r34; the schedule report lists both).
+None of these registers is in a group, and the schedule adds none for them. Sign-off, which times the port path
+against the port budget from the tree's mean arrival, gives +0.296 ns as the worst setup slack. The offsets buy
+slack where each group is short. The table gives the worst setup slack at ss and hold slack at ff into and out of
+each group on the routed layout of r35 as built, and what its offset buys, from the schedule report. The base
+insertion there is 2.932 ns, so a late offset may reach 3.5 - 2.932 - 0.3 = 0.268 ns, more than the 0.2 ns
+planned for ref_rd and farrow_coef.
 
-.. list-table:: Scheduled groups on the routed layout of run r34 (maximum extraction at ss, minimum at ff)
+.. list-table:: Scheduled groups on the routed layout of run r35 (maximum extraction at ss, minimum at ff)
    :header-rows: 1
 
    * - Group
@@ -1068,50 +1078,50 @@ and farrow_coef (run r34; the schedule report lists both).
      - Reason
    * - sram_clk
      - 8 macros
-     - 7.714 / 3.994
-     - 0.087 / 6.565
-     - 0 / +0.009
-     - -0.009
+     - 8.044 / 4.092
+     - 0.092 / 6.513
+     - 0 / +0.014
+     - -0.014
      - Limited on the way out (the reads); an early offset broke the skew, clock-pin slew and pulse-width
        targets (run r29b)
    * - tbuf_rd
      - 128
-     - 3.994 / 7.901
-     - 0.174 / 0.174
-     - 0 / +0.022
-     - +0.022
+     - 4.092 / 6.664
+     - 0.171 / 0.171
+     - 0 / +0.043
+     - +0.043
      - A late offset's buffer took the captures beside u_tbuf_a0 over the insertion limit (run r30)
    * - ref_rd
      - 64
-     - 4.564 / 9.886
-     - 0.234 / 0.234
-     - +0.2 / +0.080
-     - +0.080
-     - Limited on the way in. The buffers alone land it 0.120 ns short of its plan, inside the 0.3 ns tolerance
+     - 4.596 / 10.079
+     - 0.177 / 0.177
+     - +0.2 / +0.030
+     - +0.030
+     - Limited on the way in. The buffers alone land it 0.170 ns short of its plan, inside the 0.3 ns tolerance
    * - nco_lut
      - 28
-     - 1.622 / 5.081
-     - 0.196 / 0.208
-     - 0 / -0.102
-     - -0.102
+     - 1.940 / 5.059
+     - 0.217 / 0.213
+     - 0 / +0.069
+     - +0.069
      - Limited on the way in, with no room for a late offset that keeps its registers in the insertion limit
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 3.098 / 9.845
-     - 0.197 / 0.197
-     - +0.2 / +0.304
-     - +0.304
+     - 3.957 / 10.089
+     - 0.179 / 0.179
+     - +0.2 / +0.386
+     - +0.386
      - Limited on the way in
    * - corr_mag
      - 114
-     - 6.062 / 3.057
-     - 0.162 / 0.162
-     - 0 / -0.002
-     - +0.002
+     - 4.863 / 3.118
+     - 0.172 / 0.172
+     - 0 / +0.081
+     - -0.081
      - Limited on the way out; an early offset is not built
 
-The clock tree meets the requirements' targets on the maximum extraction: core_clk's insertion is 3.458 ns on the
-latest sink, its skew outside the groups 0.559 ns and its worst clock-pin slew at tt 0.144 ns. A leaf that drives
+The clock tree meets the requirements' targets on the maximum extraction: core_clk's insertion is 3.335 ns on the
+latest sink, its skew outside the groups 0.460 ns and its worst clock-pin slew at tt 0.141 ns (run r35). A leaf that drives
 a macro clock pin is a clkinv_16, since a clkinv_8 leaf with u_tbuf_b1's clk0 and 14 registers gave that pin
 0.154 ns (run r34). The route stage's two rounds bring the branches near their first
 round's target. A branch whose fastest delay cell still leaves it late keeps that cell where removing it would
@@ -1129,9 +1139,9 @@ meets a port within 0.5 ns of it. The first flop of a scan chain, which scan_in 
 ``u_tbuf_a0.rd_data_q[1]`` stood 0.60 ns from the mean with the offset in run r17, and 0.34 ns without it in
 run r18. A first trial with clkbuf_4 buffers, and nco_lut also planned 0.2 ns late, gave 0.19 ns of clock-pin
 slew at tt on the reference captures and put nco_lut's registers at 3.45 ns of insertion (0.48 ns achieved); it
-is recorded in run r16. The read captures stay far inside the measured bound: in r34 tbuf_rd lands 0.351 ns
-before to 0.074 ns after its SRAM at ss and 0.146 ns before to 0.025 ns after at ff, and ref_rd 0.190 to 0.315 ns
-and 0.067 to 0.110 ns after, against at most 2.73 and 1.09 ns.
+is recorded in run r16. The read captures stay far inside the measured bound: in r35 tbuf_rd lands 0.312 ns
+before to 0.128 ns after its SRAM at ss and 0.130 ns before to 0.053 ns after at ff, and ref_rd 0.112 to 0.296 ns
+and 0.034 to 0.103 ns after, against at most 2.73 and 1.09 ns.
 
 The achieved offsets, insertions, read captures and hold-cell share of the routed layout are in :doc:`schedule`,
 which ``make schedule`` writes from the final layout.

@@ -527,9 +527,9 @@ Known gaps
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
   loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset. So do the 400
   clean runs of the bit-exact model with the present edge rule (row S27), half of them at carrier offsets.
-- Mutants (seed-0 draw on the RTL of release 1.5, run r34): 29 of 30 drawn over all modules are caught (26
-  needed) and 19 of 20 in control logic (14 needed). Line coverage is 1,452 of 1,460 and branch coverage 603 of
-  613. Among the branches not reached is the wrap of f at 1,151 in the cycle of an entry pulse (tbuf_ctrl). Mutant 21,
+- Mutants (seed-0 draw on the RTL of release 1.6, run r35): 29 of 30 drawn over all modules are caught (26
+  needed) and 19 of 20 in control logic (14 needed). Line coverage is 1,462 of 1,470 and branch coverage 608 of
+  618. Among the branches not reached is the wrap of f at 1,151 in the cycle of an entry pulse (tbuf_ctrl). Mutant 21,
   which changes the correlator's held negative I of the current sample, survived until acq_r513_m1900 put
   full-scale samples into the lock's sums. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
   it is in every run, since a transform always takes 5,182 cycles and an aborted one leaves the register alone.

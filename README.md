@@ -13,80 +13,85 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 
 | Target | Requirement | Measured | Result |
 |---|---|---|---|
-| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.350 ns | met |
-| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.417 / +0.062 ns | met |
-| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +7.133 ns, hold +0.417 / +0.062 ns | met |
-| core_clk insertion at ss, every sink | at most 3.5 ns | 3.458 ns | met |
-| core_clk skew outside the groups | at most 0.6 ns | 0.559 ns | met |
-| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.783 and 0.033 ns | met |
-| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.053 and 0.006 ns | met |
-| Clock-pin slew at typical | at most 150 ps | 144 ps (core_clk, schedule report), 139 ps (sign-off) | met |
-| Scheduled offsets: ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.120 ns of plan (ref_rd lands at +0.080 ns); farrow_coef buys +0.304 ns of setup at ss | met |
-| Room for the late offsets under the insertion limit (the schedule report's own rule) | base + offset + 0.3 ns at most 3.5 ns | base 3.104 ns, so 0.096 ns of room for offsets planned at 0.2 ns | missed (open) |
-| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.110 ns at ff, 0.315 ns at ss | met |
-| Hold buffers at ff | under 8% of standard-cell area | 0.38% (437 cells) | met |
-| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.57% | met |
+| Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.296 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.409 / +0.046 ns | met |
+| Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +9.716 ns, hold +0.409 / +0.046 ns | met |
+| core_clk insertion at ss, every sink | at most 3.5 ns | 3.335 ns | met |
+| core_clk skew outside the groups | at most 0.6 ns | 0.460 ns | met |
+| adc_clk insertion and skew | at most 3.0 and 0.5 ns | 2.570 and 0.021 ns | met |
+| sat_clk insertion and skew | at most 3.0 and 0.5 ns | 2.352 and 0.015 ns | met |
+| Clock-pin slew at typical | at most 150 ps | 141 ps (core_clk, schedule report), 137 ps (sign-off) | met |
+| Scheduled offsets: ref_rd and farrow_coef +0.2 ns, the rest 0 | at most 2.5 ns, within 0.3 ns of plan | within 0.186 ns of plan (ref_rd lands at +0.030 ns, farrow_coef at +0.386 ns) | met |
+| Room for the late offsets under the insertion limit (the schedule report's own rule) | base + offset + 0.3 ns at most 3.5 ns | base 2.932 ns, so 0.268 ns of room for offsets planned at 0.2 ns | met |
+| Read capture after its SRAM (measured dout1 hold) | at most 1.09 ns at ff, 2.73 ns at ss | 0.103 ns at ff, 0.296 ns at ss | met |
+| Hold buffers at ff | under 8% of standard-cell area | 0.43% (505 cells) | met |
+| Static IR drop per rail, 5 mW per SRAM | at most 3% | 0.58% | met |
 | Transform time | at most 5,200 cycles | 5,182 cycles | met |
-| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at RTL freeze, 49.4% routed | met |
-| Cells | about 37,000 | 39,578 synthesized (sign-off), 44,976 in the final layout (logic, buffers and ties) | estimate, 22% over |
+| Outline | 4:1, long edges east-west, 46% at start | 4961.28 x 1240.32 um, 46.0% at RTL freeze, 49.1% routed | met |
+| Cells | about 37,000 | 40,039 synthesized (sign-off), 44,838 in the final layout (logic, buffers and ties) | estimate, 21% over |
 | Layers | signals met1 to met4, power met4 and met5 | as required (sign-off routing check) | met |
 | DRC and LVS of the GDS | clean | 0 DRC markers, LVS clean | met |
 | Mutants | the sign-off bars | 29 of 30 over all modules, 19 of 20 in control logic | met |
 | Clean signal, reset configuration and smallest W (clean_b16_w8, clean_b29_w3) | lock on the symbol's end, no locked-low symbol, no loss of lock | lock on the end, 40 tracked symbols each, none low, none lost before the jump | met in both runs |
-| Repeater handoff out of the window (clean_b16_w8 at -23 samples, clean_b29_w3 at -20) | the loops hold until the new lock, no symbol through the old window leaves locked | FREQUENCY and DRIFT unchanged over 681 and 668 reads, every lap from the jump a miss, one new lock | met in both runs |
-| Clean signal, model estimate over many acquisitions | never a locked-low symbol or a loss of lock | none in 200 runs of 46 symbols at W = 8 and 200 at W = 5, half at carrier offsets up to 1,900 Hz | met |
-| Measured SRAM views, beyond the requirements' basis: read setup at ss / tt / ff | slack at least 0 | -5.667 ns (256 bits) / -0.786 ns (256 bits) / +1.357 ns | missed at ss and tt |
-| Measured SRAM views, beyond the requirements' basis: setup and hold into the macros | slack at least 0 | setup met at ss; hold +0.119 / +0.246 / +0.642 ns at ff / tt / ss | met |
-| Measured SRAM views, beyond the requirements' basis: clk1 low pulse at the macros, ss / tt | at least 10.30 / 6.15 ns | 6.217 / 6.279 ns on all eight macros | missed at ss, met at tt |
-| Measured SRAM views, beyond the requirements' basis: dout1 transition at ss / tt / ff | at most 1.5 ns | 3.675 / 1.407 / 1.162 ns | missed at ss |
+| Repeater handoff out of the window, with the lap across the jump peaking inside it (clean_b16_w8 skipping 29 samples, clean_b29_w3 skipping 35 at W = 5) | the loops hold until the new lock, no symbol through the old window leaves locked | FREQUENCY and DRIFT unchanged at every STATUS read from the last locked symbol to the new lock, every lap from the jump a miss, one new lock | met in both runs |
+| Handoffs of W + 12 to W + 50 samples either way placed after a lap's search, model estimate | the loops hold until the new lock | none of 600 runs at W = 5 to 12 passed a lap before the new lock (release 1.5: 114 of the 300 skips) | met |
+| Clean signal, model estimate over many acquisitions | never a locked-low symbol or a loss of lock | none in 100 runs of 46 symbols at W = 8 and 100 at W = 5, half at carrier offsets up to 1,900 Hz | met |
+| Measured SRAM views, beyond the requirements' basis: read setup at ss / tt / ff | slack at least 0 | -5.553 ns (256 bits) / -0.703 ns (252 bits) / +1.400 ns | missed at ss and tt |
+| Measured SRAM views, beyond the requirements' basis: setup and hold into the macros | slack at least 0 | setup met at ss; hold +0.095 / +0.229 / +0.592 ns at ff / tt / ss | met |
+| Measured SRAM views, beyond the requirements' basis: clk1 low pulse at the macros, ss / tt | at least 10.30 / 6.15 ns | 6.215 / 6.277 ns on all eight macros | missed at ss, met at tt |
+| Measured SRAM views, beyond the requirements' basis: dout1 transition at ss / tt / ff | at most 1.5 ns | 3.522 / 1.407 / 1.161 ns | missed at ss |
 
-Every row above the clean-signal rows is release 1.5's, from run r34 (`make signoff` from a clean clone of commit
-14c526e, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements' basis, and
+Every row above the clean-signal rows is release 1.6's, from run r35 (`make signoff` from a clean clone of commit
+37fb143, with its `--record` run), timed on the SRAMs' derated typical view, which is the requirements' basis, and
 at each corner on that corner's own extraction (the kit's maximum rules at ss, minimum at ff). Timing, IR drop,
 power, cells and mutants are the sign-off command's, and insertion, skew, slew, offsets, read capture and hold
 buffers are the schedule report's ([Skew schedule](doc/schedule.rst)). Figures that rest on the typical-only SRAM
-view are estimates. Power on the sustained workload at tt_025C_1v80 is 108.7 mW, an estimate since the SRAMs'
-share is what their Liberty gives. The picture is drawn by `scripts/layout_picture.py` from r34's final DEF.
+view are estimates. Power on the sustained workload at tt_025C_1v80 is 108.9 mW, an estimate since the SRAMs'
+share is what their Liberty gives. The picture is drawn by `scripts/layout_picture.py` from r35's final DEF.
 
 The clean-signal and handoff rows are the testbench's runs and model runs outside the project (design review, rows
-S20 and S27). At some carrier offsets a clean lock lands 1 or 2 samples before the end (row S23). A tracked peak on
-a window edge is a miss, so an echo later than W samples flags symbols whose windows are good (row S29): W must
-exceed the longest echo to be tracked. The measured-view rows are the analysis on the SRAM views measured from the
-macro's extracted layout, from `make sram-paths` on the same build of run r34; every path that they do not list
-meets setup and hold at every corner. The cell count is over the estimate because of port buffers, the 500 um wire
-cap, the clock tree and the correlator's power lane (row S20). The specification's `cells` limit is the
-requirements' estimate of 37,000, and sign-off allows a synthesized count of up to 1.5 times it.
+S20, S27 and S32). At some carrier offsets a clean lock lands 1 or 2 samples before the end (row S23). A tracked
+peak on a window edge is a miss, so an echo later than W samples flags symbols whose windows are good (row S29): W
+must exceed the longest echo to be tracked. The measured-view rows are the analysis on the SRAM views measured
+from the macro's extracted layout, from `make sram-paths` on the same build of run r35; every path that they do
+not list meets setup and hold at every corner. The cell count is over the estimate because of port buffers, the
+500 um wire cap, the clock tree and the correlator's power lane (row S20). The specification's `cells` limit is
+the requirements' estimate of 37,000, and sign-off allows a synthesized count of up to 1.5 times it.
 
 ## Status
 
-**Release 1.5 is signed off by the sign-off command; the schedule report lists two misses of its own margin
-rule.** It is commit 14c526e (tag v1.5). Run r34 ran `make signoff` from a clean clone, then `signoff run
---release` on that build; both sign-off runs ended SIGNOFF PASS. `signoff/pending` holds one row, the schedule
-report's miss below, written after those runs. It is timed on
-the derated typical SRAM view, with the flow's repair into the macros held to the stricter of that view's and the
-measured input checks. Against release 1.4 a tracked peak on either edge of the window is a miss from the first
-such lap, so after a repeater handoff out of the window the symbols detected through it leave with the locked
-flag low and the loops hold until the new lock (design review, row S27), and the count f counts the sample whose
-strobe meets an entry to acquisition (row S28). In the flow the routed slew repair now sees the scan_en tree, and
-a leaf that drives a macro clock pin is a clkinv_16. A chip integrates release 1.5 from its commit.
+**Release 1.6 is signed off.** It is commit 37fb143 (tag v1.6). Run r35 ran `make signoff` from a clean clone:
+every stage from the sources to GDS, the sign-off command, which ended SIGNOFF PASS, and the project's checks
+(skew schedule, scan shift, four-state run, SRAM hold), which all passed; `signoff/pending` is empty. `signoff run
+--release` on that build ended SIGNOFF PASS too. It is timed on the derated typical SRAM view, with the flow's
+repair into the macros held to the stricter of that view's and the measured input checks. Against release 1.5 a
+tracked peak whose M lies more than (W + 4) E below the last passed peak's is a miss, so after a handoff that
+skips samples the lap whose sums straddle the jump misses wherever its peak lies, its symbol leaves with the locked
+flag low and the loops hold until the new lock (design review, row S32). In the flow the ECO stage routes again the
+nets that the router took far round and repairs slews on the new wires. A chip integrates release 1.6 from its
+commit.
 
-Open in release 1.5:
+Open in release 1.6:
 
-- The schedule report's rule that a planned late offset fits under the insertion limit with 0.3 ns to spare is
-  missed for ref_rd and farrow_coef: the base insertion is 3.104 ns (2.841 ns in release 1.4), which leaves
-  0.096 ns for offsets planned at 0.2 ns. The offsets land within 0.3 ns of plan and the latest sink at 3.458 ns,
-  so every requirement on the tree is met, but `make signoff` exits with an error on that report (run r34).
-- An echo later than W samples puts tracked peaks on the window's edges, which now miss, so good symbols leave
-  with the locked flag low (row S29). W must exceed the longest echo to be tracked.
-- A later and stronger second path moves the lock to that path, and a LOCK_THRESHOLD below about 96 lets a lock
-  lost in a handoff stand for many laps. Neither is changed, and neither has a test in the project (rows S24 and
-  S26).
+- The floor of M does not catch every slip. A jump within a few samples of a symbol's end that moves the end only
+  a little past the window's edge can pass the lap across it, a handoff within the window releases the symbol
+  detected across it as locked, and after a slip just out of the window noise can let a later lap pass (rows S33
+  to S35). The floor also costs a lap on a step of the input level of 4.5 dB or more and on an echo that appears
+  at once (row S36). None of these has a test in the project.
+- An echo later than W samples puts tracked peaks on the window's edges, which miss, so good symbols leave with the
+  locked flag low (row S29). W must exceed the longest echo to be tracked.
+- A later and stronger second path moves the lock to that path (row S24), with no change and no test.
 - Timed with the measured SRAM views, the layout misses the read at ss and tt, clk1's low pulse at ss and dout1's
   transition at ss (rows above). At ss the macro needs a clk1 cycle of 15.1 ns, so one read per macro per core
   cycle is not possible there, and closing it needs a decision by the chip team (specification, SRAM clock;
   integration notes).
 - Sign-off's judgement of the measured SRAM views against the macro's layout (`make sram-models`) has not run to
   the end in three runs (below).
+
+**Release 1.5** is commit 14c526e (tag v1.5, run r34). After a handoff that skips samples, the lap across the
+jump passes whenever its peak lies inside the window, its symbol leaves locked with wrong bits and the loops learn
+from it (row S32), and the schedule report's late-offset margin rule was missed for ref_rd and farrow_coef, so it
+was not signed off.
 
 **Release 1.4** is commit cc04370 (tag v1.4, run r33). After a repeater handoff out of the tracking window it
 releases two or three symbols locked from the old window and its loops learn from them (row S27), and an entry
@@ -107,7 +112,7 @@ by 0.13 ns on 19 address pins (run r25), which later releases meet.
 **Release 1.0** is commit fa22fc2 (tag v1.0, run r18). Its antenna check judged nothing at the macro pins, and
 read with the flow's SRAM LEF its layout breaks the met4 side-area ratio on six write-data nets (run r20).
 
-CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 14c526e with an empty HOME in 634 s
+CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 37fb143 with an empty HOME in 675 s
 ("10 passed, 0 failed"), against its aim of 20 minutes.
 
 ## Building
@@ -115,9 +120,9 @@ CI (`.ci/run`, which calls `make ci`) passed from a clean clone of commit 14c526
 | Target | What it does |
 |---|---|
 | `make place` | Synthesis, floorplan with scan flops, power grid, placement with scan chains (build/flow) |
-| `make gds schedule` | Clock tree, routing with two rounds of clock balance on the extracted wires, the ECO that balances the tree once more, the antenna stage, final extraction, GDS, and the skew schedule report |
+| `make gds schedule` | Clock tree, routing with two rounds of clock balance on the extracted wires, the ECO that balances the tree once more and routes again the nets that the router took far round, the antenna stage, final extraction, GDS, and the skew schedule report |
 | `make handoff` | Hand-off views in build/flow/handoff: GDS, netlists, LEF abstract, SPEF, Liberty and SDC at each corner |
-| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ is release 1.5's, run r34) |
+| `make handoff-views` | Copies the LEF and Liberty views into views/, where sign-off holds them to the layout (views/ is release 1.6's, run r35) |
 | `make signoff` | Everything from a clean checkout to GDS, the measured SRAM views included, then the sign-off command, `make sram-paths` on the same build, and the project's checks (schedule, scan shift, four-state run, SRAM hold); it exits with an error when any of them fails |
 | `make sram-paths` | The final layout timed with the measured SRAM views at ss, tt and ff in both modes: read, hold against dout1's earliest change, setup and hold into the macros, clock pulses at the macro pins and dout1's transition, with every miss listed |
 | `make failing-endpoints` | Every setup endpoint that misses at ss and tt on the final layout, with its start point and class |
@@ -148,5 +153,5 @@ Verilator, Yosys for the reset-domain crossing check, Python 3 with numpy and py
 - [Verification](doc/verification.rst): the testbench, its runs and checks
 - [Design review](doc/design_review.rst): the review findings and what covers each
 - [Integration notes](doc/integration.rst): views, clocks, SRAM timing and what was not checked
-- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r34, release 1.5)
+- [Skew schedule](doc/schedule.rst), generated by `make schedule` (run r35, release 1.6)
 - [Runs](runs/runs.rst): the table of runs and a record of each that decided something
