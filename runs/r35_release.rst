@@ -1,5 +1,5 @@
 r35: the floor of M on tracked peaks, detours routed again, and release 1.6
-==========================================================================
+===========================================================================
 
 Release 1.6 changes the block in one place. A tracked peak now also misses when its M lies more than (W + 4) E
 below the M of the last peak that passed, the lock's or a tracked one (design review, row S32). On release 1.5 a
