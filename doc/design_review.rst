@@ -534,15 +534,25 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        samples from the end on. At W = 63 with B = 64 a skip of 64 samples passed in 60 to 77%. Over uniformly
        placed jumps that is 0.35 to 0.75% of skips of 9 to 16 samples at W = 8. One such symbol had 74% of its
        data carriers wrong, and the loops learned from it.
-     - No change. No floor separates these laps, whose M lay between -4.4 and -11.5 E, from an equal-power echo
-       within W, which lowers M by up to 5.3 E in the review's model and 6.8 E in the bit-exact one. The review
-       proposes to hold each passed symbol's pilot errors until the next lap's decision and to use them only if
-       that lap passes too, which removed every such leak in its model but delays each loop update and locked
-       flag by one symbol. The plan states the gap.
-     - None in the project; the figures come from the review's model. In the bit-exact model jumps of W + 12
-       and W + 20 samples 0 to 20 samples after a symbol's end, at W of 8, 16, 24 and 40, passed a lap in 1 of
-       240 runs (W = 40, jump at the end).
-     - open: no change, no test
+     - The detector's timing check (plan, Detection): the symbol detected in the lap across the jump lies d
+       samples away from its reference, so its pilot pairs turn by 288 angle units a sample, and a symbol beyond
+       1,296 (4.5 samples) leaves with the locked flag low and the loops skip it. The lap itself may still pass,
+       since no floor separates it from an equal-power echo within W (the review's model: M of these laps between
+       -4.4 and -11.5 E, echoes down to -5.3 E, the bit-exact model -6.8 E), and the laps after it miss on the
+       new timing. A skip of 53 to 61 samples turns the pilot pairs by less than the limit (1,024 / 18 samples is
+       their alias), and at W of about 32 or more its lap passes the floor: in the bit-exact model, over W = 24 to
+       60 in steps of 4 and skips of 50 to 64 samples placed 4 and 1 samples before and 2 after a symbol's end,
+       skips of 53 to 61 samples left one symbol locked with about 800 wrong bits from W = 32 on (2 of 45 runs at
+       W = 32, 30 of 45 at W = 56), and none at W = 24 or 28.
+     - tests/test_model.py: 16 clean handoffs of W + 1 to 2W + 4 samples, 4 samples before to 2 samples after a
+       symbol's end, either way, at B and W of 16 and 8 (the reset configuration), 8 and 5, 24 and 11, 20 and 11,
+       30 and 12, 14 and 7, must hold FREQUENCY and DRIFT from the last symbol whose transform window lies before
+       the jump until the next lock, and leave no symbol with a wrong decision locked in between; 9 of them fail
+       on release 1.6. Bench run markers: clean_b16_w8's second jump, 13 samples shorter from the last sample of
+       symbol 53, whose lap passes; on release 1.6 the run fails 842 checks (loops moved, symbol 54 locked with
+       715 wrong bits).
+     - closed for skips up to 52 samples and W up to 28; open for skips of 53 to 61 samples at W of about 32 or
+       more, with no test
    * - S34
      - moderate
      - A handoff within the window (a skip or delay of 1 to W - 1 samples) releases the symbol detected across it
@@ -551,13 +561,14 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        passed in every run, with 70% of data carriers wrong at a skip of 1 sample and 85% at 2; with the jump
        later in the symbol the next lap passes and its symbol is detected against the one that held the jump
        (39% wrong at 2 samples, 66% at 4). Release 1.5 does the same.
-     - No change. The window still holds the symbol's end, so tracking goes on by design and the timing loop
-       takes the new delay. The review proposes a test of the pilots' coherence (the magnitude of their sum over
-       the sum of their magnitudes, at least about 0.7, which the normal symbols of its model met from 6 dB up
-       and these symbols did not), or a reference-loading symbol after each miss, which covers only the later
-       jumps.
-     - None in the project.
-     - open: no change, no test
+     - The detector's timing check of row S33 holds the symbol detected across a jump of 5 samples or more: it
+       leaves unlocked and the loops skip it, while tracking goes on, since the window still holds the symbol's
+       end. A jump of 1 to 4 samples turns the pilot pairs by at most 1,152, inside the limit, which noise at 3 dB
+       reaches (1,067 in the bit-exact model), so such a symbol still leaves locked with most of its decisions
+       wrong, and the loops take its timing error.
+     - tests/test_model.py: clean handoffs within the window (skips and delays of 5 to 10 samples at W = 12) must
+       leave the symbol across the jump unlocked and hold the loops through it; none for jumps of 1 to 4 samples.
+     - closed for jumps of 5 samples or more; open for jumps of 1 to 4 samples, with no test
    * - S35
      - moderate
      - After a slip of W + 1 to W + 8 samples out of the window, noise can put the largest M of a later lap one or

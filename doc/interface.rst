@@ -279,10 +279,12 @@ in bits 3:0). sb_tlast marks the 201st beat. sb_tuser is the same on every beat 
      - Detected in coherent mode
    * - 15
      - locked
-     - The receiver was locked when the symbol was detected
+     - The receiver was locked when the symbol was detected, and the symbol's pilots show no timing step of more
+       than 4.5 samples against its reference
 
 A soft bit is a 4-bit two's complement value; a positive value means a 0 bit. A symbol detected while the tracked
-peak misses (before loss of lock) leaves with the locked flag low. Symbols dropped on entry to acquisition are not
+peak misses (before loss of lock) leaves with the locked flag low, and so does a symbol detected across a timing
+jump of 5 samples or more, whose pilot pairs turn by more than the plan's timing check allows. Symbols dropped on entry to acquisition are not
 counted in DROPS; only symbols dropped for want of buffer space are. sb_tvalid stays high, and sb_tdata,
 sb_tuser and sb_tlast stay unchanged, until the beat is taken with sb_tready.
 
@@ -350,9 +352,11 @@ Registers
      - 0x4_0080
      - RW
      - Peak threshold in 1/256 of 128 E; tracked misses before loss of lock (0 acts as 1). A low threshold
-       lets acquisition lock on noise. A tracked window that holds no symbol end misses at any threshold, since
-       its M lies far more than (W + 4) E below the last passed peak's: after handoffs of 300 samples either way
-       at 25 dB, lock was lost after exactly LOSS_COUNT laps at thresholds of 8 to 48 in the bit-exact model
+       lets acquisition lock on noise. A tracked window far from any symbol end, whose sums hold no matching
+       product, misses at any threshold, since its M lies far more than (W + 4) E below the last passed peak's: after handoffs of
+       300 samples either way at 25 dB, lock was lost after exactly LOSS_COUNT laps at thresholds of 8 to 48 in
+       the bit-exact model. The lap across a skip of W + 1 to about 2W + 4 samples near a symbol's end can still
+       pass, and its symbol then leaves unlocked by the timing check (plan, Acquisition and lock)
    * - 0x03
      - TRACK
      - 6:0 BACKOFF, 14:8 WINDOW
@@ -361,7 +365,9 @@ Registers
      - B (6 to 64, smaller values act as 6) and W (5 to B - 1, smaller values act as 5 and larger ones as
        B - 1); a write that changes either restarts acquisition. A tracked peak on an edge of the window
        misses, so W must exceed the longest echo delay to be tracked without misses. A tracked peak whose M lies
-       more than (W + 4) E below the last passed peak's misses too
+       more than (W + 4) E below the last passed peak's misses too. Whatever the window shows, a symbol whose
+       pilots show a timing step of more than 4.5 samples against its reference leaves unlocked, and the loops
+       skip it (plan, Detection)
    * - 0x04
      - LOOP
      - 3:0 CPE_KP, 7:4 CPE_KI, 11:8 TIM_KP, 15:12 TIM_KI

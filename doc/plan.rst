@@ -226,7 +226,9 @@ f = B - 1 - W to B - 1 + W. Fine timing is left to the pilot loop and the interp
 by a whole sample while locked. A tracked peak misses when its metric is below the threshold, when it lies on an
 edge of the window, because the symbol's end may then lie outside it, and when its M lies more than (W + 4) E
 below the M of the last peak that passed (the lock's or a tracked one). A miss leaves its symbol with the locked
-flag low, and the loops skip that symbol, since they learn only from symbols whose tracked peak passed.
+flag low, and the loops skip that symbol, since they learn only from symbols whose tracked peak passed. A symbol
+whose pilots show a timing step against its reference (Detection) leaves with the flag low too, and the loops skip
+it, whether its tracked peak passed or not; that check counts no miss.
 
 The third rule is for the lap whose sums straddle a timing jump (a repeater handoff, or a FIFO overflow that drops
 samples). A product r[n] conj(r[n - 1,024]) matches only when r[n - 1,024] lies after the jump and r[n] no later
@@ -247,11 +249,22 @@ followed.
 
 A timing slip of W + 12 samples or more out of the window, placed after a lap's search, therefore misses from the
 lap across it, whichever way it goes, and every later lap misses too, on an edge, below its threshold or below
-the floor, so the loops hold until the next lock. Two kinds of slip are not caught every time. A jump within a
-few samples of a symbol's end that moves the end by no more than about 2W + 4 samples leaves M close enough to a
-symbol end's that the lap across it can pass, and after a slip of up to W + 8 samples noise can put
-the largest M of a later lap just inside the edge, where it passes (:doc:`design_review`, rows S33 and S35). A
-handoff within the window is tracked, and the symbol detected across it leaves locked (row S34).
+the floor. A skip of W + 1 to about 2W + 4 samples placed within a few samples of a symbol's end leaves M close
+enough to a symbol end's that the lap across it can pass, since to the sums of one lap a jump looks like a second
+path: both lose matching products at the two ends of the sum, and no floor tells them apart (row S33). The symbol
+detected in that lap, however, lies d samples away from its reference, the symbol before the jump, so its pilot
+pairs turn by d samples' worth, and the timing check of Detection holds it: it leaves with the locked flag low,
+and the loops skip it. The laps after it lie on the new timing, so their peaks fall on an edge or below the floor
+and miss until loss of lock, and the loops hold until the next lock, whichever way the jump goes and wherever it
+falls. The same check holds the symbol detected across a handoff within the window when the jump is 5 samples or
+more.
+
+What is not caught: a jump of 1 to 4 samples within the window, whose symbol leaves locked with most of its
+decisions wrong and whose pilot errors the loops take (row S34); a skip of 53 to 61 samples, which turns the
+pilot pairs by less than the limit since 1,024 / 18 samples is their alias, and whose lap across passes the floor
+when W is about 32 or more (row S33); and, after a slip of up to W + 8 samples, noise that puts the largest M of a
+later lap just inside the edge, where it passes (row S35). The symbols of such later laps lie on the new timing
+with their references, so the check does not hold them.
 
 W is at least 5 and B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples
 before it (Correlator), and every tracked peak on that sample, clear of both edges (rows S20, S23 and S27). An
@@ -282,6 +295,15 @@ their read, and one CORDIC serves both pilot angles, so the errors follow the la
 common-phase error is the angle of the sum of d over the 48 pilots; the timing error is the angle of the sum of
 d(u + 18) conj(d(u)) over the 46 pilot pairs that do not cross DC. Both are 14-bit angles (pi = 8,192).
 
+Timing check: a symbol detected t samples away from its reference turns each pilot pair by 2 pi x 18 t / 1,024,
+288 angle units a sample. A symbol whose timing error lies more than 1,296 (4.5 samples) from zero either way was
+detected across a timing jump, against a reference at other timing, so its decisions and pilot errors have no
+meaning: it leaves with the locked flag low, and the loops skip it. The symbol's end (sym_end) therefore comes with
+its pilot errors, and the aligner commits it then, with its locked flag. In tracking the timing error stays far
+inside the limit: in the bit-exact model, over 20 runs of 30 symbols at each of W = 5 and 8, the largest magnitude
+was 296 at 8 dB, 657 at 5 dB and 1,067 at 3 dB, and 806 at 5 dB with an equal-power echo 7 samples late at W = 8;
+no symbol was held by the check in any of these runs. A sample-rate offset of 200 ppm adds about 66.
+
 Pilot loops
 ~~~~~~~~~~~
 
@@ -290,9 +312,9 @@ interpolator's drift. Gains are powers of two (CPE_KP, CPE_KI, TIM_KP, TIM_KI). 
 saturating integrator with eight fraction bits (16 integer bits for the phase loop, 19 for timing), and the output
 is (e >> KP) plus the integrator's integer part, where e is the 14-bit pilot error of Detection (pi = 8,192). The
 phase loop's output is in the frequency word's LSB and is added to frac. The timing loop runs on the negated timing
-error, and its output is in D's LSB. The loops learn only from symbols detected while locked: their integrators
-hold in acquisition, on reference-loading symbols and while the tracked peak misses, and never take an unknown
-value.
+error, and its output is in D's LSB. The loops learn only from symbols that leave locked: their integrators hold
+in acquisition, on reference-loading symbols, while the tracked peak misses and on symbols that the timing check
+holds, and never take an unknown value.
 
 Alignment
 ---------
@@ -437,7 +459,7 @@ Acquisition and transform
    * - locked
      - 1
      - cp_sync
-     - detector, aligner, cfg_port
+     - aligner and pilot_loop (with timing_agrees), cfg_port
      - Tracking, and the last tracked peak was not a miss
    * - peak_metric, peak_pos
      - 16, 11
@@ -485,7 +507,12 @@ Detection, loops and alignment
      - 1 (pulse), 14, 14
      - detector
      - pilot_loop
-     - Pilot errors of a released symbol (pi = 8,192)
+     - Pilot errors of a released symbol (pi = 8,192); the loops take them only when the symbol leaves locked
+   * - timing_agrees
+     - 1
+     - detector
+     - aligner, pilot_loop (with locked)
+     - The symbol's timing error lies within 1,296 of zero (timing check); valid with err_valid and sym_end
    * - loop_freq
      - 24
      - pilot_loop
@@ -510,7 +537,8 @@ Detection, loops and alignment
      - 1 (pulse), 12, 1
      - detector
      - aligner
-     - All soft bits of the symbol have been sent; received index and mode
+     - All soft bits of the symbol have been sent and its pilot errors are ready (with err_valid); received
+       index and mode
    * - marker_valid, marker_index
      - 1 (pulse), 12
      - sat_if

@@ -101,7 +101,8 @@ also takes six core resets at the samples' edges, and markers and backpressure a
      - clean_b16_w8
      - A clean signal at the reset configuration whose search from reset starts on the falling side of a peak,
        and a handoff that skips 29 samples after 40 tracked symbols, whose lap across the jump peaks inside the
-       window, through which FREQUENCY and DRIFT must hold. An
+       window, then a second that skips 13 samples from a symbol's last sample, whose lap passes and whose symbol
+       the timing check holds; FREQUENCY and DRIFT must hold through each. An
        early marker (100 samples before the symbol ends), two during packing (280 and 340 samples after), a
        skipped index, a frame with sat_valid low carrying a later index, a second marker two cycles after another
        (dropped and counted), and markers stopped for the last three symbols, which a later index then releases.
@@ -191,7 +192,7 @@ the second path of the coherent case.
 Clean signals
 ~~~~~~~~~~~~~
 
-The cases clean_b16_w8 and clean_b29_w3 carry 54 and 58 symbols without noise, frequency or sample-rate offset,
+The cases clean_b16_w8 and clean_b29_w3 carry 66 and 58 symbols without noise, frequency or sample-rate offset,
 at an rms of 512 per component. In clean_b16_w8 input sample 1,140 ends a symbol, so the search from reset covers
 inputs 1,149 to 2,300 and starts 9 samples after that peak, on its falling side, where the metric is 9.7% above
 the largest metric after it. The search that decides holds its largest metric at input 2,285, 7 samples before the
@@ -211,13 +212,21 @@ on the floor, the three after it miss on the low edge, and lock is lost at the f
 sample 58,261. On the cp_sync of release 1.5 both laps across the jump pass, symbol 44 leaves locked with 720 and
 732 wrong bits, and the loops learn from it (markers fails 1,217 checks and backpressure 876).
 
+clean_b16_w8 then carries a second handoff, of the kind that the floor does not catch (design review, row S33):
+symbol 53 ends at input 62,167, four symbols after the new lock, and from that input on every input is the one 13
+samples later again. The lap across the jump passes, and symbol 54, detected 13 samples away from its reference,
+symbol 53, turns its pilot pairs by 3,457 angle units; the timing check holds it, so it leaves unlocked and the
+loops skip it. The laps after it miss on the low edge, lock is lost at the fourth miss and found again after
+sample 71,103. On release 1.6, which has no timing check, symbol 54 leaves locked with 715 wrong bits, FREQUENCY
+and DRIFT move to 0x0007b9 and 0xffdf0, and the markers run fails 842 checks.
+
 The markers and backpressure runs on these cases must see exactly one lock before the timing jump, within 1
 sample of a symbol's last sample, and at least 40 tracked symbols between the first released one and the jump.
 Up to the jump no symbol may leave with the locked flag low, and none may be missing except those that DROPS
-counts. After the jump the run must see one more lock and two locked symbols after it, as in the handoff run.
-From the release of the last locked symbol before the jump until that lock, the run reads FREQUENCY and DRIFT at
-every STATUS poll (every eight samples), and each read must equal the first, so the loops learn nothing from the
-symbols around the jump. At least 100 such reads must be made. Every lock must also equal the model's, as in
+counts. After each jump the run must see one more lock and two locked symbols after it, as in the handoff run, and
+no lock between the two jumps. From the release of the last locked symbol before each jump until the next lock,
+the run reads FREQUENCY and DRIFT at every STATUS poll (every eight samples), and each read must equal the first
+after that release, so the loops learn nothing from the symbols around the jump. At least 100 such reads must be made. Every lock must also equal the model's, as in
 every modelled run.
 
 tests/test_model.py holds the bit-exact model to the same rule over more handoffs than the bench can run: 16
@@ -228,6 +237,15 @@ inside the window. Equal-power echoes of 7 samples at W = 8, 33 at W = 36 and 62
 must never miss, and handoffs of 300 samples either way at LOCK_THRESHOLD 16 must lose lock after exactly
 LOSS_COUNT misses. On the tracking rule of release 1.5 the handoff and threshold tests fail, and a floor of a
 fixed 16 E fails the two longer echoes.
+
+For the timing check, 16 clean handoffs of W + 1 to 2W + 4 samples either way, with the first new sample 4
+samples before to 2 samples after a symbol's end, at B and W of 16 and 8, 8 and 5, 24 and 11, 20 and 11, 30 and
+12, and 14 and 7, must each lose lock once, keep FREQUENCY and DRIFT from the loop update of the last symbol whose
+transform window lies before the jump until the new lock, and leave no symbol locked with a wrong decision in
+between. The first four are the placements of row S33's cases (skips of 12, 15, 13 and 12 samples). Jumps of 5
+and 10 samples either way that keep the end inside a window of W = 12 must be tracked without a miss, leave the
+symbol across the jump unlocked, and leave no locked symbol with a wrong decision. Without the timing check (the
+detector of release 1.6) 9 of the 16 handoffs and all 4 jumps within the window fail.
 
 FIFO and register checks
 ~~~~~~~~~~~~~~~~~~~~~~~~

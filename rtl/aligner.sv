@@ -150,7 +150,7 @@ module aligner
   assign buffer_full = write_ptr[10] != read_ptr[10] && write_ptr[9:0] == read_ptr[9:0];
   assign word_done = pack_state == PACK && soft_valid && pair_count == 2'd3;
   assign write_word = word_done && !buffer_full && !acq_abort;
-  // commit on sym_end, right after the 201st word, since the index arrives with it
+  // commit on sym_end, which comes after the 201st word with the index and the pilot errors
   assign commit = pack_state == PACK && sym_end && word_count == 8'(WORDS_PER_SYMBOL) && !acq_abort;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -96,6 +96,8 @@ module angora_trd (
   logic        loop_update;
   logic [13:0] err_cpe;
   logic [13:0] err_timing;
+  logic        timing_agrees;
+  logic        symbol_locked;
   logic [23:0] loop_freq;
   logic [19:0] loop_drift;
   logic        soft_valid;
@@ -414,6 +416,7 @@ module angora_trd (
     .err_valid      (err_valid),
     .err_cpe        (err_cpe),
     .err_timing     (err_timing),
+    .timing_agrees  (timing_agrees),
     .soft_valid     (soft_valid),
     .soft_data      (soft_data),
     .sym_begin      (sym_begin),
@@ -422,8 +425,11 @@ module angora_trd (
     .sym_coherent   (sym_coherent)
   );
 
-  // the loops learn only from symbols detected while locked, so a lost repeater cannot pull them away
-  assign loop_update = err_valid && locked;
+  // The loops learn only from symbols detected while locked, so a lost repeater cannot pull them away, and only from
+  // those whose pilots show no timing step against their reference, so a jump of the path cannot either. Such a
+  // symbol also leaves with the locked flag low.
+  assign symbol_locked = locked && timing_agrees;
+  assign loop_update = err_valid && symbol_locked;
 
   pilot_loop u_pilot_loop (
     .clk        (clk),
@@ -446,7 +452,7 @@ module angora_trd (
     .clk            (clk),
     .rst_n          (rst_n),
     .acq_abort      (acq_abort),
-    .locked         (locked),
+    .locked         (symbol_locked),
     .soft_valid     (soft_valid),
     .soft_data      (soft_data),
     .sym_begin      (sym_begin),

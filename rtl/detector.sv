@@ -34,6 +34,7 @@ module detector
   output logic        err_valid,
   output logic [13:0] err_cpe,
   output logic [13:0] err_timing,
+  output logic        timing_agrees,
 
   output logic        soft_valid,
   output logic [7:0]  soft_data,
@@ -56,6 +57,9 @@ module detector
   localparam int TIMING_W = PRODUCT_W + 7;
   localparam int ANGLE_IN_W = PRODUCT_W + 8;
   localparam int STAGES = 9;
+  // largest timing step against the reference that a symbol may show and still count as detected in lock: 4.5
+  // samples, at 2 pi x 18 / 1,024 a sample between pilots 18 carriers apart, or 288 of the 16,384 angle units
+  localparam logic [13:0] TIMING_STEP_LIMIT = 14'd1296;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -301,7 +305,6 @@ module detector
           DRAIN: begin
             if (pipeline_empty) begin
               state <= ref_load ? IDLE : CPE;
-              sym_end <= !ref_load;
             end
           end
           CPE: begin
@@ -313,6 +316,7 @@ module detector
             if (cordic_done) begin
               state <= IDLE;
               err_valid <= 1'b1;
+              sym_end <= 1'b1;
             end
           end
           default: begin
@@ -557,6 +561,10 @@ module detector
       err_timing <= cordic_angle_out;
     end
   end
+
+  // A symbol ends with its pilot errors. One whose pilots turn by more than the limit against the reference was
+  // detected across a timing step, so its decisions and its errors have no meaning.
+  assign timing_agrees = err_timing <= TIMING_STEP_LIMIT || err_timing >= 14'd0 - TIMING_STEP_LIMIT;
 
   // symbol results
   always_ff @(posedge gclk) begin

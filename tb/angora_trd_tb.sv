@@ -194,6 +194,8 @@ module angora_trd_tb;
   int first_sample = -1;
   int jump_sample = -1;
   int jump_length = 0;
+  int jump2_sample = -1;
+  int jump2_length = 0;
   int symbol_start[$];
   int symbol_end[$];
 
@@ -339,6 +341,13 @@ module angora_trd_tb;
       fail({case_dir, "/case.txt: timing_jump not understood: ", jump});
       jump_sample = -1;
     end
+    jump2_sample = -1;
+    if (case_text("second_timing_jump", jump)
+        && ($sscanf(jump, "%d samples of delay from input sample %d", jump2_length, jump2_sample) != 2
+            || jump_sample < 0 || jump2_sample <= jump_sample)) begin
+      fail({case_dir, "/case.txt: second_timing_jump not understood: ", jump});
+      jump2_sample = -1;
+    end
     begin
       real offset_hz;
       if (!case_text("frequency_offset_hz", jump) || $sscanf(jump, "%f", offset_hz) != 1) begin
@@ -450,12 +459,16 @@ module angora_trd_tb;
       if (jump_sample >= 0 && start + SYMBOL_LEN > jump_sample) begin
         start += jump_length;
       end
+      if (jump2_sample >= 0 && start + SYMBOL_LEN > jump2_sample) begin
+        start += jump2_length;
+      end
       symbol_start.push_back(start);
       symbol_end.push_back(start + SYMBOL_LEN - 1);
     end
-    note($sformatf("case %s: %0d samples, %0d symbols from index 0x%03h, symbol 0 at sample %0d%s", case_name,
+    note($sformatf("case %s: %0d samples, %0d symbols from index 0x%03h, symbol 0 at sample %0d%s%s", case_name,
                    samples.size(), symbols.size(), symbols.size() > 0 ? symbols[0][11:0] : 12'h0, first_sample,
-                   jump_sample >= 0 ? $sformatf(", jump of %0d at sample %0d", jump_length, jump_sample) : ""));
+                   jump_sample >= 0 ? $sformatf(", jump of %0d at sample %0d", jump_length, jump_sample) : "",
+                   jump2_sample >= 0 ? $sformatf(", jump of %0d at sample %0d", jump2_length, jump2_sample) : ""));
   endtask
 
   // Soft bits must equal the model's wherever it follows the block bit for bit: from a feed that starts on the
@@ -533,9 +546,11 @@ module angora_trd_tb;
   bit clean_signal = 0;
   int transform_max = -1;
 
-  // loop words held from the last locked symbol before a clean signal's timing jump until the next lock
+  // loop words held from the last locked symbol before a clean signal's timing jump until the next lock, which is
+  // lock 1 after the first jump and lock 2 after the second
   bit hold_check = 0;
   bit hold_valid = 0;
+  int hold_until_locks = 2;
   int hold_reads = 0;
   logic [23:0] held_frequency;
   logic [19:0] held_drift;
@@ -887,6 +902,12 @@ module angora_trd_tb;
       if (clean_signal && jump_sample >= 0 && r.locked && r.position >= 0 && r.position + 1 < symbol_end.size()
           && symbol_end[r.position] < jump_sample && symbol_end[r.position + 1] >= jump_sample) begin
         hold_check = 1;
+      end
+      if (clean_signal && jump2_sample >= 0 && r.locked && r.position >= 0 && r.position + 1 < symbol_end.size()
+          && symbol_end[r.position] < jump2_sample && symbol_end[r.position + 1] >= jump2_sample) begin
+        hold_check = 1;
+        hold_valid = 0;
+        hold_until_locks = 3;
       end
       if (!r.locked && !unlocked_allowed && !(clean_signal && jump_sample >= 0 && symbol_end[r.position] >= jump_sample))
       begin
@@ -1269,6 +1290,10 @@ module angora_trd_tb;
         fail($sformatf("%s: position %0d, a symbol ends at %0d", what, position, wrap_count(count)));
       end
     end
+    if (clean_signal && jump2_sample >= 0 && sample_count >= jump_sample && sample_count < jump2_sample
+        && locks_seen > 1) begin
+      fail($sformatf("%s: a clean signal lost lock between its timing jumps", what));
+    end
     locks_seen++;
   endfunction
 
@@ -1342,7 +1367,7 @@ module angora_trd_tb;
         judge_lock(peak, frequency);
       end
       acquiring = status[1];
-      if (hold_check && locks_seen < 2) begin
+      if (hold_check && locks_seen < hold_until_locks) begin
         check_held_loops(status);
       end
       if (status[1:0] == 2'b01 && sample_count % 64 < 8) begin
@@ -2114,6 +2139,7 @@ module angora_trd_tb;
     int tail_position = -1;
     int before_jump = 0;
     int after_jump = 0;
+    int after_jump2 = 0;
     logic [31:0] value;
 
     foreach (releases[i]) begin
@@ -2136,6 +2162,9 @@ module angora_trd_tb;
         end else if (symbol_start[r.position] > jump_sample) begin
           after_jump++;
         end
+      end
+      if (jump2_sample >= 0 && symbol_start[r.position] > jump2_sample) begin
+        after_jump2++;
       end
       if (symbol_start_time.exists(r.position) && symbol_start_time[r.position] > contiguous_from) begin
         if (r.position < first_position) begin
@@ -2185,8 +2214,11 @@ module angora_trd_tb;
       if (before_jump < 1 || after_jump < 2) begin
         fail("no relock after the timing jump");
       end
-      if (clean_signal && locks_seen != 2) begin
-        fail($sformatf("%0d locks seen, expected one before the timing jump and one after it", locks_seen));
+      if (jump2_sample >= 0 && after_jump2 < 2) begin
+        fail("no relock after the second timing jump");
+      end
+      if (clean_signal && locks_seen != (jump2_sample >= 0 ? 3 : 2)) begin
+        fail($sformatf("%0d locks seen, expected one before the timing jumps and one after each", locks_seen));
       end
       if (clean_signal) begin
         note($sformatf("loops read %0d times between the last locked symbol before the jump and the next lock",

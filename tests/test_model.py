@@ -19,7 +19,7 @@ from angora_model.cases import (CASES, crosses_jump, crosses_phase_step, expecte
                                 loop_words, loops_part, simulate, symbol_end, write_case,
                                 write_transform_vectors)
 from angora_model.compare import check_symbol, unpack_words  # noqa: E402
-from angora_model.cases import CLEAN, Case, block_config, symbol_of_window  # noqa: E402
+from angora_model.cases import CLEAN, Case, block_config, jumps, symbol_of_window  # noqa: E402
 from angora_model.receiver_float import Settings  # noqa: E402
 from angora_model.transmitter import CREST_FACTOR, Channel, make_burst  # noqa: E402
 
@@ -160,11 +160,11 @@ def fixed_lock_count(run, number):
 
 @pytest.mark.parametrize('name', ['clean_b16_w8', 'clean_b29_w3'])
 def test_clean_signal_locks_on_the_end_and_keeps_lock(name):
-    # until the timing jump of clean_b29_w3, which must then cost the lock once
+    # until the first timing jump; each jump must then cost the lock once
     run = result(name)
     jump = run.case.channel.jump_sample
-    assert len(run.block.locks) == (1 if jump is None else 2)
-    assert len(run.block.restarts) == (0 if jump is None else 1)
+    assert len(run.block.locks) == 1 + len(jumps(run.case.channel))
+    assert len(run.block.restarts) == len(jumps(run.case.channel))
     ends = run.case.channel.first_sample + c.SYMBOL - 1
     distance = (fixed_lock_count(run, 0) - ends) % c.SYMBOL
     assert min(distance, c.SYMBOL - distance) <= 1
@@ -218,13 +218,13 @@ def test_timing_slip_misses_from_the_lap_across_the_jump(name):
     assert not any(passed for _, passed in after)
 
 
-def held_through_jump(case, block, symbol_of):
-    # loop words that change between the last symbol before the jump and the next lock, and the symbols after the
+def held_through_jump(case, block, symbol_of, number=0):
+    # loop words that change between the last symbol before a jump and the next lock, and the symbols after the
     # jump that leave locked before that lock
-    jump = case.channel.jump_sample
+    jump = jumps(case.channel)[number][0]
     last_before = max(symbol for symbol in range(case.symbols) if symbol_end(case, symbol) < jump)
     held_from = symbol_end(case, last_before) + 600
-    relock = block.locks[1].decided_output
+    relock = block.locks[number + 1].decided_output
     changed = [word for word in loop_words(block, case.feed_adc_edge) if held_from < word[0] <= relock]
     locked = [symbol_of(window) for window in block.windows if window.released and window.locked
               and last_before < symbol_of(window) and symbol_end(case, symbol_of(window)) < relock]
@@ -236,7 +236,9 @@ def test_loops_hold_through_a_slip(name):
     # FREQUENCY and DRIFT keep the words of the last symbol before the jump until the block locks again
     run = result(name)
     numbers = {id(run.block.windows[number]): number for number in run.released}
-    assert held_through_jump(run.case, run.block, lambda window: run.window_symbol[numbers[id(window)]]) == ([], [])
+    for number in range(len(jumps(run.case.channel))):
+        assert held_through_jump(run.case, run.block, lambda window: run.window_symbol[numbers[id(window)]],
+                                 number) == ([], []), number
 
 
 # clean handoffs 20 samples after symbol 10 ends (after that lap's search), W + 12 to W + 50 samples either way
@@ -267,6 +269,64 @@ def test_handoff_out_of_the_window_holds_the_loops(window):
         inside += abs(tracked[first_miss][0]) < limit
         assert held_through_jump(case, block, lambda window: symbol_of_window(case, window)) == ([], []), delay
     assert inside >= 3
+
+
+# clean handoffs of W + 1 to 2W + 4 samples whose first new sample lies 4 samples before to 2 samples after a
+# symbol's end, as (B, W, change of delay, first new sample less the end); the first four are the design review's
+# cases of row S33, whose lap across the jump passes
+NEAR_END_HANDOFFS = [(16, 8, -12, 2), (16, 8, -15, 0), (24, 11, -13, -4), (20, 11, -12, 1),
+                     (16, 8, -9, -4), (16, 8, -20, -1), (16, 8, 9, 2), (16, 8, 20, -4),
+                     (8, 5, -6, 0), (8, 5, -14, -2), (8, 5, 6, 1), (8, 5, 10, -3),
+                     (30, 12, -13, 2), (30, 12, -28, -4), (30, 12, 13, 0), (14, 7, -8, 1)]
+
+
+@pytest.mark.parametrize('backoff, window, delay, after_end', NEAR_END_HANDOFFS)
+def test_handoff_near_a_symbol_end_releases_no_wrong_symbol_locked(backoff, window, delay, after_end):
+    # The symbol detected across the jump lies |delay| samples away from its reference. Whether or not the lap
+    # across the jump passes, that symbol leaves unlocked, FREQUENCY and DRIFT keep the words of the last symbol
+    # whose transform window lies before the jump until the next lock, and no symbol leaves locked with a wrong
+    # decision in between.
+    first = 250
+    end = first + 7 * c.SYMBOL - 1
+    case = Case('handoff_near_end', 3000, 15, 0xa4e,
+                Channel(CLEAN, 0.0, 0.0, first_sample=first, jump_sample=end + after_end, jump_delay=delay),
+                Settings(backoff=backoff, window=window))
+    burst = make_burst(case.seed, case.symbols, case.first_index, case.channel,
+                       first + case.symbols * c.SYMBOL + max(delay, 0) + 600)
+    block = fixed.Block(burst.adc_i, burst.adc_q, block_config(case.settings), case.feed_adc_edge).run()
+    assert len(block.locks) == 2 and len(block.restarts) == 1
+    last_before = max(symbol for symbol in range(case.symbols)
+                      if first + symbol * c.SYMBOL + c.SYMBOL - 1 - backoff < case.channel.jump_sample)
+    held_from = symbol_end(case, last_before) + 600
+    relock = block.locks[1].decided_output
+    changed = [word for word in loop_words(block, case.feed_adc_edge) if held_from < word[0] <= relock]
+    assert changed == []
+    wrong = {}
+    for window_ in block.windows:
+        symbol = symbol_of_window(case, window_)
+        if window_.released and window_.locked and last_before < symbol and symbol_end(case, symbol) < relock:
+            wrong[symbol] = int(np.sum((window_.soft < 0) != (burst.bits[symbol] == 1)))
+    assert all(count == 0 for count in wrong.values()), wrong
+
+
+@pytest.mark.parametrize('delay', [-5, -10, 5, 10])
+def test_handoff_within_the_window_leaves_its_symbol_unlocked(delay):
+    # A jump of 5 samples or more that keeps the symbol's end inside the window (W = 12) is tracked without a miss,
+    # but the symbol detected across it lies that far from its reference: it leaves unlocked, and no symbol
+    # leaves locked with a wrong decision.
+    first = 250
+    case = Case('handoff_in_window', 3000, 13, 0x31c,
+                Channel(CLEAN, 0.0, 0.0, first_sample=first, jump_sample=first + 7 * c.SYMBOL - 1, jump_delay=delay),
+                Settings(backoff=24, window=12))
+    burst = make_burst(case.seed, case.symbols, case.first_index, case.channel,
+                       first + case.symbols * c.SYMBOL + max(delay, 0) + 600)
+    block = fixed.Block(burst.adc_i, burst.adc_q, block_config(case.settings), case.feed_adc_edge).run()
+    assert len(block.locks) == 1 and block.restarts == []
+    released = {symbol_of_window(case, window_): window_ for window_ in block.windows if window_.released}
+    assert not released[7].locked
+    wrong = {symbol: int(np.sum((window_.soft < 0) != (burst.bits[symbol] == 1)))
+             for symbol, window_ in released.items() if window_.locked}
+    assert len(wrong) >= 6 and all(count == 0 for count in wrong.values()), wrong
 
 
 @pytest.mark.parametrize('delay', [300, -300])
@@ -376,7 +436,7 @@ def test_case_files_pass_the_bench_rule(name):
 
 def test_cases_fit_in_size_budget():
     total = sum(path.stat().st_size for path in (ROOT / 'tests' / 'cases').rglob('*') if path.is_file())
-    assert total < 3_000_000
+    assert total < 3_500_000
 
 
 def test_transform_vectors_match_generator_and_dft(tmp_path):

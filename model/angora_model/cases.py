@@ -55,12 +55,15 @@ CASES = [
          Settings(soft_shift=4),
          note='write DETECT = 0x14 before the first sample; the carrier phase steps by 2 rad where symbol 6 starts, '
               'so the pilot errors of symbol 6 saturate'),
-    Case('clean_b16_w8', 3085, 54, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11,
-                                                  jump_sample=1140 + 43 * c.SYMBOL + 20, jump_delay=-29),
+    Case('clean_b16_w8', 3085, 66, 0x100, Channel(CLEAN, 0.0, 0.0, first_sample=-11,
+                                                  jump_sample=1140 + 43 * c.SYMBOL + 20, jump_delay=-29,
+                                                  second_jump=(1111 + 53 * c.SYMBOL, -13)),
          note='no noise; input 1,140 ends a symbol, and the search from reset starts on the falling side of its peak, '
               'which is higher than the next peak; 20 samples after symbol 43 ends, after its tracked search, the '
               'delay shrinks by 29 samples, so the next symbol ends 21 samples below the window, and the sums of the '
-              'lap across the jump peak inside it'),
+              'lap across the jump peak inside it; from the last sample of symbol 53 on the delay is 13 samples shorter '
+              'still, and the lap across that jump passes, but symbol 54, detected 13 samples away from its '
+              'reference, leaves unlocked'),
     Case('clean_b29_w3', 401, 58, 0x800, Channel(CLEAN, 0.0, 0.0, first_sample=300, jump_sample=300 + 44 * c.SYMBOL + 19,
                                                  jump_delay=-35), Settings(backoff=29, window=3),
          note='no noise; write TRACK = 0x031D before the first sample, and WINDOW = 3 acts as 5; 20 samples after '
@@ -102,8 +105,7 @@ def window_is_clean(case, window, symbol):
     spread = int(np.ceil(case.channel.second_path_delay)) if case.channel.second_path_gain else 0
     if not (symbol * c.SYMBOL + spread <= first - 0.5 and last <= (symbol + 1) * c.SYMBOL - 1 + 0.5):
         return False
-    jump = case.channel.jump_sample
-    return jump is None or not (window.input_position - 1027 < jump <= window.input_position + 4)
+    return not any(window.input_position - 1027 < jump <= window.input_position + 4 for jump, _ in jumps(case.channel))
 
 
 def crosses_phase_step(case, symbol):
@@ -115,13 +117,19 @@ def crosses_phase_step(case, symbol):
     return step_symbol <= symbol <= step_symbol + 1
 
 
+def jumps(channel):
+    # the channel's timing jumps in order, as (input sample, change of delay)
+    listed = [(channel.jump_sample, channel.jump_delay)] if channel.jump_sample is not None else []
+    return listed + ([tuple(channel.second_jump)] if channel.second_jump is not None else [])
+
+
 def crosses_jump(case, symbol):
     # the symbol that a timing jump falls in, and the next one, whose differential reference it is
-    jump = case.channel.jump_sample
-    if jump is None:
-        return False
-    jump_symbol = int((transmit_times(case.channel, jump + 1)[jump] + case.settings.backoff) // c.SYMBOL)
-    return jump_symbol <= symbol <= jump_symbol + 1
+    for jump, _ in jumps(case.channel):
+        jump_symbol = int((transmit_times(case.channel, jump + 1)[jump] + case.settings.backoff) // c.SYMBOL)
+        if jump_symbol <= symbol <= jump_symbol + 1:
+            return True
+    return False
 
 
 def loops_part(result):
@@ -156,8 +164,9 @@ def block_config(settings):
 
 def symbol_end(case, symbol):
     end = case.channel.first_sample + symbol * c.SYMBOL + c.SYMBOL - 1
-    if case.channel.jump_sample is not None and end + 1 > case.channel.jump_sample:
-        end += case.channel.jump_delay
+    for jump, delay in jumps(case.channel):
+        if end + 1 > jump:
+            end += delay
     return end
 
 
@@ -174,8 +183,7 @@ def fixed_model(case, burst):
 
 def simulate(case):
     length = case.channel.first_sample + int(np.ceil(case.symbols * c.SYMBOL * (1 + case.channel.sample_rate_ppm * 1e-6)))
-    if case.channel.jump_sample is not None:
-        length += max(case.channel.jump_delay, 0)
+    length += sum(max(delay, 0) for _, delay in jumps(case.channel))
     length += TAIL
     burst = make_burst(case.seed, case.symbols, case.first_index, case.channel, length, case.corrupted_index,
                        case.index_step)
@@ -254,6 +262,8 @@ def case_text(result):
                              f'{case.channel.second_path_delay:g} samples' if case.channel.second_path_gain else 'none'),
         'timing_jump = ' + (f'{case.channel.jump_delay:+d} samples of delay from input sample {case.channel.jump_sample}'
                             if case.channel.jump_sample is not None else 'none'),
+        *([f'second_timing_jump = {case.channel.second_jump[1]:+d} samples of delay from input sample '
+           f'{case.channel.second_jump[0]}'] if case.channel.second_jump is not None else []),
         f'samples = {len(burst.adc_i)}',
         f'symbols = {case.symbols}',
         f'first_index = 0x{case.first_index:03x}',

@@ -26,6 +26,10 @@ CORDIC_TAIL = 15
 DECISION_DELAY = 30
 METRIC_DELAY = 12
 
+# A symbol whose pilot pairs turn by more than 4.5 samples of timing against its reference (288 angle units a
+# sample, 2 pi = 16,384) leaves with the locked flag low, and the loops skip it.
+TIMING_STEP_LIMIT = 1296
+
 ACQUIRE, TRACK = 0, 1
 
 # search and window rules of cp_sync
@@ -224,6 +228,11 @@ def cordic_angle(x, y, in_w=2 * MULT_W + 8):
         else:
             x, y, z = wrap(x - y_shifted, work_w), wrap(y + x_shifted, work_w), wrap(z - arc, 16)
     return wrap(wrap(z + 2, 16) >> 2, 14) & 0x3FFF, cycles
+
+
+def timing_agrees(err_timing):
+    # the pilots' timing step against the reference, as a 14-bit angle, within the limit either way
+    return err_timing <= TIMING_STEP_LIMIT or err_timing >= (1 << 14) - TIMING_STEP_LIMIT
 
 
 @dataclass
@@ -733,22 +742,22 @@ class Block:
         window.rx_index = result.rx_index
         window.err_cpe = result.err_cpe
         window.err_timing = result.err_timing
-        drain = edge + READS_TO_DRAIN
-        self.at(drain, 1, self.release, window)
-        errors = drain + 2 * CORDIC_TAIL + result.cycles
+        errors = edge + READS_TO_DRAIN + 2 * CORDIC_TAIL + result.cycles
+        self.at(errors + 1, 1, self.release, window, edge)
         self.at(errors + 1, 1, self.loop_update, result.err_cpe, result.err_timing, edge)
 
-    def release(self, edge, window):
-        if self.restart_within(edge - READS_TO_DRAIN + 1, edge):
+    def release(self, edge, window, start):
+        # the symbol is committed with its pilot errors, so its locked flag also says whether they agree
+        if self.restart_within(start + 1, edge):
             return
         window.released = True
-        window.locked = self.locked
+        window.locked = self.locked and timing_agrees(window.err_timing)
         self.releases += 1
         if self.mode_switch and self.releases == self.mode_switch[0]:
             self.switch_sample = self.mode_switch[1](window)
 
     def loop_update(self, edge, err_cpe, err_timing, start):
-        if self.restart_within(start + 1, edge) or self.acq_active or not self.locked:
+        if self.restart_within(start + 1, edge) or self.acq_active or not self.locked or not timing_agrees(err_timing):
             return
         s = self.config
         cpe_error = wrap(err_cpe, 14)

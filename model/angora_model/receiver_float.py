@@ -7,6 +7,8 @@ from . import carriers as c
 ADC_TO_SAMPLE = 8
 LOOP_DELAY = 512
 PEAK_AGE = 128
+# the pilot pairs' turn for 4.5 samples of timing: 2 pi x 18 / 1,024 a sample
+TIMING_STEP_LIMIT = 4.5 * 2 * np.pi * 18 / 1024
 BACKOFF_MIN = 6
 WINDOW_MIN = 5
 
@@ -310,8 +312,10 @@ class FloatReceiver:
 
                 window.reference_load = lap == 1
                 window.detected = True
-                window.locked = window.peak_passed
                 reference = self.detect(window, reference)
+                # a symbol whose pilots show a timing step of more than 4.5 samples against its reference leaves
+                # unlocked, and the loops skip it
+                window.locked = window.peak_passed and abs(window.timing) <= TIMING_STEP_LIMIT
                 if not window.reference_load and (window.locked or s.loops_on_unlocked):
                     frequency_error = window.cpe / (2 * np.pi * c.SYMBOL)
                     timing_step = -window.timing * c.FFT_SIZE / (2 * np.pi * 18) / c.SYMBOL

@@ -16,6 +16,8 @@ class Channel:
     first_sample: int = 0
     jump_sample: int | None = None
     jump_delay: int = 0
+    # a later jump, as (input sample, change of delay)
+    second_jump: tuple | None = None
     second_path_gain: complex = 0.0
     second_path_delay: float = 0.0
     carrier_phase: float = 0.0
@@ -71,6 +73,8 @@ def transmit_times(channel, count):
     delay = np.full(count, float(channel.first_sample))
     if channel.jump_sample is not None:
         delay[channel.jump_sample:] += channel.jump_delay
+    if channel.second_jump is not None:
+        delay[channel.second_jump[0]:] += channel.second_jump[1]
     return (sample - delay) / (1 + channel.sample_rate_ppm * 1e-6)
 
 
