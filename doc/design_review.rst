@@ -10,8 +10,9 @@ them. Rows S21 to S26 come from a review of the new peak choice of row S20, agai
 and the plan who had no part in the change. Rows S27 and S28 are faults found in release 1.4, the tracking rule
 through a handoff and the count f at an entry, and rows S29 to S31 come from the same kind of review of their
 fixes. Row S32 is a fault found in release 1.5, the lap across a handoff that skips samples, and rows S33 to S37
-come from the same kind of review of its fix, with the reviewer's own floating-point model of the plan. Each row
-gives a failing case
+come from the same kind of review of its fix, with the reviewer's own floating-point model of the plan. Rows S33
+and S34 were then mended by the detector's timing check, and rows S38 to S42 come from the same kind of review
+of that check. Each row gives a failing case
 that the review showed, its severity, the fix now in the specification (or the reason for none), the test or run
 that covers it, and where that stands. A row is closed only when its test or run exists in the project and passes,
 or, for rows S10 to S17, because the chopper that they review is not built (S9).
@@ -563,12 +564,16 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
        (39% wrong at 2 samples, 66% at 4). Release 1.5 does the same.
      - The detector's timing check of row S33 holds the symbol detected across a jump of 5 samples or more: it
        leaves unlocked and the loops skip it, while tracking goes on, since the window still holds the symbol's
-       end. A jump of 1 to 4 samples turns the pilot pairs by at most 1,152, inside the limit, which noise at 3 dB
-       reaches (1,067 in the bit-exact model), so such a symbol still leaves locked with most of its decisions
-       wrong, and the loops take its timing error.
-     - tests/test_model.py: clean handoffs within the window (skips and delays of 5 to 10 samples at W = 12) must
-       leave the symbol across the jump unlocked and hold the loops through it; none for jumps of 1 to 4 samples.
-     - closed for jumps of 5 samples or more; open for jumps of 1 to 4 samples, with no test
+       end; a jump inside a transform window is covered by the reference rule of row S38. A jump of 1 to 4
+       samples turns the pilot pairs by at most 1,152, inside the limit, which noise at 3 dB reaches (1,067 in the
+       bit-exact model), so such a symbol still leaves locked with most of its decisions wrong, and the loops take
+       its timing error; in noise a jump of 5 or 6 samples escapes now and then (row S39).
+     - tests/test_model.py: 10 clean jumps of 5 to 10 samples either way at W = 12, at a symbol's end or inside the
+       next symbol's transform window, must be tracked without loss of lock, leave the first symbol after the jump
+       unlocked and no symbol locked with a wrong decision (all 10 fail on release 1.6); none for jumps of 1 to 4
+       samples.
+     - closed for clean jumps of 5 samples or more; open for jumps of 1 to 4 samples, with no test, and in noise
+       (row S39)
    * - S35
      - moderate
      - After a slip of W + 1 to W + 8 samples out of the window, noise can put the largest M of a later lap one or
@@ -602,5 +607,65 @@ or, for rows S10 to S17, because the chopper that they review is not built (S9).
      - The plan now states where M is flat, what an echo or level step that appears at once costs, and that a
        smaller rise of the noise is followed. The lock position is left as the plan states it for the bit-exact
        design (rows S20 and S23); a lock one sample late tracks with the peak 1 sample below B - 1.
+     - The plan's text.
+     - closed
+   * - S38
+     - serious
+     - A jump of 5 to W - 1 samples placed inside a symbol's transform window splits that symbol. Its lap misses
+       on the threshold, so it leaves unlocked, but the next lap passes, and the next symbol, detected against
+       the split one, turns its pilot pairs by only part of the jump (56 units for a skip of 6 in the review's
+       model), passes the timing check and leaves locked with 9 to 611 of 804 decisions wrong; the loops take its
+       errors. In the review's model at the reset configuration 35 of 60 placements left such a symbol; in the
+       bit-exact model 30 of 48 runs at W = 8 and 12 (jumps of 5 to 11 samples 150, 300 and 600 samples into the
+       next symbol), with 2 to 424 wrong decisions.
+     - A symbol leaves locked only when its reference, the symbol before it, was good as well: its lap passed and
+       the check did not hold it (for a reference-loading symbol, cp_sync locked as its detection starts). Each
+       miss in noise then costs the symbol after it too: in the bit-exact model at 5 dB, 10 of 535 released
+       symbols left unlocked at W = 8 for 6 missed laps, 26 of 520 at W = 5 for 25.
+     - tests/test_model.py: the 10 jumps within the window of row S34, 5 of them 300 or 600 samples into the next
+       symbol; those 5 fail with the timing check alone. The handoff case's symbol 15, after the missed symbol
+       14, now leaves unlocked in the model and the bench.
+     - closed
+   * - S39
+     - moderate
+     - A jump of exactly 5 samples turns the pilot pairs by 1,440 against the limit of 1,296, and noise moves the
+       timing error by up to about 250 at 8 dB. In the review's model a jump of 5 samples either way within the
+       window at W = 12 left the symbol across it locked, with about 575 of 804 decisions wrong, in 10 of 80 runs at
+       8 dB and 20 of 80 at 5 dB, and a jump of 6 samples in 2 of 40 at 5 dB; at 15 dB the check held all 160.
+     - No change. The limit cannot come down, since symbols with no jump reach 1,067 (bit-exact model) and 1,147
+       (the review's) at 3 dB. The plan states that in noise a jump of 5 or 6 samples escapes now and then. The
+       review proposes a second test, a miss when the tracked peak moves 3 or more samples from the last passed
+       one.
+     - None in the project; the figures come from the review's model.
+     - open: stated, no test
+   * - S40
+     - moderate
+     - In coherent mode the reference is a smoothed channel estimate, which follows a timing jump over several
+       symbols. After a jump of 5 to 7 samples within the window the review's model (SMOOTH = 2) saw timing errors
+       of 2,015, 1,856, 1,284, 667 and 273 on the following symbols: the first two are held (the second with
+       correct decisions), and the last three leave locked with correct decisions, but the loops take errors that
+       come from the reference's lag; with the review's loop gains later symbols then had 9 and 18 wrong
+       decisions. 152 of 880 coherent runs gave a loop update of more than 400 units or a locked wrong symbol.
+     - No change. The plan states that in coherent mode the loops take the reference's lag after a held symbol.
+       The review proposes to reload the reference after a held symbol, or to hold the loops until the timing
+       error falls below about 300.
+     - None in the project; the figures come from the review's model, with loop gains and SMOOTH of its own.
+     - open: stated, no test
+   * - S41
+     - minor
+     - An equal-power echo of W - 1 samples put the tracked peak on the edge now and then in the review's model: 1,
+       3 and 3 misses in 600 laps at W = 5, 8 and 12, with no loss of lock.
+     - No change. The bit-exact echo tests (7 samples at W = 8, 33 at W = 36, 62 at W = 63, 25 dB) never miss;
+       the plan asks for W greater than the longest echo, and the review's figures are stated here.
+     - tests/test_model.py: equal-power echoes of 6 and 7 samples at W = 8, 4 at W = 5, 33 at W = 36 and 62 at
+       W = 63 (25 dB, 30 symbols) must never miss, and pass.
+     - open: stated
+   * - S42
+     - minor
+     - The plan's first text of the check said that the aligner commits a symbol when its 201st word is written,
+       named no signal for the symbol's own locked flag, and listed only skips of 53 to 61 samples under the
+       pilot pairs' alias, where delays of 53 to 61 and jumps of 110 to 118 and 167 to 175 samples either way
+       also turn them by less than the limit.
+     - The plan now commits at sym_end, names sym_locked from the detector, and lists every alias band.
      - The plan's text.
      - closed

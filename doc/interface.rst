@@ -279,12 +279,14 @@ in bits 3:0). sb_tlast marks the 201st beat. sb_tuser is the same on every beat 
      - Detected in coherent mode
    * - 15
      - locked
-     - The receiver was locked when the symbol was detected, and the symbol's pilots show no timing step of more
-       than 4.5 samples against its reference
+     - The receiver was locked when the symbol was detected, the symbol's pilots show no timing step of more
+       than 4.5 samples against its reference, and its reference, the symbol before it, met the same two
+       conditions
 
 A soft bit is a 4-bit two's complement value; a positive value means a 0 bit. A symbol detected while the tracked
 peak misses (before loss of lock) leaves with the locked flag low, and so does a symbol detected across a timing
-jump of 5 samples or more, whose pilot pairs turn by more than the plan's timing check allows. Symbols dropped on entry to acquisition are not
+jump of 5 samples or more, whose pilot pairs turn by more than the plan's timing check allows, and the symbol
+after either of them, which is detected against it. Symbols dropped on entry to acquisition are not
 counted in DROPS; only symbols dropped for want of buffer space are. sb_tvalid stays high, and sb_tdata,
 sb_tuser and sb_tlast stay unchanged, until the beat is taken with sb_tready.
 
@@ -366,8 +368,8 @@ Registers
        B - 1); a write that changes either restarts acquisition. A tracked peak on an edge of the window
        misses, so W must exceed the longest echo delay to be tracked without misses. A tracked peak whose M lies
        more than (W + 4) E below the last passed peak's misses too. Whatever the window shows, a symbol whose
-       pilots show a timing step of more than 4.5 samples against its reference leaves unlocked, and the loops
-       skip it (plan, Detection)
+       pilots show a timing step of more than 4.5 samples against its reference leaves unlocked, as does the symbol
+       after it, and the loops skip both (plan, Detection)
    * - 0x04
      - LOOP
      - 3:0 CPE_KP, 7:4 CPE_KI, 11:8 TIM_KP, 15:12 TIM_KI

@@ -228,7 +228,8 @@ edge of the window, because the symbol's end may then lie outside it, and when i
 below the M of the last peak that passed (the lock's or a tracked one). A miss leaves its symbol with the locked
 flag low, and the loops skip that symbol, since they learn only from symbols whose tracked peak passed. A symbol
 whose pilots show a timing step against its reference (Detection) leaves with the flag low too, and the loops skip
-it, whether its tracked peak passed or not; that check counts no miss.
+it, whether its tracked peak passed or not; that check counts no miss. So does the symbol after a miss or after a
+symbol that the check held, since it is detected against that symbol.
 
 The third rule is for the lap whose sums straddle a timing jump (a repeater handoff, or a FIFO overflow that drops
 samples). A product r[n] conj(r[n - 1,024]) matches only when r[n - 1,024] lies after the jump and r[n] no later
@@ -256,15 +257,19 @@ detected in that lap, however, lies d samples away from its reference, the symbo
 pairs turn by d samples' worth, and the timing check of Detection holds it: it leaves with the locked flag low,
 and the loops skip it. The laps after it lie on the new timing, so their peaks fall on an edge or below the floor
 and miss until loss of lock, and the loops hold until the next lock, whichever way the jump goes and wherever it
-falls. The same check holds the symbol detected across a handoff within the window when the jump is 5 samples or
-more.
+falls. Within the window, a jump of 5 samples or more near a symbol's end leaves the symbol across it unlocked by
+the check, and tracking goes on. A jump inside a symbol's transform window splits that symbol, whose lap then
+misses or whose pilots the check holds, and the symbol after it, detected against it, leaves unlocked too.
 
 What is not caught: a jump of 1 to 4 samples within the window, whose symbol leaves locked with most of its
-decisions wrong and whose pilot errors the loops take (row S34); a skip of 53 to 61 samples, which turns the
-pilot pairs by less than the limit since 1,024 / 18 samples is their alias, and whose lap across passes the floor
-when W is about 32 or more (row S33); and, after a slip of up to W + 8 samples, noise that puts the largest M of a
-later lap just inside the edge, where it passes (row S35). The symbols of such later laps lie on the new timing
-with their references, so the check does not hold them.
+decisions wrong and whose pilot errors the loops take, and in noise now and then one of 5 or 6 samples (rows S34
+and S38); in coherent mode, the symbols after a held one, whose smoothed reference takes several symbols to follow
+the new timing, so that the loops take its lag as timing error (row S39); a jump of 53 to 61 samples either way
+(or 110 to 118, or 167 to 175), which turns the pilot pairs by less than the limit since 1,024 / 18 samples is
+their alias, and of which skips of 53 to 61 samples pass the lap across when W is about 32 or more (row S33); and,
+after a slip of up to W + 8 samples, noise that puts the largest M of a later lap just inside the edge, where it
+passes (row S35). The symbols of such later laps lie on the new timing with their references, so the check does
+not hold them.
 
 W is at least 5 and B at least 6. On a clean signal the lock lies on the symbol's last sample or up to 2 samples
 before it (Correlator), and every tracked peak on that sample, clear of both edges (rows S20, S23 and S27). An
@@ -298,11 +303,19 @@ d(u + 18) conj(d(u)) over the 46 pilot pairs that do not cross DC. Both are 14-b
 Timing check: a symbol detected t samples away from its reference turns each pilot pair by 2 pi x 18 t / 1,024,
 288 angle units a sample. A symbol whose timing error lies more than 1,296 (4.5 samples) from zero either way was
 detected across a timing jump, against a reference at other timing, so its decisions and pilot errors have no
-meaning: it leaves with the locked flag low, and the loops skip it. The symbol's end (sym_end) therefore comes with
-its pilot errors, and the aligner commits it then, with its locked flag. In tracking the timing error stays far
-inside the limit: in the bit-exact model, over 20 runs of 30 symbols at each of W = 5 and 8, the largest magnitude
-was 296 at 8 dB, 657 at 5 dB and 1,067 at 3 dB, and 806 at 5 dB with an equal-power echo 7 samples late at W = 8;
-no symbol was held by the check in any of these runs. A sample-rate offset of 200 ppm adds about 66.
+meaning. A symbol is good when cp_sync is locked as it ends and its timing error lies within the limit, and a
+reference-loading symbol is good when cp_sync is locked as its detection starts. A symbol leaves locked only when
+it is good and its reference, the symbol before it, was good too: one detected against a symbol whose lap missed
+or that the check held is no better, and a jump inside a transform window leaves exactly that pair. Any other
+symbol leaves with the locked flag low, and the loops skip it. The symbol's end (sym_end) therefore comes with its
+pilot errors, and the aligner commits it then, with its locked flag.
+
+In tracking the timing error stays far inside the limit: in the bit-exact model, over 20 runs of 30 symbols at
+each of W = 5 and 8, the largest magnitude was 296 at 8 dB, 657 at 5 dB and 1,067 at 3 dB, and 806 at 5 dB with
+an equal-power echo 7 samples late at W = 8; no symbol was held by the check in any of these runs. A sample-rate
+offset of 200 ppm adds about 66. A miss in noise costs the symbol after it too: in the same runs 10 of 535
+released symbols left unlocked at 5 dB and W = 8 (6 missed laps), 26 of 520 at W = 5 (25 missed laps), and at 3
+dB 36 of 530 and 106 of 503 (23 and 87).
 
 Pilot loops
 ~~~~~~~~~~~
@@ -313,8 +326,8 @@ saturating integrator with eight fraction bits (16 integer bits for the phase lo
 is (e >> KP) plus the integrator's integer part, where e is the 14-bit pilot error of Detection (pi = 8,192). The
 phase loop's output is in the frequency word's LSB and is added to frac. The timing loop runs on the negated timing
 error, and its output is in D's LSB. The loops learn only from symbols that leave locked: their integrators hold
-in acquisition, on reference-loading symbols, while the tracked peak misses and on symbols that the timing check
-holds, and never take an unknown value.
+in acquisition, on reference-loading symbols, while the tracked peak misses, on symbols that the timing check
+holds and on the symbol after either, and never take an unknown value.
 
 Alignment
 ---------
@@ -325,10 +338,11 @@ acquisition or a mode change, and is reloaded only when two consecutive received
 aligner keeps the last four markers, so a marker may arrive up to four symbols ahead of its own.
 
 The packer writes one 32-bit word of eight soft bits at a time into the alignment buffer (u_aln0 and u_aln1, 1,024
-words in one circular buffer, word w in u_aln(w mod 2) at w / 2). A symbol is committed when its 201st word is
-written, and the stream reads committed words only, so a marker that arrives while its symbol is being packed waits
-for the commit. The oldest committed symbol leaves when the marker with its index has arrived (before or after the
-commit). If a marker with a later index (1 to 2,047 ahead, modulo 4,096) arrives first, the symbol leaves at
+words in one circular buffer, word w in u_aln(w mod 2) at w / 2). A symbol is committed at sym_end, which
+follows its 201st word with its pilot errors and locked flag, and the stream reads committed words only, so a
+marker that arrives while its symbol is being packed, or before its pilot errors are ready, waits for the commit.
+The oldest committed symbol leaves when the marker with its index has arrived (before or after the commit). If a
+marker with a later index (1 to 2,047 ahead, modulo 4,096) arrives first, the symbol leaves at
 once with the late flag. Kept markers are compared with the oldest waiting symbol in every cycle, and a release
 forgets every kept marker that is not later than the released symbol. A symbol is leaving from the cycle it is
 released, on its own marker, a later one or the overflow, even while the stream still sends an earlier symbol. If
@@ -459,7 +473,7 @@ Acquisition and transform
    * - locked
      - 1
      - cp_sync
-     - aligner and pilot_loop (with timing_agrees), cfg_port
+     - detector, cfg_port
      - Tracking, and the last tracked peak was not a miss
    * - peak_metric, peak_pos
      - 16, 11
@@ -508,11 +522,12 @@ Detection, loops and alignment
      - detector
      - pilot_loop
      - Pilot errors of a released symbol (pi = 8,192); the loops take them only when the symbol leaves locked
-   * - timing_agrees
+   * - sym_locked
      - 1
      - detector
-     - aligner, pilot_loop (with locked)
-     - The symbol's timing error lies within 1,296 of zero (timing check); valid with err_valid and sym_end
+     - aligner, pilot_loop
+     - The symbol leaves locked: cp_sync locked, its timing error within 1,296 of zero and its reference good
+       (Detection); valid with sym_end and err_valid, and the loops take err_valid only with it
    * - loop_freq
      - 24
      - pilot_loop

@@ -65,8 +65,9 @@ also takes six core resets at the samples' edges, and markers and backpressure a
      - handoff
      - A 300-sample timing jump. Symbols without the locked flag are allowed between loss of lock and relock and are
        not compared. At least one locked symbol must leave before the jump and two after it. After the relock the
-       prefix of symbol 14 holds noise alone over its first 112 samples, so that its tracked peak alone misses,
-       and the loops must skip that symbol and learn from the next as the model does.
+       prefix of symbol 14 holds noise alone over its first 112 samples, so that its tracked peak alone misses;
+       symbol 15, detected against it, leaves unlocked too, and the loops must skip both and learn from the next
+       as the model does.
    * - coherent
      - coherent
      - DETECT_MODE = 1 from reset, changed to 0 after two released symbols. Exactly one symbol (the

@@ -96,7 +96,6 @@ module angora_trd (
   logic        loop_update;
   logic [13:0] err_cpe;
   logic [13:0] err_timing;
-  logic        timing_agrees;
   logic        symbol_locked;
   logic [23:0] loop_freq;
   logic [19:0] loop_drift;
@@ -395,6 +394,7 @@ module angora_trd (
     .cfg_soft_shift (cfg_soft_shift),
     .cfg_smooth     (cfg_smooth),
     .acq_abort      (acq_abort),
+    .locked         (locked),
     .sym_ready      (sym_ready),
     .sym_ref_load   (sym_ref_load),
     .det_rd_en      (det_rd_en),
@@ -416,7 +416,7 @@ module angora_trd (
     .err_valid      (err_valid),
     .err_cpe        (err_cpe),
     .err_timing     (err_timing),
-    .timing_agrees  (timing_agrees),
+    .sym_locked     (symbol_locked),
     .soft_valid     (soft_valid),
     .soft_data      (soft_data),
     .sym_begin      (sym_begin),
@@ -425,10 +425,8 @@ module angora_trd (
     .sym_coherent   (sym_coherent)
   );
 
-  // The loops learn only from symbols detected while locked, so a lost repeater cannot pull them away, and only from
-  // those whose pilots show no timing step against their reference, so a jump of the path cannot either. Such a
-  // symbol also leaves with the locked flag low.
-  assign symbol_locked = locked && timing_agrees;
+  // The loops learn only from symbols that leave locked: detected while locked, so that a lost repeater cannot pull
+  // them away, and against a good reference with no timing step, so that a jump of the path cannot either.
   assign loop_update = err_valid && symbol_locked;
 
   pilot_loop u_pilot_loop (

@@ -10,6 +10,7 @@ module detector
   input  logic [1:0]  cfg_smooth,
 
   input  logic        acq_abort,
+  input  logic        locked,
   input  logic        sym_ready,
   input  logic        sym_ref_load,
 
@@ -34,7 +35,7 @@ module detector
   output logic        err_valid,
   output logic [13:0] err_cpe,
   output logic [13:0] err_timing,
-  output logic        timing_agrees,
+  output logic        sym_locked,
 
   output logic        soft_valid,
   output logic [7:0]  soft_data,
@@ -98,6 +99,9 @@ module detector
 
   state_t      state;
   logic        start;
+  logic        timing_agrees;
+  logic        symbol_good;
+  logic        reference_good;
   logic        issuing;
   logic [9:0]  carrier;
   logic [9:0]  bin;
@@ -563,8 +567,23 @@ module detector
   end
 
   // A symbol ends with its pilot errors. One whose pilots turn by more than the limit against the reference was
-  // detected across a timing step, so its decisions and its errors have no meaning.
+  // detected across a timing step, so its decisions and its errors have no meaning. A symbol is good when cp_sync
+  // is locked and its pilots agree, and it leaves locked only if its reference was good too: one detected against
+  // a symbol whose lap missed, or that the check held (a jump inside that symbol's transform window), is no better.
+  // A reference-loading symbol is good when cp_sync is locked as its detection starts.
   assign timing_agrees = err_timing <= TIMING_STEP_LIMIT || err_timing >= 14'd0 - TIMING_STEP_LIMIT;
+  assign symbol_good = locked && timing_agrees;
+  assign sym_locked = symbol_good && reference_good;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reference_good <= 1'b0;
+    end else if (start && (sym_ref_load || mode_pending || mode_changed)) begin
+      reference_good <= locked;
+    end else if (sym_end) begin
+      reference_good <= symbol_good;
+    end
+  end
 
   // symbol results
   always_ff @(posedge gclk) begin

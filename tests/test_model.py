@@ -309,15 +309,22 @@ def test_handoff_near_a_symbol_end_releases_no_wrong_symbol_locked(backoff, wind
     assert all(count == 0 for count in wrong.values()), wrong
 
 
-@pytest.mark.parametrize('delay', [-5, -10, 5, 10])
-def test_handoff_within_the_window_leaves_its_symbol_unlocked(delay):
-    # A jump of 5 samples or more that keeps the symbol's end inside the window (W = 12) is tracked without a miss,
-    # but the symbol detected across it lies that far from its reference: it leaves unlocked, and no symbol
-    # leaves locked with a wrong decision.
+# jumps that keep the symbol's end inside the window (W = 12), as (change of delay, first new sample less the end of
+# symbol 6): at the end, or inside symbol 7's transform window
+IN_WINDOW_HANDOFFS = [(-5, 0), (-10, 0), (5, 0), (10, 0), (-5, 300), (-10, 300), (5, 300), (10, 300), (-8, 600),
+                      (8, 600)]
+
+
+@pytest.mark.parametrize('delay, after_end', IN_WINDOW_HANDOFFS)
+def test_handoff_within_the_window_leaves_no_wrong_symbol_locked(delay, after_end):
+    # A jump of 5 samples or more that keeps the symbol's end inside the window is tracked without loss of lock.
+    # Symbol 7, the first whose transform window holds samples after the jump, lies that far from its reference or
+    # is split by the jump, so it leaves unlocked; symbol 8, detected against it, leaves unlocked too when symbol 7's
+    # lap missed or the timing check held it; and no symbol leaves locked with a wrong decision.
     first = 250
     case = Case('handoff_in_window', 3000, 13, 0x31c,
-                Channel(CLEAN, 0.0, 0.0, first_sample=first, jump_sample=first + 7 * c.SYMBOL - 1, jump_delay=delay),
-                Settings(backoff=24, window=12))
+                Channel(CLEAN, 0.0, 0.0, first_sample=first, jump_sample=first + 7 * c.SYMBOL - 1 + after_end,
+                        jump_delay=delay), Settings(backoff=24, window=12))
     burst = make_burst(case.seed, case.symbols, case.first_index, case.channel,
                        first + case.symbols * c.SYMBOL + max(delay, 0) + 600)
     block = fixed.Block(burst.adc_i, burst.adc_q, block_config(case.settings), case.feed_adc_edge).run()
@@ -326,7 +333,7 @@ def test_handoff_within_the_window_leaves_its_symbol_unlocked(delay):
     assert not released[7].locked
     wrong = {symbol: int(np.sum((window_.soft < 0) != (burst.bits[symbol] == 1)))
              for symbol, window_ in released.items() if window_.locked}
-    assert len(wrong) >= 6 and all(count == 0 for count in wrong.values()), wrong
+    assert len(wrong) >= 5 and all(count == 0 for count in wrong.values()), wrong
 
 
 @pytest.mark.parametrize('delay', [300, -300])

@@ -39,7 +39,8 @@ CASES = [
     Case('handoff', 105, 18, 300, Channel(25, 150.0, 0.0, first_sample=100, jump_sample=100 + 6 * c.SYMBOL + 600,
                                           jump_delay=300, fade=(100 + 14 * c.SYMBOL + 300, 112)),
          note='the delay grows by 300 samples in the body of symbol 6; the first 112 samples of symbol 14\'s prefix '
-              'hold noise alone, so its tracked peak alone misses, and the window keeps the symbol'),
+              'hold noise alone, so its tracked peak alone misses, and the window keeps the symbol; symbol 15, '
+              'detected against it, leaves unlocked too'),
     Case('coherent', 106, 10, 3000, Channel(25, 150.0, 0.0, first_sample=500, second_path_gain=0.3 * np.exp(1j),
                                             second_path_delay=7),
          Settings(coherent=True), note='write CONTROL = 0x3 before the first lock, and 0x1 once two symbols have left',

@@ -27,7 +27,7 @@ DECISION_DELAY = 30
 METRIC_DELAY = 12
 
 # A symbol whose pilot pairs turn by more than 4.5 samples of timing against its reference (288 angle units a
-# sample, 2 pi = 16,384) leaves with the locked flag low, and the loops skip it.
+# sample, 2 pi = 16,384) leaves with the locked flag low, and the loops skip it, and so does the symbol after it.
 TIMING_STEP_LIMIT = 1296
 
 ACQUIRE, TRACK = 0, 1
@@ -440,6 +440,7 @@ class Block:
         self.best_early = False
         self.misses = 0
         self.locked = False
+        self.reference_good = False
         self.peak_metric = 0
         self.peak_pos = 0
         self.passed_select = 0
@@ -737,6 +738,8 @@ class Block:
         window.detected = True
         self.windows.append(window)
         if reference_load:
+            # the reference is good when cp_sync is locked as its symbol's detection starts
+            self.reference_good = self.locked
             return
         window.soft = result.soft
         window.rx_index = result.rx_index
@@ -744,20 +747,24 @@ class Block:
         window.err_timing = result.err_timing
         errors = edge + READS_TO_DRAIN + 2 * CORDIC_TAIL + result.cycles
         self.at(errors + 1, 1, self.release, window, edge)
-        self.at(errors + 1, 1, self.loop_update, result.err_cpe, result.err_timing, edge)
 
     def release(self, edge, window, start):
-        # the symbol is committed with its pilot errors, so its locked flag also says whether they agree
+        # The symbol is committed with its pilot errors. It is good when cp_sync is locked and its pilots show no
+        # timing step, and it leaves locked when its reference was good too.
         if self.restart_within(start + 1, edge):
             return
+        good = self.locked and timing_agrees(window.err_timing)
         window.released = True
-        window.locked = self.locked and timing_agrees(window.err_timing)
+        window.locked = good and self.reference_good
+        self.reference_good = good
         self.releases += 1
         if self.mode_switch and self.releases == self.mode_switch[0]:
             self.switch_sample = self.mode_switch[1](window)
+        self.loop_update(edge, window.err_cpe, window.err_timing, window.locked)
 
-    def loop_update(self, edge, err_cpe, err_timing, start):
-        if self.restart_within(start + 1, edge) or self.acq_active or not self.locked or not timing_agrees(err_timing):
+    def loop_update(self, edge, err_cpe, err_timing, locked):
+        # the loops learn only from symbols that leave locked
+        if self.acq_active or not locked:
             return
         s = self.config
         cpe_error = wrap(err_cpe, 14)

@@ -273,6 +273,7 @@ class FloatReceiver:
             acquisition.start_phase = (write_index + swap - 1023 - entry) % c.FFT_SIZE
 
             reference = None
+            reference_good = False
             misses = 0
             lap = 0
             while True:
@@ -313,9 +314,12 @@ class FloatReceiver:
                 window.reference_load = lap == 1
                 window.detected = True
                 reference = self.detect(window, reference)
-                # a symbol whose pilots show a timing step of more than 4.5 samples against its reference leaves
-                # unlocked, and the loops skip it
-                window.locked = window.peak_passed and abs(window.timing) <= TIMING_STEP_LIMIT
+                # A symbol is good when its peak passed and its pilots show no timing step of more than 4.5 samples
+                # against its reference. It leaves locked, and the loops learn from it, only when its reference was
+                # good too.
+                good = window.peak_passed and abs(window.timing) <= TIMING_STEP_LIMIT
+                window.locked = good and (window.reference_load or reference_good)
+                reference_good = window.peak_passed if window.reference_load else good
                 if not window.reference_load and (window.locked or s.loops_on_unlocked):
                     frequency_error = window.cpe / (2 * np.pi * c.SYMBOL)
                     timing_step = -window.timing * c.FFT_SIZE / (2 * np.pi * 18) / c.SYMBOL
