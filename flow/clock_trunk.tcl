@@ -360,6 +360,33 @@ foreach tap $taps {
     lappend branch_cells {*}$drivers
 }
 
+# A trunk node whose net carries more than trunk_node_drive_limit taps and tap copies gets copies of its own, each
+# beside a share of them and fed from the node's input, so that no one inverter drives a crowded part of the
+# channel (12 loads over 1,800 um of wire took 0.7 ns at ss into the next level).
+foreach name $trunk_cell_names {
+    if {![regexp {^core_clk_trunk_node_[01](_[01])*$} $name]} continue
+    set node [$block findInst $name]
+    set node_net [[output_iterm $node] getNet]
+    set points {}
+    foreach iterm [$node_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend points [concat [centre_of [[$iterm getInst] getBBox]] [list $iterm]]
+    }
+    if {[llength $points] <= $trunk_node_drive_limit} continue
+    set node_input [[$node findITerm A] getNet]
+    set count 0
+    foreach share [lrange [split_groups $points $trunk_node_drive_limit 1e9] 1 end] {
+        incr count
+        set copy_net [trunk_cell [[$node getMaster] getName] ${name}_split$count [centroid $share] $node_input]
+        foreach point $share {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+    }
+    puts "core_clk trunk: $name split into [expr {$count + 1}] for [llength $points] loads"
+}
+
 # A gate drives one buffer beside it, which drives the cells between, since the gate is slow into a load.
 set index 0
 foreach gate $gates {

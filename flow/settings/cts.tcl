@@ -89,6 +89,8 @@ set trunk_buffer_cell sky130_fd_sc_hd__clkinv_16
 set mux_driver_cell sky130_fd_sc_hd__clkbuf_16
 set trunk_max_segment 2000.0
 set trunk_levels 3
+# most taps and tap copies that one trunk node drives; more get copies of the node
+set trunk_node_drive_limit 6
 # an early sram_clk: a buffer at the mux and this many levels of the trunk's inverters, an even number
 set sram_root_cell sky130_fd_sc_hd__clkbuf_16
 set sram_trunk_levels 2
