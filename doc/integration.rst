@@ -44,14 +44,14 @@ Supplies are VPWR and VGND. Their pins in the abstract are the block's straps: m
 and met5 straps running east-west over the whole block. Sign-off fed the grid at the strap ends on the block
 edges (met5 on the west and east edges, met4 on the north and south edges), and the chip grid should join them
 there or over the met5 straps. With 5 mW for each SRAM, the static drop inside the block was 0.58% of the supply
-in run r35, against the requirement's 3% per rail. The chip grid's own drop adds to it.
+in run r36, against the requirement's 3% per rail. The chip grid's own drop adds to it.
 
 Clocks
 ------
 
 Port budgets count from the mean clock arrival at the block's registers, so the chip tree should balance each
 clock to the block's mean arrival below. Arrivals are from the pin to the registers' clock pins, the midpoint of
-early and late, in the final layout of run r35 (release 1.6), each corner on its own extraction (the kit's maximum
+early and late, in the final layout of run r36 (release 1.7), each corner on its own extraction (the kit's maximum
 rules at ss and minimum rules at ff).
 
 .. list-table::
@@ -63,23 +63,23 @@ rules at ss and minimum rules at ff).
      - Mean at ff (ns)
      - Earliest to latest at ff (ns)
    * - core_clk
-     - 2.934
-     - 2.695 to 3.335
-     - 1.110
-     - 1.016 to 1.264
+     - 2.912
+     - 2.576 to 3.262
+     - 1.098
+     - 0.993 to 1.237
    * - adc_clk
-     - 2.560
-     - 2.549 to 2.570
-     - 0.946
-     - 0.940 to 0.951
+     - 2.630
+     - 2.610 to 2.641
+     - 0.984
+     - 0.978 to 0.993
    * - sat_clk
-     - 2.348
-     - 2.337 to 2.352
-     - 0.873
-     - 0.868 to 0.879
+     - 2.091
+     - 2.087 to 2.095
+     - 0.772
+     - 0.768 to 0.775
 
-core_clk's latest sink arrives 3.335 ns after the pin at ss, under the 3.5 ns target, and its unscheduled sinks
-spread over 0.460 ns, under the 0.6 ns target (:doc:`schedule`). The three clocks are asynchronous to each other,
+core_clk's latest sink arrives 3.262 ns after the pin at ss, under the 3.5 ns target, but its unscheduled sinks
+spread over 0.669 ns, over the 0.6 ns target (:doc:`schedule`), which the chip's own tree does not change. The three clocks are asynchronous to each other,
 and no path between them is timed.
 
 Resets and test
@@ -90,14 +90,15 @@ be asserted at any time and is released through the block's own synchronizer.
 
 In test, test_mode selects scan_clk for every flop, deselects the SRAMs and holds the resets inactive. It must
 change only with all clocks stopped. In shift (test_mode = 1, scan_en = 1) eight chains run from scan_in[i] to
-scan_out[i] at 25 MHz, with 1,620 flops in chains 0 and 1 and 1,619 in chains 2 to 7, 12,954 in all. Twelve lockup latches
+scan_out[i] at 25 MHz, with 1,620 flops in chains 0 to 2 and 1,619 in chains 3 to 7, 12,955 in all. Twelve lockup latches
 (sky130_fd_sc_hd__dlxtn) join the chain segments where a chain changes clock tree. The SRAMs are outside scan, and
 their outputs are registered by scan flops. The shift mode's constraints give every scan port 16 of the 40 ns.
 
 SRAM timing
 -----------
 
-Release 1.6 (commit 37fb143, tag v1.6) is signed off on the kit's typical SRAM view with its delay and transition
+Release 1.7 (commit c7a0a07, tag v1.7) is timed, like release 1.6 (commit 37fb143, tag v1.6), the last signed-off
+release, on the kit's typical SRAM view with its delay and transition
 tables scaled by 2.136 at ss_100C_1v60 and 0.671 at ff_n40C_1v95, the kit's standard-cell delay ratios. With the
 constraints' 5% OCV an SRAM delay is taken as 2.243 (late) and 2.029 (early) times typical at ss, and 0.637 (early)
 and 0.705 (late) times typical at ff. Those figures are estimates. The derated views are not among the hand-off
@@ -105,7 +106,7 @@ files, so an integrator who times the block from the hand-off netlist, parasitic
 typical view times every SRAM read at typical speed. ``make views SRAM_INPUT_CHECKS=derated`` writes them from the
 kit's view (``scripts/sram_derated.py``) to ``build/flow/views/<corner>/``. The flow repairs setup and hold
 into the macros against the stricter of that view's input checks and the measured ones, and the views in
-``views/`` are release 1.6's.
+``views/`` are release 1.7's (run r36).
 
 The views measured from the macro's extracted layout (runs r22 and r23) show that the kit's typical view is far
 too fast. At a clk1 slew of 0.06 ns and dout1 loads of 2 to 25 fF:
@@ -191,8 +192,9 @@ to the requirements first (derived in :doc:`plan`, SRAM clock):
 Misses on the measured views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make sram-paths`` times release 1.6's final layout with the measured views at each corner in both modes, each
-corner on its own extraction, on the build of its sign-off run (run r35, ``build/flow/final/sram_paths.tsv``).
+``make sram-paths`` timed release 1.6's final layout with the measured views at each corner in both modes, each
+corner on its own extraction, on the build of its sign-off run (run r35, ``build/flow/final/sram_paths.tsv``). It
+did not run on release 1.7's layout (run r36), so the figures below are release 1.6's.
 Run r25 timed release 1.1's layout
 with provisional measured views, and run r28 built a layout on the measured views themselves; neither is a release
 of this line.

@@ -586,7 +586,8 @@ The block is a 4:1 rectangle with its long edges east-west, sized for 46% utiliz
 the macros. The frozen figures come from run r05: standard cells with their scan flops take 490,654 um2 and the
 eight macros 2,276,308 um2 (8 x 683.1 x 416.54 um), so the core is 6.015 mm2. With 10 um margins and the row
 grid of 2.72 um, the die is 4,961.28 x 1,240.32 um and the core 4,940.86 x 1,218.56 um (448 rows). The floorplan
-keeps those 448 rows for later RTL, which fills them at a higher utilization (49.1% routed in release 1.6).
+keeps those 448 rows for later RTL, which fills them at a higher utilization (47.2% routed in release 1.7, by
+scripts/check_floorplan.py on the final DEF).
 
 The macros stand in two rows of four with their 683.1 um edges east-west. The south row is unrotated (R0) and the
 north row mirrored (MX), so each macro's port-1 edge faces the centre channel and its port-0 edge the die edge.
@@ -650,7 +651,7 @@ gives a die of 4,961.28 x 1,240.32 um (6.154 mm2) and a core of 4,940.86 x 1,218
 rows. The die area joined the specification's limits then. Later changes to the RTL go through the same review.
 Releases 1.3 to 1.6 changed the RTL and were new runs from it on the same outline, which the floorplan holds at
 its 448 rows whatever the cell area: release 1.6's netlist synthesizes to 40,039 cells by sign-off's count (12,954
-registers before the scan swap).
+registers before the scan swap), and release 1.7's has 12,955 registers.
 
 SRAM timing views
 ~~~~~~~~~~~~~~~~~
@@ -962,7 +963,8 @@ run r10). Its levels are:
    * - Trunk
      - Three levels of clkinv_16, eight taps
      - Each node at the middle of its span of the channel, on the channel's centre line. The span runs from the
-       1st to the 99th percentile of the sinks' x positions.
+       1st to the 99th percentile of the sinks' x positions. A node that drives more than six taps and tap
+       copies gets copies of its own, fed from its input, beside shares of at most six of them.
    * - Gate feed
      - Two clkinv_16 for each group of gates within 400 um
      - One beside the mux and one at the group's centroid. Each gate stands at the centroid of its flops.
@@ -984,7 +986,10 @@ run r10). Its levels are:
 At ss a clkinv_16 takes 0.13 to 0.23 ns into 50 to 200 fF, where a clkbuf_16 takes 0.30 to 0.46 ns, and 900 um
 of met3 adds only about 0.2 pF, so the trunk is made of inverters without repeaters. One root inverter for both
 halves took 0.52 ns into 0.53 pF on the maximum extraction at ss, and its 0.57 ns of slew cost the next level
-another 0.58 ns (run r32), so each half has its own. A gate and its driver take
+another 0.58 ns (run r32), so each half has its own. The node over the centre of the channel drove the four and
+eight copies of its two taps over 1,800 um of wire, 0.7 ns at ss, and after routing that tap set the base at
+3.31 ns with the latest sink at 3.60 ns; split in two, the same placement gave a base of 2.90 ns and the latest
+sink at 3.24 ns (layouts outside the record, on the SRAM view's own input checks). A gate and its driver take
 about 0.6 ns longer than a tap, which is why the gates have a feed of their own from the mux instead of
 hanging on the trunk. The branches (each tap, tap copy and gate) are balanced at the tree stage on placement
 estimates, with delay cells (clkbuf_2 or clkdlybuf4s15 to s50) at each branch input, to within 0.08 ns of the
@@ -1103,13 +1108,14 @@ the butterfly's write data, outside the groups:
      - none
 
 None of these registers is in a group, and the schedule adds none for them. Sign-off, which times the port path
-against the port budget from the tree's mean arrival, gives +0.296 ns as the worst setup slack. The offsets buy
+against the port budget from the tree's mean arrival, gave +0.296 ns as the worst setup slack in run r35 and
++0.399 ns on release 1.7's layout (run r36). The offsets buy
 slack where each group is short. The table gives the worst setup slack at ss and hold slack at ff into and out of
-each group on the routed layout of r35 as built, and what its offset buys, from the schedule report. The base
-insertion there is 2.932 ns, so a late offset may reach 3.5 - 2.932 - 0.3 = 0.268 ns, more than the 0.2 ns
-planned for ref_rd and farrow_coef.
+each group on the routed layout of r36 (release 1.7) as built, and what its offset buys, from the schedule
+report. The base insertion there is 2.909 ns, so a late offset may reach 3.5 - 2.909 - 0.3 = 0.291 ns, more than
+the 0.2 ns planned for ref_rd and farrow_coef.
 
-.. list-table:: Scheduled groups on the routed layout of run r35 (maximum extraction at ss, minimum at ff)
+.. list-table:: Scheduled groups on the routed layout of run r36 (maximum extraction at ss, minimum at ff)
    :header-rows: 1
 
    * - Group
@@ -1121,50 +1127,52 @@ planned for ref_rd and farrow_coef.
      - Reason
    * - sram_clk
      - 8 macros
-     - 8.044 / 4.092
-     - 0.092 / 6.513
-     - 0 / +0.014
-     - -0.014
+     - 7.609 / 4.064
+     - 0.090 / 6.502
+     - 0 / -0.000
+     - +0.000
      - Limited on the way out (the reads); an early offset broke the skew, clock-pin slew and pulse-width
        targets (run r29b)
    * - tbuf_rd
      - 128
-     - 4.092 / 6.664
-     - 0.171 / 0.171
-     - 0 / +0.043
-     - +0.043
+     - 4.064 / 7.904
+     - 0.172 / 0.172
+     - 0 / +0.128
+     - +0.128
      - A late offset's buffer took the captures beside u_tbuf_a0 over the insertion limit (run r30)
    * - ref_rd
      - 64
-     - 4.596 / 10.079
-     - 0.177 / 0.177
-     - +0.2 / +0.030
-     - +0.030
-     - Limited on the way in. The buffers alone land it 0.170 ns short of its plan, inside the 0.3 ns tolerance
+     - 4.638 / 10.216
+     - 0.211 / 0.228
+     - +0.2 / -0.040
+     - -0.040
+     - Limited on the way in. The buffers alone land it 0.240 ns short of its plan, inside the 0.3 ns tolerance
    * - nco_lut
      - 28
-     - 1.940 / 5.059
-     - 0.217 / 0.213
-     - 0 / +0.069
-     - +0.069
+     - 2.276 / 4.744
+     - 0.236 / 0.184
+     - 0 / +0.016
+     - +0.016
      - Limited on the way in, with no room for a late offset that keeps its registers in the insertion limit
    * - farrow_coef
      - 15 (u_farrow.mu_*)
-     - 3.957 / 10.089
+     - 3.882 / 9.950
      - 0.179 / 0.179
-     - +0.2 / +0.386
-     - +0.386
+     - +0.2 / +0.345
+     - +0.345
      - Limited on the way in
    * - corr_mag
      - 114
-     - 4.863 / 3.118
-     - 0.172 / 0.172
-     - 0 / +0.081
-     - -0.081
+     - 9.233 / 3.469
+     - 0.162 / 0.141
+     - 0 / +0.111
+     - -0.111
      - Limited on the way out; an early offset is not built
 
-The clock tree meets the requirements' targets on the maximum extraction: core_clk's insertion is 3.335 ns on the
-latest sink, its skew outside the groups 0.460 ns and its worst clock-pin slew at tt 0.141 ns (run r35). A leaf that drives
+On the maximum extraction core_clk's insertion is 3.262 ns on the latest sink and its worst clock-pin slew at tt
+0.122 ns, but its skew outside the groups is 0.669 ns, over the 0.6 ns target (run r36): six detector flops on two
+leaves with few sinks beside their middle cell land at 2.58 to 2.63 ns, and the gated detector branch, whose middle
+cell drives its leaves over 1,250 um of wire, at 3.25 ns. Sign-off's clocks check passes on the same layout. A leaf that drives
 a macro clock pin is a clkinv_16, since a clkinv_8 leaf with u_tbuf_b1's clk0 and 14 registers gave that pin
 0.154 ns (run r34). The route stage's two rounds bring the branches near their first
 round's target. A branch whose fastest delay cell still leaves it late keeps that cell where removing it would

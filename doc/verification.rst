@@ -546,9 +546,9 @@ Known gaps
   kept: 80,000 clean laps through the correlator's integer arithmetic (mixer at phase 0, interpolator at mu = 0, no
   loop updates), and 400 clean 46-symbol runs of the bit-exact model, all without carrier offset. So do the 400
   clean runs of the bit-exact model with the present edge rule (row S27), half of them at carrier offsets.
-- Mutants (seed-0 draw on the RTL of release 1.6, run r35): 29 of 30 drawn over all modules are caught (26
-  needed) and 19 of 20 in control logic (14 needed). Line coverage is 1,462 of 1,470 and branch coverage 608 of
-  618. Among the branches not reached is the wrap of f at 1,151 in the cycle of an entry pulse (tbuf_ctrl). Mutant 21,
+- Mutants (seed-0 draw on the RTL of release 1.7, run r36): 29 of 30 drawn over all modules are caught (26
+  needed) and 18 of 20 in control logic (14 needed), with one more set aside by sign-off (a write-data register
+  of the alignment buffer loaded while idle). Line coverage is 1,469 of 1,477 and branch coverage 612 of 622. Among the branches not reached is the wrap of f at 1,151 in the cycle of an entry pulse (tbuf_ctrl). Mutant 21,
   which changes the correlator's held negative I of the current sample, survived until acq_r513_m1900 put
   full-scale samples into the lock's sums. The survivor over all modules sets bit 11 of TRANSFORM to 0, which
   it is in every run, since a transform always takes 5,182 cycles and an aborted one leaves the register alone.
@@ -556,3 +556,6 @@ Known gaps
   changes nothing. The best metric changes only at a searched position. Acquisition searches no position while a
   decision is pending, and in tracking the next window is a symbol away, while a decision takes the vectoring
   CORDIC's 14 steps. A TRACK write that moves the window restarts acquisition, which drops the pending decision.
+  The second survivor in control logic drops the pilot-pair steps from the detector's empty pipeline, which
+  changes nothing either: the last pilot is carrier 846, so its pair's four steps end 13 cycles before the last
+  carrier, 863, reaches the stage that starts them, and no symbol's drain can begin while they run.
