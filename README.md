@@ -14,7 +14,7 @@ satellite TDM frame marker. It is one flat block, `angora_trd`, in sky130hd with
 | Target | Requirement | Measured | Result |
 |---|---|---|---|
 | Setup, func, ss_100C_1v60 with 5% OCV | slack at least 0 | +0.399 ns | met |
-| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.520 / +0.092 ns | met |
+| Hold, func, ss and ff_n40C_1v95 | slack at least 0 | +0.520 ns at ss (flow's final timing) / +0.092 ns (sign-off, ff) | met |
 | Setup and hold, shift (scan_clk 40 ns), ss and ff | slack at least 0 | setup +14.282 ns, hold +0.345 / +0.090 ns (flow's final timing) | met |
 | core_clk insertion at ss, every sink | at most 3.5 ns | 3.262 ns | met |
 | core_clk skew outside the groups | at most 0.6 ns | 0.669 ns (schedule report); sign-off's clocks check passes | missed |
